@@ -127,7 +127,13 @@ Row decoding of level i reads the residual's S_1, S_3, S_5, S_7 and p.
    of alpha^((2i+1)n) over the error positions n. A failing row gives
    S_(2i+1) of the residual unchanged and sets its failure flag.
 6. At level 4, the error positions, their count, the bit-63 flag and the
-   failure flag are kept for the final write-back.
+   failure flag are kept for the final write-back. A failing row keeps zero
+   positions, count and bit-63 flag.
+
+A row with five errors is always detected at level 4. A row with six or more
+can be miscorrected without a flag, because B_4 has distance 10, so the
+uncorrectable flag is exact only within the capacity below and for single rows
+of five errors.
 
 Outer decoding
 ~~~~~~~~~~~~~~
@@ -136,15 +142,15 @@ Outer decoding of level i (1 to 3) corrects the frame's column of 64 estimates
 with A_i. It computes Z_0 .. Z_(2T-1) as the estimates arrive, with T = T_i, and
 then tries two hypotheses.
 
-1. Row 63 is correct. Berlekamp-Massey over Z_0 .. Z_(2T-1) gives a locator of
-   degree L. The hypothesis holds when L is at most T and the locator has
-   exactly L roots among alpha^-r, r = 0 to 62. The error values follow from
+1. Row 63 is correct. Berlekamp-Massey over Z_0 .. Z_(2T-1) gives a locator
+   with register length L. The hypothesis holds when L is at most T and the
+   locator has exactly L roots among alpha^-r, r = 0 to 62. The error values follow from
    Forney's formula for syndromes that start at power 0:
    e_r = X_r Omega(X_r^-1) / Lambda'(X_r^-1), with X_r = alpha^r and
    Omega(z) = Z(z) Lambda(z) mod z^(2T).
-2. Row 63 is wrong. Berlekamp-Massey over Z_1 .. Z_(2T-1) gives a locator of
-   degree L. The hypothesis holds when L is at most T - 1 and the locator has
-   exactly L roots among rows 0 to 62. The values follow from Forney's formula
+2. Row 63 is wrong. Berlekamp-Massey over Z_1 .. Z_(2T-1) gives a locator
+   with register length L. The hypothesis holds when L is at most T - 1 and
+   the locator has exactly L roots among rows 0 to 62. The values follow from Forney's formula
    for syndromes that start at power 1, with Omega(z) = Z'(z) Lambda(z) mod
    z^(2T-1) and Z'(z) = Z_1 + Z_2 z + ... + Z_(2T-1) z^(2T-2). The error at
    row 63 is Z_0 plus the sum of the other error values.
@@ -155,7 +161,9 @@ symbol is changed, and the page is marked uncorrectable. Either hypothesis, when
 it holds, finds the only pattern of at most T wrong symbols with the frame's
 syndromes, because A_i has distance 2T + 1. Two wrong bits in row 63 alone,
 which give Z_0 = Delta and Z_1 .. Z_15 = 0, are corrected by the second
-hypothesis with L = 0.
+hypothesis with L = 0. The register length, not the degree, is compared: the
+first hypothesis then gives the locator 1 with L = 1 and no root, and is
+rejected, where a test of the degree would accept it and leave row 63 wrong.
 
 The decided symbol of a row is its estimate plus its correction.
 

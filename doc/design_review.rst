@@ -1,0 +1,154 @@
+Thornbill-ECC design review
+===========================
+
+The plan was reviewed against the customer's requirements before design work
+started, and again later by a second reading. Each row below gives a case that
+failed on the plan as it stood, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) and layout runs by their record under runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The row decoder writes a row's estimate K cycles after reading it, so
+       the last rows of D(1,1) are written into the single-port
+       decided-symbol memory while U(1,0) reads it every cycle, and the page
+       period leaves no slack to stall.
+     - high
+     - Four estimates are packed in a word, so each side uses the port one
+       cycle in four, and a one-word holding register keeps a finished word
+       until the port is free.
+     - test=workload at the maximum page rate; the assertion in
+       sram_1p_256x32 that fails on two accesses in one cycle.
+   * - 2
+     - With D0 U0 D1 U1 ordering at P = 64 and K = 8, frame 0's last estimate
+       arrives 57 cycles before U(1,0), and a fast outer decoder overwrites
+       frame 0's table with frame 1's corrections during U(1,0).
+     - medium
+     - Burst order D0 D1 D2 U0 D3 U1 U2 U3 at levels 1 to 3, which leaves at
+       least 128 - K cycles, and one correction table per frame.
+     - test=workload (8, 4 and 2 wrong symbols in every frame);
+       test=special (wrong symbols at the same rows of adjacent frames).
+   * - 3
+     - Row 63 sits at the point 0, so two bit errors in row 63 alone give
+       Z_0 = Delta and Z_1 to Z_15 = 0; a plain key equation declares the page
+       uncorrectable or passes row 63 wrong.
+     - high
+     - A_i is decoded as a singly extended code with two hypotheses, row 63
+       correct or wrong (specification, section Outer decoding).
+     - test=special (row 63 alone, with row 0, among the maximum wrong
+       symbols); the reference model's own tests.
+   * - 4
+     - A Chien search over 64 positions tests alpha^63 = 1, a copy of
+       position 0: one error at bit 0 gives two roots and flips bit 63 too,
+       and an error at bit 63 alone is never corrected.
+     - high
+     - Chien over positions 0 to 62; bit 63 from the root count and p; pass
+       rules stated.
+     - test=special (bit 0, bit 63 and both, at each level).
+   * - 5
+     - Without a page marker, a core reset at row 100 with the source holding
+       row 100 makes the input take row 100 as row 0, and every later page is
+       misframed.
+     - high
+     - in_first port; rows dropped until in_first; a gap or a misplaced
+       in_first ends the page with a framing error.
+     - test=framing.
+   * - 6
+     - An APB reset after an odd number of pages clears the toggle
+       synchronizer while the core's toggle is 1, so an event fires, counts
+       are added twice and irq rises with no new page.
+     - high
+     - rst_n also reaches the pclk domain; the edge detectors follow their
+       synchronizers during either reset and two pclk cycles after; results
+       in flight are dropped; minimum reset lengths of 16 clk and 4 pclk.
+     - test=reset_apb, test=reset_core, test=reset_both.
+   * - 7
+     - The accumulated coset leaders were never cleared, so page k's leaders
+       offset page k + 1's level-2 syndromes, and the first page after reset
+       reads random contents.
+     - medium
+     - The coset read is taken as zero in U(1,f).
+     - test=workload (consecutive pages with different symbols); netlist
+       runs from random start states.
+   * - 8
+     - One locator copy per 8 evaluators loads each register bit about 23
+       times, against the kit's fanout limit of 8.
+     - medium
+     - Locator registers duplicated so that none drives more than 8 loads,
+       kept through synthesis.
+     - Synthesis cell count; placed slow-corner timing of the Chien cycle;
+       the sign-off electrical check.
+   * - 9
+     - SRAM input hold at the slow corner was understated: write data and
+       masks need about 1.05 ns and addresses 0.95 ns, while a register beside
+       the coset macro feeding its own write data through one XOR gives about
+       0.4 ns.
+     - medium
+     - Hold met by the SRAM clock latency and delay cells, about two for each
+       driven data and address pin, counted in the cell estimate.
+     - Hold at the fast and slow corners in the first full pass; sign-off
+       slack.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - Errors at bits 0, 23, 29, 42 and 53 of one row give S_1 = S_3 = 0,
+       S_5 = S_7 = alpha^21 and p = 1. A degenerate solver returns a locator of
+       1, the rule "root count equals degree" holds with 0 = 0, and the row
+       leaves with six wrong bits and no flag, although B_4 detects five
+       errors.
+     - high
+     - A row also fails when the errors found do not reproduce p and every
+       syndrome S_1 to S_(2i-1).
+     - test=uncorrectable (the five-error row); the reference model's own
+       test, seen to fail with the rule removed.
+   * - 11
+     - A page cut after 100 rows and followed at once by a page with in_first
+       had three readings: the second page dropped, the second page started,
+       or held for a page period although its first row had transferred.
+     - medium
+     - An early in_first ends the broken page and starts the new one, and the
+       page period counts from the first row of the last complete page.
+     - test=framing (a page cut after 100 rows followed at once by a good
+       page).
+   * - 12
+     - rst_n alone falling 50 ps before the pclk edge that loads a result can
+       change the load condition inside the setup window while the core reset
+       clears the held data, so software reads a count that never existed.
+     - high
+     - The held data has no reset; rst_n reaches the pclk domain through a
+       two-flop synchronizer that blanks the detector, and the toggle takes
+       three flops, so blanking arrives first.
+     - test=reset_core (rst_n asserted in each cycle of a window around the
+       result crossing).
+   * - 13
+     - In scan capture (test_mode 1, scan_en 0) the clock mux runs the APB
+       registers from clk, so the crossings become same-clock paths that
+       neither func nor shift times; a 0.6 ns late APB branch with a 0.3 ns
+       path breaks capture.
+     - medium
+     - A capture timing mode: test_mode 1, scan_en 0, every register on clk
+       at 40 ns, without the crossing exceptions, timed for setup and hold at
+       both corners.
+     - The capture-mode timing report in the flow (runs/ records).
