@@ -1,0 +1,24 @@
+# Placement repair and legalization
+
+source flow/open.tcl
+open_stage stitched
+
+estimate_parasitics -placement
+
+# Buffer the ports, and the mode pins that case analysis hides from buffer_ports
+buffer_ports
+foreach port {test_mode scan_en} {
+    set net [get_nets -of_objects [get_ports $port]]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# Repair slew, capacitance and fanout with the mode pins free, since repair leaves nets under case analysis
+# unbuffered and scan_en needs its own tree. The flow times the functional mode, so both return to 0.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+detailed_placement
+check_placement -verbose
+
+save_stage placed 1
