@@ -387,8 +387,14 @@ Outer decoder
 
 The outer decoder watches the row decoder's results at levels 1 to 3 and
 accumulates Z_0 .. Z_(2T-1) of the current frame as its estimates arrive in row
-order. Once row 63 is in, it solves both hypotheses and fills the frame's
+order. Once row 63 is in, it decides the two hypotheses and fills the frame's
 correction table within 64 cycles, while the next frame's syndromes accumulate.
+One Berlekamp-Massey run serves both: it takes the syndromes from Z_(2T-1) down
+to Z_0, so the locator before the last iteration is that of the second
+hypothesis and the last one that of the first. The second is searched when its
+register length is at most T - 1, and the first otherwise, which gives the same
+corrections as trying both in turn because A_i has distance 2T + 1. An error
+value of zero at row 63 makes no table entry.
 A U burst looks up (frame, row) and gets the error value one cycle later (zero
 when the row has no entry). At the end of each solve it reports the level,
 frame, failure flag and number of corrections to the sequencer's page status.
