@@ -1,0 +1,268 @@
+// Row decoder
+module row_decoder
+  import thornbill_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        request_valid,
+  input  logic [1:0]  request_level,
+  input  logic [1:0]  request_frame,
+  input  logic [5:0]  request_row,
+  input  logic [31:0] request_word,
+  output logic        result_valid,
+  output logic [1:0]  result_level,
+  output logic [1:0]  result_frame,
+  output logic [5:0]  result_row,
+  output logic [5:0]  result_symbol,
+  output logic        result_fail,
+  output logic [31:0] result_word
+);
+
+  // Latency from request to locator, from locator to the last roots, and of
+  // the two check stages
+  localparam int LOCATOR_LATENCY = 5;
+  localparam int CHIEN_LATENCY = 4 + CHIEN_CYCLES;
+  localparam int ROW_DECODER_LATENCY = LOCATOR_LATENCY + CHIEN_LATENCY + 2;
+
+  // Requests come at least CHIEN_CYCLES apart. A row's fields therefore wait
+  // in registers that load once a row and hold for CHIEN_CYCLES cycles,
+  // rather than in a shift register that moves every cycle.
+  localparam int REQUEST_STAGES = (ROW_DECODER_LATENCY - 2) / CHIEN_CYCLES + 1;
+  localparam int LOCATOR_STAGES = (ROW_DECODER_LATENCY - 2 - LOCATOR_LATENCY) / CHIEN_CYCLES + 1;
+
+  typedef struct packed {
+    logic [1:0] level;
+    logic [1:0] frame;
+    logic [5:0] row;
+    logic       history;
+    logic       parity;
+    gf_t        syndrome_1;
+    gf_t        syndrome_3;
+    gf_t        syndrome_5;
+    gf_t        syndrome_7;
+  } request_t;
+
+  typedef struct packed {
+    logic [2:0] degree;
+    logic       degree_high;
+  } locator_info_t;
+
+  typedef gf_t [63:0] power_table_t;
+
+  // Tabulate alpha^(multiplier n) over the positions
+  function automatic power_table_t power_table(int multiplier);
+    power_table_t table_value;
+    for (int position = 0; position < 64; position++) begin
+      table_value[position] = gf_alpha(multiplier * position);
+    end
+    return table_value;
+  endfunction
+
+  localparam power_table_t POWER_1 = power_table(1);
+  localparam power_table_t POWER_3 = power_table(3);
+  localparam power_table_t POWER_5 = power_table(5);
+  localparam power_table_t POWER_7 = power_table(7);
+
+  logic                            gated_clk;
+  logic [ROW_DECODER_LATENCY:0]    row_valid;
+  logic                            row_active;
+  request_t                        request_fields;
+  request_t                        request_hold [REQUEST_STAGES];
+  locator_info_t                   locator_hold [LOCATOR_STAGES];
+  request_t                        request_final;
+  locator_info_t                   locator_final;
+
+  gf_t [4:1]                       locator;
+  logic [2:0]                      locator_degree;
+  logic                            locator_degree_high;
+  gf_t [3:0]                       root_position;
+  logic [2:0]                      root_count;
+  logic                            root_overflow;
+
+  gf_t                             root_sum_1;
+  gf_t                             root_sum_3;
+  gf_t                             root_sum_5;
+  gf_t                             root_sum_7;
+  gf_t                             error_sum_1;
+  gf_t                             error_sum_3;
+  gf_t                             error_sum_5;
+  gf_t                             error_sum_7;
+  gf_t [3:0]                       error_position;
+  logic [2:0]                      error_count;
+  logic                            error_overflow;
+  logic                            bit_63;
+  logic [2:0]                      error_total;
+  logic                            reproduced;
+  logic                            passed;
+  gf_t                             estimate;
+  logic [29:0]                     final_status;
+  logic [29:0]                     result_status;
+
+  // Clock the unit only while a row is in flight
+  assign row_active = request_valid | (|row_valid[ROW_DECODER_LATENCY:1]);
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(row_active),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Track each row to its result
+  assign row_valid[0] = request_valid;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid[ROW_DECODER_LATENCY:1] <= '0;
+    end else begin
+      row_valid[ROW_DECODER_LATENCY:1] <= row_valid[ROW_DECODER_LATENCY-1:0];
+    end
+  end
+
+  // Hold the request fields
+  always_comb begin
+    request_fields.level = request_level;
+    request_fields.frame = request_frame;
+    request_fields.row = request_row;
+    request_fields.history = request_word[29];
+    request_fields.parity = request_word[24];
+    request_fields.syndrome_1 = request_word[5:0];
+    request_fields.syndrome_3 = request_word[11:6];
+    request_fields.syndrome_5 = request_word[17:12];
+    request_fields.syndrome_7 = request_word[23:18];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (request_valid) begin
+      request_hold[0] <= request_fields;
+    end
+    for (int stage = 1; stage < REQUEST_STAGES; stage++) begin
+      if (row_valid[stage * CHIEN_CYCLES]) begin
+        request_hold[stage] <= request_hold[stage - 1];
+      end
+    end
+  end
+
+  assign request_final = request_hold[REQUEST_STAGES - 1];
+
+  // Solve for the locator
+  error_locator u_error_locator (
+    .clk(gated_clk),
+    .level(request_hold[0].level),
+    .syndrome_1(request_hold[0].syndrome_1),
+    .syndrome_3(request_hold[0].syndrome_3),
+    .syndrome_5(request_hold[0].syndrome_5),
+    .syndrome_7(request_hold[0].syndrome_7),
+    .locator(locator),
+    .degree(locator_degree),
+    .degree_high(locator_degree_high)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (row_valid[LOCATOR_LATENCY]) begin
+      locator_hold[0].degree <= locator_degree;
+      locator_hold[0].degree_high <= locator_degree_high;
+    end
+    for (int stage = 1; stage < LOCATOR_STAGES; stage++) begin
+      if (row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin
+        locator_hold[stage] <= locator_hold[stage - 1];
+      end
+    end
+  end
+
+  assign locator_final = locator_hold[LOCATOR_STAGES - 1];
+
+  // Search for the roots
+  chien_array u_chien_array (
+    .clk(gated_clk),
+    .load(row_valid[LOCATOR_LATENCY]),
+    .locator(locator),
+    .root_position(root_position),
+    .root_count(root_count),
+    .root_overflow(root_overflow)
+  );
+
+  // Sum the powers of the roots found
+  always_comb begin
+    root_sum_1 = '0;
+    root_sum_3 = '0;
+    root_sum_5 = '0;
+    root_sum_7 = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (3'(slot) < root_count) begin
+        root_sum_1 = root_sum_1 ^ POWER_1[root_position[slot]];
+        root_sum_3 = root_sum_3 ^ POWER_3[root_position[slot]];
+        root_sum_5 = root_sum_5 ^ POWER_5[root_position[slot]];
+        root_sum_7 = root_sum_7 ^ POWER_7[root_position[slot]];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    error_sum_1 <= root_sum_1;
+    error_sum_3 <= root_sum_3;
+    error_sum_5 <= root_sum_5;
+    error_sum_7 <= root_sum_7;
+    error_position <= root_position;
+    error_count <= root_count;
+    error_overflow <= root_overflow;
+  end
+
+  // Check the errors found and form the estimate
+  always_comb begin
+    // The bit-63 rule always reproduces p
+    bit_63 = error_count[0] ^ request_final.parity;
+    error_total = error_count + {2'b0, bit_63};
+
+    reproduced = (error_sum_1 == request_final.syndrome_1);
+    if (request_final.level >= 2'd1 && error_sum_3 != request_final.syndrome_3) begin
+      reproduced = 1'b0;
+    end
+    if (request_final.level >= 2'd2 && error_sum_5 != request_final.syndrome_5) begin
+      reproduced = 1'b0;
+    end
+    if (request_final.level >= 2'd3 && error_sum_7 != request_final.syndrome_7) begin
+      reproduced = 1'b0;
+    end
+
+    passed = !locator_final.degree_high
+             && !error_overflow
+             && error_count == locator_final.degree
+             && error_total <= {1'b0, request_final.level} + 3'd1
+             && reproduced;
+
+    case (request_final.level)
+      2'd0: estimate = request_final.syndrome_3 ^ (passed ? error_sum_3 : '0);
+      2'd1: estimate = request_final.syndrome_5 ^ (passed ? error_sum_5 : '0);
+      2'd2: estimate = request_final.syndrome_7 ^ (passed ? error_sum_7 : '0);
+      default: estimate = '0;
+    endcase
+
+    final_status = '0;
+    if (request_final.level == 2'd3) begin
+      final_status[29] = request_final.history;
+      final_status[28] = !passed;
+      if (passed) begin
+        final_status[27:25] = error_count;
+        final_status[24] = bit_63;
+        final_status[23:0] = error_position;
+      end
+    end
+  end
+
+  assign result_valid = row_valid[ROW_DECODER_LATENCY];
+  assign result_word = {2'b00, result_status};
+
+  always_ff @(posedge gated_clk) begin
+    if (row_valid[ROW_DECODER_LATENCY - 1]) begin
+      result_level <= request_final.level;
+      result_frame <= request_final.frame;
+      result_row <= request_final.row;
+      result_symbol <= estimate;
+      result_fail <= !passed;
+      result_status <= final_status;
+    end
+  end
+
+endmodule
