@@ -17,7 +17,12 @@ module reset_synchronizer (
     end
   end
 
-  // Scan drives the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : sync_stage[1];
+  // Scan drives the reset directly; a kit mux keeps the select glitch-free on the reset net
+  sg13g2_mux2_1 u_bypass (
+    .A0(sync_stage[1]),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
