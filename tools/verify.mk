@@ -1,0 +1,245 @@
+# Verification targets and their tool command lines
+
+.PHONY: test test-model test-top check-tools eqcheck clean-verify
+
+VERIFY := $(B)/verify
+TEST_RESULTS := $(VERIFY)/results
+TEST_TIMEOUT ?= 300
+BENCH_SEED ?= 1
+
+# Simulation: Poppy
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := tb/models/kit_cells.sv $(addprefix $(SRAM_MODEL_DIR)/, \
+    RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+# Zero-delay RTL trips the SRAM models' hold checks at every edge, so the specify blocks are off
+SIM_RUN = timeout $(TEST_TIMEOUT) poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(THREADS) \
+    --cache $(VERIFY)/cache --seed $(BENCH_SEED)
+
+# Installed tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck openroad; do \
+	    command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "gatesyn: $$(gatesyn --version)"
+	@echo "laypnr: $$(laypnr --version)"
+	@echo "poppy: $$(poppy --version)"
+	@echo "eqcheck: $$(eqcheck --version)"
+	@echo "openroad: $$(openroad -version)"
+
+# Run one simulation and record its result as passed, failed and skipped counts.
+# As in sign-off, a run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL,
+# error or fatal line. The smoke bench closes with its own count of 'N passed, 0 failed' instead.
+define run_sim
+rm -f $(2); start=$$(date +%s.%N); status=0; \
+$(3) > $(2) 2>&1 || status=$$?; \
+seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+if [ $$status -eq 0 ] && ! grep -qE '^(BENCH FAIL|ERROR|FATAL)' $(2) \
+    && grep -v '^[[:space:]]*$$' $(2) | tail -1 | grep -qxE 'BENCH PASS|[a-z_]+: [0-9]+ passed, 0 failed'; then \
+    echo "1 0 0 $(1)" > "$(TEST_RESULTS)/$(1)"; \
+    echo "$(1): pass, $$seconds s"; \
+else \
+    echo "0 1 0 $(1)" > "$(TEST_RESULTS)/$(1)"; \
+    tail -15 $(2) | sed 's/^/    /'; \
+    echo "$(1): FAIL, exit $$status, $$seconds s, log $(2)"; \
+    false; \
+fi
+endef
+
+$(TEST_RESULTS):
+	@mkdir -p $@
+
+# Reference model tests
+test-model: | $(TEST_RESULTS)
+	@echo "== model tests"
+	@status=0; python3 -u model/test_model.py 2>&1 | tee $(VERIFY)/model.log || status=$$?; \
+	counts=$$(sed -nE 's/^([0-9]+) of ([0-9]+) tests passed$$/\1 \2/p' $(VERIFY)/model.log | tail -1); \
+	if [ -z "$$counts" ]; then \
+	    echo "0 1 0 model" > $(TEST_RESULTS)/model; \
+	    echo "model tests: FAIL, exit $$status, no closing count"; \
+	    exit 1; \
+	fi; \
+	set -- $$counts; \
+	echo "$$1 $$(($$2 - $$1)) 0 model" > $(TEST_RESULTS)/model; \
+	test $$status -eq 0 -a $$1 -eq $$2
+
+# Unit benches, with the outer decoder's vectors written by the reference model
+UNIT_BENCHES := row_decoder_tb outer_decoder_tb apb_registers_tb core_smoke_tb
+OUTER_VECTORS = $(VERIFY)/outer_decoder_vectors
+BENCH_SETUP_outer_decoder_tb = python3 tests/units/outer_decoder_vectors.py $(OUTER_VECTORS) > $(OUTER_VECTORS).log 2>&1 &&
+BENCH_ARGS_outer_decoder_tb = +vectors=$(OUTER_VECTORS)
+
+$(addprefix test-unit-,$(UNIT_BENCHES)): test-unit-%: | $(TEST_RESULTS)
+	@echo "== $*"
+	@$(call run_sim,$*,$(VERIFY)/$*.log,$(BENCH_SETUP_$*) $(SIM_RUN) --top $* $(RTL_FILES) $(SIM_MODELS) \
+	    tests/units/$*.sv $(BENCH_ARGS_$*))
+
+# Top-level bench, one run for each entry of design.json's plusargs, with the first clock's period added last
+TOP_BENCH := tb/thornbill_ecc_tb.sv
+TOP_BENCH_QUERY = import json, shlex, sys; \
+    design = json.load(open("design.json")); bench = design["bench"]; \
+    pairs = lambda value: [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else list(value or []); \
+    words = ["--top", bench["top"], "--timescale", bench.get("timescale") or "1ns/1ps"]; \
+    words += ["+incdir+" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])]; \
+    words += ["+define+" + pair for pair in pairs(design.get("defines")) + pairs(bench.get("defines"))]; \
+    words += design["files"] + sys.argv[1:] + bench["files"]; \
+    print(" ".join(shlex.quote(word) for word in words)); \
+    period = design["clocks"][0]["period_ns"]; \
+    [print(",".join(run.replace("+", "").split()) + "\t" + run + f" +period_ns={period}") for run in bench["plusargs"]]
+
+test-top: | $(TEST_RESULTS)
+	@echo "== thornbill_ecc_tb"
+	@if [ ! -f $(TOP_BENCH) ] || [ ! -f design.json ]; then \
+	    echo "0 0 1 thornbill_ecc_tb" > $(TEST_RESULTS)/thornbill_ecc_tb; \
+	    echo "thornbill_ecc_tb: SKIPPED until $(TOP_BENCH) and design.json exist"; \
+	    exit 0; \
+	fi; \
+	mkdir -p $(VERIFY)/top; \
+	if ! python3 -c '$(TOP_BENCH_QUERY)' $(SIM_MODELS) > $(VERIFY)/top/runs.txt; then \
+	    echo "0 1 0 thornbill_ecc_tb" > $(TEST_RESULTS)/thornbill_ecc_tb; \
+	    echo "thornbill_ecc_tb: FAIL, design.json's bench cannot be read"; \
+	    exit 1; \
+	fi; \
+	arguments=$$(head -1 $(VERIFY)/top/runs.txt); \
+	failed=0; \
+	runs=0; \
+	while IFS=$$'\t' read -r name plusargs; do \
+	    runs=$$((runs + 1)); \
+	    $(call run_sim,thornbill_ecc_tb:$$name,$(VERIFY)/top/$$name.log,eval $(SIM_RUN) $$arguments $$plusargs) \
+	        || failed=$$((failed + 1)); \
+	done < <(tail -n +2 $(VERIFY)/top/runs.txt); \
+	if [ $$runs -eq 0 ]; then \
+	    echo "0 1 0 thornbill_ecc_tb" > $(TEST_RESULTS)/thornbill_ecc_tb; \
+	    echo "thornbill_ecc_tb: FAIL, design.json's bench lists no runs"; \
+	    exit 1; \
+	fi; \
+	test $$failed -eq 0
+
+# Every test, then the count. A step that left no result counts as failed.
+TEST_STEPS := model $(UNIT_BENCHES) thornbill_ecc_tb
+TALLY = { passed += $$1; failed += $$2; skipped += $$3 } \
+    END { \
+        failed += missing; \
+        printf "%d passed, %d failed", passed, failed; \
+        if (skipped) printf ", %d skipped", skipped; \
+        printf "\n"; \
+        exit failed ? 1 : 0 \
+    }
+
+test:
+	@rm -rf $(TEST_RESULTS)
+	@mkdir -p $(TEST_RESULTS)
+	@$(MAKE) --no-print-directory -k test-model $(addprefix test-unit-,$(UNIT_BENCHES)) test-top || true
+	@missing=0; \
+	for step in $(TEST_STEPS); do \
+	    if ! ls $(TEST_RESULTS)/$$step* > /dev/null 2>&1; then \
+	        echo "$$step: no result"; \
+	        missing=$$((missing + 1)); \
+	    fi; \
+	done; \
+	cat $(TEST_RESULTS)/* | awk -v missing=$$missing '$(TALLY)'
+
+# Netlist of the placed database
+$(B)/digests/placed_netlist: $(B)/placed.odb flow/placed_netlist.tcl $(STAGE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/placed.v: $(B)/digests/placed_netlist
+	$(call layout_stage,placed_netlist,placed_netlist)
+
+# Equivalence of the placed netlist and the RTL: eqcheck
+EQCHECK := $(B)/eqcheck
+EQCHECK_WALL_S ?= 600
+TOP_MODULE := thornbill_ecc
+EQCHECK_CLOCKS := clk pclk
+EQCHECK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+space := $() $()
+comma := ,
+
+# Synthesize once more with the inner stages, which the flow's synthesis does not write.
+# The netlist must match the flow's byte for byte, or the stages would not guide this proof.
+STAGES_RUN = BUILD_DIR=$(EQCHECK)/synth STAGES_DIR=$(EQCHECK)/in/stages gatesyn -e \
+    'rename synthesize synthesize_flow' \
+    'proc synthesize {args} {synthesize_flow -stages $$::env(STAGES_DIR) {*}$$args}' \
+    'source tools/synth.tcl'
+
+$(EQCHECK)/synth/synth.v: $(B)/synth.v
+	@echo "== eqcheck: synthesis with stages"
+	@rm -rf $(EQCHECK)/synth $(EQCHECK)/in/stages
+	@mkdir -p $(EQCHECK)/synth/logs $(EQCHECK)/synth/reports $(EQCHECK)/in
+	@$(STAGES_RUN) > $(EQCHECK)/synth/synth.log 2>&1 || { tail -20 $(EQCHECK)/synth/synth.log; exit 1; }
+	@cmp -s $@ $(B)/synth.v || { echo "eqcheck: synthesis with stages gave a netlist unlike the flow's"; exit 1; }
+
+# Write the reference without the scan outputs, which the RTL ties to 0
+SCAN_OUTPUTS := scan_out
+REFERENCE_RUN = gatesyn ref --top $(TOP_MODULE) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQCHECK)/in/ref.findings \
+    -o $(EQCHECK)/in/ref.v $(RTL_FILES)
+
+# Copy the netlist with the scan outputs turned into plain wires
+scan_pattern = $(subst $(space),|,$(strip $(SCAN_OUTPUTS)))
+NETLIST_COPY = perl -0pe ' \
+    s{^(module $(TOP_MODULE) \()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*($(scan_pattern))$$/ } split(/,/, $$2)) . $$3}se; \
+    s{^ output (\[\d+:\d+\] )?($(scan_pattern));}{ wire $$1$$2;}mg; \
+    '
+
+# Job file. An x of the reference may take any value only where its findings report one.
+# With two clocks control_rule is off, so glitches and crossings are left to sign-off.
+define eqcheck_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP_MODULE)'
+verilog_design2_top: '$(TOP_MODULE)'
+liberty_files: $(call quoted_list,$(EQCHECK_LIBS))
+mode: replace
+golden_x: GOLDEN_X
+coarse_cells: true
+clock: $(call quoted_list,$(EQCHECK_CLOCKS))
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+budget_wall_s: $(EQCHECK_WALL_S)
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export eqcheck_job
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder,
+# so it runs in the folder's real path with its inputs in in/
+EQCHECK_RUN = eqcheck --config job.yaml
+
+eqcheck: $(B)/placed.v $(EQCHECK)/synth/synth.v
+	@echo "== eqcheck"
+	@start=$$(date +%s.%N); \
+	$(REFERENCE_RUN) > $(EQCHECK)/reference.log 2>&1 || { tail -20 $(EQCHECK)/reference.log; exit 1; }; \
+	$(NETLIST_COPY) $(B)/placed.v > $(EQCHECK)/in/net.v; \
+	if grep -qE '^ output .*\b($(scan_pattern))\b' $(EQCHECK)/in/net.v; then \
+	    echo "eqcheck: the netlist copy still has the scan outputs"; \
+	    exit 1; \
+	fi; \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK)/in/ref.findings; then \
+	    golden_x=dont_care; \
+	fi; \
+	echo "$$eqcheck_job" | sed "s/GOLDEN_X/$$golden_x/" > $(EQCHECK)/job.yaml; \
+	cd "$$(cd $(EQCHECK) && pwd -P)"; \
+	status=0; \
+	$(EQCHECK_RUN) > run.log 2>&1 || status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	verdict=$$(grep -o 'Verdict: .*' run.log | tail -1 | cut -c1-500 || true); \
+	echo "$${verdict:-no verdict in $(EQCHECK)/run.log}"; \
+	if [ $$status -ne 0 ]; then \
+	    echo "eqcheck: FAIL, exit $$status, $$seconds s"; \
+	    exit 1; \
+	fi; \
+	echo "eqcheck: pass, $$seconds s"
+
+clean: clean-verify
+
+clean-verify:
+	@test -n "$(BUILD)" -a "$(B)" != "/"
+	rm -rf $(VERIFY) $(EQCHECK) $(B)/placed.v
