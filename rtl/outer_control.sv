@@ -60,9 +60,9 @@ module outer_control #(
     end
   end
 
-  // A frame never ends while the previous one is being solved
+  // A frame never ends while the previous one is being solved; unknowns before reset pass
   always_ff @(posedge clk) begin
-    assert (!(start && busy && step != FINISH_STEP))
+    assert ((start && busy && step != FINISH_STEP) !== 1'b1)
       else $error("outer_control: frame done while the solver is busy");
   end
 

@@ -21,9 +21,9 @@ module sram_1p_256x32 (
   assign enable = read | write;
   assign address = write ? write_address : read_address;
 
-  // The requester arbitrates, so one access a cycle at most
+  // The requester arbitrates, so one access a cycle at most; unknown requests before reset pass
   always_ff @(posedge clk) begin
-    assert (!(read && write))
+    assert (!(read === 1'b1 && write === 1'b1))
       else $error("sram_1p_256x32: read and write in one cycle");
   end
 

@@ -1,0 +1,62 @@
+// Row output stage
+module row_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        drain_start,
+  output logic        drain_read,
+  output logic [7:0]  drain_address,
+  input  logic [63:0] drain_data,
+  input  logic [15:0] page_status,
+
+  output logic        out_valid,
+  output logic        out_first,
+  output logic [63:0] out_data,
+  output logic [15:0] out_status
+);
+
+  logic [1:0] read_valid;
+  logic [1:0] read_first;
+
+  // Read the drain buffer one row a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_read <= 1'b0;
+      drain_address <= '0;
+    end else if (drain_start) begin
+      drain_read <= 1'b1;
+      drain_address <= '0;
+    end else if (drain_read) begin
+      drain_read <= (drain_address != 8'd255);
+      drain_address <= drain_address + 8'd1;
+    end
+  end
+
+  // Follow each read to its data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_first <= '0;
+    end else begin
+      read_valid <= {read_valid[0], drain_read};
+      read_first <= {read_first[0], drain_read & (drain_address == '0)};
+    end
+  end
+
+  // Output registers, zero between rows.
+  // Data and status are reset too, so that they fall with out_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_data <= '0;
+      out_status <= '0;
+    end else begin
+      out_valid <= read_valid[1];
+      out_first <= read_first[1];
+      out_data <= read_valid[1] ? drain_data : '0;
+      out_status <= read_valid[1] ? page_status : '0;
+    end
+  end
+
+endmodule
