@@ -2,7 +2,7 @@
 package thornbill_pkg;
 
   // Chien positions a cycle
-  localparam int CHIEN_POSITIONS = 32;
+  localparam int CHIEN_POSITIONS = 64;
   localparam int CHIEN_CYCLES = 64 / CHIEN_POSITIONS;
 
   // Page geometry
