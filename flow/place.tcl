@@ -18,6 +18,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# Size and buffer the setup paths that placement left long, with the functional case analysis in force
+repair_timing -setup -setup_margin 0.05
+
 detailed_placement
 check_placement -verbose
 
