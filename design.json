@@ -62,13 +62,18 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/peak.hex",
+      "tests/cases/random.hex",
+      "tests/cases/uncorrectable.hex",
+      "tests/cases/five_error_row.hex",
+      "tests/cases/special.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=uncorrectable",
       "+test=special",
       "+test=framing",

@@ -72,7 +72,7 @@ Plan review
      - rst_n also reaches the pclk domain; the edge detectors follow their
        synchronizers during either reset and two pclk cycles after; results
        in flight are dropped; minimum reset lengths of 16 clk and 4 pclk.
-     - test=reset_apb, test=reset_core, test=reset_both.
+     - test=apb_reset, test=core_reset, test=both_resets.
    * - 7
      - The accumulated coset leaders were never cleared, so page k's leaders
        offset page k + 1's level-2 syndromes, and the first page after reset
@@ -140,7 +140,7 @@ Second review
      - The held data has no reset; rst_n reaches the pclk domain through a
        two-flop synchronizer that blanks the detector, and the toggle takes
        three flops, so blanking arrives first.
-     - test=reset_core (rst_n asserted in each cycle of a window around the
+     - test=core_reset (rst_n asserted in each cycle of a window around the
        result crossing).
    * - 13
      - In scan capture (test_mode 1, scan_en 0) the clock mux runs the APB

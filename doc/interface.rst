@@ -73,7 +73,10 @@ follows a broken one at once is accepted, and its decode starts on time.
 
 The enable bit takes effect only between pages: a page in progress when
 software clears it completes and leaves normally, and a page is accepted only
-once the new value has passed the synchronizer.
+once the new value has passed the synchronizer. Outside a page, in_ready rises
+within 8 clk cycles once ENABLE is set, rst_n has been released and the page
+period has passed, and falls within 6 clk cycles of ENABLE being cleared. After
+rst_n there is no earlier complete page, so the page period starts afresh.
 
 Row output
 ----------
@@ -94,7 +97,7 @@ Bits      out_status
 ========  ======================================================================
 
 A page marked uncorrectable leaves with the rows that passed level 4 corrected
-and the others as received, minus nothing. Whether the decoder can decide a
+and the others as received. Whether the decoder can decide a
 pattern beyond its capacity is given in the Thornbill-ECC specification,
 section Decoding.
 

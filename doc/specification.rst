@@ -460,8 +460,11 @@ later release, each edge detector follows its synchronizer, so no event is made
 up when a toggle returns to zero in reset. Because the rst_n copy in the pclk
 domain takes two flops and the toggle three, the blanking always arrives before
 a toggle that the core reset has cleared. The held data has no reset, so a load
-that coincides with a core reset takes a whole result or none. A result in
-flight at a reset is dropped. The interrupt is driven from a pclk register.
+that coincides with a core reset takes a whole result or none. A page whose
+decode has not ended when rst_n asserts is lost with its result. A result whose
+toggle has already flipped is counted once, whole, or dropped if the blanking
+reaches the edge detector first; it is never counted twice, and a toggle that
+the reset returns to zero makes no event. The interrupt is driven from a pclk register.
 Every crossing is bounded by set_max_delay of at most 7.5 ns.
 
 Test

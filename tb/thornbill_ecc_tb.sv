@@ -1,0 +1,1753 @@
+// Thornbill-ECC top-level testbench
+module thornbill_ecc_tb;
+
+  import thornbill_pkg::CHIEN_POSITIONS;
+  import thornbill_pkg::PAGE_PERIOD;
+  import thornbill_pkg::DECODE_CYCLES;
+  import thornbill_reference_pkg::*;
+  import thornbill_stimulus_pkg::*;
+
+  // Schedule figures
+  localparam int LATENCY_MIN = PAGE_ROWS + DECODE_CYCLES;
+  localparam int TAIL_MAX = (CHIEN_POSITIONS == 16) ? 74 : (CHIEN_POSITIONS == 32) ? 72 : 76;
+  localparam int LATENCY_MAX = LATENCY_MIN + TAIL_MAX;
+  localparam int RESULT_EARLIEST = PAGE_ROWS - 1 + DECODE_CYCLES;
+  localparam int SETTLE_CYCLES = 64;
+
+  // Register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] PAGE_STATUS = 12'h008;
+  localparam logic [11:0] PAGE_COUNT = 12'h00C;
+  localparam logic [11:0] UNCORR_COUNT = 12'h010;
+  localparam logic [11:0] FRAMING_COUNT = 12'h014;
+  localparam logic [11:0] LEVEL1_COUNT = 12'h018;
+  localparam logic [11:0] LEVEL2_COUNT = 12'h01C;
+  localparam logic [11:0] LEVEL3_COUNT = 12'h020;
+  localparam logic [11:0] LEVEL4_COUNT = 12'h024;
+  localparam logic [11:0] CLEAR = 12'h028;
+  localparam logic [11:0] FAILED_ROWS = 12'h02C;
+
+  localparam logic [3:0] ENABLE = 4'b0001;
+  localparam logic [3:0] IRQ_PAGE = 4'b0010;
+  localparam logic [3:0] IRQ_UNCORRECTABLE = 4'b0100;
+  localparam logic [3:0] IRQ_FRAMING = 4'b1000;
+  localparam logic [2:0] PAGE_DONE = 3'b001;
+  localparam logic [2:0] UNCORRECTABLE = 3'b010;
+  localparam logic [2:0] FRAMING_ERROR = 3'b100;
+
+  // Counter slots in the register model
+  localparam int PAGES = 0;
+  localparam int UNCORRECTABLE_PAGES = 1;
+  localparam int FRAMING_ERRORS = 2;
+  localparam int LEVEL1 = 3;
+  localparam int LEVEL2 = 4;
+  localparam int LEVEL3 = 5;
+  localparam int LEVEL4 = 6;
+
+  // Offset pclk so that none of its edges meets an edge of clk
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real PCLK_PHASE = 3.3;
+
+  // Clocks
+  real clk_period = 7.5;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  int cycle = 0;
+  int pcycle = 0;
+  real clk_origin = 0.0;
+
+  // Ports
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_first = 1'b0;
+  logic [63:0] in_data = '0;
+  logic        in_ready;
+  logic        out_valid;
+  logic        out_first;
+  logic [63:0] out_data;
+  logic [15:0] out_status;
+  logic        presetn = 1'b0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  thornbill_ecc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_first(in_first),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .out_valid(out_valid),
+    .out_first(out_first),
+    .out_data(out_data),
+    .out_status(out_status),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int seed = 1;
+  int failures = 0;
+  logic core_checks = 1'b0;
+  logic apb_checks = 1'b0;
+  page_source source;
+
+  // Input model
+  logic transferred = 1'b0;
+  logic page_open = 1'b0;
+  int page_rows = 0;
+  page_item filling;
+  int last_complete_t0 = -1;
+  int release_cycle = 0;
+  int reset_cycle = -1;
+  int last_framing_cycle = -1000;
+  int framing_seen = 0;
+  int pages_accepted = 0;
+  logic enable_now = 1'b0;
+  page_item offered;
+  int enable_rise_cycle = 0;
+  int enable_fall_cycle = 0;
+
+  // Output model
+  page_item out_queue [$];
+  int latency = -1;
+  int pages_out = 0;
+  int page_starts [$];
+
+  // Register model
+  logic [3:0]  model_ctrl = '0;
+  logic [2:0]  model_status = '0;
+  logic [31:0] model_count [7];
+  logic [31:0] model_page_status = '0;
+  logic [31:0] model_failed_rows = '0;
+  logic [2:0]  clear_after_result = '0;
+  page_item result_queue [$];
+  page_item ambiguous_queue [$];
+  int framing_queue [$];
+  int apb_release_pcycle = 0;
+  int apb_access_cycles = 0;
+  real last_completion_time = 0.0;
+  real irq_rise_time = 0.0;
+  int irq_rises = 0;
+  logic irq_seen = 1'b0;
+  logic [2:0] snapshot_status = '0;
+  logic [3:0] snapshot_ctrl = '0;
+  logic snapshot_known = 1'b0;
+  logic presetn_before = 1'b0;
+
+  // Report a failed check
+  function automatic void fail(string message);
+    failures++;
+    $display("ERROR cycle %0d pclk %0d: %s", cycle, pcycle, message);
+    if (failures >= 12) begin
+      $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic string page_label(page_item page);
+    return $sformatf("%s (page %0d, t0 %0d)", page.name, page.number, page.t0);
+  endfunction
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 7.5;
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle == 0) begin
+      clk_origin = $realtime;
+    end
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+  end
+
+  // Time of the clk edge that ends cycle k
+  function automatic real edge_time(int k);
+    return clk_origin + real'(k) * clk_period;
+  endfunction
+
+  // Register model updates
+
+  function automatic void model_clear_counters();
+    for (int k = 0; k < 7; k++) begin
+      model_count[k] = '0;
+    end
+  endfunction
+
+  function automatic logic result_certain(page_item page, int now);
+    return latency >= 0 && now >= page.t0 + latency + SETTLE_CYCLES;
+  endfunction
+
+  function automatic void apply_result(page_item page);
+    model_count[PAGES] += 1;
+    model_count[UNCORRECTABLE_PAGES] += 32'(page.figures.status[15]);
+    model_count[LEVEL1] += 32'(page.figures.status[5:0]);
+    model_count[LEVEL2] += 32'(page.figures.status[10:6]);
+    model_count[LEVEL3] += 32'(page.figures.status[14:11]);
+    model_count[LEVEL4] += 32'(page.figures.flipped);
+    model_page_status = {5'd0, page.figures.flipped, page.figures.status};
+    model_failed_rows = {23'd0, page.figures.failed_rows};
+    model_status = model_status | PAGE_DONE;
+    if (page.figures.status[15]) begin
+      model_status = model_status | UNCORRECTABLE;
+    end
+    model_status = model_status & ~clear_after_result;
+    clear_after_result = '0;
+  endfunction
+
+  // Apply the events that have surely reached the registers. A result is
+  // certain 64 cycles after its page starts to leave, and never earlier than
+  // its decode can end; between the two, register and irq checks wait.
+  function automatic void settle(int now);
+    while (result_queue.size() > 0 && result_certain(result_queue[0], now)) begin
+      apply_result(result_queue.pop_front());
+    end
+    while (framing_queue.size() > 0 && now - framing_queue[0] >= SETTLE_CYCLES) begin
+      void'(framing_queue.pop_front());
+      model_count[FRAMING_ERRORS] += 1;
+      model_status = model_status | FRAMING_ERROR;
+    end
+  endfunction
+
+  // An event may be on its way to the registers within the next margin cycles
+  function automatic logic unsettled(int now, int margin);
+    foreach (result_queue[k]) begin
+      if (now + margin >= result_queue[k].t0 + RESULT_EARLIEST && !result_certain(result_queue[k], now)) begin
+        return 1'b1;
+      end
+    end
+    return framing_queue.size() > 0 || ambiguous_queue.size() > 0;
+  endfunction
+
+  // Input monitor and model
+
+  // Allow six clk cycles for ENABLE to cross, and eight before in_ready must follow it
+  function automatic logic enable_seen_recently(int k);
+    return enable_now || k - enable_fall_cycle <= 6;
+  endfunction
+
+  function automatic logic period_elapsed(int k);
+    return last_complete_t0 < 0 || k - last_complete_t0 >= PAGE_PERIOD;
+  endfunction
+
+  function automatic void framing_event(int k, string reason);
+    if (k - last_framing_cycle >= 8) begin
+      framing_queue.push_back(k);
+    end
+    last_framing_cycle = k;
+    framing_seen++;
+    $display("cycle %0d: framing error (%s)", k, reason);
+  endfunction
+
+  function automatic void complete_page(int k);
+    page_item page;
+    page = filling;
+    page.predict();
+    if (page.case_mismatches() != 0) begin
+      fail($sformatf("reference decoder and case file disagree on %s", page_label(page)));
+    end
+    if (page.must_flag && !(page.figures.status[15] && page.expected[page.flag_row] == page.received[page.flag_row])) begin
+      fail($sformatf("reference decoder does not flag %s and keep row %0d as received", page_label(page),
+        page.flag_row));
+    end
+    last_complete_t0 = page.t0;
+    pages_accepted++;
+    page_starts.push_back(page.t0);
+    out_queue.push_back(page);
+    result_queue.push_back(page);
+    $display("cycle %0d: accepted %s, status %04h, flipped %0d, failed rows %0d", k, page_label(page),
+      page.figures.status, page.figures.flipped, page.figures.failed_rows);
+  endfunction
+
+  always @(posedge clk) begin
+    logic transfer;
+    int k;
+    k = cycle;
+    transfer = in_valid && in_ready;
+    transferred <= transfer;
+    if (core_checks) begin
+      if ($isunknown(in_ready)) begin
+        fail("in_ready is unknown");
+      end else if (!rst_n || k <= release_cycle + 2) begin
+        if (in_ready) begin
+          fail("in_ready is 1 during or just after the core reset");
+        end
+      end else if (page_open) begin
+        if (!in_ready) begin
+          fail($sformatf("in_ready fell inside %s at row %0d", page_label(filling), page_rows));
+        end
+      end else begin
+        if (in_ready && !(enable_seen_recently(k) && period_elapsed(k))) begin
+          fail($sformatf("in_ready is 1 outside a page with enable %0d, %0d cycles after the last complete page",
+            enable_now, k - last_complete_t0));
+        end
+        if (!in_ready && enable_now && k - enable_rise_cycle >= 8 && k - release_cycle >= 8 && period_elapsed(k)) begin
+          fail("in_ready is 0 although the block is enabled, out of reset and a page period has passed");
+        end
+      end
+    end
+
+    // Framing
+    if (rst_n && core_checks) begin
+      if (page_open && !transfer) begin
+        framing_event(k, "gap inside a page");
+        page_open = 1'b0;
+      end
+      if (transfer) begin
+        if (in_first) begin
+          if (page_open) begin
+            framing_event(k, $sformatf("in_first on row %0d", page_rows));
+          end
+          if (offered != null && offered.received[0] == in_data) begin
+            filling = offered;
+          end else begin
+            filling = new("unplanned page");
+          end
+          filling.t0 = k;
+          filling.received[0] = in_data;
+          page_rows = 1;
+          page_open = 1'b1;
+        end else if (page_open) begin
+          if (filling.received[page_rows] != in_data) begin
+            filling = copy_page(filling, page_rows);
+          end
+          filling.received[page_rows] = in_data;
+          page_rows++;
+          if (page_rows == PAGE_ROWS) begin
+            page_open = 1'b0;
+            complete_page(k);
+          end
+        end
+      end
+    end
+  end
+
+  // A page whose rows differ from the plan is checked against the reference alone
+  function automatic page_item copy_page(page_item page, int rows);
+    page_item copy;
+    copy = new("altered page");
+    copy.t0 = page.t0;
+    for (int row = 0; row < rows; row++) begin
+      copy.received[row] = page.received[row];
+    end
+    return copy;
+  endfunction
+
+  // Output monitor. Inputs change and outputs are sampled on the falling edge
+  // of each clock, so that no check races the design's own edge.
+
+  always @(negedge clk) begin
+    int m;
+    int index;
+    page_item page;
+    logic expect_valid;
+    logic expect_first;
+    logic [63:0] expect_data;
+    logic [15:0] expect_status;
+    m = cycle;
+    if (core_checks && m != reset_cycle) begin
+      expect_valid = 1'b0;
+      expect_first = 1'b0;
+      expect_data = '0;
+      expect_status = '0;
+      page = null;
+      index = 0;
+      if (out_queue.size() > 0) begin
+        page = out_queue[0];
+        if (latency < 0) begin
+          if (out_valid === 1'b1) begin
+            latency = m - page.t0;
+            $display("cycle %0d: first row of %s left after %0d cycles", m, page_label(page), latency);
+            $display("FIGURE latency_cycles %0d", latency);
+            if (latency < LATENCY_MIN || latency > LATENCY_MAX) begin
+              fail($sformatf("latency %0d is outside %0d to %0d", latency, LATENCY_MIN, LATENCY_MAX));
+            end
+          end else if (m - page.t0 > LATENCY_MAX) begin
+            fail($sformatf("%s has not left %0d cycles after its first row", page_label(page), m - page.t0));
+            latency = LATENCY_MAX;
+          end
+        end
+        if (latency >= 0) begin
+          index = m - latency - page.t0;
+          if (index >= 0 && index < PAGE_ROWS) begin
+            expect_valid = 1'b1;
+            expect_first = index == 0;
+            expect_data = page.expected[index];
+            expect_status = page.figures.status;
+          end
+        end
+      end
+      if ($isunknown({out_valid, out_first, out_data, out_status})) begin
+        fail("east port outputs are unknown");
+      end else if (out_valid != expect_valid || out_first != expect_first || out_data != expect_data
+          || out_status != expect_status) begin
+        fail($sformatf("east port: expected valid %0d first %0d data %h status %h, seen %0d %0d %h %h%s",
+          expect_valid, expect_first, expect_data, expect_status, out_valid, out_first, out_data, out_status,
+          page == null ? "" : $sformatf(" (%s row %0d)", page_label(page), index)));
+      end
+      if (page != null && expect_valid && index == PAGE_ROWS - 1) begin
+        void'(out_queue.pop_front());
+        pages_out++;
+        check_output_page(page);
+      end
+    end
+  end
+
+  // Check a correctable page against the code itself, apart from the reference
+  function automatic void check_output_page(page_item page);
+    int faults;
+    if (page.within_capacity && (page.figures.status[15] || page.expected != page.clean)) begin
+      fail($sformatf("reference decoder does not restore %s, which is within the correction capacity",
+        page_label(page)));
+    end
+    if (!page.figures.status[15]) begin
+      faults = reference_decoder::code_page_faults(page.expected);
+      if (faults != 0) begin
+        fail($sformatf("%s is marked correctable but leaves %0d code faults", page_label(page), faults));
+      end
+    end
+    $display("cycle %0d: %s left, status %04h", cycle, page_label(page), page.figures.status);
+  endfunction
+
+  // APB and interrupt monitors
+
+  function automatic logic address_error(logic write, logic [11:0] address);
+    if (address[1:0] != 2'b00 || address > FAILED_ROWS) begin
+      return 1'b1;
+    end
+    if (write) begin
+      return !(address == CTRL || address == STATUS || address == CLEAR);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] unused_bits(logic [11:0] address);
+    case (address)
+      CTRL: return 32'hFFFF_FFF0;
+      STATUS: return 32'hFFFF_FFF8;
+      PAGE_STATUS: return 32'hF800_0000;
+      FAILED_ROWS: return 32'hFFFF_FE00;
+      CLEAR: return 32'hFFFF_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  always @(posedge pclk) begin
+    int n;
+    n = pcycle;
+    if (apb_checks) begin
+      if ($isunknown({pready, irq})) begin
+        fail("pready or irq is unknown");
+      end else if (!presetn) begin
+        if (pready) begin
+          fail("pready is 1 while presetn is asserted");
+        end
+        apb_access_cycles = 0;
+      end else if (psel && penable) begin
+        apb_access_cycles++;
+        if (pready) begin
+          if (apb_access_cycles != 2 && n - apb_release_pcycle > 8) begin
+            fail($sformatf("transfer completed after %0d access cycles", apb_access_cycles));
+          end
+          if ($isunknown(pslverr) || pslverr != address_error(pwrite, paddr)) begin
+            fail($sformatf("pslverr %b for %s of %03h", pslverr, pwrite ? "write" : "read", paddr));
+          end
+          if (!pwrite) begin
+            if ($isunknown(prdata)) begin
+              fail($sformatf("prdata unknown for %03h", paddr));
+            end else if (address_error(1'b0, paddr) && prdata != '0) begin
+              fail($sformatf("failed read of %03h returned %h", paddr, prdata));
+            end else if ((prdata & unused_bits(paddr)) != '0) begin
+              fail($sformatf("unused bits of %03h read as %h", paddr, prdata));
+            end
+          end
+          apb_access_cycles = 0;
+        end else if (apb_access_cycles >= 2 && n - apb_release_pcycle > 8) begin
+          fail("pready did not rise in the second access cycle");
+        end else if (apb_access_cycles > 12) begin
+          fail("APB transfer does not complete");
+        end
+      end else begin
+        if (pready) begin
+          fail("pready is 1 outside the second access cycle");
+        end
+        apb_access_cycles = 0;
+      end
+    end
+  end
+
+  // Interrupt follows STATUS and CTRL one pclk cycle later
+  always @(negedge pclk) begin
+    logic expected;
+    settle(cycle);
+    if (apb_checks) begin
+      if (!presetn) begin
+        if (irq !== 1'b0 && !presetn_before) begin
+          fail("irq is not 0 while presetn is asserted");
+        end
+      end else if (pcycle - apb_release_pcycle > 1) begin
+        expected = |(snapshot_status & snapshot_ctrl[3:1]);
+        if (snapshot_known && irq !== expected) begin
+          fail($sformatf("irq %b, expected %b from STATUS %03b and CTRL %04b", irq, expected, snapshot_status,
+            snapshot_ctrl));
+        end
+        if (snapshot_ctrl[3:1] == 3'b000 && irq !== 1'b0) begin
+          fail("irq is 1 with every interrupt enable clear");
+        end
+      end
+      if (irq === 1'b1 && !irq_seen) begin
+        irq_rise_time = $realtime - PCLK_PERIOD / 2.0;
+        irq_rises++;
+      end
+      irq_seen = irq === 1'b1;
+    end
+    presetn_before = presetn;
+    snapshot_status = model_status;
+    snapshot_ctrl = model_ctrl;
+    snapshot_known = !unsettled(cycle, 8) && presetn && pcycle - apb_release_pcycle > 8;
+  end
+
+  // APB transfers
+
+  // APB transfers, served by one process so that each call stays small
+  logic        apb_start_now = 1'b0;
+  logic        apb_request = 1'b0;
+  logic        apb_request_now = 1'b0;
+  logic        apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  logic [31:0] apb_reply_data = '0;
+  logic        apb_reply_error = 1'b0;
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    while (apb_request) begin
+      @(negedge pclk);
+    end
+    apb_request_now = apb_start_now;
+    apb_start_now = 1'b0;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request = 1'b1;
+    wait (apb_request == 1'b0);
+    read_data = apb_reply_data;
+    error = apb_reply_error;
+  endtask
+
+  initial begin
+    forever begin
+      wait (apb_request == 1'b1);
+      if (!apb_request_now) begin
+        @(negedge pclk);
+      end
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= apb_request_write;
+      paddr <= apb_request_address;
+      pwdata <= apb_request_write ? apb_request_data : 32'h0;
+      @(negedge pclk);
+      penable <= 1'b1;
+      do begin
+        @(posedge pclk);
+      end while (pready !== 1'b1);
+      apb_reply_data = prdata;
+      apb_reply_error = pslverr;
+      last_completion_time = $realtime;
+      if (apb_request_write && !address_error(1'b1, apb_request_address)) begin
+        settle(cycle);
+        case (apb_request_address)
+          CTRL: begin
+            if (apb_request_data[0] && !model_ctrl[0]) begin
+              enable_rise_cycle = cycle;
+            end
+            if (!apb_request_data[0] && model_ctrl[0]) begin
+              enable_fall_cycle = cycle;
+            end
+            model_ctrl = apb_request_data[3:0];
+            enable_now = apb_request_data[0];
+          end
+          STATUS: model_status = model_status & ~apb_request_data[2:0];
+          CLEAR: begin
+            if (apb_request_data[0]) begin
+              model_clear_counters();
+            end
+          end
+          default: ;
+        endcase
+      end
+      @(negedge pclk);
+      psel <= 1'b0;
+      penable <= 1'b0;
+      pwrite <= 1'b0;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_transfer(1'b1, address, data, ignored, error);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string where);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %03h reads %h, expected %h", where, address, data, expected));
+    end
+  endtask
+
+  // Read every register once nothing is on its way, and compare with the model
+  logic check_request = 1'b0;
+  string check_where = "";
+
+  task automatic check_registers(input string where);
+    while (check_request) begin
+      @(negedge clk);
+    end
+    check_where = where;
+    check_request = 1'b1;
+    wait (check_request == 1'b0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (check_request == 1'b1);
+      begin
+        logic [31:0] count;
+        page_item page;
+        while (1) begin
+          settle(cycle);
+          if (!unsettled(cycle, 200) || (ambiguous_queue.size() > 0 && result_queue.size() == 0
+              && framing_queue.size() == 0)) begin
+            break;
+          end
+          @(negedge clk);
+        end
+
+        // Resolve results that a reset may have cut off
+        if (ambiguous_queue.size() > 0) begin
+          apb_read(PAGE_COUNT, count);
+          if (count - model_count[PAGES] > 32'(ambiguous_queue.size())) begin
+            fail($sformatf("%s: PAGE_COUNT %0d after %0d results in doubt, model %0d", check_where, count,
+              ambiguous_queue.size(), model_count[PAGES]));
+          end
+          while (ambiguous_queue.size() > 0) begin
+            page = ambiguous_queue.pop_front();
+            if (count != model_count[PAGES]) begin
+              $display("cycle %0d: result of %s was counted", cycle, page_label(page));
+              apply_result(page);
+            end else begin
+              $display("cycle %0d: result of %s was dropped", cycle, page_label(page));
+            end
+          end
+        end
+
+        expect_register(PAGE_COUNT, model_count[PAGES], check_where);
+        expect_register(UNCORR_COUNT, model_count[UNCORRECTABLE_PAGES], check_where);
+        expect_register(FRAMING_COUNT, model_count[FRAMING_ERRORS], check_where);
+        expect_register(LEVEL1_COUNT, model_count[LEVEL1], check_where);
+        expect_register(LEVEL2_COUNT, model_count[LEVEL2], check_where);
+        expect_register(LEVEL3_COUNT, model_count[LEVEL3], check_where);
+        expect_register(LEVEL4_COUNT, model_count[LEVEL4], check_where);
+        expect_register(PAGE_STATUS, model_page_status, check_where);
+        expect_register(FAILED_ROWS, model_failed_rows, check_where);
+        expect_register(STATUS, {29'd0, model_status}, check_where);
+        expect_register(CTRL, {28'd0, model_ctrl}, check_where);
+        $display("cycle %0d: registers match after %s (pages %0d, framing errors %0d)", cycle, check_where,
+          model_count[PAGES], model_count[FRAMING_ERRORS]);
+      end
+      check_request = 1'b0;
+    end
+  end
+
+  // Resets
+
+  // Drop what the core loses at a core reset
+  function automatic void core_reset_model();
+    page_item kept [$];
+    settle(cycle);
+    reset_cycle = cycle;
+    page_open = 1'b0;
+    last_complete_t0 = -1;
+    out_queue.delete();
+    foreach (result_queue[k]) begin
+      if (cycle >= result_queue[k].t0 + RESULT_EARLIEST - 2) begin
+        ambiguous_queue.push_back(result_queue[k]);
+      end else begin
+        $display("cycle %0d: %s lost in the core reset", cycle, page_label(result_queue[k]));
+      end
+    end
+    result_queue.delete();
+    if (framing_queue.size() > 0) begin
+      fail("bench: core reset with a framing event in flight");
+    end
+  endfunction
+
+  task automatic core_reset(input int length, input logic now = 1'b0);
+    if (!now) begin
+      @(negedge clk);
+    end
+    rst_n <= 1'b0;
+    core_reset_model();
+    $display("cycle %0d: rst_n asserted for %0d cycles", cycle, length);
+    repeat (length) begin
+      @(negedge clk);
+    end
+    rst_n <= 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  function automatic void apb_reset_model();
+    settle(cycle);
+    foreach (result_queue[k]) begin
+      if (cycle + 40 >= result_queue[k].t0 + RESULT_EARLIEST) begin
+        fail("bench: APB reset close to a page result");
+      end
+    end
+    model_ctrl = '0;
+    model_status = '0;
+    model_clear_counters();
+    model_page_status = '0;
+    model_failed_rows = '0;
+    if (enable_now) begin
+      enable_fall_cycle = cycle;
+    end
+    enable_now = 1'b0;
+  endfunction
+
+  // Hold presetn for a number of pclk cycles; the caller may start a transfer at release
+  task automatic apb_reset(input int length);
+    @(negedge pclk);
+    presetn <= 1'b0;
+    apb_reset_model();
+    $display("cycle %0d: presetn asserted for %0d pclk cycles", cycle, length);
+    repeat (length) begin
+      @(negedge pclk);
+    end
+    presetn <= 1'b1;
+    apb_release_pcycle = pcycle;
+  endtask
+
+  // Both resets from the start state
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model_clear_counters();
+    repeat (2) begin
+      @(negedge clk);
+    end
+    core_checks = 1'b1;
+    repeat (2) begin
+      @(negedge pclk);
+    end
+    apb_checks = 1'b1;
+    repeat (16) begin
+      @(negedge clk);
+    end
+    rst_n <= 1'b1;
+    release_cycle = cycle;
+    @(negedge pclk);
+    presetn <= 1'b1;
+    apb_release_pcycle = pcycle;
+    repeat (4) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // Row source
+
+  // Offer one row until it transfers
+  task automatic offer_row(input logic [63:0] data, input logic first);
+    in_valid <= 1'b1;
+    in_first <= first;
+    in_data <= data;
+    do begin
+      @(negedge clk);
+    end while (!transferred);
+  endtask
+
+  task automatic idle_source();
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+    in_data <= '0;
+  endtask
+
+  // Send rows first to last of a page, row 0 with in_first
+  task automatic send_rows(input page_item page, input int first, input int last);
+    offered = page;
+    for (int row = first; row <= last; row++) begin
+      offer_row(page.received[row], row == 0);
+    end
+  endtask
+
+  task automatic send_page(input page_item page, input logic now = 1'b0);
+    if (!now) begin
+      @(negedge clk);
+    end
+    send_rows(page, 0, PAGE_ROWS - 1);
+    idle_source();
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Send a page with its row 0 offered exactly at a cycle
+  task automatic send_page_at(input page_item page, input int start);
+    while (cycle < start) begin
+      @(negedge clk);
+    end
+    if (cycle != start || !in_ready) begin
+      fail($sformatf("bench: cannot start %s at cycle %0d", page_label(page), start));
+    end
+    send_rows(page, 0, PAGE_ROWS - 1);
+    idle_source();
+  endtask
+
+  // Wait until every accepted page has left
+  task automatic wait_pages_out();
+    while (out_queue.size() > 0 || page_open) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Pages
+
+  int page_number = 0;
+
+  function automatic page_item new_page(string name);
+    page_item page;
+    page = new(name);
+    page.number = page_number;
+    page_number++;
+    return page;
+  endfunction
+
+  function automatic page_item clean_page();
+    page_item page;
+    page = new_page("clean page");
+    source.code_page(page);
+    page.within_capacity = 1'b1;
+    return page;
+  endfunction
+
+  function automatic page_item peak_page();
+    page_item page;
+    page = new_page("peak page");
+    source.code_page(page);
+    for (int frame = 0; frame < 4; frame++) begin
+      source.peak_frame(page, frame);
+    end
+    page.within_capacity = 1'b1;
+    return page;
+  endfunction
+
+  function automatic page_item random_page();
+    page_item page;
+    page = new_page("random correctable page");
+    source.code_page(page);
+    for (int frame = 0; frame < 4; frame++) begin
+      source.correctable_frame(page, frame);
+    end
+    page.within_capacity = 1'b1;
+    return page;
+  endfunction
+
+  // Pages of a case file: received rows, expected rows, then the figures word
+  logic [63:0] case_words [0:4104];
+
+  task automatic load_cases(input string file, ref page_item pages [$]);
+    int count;
+    int base;
+    page_item page;
+    for (int k = 0; k <= 4104; k++) begin
+      case_words[k] = '0;
+    end
+    $readmemh(file, case_words);
+    count = int'(case_words[0]);
+    if (count < 1 || count > 8) begin
+      fail($sformatf("case file %s holds %0d pages", file, count));
+      count = 0;
+    end
+    for (int p = 0; p < count; p++) begin
+      base = 1 + p * (2 * PAGE_ROWS + 1);
+      page = new_page($sformatf("%s page %0d", file, p));
+      for (int row = 0; row < PAGE_ROWS; row++) begin
+        page.received[row] = case_words[base + row];
+        page.case_rows[row] = case_words[base + PAGE_ROWS + row];
+      end
+      page.case_figures.status = case_words[base + 2 * PAGE_ROWS][15:0];
+      page.case_figures.flipped = case_words[base + 2 * PAGE_ROWS][26:16];
+      page.case_figures.failed_rows = case_words[base + 2 * PAGE_ROWS][35:27];
+      page.has_case = 1'b1;
+      pages.push_back(page);
+    end
+    $display("loaded %0d pages from %s", count, file);
+  endtask
+
+  // Tests
+
+  page_item plan [$];
+  int framing_spacing [4] = '{2, 7, 8, 30};
+
+  // Send the planned pages, each after a number of idle cycles
+  task automatic send_plan(input int gap_max, input logic now = 1'b0);
+    foreach (plan[k]) begin
+      if (gap_max > 0) begin
+        wait_cycles(source.below(gap_max + 1));
+      end
+      send_page(plan[k], now && k == 0);
+    end
+  endtask
+
+  // Send the plan and check the registers after every page
+  task automatic run_plan(input int gap_max, input logic clear_status, input logic now = 1'b0);
+    int expected_out;
+    int done;
+    expected_out = pages_out + plan.size();
+    fork
+      send_plan(gap_max, now);
+    join_none
+    while (pages_out < expected_out) begin
+      done = pages_out;
+      wait (pages_out > done);
+      check_registers($sformatf("page %0d left", pages_out));
+      if (clear_status) begin
+        apb_write(STATUS, 32'h7);
+      end
+    end
+    plan.delete();
+  endtask
+
+  task automatic take_cases(input string file, input int first, input int count);
+    page_item pages [$];
+    load_cases(file, pages);
+    for (int k = first; k < first + count && k < pages.size(); k++) begin
+      plan.push_back(pages[k]);
+    end
+  endtask
+
+  // Sustained stream of peak pages at the maximum page rate
+  task automatic test_workload();
+    int spacing;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    take_cases("tests/cases/peak.hex", 0, 3);
+    plan.push_back(peak_page());
+    plan.push_back(peak_page());
+    run_plan(0, 1'b1);
+    spacing = 0;
+    for (int k = 1; k < page_starts.size(); k++) begin
+      if (k == 1) begin
+        spacing = page_starts[1] - page_starts[0];
+      end
+      if (page_starts[k] - page_starts[k - 1] != PAGE_PERIOD) begin
+        fail($sformatf("page %0d started %0d cycles after the one before, not %0d", k,
+          page_starts[k] - page_starts[k - 1], PAGE_PERIOD));
+      end
+    end
+    $display("FIGURE page_cycles %0d", spacing);
+  endtask
+
+  // Random correctable patterns with idle time between pages
+  task automatic test_random();
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    take_cases("tests/cases/random.hex", (seed % 2 == 1) ? 0 : 4, 4);
+    for (int k = 0; k < 3; k++) begin
+      plan.push_back(random_page());
+    end
+    plan.push_back(clean_page());
+    run_plan(400, seed % 2 == 0);
+  endtask
+
+  // Five errors at bits 0, 23, 29, 42 and 53 of one row
+  function automatic page_item five_error_page(int row);
+    page_item page;
+    page = new_page($sformatf("five errors in row %0d", row));
+    source.code_page(page);
+    page.flip(row, 0);
+    page.flip(row, 23);
+    page.flip(row, 29);
+    page.flip(row, 42);
+    page.flip(row, 53);
+    page.must_flag = 1'b1;
+    page.flag_row = row;
+    return page;
+  endfunction
+
+  // Uncorrectable pages, each followed at once by a page that must be unharmed
+  task automatic test_uncorrectable();
+    page_item page;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    plan.push_back(five_error_page(77));
+    plan.push_back(clean_page());
+    take_cases("tests/cases/five_error_row.hex", 2, 2);
+    take_cases("tests/cases/uncorrectable.hex", 0, 8);
+
+    // Nine rows with two errors in one frame, and a row with six
+    page = new_page("nine wrong level-1 symbols in frame 2");
+    source.code_page(page);
+    source.weighted_frame(page, 2, 0, 0, 9, 10);
+    plan.push_back(page);
+    page = new_page("six errors in row 200");
+    source.code_page(page);
+    source.random_errors(page, 200, 6);
+    plan.push_back(page);
+    plan.push_back(random_page());
+    run_plan(0, 1'b1);
+  endtask
+
+  // Bit 0, bit 63 and row 63 cases on top of the model's named cases
+  task automatic test_special();
+    page_item page;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    take_cases("tests/cases/special.hex", 0, 8);
+
+    // All-ones rows: bit 0 in every row of frame 0, bit 63 in frame 1, both in eight rows of frame 2
+    page = new_page("all-ones page with bit 0 and bit 63 errors");
+    source.constant_page(page, '1);
+    for (int r = 0; r < 64; r++) begin
+      page.flip(r, 0);
+      page.flip(64 + r, 63);
+    end
+    for (int r = 0; r < 8; r++) begin
+      page.flip(128 + 8 * r + 7, 0);
+      page.flip(128 + 8 * r + 7, 63);
+    end
+
+    // Two errors in row 63 of frame 3 and nothing else there
+    page.flip(255, 62);
+    page.flip(255, 63);
+    page.within_capacity = 1'b1;
+    plan.push_back(page);
+
+    // Chien boundaries
+    page = new_page("single errors at bits 31, 32 and 62");
+    source.code_page(page);
+    for (int r = 0; r < PAGE_ROWS; r += 3) begin
+      page.flip(r, (r % 9 == 0) ? 31 : (r % 9 == 3) ? 32 : 62);
+    end
+    page.within_capacity = 1'b1;
+    plan.push_back(page);
+    page = new_page("zero page");
+    source.constant_page(page, '0);
+    page.within_capacity = 1'b1;
+    plan.push_back(page);
+    run_plan(0, 1'b1);
+  endtask
+
+  // Framing errors, core reset in mid-page, and the pages after them
+  task automatic test_framing();
+    page_item page;
+    page_item next;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_FRAMING});
+
+    // Stray rows outside a page are taken and dropped
+    page = clean_page();
+    @(negedge clk);
+    for (int row = 5; row < 10; row++) begin
+      offer_row(page.received[row], 1'b0);
+    end
+    idle_source();
+    plan.push_back(clean_page());
+    run_plan(0, 1'b0);
+
+    // Core reset at row 100 while the source holds row 100
+    page = clean_page();
+    page.name = "page cut by a core reset at row 100";
+    @(negedge clk);
+    send_rows(page, 0, 99);
+    in_valid <= 1'b1;
+    in_first <= 1'b0;
+    in_data <= page.received[100];
+    core_reset(16, 1'b1);
+    offer_row(page.received[100], 1'b0);
+    send_rows(page, 101, PAGE_ROWS - 1);
+    plan.push_back(clean_page());
+    run_plan(0, 1'b0, 1'b1);
+    check_registers("core reset at row 100");
+
+    // Gap at row 50, the rest of the page without in_first, then a page at once
+    page = clean_page();
+    page.name = "page with a gap at row 50";
+    @(negedge clk);
+    send_rows(page, 0, 49);
+    idle_source();
+    @(negedge clk);
+    send_rows(page, 50, PAGE_ROWS - 1);
+    plan.push_back(clean_page());
+    run_plan(0, 1'b0, 1'b1);
+
+    // Page cut after 100 rows by a gap, and a good page in the next cycle
+    page = clean_page();
+    page.name = "page cut after 100 rows";
+    @(negedge clk);
+    send_rows(page, 0, 99);
+    idle_source();
+    @(negedge clk);
+    plan.push_back(random_page());
+    run_plan(0, 1'b0, 1'b1);
+
+    // in_first on row 7
+    page = clean_page();
+    page.name = "page broken by in_first on row 7";
+    @(negedge clk);
+    send_rows(page, 0, 6);
+    plan.push_back(random_page());
+    run_plan(0, 1'b0, 1'b1);
+
+    // in_first on row 255
+    page = clean_page();
+    page.name = "page broken by in_first on row 255";
+    @(negedge clk);
+    send_rows(page, 0, 254);
+    next = clean_page();
+    plan.push_back(next);
+    run_plan(0, 1'b0, 1'b1);
+
+    // Gap on row 255
+    page = clean_page();
+    page.name = "page with a gap on row 255";
+    @(negedge clk);
+    send_rows(page, 0, 254);
+    idle_source();
+    wait_cycles(4);
+    check_registers("framing errors");
+
+    // Framing errors 2, 7, 8 and 30 cycles apart
+    foreach (framing_spacing[k]) begin
+      page = clean_page();
+      @(negedge clk);
+      send_rows(page, 0, 0);
+      idle_source();
+      wait_cycles(framing_spacing[k] - 1);
+      send_rows(page, 0, 0);
+      idle_source();
+      wait_cycles(40);
+    end
+    check_registers("framing errors close together");
+    plan.push_back(clean_page());
+    plan.push_back(peak_page());
+    run_plan(0, 1'b0);
+  endtask
+
+  // Enable cleared and set in mid-page
+  task automatic test_enable();
+    page_item first;
+    page_item second;
+    page_item page;
+    int accepted;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+
+    // Clear in mid-page: the page completes, the next one waits
+    first = random_page();
+    second = random_page();
+    fork
+      begin
+        send_page(first);
+        send_page(second);
+      end
+    join_none
+    while (!(page_open && page_rows >= 128)) begin
+      @(negedge clk);
+    end
+    apb_write(CTRL, {28'd0, IRQ_PAGE});
+    $display("cycle %0d: ENABLE cleared at row %0d", cycle, page_rows);
+    while (!(first.t0 != 0 && cycle >= first.t0 + PAGE_PERIOD + 300)) begin
+      @(negedge clk);
+    end
+    if (pages_accepted != 1) begin
+      fail("a page was accepted with ENABLE clear");
+    end
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+
+    // Clear and set again in mid-page
+    while (!(page_open && page_rows >= 40)) begin
+      @(negedge clk);
+    end
+    apb_write(CTRL, {28'd0, IRQ_PAGE});
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    wait_pages_out();
+    check_registers("ENABLE cleared in mid-page");
+
+    // Core reset in mid-page with ENABLE clear, then ENABLE set while the rest of the page arrives
+    page = clean_page();
+    page.name = "page cut by a core reset at row 80";
+    @(negedge clk);
+    send_rows(page, 0, 79);
+    in_valid <= 1'b1;
+    in_first <= 1'b0;
+    in_data <= page.received[80];
+    fork
+      core_reset(16, 1'b1);
+      apb_write(CTRL, {28'd0, IRQ_PAGE});
+    join
+    fork
+      begin
+        offer_row(page.received[80], 1'b0);
+        send_rows(page, 81, PAGE_ROWS - 1);
+        idle_source();
+      end
+    join_none
+    wait_cycles(120);
+    if (transferred || in_ready) begin
+      fail("rows are taken with ENABLE clear");
+    end
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    accepted = pages_accepted;
+    while (!(in_valid == 1'b0)) begin
+      @(negedge clk);
+    end
+    if (pages_accepted != accepted) begin
+      fail("rows without in_first formed a page");
+    end
+    plan.push_back(peak_page());
+    plan.push_back(clean_page());
+    run_plan(0, 1'b1);
+  endtask
+
+  // Core reset alone in mid-traffic and across a page result
+  task automatic test_core_reset();
+    page_item page;
+    page_item next;
+    int result_delay;
+    int counted;
+    int first_outcome;
+    int last_outcome;
+    int window_first;
+    int window_last;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+
+    // Measure when a page result raises irq
+    page = peak_page();
+    plan.push_back(page);
+    fork
+      send_plan(0);
+    join_none
+    while (!(irq_rises > 0)) begin
+      @(negedge clk);
+    end
+    result_delay = int'((irq_rise_time - edge_time(page.t0)) / clk_period);
+    $display("cycle %0d: irq rose %0d cycles after row 0 of the first page", cycle, result_delay);
+    wait_pages_out();
+    plan.delete();
+    check_registers("first page");
+    apb_write(STATUS, 32'h7);
+
+    // Reset while one page drains and the next one decodes
+    page = random_page();
+    next = random_page();
+    fork
+      begin
+        send_page(page);
+        send_page(next);
+      end
+    join_none
+    while (!(page.t0 != 0 && cycle >= page.t0 + latency + 100)) begin
+      @(negedge clk);
+    end
+    core_reset(16);
+    page = clean_page();
+    send_rows(page, 0, PAGE_ROWS - 1);
+    idle_source();
+    check_registers("core reset in mid-traffic");
+
+    // Reset in each cycle of a window around the result crossing
+    window_first = result_delay - 28;
+    window_last = result_delay + 1;
+    first_outcome = -1;
+    last_outcome = -1;
+    for (int offset = window_first; offset <= window_last; offset++) begin
+      while (!(page.t0 != 0 && cycle >= page.t0 + offset)) begin
+        @(negedge clk);
+      end
+      counted = int'(model_count[PAGES]);
+      core_reset(16);
+      next = clean_page();
+      fork
+        send_page(next, 1'b1);
+      join_none
+      check_registers($sformatf("core reset %0d cycles after row 0", offset));
+      counted = int'(model_count[PAGES]) - counted;
+      if (offset == window_first) begin
+        first_outcome = counted;
+      end
+      last_outcome = counted;
+      if (model_status[0]) begin
+        apb_write(STATUS, 32'h7);
+      end
+      page = next;
+      while (!(page.t0 != 0)) begin
+        @(negedge clk);
+      end
+    end
+    if (first_outcome != 0 || last_outcome != 1) begin
+      fail($sformatf("reset window did not span the result crossing (first %0d, last %0d)", first_outcome,
+        last_outcome));
+    end
+    wait_pages_out();
+    plan.push_back(peak_page());
+    run_plan(0, 1'b0);
+  endtask
+
+  // Drive a read during the APB reset, and start a transfer in the first cycle after it
+  task automatic apb_reset_with_access(input logic [11:0] address, input logic write, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    fork
+      apb_reset(4);
+      begin
+        @(negedge pclk);
+        psel <= 1'b1;
+        paddr <= PAGE_COUNT;
+        pwrite <= 1'b0;
+        @(negedge pclk);
+        penable <= 1'b1;
+        @(negedge pclk);
+        @(negedge pclk);
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
+    join
+    apb_start_now = 1'b1;
+    apb_transfer(write, address, data, read_data, error);
+    if (!write && read_data != '0) begin
+      fail($sformatf("first read after presetn returned %h", read_data));
+    end
+  endtask
+
+  // APB reset alone, with the result toggle at 1 and then at 0
+  task automatic test_apb_reset();
+    page_item first;
+    page_item second;
+    page_item third;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    first = random_page();
+    second = peak_page();
+    third = random_page();
+    fork
+      begin
+        send_page(first);
+        send_page(second);
+        send_page(third);
+      end
+    join_none
+
+    // One page done, the next one decoding
+    while (!(first.t0 != 0 && latency > 0 && cycle >= first.t0 + latency + 300)) begin
+      @(negedge clk);
+    end
+    apb_reset_with_access(CTRL, 1'b0, 32'h0);
+    check_registers("APB reset with one page done");
+    while (!(second.t0 != 0 && cycle >= second.t0 + PAGE_PERIOD + 400)) begin
+      @(negedge clk);
+    end
+    if (third.t0 != 0) begin
+      fail("a page was accepted after the APB reset cleared ENABLE");
+    end
+    wait_pages_out();
+    check_registers("page after the APB reset");
+
+    // Two pages done since the core reset
+    apb_reset_with_access(CTRL, 1'b1, {28'd0, ENABLE | IRQ_PAGE});
+    check_registers("APB reset with two pages done");
+    wait_pages_out();
+    while (!(in_valid == 1'b0)) begin
+      @(negedge clk);
+    end
+    plan.push_back(clean_page());
+    run_plan(0, 1'b0);
+  endtask
+
+  // Both resets together
+  task automatic both_resets(input logic rst_first);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    core_reset_model();
+    apb_reset_model();
+    $display("cycle %0d: both resets asserted", cycle);
+    wait_cycles(16);
+    if (rst_first) begin
+      rst_n <= 1'b1;
+      release_cycle = cycle;
+      wait_cycles(5);
+    end
+    @(negedge pclk);
+    presetn <= 1'b1;
+    apb_release_pcycle = pcycle;
+    if (!rst_first) begin
+      wait_cycles(5);
+      rst_n <= 1'b1;
+      release_cycle = cycle;
+    end
+  endtask
+
+  task automatic test_both_resets();
+    page_item first;
+    page_item second;
+    start_up();
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
+    first = random_page();
+    second = random_page();
+    fork
+      begin
+        send_page(first);
+        send_page(second);
+      end
+    join_none
+    while (!(first.t0 != 0 && latency > 0 && cycle >= first.t0 + latency + 128)) begin
+      @(negedge clk);
+    end
+    both_resets(1'b1);
+    check_registers("both resets in mid-traffic");
+    wait_cycles(PAGE_PERIOD / 4);
+    if (pages_accepted != 2) begin
+      fail("a page was accepted before ENABLE was set again");
+    end
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    plan.push_back(random_page());
+    plan.push_back(random_page());
+    fork
+      send_plan(0);
+    join_none
+    while (!(plan[1].t0 != 0 && cycle >= plan[1].t0 + 100)) begin
+      @(negedge clk);
+    end
+    both_resets(1'b0);
+    apb_write(CTRL, {28'd0, ENABLE});
+    while (!(in_valid == 1'b0)) begin
+      @(negedge clk);
+    end
+    plan.delete();
+    plan.push_back(peak_page());
+    run_plan(0, 1'b0);
+  endtask
+
+  // Registers, errors and requests that meet on one pclk edge
+  real framing_delay [8];
+  real result_delay_time = 0.0;
+
+  // Start a write so that it completes on the pclk edge at a given time
+  task automatic apb_write_at(input logic [11:0] address, input logic [31:0] data, input real target);
+    logic [31:0] ignored;
+    logic error;
+    @(negedge pclk);
+    while ($realtime + 2.5 * PCLK_PERIOD < target - 0.1) begin
+      @(negedge pclk);
+    end
+    if ($realtime + 2.5 * PCLK_PERIOD > target + 0.1) begin
+      fail($sformatf("bench: write to %03h cannot complete at %0.2f ns", address, target));
+    end
+    apb_start_now = 1'b1;
+    apb_transfer(1'b1, address, data, ignored, error);
+    if (last_completion_time < target - 0.1 || last_completion_time > target + 0.1) begin
+      fail($sformatf("bench: write to %03h completed at %0.2f ns, not %0.2f ns", address, last_completion_time,
+        target));
+    end
+  endtask
+
+  // Break a page with a gap in cycle gap_cycle
+  task automatic framing_at(input int gap_cycle);
+    page_item page;
+    page = clean_page();
+    wait_until_cycle(gap_cycle - 1);
+    if (!in_ready) begin
+      fail($sformatf("bench: in_ready is 0 before the framing error planned in cycle %0d", gap_cycle));
+    end
+    send_rows(page, 0, 0);
+    idle_source();
+    @(posedge clk);
+    @(negedge clk);
+    if (last_framing_cycle != gap_cycle) begin
+      fail($sformatf("bench: framing error in cycle %0d, planned for %0d", last_framing_cycle, gap_cycle));
+    end
+  endtask
+
+  // Time of the edge on which an event sets STATUS, from the rise of irq
+  task automatic wait_irq_rise(input int rises, output real status_edge);
+    int start;
+    start = cycle;
+    while (irq_rises == rises && cycle < start + 5000) begin
+      @(negedge clk);
+    end
+    if (irq_rises == rises) begin
+      fail("irq did not rise");
+    end
+    status_edge = irq_rise_time - PCLK_PERIOD;
+  endtask
+
+  // Cycle in which a framing error sets STATUS on the edge at a given time
+  function automatic int framing_cycle_for(real target, int earliest);
+    for (int c = earliest; c < earliest + 600; c++) begin
+      if (edge_time(c) + framing_delay[c % 8] > target - 0.1 && edge_time(c) + framing_delay[c % 8] < target + 0.1) begin
+        return c;
+      end
+    end
+    fail($sformatf("bench: no framing cycle reaches the edge at %0.2f ns", target));
+    return earliest;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] data;
+    page_item page;
+    page_item pages [$];
+    real status_edge;
+    int rises;
+    int origin;
+    start_up();
+    check_registers("reset");
+
+    // Every address, bad ones included
+    for (int address = 0; address <= 12'h040; address += 4) begin
+      apb_read(12'(address), data);
+    end
+    apb_read(12'h100, data);
+    apb_read(12'hFFC, data);
+    apb_read(12'h001, data);
+    apb_read(12'h006, data);
+    apb_read(CLEAR, data);
+    if (data != '0) begin
+      fail("CLEAR does not read as 0");
+    end
+    for (int address = PAGE_STATUS; address <= FAILED_ROWS; address += 4) begin
+      if (12'(address) != CLEAR) begin
+        apb_write(12'(address), 32'hFFFF_FFFF);
+      end
+    end
+    apb_write(12'h030, 32'hFFFF_FFFF);
+    apb_write(12'hFFC, 32'hFFFF_FFFF);
+    apb_write(12'h001, 32'h0000_000F);
+    apb_write(12'h003, 32'h0000_000F);
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(CLEAR, 32'hFFFF_FFFE);
+    check_registers("bad accesses");
+    apb_write(CTRL, 32'hFFFF_FFF0);
+    expect_register(CTRL, 32'h0, "CTRL upper bits");
+    apb_write(CTRL, 32'h0000_000A);
+    expect_register(CTRL, 32'hA, "CTRL write");
+    apb_write(CTRL, 32'hFFFF_FFF5);
+    expect_register(CTRL, 32'h5, "CTRL write");
+
+    // Framing path delay for each phase of clk against pclk, with IRQ_FRAMING alone
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_FRAMING});
+    wait_cycles(16);
+    origin = cycle + 8 - cycle % 8;
+    for (int phase = 0; phase < 8; phase++) begin
+      rises = irq_rises;
+      framing_at(origin + 256 * phase + phase);
+      wait_irq_rise(rises, status_edge);
+      framing_delay[last_framing_cycle % 8] = status_edge - edge_time(last_framing_cycle);
+      $display("cycle %0d: framing error in phase %0d sets STATUS %0.2f ns later", cycle, last_framing_cycle % 8,
+        framing_delay[last_framing_cycle % 8]);
+      wait_cycles(SETTLE_CYCLES);
+      apb_write(STATUS, {29'd0, FRAMING_ERROR});
+      wait_cycles(40);
+    end
+    check_registers("framing calibration");
+
+    // Result path delay, with IRQ_PAGE alone; the next page follows at the maximum rate
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    pages.push_back(random_page());
+    pages.push_back(random_page());
+    pages.push_back(random_page());
+    fork
+      begin
+        send_page(pages[0]);
+        send_page(pages[1]);
+        send_page(pages[2]);
+      end
+    join_none
+    rises = irq_rises;
+    wait_irq_rise(rises, status_edge);
+    result_delay_time = status_edge - edge_time(pages[0].t0);
+    $display("cycle %0d: page result sets STATUS %0.2f ns after row 0", cycle, result_delay_time);
+    wait_until_cycle(pages[0].t0 + latency + PAGE_ROWS);
+    check_registers("result calibration");
+
+    // STATUS write of 1 on the edge that sets PAGE_DONE: the bit stays 1
+    apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[1].t0) + result_delay_time);
+    wait_until_cycle(pages[1].t0 + latency + PAGE_ROWS);
+    check_registers("STATUS write on the result edge");
+
+    // The same write one edge later clears the bit
+    clear_after_result = PAGE_DONE;
+    apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[2].t0) + result_delay_time + PCLK_PERIOD);
+    wait_until_cycle(pages[2].t0 + latency + PAGE_ROWS);
+    check_registers("STATUS write after the result edge");
+
+    // Page result and framing error on one edge
+    page = peak_page();
+    send_page_at(page, pages[2].t0 + 2 * PAGE_PERIOD);
+    framing_at(framing_cycle_for(edge_time(page.t0) + result_delay_time, page.t0 + PAGE_PERIOD + 1));
+    wait_until_cycle(page.t0 + latency + PAGE_ROWS);
+    check_registers("page result and framing error on one edge");
+
+    // CLEAR with a page result and a framing error on one edge
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    take_cases("tests/cases/uncorrectable.hex", 2, 1);
+    origin = page.t0 + 2 * PAGE_PERIOD;
+    page = plan.pop_front();
+    fork
+      send_page_at(page, origin);
+      apb_write_at(CLEAR, 32'h1, edge_time(origin) + result_delay_time);
+      framing_at(framing_cycle_for(edge_time(origin) + result_delay_time, origin + PAGE_PERIOD + 1));
+    join
+    wait_until_cycle(page.t0 + latency + PAGE_ROWS);
+    check_registers("CLEAR with a page result and a framing error");
+
+    // CTRL write on the result edge: irq follows on the next edge
+    apb_write(STATUS, 32'h7);
+    apb_write(CTRL, {28'd0, ENABLE});
+    page = clean_page();
+    origin = page_starts[page_starts.size() - 1] + 2 * PAGE_PERIOD;
+    fork
+      send_page_at(page, origin);
+      apb_write_at(CTRL, {28'd0, ENABLE | IRQ_PAGE}, edge_time(origin) + result_delay_time);
+    join
+    if (irq !== 1'b0) begin
+      fail("irq rose on the edge of the CTRL write");
+    end
+    @(negedge pclk);
+    if (irq !== 1'b1) begin
+      fail("irq did not follow the CTRL write and page result on the next edge");
+    end
+    wait_pages_out();
+    check_registers("CTRL write on the result edge");
+
+    // Interrupt enables one at a time
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    apb_write(STATUS, {29'd0, UNCORRECTABLE});
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
+    apb_write(STATUS, {29'd0, PAGE_DONE});
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    take_cases("tests/cases/uncorrectable.hex", 4, 1);
+    run_plan(0, 1'b0);
+    apb_write(STATUS, {29'd0, UNCORRECTABLE});
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(STATUS, {29'd0, PAGE_DONE});
+    apb_write(CLEAR, 32'h1);
+    check_registers("CLEAR");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "uncorrectable": test_uncorrectable();
+      "special": test_special();
+      "framing": test_framing();
+      "enable": test_enable();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog=%d", limit)) begin
+      limit = 60 * (PAGE_PERIOD + LATENCY_MAX);
+    end
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: %0d cycles", limit));
+    $display("BENCH FAIL watchdog in %s", test_name);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    source = new(longint'(seed));
+    offered = null;
+    filling = new("unplanned page");
+    $display("test %s, seed %0d, P %0d, page period %0d, clk %0.3f ns", test_name, seed, CHIEN_POSITIONS,
+      PAGE_PERIOD, clk_period);
+    $display("FIGURE chien_positions %0d", CHIEN_POSITIONS);
+    run_test();
+    wait_pages_out();
+    check_registers("the end of the run");
+    if (failures == 0) begin
+      $display("%s: %0d pages accepted, %0d left, %0d framing errors", test_name, pages_accepted,
+        pages_out, framing_seen);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+    end
+    $finish;
+  end
+
+endmodule
