@@ -38,6 +38,7 @@ echo "$(1) $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f"
 endef
 
 .PHONY: synth floorplan scan grid global_place stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
+.PHONY: tree cts clock-report groute route final gds final-picture capture handoff signoff
 FORCE:
 
 # Synthesis
@@ -131,7 +132,7 @@ picture: $(B)/layout.png
 # Flow checks on a stage's database in each mode, placed unless CHECK_STAGE names another
 CHECK_STAGE ?= placed
 export CHECK_STAGE
-MODES := func shift
+MODES := func shift capture
 
 $(B)/digests/checks_$(CHECK_STAGE)_%: $(B)/$(CHECK_STAGE).odb flow/checks.tcl $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN) $*)
@@ -160,6 +161,153 @@ ci-flow:
 	@$(MAKE) --no-print-directory checks CHECK_STAGE=placed
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-case
 
+include tools/verify.mk
+include tools/checks.mk
+
+# Clock trees, with the SRAM clock pins ahead of the registers
+LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl
+
+$(B)/digests/tree: $(B)/placed.odb flow/clock_tree.tcl $(LATE_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/tree.odb: $(B)/digests/tree
+	$(call layout_stage,tree,clock_tree)
+
+tree: $(B)/tree.odb
+
+# Setup and hold repair behind the trees, in every mode
+$(B)/digests/cts: $(B)/tree.odb flow/clock_repair.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/cts.odb: $(B)/digests/cts
+	$(call layout_stage,cts,clock_repair)
+	@head -6 $(B)/reports/cts.rpt
+
+cts: $(B)/cts.odb
+
+# Skew and insertion delay at every register and macro clock pin, on the stage that CLOCK_STAGE names
+CLOCK_STAGE ?= final
+export CLOCK_STAGE
+
+$(B)/digests/clock_report_$(CLOCK_STAGE): $(B)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/reports/clock_tree_$(CLOCK_STAGE).rpt: $(B)/digests/clock_report_$(CLOCK_STAGE)
+	@echo "== clock-report $(CLOCK_STAGE)"
+	@$(LAYOUT_RUN) -log $(B)/logs/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl > /dev/null || \
+	    { grep -E "^(Error|\[ERROR)" $(B)/logs/clock_report_$(CLOCK_STAGE).log | tail -5; exit 1; }
+	@grep "^clock report:" $(B)/logs/clock_report_$(CLOCK_STAGE).log
+
+clock-report: $(B)/reports/clock_tree_$(CLOCK_STAGE).rpt
+
+# Global routing without overflow, antenna repair and fill
+$(B)/digests/groute: $(B)/cts.odb flow/global_route.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/groute.odb: $(B)/digests/groute
+	$(call layout_stage,groute,global_route)
+	@head -6 $(B)/reports/global_route.rpt
+
+groute: $(B)/groute.odb
+
+# Detailed routing, and the extraction that the ECO reads
+$(B)/digests/routed: $(B)/groute.odb flow/detailed_route.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/routed.odb: $(B)/digests/routed
+	$(call layout_stage,routed,detailed_route)
+	@cat $(B)/reports/detailed_route.rpt
+
+route: $(B)/routed.odb
+
+# ECO on the routed database: the final database, DEF, netlist and SPEF of each corner
+$(B)/digests/final: $(B)/routed.odb flow/eco.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/final.odb: $(B)/digests/final
+	$(call layout_stage,final,eco)
+	@head -6 $(B)/reports/final.rpt
+
+$(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef: $(B)/final.odb
+
+final: $(B)/final.odb
+
+# GDS of the final DEF with the kit's cell and SRAM layouts
+$(B)/digests/gds: $(B)/final.def flow/stream_gds.py FORCE
+	$(call refresh_digest,$(STREAM_VERSION) $(STREAM_RUN))
+
+$(B)/final.gds: $(B)/digests/gds
+	@echo "== gds"
+	@$(STREAM_RUN) flow/stream_gds.py -rd def_file=$(B)/final.def -rd gds_file=$@ -rd top=thornbill_ecc \
+	    > $(B)/logs/gds.log 2>&1 || { tail -5 $(B)/logs/gds.log; exit 1; }
+	@grep "^stream: wrote" $(B)/logs/gds.log
+
+gds: $(B)/final.gds
+
+# Picture of the routed block
+$(B)/digests/final_picture: $(B)/final.def flow/final_picture.tcl flow/settings.tcl FORCE
+	$(call refresh_digest,$(PICTURE_VERSION) $(PICTURE_RUN))
+
+$(B)/final.png: $(B)/digests/final_picture
+	@echo "== final-picture"
+	@$(PICTURE_RUN) -log $(B)/logs/final_picture.log flow/final_picture.tcl > /dev/null || { tail -20 $(B)/logs/final_picture.log; exit 1; }
+	@test -s $@
+
+final-picture: $(B)/final.png
+
+# Scan capture timing at both corners, on the stage that TIMING_STAGE names
+TIMING_STAGE ?= final
+
+$(B)/digests/capture_$(TIMING_STAGE): $(B)/$(TIMING_STAGE).odb flow/mode_timing.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/reports/timing_capture_$(TIMING_STAGE).rpt: $(B)/digests/capture_$(TIMING_STAGE)
+	$(call layout_stage,capture_$(TIMING_STAGE),mode_timing,TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=capture)
+	@head -6 $@
+
+capture: $(B)/reports/timing_capture_$(TIMING_STAGE).rpt
+
+# Hand-off views: GDS, abstract, netlist, SPEF and constraints of each mode, and a timing model of each corner.
+# Each model is written in a session of its own corner, from constraints without the port drivers.
+H := $(B)/handoff
+
+$(B)/digests/handoff: $(B)/final.odb $(B)/final.gds flow/handoff.tcl flow/timing_model.tcl $(LATE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(H)/thornbill_ecc.lef: $(B)/digests/handoff
+	@mkdir -p $(H)
+	@grep -v "set_driving_cell" $(SDC) > $(H)/model_constraints.sdc
+	$(call layout_stage,handoff,handoff)
+	$(call layout_stage,model_slow,timing_model,MODEL_CORNER=slow MODEL_SDC=$(H)/model_constraints.sdc)
+	$(call layout_stage,model_fast,timing_model,MODEL_CORNER=fast MODEL_SDC=$(H)/model_constraints.sdc)
+	@rm $(H)/model_constraints.sdc
+	@for corner in slow fast; do cp $(B)/final.$$corner.spef $(H)/thornbill_ecc.$$corner.spef; done
+	@cp $(B)/final.gds $(H)/thornbill_ecc.gds
+	@ls $(H)
+
+handoff: $(H)/thornbill_ecc.lef
+
+# Every stage to GDS, then the sign-off command and the project's own scripts. Each failure is listed, and
+# the target fails while any is open. The configuration reads build/, so this runs on the default BUILD only.
+SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
+# Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@test "$(B)" = "$(abspath build)" || { echo "signoff: the configuration reads build/, so run it without BUILD"; exit 1; }
+	@$(MAKE) --no-print-directory gds final-picture handoff
+	@failed=""; \
+	echo "== signoff run"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
+	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
+	for target in checks check-floorplan clock-report capture own-checks; do \
+	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
+	        || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every project script passed"
+
 clean:
 	@test -n "$(BUILD)" -a "$(B)" != "/"
 	rm -rf $(B)/digests $(B)/logs $(B)/reports $(B)/*.odb $(B)/*.def $(B)/synth.v $(B)/layout.png
+	rm -rf $(B)/*.spef $(B)/final.v $(B)/final.gds $(B)/final.png $(B)/handoff

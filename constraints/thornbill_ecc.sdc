@@ -4,8 +4,8 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
-    error "constraints: unknown mode '$mode', expected func or shift"
+if {$mode ni {func shift capture}} {
+    error "constraints: unknown mode '$mode', expected func, shift or capture"
 }
 
 # Clocks
@@ -33,11 +33,18 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     # Functional mode holds scan_en low, so every scan flop captures its functional input
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode holds test_mode high, so clk clocks the APB registers through the clock multiplexer
     set_case_analysis 1 [get_ports test_mode]
     # Shift mode holds scan_en high, so every scan flop loads from its chain
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # The capture cycle of a scan test holds test_mode high, so clk clocks the APB registers through the clock
+    # multiplexer and every register runs on clk. The paths between the core and the APB registers are then
+    # same-clock paths, and they keep their setup and hold checks with none of the functional crossing exceptions.
+    set_case_analysis 1 [get_ports test_mode]
+    # Capture holds scan_en low, so every scan flop takes its functional input and the clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port environment
@@ -84,7 +91,7 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 } else {
-    # Every port in shift, a quarter of the shift period
+    # Every port in shift and capture, a quarter of the test clock period
     set shift_inputs [get_ports {in_valid in_first in_data[*] psel penable pwrite paddr[*] pwdata[*] scan_in[*]}]
     set shift_outputs [get_ports {in_ready out_valid out_first out_data[*] out_status[*] prdata[*] pready pslverr irq scan_out[*]}]
     set_input_delay {*}$core_clock -max 10.0 $shift_inputs

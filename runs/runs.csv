@@ -3,3 +3,7 @@ trial_synthesis_p32,34f94c4,32,synthesis,-0.897,,,,,,trial_synthesis.rst
 trial_synthesis_p64,34f94c4,64,synthesis,-0.699,-20.149,,,,,trial_synthesis.rst
 placement_p64_design_repair,beb27da,64,placement,-3.370,-88.854,,,,426848.5,placement_p64.rst
 placement_p64_timing_repair,beb27da,64,placement,0.608,0.000,,,,,placement_p64.rst
+route_p32_open_die_cuts,4faa345,32,global route,,,,3215,,,route_p64.rst
+route_p64_first_routed,d7709d1,64,routed,-1.834,,0.041,0,0,,route_p64.rst
+route_p64_final,d7709d1,64,final,0.160,0.000,0.095,0,0,546226.9,route_p64.rst
+route_p64_metal1_keep_off,d7709d1,64,final,0.187,0.000,0.090,0,0,545994.7,route_p64.rst

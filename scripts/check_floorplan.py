@@ -35,6 +35,7 @@ PIN_SIDE = {"N": "south", "FN": "south", "S": "north", "FS": "north", "W": "east
             "FW": "west"}
 
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+INVERTER_MASTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_MASTER = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PLAIN_FLOP_MASTER = re.compile(r"^sg13g2_dfrbpq?_\d$")
 
@@ -439,22 +440,27 @@ def check_scan(checks, layout):
         for instance, pin in connections:
             if (instance in scan and pin == "Q") or (BUFFER_MASTER.match(masters.get(instance, "")) and pin == "X"):
                 output_net[instance] = net
+            elif INVERTER_MASTER.match(masters.get(instance, "")) and pin == "Y":
+                output_net[instance] = net
     port_net = {}
     for net, (connections, _) in layout.nets.items():
         for instance, pin in connections:
             if instance == "PIN":
                 port_net[pin] = net
 
-    def successors(net, depth=0):
-        """Scan inputs and scan outputs that a net reaches directly or through buffers."""
+    def successors(net, depth=0, inverted=False):
+        """Scan inputs and scan outputs that a net reaches directly, through buffers or through inverter pairs."""
         found = []
         for instance, pin in loads.get(net, []):
+            master = masters.get(instance, "")
             if instance == "PIN" and pin.startswith("scan_out["):
-                found.append(("port", pin))
+                found.append(("port" if not inverted else "inverted", pin))
             elif instance in scan and pin == "SCD":
-                found.append(("flop", instance))
-            elif pin == "A" and BUFFER_MASTER.match(masters.get(instance, "")) and depth < 32:
-                found.extend(successors(output_net.get(instance), depth + 1))
+                found.append(("flop" if not inverted else "inverted", instance))
+            elif pin == "A" and BUFFER_MASTER.match(master) and depth < 32:
+                found.extend(successors(output_net.get(instance), depth + 1, inverted))
+            elif pin == "A" and INVERTER_MASTER.match(master) and depth < 32:
+                found.extend(successors(output_net.get(instance), depth + 1, not inverted))
         return found
 
     lengths = []
@@ -473,6 +479,9 @@ def check_scan(checks, layout):
                 faults.append(f"chain {chain} forks or stops after {len(flops)} flops")
                 break
             kind, name = found[0]
+            if kind == "inverted":
+                faults.append(f"chain {chain} reaches {name} through an odd number of inverters")
+                break
             if kind == "port":
                 end = name
             elif name in visited:

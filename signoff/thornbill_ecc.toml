@@ -1,0 +1,77 @@
+include = "signoff/thornbill_ecc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth.v"
+def = "build/final.def"
+gds = "build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/thornbill_ecc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/thornbill_ecc.sdc"]
+
+# The kit's own technology LEF, which has the TopMetal via arrays and the TopMetal2 spacing table of the grid
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode at 0"
+
+# APB write data bits that no register implements
+[[allow]]
+what = "unread_input"
+names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]",
+         "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+         "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+         "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the register map uses pwdata[3:0] only; writes ignore the other bits"
+
+# Resets, each released through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage", "u_apb_registers.u_core_reset_sync.sync_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous; it enters clk through the core reset synchronizer and pclk through the two-flop copy that blanks the result detectors"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_registers.u_apb_reset.sync_stage"]
+modes = ["func"]
+reason = "presetn is asynchronous and is released through the APB reset synchronizer"
+
+# Level and toggle signals between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.enable", "u_row_input.framing_toggle", "u_sequencer.result_toggle"]
+reason = "CTRL.ENABLE is a level taken into clk by two flops; the framing and result toggles enter pclk through three flops each"
+
+# Page result held while its toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result_data"]
+to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows"]
+reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge"
+
+# A scan chain that ends on an APB register
+[[crossing]]
+scheme = "other"
+from = ["u_apb_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries data only in shift, where clk clocks every register; in func scan_en is 0 and scan_out is not used"
