@@ -14,3 +14,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -thre
 
 # Floorplan checks
 CHECK_RUN = python3
+
+# Options of the layout stages that only laypnr takes
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# GDS stream: KLayout
+STREAM_VERSION := $(shell klayout -v)
+STREAM_RUN = klayout -zz -r

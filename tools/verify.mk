@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top check-tools eqcheck clean-verify
+.PHONY: test test-model test-top check-tools equivalence clean-verify
 
 VERIFY := $(B)/verify
 TEST_RESULTS := $(VERIFY)/results
@@ -212,7 +212,7 @@ export eqcheck_job
 # so it runs in the folder's real path with its inputs in in/
 EQCHECK_RUN = eqcheck --config job.yaml
 
-eqcheck: $(B)/placed.v $(EQCHECK)/synth/synth.v
+equivalence: $(B)/placed.v $(EQCHECK)/synth/synth.v
 	@echo "== eqcheck"
 	@start=$$(date +%s.%N); \
 	$(REFERENCE_RUN) > $(EQCHECK)/reference.log 2>&1 || { tail -20 $(EQCHECK)/reference.log; exit 1; }; \
