@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -188,7 +188,11 @@ module thornbill_ecc_tb;
     end
   end
 
+  // Hold pclk in scan capture, where clk runs the APB
   initial begin
+    if ($test$plusargs("test=test_mode")) begin
+      wait (0);
+    end
     #(PCLK_PHASE);
     forever begin
       #(PCLK_PERIOD / 2.0);
@@ -480,60 +484,63 @@ module thornbill_ecc_tb;
     endcase
   endfunction
 
-  always @(posedge pclk) begin
-    int n;
-    n = pcycle;
-    if (apb_checks) begin
-      if ($isunknown({pready, irq})) begin
-        fail("pready or irq is unknown");
-      end else if (!presetn) begin
-        if (pready) begin
-          fail("pready is 1 while presetn is asserted");
-        end
-        apb_access_cycles = 0;
-      end else if (psel && penable) begin
-        apb_access_cycles++;
-        if (pready) begin
-          if (apb_access_cycles != 2 && n - apb_release_pcycle > 8) begin
-            fail($sformatf("transfer completed after %0d access cycles", apb_access_cycles));
-          end
-          if ($isunknown(pslverr) || pslverr != address_error(pwrite, paddr)) begin
-            fail($sformatf("pslverr %b for %s of %03h", pslverr, pwrite ? "write" : "read", paddr));
-          end
-          if (!pwrite) begin
-            if ($isunknown(prdata)) begin
-              fail($sformatf("prdata unknown for %03h", paddr));
-            end else if (address_error(1'b0, paddr) && prdata != '0) begin
-              fail($sformatf("failed read of %03h returned %h", paddr, prdata));
-            end else if ((prdata & unused_bits(paddr)) != '0) begin
-              fail($sformatf("unused bits of %03h read as %h", paddr, prdata));
-            end
-          end
-          apb_access_cycles = 0;
-        end else if (apb_access_cycles >= 2 && n - apb_release_pcycle > 8) begin
-          fail("pready did not rise in the second access cycle");
-        end else if (apb_access_cycles > 12) begin
-          fail("APB transfer does not complete");
-        end
-      end else begin
-        if (pready) begin
-          fail("pready is 1 outside the second access cycle");
-        end
-        apb_access_cycles = 0;
+  // Check one rising edge of the APB clock. The wait-state count is not checked while timed is 0, because a
+  // reset release may still delay pready then.
+  function automatic void check_apb_edge(logic timed);
+    if ($isunknown({pready, irq})) begin
+      fail("pready or irq is unknown");
+    end else if (!presetn) begin
+      if (pready) begin
+        fail("pready is 1 while presetn is asserted");
       end
+      apb_access_cycles = 0;
+    end else if (psel && penable) begin
+      apb_access_cycles++;
+      if (pready) begin
+        if (apb_access_cycles != 2 && timed) begin
+          fail($sformatf("transfer completed after %0d access cycles", apb_access_cycles));
+        end
+        if ($isunknown(pslverr) || pslverr != address_error(pwrite, paddr)) begin
+          fail($sformatf("pslverr %b for %s of %03h", pslverr, pwrite ? "write" : "read", paddr));
+        end
+        if (!pwrite) begin
+          if ($isunknown(prdata)) begin
+            fail($sformatf("prdata unknown for %03h", paddr));
+          end else if (address_error(1'b0, paddr) && prdata != '0) begin
+            fail($sformatf("failed read of %03h returned %h", paddr, prdata));
+          end else if ((prdata & unused_bits(paddr)) != '0) begin
+            fail($sformatf("unused bits of %03h read as %h", paddr, prdata));
+          end
+        end
+        apb_access_cycles = 0;
+      end else if (apb_access_cycles >= 2 && timed) begin
+        fail("pready did not rise in the second access cycle");
+      end else if (apb_access_cycles > 12) begin
+        fail("APB transfer does not complete");
+      end
+    end else begin
+      if (pready) begin
+        fail("pready is 1 outside the second access cycle");
+      end
+      apb_access_cycles = 0;
+    end
+  endfunction
+
+  always @(posedge pclk) begin
+    if (apb_checks) begin
+      check_apb_edge(pcycle - apb_release_pcycle > 8);
     end
   end
 
-  // Interrupt follows STATUS and CTRL one pclk cycle later
-  always @(negedge pclk) begin
+  // Interrupt follows STATUS and CTRL one cycle of the APB clock later, checked on its falling edge
+  function automatic void check_irq_edge(logic checks, int released, real half_period);
     logic expected;
-    settle(cycle);
-    if (apb_checks) begin
+    if (checks) begin
       if (!presetn) begin
         if (irq !== 1'b0 && !presetn_before) begin
           fail("irq is not 0 while presetn is asserted");
         end
-      end else if (pcycle - apb_release_pcycle > 1) begin
+      end else if (released > 1) begin
         expected = |(snapshot_status & snapshot_ctrl[3:1]);
         if (snapshot_known && irq !== expected) begin
           fail($sformatf("irq %b, expected %b from STATUS %03b and CTRL %04b", irq, expected, snapshot_status,
@@ -544,7 +551,7 @@ module thornbill_ecc_tb;
         end
       end
       if (irq === 1'b1 && !irq_seen) begin
-        irq_rise_time = $realtime - PCLK_PERIOD / 2.0;
+        irq_rise_time = $realtime - half_period;
         irq_rises++;
       end
       irq_seen = irq === 1'b1;
@@ -552,7 +559,12 @@ module thornbill_ecc_tb;
     presetn_before = presetn;
     snapshot_status = model_status;
     snapshot_ctrl = model_ctrl;
-    snapshot_known = !unsettled(cycle, 8) && presetn && pcycle - apb_release_pcycle > 8;
+    snapshot_known = !unsettled(cycle, 8) && presetn && released > 8;
+  endfunction
+
+  always @(negedge pclk) begin
+    settle(cycle);
+    check_irq_edge(apb_checks, pcycle - apb_release_pcycle, PCLK_PERIOD / 2.0);
   end
 
   // APB transfers
@@ -567,10 +579,40 @@ module thornbill_ecc_tb;
   logic [31:0] apb_reply_data = '0;
   logic        apb_reply_error = 1'b0;
 
+  // In scan capture the bus changes a quarter period after each rising clk edge, not on the falling edge, so
+  // that a register clocked on the wrong edge of clk answers half a cycle early.
+  logic apb_on_clk = 1'b0;
+  logic drive_strobe = 1'b0;
+
+  always @(posedge clk) begin
+    if (apb_on_clk) begin
+      #(clk_period / 4.0);
+      drive_strobe = 1'b1;
+      #(clk_period / 4.0);
+      drive_strobe = 1'b0;
+    end
+  end
+
+  task automatic apb_drive_edge();
+    if (apb_on_clk) begin
+      @(posedge drive_strobe);
+    end else begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic apb_sample_edge();
+    if (apb_on_clk) begin
+      @(posedge clk);
+    end else begin
+      @(posedge pclk);
+    end
+  endtask
+
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
     while (apb_request) begin
-      @(negedge pclk);
+      apb_drive_edge();
     end
     apb_request_now = apb_start_now;
     apb_start_now = 1'b0;
@@ -587,17 +629,17 @@ module thornbill_ecc_tb;
     forever begin
       wait (apb_request == 1'b1);
       if (!apb_request_now) begin
-        @(negedge pclk);
+        apb_drive_edge();
       end
       psel <= 1'b1;
       penable <= 1'b0;
       pwrite <= apb_request_write;
       paddr <= apb_request_address;
       pwdata <= apb_request_write ? apb_request_data : 32'h0;
-      @(negedge pclk);
+      apb_drive_edge();
       penable <= 1'b1;
       do begin
-        @(posedge pclk);
+        apb_sample_edge();
       end while (pready !== 1'b1);
       apb_reply_data = prdata;
       apb_reply_error = pslverr;
@@ -624,11 +666,43 @@ module thornbill_ecc_tb;
           default: ;
         endcase
       end
-      @(negedge pclk);
+      apb_drive_edge();
       psel <= 1'b0;
       penable <= 1'b0;
       pwrite <= 1'b0;
       apb_request = 1'b0;
+    end
+  end
+
+  // Scan capture monitors, on clk
+  logic capture_checks = 1'b0;
+  int apb_release_cycle = 0;
+  logic [34:0] held_outputs = '0;
+  logic held_presetn = 1'b0;
+
+  always @(posedge clk) begin
+    if (capture_checks) begin
+      check_apb_edge(1'b1);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (capture_checks) begin
+      settle(cycle);
+      check_irq_edge(1'b1, cycle - apb_release_cycle, clk_period / 2.0);
+    end
+  end
+
+  // Check that the APB outputs hold from a quarter period after each rising edge to the next
+  always @(posedge drive_strobe) begin
+    held_outputs = {prdata, pready, pslverr, irq};
+    held_presetn = presetn;
+  end
+
+  always @(posedge clk) begin
+    if (capture_checks && presetn && held_presetn && {prdata, pready, pslverr, irq} !== held_outputs) begin
+      fail($sformatf("APB outputs changed between rising clk edges: prdata %h, pready pslverr irq %b, were %h, %b",
+        prdata, {pready, pslverr, irq}, held_outputs[34:3], held_outputs[2:0]));
     end
   end
 
@@ -1700,6 +1774,105 @@ module thornbill_ecc_tb;
     check_registers("CLEAR");
   endtask
 
+  // Scan capture: clk runs the APB registers through the clock mux, and both resets act directly
+  task automatic capture_start_up();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    apb_on_clk = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model_clear_counters();
+    wait_cycles(2);
+    core_checks = 1'b1;
+    capture_checks = 1'b1;
+    wait_cycles(16);
+    rst_n <= 1'b1;
+    release_cycle = cycle;
+    capture_apb_release();
+  endtask
+
+  // Release presetn and start a read at once. The synchronizer is bypassed, so the read must keep the usual
+  // wait state.
+  task automatic capture_apb_release();
+    logic [31:0] data;
+    @(posedge drive_strobe);
+    presetn <= 1'b1;
+    apb_release_cycle = cycle;
+    $display("cycle %0d: presetn released, read of CTRL starts at once", cycle);
+    apb_start_now = 1'b1;
+    apb_read(CTRL, data);
+    if (data != {28'd0, model_ctrl}) begin
+      fail($sformatf("first read after presetn returned %h", data));
+    end
+  endtask
+
+  // Hold a read through presetn. It must wait for the release and then complete with the usual wait state.
+  task automatic capture_apb_reset(input int length);
+    logic [31:0] data;
+    @(posedge drive_strobe);
+    presetn <= 1'b0;
+    apb_reset_model();
+    $display("cycle %0d: presetn asserted for %0d clk cycles, with a read of PAGE_COUNT", cycle, length);
+    fork
+      begin
+        repeat (length) begin
+          @(posedge drive_strobe);
+        end
+        presetn <= 1'b1;
+        apb_release_cycle = cycle;
+      end
+      apb_read(PAGE_COUNT, data);
+    join
+    if (data != '0) begin
+      fail($sformatf("read of PAGE_COUNT across presetn returned %h", data));
+    end
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+    page_item page;
+    capture_start_up();
+    check_registers("reset in scan capture");
+
+    // Bad accesses and register writes
+    apb_read(12'h030, data);
+    apb_read(12'h002, data);
+    apb_write(PAGE_COUNT, 32'hFFFF_FFFF);
+    apb_write(12'h001, 32'h0000_000F);
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(CTRL, 32'hFFFF_FFFA);
+    expect_register(CTRL, 32'hA, "CTRL write in scan capture");
+    apb_write(CTRL, 32'h0000_0005);
+    expect_register(CTRL, 32'h5, "CTRL write in scan capture");
+    check_registers("bad accesses in scan capture");
+
+    // Two pages, one of them uncorrectable, with every interrupt enabled
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    plan.push_back(peak_page());
+    take_cases("tests/cases/uncorrectable.hex", 0, 1);
+    run_plan(0, 1'b1);
+
+    // Framing error, then CLEAR
+    page = clean_page();
+    @(negedge clk);
+    send_rows(page, 0, 0);
+    idle_source();
+    wait_cycles(SETTLE_CYCLES + 8);
+    check_registers("framing error in scan capture");
+    apb_write(STATUS, {29'd0, FRAMING_ERROR});
+    apb_write(CLEAR, 32'h1);
+    check_registers("CLEAR in scan capture");
+
+    // APB reset, which clears ENABLE and the counters at once
+    apb_write(STATUS, 32'h7);
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    capture_apb_reset(4);
+    check_registers("APB reset in scan capture");
+    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    plan.push_back(random_page());
+    run_plan(0, 1'b0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1712,6 +1885,7 @@ module thornbill_ecc_tb;
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
