@@ -7,3 +7,4 @@ route_p32_open_die_cuts,4faa345,32,global route,,,,3215,,,route_p64.rst
 route_p64_first_routed,d7709d1,64,routed,-1.834,,0.041,0,0,,route_p64.rst
 route_p64_final,d7709d1,64,final,0.160,0.000,0.095,0,0,546226.9,route_p64.rst
 route_p64_metal1_keep_off,d7709d1,64,final,0.187,0.000,0.090,0,0,545994.7,route_p64.rst
+signoff_whole,68b92e7,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst

@@ -86,7 +86,9 @@ def read_run(run_folder):
         raise InputError("the ir check could not run, so its current files may be incomplete")
     if "power_mw" not in figures:
         raise InputError(f"{report_path} has no power_mw figure")
-    power_mw = float(figures["power_mw"]["value"])
+    # A figure is a number, or a record holding its value
+    power = figures["power_mw"]
+    power_mw = float(power["value"] if isinstance(power, dict) else power)
     if not power_mw > 0:
         raise InputError(f"power_mw is {power_mw}")
 
