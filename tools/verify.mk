@@ -187,6 +187,8 @@ NETLIST_COPY = perl -0pe ' \
 
 # Job file. An x of the reference may take any value only where its findings report one.
 # With two clocks control_rule is off, so glitches and crossings are left to sign-off.
+# Both resets are named and held for the 16 cycles of the shorter minimum, so registers that synthesis
+# merged or recoded are compared from the reset state.
 define eqcheck_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -200,6 +202,8 @@ coarse_cells: true
 clock: $(call quoted_list,$(EQCHECK_CLOCKS))
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 16
 hints: ['in/stages']
 budget_wall_s: $(EQCHECK_WALL_S)
 threads: $(THREADS)
