@@ -20,7 +20,9 @@ CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1
                    "Node1 Y location", "Current"]
 DROP_TEXT = re.compile(r"^([-+\d.eE]+) % \(at most ([-+\d.eE]+)\), ([-+\d.eE]+) mV at (.*)$")
 BUCKET_UM = 20.0
-VIA_REACH_UM = 0.1
+# The solver joins a strap node up to about 1.2 um outside a TopVia1 array to the array; 2 um reaches it
+# and stays well under the distance between arrays
+VIA_REACH_UM = 2.0
 VIA_GROUP_GAP_UM = 1.0
 LISTED = 20
 
