@@ -50,7 +50,18 @@ layout is not the cause. The item stands in signoff/pending.
 Of the project's own checks, the floorplan check, the TopMetal2 check (closest
 wide pair 5.000 um, the ring), the scan shift (eight chains of 529 and 530
 flops) and the four-state reset check passed. The current-density check
-failed because 4 of about 1.4 million current rows could not be placed on the
-layout's shapes, and it fails rather than skip them; it is listed in
-signoff/pending. Capture-mode timing (make capture) met setup by 2.60 ns and
+first failed because 4 of about 1.4 million current rows could not be placed on
+the layout's shapes: the solver joins a Metal5 strap node up to about 1.2 um
+outside a TopVia1 array to it, and the check looked only 0.1 um beyond each
+array. With a reach of 2 um every row was placed, and the check passed at 1.25
+times the workload's power:
+
+::
+
+    check_em: TopMetal1: worst 8.8% of the limit at VDD 768.07,6.83 (6 um wide, 7.89 mA)
+    check_em: TopVia2: worst 5.3% of the limit at VDD 768.07,0.95 (15 x TopVia2EWNS, 15 cuts, 0.526 mA per cut)
+    check_em: cell and macro pins: 569375 segments not judged, worst 34.5% (Metal1 at VDD 561.31,1326.11), 0 over 70%
+    check_em: PASS (worst 23.9% of the limit, Metal1 at VDD 1278.91,1031.94)
+
+The IR report at 1.25 times peak gives 0.432% on VDD and 0.395% on VSS. Capture-mode timing (make capture) met setup by 2.60 ns and
 hold by 0.09 ns at both corners on the flow's extraction.

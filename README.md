@@ -34,7 +34,7 @@ P = 64. Figures come from commit 68b92e7 (the whole sign-off run in runs/signoff
 | Setup slack, func and shift, extracted | 0 or more | +0.413 ns | runs/signoff_whole.rst |
 | Hold slack, func and shift, extracted | 0 or more | +0.105 ns | runs/signoff_whole.rst |
 | Static IR drop at 1.25 x peak power | 2% per rail | 0.43% (0.345% at 33.7 mW) | runs/signoff_whole.rst |
-| Supply current density at 1.25 x peak power | under 70% of the DC limit | not judged: the check fails on 4 unplaced rows | make check-em, open |
+| Supply current density at 1.25 x peak power | under 70% of the DC limit | 23.9% (Metal1 rail), 8.8% on TopMetal1 | runs/signoff_whole.rst (make check-em) |
 | TopMetal2 spacing of wide lines | 5 um over 50 um runs | met | make check-topmetal2 |
 | Scan chains | 8, balanced to one flop | 8 of 529 to 530 flops | make check-scan |
 | DRC and LVS | clean | clean | runs/signoff_whole.rst |
@@ -45,20 +45,18 @@ P = 64. Figures come from commit 68b92e7 (the whole sign-off run in runs/signoff
 
 The design is not signed off. The whole sign-off run passed 28 checks and
 failed one, rtl, which compares the final netlist with the RTL register by
-register. Three items are open, each in [signoff/pending](signoff/pending)
+register. Two items are open, each in [signoff/pending](signoff/pending)
 with its figure and cause:
 
 - the sign-off rtl check (232 registers' next states differ, while the final
   netlist is proved equal to the synthesized one);
 - the project's equivalence check of the placed netlist with the RTL, which
-  ends inconclusive;
-- the current-density check, which fails on 4 current rows that it cannot
-  place on the layout, so the 70% target is not yet judged.
+  ends inconclusive.
 
 Closed: the RTL at full size with all 11 SRAMs, the testbench with its twelve
 runs, coverage and mutants, placement within the timing target, and a routed
-GDS built by make that passes slack, electrical, DRC, LVS, IR drop and the
-other layout checks. The RTL is not yet frozen, and the outline is still sized
+GDS built by make that passes slack, electrical, DRC, LVS, IR drop, current
+density and the other layout checks. The RTL is not yet frozen, and the outline is still sized
 from the current netlist.
 
 ## Using the repository
