@@ -113,11 +113,14 @@ module outer_chien
     assign lane_numerator[lane] = numerator;
   end
 
+  // Element by element, so that each register keeps its lane's index in every reading of the RTL
   always_ff @(posedge clk) begin
     stage_block <= block;
-    stage_root <= lane_root;
-    stage_odd <= lane_odd;
-    stage_numerator <= lane_numerator;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stage_root[lane] <= lane_root[lane];
+      stage_odd[lane] <= lane_odd[lane];
+      stage_numerator[lane] <= lane_numerator[lane];
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_inverse
