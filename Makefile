@@ -8,8 +8,11 @@ SHELL := bash
 
 BUILD ?= build
 THREADS ?= 8
+# Synthesis and layout run on a pinned thread count, so that each stage repeats exactly whatever THREADS
+# gives the checks and simulations
+FLOW_THREADS := 8
 export BUILD_DIR := $(abspath $(BUILD))
-export THREADS
+export THREADS FLOW_THREADS
 
 RTL_PACKAGES ?= $(wildcard rtl/*_pkg.sv)
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
@@ -300,9 +303,9 @@ signoff:
 	echo "== signoff run"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
 	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
-	for target in checks check-floorplan clock-report capture own-checks; do \
+	for target in checks check-floorplan clock-report capture own-checks equivalence; do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
-	        || failed="$$failed $$target"; \
+	        EQUIVALENCE_NETLIST=$(B)/final.v || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every project script passed"

@@ -32,10 +32,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the utilization and the aspect ratio, on the site grid
+# The frozen core, on the site grid; the size that the targets give for this netlist is only reported
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+set sized_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set sized_sites [expr {round($sized_rows * $row_height * $aspect_ratio / $site_width)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+puts [format "floorplan: frozen core %d sites by %d rows; this netlist at %.0f%% and %.1f:1 would give %d by %d" \
+    $core_sites $core_rows [expr {100.0 * $core_utilization}] $aspect_ratio $sized_sites $sized_rows]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -31,9 +31,13 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
-# Floorplan
+# Floorplan. The outline is frozen with the RTL: the core of 4,347 sites by 345 rows (2,086.56 by
+# 1,304.10 um) is what 53% utilization at 1.6:1 gave for the frozen netlist, and the floorplan only
+# reports how far the current netlist's utilization and ratio lie from those targets.
 set core_utilization 0.53
 set aspect_ratio 1.6
+set core_sites 4347
+set core_rows 345
 set core_margin 45.0
 set macro_halo 10.0
 set strip_channel 20.0
