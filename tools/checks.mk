@@ -1,7 +1,7 @@
 # Project checks beside sign-off, and their tool command lines
 
 .PHONY: own-checks own-check-cases check-topmetal2 check-topmetal2-case check-em check-em-case \
-    check-scan check-scan-case check-reset check-reset-case
+    check-scan check-scan-case check-reset check-reset-case latency-final
 
 CHECKS := $(B)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -144,9 +144,42 @@ check-reset-case:
 	@$(call expect_failure,check-reset-case,nonzero,^reset_tb: out_valid is x,$(RESET)/case.log, \
 	    $(RESET_SIM_RUN) $(addprefix $(RESET)/case/,$(notdir $(RTL_FILES))) $(RESET_MODELS) tests/reset/reset_tb.sv)
 
+# Latency on the final netlist: the top-level bench's workload run in Verilator, on the netlist with the
+# cell models that Yosys writes from the kit's Liberty and the clock gate's own model. The bench fails the
+# run where the latency or the page period is outside its limits; the figures go to a report.
+LATENCY_NETLIST ?= $(B)/final.v
+LATENCY := $(CHECKS)/latency
+LATENCY_RUN_ARGS := +test=workload +period_ns=7.5
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATENCY_BUILD = timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module thornbill_ecc_tb
+
+$(LATENCY)/bench/thornbill_ecc_tb: $(LATENCY_NETLIST) $(SCAN_SOURCES) $(BENCH_FILES)
+	@echo "== latency-final: building the netlist model"
+	@rm -rf $(LATENCY)/bench && mkdir -p $(LATENCY)/bench
+	@$(LATENCY_BUILD) --Mdir $(LATENCY)/bench -o thornbill_ecc_tb $(RTL_PACKAGES) $(SCAN_SOURCES) $(LATENCY_NETLIST) $(BENCH_FILES) \
+	    > $(LATENCY)/build.log 2>&1 || { grep -E '%Error' $(LATENCY)/build.log | head -20; exit 1; }
+
+latency-final: $(LATENCY)/bench/thornbill_ecc_tb
+	@echo "== latency-final"
+	@status=0; timeout $(CHECK_TIMEOUT) $(LATENCY)/bench/thornbill_ecc_tb $(LATENCY_RUN_ARGS) +verilator+rand+reset+2 \
+	    > $(LATENCY)/workload.log 2>&1 || status=$$?; \
+	last=$$(grep -v '^[[:space:]]*$$' $(LATENCY)/workload.log | grep -v '^- ' | tail -1); \
+	latency=$$(sed -nE 's/^FIGURE latency_cycles ([0-9]+)$$/\1/p' $(LATENCY)/workload.log | head -1); \
+	page=$$(sed -nE 's/^FIGURE page_cycles ([0-9]+)$$/\1/p' $(LATENCY)/workload.log | head -1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE '^BENCH FAIL' $(LATENCY)/workload.log \
+	    || [ -z "$$latency" ] || [ -z "$$page" ]; then \
+	    tail -15 $(LATENCY)/workload.log | sed 's/^/    /'; \
+	    echo "latency-final: FAIL, exit $$status, log $(LATENCY)/workload.log"; exit 1; \
+	fi; \
+	mkdir -p $(B)/reports; \
+	{ echo "netlist $(LATENCY_NETLIST)"; echo "run $(LATENCY_RUN_ARGS)"; \
+	  echo "latency_cycles $$latency"; echo "page_cycles $$page"; } > $(B)/reports/latency_final.rpt; \
+	echo "latency-final: PASS, latency $$latency cycles, page period $$page cycles, netlist $(LATENCY_NETLIST)"
+
 # Every check, then every bad case
 own-checks:
-	@$(MAKE) --no-print-directory -k check-topmetal2 check-em check-scan check-reset
+	@$(MAKE) --no-print-directory -k check-topmetal2 check-em check-scan check-reset latency-final
 
 own-check-cases:
 	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case check-scan-case check-reset-case

@@ -1,7 +1,7 @@
 # Synthesis of thornbill_ecc with gatesyn
 
 source flow/settings.tcl
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 
 # Read the slow corner, with the macros' Liberty last
 foreach lib $slow_libs {

@@ -6,11 +6,11 @@ SYNTH_RUN = gatesyn --run-record $(BUILD_DIR)/logs/synth.json tools/synth.tcl
 
 # Layout stages: laypnr, which takes OpenROAD's Tcl
 LAYOUT_VERSION := $(shell laypnr --version)
-LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Pictures: OpenROAD, since laypnr draws none
 PICTURE_VERSION := $(shell openroad -version)
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Floorplan checks
 CHECK_RUN = python3

@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top check-tools equivalence clean-verify
+.PHONY: test test-model test-top check-tools equivalence equivalence-case clean-verify
 
 VERIFY := $(B)/verify
 TEST_RESULTS := $(VERIFY)/results
@@ -178,69 +178,121 @@ REFERENCE_RUN = gatesyn ref --top $(TOP_MODULE) $(addprefix --lib ,$(EQCHECK_LIB
     $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQCHECK)/in/ref.findings \
     -o $(EQCHECK)/in/ref.v $(RTL_FILES)
 
-# Copy the netlist with the scan outputs turned into plain wires
+# Copy a netlist with the scan outputs turned into plain wires: $(1) netlist, $(2) copy
 scan_pattern = $(subst $(space),|,$(strip $(SCAN_OUTPUTS)))
 NETLIST_COPY = perl -0pe ' \
-    s{^(module $(TOP_MODULE) \()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*($(scan_pattern))$$/ } split(/,/, $$2)) . $$3}se; \
-    s{^ output (\[\d+:\d+\] )?($(scan_pattern));}{ wire $$1$$2;}mg; \
+    s{^(module $(TOP_MODULE) ?\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*($(scan_pattern))\s*$$/ } split(/,/, $$2)) . $$3}mse; \
+    s{^(\s*)output (\[\d+:\d+\] )?($(scan_pattern));}{$$1wire $$2$$3;}mg; \
     '
+define copy_netlist
+$(NETLIST_COPY) $(1) > $(2); \
+if grep -qE '^\s*output .*\b($(scan_pattern))\b' $(2) || ! grep -qE '^\s*wire (\[[0-9]+:[0-9]+\] )?($(scan_pattern));' $(2) \
+    || perl -0ne 'exit(/^module $(TOP_MODULE) ?\((.*?)\);/ms && $$1 !~ /\b($(scan_pattern))\b/ ? 1 : 0)' $(2); then \
+    echo "eqcheck: the copy $(2) still has the scan outputs as ports"; exit 1; \
+fi
+endef
 
-# Job file. An x of the reference may take any value only where its findings report one.
-# With two clocks control_rule is off, so glitches and crossings are left to sign-off.
-# Both resets are named and held for the 16 cycles of the shorter minimum, so registers that synthesis
-# merged or recoded are compared from the reset state.
-define eqcheck_job
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$(TOP_MODULE)'
-verilog_design2_top: '$(TOP_MODULE)'
+# Job files. The first proves the synthesized netlist against the RTL, guided by the inner stages of
+# synthesis; an x of the reference may take any value only where its findings report one. The second
+# proves the layout's netlist against the synthesized one, so that scan insertion and the repairs of
+# layout are judged against a netlist of the same cells. With two clocks control_rule is off, so glitches
+# and crossings are left to sign-off. Both resets are named and held for the 16 cycles of the shorter
+# minimum, so registers that synthesis merged or recoded are compared from the reset state.
+define eqcheck_common
 liberty_files: $(call quoted_list,$(EQCHECK_LIBS))
 mode: replace
-golden_x: GOLDEN_X
-coarse_cells: true
 clock: $(call quoted_list,$(EQCHECK_CLOCKS))
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 16
-hints: ['in/stages']
 budget_wall_s: $(EQCHECK_WALL_S)
 threads: $(THREADS)
 report_json: report.json
 log_file: eqcheck.log
 endef
-export eqcheck_job
+
+define eqcheck_rtl_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP_MODULE)'
+verilog_design2_top: '$(TOP_MODULE)'
+golden_x: GOLDEN_X
+coarse_cells: true
+hints: ['in/stages']
+$(eqcheck_common)
+endef
+
+define eqcheck_netlist_job
+input_paths:
+  - ['in/synth.v']
+  - ['in/netlist.v']
+verilog_design1_top: '$(TOP_MODULE)'
+verilog_design2_top: '$(TOP_MODULE)'
+$(eqcheck_common)
+endef
+export eqcheck_rtl_job eqcheck_netlist_job
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder,
-# so it runs in the folder's real path with its inputs in in/
+# so each step runs in its folder's real path with its inputs in in/.
+# $(1) step name, $(2) folder; passes on exit 0 only
 EQCHECK_RUN = eqcheck --config job.yaml
+define run_eqcheck
+start=$$(date +%s.%N); \
+status=0; \
+( cd "$$(cd $(2) && pwd -P)" && $(EQCHECK_RUN) > run.log 2>&1 ) || status=$$?; \
+seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+verdict=$$(grep -o 'Verdict: .*' $(2)/run.log | tail -1 | cut -c1-400 || true); \
+echo "$(1): $${verdict:-no verdict in $(2)/run.log}"; \
+echo "$(1): exit $$status, $$seconds s"
+endef
 
-equivalence: $(B)/placed.v $(EQCHECK)/synth/synth.v
-	@echo "== eqcheck"
-	@start=$$(date +%s.%N); \
-	$(REFERENCE_RUN) > $(EQCHECK)/reference.log 2>&1 || { tail -20 $(EQCHECK)/reference.log; exit 1; }; \
-	$(NETLIST_COPY) $(B)/placed.v > $(EQCHECK)/in/net.v; \
-	if grep -qE '^ output .*\b($(scan_pattern))\b' $(EQCHECK)/in/net.v; then \
-	    echo "eqcheck: the netlist copy still has the scan outputs"; \
-	    exit 1; \
-	fi; \
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK)/in/ref.findings; then \
+# The netlist that the second step proves: the placed one in CI, the final one in make signoff
+EQUIVALENCE_NETLIST ?= $(B)/placed.v
+
+equivalence: $(EQUIVALENCE_NETLIST) $(EQCHECK)/synth/synth.v
+	@echo "== eqcheck, RTL and synthesized netlist"
+	@rm -rf $(EQCHECK)/rtl $(EQCHECK)/netlist
+	@mkdir -p $(EQCHECK)/rtl/in $(EQCHECK)/netlist/in
+	@$(REFERENCE_RUN) > $(EQCHECK)/reference.log 2>&1 || { tail -20 $(EQCHECK)/reference.log; exit 1; }
+	@mv $(EQCHECK)/in/ref.v $(EQCHECK)/in/ref.v.boxes $(EQCHECK)/in/ref.findings $(EQCHECK)/rtl/in/
+	@cp -r $(EQCHECK)/in/stages $(EQCHECK)/rtl/in/stages
+	@$(call copy_netlist,$(B)/synth.v,$(EQCHECK)/rtl/in/synth.v)
+	@golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK)/rtl/in/ref.findings; then \
 	    golden_x=dont_care; \
 	fi; \
-	echo "$$eqcheck_job" | sed "s/GOLDEN_X/$$golden_x/" > $(EQCHECK)/job.yaml; \
-	cd "$$(cd $(EQCHECK) && pwd -P)"; \
-	status=0; \
-	$(EQCHECK_RUN) > run.log 2>&1 || status=$$?; \
-	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
-	verdict=$$(grep -o 'Verdict: .*' run.log | tail -1 | cut -c1-500 || true); \
-	echo "$${verdict:-no verdict in $(EQCHECK)/run.log}"; \
-	if [ $$status -ne 0 ]; then \
-	    echo "eqcheck: FAIL, exit $$status, $$seconds s"; \
-	    exit 1; \
-	fi; \
-	echo "eqcheck: pass, $$seconds s"
+	echo "$$eqcheck_rtl_job" | sed "s/GOLDEN_X/$$golden_x/" > $(EQCHECK)/rtl/job.yaml
+	@$(call run_eqcheck,eqcheck rtl,$(EQCHECK)/rtl) | tee $(EQCHECK)/rtl.result
+	@echo "== eqcheck, synthesized netlist and $(notdir $(EQUIVALENCE_NETLIST))"
+	@cp $(EQCHECK)/rtl/in/synth.v $(EQCHECK)/netlist/in/synth.v
+	@$(call copy_netlist,$(EQUIVALENCE_NETLIST),$(EQCHECK)/netlist/in/netlist.v)
+	@echo "$$eqcheck_netlist_job" > $(EQCHECK)/netlist/job.yaml
+	@$(call run_eqcheck,eqcheck netlist,$(EQCHECK)/netlist) | tee $(EQCHECK)/netlist.result
+	@failed=""; \
+	grep -q '^eqcheck rtl: exit 0,' $(EQCHECK)/rtl.result || failed="$$failed rtl"; \
+	grep -q '^eqcheck netlist: exit 0,' $(EQCHECK)/netlist.result || failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "eqcheck: FAIL:$$failed"; exit 1; fi; \
+	echo "eqcheck: pass, RTL = synthesized netlist = $(notdir $(EQUIVALENCE_NETLIST))"
+
+# The bad case swaps the drivers of out_data[0] and out_data[1] in a copy of the layout's netlist;
+# the second step must find the difference (exit 1). It reuses the copies that make equivalence left.
+equivalence-case:
+	@echo "== eqcheck, bad case"
+	@test -f $(EQCHECK)/netlist/in/netlist.v -a -f $(EQCHECK)/netlist/job.yaml || \
+	    { echo "equivalence-case: FAIL, no netlist copy in $(EQCHECK)/netlist: run make equivalence first"; exit 1; }
+	@rm -rf $(EQCHECK)/case && mkdir -p $(EQCHECK)/case/in
+	@cp $(EQCHECK)/netlist/in/synth.v $(EQCHECK)/netlist/job.yaml $(EQCHECK)/case/in/
+	@mv $(EQCHECK)/case/in/job.yaml $(EQCHECK)/case/job.yaml
+	@perl -pe 's/\bout_data\[0\]/OUT_DATA_SWAP/g; s/\bout_data\[1\]/out_data[0]/g; s/OUT_DATA_SWAP/out_data[1]/g' \
+	    $(EQCHECK)/netlist/in/netlist.v > $(EQCHECK)/case/in/netlist.v
+	@test $$(diff $(EQCHECK)/netlist/in/netlist.v $(EQCHECK)/case/in/netlist.v | grep -c '^<') -ge 2 || \
+	    { echo "equivalence-case: FAIL, out_data[0] and out_data[1] were not found in the netlist"; exit 1; }
+	@$(call run_eqcheck,eqcheck case,$(EQCHECK)/case) | tee $(EQCHECK)/case.result
+	@grep -q '^eqcheck case: exit 1,' $(EQCHECK)/case.result || \
+	    { echo "equivalence-case: FAIL, the swapped outputs were not found unequal (exit 1 expected)"; exit 1; }
+	@echo "equivalence-case: PASS, the bad case is caught"
 
 clean: clean-verify
 
