@@ -276,7 +276,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(EQCHECK)/synth/synth.v
 	if [ -n "$$failed" ]; then echo "eqcheck: FAIL:$$failed"; exit 1; fi; \
 	echo "eqcheck: pass, RTL = synthesized netlist = $(notdir $(EQUIVALENCE_NETLIST))"
 
-# The bad case swaps the drivers of out_data[0] and out_data[1] in a copy of the layout's netlist;
+# The bad case swaps the pins that drive out_data[0] and out_data[1] in a copy of the layout's netlist;
 # the second step must find the difference (exit 1). It reuses the copies that make equivalence left.
 equivalence-case:
 	@echo "== eqcheck, bad case"
@@ -285,7 +285,7 @@ equivalence-case:
 	@rm -rf $(EQCHECK)/case && mkdir -p $(EQCHECK)/case/in
 	@cp $(EQCHECK)/netlist/in/synth.v $(EQCHECK)/netlist/job.yaml $(EQCHECK)/case/in/
 	@mv $(EQCHECK)/case/in/job.yaml $(EQCHECK)/case/job.yaml
-	@perl -pe 's/\bout_data\[0\]/OUT_DATA_SWAP/g; s/\bout_data\[1\]/out_data[0]/g; s/OUT_DATA_SWAP/out_data[1]/g' \
+	@perl -pe 's/\(out_data\[0\]\)/(OUT_DATA_SWAP)/g; s/\(out_data\[1\]\)/(out_data[0])/g; s/\(OUT_DATA_SWAP\)/(out_data[1])/g' \
 	    $(EQCHECK)/netlist/in/netlist.v > $(EQCHECK)/case/in/netlist.v
 	@test $$(diff $(EQCHECK)/netlist/in/netlist.v $(EQCHECK)/case/in/netlist.v | grep -c '^<') -ge 2 || \
 	    { echo "equivalence-case: FAIL, out_data[0] and out_data[1] were not found in the netlist"; exit 1; }
