@@ -51,6 +51,33 @@ What the top provides
 - No top-level wiring over the block on Metal1 to Metal5. The block routes
   signals on Metal1 to Metal5 and never on Metal5 over its SRAM strips.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from commit 9667d47 on: the last change before the freeze
+assigned the outer Chien stage registers lane by lane, so that the sign-off
+reading of the RTL names them as the netlist does. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names it.
+
+The outline is fixed with the RTL, from the synthesized netlist of that
+commit (build/reports/floorplan.rpt of the floorplan stage):
+
+=========================================  =============================
+Figure                                     Value
+=========================================  =============================
+Standard cells after synthesis             26,107 cells, 0.4268 mm2
+Standard cells in the final layout         0.5460 mm2 (scan, trees, repair)
+Macros (10 two-port, 1 single-port)        1.0122 mm2
+Core                                       2,086.56 x 1,304.10 um
+                                           (4,347 sites by 345 rows), 2.721 mm2
+Die                                        2,176.80 x 1,394.82 um, 3.036 mm2
+Margin for the power ring                  45.12 um west and east, 45.36 um
+                                           south and north
+Utilization at the floorplan               52.88% of the core
+Aspect ratio                               1.600:1, long west to east
+=========================================  =============================
+
 Floorplan
 ---------
 
@@ -59,7 +86,9 @@ utilization of cells and macros over the core at the floorplan. With 0.427
 mm2 of standard cells after synthesis and 1.012 mm2 of macros, the core is
 2,086.6 by 1,304.1 um and the die 2,176.8 by 1,394.8 um, which leaves 45 um
 all round for the power ring (run placement_p64). Repair, the clock trees and
-the scan tree raise utilization to about 58% by the final layout.
+the scan tree raise utilization to about 58% by the final layout. The flow
+now takes the core as fixed sites and rows and only reports the size that the
+targets would give for the current netlist.
 
 The ten two-port macros lie in strips against the north edge, 80 um from the
 east edge, with a 20 um channel between the two macros of a strip. Their pins
