@@ -193,19 +193,17 @@ fi
 endef
 
 # Job files. The first proves the synthesized netlist against the RTL, guided by the inner stages of
-# synthesis; an x of the reference may take any value only where its findings report one. The second
-# proves the layout's netlist against the synthesized one, so that scan insertion and the repairs of
-# layout are judged against a netlist of the same cells. With two clocks control_rule is off, so glitches
-# and crossings are left to sign-off. Both resets are named and held for the 16 cycles of the shorter
-# minimum, so registers that synthesis merged or recoded are compared from the reset state.
+# synthesis; an x of the reference may take any value only where its findings report one. Both resets are
+# named and held for the 16 cycles of the shorter minimum, so registers that synthesis merged or recoded
+# are compared from the reset state. The second proves the layout's netlist against the synthesized one
+# register by register (mode strict, registers paired by name), so that scan insertion and the repairs of
+# layout are judged against a netlist of the same registers. With two clocks control_rule is off, so
+# glitches and crossings are left to sign-off.
 define eqcheck_common
 liberty_files: $(call quoted_list,$(EQCHECK_LIBS))
-mode: replace
 clock: $(call quoted_list,$(EQCHECK_CLOCKS))
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-reset: {rst_n: 0, presetn: 0}
-reset_cycles: 16
 budget_wall_s: $(EQCHECK_WALL_S)
 threads: $(THREADS)
 report_json: report.json
@@ -221,6 +219,9 @@ verilog_design2_top: '$(TOP_MODULE)'
 golden_x: GOLDEN_X
 coarse_cells: true
 hints: ['in/stages']
+mode: replace
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 16
 $(eqcheck_common)
 endef
 
@@ -230,6 +231,8 @@ input_paths:
   - ['in/netlist.v']
 verilog_design1_top: '$(TOP_MODULE)'
 verilog_design2_top: '$(TOP_MODULE)'
+registers: paired
+mode: strict
 $(eqcheck_common)
 endef
 export eqcheck_rtl_job eqcheck_netlist_job
