@@ -8,3 +8,6 @@ route_p64_first_routed,d7709d1,64,routed,-1.834,,0.041,0,0,,route_p64.rst
 route_p64_final,d7709d1,64,final,0.160,0.000,0.095,0,0,546226.9,route_p64.rst
 route_p64_metal1_keep_off,d7709d1,64,final,0.187,0.000,0.090,0,0,545994.7,route_p64.rst
 signoff_whole,68b92e7,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
+signoff_rtl_lane_fix,9667d47,64,signoff rtl,,,,,,,rtl_equivalence.rst
+equivalence_two_steps,971907f,64,placed and final netlists,,,,,,,rtl_equivalence.rst
+signoff_whole_frozen,ca1e107,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst

@@ -22,42 +22,62 @@ step each runs are in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 CHIEN_POSITIONS is 64, so the throughput and latency targets are those for
-P = 64. Figures come from commit 68b92e7 (the whole sign-off run in runs/signoff_whole.rst) unless a row names another run.
+P = 64. Figures come from commit ca1e107, the whole sign-off run in
+[runs/signoff_whole.rst](runs/signoff_whole.rst), which ended in SIGNOFF PASS,
+unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Chien positions | 16 to 64 | 64 | runs/trial_synthesis.rst |
-| Page period | at most 2,048 cycles | 2,048 | bench test=workload |
-| Latency, first row in to first row out | at most 2,380 cycles | 2,313 | bench test=workload |
+| Page period | at most 2,048 cycles | 2,048 | bench test=workload, RTL and final netlist |
+| Latency, first row in to first row out | at most 2,380 cycles | 2,313, on the RTL and on the final netlist | bench test=workload; make latency-final |
 | Cells after synthesis (planned about 31,000, ceiling 62,000) | | 26,107 | runs/trial_synthesis.rst |
 | Placed WNS, func, slow corner, scan, OCV, uncertainty | -0.375 ns or better | +0.608 ns | runs/placement_p64.rst |
-| Setup slack, func and shift, extracted | 0 or more | +0.413 ns | runs/signoff_whole.rst |
-| Hold slack, func and shift, extracted | 0 or more | +0.105 ns | runs/signoff_whole.rst |
-| Static IR drop at 1.25 x peak power | 2% per rail | 0.43% (0.345% at 33.7 mW) | runs/signoff_whole.rst |
+| Setup slack, func and shift, slow and fast, extracted | 0 or more | +0.413 ns (func, slow) | runs/signoff_whole.rst |
+| Hold slack, func and shift, slow and fast, extracted | 0 or more | +0.105 ns (fast) | runs/signoff_whole.rst |
+| Static IR drop at 1.25 x peak power | 2% per rail | 0.43% VDD, 0.40% VSS (0.345% at 33.7 mW) | runs/signoff_whole.rst (make check-em) |
 | Supply current density at 1.25 x peak power | under 70% of the DC limit | 23.9% (Metal1 rail), 8.8% on TopMetal1 | runs/signoff_whole.rst (make check-em) |
-| TopMetal2 spacing of wide lines | 5 um over 50 um runs | met | make check-topmetal2 |
-| Scan chains | 8, balanced to one flop | 8 of 529 to 530 flops | make check-scan |
+| TopMetal2 spacing of wide lines | 5 um over 50 um runs | met, closest wide pair 5.000 um (the ring) | make check-topmetal2 |
+| Scan chains | 8, balanced to one flop | 8 of 529 to 530 flops, shift passes on the final netlist | make check-scan |
+| Control outputs known after reset, four states | no x | 6 outputs known at 97 checks, RTL and netlist | make check-reset |
+| Clock trees, fanout | 8 at most | 0 of 796 clock nets over 8 | make clock-report |
 | DRC and LVS | clean | clean | runs/signoff_whole.rst |
-| Capture-mode timing, both corners | 0 or more | setup +2.60 ns, hold +0.09 ns | make capture |
-| Equivalence, placed netlist and RTL | proved | inconclusive | make equivalence, open |
+| RTL against the final netlist | equal | rtl check passes (151 register bits rest on random runs) | runs/signoff_whole.rst |
+| Equivalence, RTL to synthesized to final netlist | proved | proved in both steps | make equivalence, runs/rtl_equivalence.rst |
+| Capture-mode timing, both corners | 0 or more | setup +2.70 ns, hold +0.09 ns | make capture |
+| Outline | 1.6:1 at 53% utilization | 2,176.8 x 1,394.8 um die, 1.600:1 core at 52.88% | doc/integration.rst |
+
+The SDC sets no slew limit on clock paths, so no clock slew script is run;
+sign-off's electrical check judges slew, capacitance and fanout against the
+Liberty limits.
 
 ## Status
 
-The design is not signed off. The whole sign-off run passed 28 checks and
-failed one, rtl, which compares the final netlist with the RTL register by
-register. Two items are open, each in [signoff/pending](signoff/pending)
-with its figure and cause:
+The block is signed off: the whole sign-off run on ca1e107 passed all 29
+checks that apply (SIGNOFF PASS), and make signoff's own checks passed. No
+item is pending.
 
-- the sign-off rtl check (232 registers' next states differ, while the final
-  netlist is proved equal to the synthesized one);
-- the project's equivalence check of the placed netlist with the RTL, which
-  ends inconclusive.
+The RTL is frozen from 9667d47, with the outline fixed at 4,347 sites by 345
+rows (doc/integration.rst gives the areas and the outline). After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the RTL at full size with all 11 SRAMs, the testbench with its twelve
-runs, coverage and mutants, placement within the timing target, and a routed
-GDS built by make that passes slack, electrical, DRC, LVS, IR drop, current
-density and the other layout checks. The RTL is not yet frozen, and the outline is still sized
-from the current netlist.
+Known weaknesses, each written up where it is measured:
+
+- The TopMetal2 ring lines are exactly 5.000 um apart, which meets the rule
+  with no margin.
+- Via current limits are read as a current per cut, as the technology LEF
+  states them; this has not been confirmed against the kit's rules document.
+- The rtl check proves 4,108 of 4,259 registers' next states and rests the
+  rest on random runs; the equivalence check proves the whole netlist.
+- In the equivalence bad case, the first step (RTL against synthesis) ended
+  inconclusive after its 600 s budget rather than with a counterexample; the
+  second step catches the case in under a second.
+- Six mutants survive (runs/mutants_coverage.rst); none is reachable by a test
+  that keeps to the interface specification.
+- The capture mode is timed by the project's own run only, since the locked
+  limits state no capture mode.
+- The coset memories are redundant in function (syndromes are linear), and
+  are kept because the requirements list them.
 
 ## Using the repository
 
@@ -69,15 +89,16 @@ You need the IHP SG13G2 kit at `$PDK_ROOT`, the tools listed in
 |---|---|
 | `make test` | The reference model's tests, the unit benches and the top-level bench's runs in the simulator |
 | `make ci-flow` | Synthesis through legal placement, with the flow's checks |
-| `make equivalence` | Proves the placed netlist equal to the RTL |
+| `make equivalence` | Proves the synthesized netlist equal to the RTL, then the placed netlist equal to the synthesized one |
+| `make latency-final` | Runs the workload on the final netlist and records its latency |
 | `make final gds` | Clock tree, routing, the routed ECO and the GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/handoff/ |
 | `make signoff` | Rebuilds everything, runs the sign-off command and the project's own checks, and lists their failures |
 
 The test command is `make test`. CI runs `.ci/run`, which also runs the
-sign-off groups lock, design, bench and mutants, the flow through placement,
-the equivalence check, the early sign-off run on the placed DEF and the
-floorplan check.
+sign-off groups lock, design, bench, mutants and coverage, the flow through
+placement, the equivalence check and its bad case, the early sign-off run on
+the placed DEF and the floorplan check.
 
 The build folder is `build/`. On a long-lived machine you can make it a link to
 a folder under /var/cache, because every result is rebuilt from the committed
