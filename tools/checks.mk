@@ -1,7 +1,7 @@
 # Project checks beside sign-off, and their tool command lines
 
 .PHONY: own-checks own-check-cases check-topmetal2 check-topmetal2-case check-em check-em-case \
-    check-scan check-scan-case check-reset check-reset-case latency-final
+    check-scan check-scan-case check-reset check-reset-case latency-final latency-final-case
 
 CHECKS := $(B)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -149,6 +149,7 @@ check-reset-case:
 # run where the latency or the page period is outside its limits; the figures go to a report.
 LATENCY_NETLIST ?= $(B)/final.v
 LATENCY := $(CHECKS)/latency
+LATENCY_REPORT := $(B)/reports/latency_final.rpt
 LATENCY_RUN_ARGS := +test=workload +period_ns=7.5
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATENCY_BUILD = timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -172,14 +173,29 @@ latency-final: $(LATENCY)/bench/thornbill_ecc_tb
 	    tail -15 $(LATENCY)/workload.log | sed 's/^/    /'; \
 	    echo "latency-final: FAIL, exit $$status, log $(LATENCY)/workload.log"; exit 1; \
 	fi; \
-	mkdir -p $(B)/reports; \
+	mkdir -p $(dir $(LATENCY_REPORT)); \
 	{ echo "netlist $(LATENCY_NETLIST)"; echo "run $(LATENCY_RUN_ARGS)"; \
-	  echo "latency_cycles $$latency"; echo "page_cycles $$page"; } > $(B)/reports/latency_final.rpt; \
+	  echo "latency_cycles $$latency"; echo "page_cycles $$page"; } > $(LATENCY_REPORT); \
 	echo "latency-final: PASS, latency $$latency cycles, page period $$page cycles, netlist $(LATENCY_NETLIST)"
+
+# The bad case runs latency-final on a copy of the netlist in which the pins that drive out_data[0] and
+# out_data[1] are swapped; the bench must fail the workload run, and latency-final with it
+LATENCY_CASE := $(CHECKS)/latency_case
+
+latency-final-case: $(LATENCY_NETLIST)
+	@echo "== latency-final-case"
+	@rm -rf $(LATENCY_CASE) && mkdir -p $(LATENCY_CASE)
+	@perl -pe 's/\(out_data\[0\]\)/(OUT_DATA_SWAP)/g; s/\(out_data\[1\]\)/(out_data[0])/g; s/\(OUT_DATA_SWAP\)/(out_data[1])/g' \
+	    $(LATENCY_NETLIST) > $(LATENCY_CASE)/netlist.v
+	@test $$(diff $(LATENCY_NETLIST) $(LATENCY_CASE)/netlist.v | grep -c '^<') -ge 2 || \
+	    { echo "latency-final-case: FAIL, out_data[0] and out_data[1] were not found in the netlist"; exit 1; }
+	@$(call expect_failure,latency-final-case,nonzero,^latency-final: FAIL,$(LATENCY_CASE).log, \
+	    $(MAKE) --no-print-directory latency-final LATENCY_NETLIST=$(LATENCY_CASE)/netlist.v LATENCY=$(LATENCY_CASE)/run \
+	    LATENCY_REPORT=$(LATENCY_CASE)/latency.rpt)
 
 # Every check, then every bad case
 own-checks:
 	@$(MAKE) --no-print-directory -k check-topmetal2 check-em check-scan check-reset latency-final
 
 own-check-cases:
-	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case check-scan-case check-reset-case
+	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case check-scan-case check-reset-case latency-final-case
