@@ -70,15 +70,22 @@ steps, and make signoff runs it on the final netlist:
 =============================================  ============  =========
 Step                                           Verdict       Run
 =============================================  ============  =========
-RTL and synthesized netlist (hints)            equivalent    971907f
-Synthesized and placed netlist                 equivalent    971907f
-Synthesized and final netlist (routed, ECO)    equivalent    971907f
-Bad case: out_data[0] and [1] swapped          not equal     971907f
+RTL and synthesized netlist (hints)            equivalent    866561e
+Synthesized and placed netlist, paired         equivalent    866561e
+Synthesized and final netlist, paired          equivalent    866561e
+Bad case: out_data[0] and [1] pins swapped     not equal     866561e
+Same swap in the RTL step                      inconclusive  ca1e107
 =============================================  ============  =========
 
-Each proof is in mode replace with free registers, from both resets held for
-16 cycles, with scan_en and test_mode held at 0 and the scan outputs taken
-off both designs. The RTL step lets an x of the reference take any value,
+The RTL step is in mode replace with free registers, from both resets held
+for 16 cycles. The netlist step is in mode strict with registers paired by
+name, which synthesis and layout keep; it took under a second, where the same
+step with free registers took about a minute on the good netlists and 385 s
+to find the bad case. Both hold scan_en and test_mode at 0 and take the scan
+outputs off both designs. The bad case is caught by the netlist step in under
+a second, with the swapped register named. The same swap given to the RTL
+step ended INCONCLUSIVE (exit 2) at its 600 s budget: the target counts that
+as a failure, but it is no counterexample. The RTL step lets an x of the reference take any value,
 since its findings report x values: the page buffers' drain data reads a
 three-entry array with a two-bit index, and index 3 reads x. Glitches on clocks and resets are not judged (two clocks need
 control_rule off); the crossings are judged by sign-off.

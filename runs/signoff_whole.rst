@@ -105,3 +105,21 @@ em_report.txt).
 
 The previous whole run, on 68b92e7, passed 28 checks and failed rtl; its
 cause and fix are in runs/rtl_equivalence.rst.
+
+Bad cases of the own checks
+---------------------------
+
+``make own-check-cases`` on commit 0127c5a (the commit that added
+the latency case) ran each own check on a bad input, and each failed as it
+should:
+
+::
+
+    check_topmetal2: FAIL (2 pairs closer than 5 um)
+    check_em: FAIL (1 item over 70% of their limit)
+    scan_shift_tb: chain 3 FAILS, 133 of 256 bits wrong, the pattern never comes out
+    reset_tb: FAIL, 8 unknown values in 97 checks
+    BENCH FAIL 12 checks failed in workload       (latency-final on swapped output pins)
+
+The equivalence check's bad case is in runs/rtl_equivalence.rst, and the
+floorplan check's runs in CI.
