@@ -149,7 +149,7 @@ check-reset-case:
 # run where the latency or the page period is outside its limits; the figures go to a report.
 LATENCY_NETLIST ?= $(B)/final.v
 LATENCY := $(CHECKS)/latency
-LATENCY_REPORT := $(B)/reports/latency_final.rpt
+LATENCY_REPORT := $(HANDOFF)/latency_report.txt
 LATENCY_RUN_ARGS := +test=workload +period_ns=7.5
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATENCY_BUILD = timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -174,8 +174,12 @@ latency-final: $(LATENCY)/bench/thornbill_ecc_tb
 	    echo "latency-final: FAIL, exit $$status, log $(LATENCY)/workload.log"; exit 1; \
 	fi; \
 	mkdir -p $(dir $(LATENCY_REPORT)); \
-	{ echo "netlist $(LATENCY_NETLIST)"; echo "run $(LATENCY_RUN_ARGS)"; \
-	  echo "latency_cycles $$latency"; echo "page_cycles $$page"; } > $(LATENCY_REPORT); \
+	{ echo "Latency measured on the final netlist, in simulation with the kit's cell functions"; \
+	  echo "netlist $(notdir $(LATENCY_NETLIST)) (sha256 $$(sha256sum $(LATENCY_NETLIST) | cut -c1-16))"; \
+	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "run $(LATENCY_RUN_ARGS)"; \
+	  echo "latency_cycles $$latency (limit 2380, first row in to first row out)"; \
+	  echo "page_cycles $$page (limit 2048)"; } > $(LATENCY_REPORT); \
 	echo "latency-final: PASS, latency $$latency cycles, page period $$page cycles, netlist $(LATENCY_NETLIST)"
 
 # The bad case runs latency-final on a copy of the netlist in which the pins that drive out_data[0] and
