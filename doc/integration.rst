@@ -26,6 +26,8 @@ thornbill_ecc.shift.sdc,
 thornbill_ecc.capture.sdc
 em_report.txt, ir_report.txt       Current density and static drop at 1.25 times
                                    peak power, from the project's own checks
+latency_report.txt                 Latency and page period of the workload run
+                                   on the final netlist (make latency-final)
 =================================  ==================================================
 
 Each timing model is written in a session with one corner loaded, from a copy
