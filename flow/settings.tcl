@@ -65,7 +65,7 @@ set edge_pin_layer Metal4
 
 # Power grid
 set ring_width 10.0
-set ring_spacing 5.0
+set ring_spacing 6.0
 set ring_core_offset 5.0
 set strap_width 6.0
 set strap_pitch 100.0
