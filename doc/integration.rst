@@ -143,8 +143,9 @@ The core grid is TopMetal1 vertical and TopMetal2 horizontal straps over the
 Metal1 rails, with a ring. Over each strip, horizontal Metal5 straps cross the
 macros' vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and rise to
 TopMetal1. The decided-symbol macro is turned 90 degrees, so its straps are on
-TopMetal1. The ring lines are exactly 5 um apart, which meets the TopMetal2
-rule with no margin.
+TopMetal1. The ring lines, 10 um wide, are 6 um apart, 1 um more than the
+TopMetal2 rule asks of wide lines side by side; the ring's outer edge lies
+31 um outside the core, within the 45 um margin.
 
 Static IR drop and current density are judged at 1.25 times the power of the
 peak workload. Drop is linear in current, so the sign-off limit is 1.6% at the

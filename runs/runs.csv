@@ -11,3 +11,5 @@ signoff_whole,68b92e7,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
 signoff_rtl_lane_fix,9667d47,64,signoff rtl,,,,,,,rtl_equivalence.rst
 equivalence_two_steps,971907f,64,placed and final netlists,,,,,,,rtl_equivalence.rst
 signoff_whole_frozen,ca1e107,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
+signoff_release,92402e5,64,signoff release,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
+signoff_whole_ring_6um,dce423e,64,signoff,0.355,0.000,0.119,0,0,546227,signoff_whole.rst

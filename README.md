@@ -22,7 +22,7 @@ step each runs are in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 CHIEN_POSITIONS is 64, so the throughput and latency targets are those for
-P = 64. Figures come from commit ca1e107, the whole sign-off run in
+P = 64. Figures come from commit dce423e, the whole sign-off run in
 [runs/signoff_whole.rst](runs/signoff_whole.rst), which ended in SIGNOFF PASS,
 unless a row names another run.
 
@@ -33,18 +33,18 @@ unless a row names another run.
 | Latency, first row in to first row out | at most 2,380 cycles | 2,313, on the RTL and on the final netlist | bench test=workload; make latency-final |
 | Cells after synthesis (planned about 31,000, ceiling 62,000) | | 26,107 | runs/trial_synthesis.rst |
 | Placed WNS, func, slow corner, scan, OCV, uncertainty | -0.375 ns or better | +0.608 ns | runs/placement_p64.rst |
-| Setup slack, func and shift, slow and fast, extracted | 0 or more | +0.413 ns (func, slow) | runs/signoff_whole.rst |
-| Hold slack, func and shift, slow and fast, extracted | 0 or more | +0.105 ns (fast) | runs/signoff_whole.rst |
-| Static IR drop at 1.25 x peak power | 2% per rail | 0.43% VDD, 0.40% VSS (0.345% at 33.7 mW) | runs/signoff_whole.rst (make check-em) |
-| Supply current density at 1.25 x peak power | under 70% of the DC limit | 23.9% (Metal1 rail), 8.8% on TopMetal1 | runs/signoff_whole.rst (make check-em) |
-| TopMetal2 spacing of wide lines | 5 um over 50 um runs | met, closest wide pair 5.000 um (the ring) | make check-topmetal2 |
+| Setup slack, func and shift, slow and fast, extracted | 0 or more | +0.355 ns (func, slow) | runs/signoff_whole.rst |
+| Hold slack, func and shift, slow and fast, extracted | 0 or more | +0.119 ns (shift, fast) | runs/signoff_whole.rst |
+| Static IR drop at 1.25 x peak power | 2% per rail | 0.431% VDD, 0.397% VSS (0.345% at 33.7 mW) | runs/signoff_whole.rst (make check-em) |
+| Supply current density at 1.25 x peak power | under 70% of the DC limit | 20.4% (Metal1 rail), 8.8% on TopMetal1 | runs/signoff_whole.rst (make check-em) |
+| TopMetal2 spacing of wide lines | 5 um over 50 um runs | met, closest wide pair 6.000 um (the ring) | make check-topmetal2 |
 | Scan chains | 8, balanced to one flop | 8 of 529 to 530 flops, shift passes on the final netlist | make check-scan |
 | Control outputs known after reset, four states | no x | 6 outputs known at 97 checks, RTL and netlist | make check-reset |
 | Clock trees, fanout | 8 at most | 0 of 796 clock nets over 8 | make clock-report |
 | DRC and LVS | clean | clean | runs/signoff_whole.rst |
 | RTL against the final netlist | equal | rtl check passes (151 register bits rest on random runs) | runs/signoff_whole.rst |
 | Equivalence, RTL to synthesized to final netlist | proved | proved in both steps | make equivalence, runs/rtl_equivalence.rst |
-| Capture-mode timing, both corners | 0 or more | setup +2.70 ns, hold +0.09 ns | make capture |
+| Capture-mode timing, both corners | 0 or more | setup +2.87 ns, hold +0.09 ns | make capture |
 | Outline | 1.6:1 at 53% utilization | 2,176.8 x 1,394.8 um die, 1.600:1 core at 52.88% | doc/integration.rst |
 
 The SDC sets no slew limit on clock paths, so no clock slew script is run;
@@ -53,9 +53,11 @@ Liberty limits.
 
 ## Status
 
-The block is signed off: the whole sign-off run on ca1e107 passed all 29
+The block is signed off: the whole sign-off run on dce423e passed all 29
 checks that apply (SIGNOFF PASS), and make signoff's own checks passed. No
-item is pending.
+item is pending. A release run (`signoff run --release`) on the layout before
+the ring was widened (92402e5) also passed, with the recorded figures
+compared; it has not been repeated on dce423e.
 
 The RTL is frozen from 9667d47, with the outline fixed at 4,347 sites by 345
 rows (doc/integration.rst gives the areas and the outline). After the freeze
@@ -63,12 +65,11 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 Known weaknesses, each written up where it is measured:
 
-- The TopMetal2 ring lines are exactly 5.000 um apart, which meets the rule
-  with no margin.
 - Via current limits are read as a current per cut, as the technology LEF
   states them; this has not been confirmed against the kit's rules document.
-- The rtl check proves 4,108 of 4,259 registers' next states and rests the
-  rest on random runs; the equivalence check proves the whole netlist.
+- The rtl check rests 167 of 16,087 compare points (GF(2^6) datapath
+  registers and SRAM write data) on random runs; the equivalence check
+  proves the whole netlist.
 - In the equivalence bad case, the first step (RTL against synthesis) ended
   inconclusive after its 600 s budget rather than with a counterexample; the
   second step catches the case in under a second.
