@@ -13,3 +13,4 @@ equivalence_two_steps,971907f,64,placed and final netlists,,,,,,,rtl_equivalence
 signoff_whole_frozen,ca1e107,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
 signoff_release,92402e5,64,signoff release,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
 signoff_whole_ring_6um,dce423e,64,signoff,0.355,0.000,0.119,0,0,546227,signoff_whole.rst
+signoff_release_ring_6um,a2e2f0b,64,signoff release,0.355,0.000,0.119,0,0,546227,signoff_whole.rst

@@ -112,6 +112,7 @@ Commit     Layout                                      Setup   Hold    Verdict
 ca1e107    the same layout, frozen RTL                 +0.413  +0.105  PASS
 92402e5    the same layout, --release                  +0.413  +0.105  PASS (30)
 dce423e    ring lines 6 um apart                       +0.355  +0.119  PASS
+a2e2f0b    the same layout, --release                  +0.355  +0.119  PASS (30)
 =========  ==========================================  ======  ======  =========
 
 The run on 68b92e7 failed the rtl check; its cause and fix are in

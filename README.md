@@ -55,9 +55,8 @@ Liberty limits.
 
 The block is signed off: the whole sign-off run on dce423e passed all 29
 checks that apply (SIGNOFF PASS), and make signoff's own checks passed. No
-item is pending. A release run (`signoff run --release`) on the layout before
-the ring was widened (92402e5) also passed, with the recorded figures
-compared; it has not been repeated on dce423e.
+item is pending. A release run (`signoff run --release`) on the same layout
+also passed, 30 checks with the recorded figures compared.
 
 The RTL is frozen from 9667d47, with the outline fixed at 4,347 sites by 345
 rows (doc/integration.rst gives the areas and the outline). After the freeze
