@@ -32,7 +32,7 @@ unless a row names another run.
 | Page period | at most 2,048 cycles | 2,048 | bench test=workload, RTL and final netlist |
 | Latency, first row in to first row out | at most 2,380 cycles | 2,313, on the RTL and on the final netlist | bench test=workload; make latency-final |
 | Cells after synthesis (planned about 31,000, ceiling 62,000) | | 26,107 | runs/trial_synthesis.rst |
-| Placed WNS, func, slow corner, scan, OCV, uncertainty | -0.375 ns or better | +0.608 ns | runs/placement_p64.rst |
+| Placed WNS, func, slow corner, scan, OCV, uncertainty | -0.375 ns or better | +0.608 ns (also make timing on dce423e) | runs/placement_p64.rst |
 | Setup slack, func and shift, slow and fast, extracted | 0 or more | +0.355 ns (func, slow) | runs/signoff_whole.rst |
 | Hold slack, func and shift, slow and fast, extracted | 0 or more | +0.119 ns (shift, fast) | runs/signoff_whole.rst |
 | Static IR drop at 1.25 x peak power | 2% per rail | 0.431% VDD, 0.397% VSS (0.345% at 33.7 mW) | runs/signoff_whole.rst (make check-em) |
@@ -42,7 +42,7 @@ unless a row names another run.
 | Control outputs known after reset, four states | no x | 6 outputs known at 97 checks, RTL and netlist | make check-reset |
 | Clock trees, fanout | 8 at most | 0 of 796 clock nets over 8 | make clock-report |
 | DRC and LVS | clean | clean | runs/signoff_whole.rst |
-| RTL against the final netlist | equal | rtl check passes (151 register bits rest on random runs) | runs/signoff_whole.rst |
+| RTL against the final netlist | equal | rtl check passes (167 compare points rest on random runs) | runs/signoff_whole.rst |
 | Equivalence, RTL to synthesized to final netlist | proved | proved in both steps | make equivalence, runs/rtl_equivalence.rst |
 | Capture-mode timing, both corners | 0 or more | setup +2.87 ns, hold +0.09 ns | make capture |
 | Outline | 1.6:1 at 53% utilization | 2,176.8 x 1,394.8 um die, 1.600:1 core at 52.88% | doc/integration.rst |
