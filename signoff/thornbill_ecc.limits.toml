@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; the ceiling is twice that
-cells = 62000
+# Planned size is about 26,000 cells with 64 Chien positions, the top of the
+# accepted range, from the first full synthesis; the ceiling is twice that
+cells = 52000
 
 [limits]
 # 2% per rail at 1.25 times peak power, and static drop is linear in current
@@ -30,9 +31,10 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.2]
 
+# Scan shift and scan capture run on the 25 MHz test clock
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
@@ -56,7 +58,7 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# South scan ports, and every port in scan shift
+# South scan ports, and every port in scan shift and scan capture
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0.0, 25.0]
@@ -64,7 +66,7 @@ output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
@@ -91,3 +93,8 @@ min = 0
 figure = "latency_margin"
 value = "3400 + 1025 * (64 / bench_chien_positions - 2) + 5 * max(0, 2 - 64 / bench_chien_positions) - bench_latency_cycles"
 min = 0
+
+# Outline fixed at RTL freeze from 53% utilization at 1.6:1: die 2,176.80 x 1,394.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 3036300

@@ -31,7 +31,7 @@ unless a row names another run.
 | Chien positions | 16 to 64 | 64 | runs/trial_synthesis.rst |
 | Page period | at most 2,048 cycles | 2,048 | bench test=workload, RTL and final netlist |
 | Latency, first row in to first row out | at most 2,380 cycles | 2,313, on the RTL and on the final netlist | bench test=workload; make latency-final |
-| Cells after synthesis (planned about 31,000, ceiling 62,000) | | 26,107 | runs/trial_synthesis.rst |
+| Cells after synthesis (planned about 26,000 at 64 positions, ceiling 52,000) | at most 52,000 | 26,107 | runs/trial_synthesis.rst |
 | Placed WNS, func, slow corner, scan, OCV, uncertainty | -0.375 ns or better | +0.608 ns (also make timing on dce423e) | runs/placement_p64.rst |
 | Setup slack, func and shift, slow and fast, extracted | 0 or more | +0.355 ns (func, slow) | runs/signoff_whole.rst |
 | Hold slack, func and shift, slow and fast, extracted | 0 or more | +0.119 ns (shift, fast) | runs/signoff_whole.rst |
