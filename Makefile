@@ -41,7 +41,7 @@ echo "$(1) $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f"
 endef
 
 .PHONY: synth floorplan scan grid global_place stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
-.PHONY: tree cts clock-report groute route final gds final-picture capture handoff signoff
+.PHONY: tree cts clock-report groute route final gds final-picture handoff signoff
 FORCE:
 
 # Synthesis
@@ -258,18 +258,6 @@ $(B)/final.png: $(B)/digests/final_picture
 
 final-picture: $(B)/final.png
 
-# Scan capture timing at both corners, on the stage that TIMING_STAGE names
-TIMING_STAGE ?= final
-
-$(B)/digests/capture_$(TIMING_STAGE): $(B)/$(TIMING_STAGE).odb flow/mode_timing.tcl $(LATE_SCRIPTS) FORCE
-	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
-
-$(B)/reports/timing_capture_$(TIMING_STAGE).rpt: $(B)/digests/capture_$(TIMING_STAGE)
-	$(call layout_stage,capture_$(TIMING_STAGE),mode_timing,TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=capture)
-	@head -6 $@
-
-capture: $(B)/reports/timing_capture_$(TIMING_STAGE).rpt
-
 # Hand-off views: GDS, abstract, netlist, SPEF and constraints of each mode, and a timing model of each corner.
 # Each model is written in a session of its own corner, from constraints without the port drivers.
 H := $(B)/handoff
@@ -303,7 +291,7 @@ signoff:
 	echo "== signoff run"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
 	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
-	for target in checks check-floorplan clock-report capture own-checks equivalence; do \
+	for target in checks check-floorplan clock-report own-checks equivalence; do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
 	        EQUIVALENCE_NETLIST=$(B)/final.v || failed="$$failed $$target"; \
 	done; \

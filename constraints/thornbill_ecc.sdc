@@ -43,8 +43,9 @@ if {$mode eq "func"} {
     # multiplexer and every register runs on clk. The paths between the core and the APB registers are then
     # same-clock paths, and they keep their setup and hold checks with none of the functional crossing exceptions.
     set_case_analysis 1 [get_ports test_mode]
-    # Capture holds scan_en low, so every scan flop takes its functional input and the clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
+    # scan_en is left free in capture. The tester moves it between shift and capture at the test clock, so its
+    # tree to every scan flop's select and every clock gate's test enable is timed here, with the functional
+    # and the shift paths both live.
 }
 
 # Port environment
@@ -98,6 +99,10 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_clock -min 0.0 $shift_inputs
     set_output_delay {*}$core_clock -max 10.0 $shift_outputs
     set_output_delay {*}$core_clock -min 0.0 $shift_outputs
+    if {$mode eq "capture"} {
+        set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
+        set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+    }
 }
 
 # Asynchronous resets

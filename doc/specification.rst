@@ -406,14 +406,32 @@ Clocks, resets and modes
 =========  ======  ==============================================  =================================
 Clock      Port    Period                                          Drives
 =========  ======  ==============================================  =================================
-``clk``    clk     7.5 ns in func, 40 ns in shift                  Everything but the APB registers
+``clk``    clk     7.5 ns in func, 40 ns in shift and capture      Everything but the APB registers
 ``pclk``   pclk    20 ns in func, asynchronous to ``clk``          APB registers
 =========  ======  ==============================================  =================================
 
-The modes are ``func`` and ``shift``. In shift, test_mode and scan_en are 1, and
-the clock mux (clock_mux) clocks the APB domain from clk, so one clock shifts
-every chain. In func, test_mode and scan_en are 0. Scan capture runs with
-test_mode 1 and scan_en 0, on clk alone.
+The modes are ``func``, ``shift`` and ``capture``. In func, test_mode and
+scan_en are 0. In shift and capture, test_mode is 1 and the clock mux
+(clock_mux) clocks the APB domain from clk, so one clock at 40 ns runs every
+register. In shift, scan_en is 1 and every chain shifts. In capture, the
+tester lowers scan_en for the capture edge and raises it again for the next
+shift, so scan_en is a live input at the test clock.
+
+=========  =========  =======  ==============================================
+Mode       test_mode  scan_en  Timed paths
+=========  =========  =======  ==============================================
+func       0          0        Functional paths on clk and pclk, crossings
+                                bounded to one clk period
+shift      1          1        Scan chains on clk at 40 ns
+capture    1          free     Functional and scan paths on clk at 40 ns, and
+                                scan_en from its port to every scan flop's
+                                select and every clock gate's test enable
+=========  =========  =======  ==============================================
+
+scan_en is timed in capture only, since the other modes hold it by case
+analysis. Its port budget there is a quarter of the test clock period (10 ns),
+as for every port in the test modes, and its buffer tree is repaired for
+setup and hold in that mode with the rest of the design.
 
 rst_n resets the core and presetn the APB domain. Each is active low, asserted
 asynchronously, and released through a reset synchronizer in its own domain,

@@ -1,10 +1,14 @@
 include = "signoff/thornbill_ecc.limits.toml"
 design = "design.json"
 
+# The build folder, which a run on another build can name with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth.v"
-def = "build/final.def"
-gds = "build/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -12,6 +16,10 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 
 [[mode]]
 name = "shift"
+sdc = ["constraints/thornbill_ecc.sdc"]
+
+[[mode]]
+name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
 # The kit's own technology LEF, which has the TopMetal via arrays and the TopMetal2 spacing table of the grid
@@ -39,6 +47,13 @@ names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdat
          "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the register map uses pwdata[3:0] only; writes ignore the other bits"
+
+# Resets in scan capture, ahead of the functional entries
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so in capture the tester drives every register's asynchronous reset from the ports; a scan test holds both resets inactive while it shifts and captures"
 
 # Resets, each released through its own synchronizer
 [[crossing]]
