@@ -65,10 +65,16 @@ foreach inst [$block getInsts] {
 # that leaves any is tried again with two other seeds.
 set congestion_report $build_dir/reports/congestion.rpt
 proc route_without_overflow {} {
-    global congestion_report
+    global congestion_report block
     foreach seed {0 1 2} {
         if {$seed > 0} {
             set_global_routing_random -seed $seed
+        }
+        # Drop the markers of the route before. A route that leaves no overflow stores none, and the router
+        # would then write the old ones into this route's report, which reads as overflow left.
+        set category [$block findMarkerCategory "Global route"]
+        if {$category ne "NULL"} {
+            odb::dbMarkerCategory_destroy $category
         }
         file delete $congestion_report
         global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose
