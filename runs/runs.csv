@@ -14,3 +14,5 @@ signoff_whole_frozen,ca1e107,64,signoff,0.413,0.000,0.105,0,0,545990,signoff_who
 signoff_release,92402e5,64,signoff release,0.413,0.000,0.105,0,0,545990,signoff_whole.rst
 signoff_whole_ring_6um,dce423e,64,signoff,0.355,0.000,0.119,0,0,546227,signoff_whole.rst
 signoff_release_ring_6um,a2e2f0b,64,signoff release,0.355,0.000,0.119,0,0,546227,signoff_whole.rst
+capture_first_try,dce423e,64,signoff timing,0.355,0.000,0.119,,,,capture_scan_enable.rst
+capture_scan_en_free,ed42b18,64,signoff timing,0.217,0.000,0.124,0,0,,capture_scan_enable.rst
