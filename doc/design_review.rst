@@ -148,7 +148,21 @@ Second review
        neither func nor shift times; a 0.6 ns late APB branch with a 0.3 ns
        path breaks capture.
      - medium
-     - A capture timing mode: test_mode 1, scan_en 0, every register on clk
-       at 40 ns, without the crossing exceptions, timed for setup and hold at
-       both corners.
-     - The capture-mode timing report in the flow (runs/ records).
+     - A capture mode of the specification: test_mode 1, every register on
+       clk at 40 ns, without the crossing exceptions, judged by sign-off for
+       setup and hold at every corner.
+     - Sign-off's capture mode (slack, sdc, constrained, clocks, electrical
+       and crossings at the slow, typical and fast corners), from
+       runs/capture_scan_enable.rst on.
+   * - 14
+     - Every mode held scan_en by case analysis (0 in func and capture, 1 in
+       shift), so the path from the scan_en port through its buffer tree to
+       each scan flop's select and each clock gate's test enable had no setup
+       or hold check; a slow tree would break the first capture edge after a
+       shift unseen.
+     - medium
+     - scan_en is left free in capture, with a port budget of 10 ns (a
+       quarter of the test clock), so its paths are timed and repaired with
+       the shift and functional paths.
+     - Sign-off's capture mode at every corner; scan_en's worst setup and
+       hold in runs/capture_scan_enable.rst.
