@@ -1,6 +1,7 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top check-tools equivalence equivalence-case clean-verify
+.PHONY: test test-model test-top check-tools equivalence equivalence-case equivalence-case-rtl \
+    equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
 TEST_RESULTS := $(VERIFY)/results
@@ -239,14 +240,20 @@ export eqcheck_rtl_job eqcheck_netlist_job
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder,
 # so each step runs in its folder's real path with its inputs in in/.
-# $(1) step name, $(2) folder; passes on exit 0 only
+# A run still going EQCHECK_GRACE_S after its wall budget is stopped, which fails the step.
+# $(1) step name, $(2) folder, $(3) wall budget in seconds; passes on exit 0 only
+EQCHECK_GRACE_S ?= 120
 EQCHECK_RUN = eqcheck --config job.yaml
 define run_eqcheck
 start=$$(date +%s.%N); \
 status=0; \
-( cd "$$(cd $(2) && pwd -P)" && $(EQCHECK_RUN) > run.log 2>&1 ) || status=$$?; \
+( cd "$$(cd $(2) && pwd -P)" && timeout --kill-after=30 $$(($(3) + $(EQCHECK_GRACE_S))) $(EQCHECK_RUN) > run.log 2>&1 ) \
+    || status=$$?; \
 seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
 verdict=$$(grep -o 'Verdict: .*' $(2)/run.log | tail -1 | cut -c1-400 || true); \
+if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+    verdict="stopped after $$seconds s, $(EQCHECK_GRACE_S) s past its budget of $(3) s"; \
+fi; \
 echo "$(1): $${verdict:-no verdict in $(2)/run.log}"; \
 echo "$(1): exit $$status, $$seconds s"
 endef
@@ -267,35 +274,114 @@ equivalence: $(EQUIVALENCE_NETLIST) $(EQCHECK)/synth/synth.v
 	    golden_x=dont_care; \
 	fi; \
 	echo "$$eqcheck_rtl_job" | sed "s/GOLDEN_X/$$golden_x/" > $(EQCHECK)/rtl/job.yaml
-	@$(call run_eqcheck,eqcheck rtl,$(EQCHECK)/rtl) | tee $(EQCHECK)/rtl.result
+	@$(call run_eqcheck,eqcheck rtl,$(EQCHECK)/rtl,$(EQCHECK_WALL_S)) | tee $(EQCHECK)/rtl.result
 	@echo "== eqcheck, synthesized netlist and $(notdir $(EQUIVALENCE_NETLIST))"
 	@cp $(EQCHECK)/rtl/in/synth.v $(EQCHECK)/netlist/in/synth.v
 	@$(call copy_netlist,$(EQUIVALENCE_NETLIST),$(EQCHECK)/netlist/in/netlist.v)
 	@echo "$$eqcheck_netlist_job" > $(EQCHECK)/netlist/job.yaml
-	@$(call run_eqcheck,eqcheck netlist,$(EQCHECK)/netlist) | tee $(EQCHECK)/netlist.result
+	@$(call run_eqcheck,eqcheck netlist,$(EQCHECK)/netlist,$(EQCHECK_WALL_S)) | tee $(EQCHECK)/netlist.result
 	@failed=""; \
 	grep -q '^eqcheck rtl: exit 0,' $(EQCHECK)/rtl.result || failed="$$failed rtl"; \
 	grep -q '^eqcheck netlist: exit 0,' $(EQCHECK)/netlist.result || failed="$$failed netlist"; \
 	if [ -n "$$failed" ]; then echo "eqcheck: FAIL:$$failed"; exit 1; fi; \
 	echo "eqcheck: pass, RTL = synthesized netlist = $(notdir $(EQUIVALENCE_NETLIST))"
 
-# The bad case swaps the pins that drive out_data[0] and out_data[1] in a copy of the layout's netlist;
-# the second step must find the difference (exit 1). It reuses the copies that make equivalence left.
+# Bad cases, one for each step, on copies of the inputs that make equivalence left.
+# A case passes only on exit 1 with its edited point among the differences, so an undecided
+# proof (exit 2) or a run stopped at its budget fails the case.
+EQCHECK_CASE_WALL_S ?= 240
+
+# Read a report: verdict, differing points of the golden, longest trace in frames
+CASE_REPORT_QUERY = import json, sys; \
+    report = json.load(open(sys.argv[1])); \
+    points = report["comparison"]["differences"]; \
+    print(report["verdict"], ",".join(point["golden"] for point in points) or "none", \
+        max([point.get("frames") or 0 for point in points] or [0]))
+
+# Copy a step's job with the bad case's budget: $(1) job, $(2) copy
+define copy_case_job
+sed 's/^budget_wall_s: .*/budget_wall_s: $(EQCHECK_CASE_WALL_S)/' $(1) > $(2); \
+grep -qx 'budget_wall_s: $(EQCHECK_CASE_WALL_S)' $(2) || { echo "eqcheck: $(1) sets no budget_wall_s"; exit 1; }
+endef
+
+# Judge a bad case: $(1) target, $(2) folder, $(3) point that must differ, $(4) step
+define judge_case
+status=$$(sed -nE 's/^.*: exit (-?[0-9]+), [0-9.]+ s$$/\1/p' $(2).result | tail -1); \
+seconds=$$(sed -nE 's/^.*: exit -?[0-9]+, ([0-9.]+) s$$/\1/p' $(2).result | tail -1); \
+summary=$$(python3 -c '$(CASE_REPORT_QUERY)' $(2)/report.json 2> $(2)/report.err) || summary=""; \
+set -- $$summary; \
+if [ "$$status" != 1 ]; then \
+    echo "$(1): FAIL, $(4) ended with exit $${status:-unknown}, not with a counterexample (exit 1), log $(2)/run.log"; \
+    exit 1; \
+fi; \
+if [ $$# -ne 3 ] || [ "$$1" != NOT-EQUIVALENT ]; then \
+    echo "$(1): FAIL, $(2)/report.json gives no counterexample"; \
+    exit 1; \
+fi; \
+case ",$$2," in \
+    *",$(3),"*) ;; \
+    *) echo "$(1): FAIL, $(4) found $${2//,/, } unequal, but not $(3)"; exit 1 ;; \
+esac; \
+echo "$(1): PASS, $(4) found $${2//,/, } unequal in frame $$3 of its counterexample (exit 1, $$seconds s)"
+endef
+
+# Step 1: the D pin of the out_valid register tied to 1 in a copy of the synthesized netlist
+EQCHECK_CASE_RTL := $(EQCHECK)/case_rtl
+
+equivalence-case-rtl:
+	@echo "== eqcheck, bad case of step 1"
+	@test -f $(B)/synth.v -a -f $(EQCHECK)/rtl/job.yaml -a -f $(EQCHECK)/rtl/in/ref.v -a -d $(EQCHECK)/rtl/in/stages || \
+	    { echo "equivalence-case-rtl: FAIL, no reference in $(EQCHECK)/rtl: run make equivalence first"; exit 1; }
+	@rm -rf $(EQCHECK_CASE_RTL) $(EQCHECK_CASE_RTL).result && mkdir -p $(EQCHECK_CASE_RTL)/in
+	@cp -r $(EQCHECK)/rtl/in/ref.v $(EQCHECK)/rtl/in/ref.v.boxes $(EQCHECK)/rtl/in/stages $(EQCHECK_CASE_RTL)/in/
+	@$(call copy_netlist,$(B)/synth.v,$(EQCHECK_CASE_RTL)/synth.v)
+	@perl tests/cases/equivalence_synth/tie_out_valid.pl $(EQCHECK_CASE_RTL)/synth.v $(EQCHECK_CASE_RTL)/in/synth.v || \
+	    { echo "equivalence-case-rtl: FAIL, the out_valid register was not found as expected in $(B)/synth.v"; exit 1; }
+	@diff $(EQCHECK_CASE_RTL)/synth.v $(EQCHECK_CASE_RTL)/in/synth.v > $(EQCHECK_CASE_RTL)/edit.diff || true; \
+	if [ $$(grep -c '^<' $(EQCHECK_CASE_RTL)/edit.diff) -ne 1 ] || [ $$(grep -c '^>' $(EQCHECK_CASE_RTL)/edit.diff) -ne 1 ] \
+	    || ! grep -qE "^> +\.D\(1'b1\),?$$" $(EQCHECK_CASE_RTL)/edit.diff; then \
+	    head -20 $(EQCHECK_CASE_RTL)/edit.diff; \
+	    echo "equivalence-case-rtl: FAIL, the copy differs from the netlist in more than the D pin of out_valid"; \
+	    exit 1; \
+	fi; \
+	echo "equivalence-case-rtl: one line changed, $$(sed -nE 's/^< *(.*\)),?$$/\1/p' $(EQCHECK_CASE_RTL)/edit.diff) to .D(1'b1)"
+	@$(call copy_case_job,$(EQCHECK)/rtl/job.yaml,$(EQCHECK_CASE_RTL)/job.yaml)
+	@$(call run_eqcheck,eqcheck case rtl,$(EQCHECK_CASE_RTL),$(EQCHECK_CASE_WALL_S)) | tee $(EQCHECK_CASE_RTL).result
+	@$(call judge_case,equivalence-case-rtl,$(EQCHECK_CASE_RTL),out_valid,step 1)
+
+# Step 2: the pins that drive out_data[0] and out_data[1] swapped in a copy of the layout's netlist
+EQCHECK_CASE_NETLIST := $(EQCHECK)/case_netlist
+SWAP_OUT_DATA = perl -pe 's/\(out_data\[0\]\)/(OUT_DATA_SWAP)/g; s/\(out_data\[1\]\)/(out_data[0])/g; \
+    s/\(OUT_DATA_SWAP\)/(out_data[1])/g'
+
+equivalence-case-netlist:
+	@echo "== eqcheck, bad case of step 2"
+	@test -f $(EQCHECK)/netlist/in/netlist.v -a -f $(EQCHECK)/netlist/in/synth.v -a -f $(EQCHECK)/netlist/job.yaml || \
+	    { echo "equivalence-case-netlist: FAIL, no netlist copy in $(EQCHECK)/netlist: run make equivalence first"; exit 1; }
+	@rm -rf $(EQCHECK_CASE_NETLIST) $(EQCHECK_CASE_NETLIST).result && mkdir -p $(EQCHECK_CASE_NETLIST)/in
+	@cp $(EQCHECK)/netlist/in/synth.v $(EQCHECK_CASE_NETLIST)/in/
+	@$(SWAP_OUT_DATA) $(EQCHECK)/netlist/in/netlist.v > $(EQCHECK_CASE_NETLIST)/in/netlist.v
+	@diff $(EQCHECK)/netlist/in/netlist.v $(EQCHECK_CASE_NETLIST)/in/netlist.v > $(EQCHECK_CASE_NETLIST)/edit.diff || true; \
+	changed=$$(grep -c '^[<>]' $(EQCHECK_CASE_NETLIST)/edit.diff || true); \
+	for pair in '<.*\(out_data\[0\]\)' '<.*\(out_data\[1\]\)' '>.*\(out_data\[0\]\)' '>.*\(out_data\[1\]\)'; do \
+	    [ $$(grep -cE "^$$pair" $(EQCHECK_CASE_NETLIST)/edit.diff) -eq 1 ] || changed=0; \
+	done; \
+	if [ "$$changed" -ne 4 ]; then \
+	    head -20 $(EQCHECK_CASE_NETLIST)/edit.diff; \
+	    echo "equivalence-case-netlist: FAIL, out_data[0] and out_data[1] were not found as one pin each in the netlist"; \
+	    exit 1; \
+	fi; \
+	echo "equivalence-case-netlist: two lines changed, the pins on out_data[0] and out_data[1] swapped"
+	@$(call copy_case_job,$(EQCHECK)/netlist/job.yaml,$(EQCHECK_CASE_NETLIST)/job.yaml)
+	@$(call run_eqcheck,eqcheck case netlist,$(EQCHECK_CASE_NETLIST),$(EQCHECK_CASE_WALL_S)) \
+	    | tee $(EQCHECK_CASE_NETLIST).result
+	@$(call judge_case,equivalence-case-netlist,$(EQCHECK_CASE_NETLIST),out_data[0],step 2)
+
+# Both bad cases, each judged on its own
 equivalence-case:
-	@echo "== eqcheck, bad case"
-	@test -f $(EQCHECK)/netlist/in/netlist.v -a -f $(EQCHECK)/netlist/job.yaml || \
-	    { echo "equivalence-case: FAIL, no netlist copy in $(EQCHECK)/netlist: run make equivalence first"; exit 1; }
-	@rm -rf $(EQCHECK)/case && mkdir -p $(EQCHECK)/case/in
-	@cp $(EQCHECK)/netlist/in/synth.v $(EQCHECK)/netlist/job.yaml $(EQCHECK)/case/in/
-	@mv $(EQCHECK)/case/in/job.yaml $(EQCHECK)/case/job.yaml
-	@perl -pe 's/\(out_data\[0\]\)/(OUT_DATA_SWAP)/g; s/\(out_data\[1\]\)/(out_data[0])/g; s/\(OUT_DATA_SWAP\)/(out_data[1])/g' \
-	    $(EQCHECK)/netlist/in/netlist.v > $(EQCHECK)/case/in/netlist.v
-	@test $$(diff $(EQCHECK)/netlist/in/netlist.v $(EQCHECK)/case/in/netlist.v | grep -c '^<') -ge 2 || \
-	    { echo "equivalence-case: FAIL, out_data[0] and out_data[1] were not found in the netlist"; exit 1; }
-	@$(call run_eqcheck,eqcheck case,$(EQCHECK)/case) | tee $(EQCHECK)/case.result
-	@grep -q '^eqcheck case: exit 1,' $(EQCHECK)/case.result || \
-	    { echo "equivalence-case: FAIL, the swapped outputs were not found unequal (exit 1 expected)"; exit 1; }
-	@echo "equivalence-case: PASS, the bad case is caught"
+	@$(MAKE) --no-print-directory -k equivalence-case-rtl equivalence-case-netlist || \
+	    { echo "equivalence-case: FAIL, a step did not end its bad case with a counterexample"; exit 1; }
+	@echo "equivalence-case: PASS, each step found its bad case unequal"
 
 clean: clean-verify
 
