@@ -42,6 +42,7 @@ endef
 
 .PHONY: synth floorplan scan grid global_place stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
 .PHONY: tree cts clock-report groute route final gds final-picture handoff signoff
+.PHONY: scan-description scan-description-case
 FORCE:
 
 # Synthesis
@@ -277,6 +278,45 @@ $(H)/thornbill_ecc.lef: $(B)/digests/handoff
 	@ls $(H)
 
 handoff: $(H)/thornbill_ecc.lef
+
+# Scan chain listing for the tester, traced from the final netlist and compared with the stitch stage's report
+KIT_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_LIBERTY := $(KIT_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SCAN_DESCRIPTION_NETLIST ?= $(B)/final.v
+SCAN_DESCRIPTION_CHAINS := $(B)/reports/scan_chains.rpt
+SCAN_DESCRIPTION := $(H)/thornbill_ecc_scan.txt
+SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY))
+
+$(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(B)/stitched.odb scripts/scan_description.py
+	@echo "== scan-description"
+	@mkdir -p $(@D)
+	@$(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_DESCRIPTION_NETLIST) --chains $(SCAN_DESCRIPTION_CHAINS) --output $@
+
+scan-description: $(SCAN_DESCRIPTION)
+
+# The listing must pass the good case and reject each bad one with its finding
+SCAN_CASES := tests/cases/scan_description
+SCAN_CASE_LOGS := $(B)/checks/scan_description
+
+scan-description-case:
+	@echo "== scan-description-case"
+	@mkdir -p $(SCAN_CASE_LOGS)
+	@$(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/good.v --chains $(SCAN_CASES)/chains.rpt \
+	    --output $(SCAN_CASE_LOGS)/good.txt > $(SCAN_CASE_LOGS)/good.log 2>&1 || \
+	    { tail -5 $(SCAN_CASE_LOGS)/good.log; echo "scan-description-case: FAIL, the good case fails"; exit 1; }
+	@grep -q '^     2 inv 1 u_unit.e' $(SCAN_CASE_LOGS)/good.txt || \
+	    { echo "scan-description-case: FAIL, the good case's inverted flop is not marked"; exit 1; }
+	@echo "scan-description-case: the good case passes"
+	@$(call expect_failure,scan-description-case cut,1,FAIL. chain 0 stops at u_unit.b,$(SCAN_CASE_LOGS)/cut.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/cut.v --chains $(SCAN_CASES)/chains.rpt)
+	@$(call expect_failure,scan-description-case fork,1,FAIL. chain 0 forks at u_unit.b,$(SCAN_CASE_LOGS)/fork.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/fork.v --chains $(SCAN_CASES)/chains.rpt)
+	@$(call expect_failure,scan-description-case plain flop,1,FAIL. flop u_unit.d.* is no scan flop,$(SCAN_CASE_LOGS)/plain_flop.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/plain_flop.v --chains $(SCAN_CASES)/chains.rpt)
+	@$(call expect_failure,scan-description-case report,1,FAIL. chain 1 is missing from,$(SCAN_CASE_LOGS)/report.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/good.v --chains $(SCAN_CASES)/chains_line_removed.rpt)
 
 # Every stage to GDS, then the sign-off command and the project's own scripts. Each failure is listed, and
 # the target fails while any is open. The configuration reads build/, so this runs on the default BUILD only.
