@@ -1,69 +1,303 @@
 Thornbill-ECC integration notes
 ===============================
 
-Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, for the chip
-top. This page tells you what the block needs from the top, which views you
-get, and how the floorplan, clocks and power grid were sized.
+Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 26,000 cells,
+routes its signals on Metal1 to Metal5, and carries its power grid on
+TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
+Metal3 on the west and east edges and on Metal4 on the north and south
+edges. This guide tells you what the chip top must provide, where you may
+route over the block, and which views you get.
+
+Figures that a later layout can move name the run that measured them. Runs
+are recorded under runs/ (runs.csv gives each run's commit). Unless a row
+says otherwise, they come from run signoff_whole_ring_6um, the whole sign-off
+run on commit dce423e, which passed.
+
+Clocks
+------
+
+=====================  ======  =========  ===================  ======================================
+Clock                  Port    Edge       Period               Drives
+=====================  ======  =========  ===================  ======================================
+Core clock             clk     west       7.5 ns (133 MHz)     Every register but the APB registers
+APB clock              pclk    north      20 ns (50 MHz)       APB registers
+Test clock             clk     west       40 ns (25 MHz)       Every register, in shift and capture
+=====================  ======  =========  ===================  ======================================
+
+clk and pclk are asynchronous to each other. Every path between them passes a
+synchronizer or a toggle-qualified hold register and is bounded to 7.5 ns.
+The constraints add 0.2 ns of setup and 0.05 ns of hold uncertainty to every
+clock. In test mode the clock multiplexer feeds clk to the APB registers, so
+the test clock alone shifts and captures the whole block, and pclk may be
+held at 0.
+
+Each clock has its own tree, from its pin. The insertion delays at the slow
+corner are:
+
+==============================  ==================  ===========  ================================
+Pins                            Insertion           Skew         Run
+==============================  ==================  ===========  ================================
+clk, 3,918 registers            1.829 to 2.098 ns   0.517 ns     signoff_whole_ring_6um
+clk, 21 SRAM clock pins         1.110 to 1.278 ns   0.287 ns     signoff_whole_ring_6um
+pclk, 320 registers             0.857 to 0.885 ns   0.162 ns     signoff_whole_ring_6um
+==============================  ==================  ===========  ================================
+
+The SRAM clock pins are clocked about 0.6 to 0.8 ns ahead of the register
+mean on purpose. The early edge gives the 5.3 ns read access more of the
+period and covers most of the input hold that the macros need at the slow
+corner. ``make clock-report`` lists every register and macro clock pin.
+
+Resets
+------
+
+=========  ===========  ==========  ===============  ==========================================
+Reset      Port, edge   Active      Minimum length   Release
+=========  ===========  ==========  ===============  ==========================================
+Core       rst_n, west  low         16 clk cycles    Through a two-flop synchronizer on clk
+APB        presetn,     low         4 pclk cycles    Through a two-flop synchronizer on pclk
+           north
+=========  ===========  ==========  ===============  ==========================================
+
+Both resets may assert asynchronously. Each minimum spans three cycles of the
+other clock, which the block needs to clear the crossings between the
+domains. rst_n also reaches the APB domain, through a two-flop synchronizer
+that blanks the result and framing event detectors. What each reset clears is
+given in the Thornbill-ECC specification, section Clocks, resets and modes.
+
+In test mode (test_mode at 1) each synchronizer is bypassed, so the reset pins
+act directly on the registers in both assertion and release. The scan and
+test hand-off describes their use on the tester.
+
+Lockstep checker
+----------------
+
+The schedule is fixed, so a lockstep checker can predict every output cycle
+from the input alone. Every row of an accepted page leaves on the east port
+exactly the latency after the cycle in which it was accepted on the west
+port, whatever the errors. The 256 rows of a page leave on consecutive
+cycles with out_valid set, row 0 with out_first set.
+
+=========================================  ===============  ===================================
+Figure (CHIEN_POSITIONS = 64)              Value            Source
+=========================================  ===============  ===================================
+Latency, row accepted to row presented     2,313 clk        ``make latency-final`` on the final
+                                           cycles           netlist, commit dce423e
+Latency limit                              2,380 cycles     specification
+Page period                                2,048 cycles     ``make latency-final``, specification
+=========================================  ===============  ===================================
+
+The input accepts a new page at most once a page period, counted from the
+first row of the last complete page. in_ready stays low until then, so your
+source must wait for in_ready before it offers row 0 of the next page. A
+page dropped for a framing error leaves no output rows and does not restart
+the page period. After rst_n the period starts afresh. The latency holds for
+CHIEN_POSITIONS = 64 only, the value in this layout.
+
+Ports and budgets
+-----------------
+
+Every input must be driven by a cell no weaker than sg13g2_buf_4, and every
+output may be loaded with at most 15 fF. Each budget is the part of the clock
+period that the chip top may use outside the block. An input's figure is the
+latest arrival after the clock edge, and an output's figure is the time that
+the top needs before the next edge. Budgets count from the mean clock arrival
+at the block's registers, and every minimum is 0 ns.
+
+=======  =====  ==================================================  ========  =========
+Mode     Clock  Ports                                               Input     Output
+=======  =====  ==================================================  ========  =========
+func     clk    in_valid, in_first, in_data                         3.4 ns
+func     clk    in_ready                                                      3.4 ns
+func     clk    out_valid, out_first, out_data, out_status                    3.0 ns
+func     clk    scan_in, scan_out                                   1.875 ns  1.875 ns
+func     pclk   psel, penable, pwrite, paddr, pwdata                10.0 ns
+func     pclk   prdata, pready, pslverr, irq                                  10.0 ns
+shift    clk    every data port, APB and scan ports included        10.0 ns   10.0 ns
+capture  clk    every data port, APB and scan ports included        10.0 ns   10.0 ns
+=======  =====  ==================================================  ========  =========
+
+rst_n and presetn are bounded to 7.5 ns from their pins in every mode, with no
+hold check. test_mode is constant in each mode, and so is scan_en in func and
+shift. In use, drive test_mode and scan_en to 0 from power-up on. scan_en
+changes between shift and capture, so its paths to every scan flop's select
+and every clock gate's test enable must settle within one test clock period.
+
+Power
+-----
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail has five pins on TopMetal2, three on the north edge and two on the
+south edge. Each pin is a 10 by 10 um square at the die edge, over the end of
+a TopMetal1 strap of its own net, to which a field of TopVia2 cuts joins it.
+Coordinates are in um from the block's lower-left corner (build/final.def of
+commit dce423e).
+
+=====  =====  ==========  ======================================
+Net    Edge   Centre x    Rectangle (x0, y0) to (x1, y1)
+=====  =====  ==========  ======================================
+VSS    north  520.12      (515.12, 1384.82) to (525.12, 1394.82)
+VDD    north  570.12      (565.12, 1384.82) to (575.12, 1394.82)
+VDD    north  1,070.12    (1065.12, 1384.82) to (1075.12, 1394.82)
+VSS    north  1,120.12    (1115.12, 1384.82) to (1125.12, 1394.82)
+VSS    north  1,620.12    (1615.12, 1384.82) to (1625.12, 1394.82)
+VDD    north  1,670.12    (1665.12, 1384.82) to (1675.12, 1394.82)
+VSS    south  720.12      (715.12, 0.00) to (725.12, 10.00)
+VDD    south  770.12      (765.12, 0.00) to (775.12, 10.00)
+VSS    south  1,420.12    (1415.12, 0.00) to (1425.12, 10.00)
+VDD    south  1,470.12    (1465.12, 0.00) to (1475.12, 10.00)
+=====  =====  ==========  ======================================
+
+Ring and straps
+~~~~~~~~~~~~~~~
+
+The ring runs round the core in the 45 um margin, with its west and east
+sides on TopMetal1 and its south and north sides on TopMetal2. VDD is the
+inner line and VSS the outer one.
+
+==============================  ==========================================================
+Ring figure                     Value (flow settings and build/final.def)
+==============================  ==========================================================
+Line width                      10 um
+Spacing between VDD and VSS     6 um
+Offset from the core            5 um (VDD inner edge to the core edge)
+VSS line, west and east         x 14.12 to 24.12 and 2152.68 to 2162.68, TopMetal1
+VDD line, west and east         x 30.12 to 40.12 and 2136.68 to 2146.68, TopMetal1
+VSS line, south and north       y 14.36 to 24.36 and 1370.46 to 1380.46, TopMetal2
+VDD line, south and north       y 30.36 to 40.36 and 1354.46 to 1364.46, TopMetal2
+Core                            x 45.12 to 2131.68, y 45.36 to 1349.46
+==============================  ==========================================================
+
+=========  ==========  =====  ========  =================================  ==================================
+Layer      Direction   Width  Pitch     Centre lines                       Extent
+=========  ==========  =====  ========  =================================  ==================================
+TopMetal1  vertical    6 um   100 um    VDD at x = 70.12 + 100 n (to       die edge to die edge, south to
+                              per net   2,070.12), VSS at x = 120.12 +     north
+                                        100 n (to 2,120.12)
+TopMetal2  horizontal  6 um   100 um    VDD at y = 70.36 + 100 n (to       between the sides of the ring of
+                              per net   1,270.36), VSS at y = 120.36 +     its net
+                                        100 n (to 1,320.36)
+TopMetal1  vertical    3 um   25 um     VDD at x = 463.21 to 563.21, VSS   y 417.36 to 832.99, over the
+                              per net   at x = 475.71 to 575.71            decided-symbol macro
+=========  ==========  =====  ========  =================================  ==================================
+
+Straps of the two nets alternate, so neighbouring centre lines of one layer
+are 50 um apart. Over the decided-symbol macro the core straps at x = 470.12,
+520.12 and 570.12 stop between y = 405 and 419 and resume between y = 850 and
+854, and two short 6 um TopMetal1 straps lie beside the macro at x = 596.72
+(VDD) and 605.84 (VSS), from about y = 404 to 545 and 714 to 855. Over the SRAM strips
+the macros' supply is carried on Metal5 straps (3 um at 25 um pitch) that
+rise to TopMetal1.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+You may not route over the block on Metal1 to Metal5. The block routes
+signals on all five and carries the SRAM supply on Metal5.
+
+On TopMetal1 and TopMetal2 you may route in the gaps between the block's
+straps and outside the decided-symbol macro's area, vertically on TopMetal1
+and horizontally on TopMetal2. The gaps are 44 um wide between straps 50 um
+apart. Your wires must keep these spaces from the block's shapes:
+
+=========  ===================================================  ===========
+Layer      Case                                                 Space
+=========  ===================================================  ===========
+TopMetal1  every line                                           1.64 um
+TopMetal2  lines side by side for 50 um or less                 2 um
+TopMetal2  lines side by side for more than 50 um where one is  5 um
+           wider than 5 um (every block strap and ring line)
+=========  ===================================================  ===========
+
+The spaces come from the technology LEF, and the 5 um rule is the kit's
+TM2.bR. On the block, ``make check-topmetal2`` found no pair of wide
+TopMetal2 lines closer than 6.000 um (the ring lines). Note that the
+abstract obstructs TopMetal1 and TopMetal2 over the whole area within the
+ring's outer edge, so a router that reads it keeps both layers off the
+block. To use the gaps, replace that obstruction by the straps and ring
+given here, or read them from the DEF.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block has filler and decap cells in its rows but no metal fill, and
+density was not checked on the block. The sign-off configuration leaves the
+kit's density rules off, and sign-off's DRC notes "density was not checked".
+Without fill those rules would judge bare wiring, and the density windows
+(200 um, stepped by 100 um) reach beyond the block's edge into the chip. You
+must fill the chip, the block's area included, and close density there. The technology LEF asks for 35% to 60% on Metal1 to Metal5 and 25% to
+70% on TopMetal1 and TopMetal2 in each window. The block's own TopMetal
+grid covers about 12% of each layer (6 um straps every 50 um).
+
+Grid sizing
+~~~~~~~~~~~
+
+Static IR drop and current density are judged at 1.25 times the power of
+the peak workload. Drop is linear in current, so the limit of 2% per rail at
+1.25 times becomes 1.6% at the workload's own power. The project's check
+holds every wire and via under 70% of the technology LEF's DC limit.
+
+=============================================  ======================  ======================
+Figure                                         Value                   Run
+=============================================  ======================  ======================
+Workload power                                 33.682 mW               signoff_whole_ring_6um
+Static drop at 1.25 times, VDD and VSS         0.431% and 0.397%       signoff_whole_ring_6um
+Worst current density at 1.25 times            20.4% of the limit      signoff_whole_ring_6um
+                                               (Metal1 rail)
+Worst current density on TopMetal1             8.8% of the limit       signoff_whole_ring_6um
+=============================================  ======================  ======================
+
+Via limits are read as a current per cut, as the technology LEF states them.
+If the kit meant a density per square micron, the via limits would be about
+28 times lower. This has not been confirmed against the kit's rules document.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/ from the final
-database. They are rebuilt from the committed files, never committed.
+``make handoff`` and the measurement targets write the views into
+build/handoff/ from the final database. They are rebuilt from the committed
+files. The LEF, Liberty and SDC views are also committed under views/, and
+sign-off compares them with the rebuilt ones. MANIFEST gives each file's size
+and SHA-256.
 
-=================================  ==================================================
+=================================  ======================================================
 File                               Contents
-=================================  ==================================================
+=================================  ======================================================
 thornbill_ecc.gds                  Layout with the kit's cells and SRAMs
 thornbill_ecc.lef                  Abstract: outline, pins, obstructions
 thornbill_ecc_slow.lib             Timing model, slow corner (1.08 V, 125 C)
+thornbill_ecc_typical.lib          Timing model, typical corner (1.20 V, 25 C)
 thornbill_ecc_fast.lib             Timing model, fast corner (1.32 V, -40 C)
 thornbill_ecc.v                    Final netlist with scan chains
 thornbill_ecc.slow.spef,           Extracted parasitics for each corner
+thornbill_ecc.typical.spef,
 thornbill_ecc.fast.spef
 thornbill_ecc.func.sdc,            Constraints for each mode
 thornbill_ecc.shift.sdc,
 thornbill_ecc.capture.sdc
-em_report.txt, ir_report.txt       Current density and static drop at 1.25 times
-                                   peak power, from the project's own checks
-latency_report.txt                 Latency and page period of the workload run
-                                   on the final netlist (make latency-final)
-=================================  ==================================================
+thornbill_ecc_scan.txt             Scan chains in order, with the netlist's SHA-256
+                                   (``make scan-description``)
+latency_report.txt                 Latency and page period of the workload run on the
+                                   final netlist (``make latency-final``)
+peak power report                  Steady-state peak power of the workload run
+                                   (``make peak-power``)
+em_report.txt, ir_report.txt       Current density and static drop at 1.25 times the
+                                   measured steady-state peak
+MANIFEST                           Size and SHA-256 of every file above
+=================================  ======================================================
 
-Each timing model is written in a session with one corner loaded, from a copy
-of the constraints without the set_driving_cell lines, so that the port driver
-is not counted into every arc. The SRAM timing in both models comes from the
-kit's Liberty, which has slow, typical and fast views.
+Each timing model is written with one corner loaded, from a copy of the
+constraints without the set_driving_cell lines, so that the port driver is
+not counted into every arc. ``make check-timing-model`` checks the models.
+The SRAM timing in every model comes from the kit's Liberty.
 
-What the top provides
+Outline and floorplan
 ---------------------
 
-- clk at 133 MHz and pclk at 50 MHz, asynchronous to each other, both on the
-  west and north edges. In scan shift, clk alone at 25 MHz.
-- rst_n for at least 16 clk cycles and presetn for at least 4 pclk cycles.
-  Both may assert asynchronously.
-- test_mode and scan_en held at 0 in use.
-- Every input driven by a cell no weaker than sg13g2_buf_4, and every output
-  loaded with at most 15 fF, within the port budgets of the specification
-  (west 3.4 ns, east 3.0 ns, APB 10 ns, scan 25% of the period).
-- Supply on the five TopMetal2 pins of each rail, three on the north edge and
-  two on the south. The block's grid ends on TopMetal2, and the top's straps
-  must keep 5 um from a block TopMetal2 line wider than 5 um where they run
-  side by side for more than 50 um.
-- No top-level wiring over the block on Metal1 to Metal5. The block routes
-  signals on Metal1 to Metal5 and never on Metal5 over its SRAM strips.
-
-RTL freeze and outline
-----------------------
-
-The RTL is frozen from commit 9667d47 on: the last change before the freeze
-assigned the outer Chien stage registers lane by lane, so that the sign-off
-reading of the RTL names them as the netlist does. After the freeze an RTL
-change needs a reason from a report, a review or a failing test, and its
-commit names it.
-
-The outline is fixed with the RTL, from the synthesized netlist of that
-commit (build/reports/floorplan.rpt of the floorplan stage):
+The outline was fixed with the RTL at commit 9667d47, from the synthesized
+netlist of that commit (the floorplan stage's report):
 
 =========================================  =============================
 Figure                                     Value
@@ -80,89 +314,47 @@ Utilization at the floorplan               52.88% of the core
 Aspect ratio                               1.600:1, long west to east
 =========================================  =============================
 
-Floorplan
----------
-
-The outline is a rectangle of 1.6:1, long west to east, sized for 53%
-utilization of cells and macros over the core at the floorplan. With 0.427
-mm2 of standard cells after synthesis and 1.012 mm2 of macros, the core is
-2,086.6 by 1,304.1 um and the die 2,176.8 by 1,394.8 um, which leaves 45 um
-all round for the power ring (run placement_p64). Repair, the clock trees and
-the scan tree raise utilization to about 58% by the final layout. The flow
-now takes the core as fixed sites and rows and only reports the size that the
-targets would give for the current netlist.
-
-The ten two-port macros lie in strips against the north edge, 80 um from the
-east edge, with a 20 um channel between the two macros of a strip. Their pins
-face the three logic bands (204 um each) that run the full width of the block.
-The decided-symbol macro sits in the west column (581 um) beside band 2 with
-its pins toward it. Rows flow west to east along the bands and change band
-only round the west ends of the strips or through the channels.
-
-Clocks
-------
-
-Each clock has its own tree: clk from the west edge and pclk from the north
-edge, through the clock mux that lets clk take over the APB registers in test
-mode. No clock net drives more than 8 pins, the kit's fanout limit.
-
-The SRAM clock pins are clocked about 0.7 ns ahead of the mean register
-arrival at the slow corner, and the tree builds that as real skew. An earlier
-SRAM edge serves both sides of each macro. It adds to the read margin, since
-the 5.3 ns access of the 7.5 ns period leaves little for the register beside
-the macro, and it takes up most of the input hold that the macros need at the
-slow corner (about 1.05 ns on write data and masks, 0.95 ns on addresses).
-The cost falls on setup at the SRAM inputs, because the row update writes back
-in the same cycle as its reads. Without the advance, the read paths showed
--0.11 to +0.16 ns of slack and the inputs missed hold by about 0.6 ns after
-placement. On the final layout (flow extraction, run route_p64_final):
-
-=========================================  ===============  ===============
-Path                                       Slow             Fast
-=========================================  ===============  ===============
-SRAM clock ahead of the register mean      0.62 to 0.78 ns  0.22 to 0.31 ns
-Read data into its register, setup         +0.50 ns         +4.82 ns
-SRAM inputs, setup                         +0.16 ns         +4.48 ns
-SRAM inputs, hold (0.1 ns repair margin)   +0.29 ns         +0.09 ns
-=========================================  ===============  ===============
-
-The clk registers sit at 1.83 to 2.12 ns of insertion delay at the slow
-corner and the pclk registers at 0.86 to 0.89 ns. ``make clock-report`` lists
-skew and insertion delay over every register and macro clock pin of each
-clock, since the sign-off figures count the registers only.
-
-Note that the SRAM advance is built by an option that only the project's
-router takes. With another router, the SRAMs are balanced with the registers
-and the flow removes the pin latency, so no ideal latency is left in the
-database.
-
-Power grid
-----------
-
-The core grid is TopMetal1 vertical and TopMetal2 horizontal straps over the
-Metal1 rails, with a ring. Over each strip, horizontal Metal5 straps cross the
-macros' vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and rise to
-TopMetal1. The decided-symbol macro is turned 90 degrees, so its straps are on
-TopMetal1. The ring lines, 10 um wide, are 6 um apart, 1 um more than the
-TopMetal2 rule asks of wide lines side by side; the ring's outer edge lies
-31 um outside the core, within the 45 um margin.
-
-Static IR drop and current density are judged at 1.25 times the power of the
-peak workload. Drop is linear in current, so the sign-off limit is 1.6% at the
-workload's own power. The project's check reads the sign-off run's current
-files, scales them by 1.25 and holds every wire and via under 70% of the
-technology LEF's DC limit. Via limits are read as a current per cut, as the
-technology LEF's values for the kit are stated; if the kit meant a density per
-square micron, the via limits would be about 28 times lower, and this has not
-been confirmed against the kit's rules document.
+The ten two-port macros lie in five strips against the north edge, 80 um
+from the east edge, with a 20 um channel between the two macros of a strip.
+Their pins face three logic bands (204 um each) that run the full width of
+the block. The decided-symbol macro is turned a quarter and sits in the west
+column (581 um) beside band 2. Rows flow west to east along the bands. Repair,
+the clock trees and the scan flops raise utilization to about 58% by the
+final layout.
 
 Test
 ----
 
-Every flip-flop is a scan flop, in eight chains of 529 or 530 flops stitched
-by placement, from scan_in[k] to scan_out[k]. scan_en has its own buffer tree,
-also to the clock gates' test enables. ``make check-scan`` shifts a pattern
-through every chain of the final netlist. The capture mode (test_mode 1,
-scan_en 0, every register on clk at 40 ns, no crossing exceptions) is timed by
-``make capture`` at both corners, because the locked limits state no capture
-mode for the sign-off command.
+Every flip-flop is a scan flop, in eight chains of 529 or 530 flops. The scan
+and test hand-off gives the chains, the tester protocol, the behaviour of the
+clock gates, the clock multiplexer and the resets in test, and what the scan
+does not test. The SRAMs bring no memory test, because their BIST inputs are
+tied off.
+
+Open items and known weaknesses
+-------------------------------
+
+These are as of run signoff_whole_ring_6um (commit dce423e) and its release
+run signoff_release_ring_6um (commit a2e2f0b), which both passed.
+
+- Via current limits are read as a current per cut, unconfirmed against the
+  kit's rules document (section Grid sizing).
+- Sign-off's rtl check rests 167 of 16,087 compare points on random runs. The
+  equivalence check proves the whole netlist.
+- In the equivalence check's bad case the first step (RTL against synthesis)
+  ended inconclusive after its 600 s budget. The second step catches the case
+  in under a second.
+- Six mutants survive the benches. None is reachable by a test that keeps to
+  the interface specification.
+- The capture mode was timed by the project's own run (``make capture``) in
+  that run, and scan_en was held constant there.
+- The coset memories are redundant in function, since syndromes are linear.
+  They are kept because the requirements list them.
+- Density was not checked on the block, which has no metal fill.
+- The abstract obstructs TopMetal1 and TopMetal2 over the whole block, so it
+  does not show the gaps between the straps.
+- The SRAMs are not tested, and 2,848 cells that only the macros observe are
+  not tested by scan (scan and test hand-off).
+- The capture is timed at the 40 ns test clock only, so the scan finds no
+  delay fault at 133 MHz. Power during shift, with every SRAM port clocked,
+  has not been measured.
