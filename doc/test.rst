@@ -180,9 +180,9 @@ the block brings no memory test and no port reaches the macros' BIST pins.
 The chip must test the memories by other means, or accept them untested.
 
 Logic that only the macros observe cannot be seen in a capture. It includes
-the write data, addresses and enables of every SRAM port (the new syndromes
-and coset words of the coset re-encoder among them) and the 21 SRAM port
-clock gates. Logic driven only by the macros' read data cannot be set from
+the write data, addresses and enables of the SRAM ports (the rows and
+syndromes written at fill and the new coset words among them) and the 21
+SRAM port clock gates. Most of it feeds the ports' write data. Logic driven only by the macros' read data cannot be set from
 the chains. The 344 read-data registers beside the macros capture data that
 the pattern generator cannot know, so mask their captured values in every
 capture in which they load.
