@@ -398,6 +398,9 @@ def trace_chains(design, chain_count, failures):
             if net is None:
                 failures.append(f"chain {chain} stops at {name}, whose output is not connected")
                 break
+        if ended and not members:
+            failures.append(f"chain {chain} runs from {port_in} to {port_out} through no flop")
+            ended = False
         chains.append({"chain": chain, "scan_in": port_in, "scan_out": port_out, "flops": members,
                        "output_inverted": inverted, "complete": ended})
         log(f"chain {chain}: {len(members)} flops" + ("" if ended else ", broken"))
