@@ -25,10 +25,11 @@ B := $(BUILD_DIR)
 STAGE_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC)
 
 # Refresh a stage's digest only when the content of its inputs or its command changes,
-# so that a stage is redone on content and never on file dates
+# so that a stage is redone on content and never on file dates. Inputs in the build folder are named
+# relative to it, so a build that is copied or moved keeps its digests.
 define refresh_digest
 @mkdir -p $(@D) $(B)/logs $(B)/reports
-@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(B)/|  build/|'; echo '$(subst $(B)/,build/,$(1))'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
