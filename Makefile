@@ -260,25 +260,63 @@ $(B)/final.png: $(B)/digests/final_picture
 
 final-picture: $(B)/final.png
 
-# Hand-off views: GDS, abstract, netlist, SPEF and constraints of each mode, and a timing model of each corner.
-# Each model is written in a session of its own corner, from constraints without the port drivers.
+# Hand-off views: GDS, abstract, netlist, SPEF of each corner, constraints of each mode, and a timing model of
+# each corner. Each model is written in a session of its own corner, from constraints without the port drivers.
 H := $(B)/handoff
+VIEW_CORNERS := slow typical fast
+HANDOFF_VIEWS := thornbill_ecc.lef $(foreach corner,$(VIEW_CORNERS),thornbill_ecc_$(corner).lib) \
+    $(foreach mode,$(MODES),thornbill_ecc.$(mode).sdc)
+HANDOFF_FILES := thornbill_ecc.gds $(HANDOFF_VIEWS) thornbill_ecc.v $(foreach corner,$(VIEW_CORNERS),thornbill_ecc.$(corner).spef)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.tcl scripts/check_abstract.py
+ABSTRACT_CHECK_RUN = $(CHECK_RUN) scripts/check_abstract.py --def $(B)/final.def --lef $(filter %_tech.lef,$(CHECK_LEFS)) \
+    $(addprefix --macro-lef ,$(filter %_bm_bist.lef,$(CHECK_LEFS)))
 
-$(B)/digests/handoff: $(B)/final.odb $(B)/final.gds flow/handoff.tcl flow/timing_model.tcl $(LATE_SCRIPTS) FORCE
+.PHONY: views check-abstract-case
+
+$(B)/digests/handoff: $(B)/final.odb $(B)/final.gds $(HANDOFF_SCRIPTS) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
-$(H)/thornbill_ecc.lef: $(B)/digests/handoff
+$(H)/MANIFEST.txt: $(B)/digests/handoff
 	@mkdir -p $(H)
-	@grep -v "set_driving_cell" $(SDC) > $(H)/model_constraints.sdc
+	@rm -f $@ $(addprefix $(H)/,$(HANDOFF_FILES))
 	$(call layout_stage,handoff,handoff)
+	@grep -v "set_driving_cell" $(SDC) > $(H)/model_constraints.sdc
 	$(call layout_stage,model_slow,timing_model,MODEL_CORNER=slow MODEL_SDC=$(H)/model_constraints.sdc)
+	$(call layout_stage,model_typical,timing_model,MODEL_CORNER=typical MODEL_SDC=$(H)/model_constraints.sdc)
 	$(call layout_stage,model_fast,timing_model,MODEL_CORNER=fast MODEL_SDC=$(H)/model_constraints.sdc)
 	@rm $(H)/model_constraints.sdc
-	@for corner in slow fast; do cp $(B)/final.$$corner.spef $(H)/thornbill_ecc.$$corner.spef; done
 	@cp $(B)/final.gds $(H)/thornbill_ecc.gds
-	@ls $(H)
+	@echo "== handoff: abstract against the final DEF"
+	@$(ABSTRACT_CHECK_RUN) --abstract $(H)/thornbill_ecc.lef
+	@commit=$$(git rev-parse --short HEAD); cd $(H) && { \
+	    echo "# Hand-off views of thornbill_ecc, written by make handoff at commit $$commit"; \
+	    echo "# file, size in bytes, SHA-256"; \
+	    for view in $(HANDOFF_FILES); do \
+	        printf '%-30s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1); \
+	    done; } > $@.new
+	@mv $@.new $@
+	@cat $@
 
-handoff: $(H)/thornbill_ecc.lef
+handoff: $(H)/MANIFEST.txt
+
+# Copy the abstract, the timing models and the constraints of the hand-off into views/, to be committed
+views: $(H)/MANIFEST.txt
+	@mkdir -p views
+	@for view in $(HANDOFF_VIEWS); do cp $(H)/$$view views/$$view; done
+	@echo "views: copied $(words $(HANDOFF_VIEWS)) views from $(H) into views/"
+
+# The abstract check must reject a copy of the committed abstract without the Metal3 obstruction over the core
+ABSTRACT_CASE := $(B)/checks/abstract_case
+
+check-abstract-case: $(B)/final.def
+	@echo "== check-abstract-case"
+	@mkdir -p $(ABSTRACT_CASE)
+	@awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal3 ;/ { drop = 1; print; next } \
+	    drop && /RECT/ { drop = 0; next } { print }' views/thornbill_ecc.lef > $(ABSTRACT_CASE)/thornbill_ecc.lef
+	@test $$(diff views/thornbill_ecc.lef $(ABSTRACT_CASE)/thornbill_ecc.lef | grep -c '^<') -eq 1 || \
+	    { echo "check-abstract-case: FAIL, the Metal3 obstruction was not found in views/thornbill_ecc.lef"; exit 1; }
+	@$(call expect_failure,check-abstract-case,1,FAIL Metal3: no obstruction covers the core,$(ABSTRACT_CASE)/check.log, \
+	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/thornbill_ecc.lef)
 
 # Scan chain listing for the tester, traced from the final netlist and compared with the stitch stage's report
 KIT_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
