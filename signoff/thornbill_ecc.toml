@@ -90,3 +90,16 @@ from = ["u_apb_registers.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries data only in shift, where clk clocks every register; in func scan_en is 0 and scan_out is not used"
+
+# Hand-off views, committed by make views and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
