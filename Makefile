@@ -271,7 +271,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.t
 ABSTRACT_CHECK_RUN = $(CHECK_RUN) scripts/check_abstract.py --def $(B)/final.def --lef $(filter %_tech.lef,$(CHECK_LEFS)) \
     $(addprefix --macro-lef ,$(filter %_bm_bist.lef,$(CHECK_LEFS)))
 
-.PHONY: views check-abstract-case
+.PHONY: views check-abstract-case check-timing-model check-timing-model-case
 
 $(B)/digests/handoff: $(B)/final.odb $(B)/final.gds $(HANDOFF_SCRIPTS) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
@@ -356,6 +356,46 @@ scan-description-case:
 	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/plain_flop.v --chains $(SCAN_CASES)/chains.rpt)
 	@$(call expect_failure,scan-description-case report,1,FAIL. chain 1 is missing from,$(SCAN_CASE_LOGS)/report.log, \
 	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/good.v --chains $(SCAN_CASES)/chains_line_removed.rpt)
+
+# Timing model check: the ports of the final layout, timed flat with its parasitics, against a wrapper that holds
+# the block as its model, at each corner. MODEL_DIR holds the models under test.
+MODEL_CHECK ?= $(B)/checks/timing_model
+MODEL_DIR ?= $(H)
+MODEL_CHECK_RUN = $(CHECK_RUN) scripts/check_timing_model.py
+
+# Time the ports of one side at one corner: $(1) flat or model, $(2) corner
+define model_check_run
+@echo "== check-timing-model: $(1), $(2)"
+@CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(MODEL_CHECK) CHECK_MODEL_DIR=$(MODEL_DIR) \
+    $(LAYOUT_RUN) -log $(MODEL_CHECK)/$(1)_$(2).log flow/model_check.tcl > /dev/null || \
+    { grep -E "^(Error|\[ERROR)" $(MODEL_CHECK)/$(1)_$(2).log | tail -5; \
+      echo "check-timing-model: FAIL, the $(1) run at $(2) stopped (log $(MODEL_CHECK)/$(1)_$(2).log)"; exit 1; }
+endef
+
+check-timing-model: $(H)/MANIFEST.txt
+	@echo "== check-timing-model"
+	@rm -rf $(MODEL_CHECK) && mkdir -p $(MODEL_CHECK)
+	@$(MODEL_CHECK_RUN) prepare --netlist $(H)/thornbill_ecc.v --sdc $(SDC) --out $(MODEL_CHECK)
+	$(call model_check_run,flat,slow)
+	$(call model_check_run,model,slow)
+	$(call model_check_run,flat,typical)
+	$(call model_check_run,model,typical)
+	$(call model_check_run,flat,fast)
+	$(call model_check_run,model,fast)
+	@$(MODEL_CHECK_RUN) compare --reports $(MODEL_CHECK) --corners "$(VIEW_CORNERS)" --table $(MODEL_CHECK)/comparison.rpt
+
+# The bad case is a copy of the committed models in which the late clock-to-output arc of in_ready at the slow
+# corner is 0.1 ns longer
+MODEL_CASE := $(B)/checks/timing_model_case
+
+check-timing-model-case: $(H)/MANIFEST.txt
+	@echo "== check-timing-model-case"
+	@rm -rf $(MODEL_CASE) && mkdir -p $(MODEL_CASE)/models
+	@cp $(foreach corner,$(VIEW_CORNERS),views/thornbill_ecc_$(corner).lib) $(MODEL_CASE)/models/
+	@$(MODEL_CHECK_RUN) edit-arc --liberty $(MODEL_CASE)/models/thornbill_ecc_slow.lib --pin in_ready \
+	    --timing-type rising_edge --add 0.1
+	@$(call expect_failure,check-timing-model-case,nonzero,FAIL in_ready slow setup,$(MODEL_CASE)/check.log, \
+	    $(MAKE) --no-print-directory check-timing-model MODEL_DIR=$(MODEL_CASE)/models MODEL_CHECK=$(MODEL_CASE)/run)
 
 # Every stage to GDS, then the sign-off command and the project's own scripts. Each failure is listed, and
 # the target fails while any is open. The configuration reads build/, so this runs on the default BUILD only.
