@@ -94,12 +94,12 @@ reason = "scan_out carries data only in shift, where clk clocks every register; 
 # Hand-off views, committed by make views and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/handoff/*.lef"
+built = "$build/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/handoff/*.lib"
+built = "$build/handoff/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/handoff/*.sdc"
+built = "$build/handoff/*.sdc"
