@@ -317,6 +317,12 @@ check-abstract-case: $(B)/final.def
 	    { echo "check-abstract-case: FAIL, the Metal3 obstruction was not found in views/thornbill_ecc.lef"; exit 1; }
 	@$(call expect_failure,check-abstract-case,1,FAIL Metal3: no obstruction covers the core,$(ABSTRACT_CASE)/check.log, \
 	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/thornbill_ecc.lef)
+	@awk '/^  PIN VDD/ { pin = 1 } pin && /^ *RECT / && !tap { tap = $$0 } /^  OBS/ { obs = 1 } { print } \
+	    obs && /LAYER TopMetal2 ;/ { print tap }' views/thornbill_ecc.lef > $(ABSTRACT_CASE)/covered_tap.lef
+	@test $$(diff views/thornbill_ecc.lef $(ABSTRACT_CASE)/covered_tap.lef | grep -c '^>') -eq 1 || \
+	    { echo "check-abstract-case: FAIL, no obstruction was added over a VDD tap"; exit 1; }
+	@$(call expect_failure,check-abstract-case tap,1,FAIL pin VDD: TopMetal2 shape .* lies under,$(ABSTRACT_CASE)/covered_tap.log, \
+	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/covered_tap.lef)
 
 # Scan chain listing for the tester, traced from the final netlist and compared with the stitch stage's report
 KIT_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref

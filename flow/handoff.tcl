@@ -36,6 +36,55 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
+# Take the grid's own wires on TopMetal1 and TopMetal2 as their obstructions. The abstract merges them with the
+# gaps between them into blankets over the die, the supply pins included, which would leave the top neither
+# room for its own straps nor a way into the pins. The vias' metal lies inside these wires and the pins.
+set grid_layers {TopMetal1 TopMetal2}
+set grid_rects [dict create TopMetal1 {} TopMetal2 {}]
+set pin_boxes {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# Tell whether a box lies inside a pin of its layer, which the pin itself stands for
+proc inside_pin {layer box} {
+    foreach pin $::pin_boxes {
+        lassign $pin pin_layer x0 y0 x1 y1
+        if {$pin_layer eq $layer && [$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $grid_layers && ![inside_pin $layer $box]} {
+                dict lappend grid_rects $layer [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    regsub {\.?0+$} [format %.4f [expr {double($value) / $dbu}]] {}
+                }]
+            }
+        }
+    }
+}
+foreach layer $grid_layers {
+    if {[llength [dict get $grid_rects $layer]] == 0} {
+        error "handoff: no grid wire on $layer"
+    }
+}
+
 set input [open $lef]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
@@ -43,6 +92,7 @@ set kept {}
 set in_obstructions 0
 set layer ""
 set dropped 0
+set merged 0
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obstructions 1
@@ -54,11 +104,23 @@ foreach line $lines {
                 lappend kept "    LAYER $name ;" "     RECT  [join $core_box { }] ;"
             }
         }
+        foreach name $grid_layers {
+            if {$name ni $seen_layers} {
+                lappend kept "    LAYER $name ;"
+                foreach rect [dict get $grid_rects $name] {
+                    lappend kept "     RECT  [join $rect { }] ;"
+                }
+            }
+        }
     } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
         lappend seen_layers $layer
         lappend kept $line
         if {$layer in $blocked_layers} {
             lappend kept "     RECT  [join $core_box { }] ;"
+        } elseif {$layer in $grid_layers} {
+            foreach rect [dict get $grid_rects $layer] {
+                lappend kept "     RECT  [join $rect { }] ;"
+            }
         }
         continue
     } elseif {$in_obstructions && $layer in $blocked_layers
@@ -67,6 +129,11 @@ foreach line $lines {
             incr dropped
             continue
         }
+    } elseif {$in_obstructions && $layer in $grid_layers && [regexp {^\s*RECT\s} $line]} {
+        incr merged
+        continue
+    } elseif {$in_obstructions && [regexp {^\s*(POLYGON|VIA)\s} $line]} {
+        error "handoff: the abstract has a shape that this step does not read: $line"
     }
     lappend kept $line
 }
@@ -75,7 +142,8 @@ puts $output [join $kept \n]
 close $output
 mark_view $lef flow/handoff.tcl #
 puts "handoff: wrote $lef, core [join $core_box { }] blocked on [join $blocked_layers {, }],\
-    $dropped shapes inside it dropped"
+    $dropped shapes inside it dropped, $merged merged shapes on [join $grid_layers { and }] replaced by\
+    [llength [dict get $grid_rects TopMetal1]] and [llength [dict get $grid_rects TopMetal2]] grid wires"
 
 # Write the netlist and the constraints of each mode
 write_verilog -remove_cells $physical_cells $handoff_dir/$top.v

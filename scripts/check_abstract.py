@@ -17,6 +17,9 @@ EDGES = [
 SUPPLY_PINS = {"VDD": ("POWER", {"north": 3, "south": 2}), "VSS": ("GROUND", {"north": 3, "south": 2})}
 SUPPLY_LAYER = "TopMetal2"
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = ["TopMetal1", "TopMetal2"]
+# Part of a signal pin, from the die edge inwards, that must stay free for the top's wire
+EDGE_REACH_UM = 0.1
 TURNED = {"E", "W", "FE", "FW"}
 
 
@@ -121,6 +124,10 @@ def edge_of(rect, die):
     return touching[0] if len(touching) == 1 else None
 
 
+def overlaps(a, b, tolerance=1e-6):
+    return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
+
+
 def covers(rects, box, tolerance=1e-6):
     return any(r[0] <= box[0] + tolerance and r[1] <= box[1] + tolerance and r[2] >= box[2] - tolerance
                and r[3] >= box[3] - tolerance for r in rects)
@@ -218,6 +225,43 @@ def main():
             failures.append(f"{layer}: no obstruction covers the core {core}")
         else:
             log(f"{layer}: the core {core} and its {len(macro_boxes)} macros are blocked")
+
+    # The grid's wires on the top layers, and nothing else, are obstructed there
+    for layer in GRID_LAYERS:
+        wires = [microns(rect) for net in design.special_nets.values() for wire_layer, rect, _ in net["wires"]
+                 if wire_layer == layer]
+        rects = abstract["obs"].get(layer, [])
+        pins = [rect for pin in abstract["pins"].values() for pin_layer, rect in pin["shapes"] if pin_layer == layer]
+        if not wires:
+            failures.append(f"{layer}: the DEF has no grid wire")
+            continue
+        uncovered = [wire for wire in wires if not covers(rects + pins, wire)]
+        blanket = [rect for rect in rects if not covers(wires, rect)]
+        for wire in uncovered[:5]:
+            failures.append(f"{layer}: grid wire {wire} is neither obstructed nor a pin")
+        for rect in blanket[:5]:
+            failures.append(f"{layer}: obstruction {rect} covers more than the grid's wires")
+        if len(uncovered) > 5 or len(blanket) > 5:
+            failures.append(f"{layer}: {len(uncovered)} wires uncovered and {len(blanket)} obstructions too wide in all")
+        if not uncovered and not blanket:
+            log(f"{layer}: {len(rects)} obstructions and the pins cover exactly the DEF's {len(wires)} grid wires")
+
+    # No obstruction may cover a supply pin on its layer, or the end of a signal pin at the die edge, where the
+    # top's wire arrives. A signal pin's own wire inside the die is obstructed further in.
+    for name, pin in sorted(abstract["pins"].items()):
+        for pin_layer, shape in pin["shapes"]:
+            reach = shape
+            if name not in SUPPLY_PINS:
+                x0, y0, x1, y1 = shape
+                edge = edge_of(shape, die)
+                reach = {"west": (x0, y0, x0 + EDGE_REACH_UM, y1), "east": (x1 - EDGE_REACH_UM, y0, x1, y1),
+                         "south": (x0, y0, x1, y0 + EDGE_REACH_UM), "north": (x0, y1 - EDGE_REACH_UM, x1, y1)}.get(edge)
+                if reach is None:
+                    continue
+            blocking = [rect for rect in abstract["obs"].get(pin_layer, []) if overlaps(rect, reach)]
+            if blocking:
+                failures.append(f"pin {name}: {pin_layer} shape {shape} lies under the obstruction {blocking[0]}")
+    log(f"pins: {len(abstract['pins'])} reachable, none under an obstruction of its layer")
 
     if failures:
         for failure in failures:
