@@ -239,19 +239,43 @@ and drain starts a fixed number of cycles after its decode ends. The latency,
 from the cycle in which a page's row 0 is accepted to the cycle in which it is
 presented at the east port, is therefore
 
-    latency = 256 + 1024 (x + 1) + tail,
+    latency = 256 + 1024 (x + 1) + tail.
 
-where the tail holds the input registers and syndrome pipeline, the final
-update's read, compute and write, and the drain's read-out and output
-registers. Every row leaves exactly that many cycles after it arrived.
+Every row of every page leaves exactly that many cycles after it arrived. The
+256 fill cycles end on the edge that takes row 255 into the input registers of
+row_input, and the 1024 (x + 1) decode cycles are the sequencer's slots. The
+RTL builds a tail of 9 cycles at every P, made up as follows.
 
-=====  ===========  ======================  ===============  ==============
-P      Page period  256 + 1024 (x + 1)      Latency target   Tail allowed
-=====  ===========  ======================  ===============  ==============
-16     5,120        5,376                   5,450            74
-32     3,072        3,328                   3,400            72
-64     2,048        2,304                   2,380            76
-=====  ===========  ======================  ===============  ==============
+=======================  ======  ================================================
+Stage                    Cycles  Edges
+=======================  ======  ================================================
+Syndrome pipeline        2       Syndrome register of row 255 (row_syndrome),
+                                 then its syndrome memory write, on which the
+                                 sequencer starts decode
+Final update             4       Read of row 255 from the decode buffer, the
+                                 wrapper's read register and the band register,
+                                 then the write-back, on whose edge row_output
+                                 registers the first drain read
+Drain read-out           2       Read of row 0 from the drain buffer and the
+                                 wrapper's read register
+Output register          1       out_valid, out_first, out_data and out_status
+=======================  ======  ================================================
+
+The built latency was measured by the bench's workload run (make test) on the RTL of
+commit dce423e, and at P = 64 also on its final netlist (make latency-final).
+At P = 16 and P = 32 it was measured on the RTL only, with CHIEN_POSITIONS
+changed in a copy outside the repository.
+
+=====  ===========  ==================  =============  ============  ==========  =============
+P      Page period  256 + 1024 (x + 1)  Latency limit  Tail allowed  Built tail  Built latency
+=====  ===========  ==================  =============  ============  ==========  =============
+16     5,120        5,376               5,450          74            9           5,385
+32     3,072        3,328               3,400          72            9           3,337
+64     2,048        2,304               2,380          76            9           2,313
+=====  ===========  ==================  =============  ============  ==========  =============
+
+The testbench expects this built latency, with the tail for the P in use, and
+fails a run in which any row of any page leaves at another cycle.
 
 The input accepts a new page at most once a page period, counted from the
 first row of the last complete page, so the decoder is always free when a

@@ -7,10 +7,13 @@ module thornbill_ecc_tb;
   import thornbill_reference_pkg::*;
   import thornbill_stimulus_pkg::*;
 
-  // Schedule figures
-  localparam int LATENCY_MIN = PAGE_ROWS + DECODE_CYCLES;
-  localparam int TAIL_MAX = (CHIEN_POSITIONS == 16) ? 74 : (CHIEN_POSITIONS == 32) ? 72 : 76;
-  localparam int LATENCY_MAX = LATENCY_MIN + TAIL_MAX;
+  // Schedule figures. The tail is the RTL's own, measured at each P, and every row of every page must leave
+  // exactly LATENCY cycles after it arrived.
+  localparam int TAIL_P16 = 9;
+  localparam int TAIL_P32 = 9;
+  localparam int TAIL_P64 = 9;
+  localparam int BUILT_TAIL = (CHIEN_POSITIONS == 16) ? TAIL_P16 : (CHIEN_POSITIONS == 32) ? TAIL_P32 : TAIL_P64;
+  localparam int LATENCY = thornbill_pkg::PAGE_ROWS + DECODE_CYCLES + BUILT_TAIL;
   localparam int RESULT_EARLIEST = PAGE_ROWS - 1 + DECODE_CYCLES;
   localparam int SETTLE_CYCLES = 64;
 
@@ -137,6 +140,7 @@ module thornbill_ecc_tb;
   // Output model
   page_item out_queue [$];
   int latency = -1;
+  int pages_on_time = 0;
   int pages_out = 0;
   int page_starts [$];
 
@@ -227,7 +231,7 @@ module thornbill_ecc_tb;
   endfunction
 
   function automatic logic result_certain(page_item page, int now);
-    return latency >= 0 && now >= page.t0 + latency + SETTLE_CYCLES;
+    return now >= page.t0 + LATENCY + SETTLE_CYCLES;
   endfunction
 
   function automatic void apply_result(page_item page);
@@ -385,6 +389,26 @@ module thornbill_ecc_tb;
     return copy;
   endfunction
 
+  // Hold the first row of the page at the head of the queue to the built latency
+  function automatic void check_latency(page_item page, int m);
+    int seen;
+    seen = m - page.t0;
+    if (out_valid === 1'b1 && out_first === 1'b1) begin
+      if (latency < 0) begin
+        latency = seen;
+        $display("FIGURE latency_cycles %0d", latency);
+      end
+      $display("cycle %0d: first row of %s left after %0d cycles", m, page_label(page), seen);
+      if (seen != LATENCY) begin
+        fail($sformatf("latency: first row of %s left after %0d cycles, not %0d", page_label(page), seen, LATENCY));
+      end else begin
+        pages_on_time++;
+      end
+    end else if (seen == LATENCY) begin
+      fail($sformatf("latency: first row of %s had not left after %0d cycles", page_label(page), LATENCY));
+    end
+  endfunction
+
   // Output monitor. Inputs change and outputs are sampled on the falling edge
   // of each clock, so that no check races the design's own edge.
 
@@ -406,27 +430,13 @@ module thornbill_ecc_tb;
       index = 0;
       if (out_queue.size() > 0) begin
         page = out_queue[0];
-        if (latency < 0) begin
-          if (out_valid === 1'b1) begin
-            latency = m - page.t0;
-            $display("cycle %0d: first row of %s left after %0d cycles", m, page_label(page), latency);
-            $display("FIGURE latency_cycles %0d", latency);
-            if (latency < LATENCY_MIN || latency > LATENCY_MAX) begin
-              fail($sformatf("latency %0d is outside %0d to %0d", latency, LATENCY_MIN, LATENCY_MAX));
-            end
-          end else if (m - page.t0 > LATENCY_MAX) begin
-            fail($sformatf("%s has not left %0d cycles after its first row", page_label(page), m - page.t0));
-            latency = LATENCY_MAX;
-          end
-        end
-        if (latency >= 0) begin
-          index = m - latency - page.t0;
-          if (index >= 0 && index < PAGE_ROWS) begin
-            expect_valid = 1'b1;
-            expect_first = index == 0;
-            expect_data = page.expected[index];
-            expect_status = page.figures.status;
-          end
+        check_latency(page, m);
+        index = m - LATENCY - page.t0;
+        if (index >= 0 && index < PAGE_ROWS) begin
+          expect_valid = 1'b1;
+          expect_first = index == 0;
+          expect_data = page.expected[index];
+          expect_status = page.figures.status;
         end
       end
       if ($isunknown({out_valid, out_first, out_data, out_status})) begin
@@ -1386,7 +1396,7 @@ module thornbill_ecc_tb;
         send_page(next);
       end
     join_none
-    while (!(page.t0 != 0 && cycle >= page.t0 + latency + 100)) begin
+    while (!(page.t0 != 0 && cycle >= page.t0 + LATENCY + 100)) begin
       @(negedge clk);
     end
     core_reset(16);
@@ -1478,7 +1488,7 @@ module thornbill_ecc_tb;
     join_none
 
     // One page done, the next one decoding
-    while (!(first.t0 != 0 && latency > 0 && cycle >= first.t0 + latency + 300)) begin
+    while (!(first.t0 != 0 && cycle >= first.t0 + LATENCY + 300)) begin
       @(negedge clk);
     end
     apb_reset_with_access(CTRL, 1'b0, 32'h0);
@@ -1540,7 +1550,7 @@ module thornbill_ecc_tb;
         send_page(second);
       end
     join_none
-    while (!(first.t0 != 0 && latency > 0 && cycle >= first.t0 + latency + 128)) begin
+    while (!(first.t0 != 0 && cycle >= first.t0 + LATENCY + 128)) begin
       @(negedge clk);
     end
     both_resets(1'b1);
@@ -1706,25 +1716,25 @@ module thornbill_ecc_tb;
     wait_irq_rise(rises, status_edge);
     result_delay_time = status_edge - edge_time(pages[0].t0);
     $display("cycle %0d: page result sets STATUS %0.2f ns after row 0", cycle, result_delay_time);
-    wait_until_cycle(pages[0].t0 + latency + PAGE_ROWS);
+    wait_until_cycle(pages[0].t0 + LATENCY + PAGE_ROWS);
     check_registers("result calibration");
 
     // STATUS write of 1 on the edge that sets PAGE_DONE: the bit stays 1
     apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[1].t0) + result_delay_time);
-    wait_until_cycle(pages[1].t0 + latency + PAGE_ROWS);
+    wait_until_cycle(pages[1].t0 + LATENCY + PAGE_ROWS);
     check_registers("STATUS write on the result edge");
 
     // The same write one edge later clears the bit
     clear_after_result = PAGE_DONE;
     apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[2].t0) + result_delay_time + PCLK_PERIOD);
-    wait_until_cycle(pages[2].t0 + latency + PAGE_ROWS);
+    wait_until_cycle(pages[2].t0 + LATENCY + PAGE_ROWS);
     check_registers("STATUS write after the result edge");
 
     // Page result and framing error on one edge
     page = peak_page();
     send_page_at(page, pages[2].t0 + 2 * PAGE_PERIOD);
     framing_at(framing_cycle_for(edge_time(page.t0) + result_delay_time, page.t0 + PAGE_PERIOD + 1));
-    wait_until_cycle(page.t0 + latency + PAGE_ROWS);
+    wait_until_cycle(page.t0 + LATENCY + PAGE_ROWS);
     check_registers("page result and framing error on one edge");
 
     // CLEAR with a page result and a framing error on one edge
@@ -1737,7 +1747,7 @@ module thornbill_ecc_tb;
       apb_write_at(CLEAR, 32'h1, edge_time(origin) + result_delay_time);
       framing_at(framing_cycle_for(edge_time(origin) + result_delay_time, origin + PAGE_PERIOD + 1));
     join
-    wait_until_cycle(page.t0 + latency + PAGE_ROWS);
+    wait_until_cycle(page.t0 + LATENCY + PAGE_ROWS);
     check_registers("CLEAR with a page result and a framing error");
 
     // CTRL write on the result edge: irq follows on the next edge
@@ -1894,7 +1904,7 @@ module thornbill_ecc_tb;
   initial begin
     int limit;
     if (!$value$plusargs("watchdog=%d", limit)) begin
-      limit = 60 * (PAGE_PERIOD + LATENCY_MAX);
+      limit = 60 * (PAGE_PERIOD + LATENCY);
     end
     wait (cycle >= limit);
     fail($sformatf("watchdog: %0d cycles", limit));
@@ -1911,12 +1921,15 @@ module thornbill_ecc_tb;
     $display("test %s, seed %0d, P %0d, page period %0d, clk %0.3f ns", test_name, seed, CHIEN_POSITIONS,
       PAGE_PERIOD, clk_period);
     $display("FIGURE chien_positions %0d", CHIEN_POSITIONS);
+    if (!(CHIEN_POSITIONS inside {16, 32, 64})) begin
+      fail($sformatf("no built tail for P = %0d", CHIEN_POSITIONS));
+    end
     run_test();
     wait_pages_out();
     check_registers("the end of the run");
     if (failures == 0) begin
-      $display("%s: %0d pages accepted, %0d left, %0d framing errors", test_name, pages_accepted,
-        pages_out, framing_seen);
+      $display("%s: %0d pages accepted, %0d left, %0d first rows at the built latency of %0d cycles, %0d framing errors",
+        test_name, pages_accepted, pages_out, pages_on_time, LATENCY, framing_seen);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
