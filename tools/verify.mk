@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top check-tools equivalence equivalence-case equivalence-case-rtl \
+.PHONY: test test-model test-top latency-case check-tools equivalence equivalence-case equivalence-case-rtl \
     equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
@@ -115,6 +115,48 @@ test-top: | $(TEST_RESULTS)
 	    exit 1; \
 	fi; \
 	test $$failed -eq 0
+
+# The latency bad case: the top-level bench's workload run, with make test's command line, on a copy of the RTL
+# whose east outputs leave one cycle late. It passes only when the bench fails the run with its latency message
+# for exactly one cycle over the built latency.
+LATENCY_PLUS_ONE_PATCH := tests/cases/latency_plus_one/row_output_late.patch
+LATENCY_PLUS_ONE := $(VERIFY)/latency_plus_one
+
+latency-case:
+	@echo "== latency-case"
+	@rm -rf $(LATENCY_PLUS_ONE) && mkdir -p $(LATENCY_PLUS_ONE)
+	@cp -r rtl $(LATENCY_PLUS_ONE)/rtl
+	@patch -s -p1 -d $(LATENCY_PLUS_ONE) < $(LATENCY_PLUS_ONE_PATCH) || \
+	    { echo "latency-case: FAIL, $(LATENCY_PLUS_ONE_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "latency-case: $(LATENCY_PLUS_ONE_PATCH) applied to a copy in $(LATENCY_PLUS_ONE)/rtl"
+	@python3 -c '$(TOP_BENCH_QUERY)' $(SIM_MODELS) > $(LATENCY_PLUS_ONE)/runs.txt || \
+	    { echo "latency-case: FAIL, design.json's bench cannot be read"; exit 1; }
+	@arguments=$$(head -1 $(LATENCY_PLUS_ONE)/runs.txt | sed -E 's#(^| )rtl/#\1$(LATENCY_PLUS_ONE)/rtl/#g'); \
+	plusargs=$$(awk -F '\t' '$$1 == "test=workload" { print $$2 }' $(LATENCY_PLUS_ONE)/runs.txt); \
+	if [ -z "$$plusargs" ] || echo "$$arguments" | grep -qE '(^| )rtl/' \
+	    || ! echo "$$arguments" | grep -q ' $(LATENCY_PLUS_ONE)/rtl/row_output.sv '; then \
+	    echo "latency-case: FAIL, no workload run on the copy's RTL in $(LATENCY_PLUS_ONE)/runs.txt"; exit 1; \
+	fi; \
+	echo "latency-case: running $$plusargs on the copy"; \
+	start=$$(date +%s.%N); status=0; \
+	eval $(SIM_RUN) $$arguments $$plusargs > $(LATENCY_PLUS_ONE)/workload.log 2>&1 || status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	grep -E '^(ERROR|BENCH)' $(LATENCY_PLUS_ONE)/workload.log | head -6 | sed 's/^/    /'; \
+	found=$$(sed -nE 's/^ERROR .*: latency: first row of .* left after ([0-9]+) cycles, not ([0-9]+)$$/\1 \2/p' \
+	    $(LATENCY_PLUS_ONE)/workload.log | head -1); \
+	if [ $$status -ne 0 ] && [ $$status -ne 1 ]; then \
+	    echo "latency-case: FAIL, the simulator ended with exit $$status after $$seconds s, log $(LATENCY_PLUS_ONE)/workload.log"; \
+	    exit 1; \
+	fi; \
+	if grep -q '^BENCH PASS' $(LATENCY_PLUS_ONE)/workload.log || ! grep -q '^BENCH FAIL' $(LATENCY_PLUS_ONE)/workload.log; then \
+	    echo "latency-case: FAIL, the bench did not fail the late copy, log $(LATENCY_PLUS_ONE)/workload.log"; exit 1; \
+	fi; \
+	set -- $$found; \
+	if [ $$# -ne 2 ] || [ $$1 -ne $$(($$2 + 1)) ]; then \
+	    echo "latency-case: FAIL, the bench failed without the latency message for one cycle late, log $(LATENCY_PLUS_ONE)/workload.log"; \
+	    exit 1; \
+	fi; \
+	echo "latency-case: PASS, the bench fails the run with latency $$1 against $$2 cycles (exit $$status, $$seconds s)"
 
 # Every test, then the count. A step that left no result counts as failed.
 TEST_STEPS := model $(UNIT_BENCHES) thornbill_ecc_tb
