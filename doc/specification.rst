@@ -88,6 +88,19 @@ A frame is always corrected when at most 8 rows have 2 or more errors, at most
 largest such pattern, 56 rows with one error, 4 with two, 2 with three and 2
 with four, is the peak-power workload.
 
+Peak power is the average power of a continuous stream of such pages at the
+maximum page rate, over a whole number of page periods in its steady state.
+The testbench's workload run sends 16 peak pages back to back (the eight of
+tests/cases/peak.hex, then eight that it draws itself) and prints the window
+as the figures peak_from_ns, peak_to_ns and peak_pages. The window starts on
+the edge that takes row 0 of the second page and ends one page period after
+row 0 of the last page, so it spans 15 page periods. In each of them a peak
+page is filled, the decoder runs without a gap on peak pages, and the peak page
+before is drained, so every decoder and every SRAM port does all the work that
+the schedule gives it. Outside the window lie start-up, the first page's fill
+and the start of its decode, and the end of the last page's decode and its
+drain.
+
 Decoding
 --------
 

@@ -1075,14 +1075,22 @@ module thornbill_ecc_tb;
   endtask
 
   // Sustained stream of peak pages at the maximum page rate
+  localparam int WORKLOAD_PAGES = 16;
+
   task automatic test_workload();
     int spacing;
+    int last;
+    int from_ns;
+    int span_ns;
     start_up();
     apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
-    take_cases("tests/cases/peak.hex", 0, 3);
-    plan.push_back(peak_page());
-    plan.push_back(peak_page());
+    take_cases("tests/cases/peak.hex", 0, 8);
+    while (plan.size() < WORKLOAD_PAGES) begin
+      plan.push_back(peak_page());
+    end
     run_plan(0, 1'b1);
+
+    // Pages back to back
     spacing = 0;
     for (int k = 1; k < page_starts.size(); k++) begin
       if (k == 1) begin
@@ -1094,6 +1102,22 @@ module thornbill_ecc_tb;
       end
     end
     $display("FIGURE page_cycles %0d", spacing);
+
+    // Steady-state window. From row 0 of the second page to one page period after row 0 of the last, every
+    // period fills one peak page, decodes without a gap and drains the peak page before.
+    if (page_starts.size() != WORKLOAD_PAGES || framing_seen != 0) begin
+      fail($sformatf("workload: %0d pages and %0d framing errors, not %0d pages back to back", page_starts.size(),
+        framing_seen, WORKLOAD_PAGES));
+    end else begin
+      last = page_starts[WORKLOAD_PAGES - 1];
+      from_ns = int'(edge_time(page_starts[1]));
+      span_ns = int'(real'((WORKLOAD_PAGES - 1) * PAGE_PERIOD) * clk_period);
+      $display("workload: peak window from row 0 of page 1 (cycle %0d) to cycle %0d, %0d page periods", page_starts[1],
+        last + PAGE_PERIOD, WORKLOAD_PAGES - 1);
+      $display("FIGURE peak_from_ns %0d", from_ns);
+      $display("FIGURE peak_to_ns %0d", from_ns + span_ns);
+      $display("FIGURE peak_pages %0d", WORKLOAD_PAGES - 1);
+    end
   endtask
 
   // Random correctable patterns with idle time between pages
