@@ -1646,7 +1646,7 @@ module thornbill_ecc_tb;
   task automatic wait_irq_rise(input int rises, output real status_edge);
     int start;
     start = cycle;
-    while (irq_rises == rises && cycle < start + 5000) begin
+    while (irq_rises == rises && cycle < start + PAGE_PERIOD + LATENCY) begin
       @(negedge clk);
     end
     if (irq_rises == rises) begin
