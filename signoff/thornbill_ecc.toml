@@ -27,6 +27,13 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Peak power: the workload's steady state, a whole number of page periods in which fill, decode and drain all
+# run on pages with the most correctable errors at every level
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
