@@ -6,6 +6,12 @@ open_libraries tree
 # Read the constraints again, so that port budgets count from the mean clock arrival, with the test modes
 set ::clock_tree_built 1
 read_modes $modes
+
+# Estimate as the clock tree stage did, with the layout tool's own settings, so that repair sees the tree as it
+# was balanced
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 estimate_parasitics -placement
 
 # Repair slew and capacitance, setup, then hold with a margin for the SRAM inputs

@@ -3,15 +3,15 @@
 source flow/corners.tcl
 open_libraries placed
 read_modes func
-estimate_parasitics -placement
 
-set block [ord::get_db_block]
-
-# Options of the tree builder that only the layout tool's own hook names
+# Options of the tree builder and estimates that only the layout tool's own hook names
 set clock_tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
 
 # Find the SRAM clock pins, each behind its port's clock gate
 set sram_clock_pins {}
@@ -32,9 +32,16 @@ set sram_clock_advance 0.7
 set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
 
 # Build one tree for clk, and one for pclk behind the APB clock multiplexer, within the fanout limit of 8.
-# A bound on skew keeps the tree from spending it on data paths.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 {*}$clock_tree_options
+# Keep each leaf cluster within 200 um, less than the 278 um of a strip pair. Clustered by distance alone, a leaf
+# took registers on both sides of a pair, and its net routed round the macros (1.3 mm for four registers) and
+# broke the clock slew limit at the typical corner.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 {*}$clock_tree_options
 unset_clock_latency $sram_clock_pins
+
+# Give the tree's nets the routing that the hook asks for
+if {[info procs hold_clock_routes] ne ""} {
+    hold_clock_routes $block
+}
 
 # Count the tree
 set tree_cells 0

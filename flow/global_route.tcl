@@ -5,6 +5,11 @@ open_libraries cts
 set ::clock_tree_built 1
 read_modes $modes
 
+# Estimate as the clock tree stage did, with the layout tool's own settings
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # Reserve part of the lower layers for pin access. The 20 um channels between the macros of the middle strips
 # carry most signals that change band, and with the cuts that suit an open die (0.65 on Metal2, 0.5 on
 # Metal3, 0.15 above) they overflowed, so only Metal1 and Metal3 give up a share.

@@ -29,7 +29,11 @@ foreach corner $corners {
         set parasitics extracted
     }
 }
+# Estimate as the clock tree stage does, with the layout tool's own settings
 if {$parasitics eq "placement"} {
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
     estimate_parasitics -placement
 }
 puts "clock report: $stage in [join $report_modes { and }], $parasitics parasitics"
