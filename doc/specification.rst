@@ -470,6 +470,15 @@ analysis. Its port budget there is a quarter of the test clock period (10 ns),
 as for every port in the test modes, and its buffer tree is repaired for
 setup and hold in that mode with the rest of the design.
 
+The SRAM clock pins are the only intended clock offset. They are clocked 0.7 ns
+ahead of the mean arrival at the clk registers at the slow corner, because the
+5.3 ns read access leaves too little of the 7.5 ns period for the register that
+takes the read data. The earlier edge also covers most of the input hold that
+the macros need, and it is paid for in setup at the SRAM inputs. Every other
+branch of clk (the registers behind the row and outer decoders' clock gates,
+and the APB registers behind the clock mux in test) is balanced with the
+ungated registers, so you should read any offset between them as skew.
+
 rst_n resets the core and presetn the APB domain. Each is active low, asserted
 asynchronously, and released through a reset synchronizer in its own domain,
 which test_mode bypasses. The APB domain also sees rst_n through a two-flop
