@@ -175,5 +175,7 @@ Open points
   corner. The flow scales wire capacitance by 1.12 there, and the estimate does not, so branches with
   more wire come out a little later. The gated branches and the mux branch end 0.03 to 0.05 ns early
   of the ungated registers at the slow corner.
-- The clock report's fail conditions (fanout, unclocked pins, a pin that no traced clock net reaches)
-  have no bad case in tests/cases.
+- The clock report's bad case (tests/cases/clock_bad) builds a copy of the tree stage with one leaf
+  net driving nine registers and one register cut off the tree, and the report fails on it (exit 1)
+  with both findings. No make target runs it yet. A pin that no traced clock net reaches, which the
+  breakdown also fails on, has no bad case.
