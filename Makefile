@@ -42,7 +42,7 @@ echo "$(1) $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f"
 endef
 
 .PHONY: synth floorplan scan grid global_place stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
-.PHONY: tree cts clock-report groute route final gds final-picture handoff signoff
+.PHONY: tree cts clock-report clock-report-case groute route final gds final-picture handoff signoff
 .PHONY: scan-description scan-description-case
 FORCE:
 
@@ -170,9 +170,9 @@ include tools/verify.mk
 include tools/checks.mk
 
 # Clock trees, with the SRAM clock pins ahead of the registers
-LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl
+LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl $(LAYOUT_HOOKS)
 
-$(B)/digests/tree: $(B)/placed.odb flow/clock_tree.tcl $(LATE_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+$(B)/digests/tree: $(B)/placed.odb flow/clock_tree.tcl $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/tree.odb: $(B)/digests/tree
@@ -204,6 +204,18 @@ $(B)/reports/clock_tree_$(CLOCK_STAGE).rpt: $(B)/digests/clock_report_$(CLOCK_ST
 	@grep "^clock report:" $(B)/logs/clock_report_$(CLOCK_STAGE).log
 
 clock-report: $(B)/reports/clock_tree_$(CLOCK_STAGE).rpt
+
+# The bad case drives a leaf net one over the fanout limit and cuts a register off the tree, in a copy of the
+# tree stage; the report must fail on both
+CLOCK_CASE := $(B)/checks/cases/clock
+
+clock-report-case: $(B)/tree.odb
+	@echo "== clock-report-case"
+	@rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/reports
+	@CLOCK_CASE_DIR=$(CLOCK_CASE) $(LAYOUT_RUN) -log $(CLOCK_CASE)/case.log tests/cases/clock_bad/make_case.tcl > /dev/null || \
+	    { tail -5 $(CLOCK_CASE)/case.log; echo "clock-report-case: FAIL, the bad case was not built"; exit 1; }
+	@$(call expect_failure,clock-report-case,1,over the fanout limit,$(CLOCK_CASE)/report.log, \
+	    env CLOCK_STAGE=clock_bad BUILD_DIR=$(CLOCK_CASE) $(LAYOUT_RUN) scripts/clock_report.tcl)
 
 # Global routing without overflow, antenna repair and fill
 $(B)/digests/groute: $(B)/cts.odb flow/global_route.tcl $(LATE_SCRIPTS) FORCE
