@@ -97,12 +97,12 @@ Fix
 
 The clock tree stage now works on the wires that routing will give it:
 
-- The laypnr hook reads the kit's extraction rules, so that placement and global-route estimates
+- The layout hook reads the kit's extraction rules, so that placement and global-route estimates
   foretell extraction. The tree stage, clock repair, global routing and the clock report on a stage
   without SPEF all estimate this way, so that repair sees the tree as it was balanced.
 - Leaf clusters are limited to 200 um across, less than the 278 um of a strip pair.
 - Once the tree is built, every clock net is limited to its pins' half perimeter plus 750 um of wire,
-  which leaves the way round to the nearest channel or strip end. laypnr's router takes such nets
+  which leaves the way round to the nearest channel or strip end. The router takes such nets
   first. After routing, one clock net exceeds that length (clknet_leaf_2_clk, 1,346 um on 573 um),
   against two before (the two trunks above).
 
