@@ -298,15 +298,15 @@ page to the next.
 Memories
 --------
 
-==============  =========================================  =====  ==========================
-Memory          Macro                                      Count  Word
-==============  =========================================  =====  ==========================
-Page buffers    RM_IHPSG13_2P_256x32_c2_bm_bist            6      One 64-bit row over a pair
-Row syndromes   RM_IHPSG13_2P_256x32_c2_bm_bist            2      Syndromes and row status
-Coset leaders   RM_IHPSG13_2P_256x32_c2_bm_bist            2      64-bit accumulated leader
-                                                                  over the pair
-Decided symbols RM_IHPSG13_1P_256x32_c2_bm_bist            1      Four rows' estimates
-==============  =========================================  =====  ==========================
+===============  =========================================  =====  ==========================
+Memory           Macro                                      Count  Word
+===============  =========================================  =====  ==========================
+Page buffers     RM_IHPSG13_2P_256x32_c2_bm_bist            6      One 64-bit row over a pair
+Row syndromes    RM_IHPSG13_2P_256x32_c2_bm_bist            2      Syndromes and row status
+Coset leaders    RM_IHPSG13_2P_256x32_c2_bm_bist            2      64-bit accumulated leader
+                                                                   over the pair
+Decided symbols  RM_IHPSG13_1P_256x32_c2_bm_bist            1      Four rows' estimates
+===============  =========================================  =====  ==========================
 
 Every memory is addressed by page row (64f + r) except the decided-symbol
 memory. Each macro sits behind a wrapper (sram_2p_256x32 or sram_1p_256x32)
