@@ -415,25 +415,31 @@ check-timing-model-case: $(H)/MANIFEST.txt
 	@$(call expect_failure,check-timing-model-case,nonzero,FAIL in_ready slow setup,$(MODEL_CASE)/check.log, \
 	    $(MAKE) --no-print-directory check-timing-model MODEL_DIR=$(MODEL_CASE)/models MODEL_CHECK=$(MODEL_CASE)/run)
 
-# Every stage to GDS, then the sign-off command and the project's own scripts. Each failure is listed, and
-# the target fails while any is open. The configuration reads build/, so this runs on the default BUILD only.
+# Every stage to GDS, then the sign-off command, the project's own scripts and their bad cases. Each failure is
+# listed, and the target fails while any is open.
 SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
-# Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run
+SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
+# Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description
+OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
+    check-abstract-case check-timing-model-case scan-description-case
 
 signoff:
-	@test "$(B)" = "$(abspath build)" || { echo "signoff: the configuration reads build/, so run it without BUILD"; exit 1; }
 	@$(MAKE) --no-print-directory gds final-picture handoff
 	@failed=""; \
 	echo "== signoff run"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
+	start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(B) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
+	echo "signoff run: $$(( $$(date +%s) - start )) s" | tee $(B)/logs/signoff.time; \
 	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
-	for target in checks check-floorplan clock-report own-checks equivalence; do \
+	for target in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
-	        EQUIVALENCE_NETLIST=$(B)/final.v || failed="$$failed $$target"; \
+	        EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every project script passed"
+	echo "signoff: the sign-off command and every project script and bad case passed"
 
 clean:
 	@test -n "$(BUILD)" -a "$(B)" != "/"
