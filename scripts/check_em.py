@@ -16,6 +16,32 @@ LOAD_FACTOR = 1.25
 EM_SHARE = 0.70
 IR_TARGET_PCT = 2.0
 
+# Maximum current densities of SG13G2 Process Specification, Rev. 1.2, section 2.15, for 11 years at 105 C: a
+# metal's Imax in mA up to the width in um that it holds for, then its Jmax in mA per um of width, and each via's
+# Jmax in mA per cut. The check takes the lower of these and the technology LEF's at every width.
+DOCUMENT = "SG13G2 Process Specification, Rev. 1.2, section 2.15"
+DOCUMENT_WIRES = {
+    "Metal1": (0.36, 0.36, 1.0),
+    "Metal2": (0.3, 0.6, 2.0),
+    "Metal3": (0.3, 0.6, 2.0),
+    "Metal4": (0.3, 0.6, 2.0),
+    "Metal5": (0.3, 0.6, 2.0),
+    "TopMetal1": (0.0, 0.0, 15.0),
+    "TopMetal2": (0.0, 0.0, 16.0),
+}
+DOCUMENT_VIAS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+
+# The document gives no figure at 125 C. This estimate from Black's equation assumes an activation energy of
+# 0.8 eV and a current exponent of 2; neither comes from the kit.
+ESTIMATE_EA_EV = 0.8
+ESTIMATE_EXPONENT = 2.0
+ESTIMATE_FROM_C = 105.0
+ESTIMATE_AT_C = 125.0
+BOLTZMANN_EV = 8.617333e-5
+
+# A peak and a sign-off run belong together when their lengths agree this closely
+SAME_SPAN_NS = 1.0
+
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
                    "Node1 Y location", "Current"]
 DROP_TEXT = re.compile(r"^([-+\d.eE]+) % \(at most ([-+\d.eE]+)\), ([-+\d.eE]+) mV at (.*)$")
@@ -93,6 +119,8 @@ def read_run(run_folder):
     power_mw = float(power["value"] if isinstance(power, dict) else power)
     if not power_mw > 0:
         raise InputError(f"power_mw is {power_mw}")
+    span = figures.get("workload_ns")
+    run_ns = float(span["value"] if isinstance(span, dict) else span) if span is not None else None
 
     drops = {}
     for item in checks["ir"].get("items", []):
@@ -118,7 +146,7 @@ def read_run(run_folder):
     missing = sorted(set(drops) - set(files))
     if missing:
         raise InputError(f"no current file for {', '.join(missing)}")
-    return power_mw, drops, files
+    return power_mw, run_ns, drops, files
 
 
 def build_indexes(technology, design, net_name, units):
@@ -247,21 +275,105 @@ def via_at(index, first, second, reach):
     return min(near, key=lambda found: found[0])[1] if near else None
 
 
+def wire_limit(layer, lef_limit, width_um):
+    """The lower of the LEF's and the document's current limit of a wire, in mA, and which one it is."""
+    if layer not in DOCUMENT_WIRES:
+        raise InputError(f"{DOCUMENT} gives no limit for {layer}")
+    lef_ma = dc_limit_at(lef_limit, width_um) * width_um
+    narrow_um, narrow_ma, density = DOCUMENT_WIRES[layer]
+    document_ma = narrow_ma if width_um <= narrow_um else density * width_um
+    return (lef_ma, "LEF") if lef_ma <= document_ma else (document_ma, "document")
+
+
+def via_limit(cut, lef_limit):
+    """The lower of the LEF's and the document's current limit per cut, in mA, and which one it is."""
+    if cut not in DOCUMENT_VIAS:
+        raise InputError(f"{DOCUMENT} gives no limit for {cut}")
+    lef_ma = dc_limit_at(lef_limit, 0.0)
+    return (lef_ma, "LEF") if lef_ma <= DOCUMENT_VIAS[cut] else (DOCUMENT_VIAS[cut], "document")
+
+
+def limit_table(technology):
+    """Each layer's limit as the LEF and the document state it."""
+    rows = []
+    for layer in technology.layer_order:
+        lef_limit = technology.layers[layer].get("dc_limit")
+        if layer in DOCUMENT_WIRES:
+            narrow_um, narrow_ma, density = DOCUMENT_WIRES[layer]
+            document = (f"{narrow_ma:g} mA up to {narrow_um:g} um, then {density:g} mA/um" if narrow_um
+                        else f"{density:g} mA/um")
+            lef = f"{dc_limit_at(lef_limit, 1.0):g} mA/um" if lef_limit else "none"
+        elif layer in DOCUMENT_VIAS:
+            document = f"{DOCUMENT_VIAS[layer]:g} mA per cut"
+            lef = f"{dc_limit_at(lef_limit, 0.0):g} mA per cut" if lef_limit else "none"
+        else:
+            continue
+        rows.append((layer, lef, document))
+    return rows
+
+
+def derating_estimate():
+    """The share of the 105 C limit that gives the same lifetime at 125 C, by the assumed Black's equation."""
+    kelvin = 273.15
+    exponent = ESTIMATE_EA_EV / (ESTIMATE_EXPONENT * BOLTZMANN_EV) * (
+        1 / (ESTIMATE_AT_C + kelvin) - 1 / (ESTIMATE_FROM_C + kelvin))
+    return math.exp(exponent)
+
+
+def read_peak(path, run_mw, run_ns):
+    """The peak power that the run's currents are scaled to, from the peak-power figures. Where the sign-off run
+    covers the same window, its own power counts as a peak too; where it covers the whole run that the peak was
+    measured against, its power times the measured window-to-run ratio does. The larger is taken, so that two
+    power engines that differ never scale the run's currents down."""
+    try:
+        with open(path) as handle:
+            peak = json.load(handle)
+        measured_mw = float(peak["peak_mw"])
+        ratio = float(peak["ratio_to_run"])
+        window_ns = float(peak["window_ns"])
+        whole_ns = float(peak["run_ns"])
+        window = peak["window"]
+        corner = peak["corner"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"cannot read the peak figures {path}: {error}")
+    if run_ns is None:
+        raise InputError("the sign-off run gives no workload_ns, so its span cannot be matched to the peak's")
+    if abs(run_ns - window_ns) <= SAME_SPAN_NS:
+        from_run = run_mw
+        how = f"the sign-off run covers the window itself ({run_ns:g} ns)"
+    elif abs(run_ns - whole_ns) <= SAME_SPAN_NS:
+        from_run = run_mw * ratio
+        how = f"the sign-off run covers the whole workload run ({run_ns:g} ns), and the window draws {ratio:.4f} times its power"
+    else:
+        raise InputError(f"the sign-off run covers {run_ns:g} ns, neither the window ({window_ns:g} ns) nor the whole "
+                         f"run ({whole_ns:g} ns) of the peak figures; run sign-off's power and ir checks on this bench")
+    chosen = max(measured_mw, from_run)
+    text = (f"window {window}; measured peak {measured_mw:.4g} mW at {corner}; {how}, which gives "
+            f"{from_run:.4g} mW; the larger, {chosen:.4g} mW, is used")
+    return chosen, text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout DEF that the run read")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--handoff", required=True, help="folder for the EM and IR reports")
-    parser.add_argument("--peak-mw", type=float,
-                        help="peak power, when the run's workload is not the peak workload (default: the run's)")
+    peak = parser.add_mutually_exclusive_group()
+    peak.add_argument("--peak-mw", type=float,
+                      help="peak power, when the run's workload is not the peak workload (default: the run's)")
+    peak.add_argument("--peak-figures", help="the peak-power figures (JSON) of the steady-state window")
     args = parser.parse_args()
 
     try:
-        power_mw, drops, files = read_run(args.run)
-        peak_mw = args.peak_mw if args.peak_mw is not None else power_mw
+        power_mw, run_ns, drops, files = read_run(args.run)
+        if args.peak_figures:
+            peak_mw, source = read_peak(args.peak_figures, power_mw, run_ns)
+        elif args.peak_mw is not None:
+            peak_mw, source = args.peak_mw, "given"
+        else:
+            peak_mw, source = power_mw, "the run's workload, taken as the peak workload"
         factor = LOAD_FACTOR * peak_mw / power_mw
-        source = "given" if args.peak_mw is not None else "the run's workload, the peak workload"
         log(f"run power {power_mw:.4g} mW, peak {peak_mw:.4g} mW ({source})")
         log(f"scale factor {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = {factor:.4g}")
 
@@ -320,8 +432,13 @@ def main():
                         unplaced.append(f"{path}:{line_number} {layer} ({'no limit' if limit is None else 'no shape'})")
                         continue
                     width_um = width / units
-                    limit_ma = dc_limit_at(limit, width_um) * width_um
-                    limits_used[layer] = f"{dc_limit_at(limit, width_um):g} mA/um"
+                    try:
+                        limit_ma, limit_source = wire_limit(layer, limit, width_um)
+                    except InputError as error:
+                        log(f"error: {error}")
+                        log("FAIL (no confirmed limit)")
+                        return 2
+                    limits_used.setdefault(layer, set()).add(limit_source)
                     entry = (current * 1e3 * factor / limit_ma, layer, "wire", where,
                              f"{width_um:g} um wide, {current * 1e3 * factor:.4g} mA")
                     if own:
@@ -351,8 +468,13 @@ def main():
                         unplaced.append(f"{net_name} {cut} at {record['x'] / units:g},{record['y'] / units:g} (no limit)")
                         continue
                     per_cut_ma = record["current"] * 1e3 * factor / record["cuts"]
-                    limit_ma = dc_limit_at(limit, 0.0)
-                    limits_used[cut] = f"{limit_ma:g} mA per cut"
+                    try:
+                        limit_ma, limit_source = via_limit(cut, limit)
+                    except InputError as error:
+                        log(f"error: {error}")
+                        log("FAIL (no confirmed limit)")
+                        return 2
+                    limits_used.setdefault(cut, set()).add(limit_source)
                     via_count += 1
                     results.append((per_cut_ma / limit_ma, cut, "via",
                                     f"{net_name} {record['x'] / units:g},{record['y'] / units:g}",
@@ -389,14 +511,27 @@ def main():
         report.write(f"Sign-off run: {os.path.abspath(args.run)}\nLayout: {os.path.abspath(args.def_file)}\n")
         report.write(f"Run power: {power_mw:.4g} mW. Peak power: {peak_mw:.4g} mW ({source}).\n")
         report.write(f"Currents are scaled by {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = {factor:.4g}.\n")
-        report.write(f"Limit: {EM_SHARE:.0%} of the technology LEF's DCCURRENTDENSITY AVERAGE, per um of width "
-                     "for wires and per cut for vias.\n\n")
-        report.write(f"{'layer':<10} {'limit':>16} {'items':>8} {'over':>6} {'worst':>8}  worst item\n")
+        report.write(f"Limit: {EM_SHARE:.0%} of the lower of the technology LEF's DCCURRENTDENSITY AVERAGE and the "
+                     f"maximum current density of {DOCUMENT}, at each wire's width and per cut for vias.\n\n")
+        report.write(f"{'layer':<10} {'LEF':>16}  {'document':<36} used\n")
+        for layer, lef, document in limit_table(technology):
+            used = " and ".join(sorted(limits_used.get(layer, ()))) or "not met in the grid"
+            report.write(f"{layer:<10} {lef:>16}  {document:<36} {used}\n")
+        share = derating_estimate()
+        report.write(f"\nThe document states its figures for 11 years at 105 C and gives none at 125 C, the slow "
+                     f"corner's temperature. The check uses the 105 C figures there too. As an estimate only, Black's "
+                     f"equation with an assumed activation energy of {ESTIMATE_EA_EV:g} eV and current exponent of "
+                     f"{ESTIMATE_EXPONENT:g} gives the same lifetime at 125 C at {share:.0%} of the 105 C figure, so "
+                     f"{EM_SHARE:.0%} of the 125 C estimate is {EM_SHARE * share:.1%} of the figure used here.\n\n")
+        report.write(f"{'layer':<10} {'items':>8} {'over':>6} {'worst':>8}  worst item\n")
         for layer in order:
             summary = by_layer[layer]
             worst = summary["worst"]
-            report.write(f"{layer:<10} {limits_used.get(layer, ''):>16} {summary['count']:>8} {summary['over']:>6} "
-                         f"{worst[0]:>8.1%}  {worst[3]} ({worst[4]})\n")
+            report.write(f"{layer:<10} {summary['count']:>8} {summary['over']:>6} {worst[0]:>8.1%}  "
+                         f"{worst[3]} ({worst[4]})\n")
+        worst_share = results[0][0]
+        report.write(f"\nWorst item against the 125 C estimate: {worst_share / share:.1%} of its limit "
+                     f"(an estimate, not judged).\n")
         report.write(f"\nItems over {EM_SHARE:.0%} of the limit: {len(over)}\n\n")
         report.write(f"Worst {min(LISTED, len(results))} items\n")
         for entry in results[:LISTED]:
@@ -414,7 +549,9 @@ def main():
     with open(ir_path, "w") as report:
         report.write("Thornbill-ECC static IR drop at 1.25 times peak power\n\n")
         report.write(f"Sign-off run: {os.path.abspath(args.run)}\n")
-        report.write(f"The run's static drop is scaled linearly by {factor:.4g}, since drop is linear in current.\n")
+        report.write(f"Run power: {power_mw:.4g} mW. Peak power: {peak_mw:.4g} mW ({source}).\n")
+        report.write(f"The run's static drop is scaled linearly by {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = "
+                     f"{factor:.4g}, since drop is linear in current.\n")
         report.write(f"Target: {IR_TARGET_PCT:g}% of the supply on each rail.\n\n")
         report.write(f"{'net':<8} {'run mV':>8} {'run %':>7} {'scaled mV':>10} {'scaled %':>9} {'target':>7}  "
                      "worst point\n")
