@@ -1,7 +1,7 @@
 # Project checks beside sign-off, and their tool command lines
 
 .PHONY: own-checks own-check-cases check-topmetal2 check-topmetal2-case check-em check-em-case \
-    check-scan check-scan-case check-reset check-reset-case latency-final latency-final-case
+    check-scan check-scan-case check-reset check-reset-case latency-final latency-final-case peak-power
 
 CHECKS := $(B)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -44,7 +44,8 @@ check-topmetal2-case:
 	@$(call expect_failure,check-topmetal2-case,1,FAIL .2 pairs closer,$(CHECKS)/cases/topmetal2.log, \
 	    $(TOPMETAL2_RUN) --def tests/cases/topmetal2_bad/layout.def)
 
-# Current density: Python, on the sign-off run's current files and the DEF that it read
+# Current density and drop: Python, on the sign-off run's current files and the DEF that it read, scaled to 1.25
+# times the peak that peak-power measured
 EM_RUN_DIR ?= $(B)/signoff/thornbill_ecc
 EM_DEF ?= $(B)/final.def
 HANDOFF := $(B)/handoff
@@ -52,7 +53,8 @@ EM_CHECK_RUN = python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECK_LEFS))
 
 check-em:
 	@echo "== check-em"
-	@$(EM_CHECK_RUN) --run $(EM_RUN_DIR) --def $(EM_DEF) --handoff $(HANDOFF)
+	@test -s $(PEAK_POWER_FIGURES) || { echo "check-em: FAIL, no peak figures in $(PEAK_POWER_FIGURES); run make peak-power"; exit 1; }
+	@$(EM_CHECK_RUN) --run $(EM_RUN_DIR) --def $(EM_DEF) --handoff $(HANDOFF) --peak-figures $(PEAK_POWER_FIGURES)
 
 check-em-case:
 	@echo "== check-em-case"
@@ -62,6 +64,13 @@ check-em-case:
 	@echo "check-em-case: the good case passes"
 	@$(call expect_failure,check-em-case,1,over 70%: .* Metal5 wire,$(CHECKS)/cases/em_bad.log, \
 	    $(EM_CHECK_RUN) --run tests/cases/em/bad --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_bad)
+	@awk '/^LAYER / { layer = $$2 } layer == "TopVia1" && /DCCURRENTDENSITY AVERAGE 1.4 ;/ { sub("1.4", "2.8"); changed++ } \
+	    { print } END { exit changed != 1 }' $(word 1,$(CHECK_LEFS)) > $(CHECKS)/cases/em_via_tech.lef || \
+	    { echo "check-em-case: FAIL, the TopVia1 limit of 1.4 mA was not found in the technology LEF"; exit 1; }
+	@echo "check-em-case: TopVia1 at 2.8 mA per cut in a copy of the technology LEF, above the process specification"
+	@$(call expect_failure,check-em-case,1,over 70%: .* TopVia1 via,$(CHECKS)/cases/em_via_bad.log, \
+	    python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECKS)/cases/em_via_tech.lef $(wordlist 2,9,$(CHECK_LEFS))) \
+	    --run tests/cases/em/via_bad --def tests/cases/em/via_bad/layout.def --handoff $(CHECKS)/cases/em_via_bad)
 
 # Scan shift: Verilator, with cell models that Yosys writes from the kit's Liberty and the clock gate's own model
 SCAN_NETLIST ?= $(B)/placed.v
@@ -197,9 +206,89 @@ latency-final-case: $(LATENCY_NETLIST)
 	    $(MAKE) --no-print-directory latency-final LATENCY_NETLIST=$(LATENCY_CASE)/netlist.v LATENCY=$(LATENCY_CASE)/run \
 	    LATENCY_REPORT=$(LATENCY_CASE)/latency.rpt)
 
+# Peak power: the workload run on the final netlist in Verilator, traced over its steady-state window and over the
+# whole run, with the power of each reported by laypnr at the slow and the typical corner. PEAK_FROM_NS and
+# PEAK_TO_NS give the window; without them it comes from the bench's peak figures, or else from its page lines.
+POWER_NETLIST ?= $(B)/final.v
+POWER := $(CHECKS)/power
+POWER_BENCH := tb/thornbill_ecc_tb.sv
+POWER_CORNERS := slow typ
+POWER_THREADS := 4
+PEAK_POWER_REPORT := $(HANDOFF)/peak_power_report.txt
+PEAK_POWER_FIGURES := $(POWER)/peak_power.json
+PEAK_FROM_NS ?=
+PEAK_TO_NS ?=
+POWER_BUILD = timeout $(CHECK_TIMEOUT) verilator --cc --exe --build --timing -j $(POWER_THREADS) -Wno-fatal -Wno-lint \
+    -Wno-style --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module thornbill_ecc_tb \
+    --trace --trace-underscore
+POWER_SIM = timeout $(CHECK_TIMEOUT) $(POWER)/model/power_trace $(LATENCY_RUN_ARGS) +verilator+rand+reset+2
+POWER_REPORT_RUN = laypnr -exit -no_init -no_splash -threads $(POWER_THREADS)
+# The model dumps nets, and laypnr's read_vcd -nets gives each net's activity to every pin on it
+POWER_VCD_OPTIONS := -nets
+POWER_SCOPE := TOP/thornbill_ecc_tb/dut
+
+# Trace only the design below the bench's dut instance. With the bench's own variables traced, Verilator stops
+# with an internal error (V3Localize), and they hold no power.
+$(POWER)/model/power_trace: $(POWER_NETLIST) $(SCAN_SOURCES) $(BENCH_FILES) scripts/power_trace.cpp
+	@echo "== peak-power: building the traced netlist model"
+	@rm -rf $(POWER)/model && mkdir -p $(POWER)/model
+	@first=$$(grep -n '^ *thornbill_ecc dut ($$' $(POWER_BENCH) | cut -d: -f1); \
+	last=$$(awk -v start="$$first" 'NR > start && /^ *\);/ { print NR; exit }' $(POWER_BENCH)); \
+	if [ -z "$$first" ] || [ -z "$$last" ]; then echo "peak-power: no dut instance in $(POWER_BENCH)"; exit 1; fi; \
+	{ echo '`verilator_config'; \
+	  echo 'tracing_off -file "*tb/*_pkg.sv"'; \
+	  echo "tracing_off -file \"*$(POWER_BENCH)\" -lines 1-$$((first - 1))"; \
+	  echo "tracing_off -file \"*$(POWER_BENCH)\" -lines $$((last + 1))-1000000"; \
+	  for file in $(SCAN_SOURCES); do echo "tracing_off -file \"*$$file\""; done; } > $(POWER)/trace.vlt
+	@$(POWER_BUILD) --Mdir $(POWER)/model -o power_trace $(POWER)/trace.vlt $(RTL_PACKAGES) $(SCAN_SOURCES) \
+	    $(POWER_NETLIST) $(BENCH_FILES) $(abspath scripts/power_trace.cpp) > $(POWER)/build.log 2>&1 || \
+	    { grep -E '%Error|error:' $(POWER)/build.log | head -20; exit 1; }
+
+# Run the model and stop on a bench that fails; $(1) log, $(2) trace options
+define power_sim
+status=0; $(POWER_SIM) $(2) > $(1) 2>&1 || status=$$?; \
+grep '^power_trace:' $(1) | sed 's/^/    /' || true; \
+last=$$(grep -v '^[[:space:]]*$$' $(1) | grep -vE '^(- |power_trace: )' | tail -1); \
+if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+    tail -15 $(1) | sed 's/^/    /'; echo "peak-power: FAIL, the run gave exit $$status, log $(1)"; exit 1; \
+fi
+endef
+
+# Report one trace at one corner; $(1) window or run, $(2) corner, $(3) VCD, $(4) the span in words
+define power_corner
+POWER_LABEL=$(1) POWER_CORNER=$(2) POWER_VCD=$(3) POWER_SPAN="$(4)" POWER_VCD_OPTIONS="$(POWER_VCD_OPTIONS)" \
+    POWER_SCOPE=$(POWER_SCOPE) POWER_DIR=$(POWER) $(POWER_REPORT_RUN) -log $(POWER)/$(1)_$(2).log flow/power_report.tcl > /dev/null || \
+    { grep -E "^(Error|\[ERROR)" $(POWER)/$(1)_$(2).log | tail -5; echo "peak-power: FAIL, log $(POWER)/$(1)_$(2).log"; exit 1; }; \
+grep -E '^power: ' $(POWER)/$(1)_$(2).log | sed 's/^/    /'
+endef
+
+peak-power: $(POWER)/model/power_trace $(B)/final.odb $(B)/final.slow.spef
+	@echo "== peak-power"
+	@rm -f $(PEAK_POWER_FIGURES) $(POWER)/*.vcd
+	@$(call power_sim,$(POWER)/workload.log,)
+	@python3 -u scripts/peak_power.py window --log $(POWER)/workload.log --output $(POWER)/window.json \
+	    $(if $(PEAK_FROM_NS),--from-ns $(PEAK_FROM_NS)) $(if $(PEAK_TO_NS),--to-ns $(PEAK_TO_NS))
+	@from=$$(python3 -c 'import json; print(json.load(open("$(POWER)/window.json"))["from_ns"])'); \
+	to=$$(python3 -c 'import json; print(json.load(open("$(POWER)/window.json"))["to_ns"])'); \
+	echo "peak-power: tracing the window"; \
+	$(call power_sim,$(POWER)/window.log,+trace_file=$(POWER)/window.vcd +trace_from_ns=$$from +trace_to_ns=$$to); \
+	echo "peak-power: tracing the whole run"; \
+	$(call power_sim,$(POWER)/run.log,+trace_file=$(POWER)/run.vcd +trace_from_ns=0 +trace_to_ns=end)
+	@window=$$(python3 -c 'import json; print(json.load(open("$(POWER)/window.json"))["text"])'); \
+	for corner in $(POWER_CORNERS); do \
+	    echo "peak-power: reporting the window at $$corner"; \
+	    $(call power_corner,window,$$corner,$(POWER)/window.vcd,$$window); \
+	    echo "peak-power: reporting the whole run at $$corner"; \
+	    $(call power_corner,run,$$corner,$(POWER)/run.vcd,the whole run of +test=workload); \
+	done
+	@python3 -u scripts/peak_power.py report --window $(POWER)/window.json --folder $(POWER) \
+	    $(addprefix --corner ,$(POWER_CORNERS)) --netlist $(notdir $(POWER_NETLIST)) \
+	    --netlist-hash $$(sha256sum $(POWER_NETLIST) | cut -c1-16) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
+	    --output $(PEAK_POWER_REPORT) --figures $(PEAK_POWER_FIGURES)
+
 # Every check, then every bad case
 own-checks:
-	@$(MAKE) --no-print-directory -k check-topmetal2 check-em check-scan check-reset latency-final
+	@$(MAKE) --no-print-directory -k check-topmetal2 peak-power check-em check-scan check-reset latency-final
 
 own-check-cases:
 	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case check-scan-case check-reset-case latency-final-case
