@@ -1,7 +1,8 @@
 # Project checks beside sign-off, and their tool command lines
 
 .PHONY: own-checks own-check-cases check-topmetal2 check-topmetal2-case check-em check-em-case \
-    check-scan check-scan-case check-reset check-reset-case latency-final latency-final-case peak-power
+    check-scan check-scan-case check-reset check-reset-case latency-final latency-final-case peak-power \
+    peak-power-case
 
 CHECKS := $(B)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -71,6 +72,9 @@ check-em-case:
 	@$(call expect_failure,check-em-case,1,over 70%: .* TopVia1 via,$(CHECKS)/cases/em_via_bad.log, \
 	    python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECKS)/cases/em_via_tech.lef $(wordlist 2,9,$(CHECK_LEFS))) \
 	    --run tests/cases/em/via_bad --def tests/cases/em/via_bad/layout.def --handoff $(CHECKS)/cases/em_via_bad)
+	@$(call expect_failure,check-em-case,2,neither the window .* nor the whole run,$(CHECKS)/cases/em_stale.log, \
+	    $(EM_CHECK_RUN) --run tests/cases/em/stale --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_stale \
+	    --peak-figures tests/cases/em/stale/peak_power.json)
 
 # Scan shift: Verilator, with cell models that Yosys writes from the kit's Liberty and the clock gate's own model
 SCAN_NETLIST ?= $(B)/placed.v
@@ -286,9 +290,18 @@ peak-power: $(POWER)/model/power_trace $(B)/final.odb $(B)/final.slow.spef
 	    --netlist-hash $$(sha256sum $(POWER_NETLIST) | cut -c1-16) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
 	    --output $(PEAK_POWER_REPORT) --figures $(PEAK_POWER_FIGURES)
 
+# The bad case is a workload log whose peak window is one and a half page periods long
+peak-power-case:
+	@echo "== peak-power-case"
+	@mkdir -p $(CHECKS)/cases
+	@$(call expect_failure,peak-power-case,2,is 1.5 page periods. not a whole number,$(CHECKS)/cases/peak_power.log, \
+	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.log \
+	    --output $(CHECKS)/cases/peak_window.json)
+
 # Every check, then every bad case
 own-checks:
 	@$(MAKE) --no-print-directory -k check-topmetal2 peak-power check-em check-scan check-reset latency-final
 
 own-check-cases:
-	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case check-scan-case check-reset-case latency-final-case
+	@$(MAKE) --no-print-directory -k check-topmetal2-case check-em-case peak-power-case check-scan-case check-reset-case \
+	    latency-final-case
