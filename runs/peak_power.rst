@@ -1,0 +1,195 @@
+Peak power of the steady state, and the supply at 1.25 times that peak
+======================================================================
+
+The specification takes its IR and EM limits at 1.25 times the peak power of a
+continuous stream of peak pages. Until now the supply analysis was scaled from
+the workload's average, which also counts the start-up, the first page's fill
+and the last page's drain. This run measures the power of the steady state
+alone on the final netlist, scales the sign-off run's currents and drop from
+it, and types the process specification's current limits into the
+current-density check.
+
+The layout is that of commit dce423e. The first ``make`` in this worktree
+redid synthesis through the ECO, because the stage digests name the build
+folder's path. The rebuilt ``final.v`` and ``final.slow.spef`` are byte for
+byte those of the hand-off folder, so the layout is unchanged. The bench is
+that of ec1aefc, which runs 16 peak pages back to back and prints its
+steady-state window. The figures below come from ``make THREADS=4 peak-power``
+and ``make check-em EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit
+5025221, after ``signoff run signoff/thornbill_ecc.toml --only power,ir -j 4
+--out /var/cache/thornbill/power_so_peak`` on the same tree.
+
+Window and method
+-----------------
+
+The bench prints the window from row 0 of the second page to one page period
+after row 0 of the last page. In it, every period fills one peak page, decodes
+without a gap and drains the peak page before. The run printed::
+
+    FIGURE peak_from_ns 15701
+    FIGURE peak_to_ns 246101
+    FIGURE peak_pages 15
+
+That is 230,400 ns, or 15 periods of 2,048 cycles at 7.5 ns. The final netlist
+runs in the simulator with the kit's cell functions and no cell delays, so
+glitch power is not counted. A harness dumps the nets of the design under the
+bench over the window, and over the whole run of 251,823 ns for comparison.
+The router's power report then reads each dump with the final database and its
+parasitics at two corners. The slow corner uses ``final.slow.spef``. For the
+typical corner no SPEF is extracted, so the slow SPEF is read with its
+capacitance unit of 1.12 pF set back to 1 pF, which gives the extraction's
+nominal values. Every one of the 109,870 cell pins took its activity from the
+dump (clock pins from the clock, whose rate equals the dumped one).
+
+Power in the window
+-------------------
+
+=============  ===================  ===================
+Group (mW)     slow_1p08V_125C      typ_1p20V_25C
+=============  ===================  ===================
+Macros         4.876                5.825
+Clock          5.809                7.242
+Sequential     9.317                11.233
+Combinational  4.385                5.174
+Leakage        0.054                0.070
+Total          24.387               29.474
+Whole run      23.856               28.839
+=============  ===================  ===================
+
+Each group's figure holds its own leakage. The leakage is lower at the slow
+corner because the decap cells, which are most of it, leak 197 pW each there
+against 791 pW at the typical corner (the kit's Liberty). The window draws
+1.022 times the power of the whole 16-page run at both corners. On the
+5-page bench of 5e987d0 the same window rule and method gave 1.066 at the
+typical corner, because fill and drain were a larger share of that run.
+
+The ten largest contributors are the same instances at both corners:
+
+=========================================  ======  ======
+Macro (mW)                                 slow    typ
+=========================================  ======  ======
+u_syndrome_memory1.u_macro                 1.091   1.295
+u_syndrome_memory0.u_macro                 0.901   1.070
+u_coset_memory_lo.u_macro                  0.780   0.930
+u_coset_memory_hi.u_macro                  0.740   0.875
+u_page_buffers.u_buffer0_lo.u_macro        0.223   0.270
+u_page_buffers.u_buffer1_lo.u_macro        0.222   0.268
+u_page_buffers.u_buffer0_hi.u_macro        0.221   0.268
+u_page_buffers.u_buffer2_lo.u_macro        0.221   0.268
+u_page_buffers.u_buffer1_hi.u_macro        0.221   0.268
+u_page_buffers.u_buffer2_hi.u_macro        0.221   0.267
+=========================================  ======  ======
+
+=====================  ===============  ======  ======
+Cell (mW)              Master           slow    typ
+=====================  ===============  ======  ======
+clkbuf_3_1__f_clk      sg13g2_buf_16    0.075   0.087
+clkbuf_6_2_0_clk       sg13g2_buf_16    0.064   0.076
+clkbuf_5_0_0_clk       sg13g2_buf_8     0.055   0.063
+clkbuf_6_0_0_clk       sg13g2_buf_16    0.047   0.056
+clkbuf_leaf_0_clk      sg13g2_buf_16    0.045   0.053
+clkbuf_7_0_0_clk       sg13g2_buf_16    0.039   0.048
+clkbuf_7_2_0_clk       sg13g2_buf_16    0.039   0.048
+clkbuf_7_1_0_clk       sg13g2_buf_16    0.039   0.048
+clkbuf_leaf_12_clk     sg13g2_buf_16    0.040   0.047
+clkbuf_2_1_0_clk       sg13g2_buf_16    0.038   0.045
+=====================  ===============  ======  ======
+
+The measured peak is 29.474 mW at the typical corner, the larger of the two.
+``build/handoff/peak_power_report.txt`` holds these tables with each
+instance's internal, switching and leakage power.
+
+The peak that scales the supply
+-------------------------------
+
+Sign-off's power check gave 34.988 mW for the whole 16-page run at the typical
+corner, 6.1 mW above the router's 28.839 mW for the same run. Nearly all of
+the gap lies in the scan flops' internal power (see tools/README.rst). The two
+power engines are not reconciled, so the check scales from the larger of two
+figures. One is the measured peak. The other is sign-off's power times the
+window's measured ratio to the whole run, 34.988 x 1.022 = 35.76 mW. The
+check takes 35.76 mW, which scales the sign-off run's currents and drop by
+1.25 x 35.76 / 34.99 = 1.278. Where sign-off's own power check covers the
+window (once its power table names the window's figures), its power is taken
+as a peak directly, and a sign-off run of any other span is refused.
+
+IR and EM at 1.25 times peak
+----------------------------
+
+Before, the dce423e run's currents at its workload average (33.68 mW over the
+5-page run) were scaled by 1.25. After, the currents of the 16-page run are
+scaled by 1.278, as above.
+
+=====================================  ========  ========  ===========
+At 1.25 x peak                         Before    After     Limit
+=====================================  ========  ========  ===========
+Peak power taken                       33.68 mW  35.76 mW
+Static drop, VDD                       0.431%    0.454%    2%
+Static drop, VSS                       0.397%    0.424%    2%
+Worst wire, Metal1 rail (0.44 um)      20.4%     21.5%     under 70%
+Worst Metal5 strap                     7.4%      7.8%      under 70%
+Worst TopMetal1                        8.8%      9.3%      under 70%
+Worst via (TopVia2)                    5.3%      5.6%      under 70%
+Worst Via1 to Via4                     2.2%      2.1%      under 70%
+=====================================  ========  ========  ===========
+
+The static drop is sign-off's, solved at its own power and scaled linearly.
+``build/handoff/ir_report.txt`` and ``build/handoff/em_report.txt`` give the
+window and the figures that they were scaled from.
+
+Current limits
+--------------
+
+The kit's SG13G2 Process Specification, Rev. 1.2, section 2.15 "Maximum
+Current Densities", gives these figures for 11 years at 105 C. The SG13G2
+Layout Rules, Rev. 0.4, were searched and have no current-density section.
+
+==========  ===================================  ===================  ========
+Layer       Process specification                Technology LEF       Used
+==========  ===================================  ===================  ========
+Metal1      0.36 mA to 0.36 um, then 1 mA/um     1 mA/um              LEF
+Metal2 to   0.6 mA to 0.3 um, then 2 mA/um       2 mA/um              LEF
+Metal5
+TopMetal1   15 mA/um                             15 mA/um             LEF
+TopMetal2   16 mA/um                             16 mA/um             LEF
+Via1 to     0.4 mA per via                       0.4 mA per cut       LEF
+Via4
+TopVia1     1.4 mA per via                       1.4 mA per cut       LEF
+TopVia2     10 mA per via                        10 mA per cut        LEF
+Contact     0.3 mA per contact                   none                 not met
+==========  ===================================  ===================  ========
+
+The LEF's DCCURRENTDENSITY is per um of width for metals and per cut for
+vias, and the document's via figures are per via, so the per-cut reading is
+confirmed. Above the narrow widths the two agree. Below 0.36 um (Metal1) and
+0.3 um (Metal2 to Metal5) the document allows a constant current, which lies
+above the LEF's density times the width, so the LEF's lower figure stands. No
+limit changed, and no result moved. The check now takes the lower of the two
+at every width, and fails on a layer that the document does not cover.
+Contacts are inside the cells, and the grid has none. check-em-case gains a
+bad case in which a copy of the LEF raises TopVia1 to 2.8 mA per cut. The
+check then judges a single-cut TopVia1 at 1.2 mA against the document's
+1.4 mA and fails it at 85.7%.
+
+The document gives no figure at 125 C, the slow corner's temperature, and the
+check uses the 105 C figures there. As an estimate only, and not the kit's
+figure, Black's equation with an assumed activation energy of 0.8 eV and a
+current exponent of 2 gives the same lifetime at 125 C at 54% of the 105 C
+limit. The worst wire then stands at 39.9% of that estimate.
+
+Not run and open
+----------------
+
+- No whole sign-off run was made. Only the power and ir groups ran, on the
+  new bench. The power check there still averages the whole run, since its
+  power table does not yet name the window.
+- The router's and sign-off's power engines differ by about a third on a scan
+  flop's power (10.37 against 13.61 uW for one flop with equal activity,
+  Liberty and SPEF). Which engine reads the Liberty's conditional power groups
+  as intended was not settled.
+- Activity comes from a zero-delay simulation, so glitch power is not counted
+  in either figure.
+- The typical corner's parasitics are the nominal extraction, not a typical
+  extraction of its own.
+- The figures are those of the dce423e layout, and the final layout must be
+  run again.
