@@ -59,9 +59,30 @@ if {[info exists ::env(POWER_VCD_OPTIONS)]} {
 }
 read_vcd {*}$vcd_options -scope $scope $vcd
 report_activity_annotation
+set scene [sta::cmd_scene]
+set time_averaged [sta::design_power $scene]
+
+# Give each SRAM control pin its state at its port's clock edges. The power engine weighs a clock pin's energy
+# by the share of time that the control pins are high, but the port clocks run only while the port is enabled.
+set edge_pins 0
+if {[info exists ::env(POWER_EDGES)]} {
+    set input [open $::env(POWER_EDGES)]
+    foreach line [split [string trim [read $input]] \n] {
+        lassign $line name duty
+        set pin [get_pins $name]
+        set density [lindex [get_property $pin activity] 0]
+        set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+        incr edge_pins
+    }
+    close $input
+    if {$edge_pins == 0} {
+        error "power: no SRAM control pin in $::env(POWER_EDGES)"
+    }
+}
+puts "power: $edge_pins SRAM control pins take their state at the clock edges"
 
 # Count the pins of every cell that has a Liberty view by the source of their activity. Clock pins take the
-# clock's own activity, which equals the traced one.
+# clock's own activity, which equals the traced one, and the SRAM control pins the traced edge states.
 set pins 0
 set traced 0
 set untraced [open $out_dir/untraced_${label}_$corner.txt w]
@@ -74,7 +95,7 @@ foreach inst [get_cells *] {
             continue
         }
         incr pins
-        if {[lindex [get_property $pin activity] 2] in {vcd clock}} {
+        if {[lindex [get_property $pin activity] 2] in {vcd clock user}} {
             incr traced
         } else {
             puts $untraced [get_full_name $pin]
@@ -96,7 +117,6 @@ foreach {name options} {report_power {} report_instances {-highest_power_instanc
     close $output
     report_power {*}$options >> $report_file
 }
-set scene [sta::cmd_scene]
 set values [sta::design_power $scene]
 set names {total sequential combinational clock macro pad}
 set figures [open $out_dir/power_${label}_$corner.json w]
@@ -106,7 +126,8 @@ foreach name $names {
     lassign [lrange $values $index [expr {$index + 3}]] internal switching leakage total
     puts $figures "  \"$name\": {\"internal\": $internal, \"switching\": $switching, \"leakage\": $leakage, \"total\": $total},"
 }
-puts $figures "  \"pins\": $pins, \"annotated_pct\": $annotated_pct, \"voltage_v\": $voltage,"
+puts $figures "  \"time_averaged_total\": [lindex $time_averaged 3], \"time_averaged_macro\": [lindex $time_averaged 19],"
+puts $figures "  \"edge_pins\": $edge_pins, \"pins\": $pins, \"annotated_pct\": $annotated_pct, \"voltage_v\": $voltage,"
 puts $figures "  \"spef\": \"[file tail $spef]\", \"libraries\": \"[join [lmap lib $libs {file rootname [file tail $lib]}] {, }]\""
 puts $figures "\}"
 close $figures

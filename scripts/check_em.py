@@ -343,7 +343,8 @@ def read_peak(path, run_mw, run_ns):
         how = f"the sign-off run covers the window itself ({run_ns:g} ns)"
     elif abs(run_ns - whole_ns) <= SAME_SPAN_NS:
         from_run = run_mw * ratio
-        how = f"the sign-off run covers the whole workload run ({run_ns:g} ns), and the window draws {ratio:.4f} times its power"
+        how = (f"the sign-off run covers the whole workload run ({run_ns:g} ns), and the window draws {ratio:.4f} "
+               "times its power")
     else:
         raise InputError(f"the sign-off run covers {run_ns:g} ns, neither the window ({window_ns:g} ns) nor the whole "
                          f"run ({whole_ns:g} ns) of the peak figures; run sign-off's power and ir checks on this bench")

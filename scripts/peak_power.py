@@ -85,7 +85,7 @@ def window_command(args):
             raise InputError("give both ends of the window")
         start, end = args.from_ns, args.to_ns
         pages = (end - start) / page_ns
-        source = "given"
+        source = "given on the command line"
     else:
         start, end, pages, source = bench_window(lines)
     if not end > start:
@@ -101,6 +101,112 @@ def window_command(args):
     with open(args.output, "w") as handle:
         json.dump(window, handle, indent=1)
     log(f"window {start:.2f} to {end:.2f} ns, {window['pages']} page periods of {page_ns:g} ns, from {source}")
+    return 0
+
+
+MACRO_START = re.compile(r"^\s*(RM_IHPSG13_\S+)\s+(\S+)\s*\(")
+MACRO_PIN = re.compile(r"\.([AB])_(CLK|MEN|WEN|REN)\(\\?([^\s()]+)\s*\)")
+PORT_PINS = ("MEN", "WEN", "REN")
+
+
+def macro_ports(netlist):
+    """The net on each SRAM port's clock and control pins, by instance and port."""
+    ports = {}
+    instance = None
+    for line in read_lines(netlist):
+        found = MACRO_START.match(line)
+        if found:
+            instance = found[2].lstrip("\\")
+        if instance is None:
+            continue
+        for side, pin, net in MACRO_PIN.findall(line):
+            ports.setdefault((instance, side), {})[pin] = net
+        if line.rstrip().endswith(");"):
+            instance = None
+    for (instance, side), pins in ports.items():
+        if "CLK" not in pins or "MEN" not in pins:
+            raise InputError(f"{instance} port {side} has no clock or memory enable net in {netlist}")
+    if not ports:
+        raise InputError(f"no SRAM instance in {netlist}")
+    return ports
+
+
+def edge_states(vcd, scope, ports):
+    """For each SRAM port, its clock's rising edges and how many of them find each control pin high. A change in
+    the same time step as the edge comes after it, since the enables are registers of the same clock."""
+    wanted = {}
+    for key, pins in ports.items():
+        for pin, net in pins.items():
+            wanted.setdefault(net, []).append((key, pin))
+    ids = {}
+    stack = []
+    handle = open(vcd)
+    with handle:
+        for line in handle:
+            if line.startswith("$enddefinitions"):
+                break
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                stack.append(words[2])
+            elif words[0] == "$upscope":
+                stack.pop()
+            elif words[0] == "$var" and stack == scope and words[2] == "1" and words[4] in wanted:
+                ids.setdefault(words[3], []).extend(wanted[words[4]])
+        clocks = {}
+        pin_ids = {}
+        for identifier, uses in ids.items():
+            for key, pin in uses:
+                pin_ids[(key, pin)] = identifier
+                if pin == "CLK":
+                    clocks.setdefault(identifier, []).append(key)
+        missing = [f"{key[0]} {key[1]}_CLK" for key in ports if not any(key in keys for keys in clocks.values())]
+        if missing:
+            raise InputError(f"{vcd} holds no clock net for {', '.join(missing[:3])}")
+        values = {}
+        counts = {key: {"rises": 0, **{pin: 0 for pin in PORT_PINS}} for key in ports}
+        started = False
+        pending = []
+
+        def settle():
+            for identifier, value in pending:
+                if started and identifier in clocks and value == "1" and values.get(identifier) == "0":
+                    for key in clocks[identifier]:
+                        counts[key]["rises"] += 1
+                        for pin in PORT_PINS:
+                            counts[key][pin] += values.get(pin_ids.get((key, pin))) == "1"
+            for identifier, value in pending:
+                values[identifier] = value
+            pending.clear()
+
+        for line in handle:
+            first = line[:1]
+            if first == "#":
+                settle()
+                started = bool(values)
+            elif first in "01xz" and len(line) > 1:
+                identifier = line[1:].rstrip("\n")
+                if identifier in ids:
+                    pending.append((identifier, first))
+        settle()
+    return counts
+
+
+def edges_command(args):
+    ports = macro_ports(args.netlist)
+    counts = edge_states(args.vcd, args.scope.split("/"), ports)
+    with open(args.output, "w") as output:
+        for (instance, side), count in sorted(counts.items()):
+            if count["rises"] == 0:
+                continue
+            for pin in PORT_PINS:
+                if pin in ports[(instance, side)]:
+                    output.write(f"{instance}/{side}_{pin} {count[pin] / count['rises']:.6f} {count['rises']}\n")
+    enabled = sum(count["MEN"] for count in counts.values())
+    rises = sum(count["rises"] for count in counts.values())
+    log(f"{len(counts)} SRAM ports, {rises} clock edges, {enabled} with the memory enable high, "
+        f"written to {args.output}")
     return 0
 
 
@@ -123,6 +229,8 @@ def read_power(folder, label, corner, least_annotated):
             figures = json.load(handle)
     except (OSError, ValueError) as error:
         raise InputError(f"cannot read {path}: {error}")
+    if figures["edge_pins"] == 0:
+        raise InputError(f"no SRAM control pin took its state at the clock edges in {path}")
     if figures["annotated_pct"] < least_annotated:
         raise InputError(f"only {figures['annotated_pct']:.2f}% of the pins have traced activity in {path} "
                          f"(at least {least_annotated:g}%)")
@@ -190,6 +298,12 @@ def report_command(args):
     lines.append(f"{'leakage':<16}" + "".join(f"{mw(peak[corner][0]['total']['leakage']):>36}" for corner in peak))
     lines.append("Each group's total holds its own leakage, and the leakage row is that of the whole design.")
     lines.append("")
+    lines.append("Each SRAM clock edge's energy is weighed by the control pins' states at the port's clock edges, "
+                 "which the trace gives. With the time-averaged states, the macros would draw "
+                 + " and ".join(f"{mw(peak[corner][0]['time_averaged_macro'])} mW at {corner}" for corner in peak)
+                 + ", and the total would be "
+                 + " and ".join(f"{mw(peak[corner][0]['time_averaged_total'])} mW" for corner in peak) + ".")
+    lines.append("")
 
     lines.append(f"The whole run ({run_ns:g} ns) against the window, same corner, views and method (mW)")
     lines.append(f"{'corner':<8}{'whole run':>11}{'window':>9}{'ratio':>8}")
@@ -239,6 +353,12 @@ def main():
     window.add_argument("--clock-ns", type=float, default=7.5)
     window.add_argument("--output", required=True)
 
+    edges = commands.add_parser("edges", help="the SRAM control pins' states at their clocks' edges")
+    edges.add_argument("--netlist", required=True)
+    edges.add_argument("--vcd", required=True)
+    edges.add_argument("--scope", required=True)
+    edges.add_argument("--output", required=True)
+
     report = commands.add_parser("report", help="the power report of the corners")
     report.add_argument("--window", required=True)
     report.add_argument("--folder", required=True)
@@ -252,7 +372,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        return {"window": window_command, "report": report_command}[args.command](args)
+        return {"window": window_command, "edges": edges_command, "report": report_command}[args.command](args)
     except (InputError, OSError, KeyError, ValueError) as error:
         log(f"error: {error}")
         log("FAIL")
