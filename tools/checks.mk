@@ -261,6 +261,7 @@ endef
 # Report one trace at one corner; $(1) window or run, $(2) corner, $(3) VCD, $(4) the span in words
 define power_corner
 POWER_LABEL=$(1) POWER_CORNER=$(2) POWER_VCD=$(3) POWER_SPAN="$(4)" POWER_VCD_OPTIONS="$(POWER_VCD_OPTIONS)" \
+    POWER_EDGES=$(POWER)/edges_$(1).txt \
     POWER_SCOPE=$(POWER_SCOPE) POWER_DIR=$(POWER) $(POWER_REPORT_RUN) -log $(POWER)/$(1)_$(2).log flow/power_report.tcl > /dev/null || \
     { grep -E "^(Error|\[ERROR)" $(POWER)/$(1)_$(2).log | tail -5; echo "peak-power: FAIL, log $(POWER)/$(1)_$(2).log"; exit 1; }; \
 grep -E '^power: ' $(POWER)/$(1)_$(2).log | sed 's/^/    /'
@@ -278,6 +279,10 @@ peak-power: $(POWER)/model/power_trace $(B)/final.odb $(B)/final.slow.spef
 	$(call power_sim,$(POWER)/window.log,+trace_file=$(POWER)/window.vcd +trace_from_ns=$$from +trace_to_ns=$$to); \
 	echo "peak-power: tracing the whole run"; \
 	$(call power_sim,$(POWER)/run.log,+trace_file=$(POWER)/run.vcd +trace_from_ns=0 +trace_to_ns=end)
+	@for span in window run; do \
+	    python3 -u scripts/peak_power.py edges --netlist $(POWER_NETLIST) --vcd $(POWER)/$$span.vcd --scope $(POWER_SCOPE) \
+	        --output $(POWER)/edges_$$span.txt; \
+	done
 	@window=$$(python3 -c 'import json; print(json.load(open("$(POWER)/window.json"))["text"])'); \
 	for corner in $(POWER_CORNERS); do \
 	    echo "peak-power: reporting the window at $$corner"; \
