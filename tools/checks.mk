@@ -295,13 +295,17 @@ peak-power: $(POWER)/model/power_trace $(B)/final.odb $(B)/final.slow.spef
 	    --netlist-hash $$(sha256sum $(POWER_NETLIST) | cut -c1-16) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
 	    --output $(PEAK_POWER_REPORT) --figures $(PEAK_POWER_FIGURES)
 
-# The bad case is a workload log whose peak window is one and a half page periods long
-peak-power-case:
+# The bad cases are a workload log whose peak window is one and a half page periods long, and a dump of the
+# final netlist that holds no SRAM clock
+peak-power-case: $(POWER_NETLIST)
 	@echo "== peak-power-case"
 	@mkdir -p $(CHECKS)/cases
 	@$(call expect_failure,peak-power-case,2,is 1.5 page periods. not a whole number,$(CHECKS)/cases/peak_power.log, \
 	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.log \
 	    --output $(CHECKS)/cases/peak_window.json)
+	@$(call expect_failure,peak-power-case,2,holds no clock net,$(CHECKS)/cases/peak_edges.log, \
+	    python3 -u scripts/peak_power.py edges --netlist $(POWER_NETLIST) --vcd tests/cases/peak_power/no_sram_clock.vcd \
+	    --scope $(POWER_SCOPE) --output $(CHECKS)/cases/peak_edges.txt)
 
 # Every check, then every bad case
 own-checks:
