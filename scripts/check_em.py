@@ -323,7 +323,8 @@ def derating_estimate():
 def read_peak(path, run_mw, run_ns):
     """The peak power that the run's currents are scaled to, from the peak-power figures. Where the sign-off run
     covers the same window, its own power counts as a peak too; where it covers the whole run that the peak was
-    measured against, its power times the measured window-to-run ratio does. The larger is taken, so that two
+    measured against, its power times the measured window-to-run ratio does. Either way the SRAM power that
+    weighing each clock edge by its own control states adds is added to it. The larger is taken, so that two
     power engines that differ never scale the run's currents down."""
     try:
         with open(path) as handle:
@@ -334,6 +335,7 @@ def read_peak(path, run_mw, run_ns):
         whole_ns = float(peak["run_ns"])
         window = peak["window"]
         corner = peak["corner"]
+        sram_edge_mw = float(peak["sram_edge_mw"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise InputError(f"cannot read the peak figures {path}: {error}")
     if run_ns is None:
@@ -348,9 +350,11 @@ def read_peak(path, run_mw, run_ns):
     else:
         raise InputError(f"the sign-off run covers {run_ns:g} ns, neither the window ({window_ns:g} ns) nor the whole "
                          f"run ({whole_ns:g} ns) of the peak figures; run sign-off's power and ir checks on this bench")
+    from_run += sram_edge_mw
     chosen = max(measured_mw, from_run)
-    text = (f"window {window}; measured peak {measured_mw:.4g} mW at {corner}; {how}, which gives "
-            f"{from_run:.4g} mW; the larger, {chosen:.4g} mW, is used")
+    text = (f"window {window}; measured peak {measured_mw:.4g} mW at {corner}; {how}, which with "
+            f"{sram_edge_mw:.4g} mW for the SRAM clock edges gives {from_run:.4g} mW; the larger, {chosen:.4g} mW, "
+            f"is used")
     return chosen, text
 
 

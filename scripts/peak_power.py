@@ -330,6 +330,8 @@ def report_command(args):
         json.dump({"peak_mw": peak_mw, "corner": peak_corner, "ratio_to_run": ratio, "window": window_text,
                    "window_ns": window["to_ns"] - window["from_ns"],
                    "run_ns": run_ns,
+                   "sram_edge_mw": (peak[peak_corner][0]["macro"]["total"]
+                                    - peak[peak_corner][0]["time_averaged_macro"]) * 1e3,
                    "run_mw": {corner: total(run[corner]) * 1e3 for corner in run},
                    "window_mw": {corner: total(peak[corner]) * 1e3 for corner in peak}}, handle, indent=1)
     log(f"wrote {args.output}")
