@@ -10,14 +10,15 @@ it, and types the process specification's current limits into the
 current-density check.
 
 The layout is that of commit dce423e. The first ``make`` in this worktree
-redid synthesis through the ECO, because the stage digests name the build
-folder's path. The rebuilt ``final.v`` and ``final.slow.spef`` are byte for
-byte those of the hand-off folder, so the layout is unchanged. The bench is
-that of ec1aefc, which runs 16 peak pages back to back and prints its
-steady-state window. The figures below come from ``make THREADS=4 peak-power``
-and ``make check-em EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit
-5025221, after ``signoff run signoff/thornbill_ecc.toml --only power,ir -j 4
---out /var/cache/thornbill/power_so_peak`` on the same tree.
+redid synthesis through the ECO, because the stage digests hold the build
+folder's path in the command line. The rebuilt ``final.v`` and
+``final.slow.spef`` are byte for byte those of the hand-off folder, so the
+layout is unchanged. The bench is that of ec1aefc, which runs 16 peak pages
+back to back and prints its steady-state window. The figures below come from
+``make THREADS=4 peak-power`` and ``make check-em
+EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit 8103787, after
+``signoff run signoff/thornbill_ecc.toml --only power,ir -j 4 --out
+/var/cache/thornbill/power_so_peak`` on the same layout and bench.
 
 Window and method
 -----------------
@@ -38,8 +39,18 @@ The router's power report then reads each dump with the final database and its
 parasitics at two corners. The slow corner uses ``final.slow.spef``. For the
 typical corner no SPEF is extracted, so the slow SPEF is read with its
 capacitance unit of 1.12 pF set back to 1 pF, which gives the extraction's
-nominal values. Every one of the 109,870 cell pins took its activity from the
-dump (clock pins from the clock, whose rate equals the dumped one).
+nominal values. Every one of the 109,870 cell pins takes its activity from the
+dump. Clock pins take it from the clock, whose rate equals the dumped one.
+
+The SRAMs need one correction. The power engine weighs the energy of a clock
+edge by the share of time that the pins of each Liberty condition are high.
+The port clocks run only while the port is enabled, so the memory enable is
+high at every port clock edge (144,000 edges in the window, all counted in the
+dump), while its share of time is only 0.2 to 0.5. An SRAM read costs 26.0 pJ
+and a write 33.4 pJ at the typical corner. Weighed by time, the macros drew
+5.825 mW. With the control pins set to their states at the clock edges they
+draw 18.718 mW, which matches 144,000 accesses at those energies. The tables
+below include the correction.
 
 Power in the window
 -------------------
@@ -47,37 +58,36 @@ Power in the window
 =============  ===================  ===================
 Group (mW)     slow_1p08V_125C      typ_1p20V_25C
 =============  ===================  ===================
-Macros         4.876                5.825
+Macros         15.694               18.718
 Clock          5.809                7.242
 Sequential     9.317                11.233
 Combinational  4.385                5.174
 Leakage        0.054                0.070
-Total          24.387               29.474
-Whole run      23.856               28.839
+Total          35.205               42.367
+Whole run      34.510               41.536
 =============  ===================  ===================
 
 Each group's figure holds its own leakage. The leakage is lower at the slow
 corner because the decap cells, which are most of it, leak 197 pW each there
 against 791 pW at the typical corner (the kit's Liberty). The window draws
-1.022 times the power of the whole 16-page run at both corners. On the
-5-page bench of 5e987d0 the same window rule and method gave 1.066 at the
-typical corner, because fill and drain were a larger share of that run.
+1.020 times the power of the whole 16-page run at both corners, since fill
+and drain are a small share of that run.
 
 The ten largest contributors are the same instances at both corners:
 
 =========================================  ======  ======
 Macro (mW)                                 slow    typ
 =========================================  ======  ======
-u_syndrome_memory1.u_macro                 1.091   1.295
-u_syndrome_memory0.u_macro                 0.901   1.070
-u_coset_memory_lo.u_macro                  0.780   0.930
-u_coset_memory_hi.u_macro                  0.740   0.875
-u_page_buffers.u_buffer0_lo.u_macro        0.223   0.270
-u_page_buffers.u_buffer1_lo.u_macro        0.222   0.268
-u_page_buffers.u_buffer0_hi.u_macro        0.221   0.268
-u_page_buffers.u_buffer2_lo.u_macro        0.221   0.268
-u_page_buffers.u_buffer1_hi.u_macro        0.221   0.268
-u_page_buffers.u_buffer2_hi.u_macro        0.221   0.267
+u_syndrome_memory1.u_macro                 2.617   3.116
+u_syndrome_memory0.u_macro                 2.367   2.817
+u_coset_memory_lo.u_macro                  2.181   2.601
+u_coset_memory_hi.u_macro                  2.140   2.546
+u_page_buffers.u_buffer0_lo.u_macro        0.981   1.171
+u_page_buffers.u_buffer1_lo.u_macro        0.979   1.169
+u_page_buffers.u_buffer0_hi.u_macro        0.979   1.169
+u_page_buffers.u_buffer2_lo.u_macro        0.978   1.168
+u_page_buffers.u_buffer1_hi.u_macro        0.978   1.168
+u_page_buffers.u_buffer2_hi.u_macro        0.978   1.168
 =========================================  ======  ======
 
 =====================  ===============  ======  ======
@@ -95,7 +105,7 @@ clkbuf_leaf_12_clk     sg13g2_buf_16    0.040   0.047
 clkbuf_2_1_0_clk       sg13g2_buf_16    0.038   0.045
 =====================  ===============  ======  ======
 
-The measured peak is 29.474 mW at the typical corner, the larger of the two.
+The measured peak is 42.367 mW at the typical corner, the larger of the two.
 ``build/handoff/peak_power_report.txt`` holds these tables with each
 instance's internal, switching and leakage power.
 
@@ -103,39 +113,55 @@ The peak that scales the supply
 -------------------------------
 
 Sign-off's power check gave 34.988 mW for the whole 16-page run at the typical
-corner, 6.1 mW above the router's 28.839 mW for the same run. Nearly all of
-the gap lies in the scan flops' internal power (see tools/README.rst). The two
-power engines are not reconciled, so the check scales from the larger of two
-figures. One is the measured peak. The other is sign-off's power times the
-window's measured ratio to the whole run, 34.988 x 1.022 = 35.76 mW. The
-check takes 35.76 mW, which scales the sign-off run's currents and drop by
-1.25 x 35.76 / 34.99 = 1.278. Where sign-off's own power check covers the
-window (once its power table names the window's figures), its power is taken
-as a peak directly, and a sign-off run of any other span is refused.
+corner, of which 5.571 mW for the macros. The router, weighing by time, gave
+5.572 mW for the macros of the same run, so sign-off's check is taken to miss
+the same SRAM power. Its other groups lie 6.1 mW above the router's, nearly all of it in
+the scan flops' internal power (tools/README.rst gives one flop's figures).
+The two engines are not reconciled, so the check scales from the larger of
+two figures. One is the measured peak, 42.37 mW. The other is sign-off's
+power times the window's ratio to the whole run, plus the SRAM correction,
+34.988 x 1.020 + 12.89 = 48.58 mW. The check takes 48.58 mW, which scales the
+sign-off run's currents and drop by 1.25 x 48.58 / 34.99 = 1.736. Where
+sign-off's own power check covers the window (once its power table names the
+window's figures), its power stands in for the ratio, and a sign-off run of
+any other span is refused.
 
 IR and EM at 1.25 times peak
 ----------------------------
 
 Before, the dce423e run's currents at its workload average (33.68 mW over the
 5-page run) were scaled by 1.25. After, the currents of the 16-page run are
-scaled by 1.278, as above.
+scaled by 1.736, as above.
 
 =====================================  ========  ========  ===========
 At 1.25 x peak                         Before    After     Limit
 =====================================  ========  ========  ===========
-Peak power taken                       33.68 mW  35.76 mW
-Static drop, VDD                       0.431%    0.454%    2%
-Static drop, VSS                       0.397%    0.424%    2%
-Worst wire, Metal1 rail (0.44 um)      20.4%     21.5%     under 70%
-Worst Metal5 strap                     7.4%      7.8%      under 70%
-Worst TopMetal1                        8.8%      9.3%      under 70%
-Worst via (TopVia2)                    5.3%      5.6%      under 70%
-Worst Via1 to Via4                     2.2%      2.1%      under 70%
+Peak power taken                       33.68 mW  48.58 mW
+Static drop, VDD                       0.431%    0.617%    2%
+Static drop, VSS                       0.397%    0.576%    2%
+Worst wire, Metal1 rail (0.44 um)      20.4%     29.2%     under 70%
+Worst Metal5 strap                     7.4%      10.6%     under 70%
+Worst TopMetal1                        8.8%      12.7%     under 70%
+Worst TopMetal2                        1.7%      2.5%      under 70%
+Worst TopVia1                          3.8%      5.4%      under 70%
+Worst TopVia2                          5.3%      7.6%      under 70%
+Worst Via1 to Via4                     2.2%      2.9%      under 70%
 =====================================  ========  ========  ===========
 
 The static drop is sign-off's, solved at its own power and scaled linearly.
 ``build/handoff/ir_report.txt`` and ``build/handoff/em_report.txt`` give the
 window and the figures that they were scaled from.
+
+Scaling every current by one factor spreads the SRAM correction over the
+whole grid, while the memories draw it through their own straps. A bound
+covers that. The SRAMs' supply pins are on Metal4, so their current runs only
+on Metal4 and above. If every current there is taken at 1.25 times the
+measured macro power over sign-off's, 1.25 x 18.718 / 5.571 = 4.20 times the
+run's own, the worst Metal5 strap comes to 25.6%, TopMetal1 to 30.7%, TopVia2
+to 18.4%, TopVia1 to 13.1% and Via4 to 7.0%. The drop at 4.20 times would be
+1.50% on VDD and 1.39% on VSS. Metal1 to Metal3 carry only the cells' current,
+which the factor of 1.736 already covers. These bounds are arithmetic on the
+reports' figures, not a solver run.
 
 Current limits
 --------------
@@ -164,29 +190,37 @@ vias, and the document's via figures are per via, so the per-cut reading is
 confirmed. Above the narrow widths the two agree. Below 0.36 um (Metal1) and
 0.3 um (Metal2 to Metal5) the document allows a constant current, which lies
 above the LEF's density times the width, so the LEF's lower figure stands. No
-limit changed, and no result moved. The check now takes the lower of the two
-at every width, and fails on a layer that the document does not cover.
-Contacts are inside the cells, and the grid has none. check-em-case gains a
-bad case in which a copy of the LEF raises TopVia1 to 2.8 mA per cut. The
-check then judges a single-cut TopVia1 at 1.2 mA against the document's
-1.4 mA and fails it at 85.7%.
+limit changed. The check now takes the lower of the two at every width, and
+fails on a layer that the document does not cover. Contacts are inside the
+cells, and the grid has none. check-em-case gains a bad case in which a copy
+of the LEF raises TopVia1 to 2.8 mA per cut. The check then judges a
+single-cut TopVia1 at 1.2 mA against the document's 1.4 mA and fails it at
+85.7%.
 
 The document gives no figure at 125 C, the slow corner's temperature, and the
 check uses the 105 C figures there. As an estimate only, and not the kit's
 figure, Black's equation with an assumed activation energy of 0.8 eV and a
 current exponent of 2 gives the same lifetime at 125 C at 54% of the 105 C
-limit. The worst wire then stands at 39.9% of that estimate.
+limit. The worst wire then stands at 54% of that estimate, and the bound's
+TopMetal1 at 57%.
 
 Not run and open
 ----------------
 
 - No whole sign-off run was made. Only the power and ir groups ran, on the
   new bench. The power check there still averages the whole run, since its
-  power table does not yet name the window.
+  power table does not yet name the window, and it weighs the SRAM clock
+  edges by time.
 - The router's and sign-off's power engines differ by about a third on a scan
   flop's power (10.37 against 13.61 uW for one flop with equal activity,
   Liberty and SPEF). Which engine reads the Liberty's conditional power groups
   as intended was not settled.
+- The single-port symbol memory's write and read enables are each high at
+  half of its clock edges, and the engine still takes them as independent.
+  That weighs an edge at 24.3 pJ instead of 29.7 pJ, so its 0.626 mW at the
+  typical corner is about 0.1 mW low.
+- The IR and EM figures scale sign-off's current distribution. No solver ran
+  with the SRAMs' corrected power in place, and the bound above stands in.
 - Activity comes from a zero-delay simulation, so glitch power is not counted
   in either figure.
 - The typical corner's parasitics are the nominal extraction, not a typical
