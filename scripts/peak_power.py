@@ -11,6 +11,9 @@ PAGE_LINE = re.compile(r"^cycle (\d+): accepted (.*) \(page (\d+), t0 (\d+)\), s
 RUN_LINE = re.compile(r"^test (\S+), seed \d+, P \d+, page period (\d+), clk ([\d.]+) ns$")
 TRACE_LINE = re.compile(r"^power_trace: window (opened|closed) at ([\d.]+) ns$")
 FIGURE_LINE = re.compile(r"^FIGURE (peak_from_ns|peak_to_ns|peak_pages) (\S+)$")
+MACRO_START = re.compile(r"^\s*(RM_IHPSG13_\S+)\s+(\S+)\s*\(")
+MACRO_PIN = re.compile(r"\.([AB])_(CLK|MEN|WEN|REN)\(\\?([^\s()]+)\s*\)")
+PORT_PINS = ("MEN", "WEN", "REN")
 
 GROUPS = ["macro", "clock", "sequential", "combinational"]
 LISTED = 10
@@ -102,11 +105,6 @@ def window_command(args):
         json.dump(window, handle, indent=1)
     log(f"window {start:.2f} to {end:.2f} ns, {window['pages']} page periods of {page_ns:g} ns, from {source}")
     return 0
-
-
-MACRO_START = re.compile(r"^\s*(RM_IHPSG13_\S+)\s+(\S+)\s*\(")
-MACRO_PIN = re.compile(r"\.([AB])_(CLK|MEN|WEN|REN)\(\\?([^\s()]+)\s*\)")
-PORT_PINS = ("MEN", "WEN", "REN")
 
 
 def macro_ports(netlist):
