@@ -16,7 +16,7 @@ folder's path in the command line. The rebuilt ``final.v`` and
 layout is unchanged. The bench is that of ec1aefc, which runs 16 peak pages
 back to back and prints its steady-state window. The figures below come from
 ``make THREADS=4 peak-power`` and ``make check-em
-EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit 8103787, after
+EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit 681da39, after
 ``signoff run signoff/thornbill_ecc.toml --only power,ir -j 4 --out
 /var/cache/thornbill/power_so_peak`` on the same layout and bench.
 
