@@ -166,3 +166,36 @@ Second review
        the shift and functional paths.
      - Sign-off's capture mode at every corner; scan_en's worst setup and
        hold in runs/capture_scan_enable.rst.
+   * - 15
+     - The clock report gave clk 0.517 ns of skew over its registers at the
+       slow corner, against +0.355 ns of worst setup slack. The tree was
+       balanced on wire estimates that put the trunks crossing a strip pair
+       at half their extracted capacitance, so half the ungated registers
+       arrived up to 0.2 ns late once routed.
+     - medium
+     - The tree is balanced on estimates from the kit's extraction rules,
+       with leaf clusters of at most 200 um and clock nets routed first
+       within a length bound. The SRAM clock advance (about 0.73 ns at the
+       slow corner) stays, stated in the specification with its reason.
+     - ``make clock-report`` (skew by branch) and runs/clock_skew.rst;
+       sign-off's clocks and slack checks.
+   * - 16
+     - The bench fixed the latency at the first page's figure and held each
+       run only to the range 2,304 to 2,380 cycles, so a design whose
+       latency moved by one cycle (2,314) passed every run, although the
+       lockstep checker needs one fixed latency.
+     - medium
+     - The specification states the built tail (9 cycles) and latency
+       (2,313 cycles at P = 64), and the bench holds every row of every run
+       to that one figure.
+     - Every bench run; ``make latency-case`` (one output stage added, seen
+       to fail with 2,314 against 2,313), in CI.
+   * - 17
+     - The first equivalence step had only one bad case, two output pins
+       swapped, which ended inconclusive after its budget, so the step had
+       never been seen to find a fault.
+     - low
+     - A second bad case ties out_valid's register input to 1 in a copy of
+       the synthesized netlist, which the first step disproves with a
+       counterexample; an inconclusive end still fails.
+     - ``make equivalence-case`` in CI (runs/equivalence_cases.rst).
