@@ -214,8 +214,11 @@ clock-report-case: $(B)/tree.odb
 	@rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/reports
 	@CLOCK_CASE_DIR=$(CLOCK_CASE) $(LAYOUT_RUN) -log $(CLOCK_CASE)/case.log tests/cases/clock_bad/make_case.tcl > /dev/null || \
 	    { tail -5 $(CLOCK_CASE)/case.log; echo "clock-report-case: FAIL, the bad case was not built"; exit 1; }
-	@$(call expect_failure,clock-report-case,1,over the fanout limit,$(CLOCK_CASE)/report.log, \
+	@$(call expect_failure,clock-report-case,1,clock report: 2 faults.*no clock reaches,$(CLOCK_CASE)/report.log, \
 	    env CLOCK_STAGE=clock_bad BUILD_DIR=$(CLOCK_CASE) $(LAYOUT_RUN) scripts/clock_report.tcl)
+	@grep -q "^FAIL clock net .* is over the fanout limit" $(CLOCK_CASE)/reports/clock_tree_clock_bad.rpt || \
+	    { echo "clock-report-case: FAIL, the report does not name the leaf net over the fanout limit"; exit 1; }
+	@echo "clock-report-case: both faults are reported"
 
 # Global routing without overflow, antenna repair and fill
 $(B)/digests/groute: $(B)/cts.odb flow/global_route.tcl $(LATE_SCRIPTS) FORCE
