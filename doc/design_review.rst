@@ -199,3 +199,15 @@ Second review
        the synthesized netlist, which the first step disproves with a
        counterexample; an inconclusive end still fails.
      - ``make equivalence-case`` in CI (runs/equivalence_cases.rst).
+   * - 18
+     - The current-density check read each via's DC limit per cut from the
+       technology LEF without confirming it, and a limit per square micron
+       would have been about 28 times lower.
+     - medium
+     - The limits are typed in from the SG13G2 Process Specification,
+       section Maximum Current Densities, which states vias per cut, and the
+       check uses the lower of that and the LEF's figure. The document gives
+       its limits at 105 C only, so the check uses them at 125 C too and
+       reports an estimate of the derating.
+     - ``make check-em`` and ``make check-em-case`` (a TopVia1 over the
+       document's limit); runs/peak_power.rst.

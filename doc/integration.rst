@@ -11,8 +11,9 @@ route over the block, and which views you get.
 
 Figures that a later layout can move name the run that measured them. Runs
 are recorded under runs/ (runs.csv gives each run's commit). Unless a row
-says otherwise, they come from run signoff_whole_ring_6um, the whole sign-off
-run on commit dce423e, which passed.
+says otherwise, they come from run signoff_whole_release_1_0, the whole
+sign-off run of release 1.0 on commit ea59bdd, which passed
+(runs/signoff_release_1_0.rst).
 
 Clocks
 ------
@@ -38,13 +39,14 @@ corner are:
 ==============================  ==================  ===========  ================================
 Pins                            Insertion           Skew         Run
 ==============================  ==================  ===========  ================================
-clk, 3,918 registers            1.829 to 2.098 ns   0.517 ns     signoff_whole_ring_6um
-clk, 21 SRAM clock pins         1.110 to 1.278 ns   0.287 ns     signoff_whole_ring_6um
-pclk, 320 registers             0.857 to 0.885 ns   0.162 ns     signoff_whole_ring_6um
+clk, 3,918 registers            1.715 to 1.843 ns   0.357 ns     ``make clock-report``, ea59bdd
+clk, 21 SRAM clock pins         1.005 to 1.080 ns   0.187 ns     ``make clock-report``, ea59bdd
+pclk, 320 registers             0.748 to 0.773 ns   0.147 ns     ``make clock-report``, ea59bdd
 ==============================  ==================  ===========  ================================
 
-The SRAM clock pins are clocked about 0.6 to 0.8 ns ahead of the register
-mean on purpose. The early edge gives the 5.3 ns read access more of the
+Skew here is the latest late arrival less the earliest early one, so it
+holds the 5% OCV derate. The SRAM clock pins are clocked about 0.73 ns ahead
+of the mean of the ungated registers on purpose. The early edge gives the 5.3 ns read access more of the
 period and covers most of the input hold that the macros need at the slow
 corner. ``make clock-report`` lists every register and macro clock pin.
 
@@ -82,7 +84,7 @@ cycles with out_valid set, row 0 with out_first set.
 Figure (CHIEN_POSITIONS = 64)              Value            Source
 =========================================  ===============  ===================================
 Latency, row accepted to row presented     2,313 clk        ``make latency-final`` on the final
-                                           cycles           netlist, commit dce423e
+                                           cycles           netlist, commit ea59bdd
 Latency limit                              2,380 cycles     specification
 Page period                                2,048 cycles     ``make latency-final``, specification
 =========================================  ===============  ===================================
@@ -133,7 +135,7 @@ Each rail has five pins on TopMetal2, three on the north edge and two on the
 south edge. Each pin is a 10 by 10 um square at the die edge, over the end of
 a TopMetal1 strap of its own net, to which a field of TopVia2 cuts joins it.
 Coordinates are in um from the block's lower-left corner (build/final.def of
-commit dce423e).
+commit ea59bdd, unchanged since dce423e).
 
 =====  =====  ==========  ======================================
 Net    Edge   Centre x    Rectangle (x0, y0) to (x1, y1)
@@ -213,11 +215,10 @@ TopMetal2  lines side by side for more than 50 um where one is  5 um
 
 The spaces come from the technology LEF, and the 5 um rule is the kit's
 TM2.bR. On the block, ``make check-topmetal2`` found no pair of wide
-TopMetal2 lines closer than 6.000 um (the ring lines). Note that the
-abstract obstructs TopMetal1 and TopMetal2 over the whole area within the
-ring's outer edge, so a router that reads it keeps both layers off the
-block. To use the gaps, replace that obstruction by the straps and ring
-given here, or read them from the DEF.
+TopMetal2 lines closer than 6.000 um (the ring lines). The abstract
+obstructs exactly the block's straps and ring on TopMetal1 and TopMetal2, and
+leaves the supply taps and the gaps between the straps free, so a router that
+reads it sees the same room as these tables give.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -234,24 +235,36 @@ grid covers about 12% of each layer (6 um straps every 50 um).
 Grid sizing
 ~~~~~~~~~~~
 
-Static IR drop and current density are judged at 1.25 times the power of
-the peak workload. Drop is linear in current, so the limit of 2% per rail at
-1.25 times becomes 1.6% at the workload's own power. The project's check
-holds every wire and via under 70% of the technology LEF's DC limit.
+Static IR drop and current density are judged at 1.25 times the peak power,
+the power of the workload's steady state, in which 15 page periods of peak
+pages fill, decode and drain back to back (the bench's window, 15,701 to
+246,101 ns of the workload run). Sign-off takes its power and static drop
+over that window. The project's peak-power measurement weighs each SRAM
+clock edge by its port's control states at the edge, which adds 12.89 mW of
+macro power to sign-off's figure, so the project's check scales sign-off's
+currents and drop to 1.25 times the larger peak and holds every wire and via
+under 70% of its DC limit.
 
-=============================================  ======================  ======================
-Figure                                         Value                   Run
-=============================================  ======================  ======================
-Workload power                                 33.682 mW               signoff_whole_ring_6um
-Static drop at 1.25 times, VDD and VSS         0.431% and 0.397%       signoff_whole_ring_6um
-Worst current density at 1.25 times            20.4% of the limit      signoff_whole_ring_6um
+=============================================  ======================
+Figure                                         Value
+=============================================  ======================
+Sign-off power over the window, typical        35.456 mW
+Measured peak, slow and typical                35.008 and 42.106 mW
+Peak used for scaling                          48.35 mW
+Static drop at 1.25 times peak, VDD and VSS    0.66% and 0.621%
+Worst current density at 1.25 times peak       27.8% of the limit
                                                (Metal1 rail)
-Worst current density on TopMetal1             8.8% of the limit       signoff_whole_ring_6um
-=============================================  ======================  ======================
+Worst current density on TopMetal1             12.7% of the limit
+=============================================  ======================
 
-Via limits are read as a current per cut, as the technology LEF states them.
-If the kit meant a density per square micron, the via limits would be about
-28 times lower. This has not been confirmed against the kit's rules document.
+The current limits are those of the SG13G2 Process Specification, section
+Maximum Current Densities, where they are lower than the technology LEF's,
+and the LEF's otherwise. The document states vias per cut, as the LEF does.
+It gives its limits for 105 C, and none at 125 C, the slow corner's
+temperature, so the check uses the 105 C figures. An estimate by Black's
+equation, with an assumed activation energy of 0.8 eV and a current exponent
+of 2, puts the 125 C limit at 54% of the 105 C figure, and the worst wire
+then at 52% of it.
 
 Hand-off views
 --------------
@@ -259,8 +272,9 @@ Hand-off views
 ``make handoff`` and the measurement targets write the views into
 build/handoff/ from the final database. They are rebuilt from the committed
 files. The LEF, Liberty and SDC views are also committed under views/, and
-sign-off compares them with the rebuilt ones. MANIFEST gives each file's size
-and SHA-256.
+sign-off compares them with the rebuilt ones. MANIFEST.txt gives the size and
+SHA-256 of the GDS, the abstract, the models, the constraints, the netlist and
+the SPEF files.
 
 =================================  ======================================================
 File                               Contents
@@ -281,11 +295,13 @@ thornbill_ecc_scan.txt             Scan chains in order, with the netlist's SHA-
                                    (``make scan-description``)
 latency_report.txt                 Latency and page period of the workload run on the
                                    final netlist (``make latency-final``)
-peak power report                  Steady-state peak power of the workload run
-                                   (``make peak-power``)
+peak_power_report.txt              Steady-state peak power of the workload run at the
+                                   slow and typical corners, by group, with the ten
+                                   largest macros and cells (``make peak-power``)
 em_report.txt, ir_report.txt       Current density and static drop at 1.25 times the
-                                   measured steady-state peak
-MANIFEST                           Size and SHA-256 of every file above
+                                   peak, with the window and the figures they were
+                                   scaled from (``make check-em``)
+MANIFEST.txt                       Size and SHA-256 of the views above it
 =================================  ======================================================
 
 Each timing model is written with one corner loaded, from a copy of the
@@ -334,27 +350,35 @@ tied off.
 Open items and known weaknesses
 -------------------------------
 
-These are as of run signoff_whole_ring_6um (commit dce423e) and its release
-run signoff_release_ring_6um (commit a2e2f0b), which both passed.
+These are as of release 1.0, whose whole sign-off run (commit ea59bdd) and
+release run passed (runs/signoff_release_1_0.rst). No item is pending.
 
-- Via current limits are read as a current per cut, unconfirmed against the
-  kit's rules document (section Grid sizing).
-- Sign-off's rtl check rests 167 of 16,087 compare points on random runs. The
+- Sign-off's power engine weighs each SRAM clock edge by the share of time
+  that its port is enabled, while the port clocks run only when enabled. The
+  project's peak-power measurement weighs the edges by their own states and
+  finds 18.7 mW for the macros at the typical corner, against sign-off's 5.8
+  mW. Sign-off's ir check therefore judges the drop at a lower power than the
+  peak. The project's check-em stands in, at 1.25 times the larger peak.
+- The current limits at 125 C are an estimate, since the process
+  specification gives its limits at 105 C only.
+- Sign-off's rtl check rests 177 of 16,087 compare points on random runs. The
   equivalence check proves the whole netlist.
-- In the equivalence check's bad case the first step (RTL against synthesis)
-  ended inconclusive after its 600 s budget. The second step catches the case
-  in under a second.
+- The first equivalence step decides a bad case that shows within a few
+  clocks of reset (out_valid tied). A fault that shows only after a page
+  drains ends inconclusive there and is left to the second step.
 - Six mutants survive the benches. None is reachable by a test that keeps to
-  the interface specification.
-- The capture mode was timed by the project's own run (``make capture``) in
-  that run, and scan_en was held constant there.
+  the interface specification (runs/mutants_coverage.rst).
 - The coset memories are redundant in function, since syndromes are linear.
   They are kept because the requirements list them.
 - Density was not checked on the block, which has no metal fill.
-- The abstract obstructs TopMetal1 and TopMetal2 over the whole block, so it
-  does not show the gaps between the straps.
-- The SRAMs are not tested, and 2,848 cells that only the macros observe are
+- The SRAMs are not tested, and 2,854 cells that only the macros observe are
   not tested by scan (scan and test hand-off).
 - The capture is timed at the 40 ns test clock only, so the scan finds no
   delay fault at 133 MHz. Power during shift, with every SRAM port clocked,
   has not been measured.
+- The timing models hold the reset and crossing bounds against the clock at
+  the block's pin, so a top that times the resets against the models must
+  count the clock's insertion delay (runs/handoff_views.rst).
+- The core reset reaches its registers through a chain of about twenty
+  buffers that repair built for slew, about 4.4 ns at the slow corner. Recovery
+  keeps 2.05 ns of slack in func.

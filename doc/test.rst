@@ -8,10 +8,10 @@ captures every chain at the 25 MHz test clock, including the APB registers,
 which the clock multiplexer takes over from pclk in test mode. This page tells
 you how to drive the block on a tester and what its scan leaves untested.
 
-The figures on this page come from the final netlist of the signed-off layout
-(commit dce423e, run signoff_whole_ring_6um), listed by ``make
-scan-description`` on commit 78da6f1. The netlist's SHA-256 begins with
-3e5bc866e812b331.
+The figures on this page come from the final netlist of release 1.0, listed
+by ``make scan-description`` in the whole sign-off run on commit ea59bdd
+(run signoff_whole_release_1_0). The netlist's SHA-256 begins with
+ac3d882c67f8b78f.
 
 Test ports
 ----------
@@ -104,18 +104,23 @@ period for every port, as the specification sets for scan. Each input must
 arrive at most 10 ns after a rising edge of clk and hold until that edge, and
 each output is valid from 10 ns before the next edge, where the tester
 strobes it. The budgets count from the mean clock arrival at the registers.
-The clock report gives 1.829 to 2.098 ns of insertion delay from the clk pin
+The clock report gives 1.715 to 1.843 ns of insertion delay from the clk pin
 to the clk registers at the slow corner (func mode, ``make clock-report``,
-run signoff_whole_ring_6um), which you add to a budget set at the pin.
+commit ea59bdd), which you add to a budget set at the pin.
 
 =====================  =========  =========  ==========================================
 Mode                   Setup      Hold       Run
 =====================  =========  =========  ==========================================
-Shift, slow corner     +2.910 ns  +0.330 ns  signoff_whole_ring_6um (sign-off command)
-Shift, fast corner     +5.666 ns  +0.119 ns  signoff_whole_ring_6um (sign-off command)
-Capture, slow corner   +2.870 ns  +0.282 ns  signoff_whole_ring_6um (``make capture``)
-Capture, fast corner   +5.670 ns  +0.091 ns  signoff_whole_ring_6um (``make capture``)
+Shift, slow corner     +2.257 ns  +0.343 ns  signoff_whole_release_1_0 (sign-off command)
+Shift, fast corner     +5.473 ns  +0.122 ns  signoff_whole_release_1_0 (sign-off command)
+Capture, slow corner   +2.257 ns  +0.343 ns  signoff_whole_release_1_0 (sign-off command)
+Capture, fast corner   +5.473 ns  +0.122 ns  signoff_whole_release_1_0 (sign-off command)
 =====================  =========  =========  ==========================================
+
+The setup figures of both modes are the resets' recovery, which test mode takes
+straight from the pins. In capture scan_en is free, so its paths to every scan
+flop's select and every clock gate's test enable are timed there, and so are
+the shift paths (specification, section Clocks, resets and modes).
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of the
 final netlist at 25 MHz and checks that each comes out after exactly its
@@ -168,9 +173,9 @@ Item                                                       Count   Tested by sca
 Flip-flops in the netlist                                  4,238   yes, all on a chain
 Flip-flops on no chain, or not scan flops                  0
 Latches                                                    0
-Logic cells and clock gates                                25,221  except the rows below
-Cells observed only by macros                              2,848   no
-Cells driven only by macro outputs                         246     no
+Logic cells and clock gates                                24,932  except the rows below
+Cells observed only by macros                              2,854   no
+Cells driven only by macro outputs                         218     no
 Flip-flops that capture a macro output                     344     only with that input masked
 SRAM macros                                                11      no
 =========================================================  ======  ============================

@@ -8,9 +8,9 @@ synthesis to the final stage with ``make THREADS=4 final``, then ``make clock-re
 ``CLOCK_STAGE`` set to tree, cts and final, and ``make capture``. Timing was judged by
 ``signoff run signoff/thornbill_ecc.toml --only slack,clocks,electrical -j 4``.
 
-The before figures come from the flow of 5e987d0 with the report of 1f4801f, rebuilt from synthesis
+The before figures come from the flow of 5e987d0 with the report of c56bc8a, rebuilt from synthesis
 (its placed database was identical to that of the earlier build). The after figures come from
-5bf3547. A rebuild of that commit gave a final DEF and netlist identical byte for byte to the run that
+beee976. A rebuild of that commit gave a final DEF and netlist identical byte for byte to the run that
 was signed off.
 
 Figures
@@ -123,7 +123,7 @@ Rules, 200 um leaves, clock nets held short    0.362   0.133   Sign-off passed w
                                                                repair and global routing still estimated
                                                                with ``set_wire_rc`` and added 204 more delay
                                                                cells for hold than before.
-The same, rules also in repair and routing     0.325   0.089   Kept (5bf3547).
+The same, rules also in repair and routing     0.325   0.089   Kept (beee976).
 =============================================  ======  ======  =============================================
 
 Skew and spread are those of the final stage at the slow corner, in ns.
@@ -160,7 +160,7 @@ Open points
 -----------
 
 - Only the slack, clocks and electrical groups of sign-off were run. The whole run was not, so DRC,
-  LVS, power, IR drop and the record check, whose figures have moved, are unchecked on 5bf3547. On
+  LVS, power, IR drop and the record check, whose figures have moved, are unchecked on beee976. On
   its final netlist ``make equivalence`` proved both steps (exit 0), ``make check-scan`` passed all
   eight chains, and ``make latency-final`` gave 2,313 cycles of latency and a page period of 2,048,
   as before.
@@ -179,3 +179,7 @@ Open points
   net driving nine registers and one register cut off the tree, and the report fails on it (exit 1)
   with both findings. No make target runs it yet. A pin that no traced clock net reaches, which the
   breakdown also fails on, has no bad case.
+
+Each commit named here is the one on main that carries the change. The runs
+were made before the other changes of release 1.0 joined it, and
+runs/signoff_release_1_0.rst gives the figures of the final layout.

@@ -45,7 +45,7 @@ target with its message before the check ran.
 Result
 ------
 
-``make equivalence equivalence-case THREADS=4`` on commit ac637e1, with the
+``make equivalence equivalence-case THREADS=4`` on commit e8a0900, with the
 placed netlist of the current layout, 53 s in all:
 
 ::
@@ -62,7 +62,7 @@ step 1 in 9.0 s and step 2 in 0.6 s. Over five runs of the step 1 case on 4
 threads its time ranged from 36 to 42 s.
 
 ==========================================  ===================================  ===============================
-Case                                        Before (866561e, ca1e107)            After (ac637e1)
+Case                                        Before (866561e, ca1e107)            After (e8a0900)
 ==========================================  ===================================  ===============================
 Step 1, out_data[0] and [1] pins swapped    inconclusive, exit 2, 600 s          not run
 Step 1, out_valid D pin tied to 1           no case                              counterexample, exit 1, 39.8 s
@@ -82,3 +82,7 @@ Not checked
 - The cases were run on the placed netlist with 4 threads only. CI uses 8
   threads, and make signoff runs make equivalence on the final netlist
   without the bad cases.
+
+Each commit named here is the one on main that carries the change. The runs
+were made before the other changes of release 1.0 joined it, and
+runs/signoff_release_1_0.rst gives the figures of the final layout.

@@ -13,10 +13,10 @@ The layout is that of commit dce423e. The first ``make`` in this worktree
 redid synthesis through the ECO, because the stage digests hold the build
 folder's path in the command line. The rebuilt ``final.v`` and
 ``final.slow.spef`` are byte for byte those of the hand-off folder, so the
-layout is unchanged. The bench is that of ec1aefc, which runs 16 peak pages
+layout is unchanged. The bench is that of 450f76b, which runs 16 peak pages
 back to back and prints its steady-state window. The figures below come from
 ``make THREADS=4 peak-power`` and ``make check-em
-EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit 681da39, after
+EM_RUN_DIR=/var/cache/thornbill/power_so_peak`` on commit 312fae6, after
 ``signoff run signoff/thornbill_ecc.toml --only power,ir -j 4 --out
 /var/cache/thornbill/power_so_peak`` on the same layout and bench.
 
@@ -227,3 +227,26 @@ Not run and open
   extraction of its own.
 - The figures are those of the dce423e layout, and the final layout must be
   run again.
+
+On the final layout
+-------------------
+
+``make signoff`` on commit ea59bdd ran peak-power and check-em on the final
+layout of release 1.0, with sign-off's power taken over the same window
+(35.456 mW, workload_ns 230,400):
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+Power in the window                   35.008 mW at slow, 42.106 mW at typical
+Macros in the window                  15.694 mW at slow, 18.717 mW at typical
+Peak used for scaling                 48.35 mW (sign-off's window power plus
+                                      12.89 mW for the SRAM clock edges)
+Scale factor on sign-off's currents   1.25 x 48.35 / 35.46 = 1.705
+Static drop at 1.25 x peak            VDD 0.66%, VSS 0.621% (target 2%)
+Worst current density                 27.8% of the limit (Metal1 rail at VSS)
+====================================  ==========================================
+
+Each commit named here is the one on main that carries the change. The runs
+were made before the other changes of release 1.0 joined it, and
+runs/signoff_release_1_0.rst gives the figures of the final layout.
