@@ -63,5 +63,9 @@ if empty:
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.name != top_name]:
     layout.delete_cell_rec(index)
 
-layout.write(gds_file)
+# Write without time stamps, so that the same layout always gives the same file
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"stream: wrote {gds_file} with {len(list(top_cell.called_cells()))} cells under {top_name}", flush=True)
