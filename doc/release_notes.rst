@@ -1,0 +1,112 @@
+Thornbill-ECC release notes
+===========================
+
+Release 1.0
+-----------
+
+Release 1.0 hands the block ``thornbill_ecc`` to chip integration: the flat
+layout in IHP SG13G2 at 133 MHz with 64 Chien positions, its constraints by
+mode (func, shift and capture), its hand-off views, and the IR and EM reports
+at 1.25 times the measured peak power. The RTL is the frozen RTL of commit
+9667d47, unchanged since. The whole sign-off run on commit ea59bdd ended in
+SIGNOFF PASS, and the release run from a clean checkout is recorded in
+runs/signoff_release_1_0.rst with its commit and time.
+
+Views
+-----
+
+``make handoff`` writes every view into build/handoff/ from the final
+database. The LEF, Liberty and SDC views are also committed under views/, and
+sign-off's rebuilt check holds them equal to the rebuilt ones. The GDS, the
+netlist and the SPEF files are rebuilt only. The sizes and SHA-256 below are
+those of build/handoff/MANIFEST.txt, which the target writes, for the layout
+of commit ea59bdd with the GDS written without time stamps (commit bce895e
+on).
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            48,477,650  20d2cbbc6fb07166a138526b6df245197fb470010eea66f08c1b11317b9530ff
+thornbill_ecc.v              6,281,440   ac3d882c67f8b78fd0fe4f8a8972d6e848380be1541d263161f5d683a4613770
+thornbill_ecc.slow.spef      51,455,249  f3dc02acc3c2df98ee73c4cdd57bf8dc2690d6a379ca37c3f88b80bf62b3d8ec
+thornbill_ecc.typical.spef   51,455,246  2565149d0fa2dd5515a502068e04934aa77b6c5f1e648c6328020c2c3d5f6cdc
+thornbill_ecc.fast.spef      51,455,249  22a5607db49bdaefa5a20ff95c92cb9f0b449c18366333395029bd3d6f28baa5
+thornbill_ecc.lef            128,890     f93d1f1c145781e9ca8925c85faf719d7abf844676e4e51e0a15c52be12a0ec4
+thornbill_ecc_slow.lib       700,557     bad4543186f60ed7cf9ec7005af47a1e5f9eb9c5cd22cb9b26b24fc8278e38de
+thornbill_ecc_typical.lib    702,828     29a783625e9560c94282125c9743958ffd5d649452a8afc3d95ea095c3b070ab
+thornbill_ecc_fast.lib       711,961     cb045a75fdef79c8b4a5068d17dfe232037293e0c8e537cd5cb5dc9643049767
+thornbill_ecc.func.sdc       113,835     c40e0c3cd4e7ae401a58eca3d39feea607bf7b2d64e111ac8d2053e3abc076b8
+thornbill_ecc.shift.sdc      110,656     b338866000cf1db6d801d39a1ef0f9bb220e92d14e0baf71e50c82c4f80c7982
+thornbill_ecc.capture.sdc    110,931     f108c24a6c4bc4fe226126ef3f7f311f4ae80809490bf481d71ab3a5173a1659
+===========================  ==========  ================================================================
+
+The reports that the own checks write into the same folder:
+
+==========================  ===============================================  =====================
+File                        Contents                                         Target
+==========================  ===============================================  =====================
+thornbill_ecc_scan.txt      Scan chains, each flop in order                  make scan-description
+latency_report.txt          Latency and page period on the final netlist     make latency-final
+peak_power_report.txt       Steady-state power by group and corner, with     make peak-power
+                            the ten largest macros and cells
+ir_report.txt               Static drop at 1.25 times peak power             make check-em
+em_report.txt               Current density at 1.25 times peak power         make check-em
+==========================  ===============================================  =====================
+
+Figures and the runs behind them
+--------------------------------
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Setup slack, every mode and corner              +0.170 ns (func, slow)               runs/signoff_release_1_0.rst
+Hold slack, every mode and corner               +0.122 ns (shift and capture, fast)  runs/signoff_release_1_0.rst
+Latency and page period                         2,313 and 2,048 cycles               bench; make latency-final
+Peak power, steady state                        42.1 mW typical, 35.0 mW slow        runs/peak_power.rst
+Static drop at 1.25 times peak, VDD and VSS     0.66% and 0.621%                     runs/peak_power.rst
+Current density at 1.25 times peak              27.8% of the limit                   runs/peak_power.rst
+Clock skew of clk by branch                     0.357 ns at slow, with OCV           runs/clock_skew.rst
+scan_en in capture                              timed, met at every corner           runs/capture_scan_enable.rst
+Timing models against the flat layout           within 15 ps + 0.5%                  runs/handoff_views.rst
+Equivalence, each step and its bad case         proved; each bad case disproved      runs/equivalence_cases.rst
+==============================================  ===================================  ==============================
+
+Changes since the last sign-off
+-------------------------------
+
+The previous sign-off was the whole run on commit dce423e, on limits that had
+no capture mode.
+
+- Scan capture is a mode that sign-off judges, with scan_en free, so that its
+  buffer tree to every scan select and clock gate is timed.
+- The clock tree is balanced on estimates from the kit's extraction rules,
+  which took the skew of clk at the slow corner from 0.517 to 0.357 ns.
+- The bench holds every row of every run to the built latency of 2,313
+  cycles, and runs 16 peak pages, whose steady state gives the peak window.
+- Sign-off takes its power over that window, and the project measures the
+  peak at the slow and typical corners and scales IR and EM from it.
+- The current limits are those of the SG13G2 Process Specification, section
+  Maximum Current Densities, where they are lower than the LEF's.
+- The abstract obstructs Metal1 to Metal5 over the whole core and only the
+  grid's own wires on TopMetal1 and TopMetal2, and it is checked against the
+  layout. Liberty and SPEF are given at the typical corner too.
+- The GDS is written without time stamps, so the same layout always gives
+  the same file.
+
+Known weaknesses
+----------------
+
+- Sign-off's power engine weighs each SRAM clock edge by the share of time
+  that its port is enabled. The project's edge-weighed figure for the macros
+  is about three times sign-off's, so sign-off's ir check judges the drop at a
+  lower power than the peak, and the project's check-em stands in.
+- The current limits at 125 C are an estimate from the 105 C figures.
+- Sign-off's rtl check rests 177 of 16,087 compare points on random runs.
+- The first equivalence step cannot decide a fault that shows only after a
+  page drains; the second step catches it.
+- Six mutants survive, none reachable within the interface specification.
+- The SRAMs have no memory test, and logic that only the macros observe is
+  not tested by scan. Capture is timed at 40 ns only.
+- The timing models count the reset and crossing bounds against the clock at
+  the block's pin.
+- Density is not checked on the block, which carries no metal fill.
