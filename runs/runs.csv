@@ -18,3 +18,5 @@ capture_first_try,dce423e,64,signoff timing,0.355,0.000,0.119,,,,capture_scan_en
 capture_scan_en_free,ed42b18,64,signoff timing,0.217,0.000,0.124,0,0,,capture_scan_enable.rst
 clock_skew_balanced,beee976,64,signoff timing,0.451,0.000,0.118,0,0,,clock_skew.rst
 signoff_whole_release_1_0,ea59bdd,64,signoff,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst
+signoff_whole_release_1_0_recheck,ed12461,64,signoff,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst
+signoff_release_1_0,ed12461,64,signoff release,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst

@@ -134,3 +134,79 @@ release run below runs it again.
 The check_em figure takes 48.35 mW as the peak, the larger of the measured
 42.11 mW and sign-off's window power plus the SRAM clock edges that its
 power engine weighs by time (runs/peak_power.rst).
+
+Release run
+-----------
+
+Commit ed12461 declares release 1.0. It differs from ea59bdd in the run
+records and documents, the clock report's bad case, and the GDS writer, which
+no longer writes time stamps (the layout is the same). On that commit:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout with an
+  empty build folder. It rebuilt the block from synthesis, ran the sign-off
+  command under the release bars, and then every own check and bad case. It
+  took 1,933 s in all on 8 threads, of which 1,089 s in the sign-off command,
+  and ended with "signoff: the sign-off command and every project script and
+  bad case passed". Its hand-off manifest equals, file for file, the SHA-256
+  given in the release notes.
+- ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on the build of the
+  working checkout ran the whole command once more beside it (1,844 s in the
+  command) and ended in SIGNOFF PASS with 30 checks. Its figures left
+  runs/signoff.csv unchanged, so the record that the release run compared
+  against is that of the same commit.
+
+Excerpt of the release run's report:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  corners      15 of 15 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       18 of 18 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS thornbill_ecc: 31 passed; not applicable: frozen, levels, faults
+
+The figures are those of the whole run above (setup +0.170 ns, hold
++0.122 ns, power 35.456 mW over the window). The own checks gave the same
+lines as in the whole run, and the clock report's bad case now passes:
+
+::
+
+    clock-report-case: PASS, the bad case is caught (exit 1)
+    clock-report-case: both faults are reported
+    equivalence-case-rtl: PASS, step 1 found out_valid unequal in frame 36 of its counterexample (exit 1, 31.1 s)
+    check_timing_model: PASS, 48 group checks over 3 corners agree within 15 ps + 0.5%
+    check_em: PASS (worst 27.8% of the limit, Metal1 at VSS 1713.65,687.96)
+    signoff: the sign-off command and every project script and bad case passed
+
+Not run here: the kit's extra DRC rules, which a release of over 10,000
+cells leaves out (the whole runs ran them and passed), and the density rules,
+since the block carries no fill.

@@ -28,10 +28,13 @@ This is release 1.0 of `thornbill_ecc`. It is signed off: the whole sign-off
 run on commit ea59bdd ended in SIGNOFF PASS, with 30 checks passed in the
 modes func, shift and capture at the slow, typical and fast corners, and every
 own check and bad case of `make signoff` passed once the clock report's bad
-case was mended. The release run (`signoff run --release`) from a clean
-checkout with an empty build folder is recorded in
-[runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst), with its time
-and commit. No item is pending.
+case was mended. Release 1.0 is declared on commit ed12461, on which
+`make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout with an
+empty build folder in 1,933 s and ended in SIGNOFF PASS (31 checks, the
+recorded figures compared) with every own check and bad case passed, and a
+whole run beside it passed too
+([runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst)). No item is
+pending.
 
 ## Targets and results
 
