@@ -180,6 +180,27 @@ Open points
   with both findings. No make target runs it yet. A pin that no traced clock net reaches, which the
   breakdown also fails on, has no bad case.
 
+On the final layout
+-------------------
+
+With scan_en timed in capture too, the repair after the tree works on a third
+mode and the placement behind it differs a little. ``make clock-report`` on
+the final layout of release 1.0 (commit ea59bdd, extracted):
+
+===================  =====  =========================  =====  ======  =========================  =====  ======
+Branch               Pins   Slow min / mean / max      Skew   Offset  Fast min / mean / max      Skew   Offset
+===================  =====  =========================  =====  ======  =========================  =====  ======
+Ungated              1039   1.731 / 1.776 / 1.843      0.310  0       0.729 / 0.742 / 0.759      0.120  0
+Outer decoder gate   914    1.726 / 1.745 / 1.810      0.319  -0.031  0.732 / 0.750 / 0.783      0.158  +0.008
+Row decoder gate     1965   1.715 / 1.731 / 1.774      0.288  -0.046  0.731 / 0.741 / 0.772      0.148  -0.001
+Mux (shift)          320    1.718 / 1.726 / 1.742      0.254  -0.051
+SRAM clock pins      21     1.005 / 1.046 / 1.080      0.187  -0.731  0.421 / 0.443 / 0.470      0.100  -0.299
+All registers, func  3918   1.715 to 1.843             0.357          0.729 to 0.783             0.159
+===================  =====  =========================  =====  ======  =========================  =====  ======
+
+Sign-off gave clock_skew_ns 0.144 and setup +0.170 ns there
+(runs/signoff_release_1_0.rst).
+
 Each commit named here is the one on main that carries the change. The runs
 were made before the other changes of release 1.0 joined it, and
 runs/signoff_release_1_0.rst gives the figures of the final layout.

@@ -151,9 +151,10 @@ no longer writes time stamps (the layout is the same). On that commit:
   given in the release notes.
 - ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on the build of the
   working checkout ran the whole command once more beside it (1,844 s in the
-  command) and ended in SIGNOFF PASS with 30 checks. Its figures left
-  runs/signoff.csv unchanged, so the record that the release run compared
-  against is that of the same commit.
+  command) and ended in SIGNOFF PASS with 30 checks, and every own check
+  and bad case passed after it. Its figures left runs/signoff.csv
+  unchanged, so the record that the release run compared against is that of
+  the same commit.
 
 Excerpt of the release run's report:
 
