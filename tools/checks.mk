@@ -301,7 +301,7 @@ peak-power-case: $(POWER_NETLIST)
 	@echo "== peak-power-case"
 	@mkdir -p $(CHECKS)/cases
 	@$(call expect_failure,peak-power-case,2,is 1.5 page periods. not a whole number,$(CHECKS)/cases/peak_power.log, \
-	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.log \
+	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.txt \
 	    --output $(CHECKS)/cases/peak_window.json)
 	@$(call expect_failure,peak-power-case,2,holds no clock net,$(CHECKS)/cases/peak_edges.log, \
 	    python3 -u scripts/peak_power.py edges --netlist $(POWER_NETLIST) --vcd tests/cases/peak_power/no_sram_clock.vcd \
