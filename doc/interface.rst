@@ -119,26 +119,29 @@ then completes normally.
 Register map
 ~~~~~~~~~~~~
 
-======  ==============  ======  =========  ==================================================
-Offset  Register        Access  Reset      Contents
-======  ==============  ======  =========  ==================================================
-0x000   CTRL            RW      0          [0] ENABLE, [1] IRQ_PAGE, [2] IRQ_UNCORRECTABLE,
-                                           [3] IRQ_FRAMING
-0x004   STATUS          RW1C    0          [0] PAGE_DONE, [1] UNCORRECTABLE, [2] FRAMING_ERROR
-0x008   PAGE_STATUS     RO      0          [15:0] the last page's out_status,
-                                           [26:16] bits flipped by its final write-back
-0x00C   PAGE_COUNT      RO      0          Pages completed
-0x010   UNCORR_COUNT    RO      0          Uncorrectable pages
-0x014   FRAMING_COUNT   RO      0          Framing errors
-0x018   LEVEL1_COUNT    RO      0          Symbols corrected at level 1
-0x01C   LEVEL2_COUNT    RO      0          Symbols corrected at level 2
-0x020   LEVEL3_COUNT    RO      0          Symbols corrected at level 3
-0x024   LEVEL4_COUNT    RO      0          Bits corrected at level 4
-0x028   CLEAR           WO      0          [0] writing 1 clears the counters 0x00C to 0x024;
-                                           reads as 0
-0x02C   FAILED_ROWS     RO      0          [8:0] rows of the last page that failed row
-                                           decoding at one or more of levels 1 to 3
-======  ==============  ======  =========  ==================================================
+======  =================  ======  =========  ==================================================
+Offset  Register           Access  Reset      Contents
+======  =================  ======  =========  ==================================================
+0x000   CTRL               RW      0          [0] ENABLE, [1] IRQ_PAGE, [2] IRQ_UNCORRECTABLE,
+                                              [3] IRQ_FRAMING, [4] IRQ_REFRESH
+0x004   STATUS             RW1C    0          [0] PAGE_DONE, [1] UNCORRECTABLE, [2] FRAMING_ERROR,
+                                              [3] REFRESH
+0x008   PAGE_STATUS        RO      0          [15:0] the last page's out_status,
+                                              [26:16] bits flipped by its final write-back
+0x00C   PAGE_COUNT         RO      0          Pages completed
+0x010   UNCORR_COUNT       RO      0          Uncorrectable pages
+0x014   FRAMING_COUNT      RO      0          Framing errors
+0x018   LEVEL1_COUNT       RO      0          Symbols corrected at level 1
+0x01C   LEVEL2_COUNT       RO      0          Symbols corrected at level 2
+0x020   LEVEL3_COUNT       RO      0          Symbols corrected at level 3
+0x024   LEVEL4_COUNT       RO      0          Bits corrected at level 4
+0x028   CLEAR              WO      0          [0] writing 1 clears the counters 0x00C to 0x024;
+                                              reads as 0
+0x02C   FAILED_ROWS        RO      0          [8:0] rows of the last page that failed row
+                                              decoding at one or more of levels 1 to 3
+0x030   REFRESH_THRESHOLD  RW      0          [10:0] corrections in one page that ask for a
+                                              refresh; 0 turns the check off
+======  =================  ======  =========  ==================================================
 
 Counters are 32 bits wide and wrap. When a page's result arrives, PAGE_COUNT
 increments, UNCORR_COUNT increments if the page is uncorrectable, the four level
@@ -146,9 +149,18 @@ counters add the page's figures, PAGE_STATUS and FAILED_ROWS load, and STATUS
 sets PAGE_DONE, and UNCORRECTABLE if the page is uncorrectable. A framing error
 increments FRAMING_COUNT and sets STATUS.FRAMING_ERROR.
 
+STATUS.REFRESH tells software that a flash block should be refreshed before its
+pages become uncorrectable. A page's corrections are the sum of the four figures
+that the level counters add (at most 32 + 16 + 8 + 1,024 = 1,080, so
+REFRESH_THRESHOLD has 11 bits). The page is judged in the pclk domain on the
+edge that loads PAGE_STATUS, against the REFRESH_THRESHOLD held before that edge.
+It asks for a refresh when REFRESH_THRESHOLD is not 0, the page is not
+uncorrectable and its corrections are at least REFRESH_THRESHOLD. REFRESH is then
+set one pclk cycle later, on the edge that sets PAGE_DONE.
+
 irq is 1 while any STATUS bit is 1 together with its enable in CTRL (PAGE_DONE
 with IRQ_PAGE, UNCORRECTABLE with IRQ_UNCORRECTABLE, FRAMING_ERROR with
-IRQ_FRAMING). It is driven from a register, so it follows STATUS and CTRL one
+IRQ_FRAMING, REFRESH with IRQ_REFRESH). It is driven from a register, so it follows STATUS and CTRL one
 pclk cycle later.
 
 Requests that meet
@@ -167,6 +179,11 @@ Software sets ENABLE in mid-page (a page being dropped      Takes effect between
 after reset)                                                in_first stay dropped
 Two framing errors less than eight clk cycles apart         Counted as one
 A page result and a framing error on one pclk edge          Both are counted
+A REFRESH_THRESHOLD write on the edge that loads             The page is judged against the old threshold;
+PAGE_STATUS                                                  the new one applies from the next page
+A STATUS write of 1 to REFRESH on the edge that sets it      REFRESH stays 1
+A CTRL write of IRQ_REFRESH and a page that asks for a       Both take effect; irq follows on the next edge
+refresh, on the edge that sets REFRESH
 ==========================================================  ================================================
 
 Latency and throughput

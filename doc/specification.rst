@@ -512,7 +512,8 @@ Signal                     Direction       Scheme
 Enable                     pclk to clk     Two-flop synchronizer, reset by the core reset; takes
                                            effect between pages
 Page result                clk to pclk     Held data (not reset) qualified by a toggle, three-flop
-                                           synchronizer, edge detector
+                                           synchronizer, edge detector; loaded into PAGE_STATUS and
+                                           judged against REFRESH_THRESHOLD on the same edge
 Framing error event        clk to pclk     Toggle, three-flop synchronizer, edge detector; events
                                            less than eight clk cycles apart count once
 rst_n                      to pclk         Two-flop synchronizer that blanks the edge detectors

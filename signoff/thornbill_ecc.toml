@@ -49,11 +49,10 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 # APB write data bits that no register implements
 [[allow]]
 what = "unread_input"
-names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]",
-         "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
-         "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
-         "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "the register map uses pwdata[3:0] only; writes ignore the other bits"
+names = ["pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
+         "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+         "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the register map uses pwdata[10:0] only; writes ignore the other bits"
 
 # Resets in scan capture, ahead of the functional entries
 [[crossing]]
@@ -87,8 +86,8 @@ reason = "CTRL.ENABLE is a level taken into clk by two flops; the framing and re
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.result_data"]
-to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows"]
-reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge"
+to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows", "u_apb_registers.refresh_due"]
+reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge, into PAGE_STATUS and FAILED_ROWS and, through the sum of its correction figures, into the refresh judgement"
 
 # A scan chain that ends on an APB register
 [[crossing]]
