@@ -526,7 +526,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := release-1.0 check-frozen-except checks check-floorplan clock-report own-checks equivalence \
     check-timing-model scan-description
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
-    check-abstract-case check-timing-model-case scan-description-case check-frozen-except-case
+    check-abstract-case check-timing-model-case scan-description-case check-frozen-except-case refresh-case
 
 signoff:
 	@$(MAKE) --no-print-directory gds final-picture eco-picture handoff
