@@ -333,7 +333,13 @@ def write_patched(old, new, cone_cells, added, targets, prefix, path):
         master, pins = new.cells[name]
         connections = {}
         for pin, net in pins.items():
-            connections[pin] = net if pin in ("CLK", "RESET_B") else mapped(net)
+            if pin in ("CLK", "RESET_B"):
+                # Take the clock and reset from a register that shares them in the new netlist
+                peer = next(other for other, (_, other_pins) in new.cells.items()
+                            if other not in added and other in old.cells and other_pins.get(pin) == net)
+                connections[pin] = old.cells[peer][1][pin]
+            else:
+                connections[pin] = mapped(net)
         cells[name] = (master, connections)
     for name, pin, net in targets:
         if name not in added:
