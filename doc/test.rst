@@ -8,10 +8,10 @@ captures every chain at the 25 MHz test clock, including the APB registers,
 which the clock multiplexer takes over from pclk in test mode. This page tells
 you how to drive the block on a tester and what its scan leaves untested.
 
-The figures on this page come from the final netlist of release 1.0, listed
-by ``make scan-description`` in the whole sign-off run on commit ea59bdd
-(run signoff_whole_release_1_0). The netlist's SHA-256 begins with
-ac3d882c67f8b78f.
+The figures on this page come from the final netlist of release 1.1, listed
+by ``make scan-description`` on the ECO layout of commit 9e33753. The
+netlist's SHA-256 begins with 7bcb3cce6a97797b. The ECO of release 1.1 added
+15 scan flops to the shortest chains.
 
 Test ports
 ----------
@@ -41,21 +41,21 @@ Scan chains
 ===== ============ ============= ======  ===========================================================
 Chain Input        Output        Flops   First flop (position 1) and last flop
 ===== ============ ============= ======  ===========================================================
-0     scan_in[0]   scan_out[0]   530     u_row_decoder.u_chien_array.locator_copy[14][1],
+0     scan_in[0]   scan_out[0]   532     u_row_decoder.u_chien_array.locator_copy[14][1],
                                          u_row_decoder.u_chien_array.locator_step[5][15]
-1     scan_in[1]   scan_out[1]   530     u_row_decoder.u_chien_array.locator_step[2][1],
+1     scan_in[1]   scan_out[1]   532     u_row_decoder.u_chien_array.locator_step[2][1],
                                          u_apb_registers.release_delay[0]
-2     scan_in[2]   scan_out[2]   530     u_row_decoder.u_chien_array.locator_step[1][7],
+2     scan_in[2]   scan_out[2]   532     u_row_decoder.u_chien_array.locator_step[1][7],
                                          u_coset_reencoder.level4_failed
-3     scan_in[3]   scan_out[3]   530     u_row_decoder.locator_hold[4][3],
+3     scan_in[3]   scan_out[3]   532     u_row_decoder.locator_hold[4][3],
                                          u_outer_decoder.u_solver.line[3][0]
-4     scan_in[4]   scan_out[4]   530     u_row_decoder.u_error_locator.degree[0],
+4     scan_in[4]   scan_out[4]   532     u_row_decoder.u_error_locator.degree[0],
                                          u_outer_decoder.input_frame[0]
-5     scan_in[5]   scan_out[5]   530     u_row_decoder.u_error_locator.locator[0],
+5     scan_in[5]   scan_out[5]   531     u_row_decoder.u_error_locator.locator[0],
                                          u_page_buffers.u_buffer1_lo.a_read_data[25]
-6     scan_in[6]   scan_out[6]   529     u_row_decoder.u_error_locator.stage_2_correction[21],
+6     scan_in[6]   scan_out[6]   531     u_row_decoder.u_error_locator.stage_2_correction[21],
                                          u_row_output.out_data[16]
-7     scan_in[7]   scan_out[7]   529     u_row_decoder.u_error_locator.stage_1_correction_high[3],
+7     scan_in[7]   scan_out[7]   531     u_row_decoder.u_error_locator.stage_1_correction_high[3],
                                          u_row_output.out_data[9]
 ===== ============ ============= ======  ===========================================================
 
@@ -77,6 +77,7 @@ The generator traces each chain through the final netlist from scan_in[k]
 over buffers and inverters. It fails, and writes no listing, when a chain
 does not reach its own scan_out, when a flop's output reaches two scan inputs
 (so that a flop would be listed twice), when a flop is on no chain, when a
+spare flop stands on a chain or drives a net, when a
 scan flop's scan enable or a clock gate's test enable does not come from
 scan_en, or when the stitch stage's chain report disagrees with the netlist.
 ``make scan-description-case`` shows each failure on a small bad netlist.
@@ -90,7 +91,7 @@ Apply the test in this order:
    the whole test.
 2. Release rst_n and presetn (hold both at 1), and hold pclk at 0.
 3. Set scan_en to 1 and shift with clk at 25 MHz (40 ns). A full load takes
-   530 cycles, the length of the longest chain. Chains 6 and 7 hold 529
+   532 cycles, the length of the longest chain. Chains 5 to 7 hold 531
    flops, so pad their patterns with one leading bit.
 4. Set scan_en to 0 and give one capture pulse on clk at the test clock.
 5. Set scan_en to 1 and shift out the captured state while the next pattern
@@ -170,12 +171,14 @@ The figures come from the listing's summary.
 =========================================================  ======  ============================
 Item                                                       Count   Tested by scan
 =========================================================  ======  ============================
-Flip-flops in the netlist                                  4,238   yes, all on a chain
-Flip-flops on no chain, or not scan flops                  0
+Flip-flops in the netlist                                  4,300   all but the spares, on a chain
+Spare flip-flops, tied, on no chain                        47      no
+Other flip-flops on no chain, or not scan flops            0
 Latches                                                    0
-Logic cells and clock gates                                24,932  except the rows below
-Cells observed only by macros                              2,854   no
-Cells driven only by macro outputs                         218     no
+Logic cells and clock gates                                25,566  except the rows below
+Cells observed only by macros                              2,856   no
+Cells driven only by macro outputs                         258     no
+Cells that drive nothing (the spare logic cells)           329     no
 Flip-flops that capture a macro output                     344     only with that input masked
 SRAM macros                                                11      no
 =========================================================  ======  ============================
