@@ -104,7 +104,7 @@ $(SCAN)/good/scan_shift: $(SCAN_NETLIST) $(SCAN_SOURCES) tests/scan/scan_shift_t
 	@$(SCAN_BUILD) --Mdir $(SCAN)/good -o scan_shift $(SCAN_SOURCES) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 	    > $(SCAN)/good.build.log 2>&1 || { grep -E '%Error' $(SCAN)/good.build.log | head -20; exit 1; }
 
-check-scan: $(SCAN)/good/scan_shift $(B)/stitched.odb
+check-scan: $(SCAN)/good/scan_shift $(SCAN_CHAINS)
 	@echo "== check-scan"
 	@test $$(grep -c '^chain ' $(SCAN_CHAINS)) -eq 8 || { echo "check-scan: FAIL, $(SCAN_CHAINS) does not list 8 chains"; exit 1; }
 	@status=0; timeout $(CHECK_TIMEOUT) $(SCAN)/good/scan_shift $(SCAN_SIM_OPTIONS) > $(SCAN)/good.log 2>&1 || status=$$?; \
@@ -115,7 +115,7 @@ check-scan: $(SCAN)/good/scan_shift $(B)/stitched.odb
 	echo "check-scan: PASS, netlist $(SCAN_NETLIST)"
 
 # The bad case cuts the scan input of chain 3's last flop in a copy of the netlist
-$(SCAN)/cut/scan_shift: $(SCAN_NETLIST) $(B)/stitched.odb $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv tests/scan/cut_chain.py
+$(SCAN)/cut/scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv tests/scan/cut_chain.py
 	@echo "== check-scan-case: building the cut netlist model"
 	@rm -rf $(SCAN)/cut && mkdir -p $(SCAN)/cut
 	@python3 tests/scan/cut_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 3 --output $(SCAN)/cut.v
