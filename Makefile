@@ -102,6 +102,8 @@ $(B)/digests/stitched: $(B)/global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPT
 $(B)/stitched.odb: $(B)/digests/stitched
 	$(call layout_stage,stitched,scan_stitch)
 
+$(B)/reports/scan_chains.rpt: $(B)/stitched.odb
+
 stitch: $(B)/stitched.odb
 
 # Port buffers, repair and legal placement
@@ -314,7 +316,7 @@ $(B)/final.odb: $(B)/digests/final
 	$(call layout_stage,final,functional_eco)
 	@head -6 $(B)/reports/final.rpt
 
-$(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef: $(B)/final.odb
+$(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef $(B)/reports/final_scan_chains.rpt: $(B)/final.odb
 
 final: $(B)/final.odb
 
@@ -443,12 +445,12 @@ SCAN_LIBERTY := $(KIT_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
     $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 SCAN_DESCRIPTION_NETLIST ?= $(B)/final.v
-SCAN_DESCRIPTION_CHAINS := $(B)/reports/scan_chains.rpt
+SCAN_DESCRIPTION_CHAINS := $(B)/reports/final_scan_chains.rpt
 SCAN_DESCRIPTION := $(H)/thornbill_ecc_scan.txt
 SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY)) \
     --spare 'spare_*'
 
-$(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(B)/final.odb scripts/scan_description.py
+$(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(SCAN_DESCRIPTION_CHAINS) scripts/scan_description.py
 	@echo "== scan-description"
 	@mkdir -p $(@D)
 	@$(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_DESCRIPTION_NETLIST) --chains $(SCAN_DESCRIPTION_CHAINS) --output $@
@@ -539,7 +541,8 @@ signoff:
 	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
 	for target in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
-	        EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) || failed="$$failed $$target"; \
+	        SCAN_CHAINS=$(B)/reports/final_scan_chains.rpt EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) \
+	        || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every project script and bad case passed"

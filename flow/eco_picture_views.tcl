@@ -54,7 +54,7 @@ foreach name $eco_cells {
     select -name $name -type Inst -highlight 0
 }
 select -name "spare_*" -type Inst -highlight 1
-save_image -width 1400 {*}$hide -display_option {Misc/Instances/Names false} -display_option {Nets/Signal false} \
+save_image -width 1000 {*}$hide -display_option {Misc/Instances/Names false} -display_option {Nets/Signal false} \
     $build_dir/final_eco.png
 
 # Draw the chosen group and the cells around it

@@ -372,7 +372,7 @@ dict for {name entry} $added {
     puts $report "added register $name stitched into chain $chain ahead of [$before_flop getName]"
 }
 set chains [chain_members]
-set chain_report [open $build_dir/reports/scan_chains.rpt w]
+set chain_report [open $build_dir/reports/final_scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
     puts $chain_report "chain $chain flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
