@@ -5,18 +5,18 @@ thornbill_ecc,bench_page_cycles,2048
 thornbill_ecc,bench_peak_from_ns,15701
 thornbill_ecc,bench_peak_pages,15
 thornbill_ecc,bench_peak_to_ns,246101
-thornbill_ecc,cell_area_um2,543540
+thornbill_ecc,cell_area_um2,555497
 thornbill_ecc,core_area_um2,2.72108e+06
 thornbill_ecc,die_area_um2,3.03624e+06
-thornbill_ecc,excepted_endpoints,2440
+thornbill_ecc,excepted_endpoints,2522
 thornbill_ecc,exceptions,11
-thornbill_ecc,hold_slack_ns,0.122471
+thornbill_ecc,hold_slack_ns,0.094571
 thornbill_ecc,latency_margin,67
 thornbill_ecc,max_delays_ns,7.5
 thornbill_ecc,page_cycles_margin,0
 thornbill_ecc,period_ns,7.5
-thornbill_ecc,power_mw,35.4556
-thornbill_ecc,setup_slack_ns,0.169932
-thornbill_ecc,synth_cells,26107
-thornbill_ecc,timed_endpoints,33480
-thornbill_ecc,wire_length_um,2.38069e+06
+thornbill_ecc,power_mw,54.8244
+thornbill_ecc,setup_slack_ns,0.394598
+thornbill_ecc,synth_cells,26368
+thornbill_ecc,timed_endpoints,33630
+thornbill_ecc,wire_length_um,2.41848e+06
