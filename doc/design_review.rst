@@ -211,3 +211,91 @@ Second review
        reports an estimate of the derating.
      - ``make check-em`` and ``make check-em-case`` (a TopVia1 over the
        document's limit); runs/peak_power.rst.
+
+Release 1.1 change
+------------------
+
+The rows below were found while the page refresh threshold was specified and
+built as an ECO on the release 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A REFRESH_THRESHOLD write can land on the pclk edge that loads
+       PAGE_STATUS, and the first wording of the change did not say which
+       threshold judges that page.
+     - medium
+     - The page is judged on the loading edge against the threshold held
+       before it, and the new value applies from the next page. The
+       interface document states this and adds the rows to the table of
+       requests that meet.
+     - ``test=registers`` (writes on the loading edge that lower and raise
+       the threshold, and one edge earlier), the unit bench's delay sweep,
+       and ``make refresh-case`` (a copy that judges with the new value fails).
+   * - 20
+     - Judging the refresh from PAGE_STATUS a cycle later would have put the
+       page's corrections through an adder after the crossing, and judging it
+       on the loading edge puts the adder on the crossing itself.
+     - low
+     - The sum and compare sit between the held page result and one register
+       that loads on the synchronized toggle's edge, as PAGE_STATUS does. The
+       crossing's entry names that register, and the path is bounded by the
+       crossings' set_max_delay of 7.5 ns (3.1 ns of slack at slow).
+     - Sign-off's crossings and slack checks.
+   * - 21
+     - Synthesis of the changed RTL restructures logic well beyond the APB
+       registers (2,754 register inputs differ in structure), so copying
+       structurally changed cones would have redone most of the block.
+     - medium
+     - scripts/eco_patch.py compares each APB register input's function, on
+       every input pattern where it has at most 20 inputs and on 49,152
+       random patterns otherwise, and copies only the 13 changed cones and
+       the 15 added registers. A change that random patterns miss would leave
+       old logic in the layout.
+     - ``make equivalence`` proves the final netlist against the new
+       synthesis register by register, and sign-off's rtl check compares it
+       with the RTL.
+   * - 22
+     - The clock tree's leaf buffers near the APB registers each drive eight
+       sinks, the kit's fanout limit, so no added flop could join one.
+     - medium
+     - The ECO clones the nearest leaf buffer on the first net up the tree
+       that has room, and hangs up to eight added flops on each clone.
+     - Sign-off's clocks, electrical and slack checks; ``[frozen]`` lists
+       the clones and the added flops on the clock tree.
+   * - 23
+     - Sign-off's equivalence check left one SRAM data input
+       (u_syndrome_memory1 B_DIN[24]) undecided at its conflict limit when
+       the final netlist, whose logic outside the APB registers is release
+       1.0's, was compared with the new synthesis.
+     - medium
+     - The netlist that sign-off compares is release 1.0's synthesis with the
+       same patch as the layout. The new synthesis stays the reference of
+       ``make equivalence``, which proves it equal to the RTL and to the
+       final netlist.
+     - Sign-off's equiv and rtl checks; ``make equivalence``.
+   * - 24
+     - The worst functional path of release 1.0 drove a 255 fF route round
+       a strip pair through a size-1 buffer that repair had sized on a
+       64 fF estimate.
+     - medium
+     - The ECO resizes each SRAM read data buffer whose extracted load is over
+       a quarter of its limit where the larger cell fits in place, and
+       inserts a buffer after it elsewhere.
+     - runs/read_path_1_1.rst; sign-off's slack check.
+   * - 25
+     - Sign-off's power check weighed each SRAM clock edge by the time that
+       the port is enabled, and judged the drop at a third of the macros'
+       power.
+     - medium
+     - ``[power] macro_mw`` adds the largest instance's missing edge power to
+       each SRAM master, and check-em scales from sign-off's own power.
+     - Sign-off's power and ir checks; runs/sram_clock_power.rst;
+       ``make check-em-case`` (a run below the measured peak).

@@ -11,9 +11,12 @@ route over the block, and which views you get.
 
 Figures that a later layout can move name the run that measured them. Runs
 are recorded under runs/ (runs.csv gives each run's commit). Unless a row
-says otherwise, they come from run signoff_whole_release_1_0, the whole
-sign-off run of release 1.0 on commit ea59bdd, which passed
-(runs/signoff_release_1_0.rst).
+says otherwise, they come from release 1.0's whole sign-off run,
+signoff_whole_release_1_0 on commit ea59bdd (runs/signoff_release_1_0.rst).
+The ECO of release 1.1 kept the outline, pins, grid, floorplan and placement
+of release 1.0, so those figures hold for it. The clock, power and test
+figures below come from the 1.1 layout (runs/signoff_release_1_1.rst), as
+their rows say.
 
 Clocks
 ------
@@ -39,13 +42,15 @@ corner are:
 ==============================  ==================  ===========  ================================
 Pins                            Insertion           Skew         Run
 ==============================  ==================  ===========  ================================
-clk, 3,918 registers            1.715 to 1.843 ns   0.357 ns     ``make clock-report``, ea59bdd
-clk, 21 SRAM clock pins         1.005 to 1.080 ns   0.187 ns     ``make clock-report``, ea59bdd
-pclk, 320 registers             0.748 to 0.773 ns   0.147 ns     ``make clock-report``, ea59bdd
+clk, 3,918 registers            1.710 to 1.849 ns   0.367 ns     ``make clock-report``, db6aefa
+clk, 21 SRAM clock pins         1.001 to 1.075 ns   0.186 ns     ``make clock-report``, db6aefa
+pclk, 335 registers             0.731 to 0.812 ns   0.201 ns     ``make clock-report``, db6aefa
 ==============================  ==================  ===========  ================================
 
 Skew here is the latest late arrival less the earliest early one, so it
-holds the 5% OCV derate. The SRAM clock pins are clocked about 0.73 ns ahead
+holds the 5% OCV derate. The ECO of release 1.1 clocks its 15 added pclk
+registers from five cloned leaf buffers, which widened the pclk skew from
+0.147 ns. The SRAM clock pins are clocked about 0.7 ns ahead
 of the mean of the ungated registers on purpose. The early edge gives the 5.3 ns read access more of the
 period and covers most of the input hold that the macros need at the slow
 corner. ``make clock-report`` lists every register and macro clock pin.
@@ -239,22 +244,24 @@ Static IR drop and current density are judged at 1.25 times the peak power,
 the power of the workload's steady state, in which 15 page periods of peak
 pages fill, decode and drain back to back (the bench's window, 15,701 to
 246,101 ns of the workload run). Sign-off takes its power and static drop
-over that window. The project's peak-power measurement weighs each SRAM
-clock edge by its port's control states at the edge, which adds 12.89 mW of
-macro power to sign-off's figure, so the project's check scales sign-off's
-currents and drop to 1.25 times the larger peak and holds every wire and via
-under 70% of its DC limit.
+over that window. Its power check weighs each SRAM clock edge by the time
+that the port is enabled, so ``[power] macro_mw`` adds each SRAM master's
+largest missing edge power (1.85 mW dual-port, 0.75 mW single-port). The
+project's check scales sign-off's currents and drop to 1.25 times sign-off's
+power, which must reach the peak that the project measures with the edges
+weighed by their control states, and holds every wire and via under 70% of
+its DC limit.
 
 =============================================  ======================
 Figure                                         Value
 =============================================  ======================
-Sign-off power over the window, typical        35.456 mW
-Measured peak, slow and typical                35.008 and 42.106 mW
-Peak used for scaling                          48.35 mW
-Static drop at 1.25 times peak, VDD and VSS    0.66% and 0.621%
-Worst current density at 1.25 times peak       27.8% of the limit
+Sign-off power over the window, typical        54.824 mW
+Measured peak, slow and typical                35.094 and 42.209 mW
+Peak used for scaling                          54.82 mW
+Static drop at 1.25 times peak, VDD and VSS    0.639% and 0.594%
+Worst current density at 1.25 times peak       24.1% of the limit
                                                (Metal1 rail)
-Worst current density on TopMetal1             12.7% of the limit
+Worst current density on TopMetal1             13.7% of the limit
 =============================================  ======================
 
 The current limits are those of the SG13G2 Process Specification, section
@@ -293,6 +300,8 @@ thornbill_ecc.shift.sdc,
 thornbill_ecc.capture.sdc
 thornbill_ecc_scan.txt             Scan chains in order, with the netlist's SHA-256
                                    (``make scan-description``)
+thornbill_ecc_spares.txt           Spare cell groups, each cell with its master and
+                                   place, free or used (``make handoff``)
 latency_report.txt                 Latency and page period of the workload run on the
                                    final netlist (``make latency-final``)
 peak_power_report.txt              Steady-state peak power of the workload run at the
@@ -338,11 +347,21 @@ column (581 um) beside band 2. Rows flow west to east along the bands. Repair,
 the clock trees and the scan flops raise utilization to about 58% by the
 final layout.
 
+Spare cells
+-----------
+
+The layout carries 47 groups of 11 spare cells (a flop with reset, NAND2,
+NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their tie cells), 517 cells
+in all, so that every cell lies within 150 um of a group. Their inputs are
+tied and their outputs open. thornbill_ecc_spares.txt lists each group, and
+the metal-only ECO guide tells you how to build a fix from them without
+changing the base layers.
+
 Test
 ----
 
-Every flip-flop is a scan flop, in eight chains of 529 or 530 flops. The scan
-and test hand-off gives the chains, the tester protocol, the behaviour of the
+Every flip-flop but the spares is a scan flop, in eight chains of 531 or 532
+flops. The scan and test hand-off gives the chains, the tester protocol, the behaviour of the
 clock gates, the clock multiplexer and the resets in test, and what the scan
 does not test. The SRAMs bring no memory test, because their BIST inputs are
 tied off.
@@ -350,18 +369,18 @@ tied off.
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 1.0, whose whole sign-off run (commit ea59bdd) and
-release run passed (runs/signoff_release_1_0.rst). No item is pending.
+These are as of release 1.1, whose whole sign-off run and release run are
+recorded in runs/signoff_release_1_1.rst. No item is pending.
 
-- Sign-off's power engine weighs each SRAM clock edge by the share of time
-  that its port is enabled, while the port clocks run only when enabled. The
-  project's peak-power measurement weighs the edges by their own states and
-  finds 18.7 mW for the macros at the typical corner, against sign-off's 5.8
-  mW. Sign-off's ir check therefore judges the drop at a lower power than the
-  peak. The project's check-em stands in, at 1.25 times the larger peak.
+- One ``macro_mw`` figure applies to every instance of an SRAM master, so
+  sign-off's power (54.82 mW) lies about 6 mW above the peak, mostly on the
+  page buffers, and the drop and current figures carry that margin.
+- Sign-off's equiv check compares the final netlist with release 1.0's
+  synthesis patched like the layout. ``make equivalence`` proves the final
+  netlist against the new synthesis, and that against the RTL.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
-- Sign-off's rtl check rests 177 of 16,087 compare points on random runs. The
+- Sign-off's rtl check rests 183 of 16,132 compare points on random runs. The
   equivalence check proves the whole netlist.
 - The first equivalence step decides a bad case that shows within a few
   clocks of reset (out_valid tied). A fault that shows only after a page
@@ -371,7 +390,7 @@ release run passed (runs/signoff_release_1_0.rst). No item is pending.
 - The coset memories are redundant in function, since syndromes are linear.
   They are kept because the requirements list them.
 - Density was not checked on the block, which has no metal fill.
-- The SRAMs are not tested, and 2,854 cells that only the macros observe are
+- The SRAMs are not tested, and 2,856 cells that only the macros observe are
   not tested by scan (scan and test hand-off).
 - The capture is timed at the 40 ns test clock only, so the scan finds no
   delay fault at 133 MHz. Power during shift, with every SRAM port clocked,

@@ -1,6 +1,101 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the page refresh threshold to the block. A page that is not
+uncorrectable and whose corrections reach a non-zero REFRESH_THRESHOLD
+(0x030) sets STATUS.REFRESH together with PAGE_DONE, and CTRL.IRQ_REFRESH
+enables its interrupt (Thornbill-ECC interface, section APB). No port,
+latency (2,313 cycles) or page period (2,048 cycles) changed, and the timing
+constraints are those of release 1.0.
+
+The layout is release 1.0's with a functional ECO: the changed cones and 15
+added scan flops are patched into the routed database, with 47 spare cell
+groups for later metal-only changes. Sign-off's ``[frozen]`` check holds the
+ports, pins, pin order, outline, placement and clock tree to the release 1.0
+layout, which ``make release-1.0`` rebuilds from commit ed12461 and holds to
+the SHA-256 of release 1.0 below. runs/eco_1_1.rst records the ECO, and
+runs/signoff_release_1_1.rst the whole sign-off run and the release run.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL of the APB registers, for the refresh threshold alone, with the
+  specification, the interface document, the model, both benches and the
+  mutants record.
+- The SRAM read data buffers that repair had sized on estimates running
+  straight across the macros are resized or followed by a larger buffer, so
+  the worst path of release 1.0 gained about 1.06 ns.
+- Sign-off's power carries the SRAM clock edges through ``[power] macro_mw``
+  (54.82 mW over the window against 35.46 mW), and check-em scales from it.
+- The views gain thornbill_ecc_spares.txt, the list of spare groups, which
+  the metal-only ECO guide uses.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of build/handoff/MANIFEST.txt for the
+ECO layout, the same in the whole sign-off run and the release run of
+runs/signoff_release_1_1.rst.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            49,302,868  6f7fa9a1c34f20cc0ff79d49817492776cba0d22df5f1d3802d76718493dfdce
+thornbill_ecc.v               6,393,036  7bcb3cce6a97797b37c01c3af86172e278b3702ab899c552e7742688c7eab2ef
+thornbill_ecc.slow.spef      52,694,948  99608760e16b3ecebf0ac583525026f51fef8a83c5f0e36abbad00b3d9f66042
+thornbill_ecc.typical.spef   52,694,945  acd2db1da0caf0b80c6632850659f316bdf30bc9b07739c01e35ad2e8cf8a434
+thornbill_ecc.fast.spef      52,694,948  21c45b1ae0083e64ff3432f56b253d0a6017f694ca35baa43fab5f4fe2ac4be2
+thornbill_ecc.lef               135,105  c8d8e4e1ff7b08668f21660e24162479e2c4883d9abf66016cad1215630b8c21
+thornbill_ecc_slow.lib          727,947  e9ade8995adbe8fefaa96545240bbfaf4135da925ea5ecb95c0b9c7980e800b2
+thornbill_ecc_typical.lib       731,625  3fa76ea58f3a070ad86036ce18f8dd8517bbe6503cdea04b06fbf8c2328624b4
+thornbill_ecc_fast.lib          741,875  5337011c8ef311daabd6e22f702cdeb483a0e53395f1238fcd4962b26ed225b6
+thornbill_ecc.func.sdc          112,851  efb771caa3c8009cfb23ca870103b413dadc7dc5228aee96c3ce233feccb1741
+thornbill_ecc.shift.sdc         110,656  b338866000cf1db6d801d39a1ef0f9bb220e92d14e0baf71e50c82c4f80c7982
+thornbill_ecc.capture.sdc       110,931  f108c24a6c4bc4fe226126ef3f7f311f4ae80809490bf481d71ab3a5173a1659
+thornbill_ecc_spares.txt         28,948  5350031ecf0c090433c2394a62f5c11118f512a26336ded22cee3d9cc54ff46b
+===========================  ==========  ================================================================
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Setup slack, every mode and corner              +0.395 ns (func, slow)               runs/signoff_release_1_1.rst
+Hold slack, every mode and corner               +0.095 ns (shift and capture, fast)  runs/signoff_release_1_1.rst
+Cells added, removed, resized, moved            933, 96, 47 and 0                    runs/eco_1_1.rst
+Power over the window, sign-off, typical        54.82 mW                             runs/sram_clock_power.rst
+Peak power, steady state, measured              42.2 mW typical, 35.1 mW slow        make peak-power
+Static drop at 1.25 times peak, VDD and VSS     0.639% and 0.594%                    make check-em
+Current density at 1.25 times peak              24.1% of the limit                   make check-em
+Spare cells                                     517 in 47 groups, 140 um reach       runs/eco_1_1.rst
+==============================================  ===================================  ==============================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The ECO's cone comparison uses random patterns for cones of more than 20
+  inputs. ``make equivalence`` proves the final netlist against the new
+  synthesis and the RTL, which would find a change that they miss.
+- Sign-off's equiv check compares the final netlist with release 1.0's
+  synthesis patched like the layout. Against the new synthesis it left one
+  SRAM data input undecided at its conflict limit.
+- One ``macro_mw`` figure applies to every instance of an SRAM master, so
+  sign-off's power lies about 6 mW above the measured peak.
+- The spare cells are 1.6% of the block rather than 1%, to keep every cell
+  within 150 um of a group across bands under 200 um tall.
+- The current limits at 125 C are an estimate from the 105 C figures.
+- Sign-off's rtl check rests 183 of 16,132 compare points on random runs.
+- Six mutants survive, none reachable within the interface specification.
+- The SRAMs have no memory test, and logic that only the macros observe is
+  not tested by scan. Capture is timed at 40 ns only.
+- The timing models count the reset and crossing bounds against the clock at
+  the block's pin.
+- Density is not checked on the block, which carries no metal fill.
+
 Release 1.0
 -----------
 
@@ -13,7 +108,7 @@ SIGNOFF PASS, and the release run from a clean checkout is recorded in
 runs/signoff_release_1_0.rst with its commit and time.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes every view into build/handoff/ from the final
 database. The LEF, Liberty and SDC views are also committed under views/, and
@@ -54,7 +149,7 @@ em_report.txt               Current density at 1.25 times peak power         mak
 ==========================  ===============================================  =====================
 
 Figures and the runs behind them
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================================  ===================================  ==============================
 Figure                                          Value                                Run
@@ -72,7 +167,7 @@ Equivalence, each step and its bad case         proved; each bad case disproved 
 ==============================================  ===================================  ==============================
 
 Changes since the last sign-off
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The previous sign-off was the whole run on commit dce423e, on limits that had
 no capture mode.
@@ -94,7 +189,7 @@ no capture mode.
   the same file.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Sign-off's power engine weighs each SRAM clock edge by the share of time
   that its port is enabled. The project's edge-weighed figure for the macros

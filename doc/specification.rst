@@ -535,8 +535,8 @@ Every crossing is bounded by set_max_delay of at most 7.5 ns.
 Test
 ----
 
-Every flip-flop is a scan flop, in eight chains balanced to one flop and
-stitched by placement. Clock gates are clock_gate (sg13g2_slgcp_1) with their
+Every flip-flop but the spare cells' is a scan flop, in eight chains balanced
+to one flop and stitched by placement. Clock gates are clock_gate (sg13g2_slgcp_1) with their
 test enable on scan_en. They gate each SRAM port's clock and the row and outer
 decoders' registers when idle. Scan ports are declared in the RTL: scan_in and
 scan_out (8 bits each), scan_en and test_mode. No chain ends on the first stage
