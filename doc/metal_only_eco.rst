@@ -65,11 +65,10 @@ Spare listing
 The listing views/thornbill_ecc_spares.txt has one line for each group: its
 name, its centre (x and y in um), then each cell with its master, its location
 and whether it is free or used. A cell is used once any of its pins is on a
-net other than its group's tie nets. Regenerate the listing from the final DEF
-after every layout change, and commit it with the change::
-
-    python3 scripts/spare_cells.py --def build/final.def \
-        --output views/thornbill_ecc_spares.txt
+net other than its group's tie nets. ``make handoff`` writes the listing from
+the final DEF with scripts/spare_cells.py, and ``make views`` copies it into
+views/, where sign-off's rebuilt check compares it with the rebuilt one.
+Commit it with every layout change.
 
 The final layout stage writes the same lines to build/reports/spare_cells.txt
 through ``report_spare_groups``. It stops the stage if any other standard cell
@@ -95,15 +94,15 @@ that it captures is not tested by scan.
 Rewiring in the database
 ------------------------
 
-Make the edits in a router session on the released layout, which ``make
-start`` copies into the build folder as start.odb and start.def. Leave the
-fill in place. remove_fillers, detailed_placement, filler_placement and
+Make the edits in a router session on the released layout, the final
+database of the release that you fix, and keep a copy of its DEF as the start
+of the ``[frozen]`` check. Leave the fill in place. remove_fillers, detailed_placement, filler_placement and
 timing repair all move or add cells, which a metal-only change must not do.
 
 Open the database with its constraints and start an incremental route::
 
     source flow/corners.tcl
-    open_libraries start
+    open_libraries final
     set ::clock_tree_built 1
     read_modes $modes
     set block [ord::get_db_block]

@@ -20,3 +20,7 @@ clock_skew_balanced,beee976,64,signoff timing,0.451,0.000,0.118,0,0,,clock_skew.
 signoff_whole_release_1_0,ea59bdd,64,signoff,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst
 signoff_whole_release_1_0_recheck,ed12461,64,signoff,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst
 signoff_release_1_0,ed12461,64,signoff release,0.170,0.000,0.122,0,0,543540,signoff_release_1_0.rst
+eco_1_1,9e33753,64,eco routed,0.395,0.000,0.095,0,0,555497,eco_1_1.rst
+signoff_whole_release_1_1_record,89130d7,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst
+signoff_whole_release_1_1,04958cb,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst
+signoff_release_1_1,04958cb,64,signoff release,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst

@@ -118,11 +118,12 @@ The own checks and their bad cases in the same make signoff:
     scan_shift_tb: PASS, 8 chains
     reset_tb: PASS, six control outputs known at 97 checks
     latency-final: PASS, latency 2313 cycles, page period 2048 cycles
-    eqcheck: pass, RTL = synthesized netlist = final.v
     check_timing_model: PASS, 48 group checks over 3 corners agree within 15 ps + 0.5%
     scan description: PASS, 8 chains of 529 to 530 flops from scan_in to scan_out, 4238 scan flops
 
-Every bad case was caught (check-topmetal2, check-em, peak-power, check-scan,
+``make equivalence`` proved both steps, the RTL against the synthesized
+netlist and that against final.v. Every bad case was caught (check-topmetal2,
+check-em, peak-power, check-scan,
 check-reset, latency-final, check-floorplan, equivalence for both steps,
 latency, check-abstract, check-timing-model and scan-description), except
 that clock-report-case failed on its own expectation: the report fails on

@@ -32,9 +32,15 @@ latency or page period changed. The 1.1 layout is made by `make final`: it
 rebuilds release 1.0 from its own commit, copies that layout in as the start,
 patches the changed cones into it and routes the changed nets. Sign-off's
 `[frozen]` check holds ports, pins, pin order, outline, placement and the
-clock tree to the start ([runs/eco_1_1.rst](runs/eco_1_1.rst)). The whole
-sign-off run and the release run are recorded in
-[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst).
+clock tree to the start ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
+
+Release 1.1 is declared on commit 04958cb. On that commit the whole run of
+`make signoff` and `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+with an empty build folder (1,973 s, release 1.0 rebuilt inside it) both
+ended in SIGNOFF PASS with 32 checks, `[frozen]` and the recorded figures
+among them, and with every own check and bad case passed
+([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)). No item is
+pending.
 
 Release 1.0 stays buildable on its own: `make release-1.0` extracts commit
 ed12461 into build/release_1_0/ and runs that commit's flow there, then
@@ -44,9 +50,9 @@ documents are those of that commit.
 ## Targets and results
 
 CHIEN_POSITIONS is 64, so the throughput and latency targets are those for
-P = 64. Figures come from the whole sign-off run `signoff_whole_release_1_1`
-and the own checks of the same `make signoff` (runs/signoff_release_1_1.rst),
-unless a row names another run.
+P = 64. Figures come from commit 04958cb, the whole sign-off run
+`signoff_whole_release_1_1` and the own checks of the same `make signoff`
+(runs/signoff_release_1_1.rst), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
