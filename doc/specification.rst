@@ -213,6 +213,14 @@ figures go to the registers: the bits flipped by the final write-back (0 to
 1,024), and the rows that failed row decoding at one or more of levels 1 to 3
 (0 to 256).
 
+A page's corrections are the sum of its three level figures and its flipped
+bits, at most 1,080. The APB registers judge each page that is not
+uncorrectable against REFRESH_THRESHOLD on the pclk edge that loads
+PAGE_STATUS, with the threshold held before that edge, so a threshold write on
+that same edge applies from the next page. A page whose corrections reach a
+non-zero threshold sets STATUS.REFRESH with PAGE_DONE (Thornbill-ECC
+interface, section APB).
+
 Schedule
 --------
 
