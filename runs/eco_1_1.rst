@@ -100,6 +100,11 @@ Worst hold, every mode and corner, sign-off       +0.122 ns         +0.095 ns
 Page buffer 2 (low) A_DOUT[27] path, flow         +0.12 ns          +1.18 ns
 ================================================  ================  ================
 
+For comparison, ``make route repaired`` on commit 70943ea laid out the 1.1 RTL
+afresh through the full flow, with no spares and no read buffer repair. It
+ended at +0.133 ns setup and +0.101 ns hold in the flow's extraction, with no
+router violation, against the ECO layout's +0.275 and +0.093 ns.
+
 The worst setup path of release 1.1 runs from u_sequencer.lookup_frame[1] to
 u_outer_decoder.lookup_value[2]. The worst hold is in shift and capture at the
 fast corner. The refresh judgement's crossing path, bounded by set_max_delay
