@@ -102,8 +102,6 @@ $(B)/digests/stitched: $(B)/global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPT
 $(B)/stitched.odb: $(B)/digests/stitched
 	$(call layout_stage,stitched,scan_stitch)
 
-$(B)/reports/scan_chains.rpt: $(B)/stitched.odb
-
 stitch: $(B)/stitched.odb
 
 # Port buffers, repair and legal placement
@@ -242,101 +240,17 @@ $(B)/routed.odb: $(B)/digests/routed
 
 route: $(B)/routed.odb
 
-# Repair on the routed database of a full run: its database, DEF, netlist and SPEF of each corner
-$(B)/digests/repaired: $(B)/routed.odb flow/eco.tcl flow/eco_common.tcl $(LATE_SCRIPTS) FORCE
-	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
-
-$(B)/repaired.odb: $(B)/digests/repaired
-	$(call layout_stage,repaired,eco)
-	@head -6 $(B)/reports/repaired.rpt
-
-repaired: $(B)/repaired.odb
-
-# Release 1.0, rebuilt from its own commit in a folder of its own. Its final layout is the start of the ECO
-# that makes the current release; make release-1.0 rebuilds it and compares it with the release notes.
-RELEASE_1_0_COMMIT := ed12461cf1a72218dd51cf788d8a7ad1ad4dbc53
-RELEASE_1_0 := $(B)/release_1_0
-RELEASE_1_0_BUILD := $(RELEASE_1_0)/build
-RELEASE_1_0_FILES := final.odb final.def final.v final.slow.spef final.fast.spef final.gds synth.v
-
-.PHONY: release-1.0 start eco-patch eco-picture
-
-$(RELEASE_1_0_BUILD)/final.gds: FORCE
-	@echo "== release 1.0 from commit $(RELEASE_1_0_COMMIT)"
-	@rm -rf $(RELEASE_1_0)/source && mkdir -p $(RELEASE_1_0)/source $(RELEASE_1_0_BUILD)
-	@git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)/source
-	@env -u RTL_FILES -u BUILD_DIR -u LAYOUT_HOOKS MAKEFLAGS= \
-	    $(MAKE) --no-print-directory -C $(RELEASE_1_0)/source final gds BUILD=$(RELEASE_1_0_BUILD) \
-	    > $(RELEASE_1_0)/make.log 2>&1 || { tail -20 $(RELEASE_1_0)/make.log; exit 1; }
-	@stages=$$(grep -E "^[a-z_]+ [0-9.]+ s$$" $(RELEASE_1_0)/make.log | tr '\n' ' ' || true); \
-	echo "release 1.0: $${stages:-every stage up to date}"
-
-release-1.0: $(RELEASE_1_0_BUILD)/final.gds
-	@cd $(RELEASE_1_0_BUILD) && sha256sum -c $(CURDIR)/flow/release_1_0.sha256 || \
-	    { echo "release-1.0: FAIL, the rebuilt layout differs from release 1.0"; exit 1; }
-	@echo "release-1.0: the rebuilt GDS and netlist are those of the release notes"
-
-# The start of the ECO: the release 1.0 layout and the netlist it was synthesized to
-$(B)/digests/start: $(RELEASE_1_0_BUILD)/final.gds
-	@mkdir -p $(@D)
-	@cd $(RELEASE_1_0_BUILD) && sha256sum -c --quiet $(CURDIR)/flow/release_1_0.sha256
-	@cd $(RELEASE_1_0_BUILD) && sha256sum $(RELEASE_1_0_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(B)/start.odb: $(B)/digests/start
-	@for file in $(RELEASE_1_0_FILES); do cp $(RELEASE_1_0_BUILD)/$$file $(B)/start.$${file#final.}; done
-	@mv $(B)/start.synth.v $(B)/start_synth.v
-	@echo "start: release 1.0 layout copied from $(RELEASE_1_0_BUILD)"
-
-start: $(B)/start.odb
-
-# The changed cones, from the new netlist against the start's, and the start's netlist with the same patch
-ECO_SCOPE := u_apb_registers.
-ECO_PATCH_RUN = $(CHECK_RUN) scripts/eco_patch.py --new $(B)/synth.v --old $(B)/start_synth.v \
-    $(addprefix --liberty ,$(SCAN_LIBERTY)) $(addprefix --scope ,$(ECO_SCOPE))
-
-$(B)/digests/eco_patch: $(B)/synth.v $(B)/start.odb scripts/eco_patch.py FORCE
-	$(call refresh_digest,$(ECO_PATCH_RUN))
-
-$(B)/eco_patch.tcl: $(B)/digests/eco_patch
-	@echo "== eco-patch"
-	@$(ECO_PATCH_RUN) --patch $@ --report $(B)/reports/eco_patch.rpt --patched $(B)/synth_eco.v
-
-$(B)/synth_eco.v: $(B)/eco_patch.tcl
-
-eco-patch: $(B)/eco_patch.tcl
-
-# Functional ECO on the start layout: the final database, DEF, netlist and SPEF of each corner
-ECO_SCRIPTS := flow/eco_common.tcl flow/read_path_repair.tcl flow/spare_cells.tcl
-
-$(B)/digests/final: $(B)/start.odb $(B)/eco_patch.tcl flow/functional_eco.tcl $(ECO_SCRIPTS) $(LATE_SCRIPTS) FORCE
+# ECO on the routed database: the final database, DEF, netlist and SPEF of each corner
+$(B)/digests/final: $(B)/routed.odb flow/eco.tcl $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/final.odb: $(B)/digests/final
-	$(call layout_stage,final,functional_eco)
+	$(call layout_stage,final,eco)
 	@head -6 $(B)/reports/final.rpt
 
-$(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef $(B)/reports/final_scan_chains.rpt: $(B)/final.odb
+$(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef: $(B)/final.odb
 
 final: $(B)/final.odb
-
-# The frozen start's exceptions in the sign-off configuration, written from the ECO's list of changes, and the
-# check that the committed list is that of the build
-.PHONY: frozen-except check-frozen-except check-frozen-except-case
-FROZEN_EXCEPT_RUN = $(CHECK_RUN) scripts/frozen_except.py --changes $(B)/reports/frozen_changes.txt
-
-frozen-except: $(B)/final.odb
-	@$(FROZEN_EXCEPT_RUN) --config $(SIGNOFF_CONFIG)
-
-check-frozen-except: $(B)/final.odb
-	@$(FROZEN_EXCEPT_RUN) --config $(SIGNOFF_CONFIG) --check
-
-check-frozen-except-case: $(B)/final.odb
-	@echo "== check-frozen-except-case"
-	@mkdir -p $(B)/checks/frozen_except
-	@grep -v '^    "clkbuf_eco_0",$$' $(SIGNOFF_CONFIG) > $(B)/checks/frozen_except/thornbill_ecc.toml
-	@$(call expect_failure,check-frozen-except-case,1,is not that of,$(B)/checks/frozen_except/check.log, \
-	    $(FROZEN_EXCEPT_RUN) --config $(B)/checks/frozen_except/thornbill_ecc.toml --check)
 
 # GDS of the final DEF with the kit's cell and SRAM layouts
 $(B)/digests/gds: $(B)/final.def flow/stream_gds.py FORCE
@@ -361,27 +275,14 @@ $(B)/final.png: $(B)/digests/final_picture
 
 final-picture: $(B)/final.png
 
-# Pictures of the ECO cells over the block and of the spare group nearest them
-$(B)/digests/eco_picture: $(B)/final.def $(B)/start.odb flow/eco_picture.tcl flow/eco_picture_views.tcl flow/settings.tcl FORCE
-	$(call refresh_digest,$(PICTURE_VERSION) $(PICTURE_RUN))
-
-$(B)/final_eco.png: $(B)/digests/eco_picture
-	@echo "== eco-picture"
-	@$(PICTURE_RUN) -log $(B)/logs/eco_picture.log flow/eco_picture.tcl > /dev/null || { tail -20 $(B)/logs/eco_picture.log; exit 1; }
-	@grep "^eco picture:" $(B)/logs/eco_picture.log
-	@test -s $@ -a -s $(B)/final_spare_group.png
-
-eco-picture: $(B)/final_eco.png
-
 # Hand-off views: GDS, abstract, netlist, SPEF of each corner, constraints of each mode, and a timing model of
 # each corner. Each model is written in a session of its own corner, from constraints without the port drivers.
 H := $(B)/handoff
 VIEW_CORNERS := slow typical fast
 HANDOFF_VIEWS := thornbill_ecc.lef $(foreach corner,$(VIEW_CORNERS),thornbill_ecc_$(corner).lib) \
-    $(foreach mode,$(MODES),thornbill_ecc.$(mode).sdc) thornbill_ecc_spares.txt
+    $(foreach mode,$(MODES),thornbill_ecc.$(mode).sdc)
 HANDOFF_FILES := thornbill_ecc.gds $(HANDOFF_VIEWS) thornbill_ecc.v $(foreach corner,$(VIEW_CORNERS),thornbill_ecc.$(corner).spef)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.tcl scripts/check_abstract.py \
-    scripts/spare_cells.py
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.tcl scripts/check_abstract.py
 ABSTRACT_CHECK_RUN = $(CHECK_RUN) scripts/check_abstract.py --def $(B)/final.def --lef $(filter %_tech.lef,$(CHECK_LEFS)) \
     $(addprefix --macro-lef ,$(filter %_bm_bist.lef,$(CHECK_LEFS)))
 
@@ -400,7 +301,6 @@ $(H)/MANIFEST.txt: $(B)/digests/handoff
 	$(call layout_stage,model_fast,timing_model,MODEL_CORNER=fast MODEL_SDC=$(H)/model_constraints.sdc)
 	@rm $(H)/model_constraints.sdc
 	@cp $(B)/final.gds $(H)/thornbill_ecc.gds
-	@$(CHECK_RUN) scripts/spare_cells.py --def $(B)/final.def --output $(H)/thornbill_ecc_spares.txt
 	@echo "== handoff: abstract against the final DEF"
 	@$(ABSTRACT_CHECK_RUN) --abstract $(H)/thornbill_ecc.lef
 	@commit=$$(git rev-parse --short HEAD); cd $(H) && { \
@@ -445,12 +345,11 @@ SCAN_LIBERTY := $(KIT_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
     $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(KIT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 SCAN_DESCRIPTION_NETLIST ?= $(B)/final.v
-SCAN_DESCRIPTION_CHAINS := $(B)/reports/final_scan_chains.rpt
+SCAN_DESCRIPTION_CHAINS := $(B)/reports/scan_chains.rpt
 SCAN_DESCRIPTION := $(H)/thornbill_ecc_scan.txt
-SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY)) \
-    --spare 'spare_*'
+SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY))
 
-$(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(SCAN_DESCRIPTION_CHAINS) scripts/scan_description.py
+$(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(B)/stitched.odb scripts/scan_description.py
 	@echo "== scan-description"
 	@mkdir -p $(@D)
 	@$(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_DESCRIPTION_NETLIST) --chains $(SCAN_DESCRIPTION_CHAINS) --output $@
@@ -525,13 +424,12 @@ SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
 SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := release-1.0 check-frozen-except checks check-floorplan clock-report own-checks equivalence \
-    check-timing-model scan-description
+OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
-    check-abstract-case check-timing-model-case scan-description-case check-frozen-except-case refresh-case
+    check-abstract-case check-timing-model-case scan-description-case
 
 signoff:
-	@$(MAKE) --no-print-directory gds final-picture eco-picture handoff
+	@$(MAKE) --no-print-directory gds final-picture handoff
 	@failed=""; \
 	echo "== signoff run"; \
 	start=$$(date +%s); \
@@ -541,8 +439,7 @@ signoff:
 	grep -E "^ *(FAIL|ERROR|SIGNOFF)" $(B)/logs/signoff.log || echo "signoff: no verdict in $(B)/logs/signoff.log"; \
 	for target in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
-	        SCAN_CHAINS=$(B)/reports/final_scan_chains.rpt EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) \
-	        || failed="$$failed $$target"; \
+	        EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every project script and bad case passed"

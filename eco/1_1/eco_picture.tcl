@@ -8,4 +8,4 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $build_dir/final.def
-gui::show "source flow/eco_picture_views.tcl" false
+gui::show "source eco/1_1/eco_picture_views.tcl" false

@@ -1,7 +1,7 @@
 # Functional ECO on the released layout
 
 source flow/corners.tcl
-source flow/eco_common.tcl
+source eco/1_1/eco_common.tcl
 open_libraries start
 set ::clock_tree_built 1
 read_modes $modes
@@ -381,9 +381,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_report
 
 # Mend the read data nets of the SRAMs, then add the spare cells
-source flow/read_path_repair.tcl
+source eco/1_1/read_path_repair.tcl
 repair_read_paths
-source flow/spare_cells.tcl
+source eco/1_1/spare_cells.tcl
 create_spare_groups
 
 # Legalize the new cells with every start cell held in place
