@@ -140,7 +140,8 @@ Offset  Register           Access  Reset      Contents
 0x02C   FAILED_ROWS        RO      0          [8:0] rows of the last page that failed row
                                               decoding at one or more of levels 1 to 3
 0x030   REFRESH_THRESHOLD  RW      0          [10:0] corrections in one page that ask for a
-                                              refresh; 0 turns the check off
+                                              refresh (a page with failed rows asks too);
+                                              0 turns the check off
 ======  =================  ======  =========  ==================================================
 
 Counters are 32 bits wide and wrap. When a page's result arrives, PAGE_COUNT
@@ -155,8 +156,10 @@ that the level counters add (at most 32 + 16 + 8 + 1,024 = 1,080, so
 REFRESH_THRESHOLD has 11 bits). The page is judged in the pclk domain on the
 edge that loads PAGE_STATUS, against the REFRESH_THRESHOLD held before that edge.
 It asks for a refresh when REFRESH_THRESHOLD is not 0, the page is not
-uncorrectable and its corrections are at least REFRESH_THRESHOLD. REFRESH is then
-set one pclk cycle later, on the edge that sets PAGE_DONE.
+uncorrectable, and either its corrections are at least REFRESH_THRESHOLD or one
+or more of its rows failed row decoding at levels 1 to 3 (the FAILED_ROWS value
+that the same edge loads is not 0). A threshold of 0 turns both conditions off.
+REFRESH is then set one pclk cycle later, on the edge that sets PAGE_DONE.
 
 irq is 1 while any STATUS bit is 1 together with its enable in CTRL (PAGE_DONE
 with IRQ_PAGE, UNCORRECTABLE with IRQ_UNCORRECTABLE, FRAMING_ERROR with
@@ -181,6 +184,8 @@ Two framing errors less than eight clk cycles apart         Counted as one
 A page result and a framing error on one pclk edge          Both are counted
 A REFRESH_THRESHOLD write on the edge that loads             The page is judged against the old threshold;
 PAGE_STATUS                                                  the new one applies from the next page
+A REFRESH_THRESHOLD write of 0 on the edge that loads a      The page asks for a refresh (the old threshold
+page with failed rows, over a non-zero threshold             holds); the next page does not
 A STATUS write of 1 to REFRESH on the edge that sets it      REFRESH stays 1
 A CTRL write of IRQ_REFRESH and a page that asks for a       Both take effect; irq follows on the next edge
 refresh, on the edge that sets REFRESH

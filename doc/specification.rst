@@ -218,8 +218,11 @@ bits, at most 1,080. The APB registers judge each page that is not
 uncorrectable against REFRESH_THRESHOLD on the pclk edge that loads
 PAGE_STATUS, with the threshold held before that edge, so a threshold write on
 that same edge applies from the next page. A page whose corrections reach a
-non-zero threshold sets STATUS.REFRESH with PAGE_DONE (Thornbill-ECC
-interface, section APB).
+non-zero threshold sets STATUS.REFRESH with PAGE_DONE. So does a page one or
+more of whose rows failed row decoding at levels 1 to 3 (its FAILED_ROWS value
+is not 0), whatever its corrections, while the threshold is not 0: a threshold
+of 0 turns the whole check off, and an uncorrectable page never asks
+(Thornbill-ECC interface, section APB).
 
 Schedule
 --------
