@@ -162,3 +162,127 @@ The release_delay mutant changes no output for the reason in the table. The
 syndrome-read mutant adds reads that no output sees. None of the six is
 reachable by a test that keeps to the interface specification, so no run was
 added for them; the command could not prove them equivalent within its time.
+
+Release 1.2, failed rows
+------------------------
+
+In release 1.2 a correctable page that has failed rows asks for a refresh
+whatever its corrections, while REFRESH_THRESHOLD is not 0. The model, the
+top-level bench, the unit bench and the refresh bad cases were brought to that
+rule, and ``signoff run signoff/thornbill_ecc.toml --only
+lock,design,bench,mutants,coverage -j 4`` ran on commit a7a16c2 (its report
+is in so_function in the build folder). All five checks passed.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 87 s
+    PASS  mutants      2 of 2 items passed, 255 s
+
+=======================================  ============  ==============
+Figure                                   9d4c1bd       a7a16c2
+=======================================  ============  ==============
+Lines covered                            912 of 914    912 of 914
+Branches covered                         327 of 331    327 of 331
+Mutants caught, all modules              28 of 30      28 of 30
+Mutants caught, control logic            16 of 20      16 of 20
+Simulation of the twelve runs            4.0 s         3.2 s
+Simulated time of test=registers         358 us        435 us
+=======================================  ============  ==============
+
+The uncovered points are the five of release 1.0. The twelve runs are still
+the only runs. The five added pages of test=registers lengthen it by 77 us of
+simulated time, and the shorter simulation time reflects the load of the
+shared machine more than the bench (a run of the commit before took 4.7 s).
+
+Most pages of the bench have failed rows, because every row with two or more
+errors fails row decoding at level 1. The threshold comparisons of release 1.1
+are therefore made on pages of single errors, which have no failed rows, and
+the bench checks each page's failed rows against its plan. The refresh cases
+of test=registers are now these:
+
+=====  ============================================  ================================  =======
+Case   Page                                          Threshold                         REFRESH
+=====  ============================================  ================================  =======
+0      Single errors                                 Corrections + 1                   0
+1      Single errors                                 Corrections                       1
+2      Single errors                                 Corrections - 1                   1
+3      Single errors                                 Corrections + 1,024               0
+4      Random, with failed rows                      0                                 0
+5      Uncorrectable case page, 9 failed rows        1                                 0
+6      Single errors                                 Above, lowered on its load edge   0
+7      Single errors                                 Raised on its load edge           1
+8      Single errors                                 The raised value                  0
+9      Single errors                                 Written one edge before its load  1
+10     One two-error row, 3 corrections, 1 failed    Corrections + 1                   1
+       row, after a page without failed rows
+11     Single errors, after case 10                  Corrections + 1                   0
+12     Peak page, 32 failed rows                     2,047, written to 0 on its load   1
+                                                     edge
+13     Random, with failed rows                      0                                 0
+14     Two errors 21 bits apart in every row, 512    Corrections + 1                   1
+       corrections, 256 failed rows
+=====  ============================================  ================================  =======
+
+Both random runs must also see a page ask on its failed rows alone (six of
+seven asking pages with seed 1, two with seed 2), and in test=uncorrectable
+the uncorrectable pages with 1 to 9 failed rows do not ask at a threshold of 1.
+The unit bench covers the same cases, each FAILED_ROWS bit alone, and a sweep
+of a threshold write of 0 across the load edge of a page with failed rows.
+
+``make refresh-case`` now applies four patches, and test=registers fails
+each of them with a refresh case's STATUS read. The two new ones fail at the
+same cycles in Verilator, built as the sign-off command builds the bench:
+
+==========================  ==============================================  ==================
+Patch                       Change                                          Refresh cases
+==========================  ==============================================  ==================
+above_only.patch            Refresh only above the threshold                1, 7, 9
+same_edge_new.patch         Threshold written on the load edge applies      6, 7, 12
+drop_failed_rows.patch      Failed rows left out, as in release 1.1         10, 12, 14
+previous_failed_rows.patch  Failed rows taken from FAILED_ROWS, which       6, 10, 11, 12
+                            holds the previous page's
+==========================  ==============================================  ==================
+
+::
+
+    ERROR cycle 46688 pclk 17508: refresh case 10: register 004 reads 00000001, expected 00000009
+    ERROR cycle 48736 pclk 18276: refresh case 11: register 004 reads 00000009, expected 00000001
+
+On all twelve runs, drop_failed_rows.patch also fails test=random with seed 2,
+and previous_failed_rows.patch fails that run and test=uncorrectable. The unit
+bench fails all four.
+
+No mutant of the draws falls on the changed line (apb_registers.sv:184), so
+six more changes of the failed-rows term were made by hand on copies of the
+RTL and run on the twelve runs and the unit bench:
+
+============================================  =================================================  =========
+Change in apb_registers.sv                    Top-level runs that fail                           Unit bench
+============================================  =================================================  =========
+Only FAILED_ROWS bit 0 judged                 registers                                          fails
+FAILED_ROWS bit 8 left out                    registers                                          fails
+&& in place of ||                             random seed 2, registers                           fails
+Term inverted                                 random seed 2, uncorrectable, registers            fails
+Failed rows ask at a threshold of 0           nine of the twelve runs                            fails
+Failed rows ask on an uncorrectable page      uncorrectable, registers, test_mode                fails
+============================================  =================================================  =========
+
+Before case 14 was added, no top-level run failed the copy without bit 8,
+because no page of the bench had more than 32 failed rows. The page of error
+pairs 21 bits apart fails row decoding in every row at level 1 and is still
+corrected, because such a pair leaves S_3 and so the level-1 symbol
+unchanged. Its FAILED_ROWS value is 256, bit 8 alone, and case 14 now fails
+that copy.
+
+The draw keeps the six survivors of release 1.1, at the same lines. Two more
+draws of the mutants check alone passed, ``--seed 2`` with 28 of 30 and 17 of
+20 caught and ``--seed 3`` with 28 of 30 and 16 of 20. Of the refresh logic
+they drew refresh_due stuck at 0 (line 179) and threshold_write stuck at 0
+(line 239), both caught by test=test_mode. The seed 3 draw leaves one
+survivor in the APB registers, the load enable of framing_count stuck at 1
+(line 311). It changes no value, because the counter then reloads its own
+count. Its other survivors and those of seed 2 lie in other modules, within
+the bars, and were not analysed.

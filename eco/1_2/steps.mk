@@ -1,7 +1,7 @@
 # Release 1.2: failed rows ask for a refresh, as a metal-only ECO on the spare cells of the release 1.1 layout
 
 R12 := $(B)/release_1_2
-R12_PATCHES := eco/1_2/design.patch
+R12_PATCHES := eco/1_2/design.patch tools/eco_1_2.patch
 R12_START_FILES := final.odb final.def final.v final.slow.spef final.fast.spef final.gds synth_eco.v \
     reports/final_scan_chains.rpt
 
