@@ -10,13 +10,13 @@ thornbill_ecc,core_area_um2,2.72108e+06
 thornbill_ecc,die_area_um2,3.03624e+06
 thornbill_ecc,excepted_endpoints,2522
 thornbill_ecc,exceptions,11
-thornbill_ecc,hold_slack_ns,0.094571
+thornbill_ecc,hold_slack_ns,0.095055
 thornbill_ecc,latency_margin,67
 thornbill_ecc,max_delays_ns,7.5
 thornbill_ecc,page_cycles_margin,0
 thornbill_ecc,period_ns,7.5
-thornbill_ecc,power_mw,54.8244
-thornbill_ecc,setup_slack_ns,0.394598
-thornbill_ecc,synth_cells,26368
+thornbill_ecc,power_mw,54.8252
+thornbill_ecc,setup_slack_ns,0.394716
+thornbill_ecc,synth_cells,26377
 thornbill_ecc,timed_endpoints,33630
-thornbill_ecc,wire_length_um,2.41848e+06
+thornbill_ecc,wire_length_um,2.42017e+06
