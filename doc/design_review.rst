@@ -254,7 +254,7 @@ built as an ECO on the release 1.0 layout.
        registers (2,754 register inputs differ in structure), so copying
        structurally changed cones would have redone most of the block.
      - medium
-     - scripts/eco_patch.py compares each APB register input's function, on
+     - eco/1_1/eco_patch.py compares each APB register input's function, on
        every input pattern where it has at most 20 inputs and on 49,152
        random patterns otherwise, and copies only the 13 changed cones and
        the 15 added registers. A change that random patterns miss would leave
@@ -299,3 +299,126 @@ built as an ECO on the release 1.0 layout.
        each SRAM master, and check-em scales from sign-off's own power.
      - Sign-off's power and ir checks; runs/sram_clock_power.rst;
        ``make check-em-case`` (a run below the measured peak).
+
+Release 1.2 change
+------------------
+
+The plan of the failed-rows refresh and its metal-only ECO was reviewed
+against the customer's requirements before the layout work, from the
+requirements and the plan alone. The rows below are that review's findings,
+with the tests and runs that answer them. Rows 36 and 37 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Cases that set only the low bits of FAILED_ROWS pass an RTL copy that
+       reads the field one bit short, and a single threshold write on the
+       loading edge need not reach the failed-rows term's guard.
+     - high
+     - The unit bench sets each of the nine bits alone, below the threshold,
+       at 0 and on an uncorrectable page. The top-level bench adds a page
+       with 256 failed rows (bit 8 alone) and a write of 0 on the loading edge
+       of a page with failed rows over a threshold of 2047.
+     - ``test=registers`` cases 4, 5 and 10 to 14; the unit bench;
+       ``make refresh-case`` with the field's top bit left out.
+   * - 27
+     - Only two patched RTL copies were planned, so nothing showed that the
+       bench fails when the failed-rows term loses its threshold guard or its
+       uncorrectable mask.
+     - medium
+     - Seven copies: the 1.1 rule, the new threshold used on the loading
+       edge, the term dropped, the field taken from the previous page, the
+       guard left off, the mask left off and the top bit left out.
+     - ``make refresh-case`` (in CI); the bench fails each copy with a refresh
+       case message.
+   * - 28
+     - An OR of held bits that change at any pclk phase could put a hazard on
+       the register's D pin.
+     - medium
+     - The OR enters the a22oi's B pair, whose other input carries
+       result_event. Outside the loading edge that input is 0, so the pair is
+       0 whatever the OR does.
+     - The plan's structure (runs/eco_1_2.rst); sign-off's crossings and
+       rtl checks.
+   * - 29
+     - The nine new start points of the crossing into refresh_due might fall
+       outside the clk to pclk bound, and the new gates cut into the worst
+       crossing path.
+     - medium
+     - The 7.5 ns maximum delay between the clocks covers every path from
+       result_data. The worst crossing path keeps 2.33 ns at slow in the
+       flow's extraction (2.94 in 1.1), and the field bits 4.50 ns.
+     - Sign-off's crossings, exceptions and slack checks; runs/eco_1_2.rst.
+   * - 30
+     - A full reroute of the nets that gain a load could change their other
+       wires and break the Metal5 hold, and the splice could lose the
+       non-default rules of the clock nets.
+     - medium
+     - Every net but the 24 changed ones is held as special wiring with its
+       own shapes, and the changed nets route on Metal1 to Metal4. A layer
+       comparison lists every net whose wires changed.
+     - make release-1.2 (24 changed nets, none other; Via4, Metal5 and the
+       top layers unchanged; a moved Metal5 wire fails it); sign-off's
+       ``[frozen]`` layers, drc, lvs and routing.
+   * - 31
+     - Long new nets on small spare gates can break the antenna rule, and the
+       usual diode adds a cell.
+     - medium
+     - The route cures antennas with metal bridges only.
+     - The route and the router's check of the whole layout (0 antenna
+       violations); sign-off's antenna check.
+   * - 32
+     - A spare used as a NOR or an OR needs a constant 1 where its input was
+       tied low, and a pin taken off its tie could float.
+     - low
+     - Each constant comes from its own group's tie cells, whose fanout stays
+       within 8. The edits stop on a pin that is not on the net they expect.
+     - Sign-off's lvs, structure and electrical checks; the proof of the final
+       netlist's cone.
+   * - 33
+     - refresh_due is a scan flop, and an edit of its scan pins or its chain
+       would break the chains.
+     - medium
+     - The edit moves one input of the a22oi that drives D. The scan pins and
+       the chains are those of 1.1.
+     - ``make check-scan`` and ``make scan-description`` on the final
+       netlist.
+   * - 34
+     - The rebuilt releases must equal their release notes bit for bit, and
+       the comparison must be seen to fail.
+     - medium
+     - make release-1.0 and release-1.1 compare GDS and netlist with the
+       release notes' SHA-256, and a copy of the list with one digit changed
+       must fail.
+     - ``make release-1.0``, ``make release-1.1`` and
+       ``make release-compare-case`` (in CI and make signoff).
+   * - 35
+     - The 9-bit field could wrap if a row counted at more than one level.
+     - low
+     - FAILED_ROWS counts rows, at most 256, which 9 bits hold.
+     - The specification (section on page figures); ``test=registers``
+       case 14 (256 failed rows).
+   * - 36
+     - The reset runs do not use pages whose only reason to ask is failed
+       rows, so a reset in mid-transfer is not tried on the new term.
+     - medium
+     - Open. The term is judged from the same held result and edge as the
+       1.1 threshold, whose reset runs pass.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=both_resets`` (the
+       threshold term only).
+   * - 37
+     - A threshold write from 0 to a non-zero value on the loading edge of a
+       page with failed rows, both terms true at once, and a STATUS write
+       of 1 to REFRESH on the edge that a failed-rows page sets it, are no
+       cases of their own.
+     - low
+     - Open. The copy that judges with the written threshold is failed by
+       cases 6, 7 and 12.
+     - ``make refresh-case``.

@@ -16,7 +16,9 @@ signoff_whole_release_1_0 on commit ea59bdd (runs/signoff_release_1_0.rst).
 The ECO of release 1.1 kept the outline, pins, grid, floorplan and placement
 of release 1.0, so those figures hold for it. The clock, power and test
 figures below come from the 1.1 layout (runs/signoff_release_1_1.rst), as
-their rows say.
+their rows say. Release 1.2 changed only Metal1 to Metal4 and Via1 to Via3 of
+the 1.1 layout, and its whole sign-off run (runs/signoff_release_1_2.rst) gave
+the same clock, power, drop and test figures.
 
 Clocks
 ------
@@ -355,7 +357,10 @@ NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their tie cells), 517 cells
 in all, so that every cell lies within 150 um of a group. Their inputs are
 tied and their outputs open. thornbill_ecc_spares.txt lists each group, and
 the metal-only ECO guide tells you how to build a fix from them without
-changing the base layers.
+changing the base layers. Release 1.2 uses nine of them (marked used in the
+listing), in groups spare_271_628, spare_246_1001 and spare_221_628 near the
+APB registers. The spare flops are plain flops, so a fix that uses one leaves
+it off the scan chains.
 
 Test
 ----
@@ -369,18 +374,23 @@ tied off.
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 1.1, whose whole sign-off run and release run are
-recorded in runs/signoff_release_1_1.rst. No item is pending.
+These are as of release 1.2, whose whole sign-off runs and release run are
+recorded in runs/signoff_release_1_2.rst. No item is pending.
+
+- The 1.2 database is read back from a DEF and holds no global routing
+  guides, so a later ECO on it must route globally first.
+- The spare flops are plain flops (sg13g2_dfrbpq_1), not scan flops.
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
   sign-off's power (54.82 mW) lies about 6 mW above the peak, mostly on the
   page buffers, and the drop and current figures carry that margin.
 - Sign-off's equiv check compares the final netlist with release 1.0's
-  synthesis patched like the layout. ``make equivalence`` proves the final
-  netlist against the new synthesis, and that against the RTL.
+  synthesis patched like the 1.1 and 1.2 layouts. ``make equivalence`` proves
+  the final netlist against a new synthesis of the 1.2 RTL, and that against
+  the RTL.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
-- Sign-off's rtl check rests 183 of 16,132 compare points on random runs. The
+- Sign-off's rtl check rests 179 of 16,132 compare points on random runs. The
   equivalence check proves the whole netlist.
 - The first equivalence step decides a bad case that shows within a few
   clocks of reset (out_valid tied). A fault that shows only after a page

@@ -49,7 +49,7 @@ them alone. The database then also refuses to rewire them until you clear the
 flag.
 
 The final layout stage places the groups with ``create_spare_groups`` from
-flow/spare_cells.tcl. It lays a grid over each region of rows clear of the
+eco/1_1/spare_cells.tcl. It lays a grid over each region of rows clear of the
 SRAMs and their halos. The grid aims at 145 um, since placement shifts a
 group's centre a little. The SRAM strips cut the rows into bands 177 to 193 um
 tall, so each band takes one row of groups at a pitch of about 206 um. The
@@ -65,12 +65,12 @@ Spare listing
 The listing views/thornbill_ecc_spares.txt has one line for each group: its
 name, its centre (x and y in um), then each cell with its master, its location
 and whether it is free or used. A cell is used once any of its pins is on a
-net other than its group's tie nets. ``make handoff`` writes the listing from
-the final DEF with scripts/spare_cells.py, and ``make views`` copies it into
+net other than its group's tie nets. ``make handoff-1.2`` writes the listing from
+the final DEF with eco/1_1/spare_cells.py, and ``make views`` copies it into
 views/, where sign-off's rebuilt check compares it with the rebuilt one.
 Commit it with every layout change.
 
-The final layout stage writes the same lines to build/reports/spare_cells.txt
+The 1.1 ECO stage writes the same lines to build/release_1_1/reports/spare_cells.txt
 through ``report_spare_groups``. It stops the stage if any other standard cell
 lies more than 150 um from the nearest group's centre, if a spare is unplaced
 or overlaps an SRAM or its halo, if a spare lies more than 60 um from its
@@ -86,6 +86,19 @@ joins, and keep the gates of one path in one group where you can. A spare can
 lie 150 um from the cells it joins, so a path through it can gain about
 300 um of wire.
 
+Look in the netlist for the gate where the change meets the existing logic,
+rather than for the RTL's expression. In release 1.2 the register's D pin came
+from an a22oi whose B pair already ANDed the loading condition with the
+threshold comparison, so moving that one comparison pin onto a spare OR was
+the whole change. A gate whose other input carries the register's enable also
+keeps the hazards of a new OR away from the register outside its loading
+edge.
+
+Count the two-input gates before you pick groups. Each group has one NAND2,
+NOR2, AOI22 and MUX2, and an AOI22 or a MUX2 with an input on a tie serves as
+a NOR2, NAND2, AND2 or OR2, but the XOR2, the inverter and the buffer add no
+OR. A wide OR therefore needs a tree that can span two or three groups.
+
 The spare flop is on no scan chain and on no clock tree. Join its CLK to a
 leaf net of the clock tree that has fewer than eight loads, and its RESET_B to
 the reset net of the registers beside it. Scan does not reach it, so the logic
@@ -94,100 +107,99 @@ that it captures is not tested by scan.
 Rewiring in the database
 ------------------------
 
-Make the edits in a router session on the released layout, the final
-database of the release that you fix, and keep a copy of its DEF as the start
-of the ``[frozen]`` check. Leave the fill in place. remove_fillers, detailed_placement, filler_placement and
+Release 1.2 made the first change from spares (runs/eco_1_2.rst), and its
+steps in eco/1_2 are the procedure. Write the plan as a list of edits, one
+``eco_connect`` or ``eco_disconnect`` line for each pin, with its generator
+beside it, so that the plan is made again from the netlist on every run and
+compared with the committed one. Then prove the edited cone against the fixed
+RTL on the netlist before any layout work (check_plan.py), and see the proof
+fail on a wrong plan.
+
+The spares' dont_touch flags refuse the edits, so apply_plan.tcl lifts the
+flags of each cell and net for the edit and sets them again after it. Leave
+the fill in place: remove_fillers, detailed_placement, filler_placement and
 timing repair all move or add cells, which a metal-only change must not do.
+Take the wires off every net whose pins changed, tie nets included, and list
+those nets.
 
-Open the database with its constraints and start an incremental route::
+Routing the changed nets
+------------------------
 
-    source flow/corners.tcl
-    open_libraries final
-    set ::clock_tree_built 1
-    read_modes $modes
-    set block [ord::get_db_block]
-    global_route -start_incremental
+Do not route the change with an incremental route on the database. The router
+then moves the wires of neighbouring nets and clock trunks too, whatever
+their wire type or dont_touch flag, and a held mask would change. Instead:
 
-Clear dont_touch on each spare you use and on each tie net that it leaves,
-then move the pins. This example puts an XNOR of nets ``a`` and ``b`` in front
-of pin A of ``u_load``::
+1. Write the patched DEF, and from it a scratch DEF in which every net but
+   the changed ones is special, with its own shapes as special wires
+   (hold_wires.py). Special wires end flush, so draw each segment to the half
+   width past its end points that a regular wire has.
+2. Route that scratch design on Metal1 to Metal4 (route_changed.tcl), with
+   metal bridges as the only antenna cure, since diodes are cells. The router
+   sees the held wires as obstructions and leaves them alone.
+3. Splice the changed nets' routed wires into the patched DEF
+   (splice_routes.py), which also refuses a route that moved a cell.
+4. Read the spliced DEF, write the database, netlist and SPEF of each corner,
+   and time the result against the start (write_final.tcl). The database is
+   read back from the DEF, so it holds no global routing guides, and a later
+   ECO on it must route globally first.
 
-    set xor [$block findInst spare_154_2265_xor0]
-    set inv [$block findInst spare_154_2265_inv0]
-    set tie [$block findNet spare_154_2265_low1]
-    foreach object [list $xor $inv $tie] {
-        $object setDoNotTouch 0
-    }
-    set sum [odb::dbNet_create $block eco1_sum]
-    set result [odb::dbNet_create $block eco1_result]
-    foreach {pin net} [list A [$block findNet a] B [$block findNet b]] {
-        [$xor findITerm $pin] disconnect
-        [$xor findITerm $pin] connect $net
-    }
-    [$xor findITerm X] connect $sum
-    [$inv findITerm A] disconnect
-    [$inv findITerm A] connect $sum
-    [$inv findITerm Y] connect $result
-    set load [[$block findInst u_load] findITerm A]
-    set cut [$load getNet]
-    $load disconnect
-    $load connect $result
-
-Take the wires off every net whose pins changed: here ``a``, ``b``, the cut
-net and the tie net. The new nets have no wires yet. Set dont_touch again on
-the cells you used, so that no later step resizes them, then route::
-
-    foreach net [list [$block findNet a] [$block findNet b] $cut $tie] {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && $wire ne ""} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    foreach inst [list $xor $inv] {
-        $inst setDoNotTouch 1
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/metal_eco_drc.rpt -verbose 1
-
-Write the database and the DEF before extraction, which drops the router's
-patches. Then write the netlist, extract both corners and time the result::
-
-    save_stage final 1
-    write_verilog -remove_cells $physical_cells $build_dir/final.v
-    write_corner_spefs final
-    read_corner_spefs final $modes
-    report_scenes $build_dir/reports/final.rpt $modes "metal eco"
+The 24 nets of the 1.2 change routed in about 5 s.
 
 Checks
 ------
 
-Run ``make signoff``, which runs the sign-off and every own check with its bad
-case. Name the netlist of the fixed RTL as files.synth, and hold the fix to
-the released layout with a ``[frozen]`` section::
+Run ``make signoff``, which signs off the newest release and runs every own
+check with its bad case. The release's sign-off configuration holds the fix
+to the released layout::
 
     [frozen]
-    start = "$build/start.def"
-    keep = ["base_layers", "ports", "pins", "pin_order", "outline",
-            "clock_tree"]
+    start = "$build/release_1_2/start.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+    layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2", "Metal5", "Via4"]
     reason = "metal-only fix of ... from spare cells on the released layout"
 
 ``base_layers`` holds every cell, fill included, to its master and its place,
-and that is what makes the change metal-only. Leave out netlist and logic,
-which the fix changes. If a spare flop joins a clock, the tree gains a sink,
-so name the flop under except with the reason. To prove that some metal masks
-are unchanged too, name their layers under layers.
+and that is what makes the change metal-only. ``layers`` holds the masks that
+the change must not touch; the names are the technology LEF's. Leave out
+netlist and logic, which the fix changes, and add goals of 0 for
+cells_added, cells_removed, cells_resized and cells_moved. If a spare flop
+joins a clock, the tree gains a sink, so keep clock_tree out or name the flop
+under except with the reason.
+
+files.synth is the previous release's synthesized netlist with the same
+gates added (synth_patch.py), since the layout's netlist outside the change
+is that release's. ``make equivalence`` proves the final netlist against a
+new synthesis of the fixed RTL.
 
 For a fix from spares, look closely at these results:
 
 * equiv and rtl, and ``make equivalence``, prove the rewired netlist against
   the fixed RTL.
-* slack at both corners in every mode, since the spares' wires are new.
-* routing and antenna. A rerouted long net can break the antenna rule.
-  repair_antennas adds diodes, which base_layers forbids, so split such a net
-  with a spare buffer instead.
+* slack at both corners in every mode, since the spares' wires are new, and
+  the crossing paths that the change joins.
+* The layer comparison of make release-1.2, which lists every net whose
+  wires changed, and fails if one lies outside the changed nets or if a held
+  layer changed.
+* routing and antenna. A rerouted long net can break the antenna rule. Split
+  such a net with a spare buffer, since a diode is a cell.
 * ``make clock-report``, if a spare flop joined a clock.
 * ``make scan-description``, which passes spare flops that stand on no chain
   only while they drive nothing, and so reports one that the fix used.
 
-Finally regenerate the spare listing, check that the cells you used are
-marked used, and commit it with the fix.
+Finally regenerate the spare listing (``make views``), check that the cells
+you used are marked used, and commit it with the fix.
+
+Limits
+------
+
+The spare flop is sg13g2_dfrbpq_1, a plain flop, although the kit has the
+scan flop sg13g2_sdfrbpq_1. A spare flop that a metal-only change uses stays
+off the scan chains, so the logic that it captures is not tested by scan. The
+next change that opens the base layers should place sg13g2_sdfrbpq_1 spares,
+clocked from the tree and stitched at the ends of the chains with their D
+held by their own output, so that a later metal-only change can use one
+without leaving the chains.
+
+An OR or AND of more than two inputs takes a tree of spare gates. The 1.2
+change needed nine two-input gates, more than the two groups nearest the logic
+hold, so one leaf comes from a third group about 190 um away.

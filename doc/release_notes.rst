@@ -1,6 +1,97 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 widens the refresh request. A correctable page also asks for a
+refresh when one or more of its rows failed row decoding at levels 1 to 3 (its
+FAILED_ROWS value is not 0), whatever its corrections, while
+REFRESH_THRESHOLD is not 0 (Thornbill-ECC interface, section APB). A threshold
+of 0 still turns the check off, and an uncorrectable page still never asks. No
+register, field, address, port, reset value, latency (2,313 cycles) or page
+period (2,048 cycles) changed, and the timing constraints are those of
+release 1.0.
+
+The layout is release 1.1's with a metal-only ECO: nine spare gates of three
+spare groups are rewired, and only Metal1 to Metal4 and Via1 to Via3 change.
+No cell is added, removed, moved or resized, and the base layers, Metal5, Via4
+and the TopMetal layers with their vias are those of release 1.1, which
+``make release-1.1`` rebuilds from the checkout and holds to the SHA-256 of
+release 1.1 below. runs/eco_1_2.rst records the ECO, and
+runs/signoff_release_1_2.rst the whole sign-off runs and the release run.
+
+What changed
+~~~~~~~~~~~~
+
+- The refresh judgement of the APB registers, with the specification, the
+  interface document, the model, both benches and seven patched RTL copies
+  that the bench must fail.
+- The spare listing marks the nine cells used: four of spare_271_628, four of
+  spare_246_1001 and one of spare_221_628.
+- The repository keeps release 1.0's sources as released, and each ECO as a
+  patch with its steps, scripts and sign-off configuration in eco/.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of build/release_1_2/handoff/MANIFEST_1_2.txt,
+which ``make handoff-1.2`` writes, the same in the whole sign-off runs and the
+release run of runs/signoff_release_1_2.rst.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            49,312,528  9d1ce0146c672e5e0450c8168e53373910f71d1ee1afe44c97ec7e196ecc2115
+thornbill_ecc.lef               135,105  21805da98360c347c6d778191e9383997645b4493e5e6f88ccde46afd745c973
+thornbill_ecc_slow.lib          728,024  8689f00c3277742acd888a940d7649d8f40cced3a02a1f871533c63a16cf99b2
+thornbill_ecc_typical.lib       731,664  1e0499f0078240cf43d120152c0d2d6a41a9e0065522590a3183fb399e70c09a
+thornbill_ecc_fast.lib          741,709  ddea88d329d43730d0db230691b28cc472fa79daed7e1ecee40da37c0e86e53f
+thornbill_ecc.func.sdc          112,851  efb771caa3c8009cfb23ca870103b413dadc7dc5228aee96c3ce233feccb1741
+thornbill_ecc.shift.sdc         110,656  b338866000cf1db6d801d39a1ef0f9bb220e92d14e0baf71e50c82c4f80c7982
+thornbill_ecc.capture.sdc       110,931  f108c24a6c4bc4fe226126ef3f7f311f4ae80809490bf481d71ab3a5173a1659
+thornbill_ecc.v               6,393,457  612e35ee3577a77e44f3315cd788bab6adbc7deaa682c93e9ff9be03e723fb01
+thornbill_ecc.slow.spef      53,427,230  bbee6e56ae9b3de636cdb5b64e14c38cc4ebc3f095721aee46875e3e8f49316f
+thornbill_ecc.typical.spef   53,427,227  c89cf896421b9a3918b010e84134a573c0dd46708e87001c22bc7ce42a0d8820
+thornbill_ecc.fast.spef      53,427,230  2b410baa06ba9be22d92538acdf9ed79d471bb9b3cb958560cef198c693ff514
+thornbill_ecc_spares.txt         28,948  6c901a54adcd00f5eea89774438733446656216d3265268223781fd83f1ae025
+===========================  ==========  ================================================================
+
+The abstract lists the same pins, obstructions and supply taps as release
+1.1, in another order, because the 1.2 database is read back from a DEF.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Setup slack, every mode and corner              +0.395 ns (func, slow)               runs/signoff_release_1_2.rst
+Hold slack, every mode and corner               +0.095 ns (shift and capture, fast)  runs/signoff_release_1_2.rst
+Cells added, removed, resized, moved            0, 0, 0 and 0                        runs/signoff_release_1_2.rst
+Nets rerouted                                   24, on Metal1 to Metal4              runs/eco_1_2.rst
+Crossing into refresh_due, slow                 +2.33 ns (+2.94 ns in 1.1)           runs/eco_1_2.rst
+Power over the window, sign-off, typical        54.83 mW                             runs/signoff_release_1_2.rst
+Peak power, steady state, measured              42.2 mW typical, 35.1 mW slow        make peak-power
+Static drop at 1.25 times, VDD and VSS          0.639% and 0.594%                    make check-em
+Current density at 1.25 times                   24.1% of the limit                   make check-em
+Spare cells                                     517 in 47 groups, 9 used             views/thornbill_ecc_spares.txt
+==============================================  ===================================  ==============================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The spare flops are plain flops (sg13g2_dfrbpq_1), so one that a later
+  metal-only change uses stays off the scan chains. The next base-layer change
+  should place scan flops (sg13g2_sdfrbpq_1) as spares.
+- The spare plan is proved by simulation of the register's cone; the
+  equivalence checks prove the whole netlist.
+- The 1.2 database holds no global routing guides, since it is read back from
+  the spliced DEF.
+- The reset runs do not use a page that asks for a refresh on its failed rows
+  alone.
+- The weaknesses of release 1.1 below still hold.
+
 Release 1.1
 -----------
 
@@ -15,9 +106,12 @@ The layout is release 1.0's with a functional ECO: the changed cones and 15
 added scan flops are patched into the routed database, with 47 spare cell
 groups for later metal-only changes. Sign-off's ``[frozen]`` check holds the
 ports, pins, pin order, outline, placement and clock tree to the release 1.0
-layout, which ``make release-1.0`` rebuilds from commit ed12461 and holds to
-the SHA-256 of release 1.0 below. runs/eco_1_1.rst records the ECO, and
+layout, which ``make release-1.0`` rebuilds and holds to the SHA-256 of
+release 1.0 below. runs/eco_1_1.rst records the ECO, and
 runs/signoff_release_1_1.rst the whole sign-off run and the release run.
+Since release 1.2 the 1.0 sources stand in the checkout as released and the
+1.1 change is the patch eco/1_1/design.patch; ``make release-1.1`` rebuilds
+the 1.1 GDS and netlist equal to the SHA-256 below (runs/release_rebuild.rst).
 
 What changed
 ~~~~~~~~~~~~

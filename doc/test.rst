@@ -8,10 +8,12 @@ captures every chain at the 25 MHz test clock, including the APB registers,
 which the clock multiplexer takes over from pclk in test mode. This page tells
 you how to drive the block on a tester and what its scan leaves untested.
 
-The figures on this page come from the final netlist of release 1.1, listed
-by ``make scan-description`` on the ECO layout of commit 9e33753. The
-netlist's SHA-256 begins with 7bcb3cce6a97797b. The ECO of release 1.1 added
-15 scan flops to the shortest chains.
+The figures on this page come from the final netlist of release 1.2, listed
+by ``make scan-description`` in the sign-off run
+signoff_whole_release_1_2_record (runs/signoff_release_1_2.rst). The
+netlist's SHA-256 begins with 612e35ee3577a77e. The ECO of release 1.1 added
+15 scan flops to the shortest chains. The metal-only ECO of release 1.2 left
+the chains as they were, and uses nine spare logic cells but no spare flop.
 
 Test ports
 ----------
@@ -178,7 +180,7 @@ Latches                                                    0
 Logic cells and clock gates                                25,566  except the rows below
 Cells observed only by macros                              2,856   no
 Cells driven only by macro outputs                         258     no
-Cells that drive nothing (the spare logic cells)           329     no
+Cells that drive nothing (the free spare logic cells)      320     no
 Flip-flops that capture a macro output                     344     only with that input masked
 SRAM macros                                                11      no
 =========================================================  ======  ============================

@@ -40,7 +40,8 @@ RTL, bench and model for sign-off.
 
 ``make release-1.0`` and ``make release-1.1`` rebuild those releases and compare their GDS and
 netlist with the SHA-256 of the release notes (``release_1_0.sha256`` and ``release_1_1.sha256``
-here). ``make signoff`` signs off the newest release, and rebuilds the older ones on the way.
+here), and ``make release-compare-case`` sees the comparison fail on a list with one digit changed.
+``make signoff`` signs off the newest release, and rebuilds the older ones on the way.
 
 Note that ``tests/cases/peak_power/uneven_window.txt`` is named as release 1.1 renamed it, so the
 1.0 check target ``peak-power-case`` runs only in a 1.1 or later copy.

@@ -124,7 +124,7 @@ The second fails both writes on a load edge:
     ERROR cycle 38496 pclk 14436: refresh case 6: register 004 reads 00000009, expected 00000001
     ERROR cycle 40544 pclk 15204: refresh case 7: register 004 reads 00000001, expected 00000009
 
-No make target applies these patches yet.
+``make refresh-case`` now applies both patches to the release's copy of the RTL.
 
 Survivors
 ---------
@@ -169,26 +169,25 @@ Release 1.2, failed rows
 In release 1.2 a correctable page that has failed rows asks for a refresh
 whatever its corrections, while REFRESH_THRESHOLD is not 0. The model, the
 top-level bench, the unit bench and the refresh bad cases were brought to that
-rule, and ``signoff run signoff/thornbill_ecc.toml --only
-lock,design,bench,mutants,coverage -j 4`` ran on commit a7a16c2 (its report
-is in so_function in the build folder). All five checks passed.
-
-::
+rule, in eco/1_2/design.patch. The CI step ``signoff run
+eco/1_2/thornbill_ecc.toml --only lock,design,bench,mutants,coverage`` ran on
+the patched 1.2 copy in a fresh clone of commit 6fdc5e6, and all five checks
+passed::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 58 s
-    PASS  coverage     3 of 3 items passed, 87 s
-    PASS  mutants      2 of 2 items passed, 255 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 32 s
+    PASS  coverage     3 of 3 items passed, 36 s
+    PASS  mutants      2 of 2 items passed, 176 s
 
 =======================================  ============  ==============
-Figure                                   9d4c1bd       a7a16c2
+Figure                                   9d4c1bd       6fdc5e6
 =======================================  ============  ==============
 Lines covered                            912 of 914    912 of 914
 Branches covered                         327 of 331    327 of 331
 Mutants caught, all modules              28 of 30      28 of 30
 Mutants caught, control logic            16 of 20      16 of 20
-Simulation of the twelve runs            4.0 s         3.2 s
+Simulation of the twelve runs            4.0 s         3.1 s
 Simulated time of test=registers         358 us        435 us
 =======================================  ============  ==============
 
@@ -232,19 +231,21 @@ the uncorrectable pages with 1 to 9 failed rows do not ask at a threshold of 1.
 The unit bench covers the same cases, each FAILED_ROWS bit alone, and a sweep
 of a threshold write of 0 across the load edge of a page with failed rows.
 
-``make refresh-case`` now applies four patches, and test=registers fails
-each of them with a refresh case's STATUS read. The two new ones fail at the
-same cycles in Verilator, built as the sign-off command builds the bench:
+``make refresh-case`` now applies seven patches, and test=registers fails
+each of them with a refresh case's STATUS read. The two first new ones fail at
+the same cycles in Verilator, built as the sign-off command builds the bench:
 
-==========================  ==============================================  ==================
-Patch                       Change                                          Refresh cases
-==========================  ==============================================  ==================
-above_only.patch            Refresh only above the threshold                1, 7, 9
-same_edge_new.patch         Threshold written on the load edge applies      6, 7, 12
-drop_failed_rows.patch      Failed rows left out, as in release 1.1         10, 12, 14
-previous_failed_rows.patch  Failed rows taken from FAILED_ROWS, which       6, 10, 11, 12
-                            holds the previous page's
-==========================  ==============================================  ==================
+============================  ====================================================================  ==============
+Patch                         Change                                                                Refresh cases
+============================  ====================================================================  ==============
+above_only.patch              Refresh only above the threshold                                      1, 7, 9
+same_edge_new.patch           Threshold written on the load edge applies                            6, 7, 12
+drop_failed_rows.patch        Failed rows left out, as in release 1.1                               10, 12, 14
+previous_failed_rows.patch    Failed rows taken from FAILED_ROWS, which holds the previous page's   6, 10, 11, 12
+unguarded_failed_rows.patch   Failed rows ask while the threshold is 0                              4, 13
+unmasked_failed_rows.patch    Failed rows ask on an uncorrectable page                              5
+narrow_failed_rows.patch      FAILED_ROWS bit 8 left out of the term                                14
+============================  ====================================================================  ==============
 
 ::
 
@@ -253,7 +254,8 @@ previous_failed_rows.patch  Failed rows taken from FAILED_ROWS, which       6, 1
 
 On all twelve runs, drop_failed_rows.patch also fails test=random with seed 2,
 and previous_failed_rows.patch fails that run and test=uncorrectable. The unit
-bench fails all four.
+bench fails the first four; the last three were run on test=registers only,
+the run that make refresh-case judges.
 
 No mutant of the draws falls on the changed line (apb_registers.sv:184), so
 six more changes of the failed-rows term were made by hand on copies of the

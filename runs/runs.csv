@@ -24,3 +24,9 @@ eco_1_1,9e33753,64,eco routed,0.395,0.000,0.095,0,0,555497,eco_1_1.rst
 signoff_whole_release_1_1_record,89130d7,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst
 signoff_whole_release_1_1,04958cb,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst
 signoff_release_1_1,04958cb,64,signoff release,0.395,0.000,0.095,0,0,555497,signoff_release_1_1.rst
+release_rebuild_1_1,3665daf,64,releases 1.0 and 1.1 rebuilt,,,,,,,release_rebuild.rst
+eco_1_2,b30ecf9,64,metal-only eco routed,0.275,0.000,0.093,0,0,555497,eco_1_2.rst
+signoff_whole_release_1_2_record,b30ecf9,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_2.rst
+release_export,168f8a6,64,releases 1.0 to 1.2 from git archive,,,,,,,release_rebuild.rst
+signoff_whole_release_1_2,6fdc5e6,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_2.rst
+signoff_release_1_2,6fdc5e6,64,signoff release,0.395,0.000,0.095,0,0,555497,signoff_release_1_2.rst
