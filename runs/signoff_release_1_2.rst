@@ -16,42 +16,13 @@ Whole run with --record
 ``make signoff SIGNOFF_FLAGS=--record`` on commit b30ecf9 (run
 signoff_whole_release_1_2_record), in the long-lived build folder, ended in
 SIGNOFF PASS with 31 checks, the sign-off command taking 1,328 s on 8
-threads, and runs/signoff.csv was renewed from it (commit 6fdc5e6). The
-report's check lines::
+threads, and runs/signoff.csv was renewed from it (commit 6fdc5e6). Lines of
+its report (the release run below lists every check)::
 
-    PASS  lock         2 of 2 items passed
-    PASS  rebuilt      8 of 8 items passed
-    PASS  design       14 of 14 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  placement    3 of 3 items passed
-    PASS  antenna      1 of 1 items passed
-    PASS  crossings    10 of 10 items passed
     PASS  equiv        6 of 6 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   28 of 28 items passed
-    PASS  corners      15 of 15 items passed
     PASS  frozen       12 of 12 items passed
-    PASS  slack        57 of 57 items passed
-    PASS  constrained  26 of 26 items passed
-    PASS  clocks       18 of 18 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  sdc          33 of 33 items passed
-    PASS  lvs          11 of 11 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  power        4 of 4 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  ir           2 of 2 items passed
     PASS  rtl          7 of 7 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  drc          3 of 3 items passed
-    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        9 of 9 items passed
-    N/A   faults       no [[fault]] is listed for this run
     N/A   record       21 figures were written to runs/signoff.csv, not compared
 
 Three own checks failed after it: own-checks, own-check-cases and
