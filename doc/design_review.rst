@@ -306,7 +306,7 @@ Release 1.2 change
 The plan of the failed-rows refresh and its metal-only ECO was reviewed
 against the customer's requirements before the layout work, from the
 requirements and the plan alone. The rows below are that review's findings,
-with the tests and runs that answer them. Rows 36 and 37 stay open.
+with the tests and runs that answer them. Row 36 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +416,12 @@ with the tests and runs that answer them. Rows 36 and 37 stay open.
    * - 37
      - A threshold write from 0 to a non-zero value on the loading edge of a
        page with failed rows, both terms true at once, and a STATUS write
-       of 1 to REFRESH on the edge that a failed-rows page sets it, are no
+       of 1 to REFRESH on the edge that a failed-rows page sets it, were no
        cases of their own.
      - low
-     - Open. The copy that judges with the written threshold is failed by
-       cases 6, 7 and 12.
-     - ``make refresh-case``.
+     - The unit bench sweeps the write from 0 across the loading edge (the
+       page is judged against 0), runs pages with both terms true, and sweeps
+       the STATUS write across the setting edge with IRQ_REFRESH set and
+       clear.
+     - The unit bench; each case fails on its own broken RTL copy
+       (runs/mutants_coverage.rst).

@@ -279,6 +279,20 @@ corrected, because such a pair leaves S_3 and so the level-1 symbol
 unchanged. Its FAILED_ROWS value is 256, bit 8 alone, and case 14 now fails
 that copy.
 
+Three unit bench cases were then added. In the first, REFRESH_THRESHOLD is
+written from 0 to a value above the corrections of a page with failed rows.
+When the write lands on the page's load edge, the page is judged against 0 and
+must not ask, and the next such page must ask. In the second, a page has failed
+rows and corrections at or above the threshold, and must ask. In the third, a
+STATUS write of 1 to REFRESH meets the edge on which a page with failed rows
+alone sets it, and REFRESH must stay 1, with irq following it under IRQ_REFRESH
+and staying 0 without. Each case failed on a copy of the RTL with one change:
+the first with same_edge_new.patch, the second with the two terms joined by an
+exclusive or, and the third when the clearing write wins over the set and when
+irq takes REFRESH without IRQ_REFRESH. Leaving the failed-rows term out fails
+the first and third cases but not the second, whose corrections ask on their
+own.
+
 The draw keeps the six survivors of release 1.1, at the same lines. Two more
 draws of the mutants check alone passed, ``--seed 2`` with 28 of 30 and 17 of
 20 caught and ``--seed 3`` with 28 of 30 and 16 of 20. Of the refresh logic

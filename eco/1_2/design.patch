@@ -546,7 +546,7 @@ index 0000000..107720e
 +   end
 + 
 diff --git a/tests/units/apb_registers_tb.sv b/tests/units/apb_registers_tb.sv
-index 1c68c24..0911436 100644
+index 1c68c24..2312c52 100644
 --- a/tests/units/apb_registers_tb.sv
 +++ b/tests/units/apb_registers_tb.sv
 @@ -115,17 +115,18 @@ module apb_registers_tb;
@@ -604,7 +604,7 @@ index 1c68c24..0911436 100644
      for (int k = 0; k <= 11; k++) begin
        for (int step = -1; step <= 1; step++) begin
          threshold = (k == 11) ? 1080 : 1 << k;
-@@ -934,14 +939,34 @@ module apb_registers_tb;
+@@ -934,14 +939,47 @@ module apb_registers_tb;
      end
      for (int k = 0; k < 24; k++) begin
        data = random_result();
@@ -635,6 +635,19 @@ index 1c68c24..0911436 100644
 +      data = result_with(100, (k % 2 == 1) ? $urandom_range(1, 256) : 0);
 +      refresh_case(data, 11'd101, asked, declined);
 +    end
++
++    // Failed rows and corrections at or above the threshold, both on one page
++    for (int k = 0; k < 8; k++) begin
++      threshold = (k == 0) ? 1 : (k == 1) ? 1080 : $urandom_range(1, 1080);
++      total = (k % 2 == 0) ? threshold : $urandom_range(threshold, 1080);
++      data = result_with(total, (k < 2) ? 1 << (8 * k) : $urandom_range(1, 256));
++      refresh_case(data, 11'(threshold), asked, declined);
++      apb_read(STATUS, value);
++      if (value[3] !== 1'b1) begin
++        fail($sformatf("a page with %0d failed rows and %0d corrections did not ask for a refresh at threshold %0d",
++          data[35:27], total, threshold));
++      end
++    end
 +    $display("apb_registers_tb: %0d pages asked for a refresh, %0d of them on their failed rows alone, %0d did not",
 +      asked, on_failed_rows, declined);
 +    if (asked < 10 || declined < 10 || on_failed_rows < 10) begin
@@ -642,7 +655,7 @@ index 1c68c24..0911436 100644
      end
  
      // A REFRESH_THRESHOLD write and the edge that loads PAGE_STATUS: the page is judged against the old value.
-@@ -985,6 +1010,48 @@ module apb_registers_tb;
+@@ -985,6 +1023,104 @@ module apb_registers_tb;
      end
      $display("apb_registers_tb: REFRESH_THRESHOLD write met the load of PAGE_STATUS %0d times", hits);
  
@@ -688,6 +701,126 @@ index 1c68c24..0911436 100644
 +    end
 +    $display("apb_registers_tb: REFRESH_THRESHOLD write of 0 met the load of a page with failed rows %0d times", hits);
 +
++    // A REFRESH_THRESHOLD write from 0 and the load of a page with failed rows and corrections below the new value:
++    // the page asks only when the write lands before its load edge, and the next such page asks
++    hits = 0;
++    for (int delay = 0; delay < 24; delay++) begin
++      logic [10:0] new_threshold;
++      logic written_before;
++      new_threshold = 11'($urandom_range(1, 1080));
++      data = result_with($urandom_range(new_threshold - 1), $urandom_range(1, 256));
++      apb_write(REFRESH_THRESHOLD, 32'd0);
++      apb_write(STATUS, 32'hF);
++      expected_threshold = 11'd0;
++      expected_status = '0;
++      fork
++        begin
++          wait_pclk(4);
++          apb_write(REFRESH_THRESHOLD, 32'(new_threshold));
++        end
++        begin
++          repeat (delay) @(posedge clk);
++          send_page(data);
++        end
++      join
++      wait_pclk(12);
++      written_before = apply_edge - 1 > threshold_edge;
++      if (written_before) begin
++        expected_threshold = new_threshold;
++      end
++      expect_page(data);
++      expected_threshold = new_threshold;
++      if (apply_edge - 1 == threshold_edge) begin
++        hits++;
++      end
++      apb_read(STATUS, value);
++      if (value[3] !== written_before) begin
++        fail($sformatf("REFRESH %b for a page with failed rows loaded on edge %0d, threshold 0 to %0d on edge %0d",
++          value[3], apply_edge - 1, new_threshold, threshold_edge));
++      end
++      check_all("REFRESH_THRESHOLD write from 0 and page result with failed rows");
++
++      // Judge the next page against the new threshold
++      apb_write(STATUS, 32'hF);
++      expected_status = '0;
++      page(result_with($urandom_range(new_threshold - 1), $urandom_range(1, 256)));
++      apb_read(STATUS, value);
++      if (value[3] !== 1'b1) begin
++        fail($sformatf("a page with failed rows did not ask for a refresh after the threshold went from 0 to %0d",
++          new_threshold));
++      end
++      check_all("page with failed rows after a REFRESH_THRESHOLD write from 0");
++    end
++    if (hits == 0) begin
++      fail("REFRESH_THRESHOLD write from 0 never met the load of a page with failed rows");
++    end
++    $display("apb_registers_tb: REFRESH_THRESHOLD write from 0 met the load of a page with failed rows %0d times",
++      hits);
++
      // A CTRL write of IRQ_REFRESH and a page that asks for a refresh on one edge
      apb_write(REFRESH_THRESHOLD, 32'd1);
      expected_threshold = 11'd1;
+@@ -1021,6 +1157,63 @@ module apb_registers_tb;
+     end
+     $display("apb_registers_tb: CTRL write of IRQ_REFRESH met REFRESH %0d times", hits);
+ 
++    // A STATUS write of 1 to REFRESH on the edge that sets it, from a page that asks on its failed rows alone,
++    // with IRQ_REFRESH set and then clear
++    apb_write(REFRESH_THRESHOLD, 32'd501);
++    expected_threshold = 11'd501;
++    for (int irq_refresh = 1; irq_refresh >= 0; irq_refresh--) begin
++      logic [4:0] ctrl_value;
++      ctrl_value = (irq_refresh == 1) ? 5'h11 : 5'h01;
++      hits = 0;
++      for (int delay = 0; delay < 24; delay++) begin
++        logic refresh_kept;
++        apb_write(CTRL, 32'(ctrl_value));
++        apb_write(STATUS, 32'hF);
++        expected_ctrl = ctrl_value;
++        expected_status = '0;
++        irq_rise_edge = 0;
++        data = result_with($urandom_range(500), $urandom_range(1, 256));
++        fork
++          begin
++            wait_pclk(4);
++            apb_write(STATUS, 32'h8);
++          end
++          begin
++            repeat (delay) @(posedge clk);
++            send_page(data);
++          end
++        join
++        wait_pclk(12);
++        expect_page(data);
++        refresh_kept = apply_edge >= status_write_edge;
++        expected_status[3] = refresh_kept;
++        apb_read(STATUS, value);
++        if (value[3] !== refresh_kept) begin
++          fail($sformatf("REFRESH %b after a page with failed rows set it on edge %0d, STATUS write of 1 on edge %0d",
++            value[3], apply_edge, status_write_edge));
++        end
++        if (irq !== (ctrl_value[4] && refresh_kept)) begin
++          fail($sformatf("irq %b with IRQ_REFRESH %b, REFRESH set on edge %0d, STATUS write of 1 on edge %0d",
++            irq, ctrl_value[4], apply_edge, status_write_edge));
++        end
++        if (apply_edge == status_write_edge) begin
++          hits++;
++          if (irq_refresh == 1 && irq_rise_edge != apply_edge + 1) begin
++            fail("irq did not follow REFRESH on the next edge when a STATUS write of 1 met it");
++          end
++        end
++        if (irq_refresh == 0 && irq_rise_edge != 0) begin
++          fail($sformatf("irq rose on edge %0d with IRQ_REFRESH clear", irq_rise_edge));
++        end
++        check_all($sformatf("STATUS write of 1 to REFRESH and a page with failed rows, IRQ_REFRESH %0d", irq_refresh));
++      end
++      if (hits == 0) begin
++        fail($sformatf("STATUS write of 1 to REFRESH never met a page with failed rows, IRQ_REFRESH %0d", irq_refresh));
++      end
++      $display("apb_registers_tb: STATUS write of 1 to REFRESH met a page with failed rows %0d times, IRQ_REFRESH %0d",
++        hits, irq_refresh);
++    end
++
+     // A page result and a framing error on one edge
+     hits = 0;
+     for (int delay = 0; delay < 16; delay++) begin

@@ -127,9 +127,7 @@ Known weaknesses, each written up where it is measured:
 - The 1.2 final database is read back from the spliced DEF, so it holds no
   global routing guides, and a later ECO on it must route globally first.
 - The reset runs of the top-level bench do not use a page whose only reason
-  to ask for a refresh is its failed rows, and a threshold write from 0 to a
-  non-zero value on the loading edge of such a page is no case of its own
-  (doc/design_review.rst, rows 36 and 37).
+  to ask for a refresh is its failed rows (doc/design_review.rst, row 36).
 - The netlist that sign-off's equiv check compares is release 1.1's
   synthesis (itself release 1.0's, patched) with the same gates as the
   layout. `make equivalence` proves the final netlist against a new
