@@ -40,9 +40,10 @@ clone with an empty build folder that rebuilt releases 1.0 and 1.1 inside
 it, both ended in SIGNOFF PASS with 32 checks, `[frozen]` with the held
 layers and the recorded figures among them, and with every own check and bad
 case passed ([runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
-No item is pending. The later commits change documents and the 1.1
-configuration's goals only. Release 1.1 stays declared on commit 04958cb, and
-release 1.0's sources are those of commit ed12461.
+No item is pending. The later commits change documents, the 1.1
+configuration's goals and the unit bench, which sign-off does not run.
+Release 1.1 stays declared on commit 04958cb, and release 1.0's sources are
+those of commit ed12461.
 
 ## Releases and ECOs
 
