@@ -46,7 +46,7 @@ check-topmetal2-case:
 	    $(TOPMETAL2_RUN) --def tests/cases/topmetal2_bad/layout.def)
 
 # Current density and drop: Python, on the sign-off run's current files and the DEF that it read, scaled to 1.25
-# times the peak that peak-power measured
+# times the run's own power. The run must cover the window that peak-power measured and reach its peak.
 EM_RUN_DIR ?= $(B)/signoff/thornbill_ecc
 EM_DEF ?= $(B)/final.def
 HANDOFF := $(B)/handoff
@@ -61,6 +61,7 @@ check-em-case:
 	@echo "== check-em-case"
 	@mkdir -p $(CHECKS)/cases
 	@$(EM_CHECK_RUN) --run tests/cases/em/good --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_good \
+	    --peak-figures tests/cases/em/good/peak_power.json \
 	    > $(CHECKS)/cases/em_good.log 2>&1 || { cat $(CHECKS)/cases/em_good.log; echo "check-em-case: FAIL, the good case fails"; exit 1; }
 	@echo "check-em-case: the good case passes"
 	@$(call expect_failure,check-em-case,1,over 70%: .* Metal5 wire,$(CHECKS)/cases/em_bad.log, \
@@ -72,9 +73,12 @@ check-em-case:
 	@$(call expect_failure,check-em-case,1,over 70%: .* TopVia1 via,$(CHECKS)/cases/em_via_bad.log, \
 	    python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECKS)/cases/em_via_tech.lef $(wordlist 2,9,$(CHECK_LEFS))) \
 	    --run tests/cases/em/via_bad --def tests/cases/em/via_bad/layout.def --handoff $(CHECKS)/cases/em_via_bad)
-	@$(call expect_failure,check-em-case,2,neither the window .* nor the whole run,$(CHECKS)/cases/em_stale.log, \
+	@$(call expect_failure,check-em-case,2,covers 82863.3 ns. not the window,$(CHECKS)/cases/em_stale.log, \
 	    $(EM_CHECK_RUN) --run tests/cases/em/stale --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_stale \
 	    --peak-figures tests/cases/em/stale/peak_power.json)
+	@$(call expect_failure,check-em-case,2,is below the measured peak,$(CHECKS)/cases/em_below_peak.log, \
+	    $(EM_CHECK_RUN) --run tests/cases/em/good --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_below_peak \
+	    --peak-figures tests/cases/em/below_peak/peak_power.json)
 
 # Scan shift: Verilator, with cell models that Yosys writes from the kit's Liberty and the clock gate's own model
 SCAN_NETLIST ?= $(B)/placed.v
@@ -100,7 +104,7 @@ $(SCAN)/good/scan_shift: $(SCAN_NETLIST) $(SCAN_SOURCES) tests/scan/scan_shift_t
 	@$(SCAN_BUILD) --Mdir $(SCAN)/good -o scan_shift $(SCAN_SOURCES) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 	    > $(SCAN)/good.build.log 2>&1 || { grep -E '%Error' $(SCAN)/good.build.log | head -20; exit 1; }
 
-check-scan: $(SCAN)/good/scan_shift $(B)/stitched.odb
+check-scan: $(SCAN)/good/scan_shift $(SCAN_CHAINS)
 	@echo "== check-scan"
 	@test $$(grep -c '^chain ' $(SCAN_CHAINS)) -eq 8 || { echo "check-scan: FAIL, $(SCAN_CHAINS) does not list 8 chains"; exit 1; }
 	@status=0; timeout $(CHECK_TIMEOUT) $(SCAN)/good/scan_shift $(SCAN_SIM_OPTIONS) > $(SCAN)/good.log 2>&1 || status=$$?; \
@@ -111,7 +115,7 @@ check-scan: $(SCAN)/good/scan_shift $(B)/stitched.odb
 	echo "check-scan: PASS, netlist $(SCAN_NETLIST)"
 
 # The bad case cuts the scan input of chain 3's last flop in a copy of the netlist
-$(SCAN)/cut/scan_shift: $(SCAN_NETLIST) $(B)/stitched.odb $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv tests/scan/cut_chain.py
+$(SCAN)/cut/scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv tests/scan/cut_chain.py
 	@echo "== check-scan-case: building the cut netlist model"
 	@rm -rf $(SCAN)/cut && mkdir -p $(SCAN)/cut
 	@python3 tests/scan/cut_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 3 --output $(SCAN)/cut.v
@@ -301,7 +305,7 @@ peak-power-case: $(POWER_NETLIST)
 	@echo "== peak-power-case"
 	@mkdir -p $(CHECKS)/cases
 	@$(call expect_failure,peak-power-case,2,is 1.5 page periods. not a whole number,$(CHECKS)/cases/peak_power.log, \
-	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.log \
+	    python3 -u scripts/peak_power.py window --log tests/cases/peak_power/uneven_window.txt \
 	    --output $(CHECKS)/cases/peak_window.json)
 	@$(call expect_failure,peak-power-case,2,holds no clock net,$(CHECKS)/cases/peak_edges.log, \
 	    python3 -u scripts/peak_power.py edges --netlist $(POWER_NETLIST) --vcd tests/cases/peak_power/no_sram_clock.vcd \

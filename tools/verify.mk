@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top latency-case check-tools equivalence equivalence-case equivalence-case-rtl \
+.PHONY: test test-model test-top latency-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
     equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
@@ -430,3 +430,32 @@ clean: clean-verify
 clean-verify:
 	@test -n "$(BUILD)" -a "$(B)" != "/"
 	rm -rf $(VERIFY) $(EQCHECK) $(B)/placed.v
+
+# The refresh threshold's bad cases: the top-level bench's registers run, with make test's command line, on
+# copies of the RTL that ask for a refresh only above the threshold, judge a page against a threshold written
+# on its own load edge, leave the failed rows out, or take them from the page before. Each passes only when the
+# bench fails the run with the refresh case's message.
+REFRESH_CASES := $(wildcard tests/cases/refresh_threshold/*.patch)
+REFRESH_CASE_DIR := $(VERIFY)/refresh_cases
+
+refresh-case:
+	@echo "== refresh-case"
+	@test -n "$(REFRESH_CASES)" || { echo "refresh-case: FAIL, no patch in tests/cases/refresh_threshold"; exit 1; }
+	@mkdir -p $(REFRESH_CASE_DIR)
+	@python3 -c '$(TOP_BENCH_QUERY)' $(SIM_MODELS) > $(VERIFY)/refresh_runs.txt || \
+	    { echo "refresh-case: FAIL, design.json's bench cannot be read"; exit 1; }
+	@plusargs=$$(awk -F '\t' '$$1 == "test=registers" { print $$2 }' $(VERIFY)/refresh_runs.txt); \
+	test -n "$$plusargs" || { echo "refresh-case: FAIL, design.json's bench has no registers run"; exit 1; }; \
+	for patch in $(REFRESH_CASES); do \
+	    case_dir=$(REFRESH_CASE_DIR)/$$(basename $$patch .patch); \
+	    rm -rf $$case_dir && mkdir -p $$case_dir && cp -r rtl $$case_dir/rtl; \
+	    patch -s -p1 -d $$case_dir < $$patch || { echo "refresh-case: FAIL, $$patch does not apply to rtl/"; exit 1; }; \
+	    arguments=$$(head -1 $(VERIFY)/refresh_runs.txt | sed -E "s#(^| )rtl/#\1$$case_dir/rtl/#g"); \
+	    status=0; eval $(SIM_RUN) $$arguments $$plusargs > $$case_dir/registers.log 2>&1 || status=$$?; \
+	    grep -E '^(ERROR|BENCH)' $$case_dir/registers.log | head -3 | sed 's/^/    /'; \
+	    if [ $$status -gt 1 ] || ! grep -q '^BENCH FAIL' $$case_dir/registers.log \
+	        || ! grep -qE 'refresh case [0-9]+: register 004 reads' $$case_dir/registers.log; then \
+	        echo "refresh-case: FAIL, the bench did not fail $$(basename $$patch) with a refresh case (exit $$status)"; exit 1; \
+	    fi; \
+	    echo "refresh-case: PASS, the bench fails $$(basename $$patch) (exit $$status)"; \
+	done
