@@ -168,6 +168,7 @@ ci-flow:
 
 include tools/verify.mk
 include tools/checks.mk
+include releases/releases.mk
 
 # Clock trees, with the SRAM clock pins ahead of the registers
 LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl $(LAYOUT_HOOKS)

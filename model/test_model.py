@@ -524,6 +524,257 @@ def test_uncorrectable_flagged():
     expect_caught(check, (model, "is_uncorrectable", outer_only))
 
 
+# APB registers
+
+def test_register_map():
+    source = (REPOSITORY / "rtl" / "apb_registers.sv").read_text()
+
+    def check():
+        offsets = dict(re.findall(r"localparam logic \[11:0\] (\w+)_ADDRESS = 12'h([0-9A-Fa-f]+);", source))
+        assert {name: int(value, 16) for name, value in offsets.items()} == {
+            name: getattr(model, name) for name in offsets}
+        bits = dict(re.findall(r"localparam int (\w+) = (\d+);", source))
+        assert {name: 1 << int(value) for name, value in bits.items()} == {name: getattr(model, name) for name in bits}
+        assert len(offsets) == 13 and len(bits) == 4
+
+    expect_caught(check, (model, "REFRESH_THRESHOLD", 0x034))
+
+
+def page_word(level1, level2, level3, flipped, uncorrectable=0, failed=0):
+    return level1 | (level2 << 6) | (level3 << 11) | (uncorrectable << 15) | (flipped << 16) | (failed << 27)
+
+
+def refresh_after_page(threshold, word):
+    """STATUS.REFRESH after one page result, with the threshold written before it."""
+    registers = model.ApbRegisters()
+    assert not registers.edge(write=(model.REFRESH_THRESHOLD, threshold))
+    registers.edge(result=word)
+    registers.edge()
+    return bool(registers.status & model.REFRESH)
+
+
+def correctable(word):
+    return not (word >> 15) & 1
+
+
+def greater_than(word, threshold):
+    return threshold != 0 and correctable(word) and (
+        model.page_corrections(word) > threshold or model.failed_rows(word) != 0)
+
+
+def uncorrectable_too(word, threshold):
+    return threshold != 0 and (model.page_corrections(word) >= threshold or model.failed_rows(word) != 0)
+
+
+def never_off(word, threshold):
+    return correctable(word) and (model.page_corrections(word) >= threshold or model.failed_rows(word) != 0)
+
+
+def corrections_only(word, threshold):
+    return threshold != 0 and correctable(word) and model.page_corrections(word) >= threshold
+
+
+def failed_rows_at_zero(word, threshold):
+    return correctable(word) and (
+        threshold != 0 and model.page_corrections(word) >= threshold or model.failed_rows(word) != 0)
+
+
+def failed_rows_uncorrectable(word, threshold):
+    return threshold != 0 and (
+        correctable(word) and model.page_corrections(word) >= threshold or model.failed_rows(word) != 0)
+
+
+def low_failed_rows(word, threshold):
+    return threshold != 0 and correctable(word) and (
+        model.page_corrections(word) >= threshold or model.failed_rows(word) & 0xFF != 0)
+
+
+class NewThresholdAtOnce(model.ApbRegisters):
+    """Takes a REFRESH_THRESHOLD write before it judges a result on the same edge."""
+
+    def edge(self, write=None, result=None, framing=False):
+        if write is not None and write[0] == model.REFRESH_THRESHOLD:
+            self.threshold = write[1] & model.THRESHOLD_MASK
+        return super().edge(write, result, framing)
+
+
+class PreviousFailedRows(model.ApbRegisters):
+    """Judges a result with the FAILED_ROWS value of the page before it."""
+
+    def edge(self, write=None, result=None, framing=False):
+        if result is None:
+            return super().edge(write, result, framing)
+        loaded = result >> 27
+        error = super().edge(write, (result & ((1 << 27) - 1)) | (self.failed_rows << 27), framing)
+        self.failed_rows = loaded
+        return error
+
+
+def test_refresh_threshold():
+    word = page_word(20, 10, 5, 200)
+    largest = page_word(32, 16, 8, 1024)
+
+    def check():
+        assert model.page_corrections(word) == 235 and model.page_corrections(largest) == 1080
+        assert refresh_after_page(234, word) and refresh_after_page(235, word)
+        assert not refresh_after_page(236, word) and not refresh_after_page(1024 + 235, word)
+        assert refresh_after_page(1080, largest) and not refresh_after_page(1081, largest)
+        assert not refresh_after_page(0, word) and not refresh_after_page(0, 0)
+        assert not refresh_after_page(1, word | 1 << 15)
+
+        # Eleven bits, written without error; the next word and misaligned writes fail
+        registers = model.ApbRegisters()
+        assert not registers.edge(write=(model.REFRESH_THRESHOLD, 0xFFFF_F955))
+        assert registers.read(model.REFRESH_THRESHOLD) == (0x155, False)
+        assert registers.edge(write=(model.REFRESH_THRESHOLD + 4, 1))
+        assert registers.edge(write=(model.REFRESH_THRESHOLD + 2, 1))
+        assert registers.read(model.REFRESH_THRESHOLD + 4) == (0, True)
+        assert registers.read(model.REFRESH_THRESHOLD) == (0x155, False)
+
+    check()
+    for variant in (greater_than, uncorrectable_too, never_off):
+        assert fails(check, (model, "asks_refresh", variant)), variant.__name__
+
+
+def test_refresh_failed_rows():
+    def check():
+        # Failed rows ask below the threshold, whatever the corrections
+        assert refresh_after_page(236, page_word(20, 10, 5, 200, failed=1))
+        assert refresh_after_page(2047, page_word(20, 10, 5, 200, failed=256))
+        assert refresh_after_page(1, page_word(0, 0, 0, 0, failed=3))
+        for bit in range(9):
+            assert refresh_after_page(1080, page_word(1, 0, 0, 2, failed=1 << bit)), bit
+
+        # No failed rows and corrections below the threshold do not
+        assert not refresh_after_page(236, page_word(20, 10, 5, 200))
+        assert not refresh_after_page(4, page_word(0, 0, 0, 3))
+
+        # A threshold of 0 and an uncorrectable page turn the failed rows off
+        assert not refresh_after_page(0, page_word(20, 10, 5, 200, failed=40))
+        assert not refresh_after_page(0, page_word(0, 0, 0, 0, failed=256))
+        assert not refresh_after_page(1, page_word(20, 10, 5, 200, uncorrectable=1, failed=40))
+        assert not refresh_after_page(2047, page_word(0, 0, 0, 0, uncorrectable=1, failed=1))
+
+    check()
+    for variant in (corrections_only, failed_rows_at_zero, failed_rows_uncorrectable, low_failed_rows):
+        assert fails(check, (model, "asks_refresh", variant)), variant.__name__
+
+
+def test_refresh_failed_rows_edges():
+    failed = page_word(1, 0, 0, 2, failed=1)
+    clean = page_word(0, 0, 0, 0)
+    few = page_word(0, 0, 0, 3)
+
+    def check():
+        # The page's own failed rows count, not the FAILED_ROWS of the page before
+        registers = model.ApbRegisters()
+        registers.edge(write=(model.REFRESH_THRESHOLD, 1080))
+        registers.edge(result=clean)
+        registers.edge()
+        assert registers.status == model.PAGE_DONE
+        registers.edge(result=failed)
+        assert registers.read(model.FAILED_ROWS) == (1, False)
+        registers.edge()
+        assert registers.status == model.PAGE_DONE | model.REFRESH
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=few)
+        registers.edge()
+        assert registers.status == model.PAGE_DONE and registers.read(model.FAILED_ROWS) == (0, False)
+
+        # A write of 0 on the load edge of a page with failed rows: the old threshold judges it, the next page
+        # is judged against 0
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(write=(model.REFRESH_THRESHOLD, 500))
+        registers.edge(result=failed, write=(model.REFRESH_THRESHOLD, 0))
+        assert registers.threshold == 0
+        registers.edge()
+        assert registers.status == model.PAGE_DONE | model.REFRESH
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=failed)
+        registers.edge()
+        assert registers.status == model.PAGE_DONE
+
+        # A non-zero write on the load edge over a threshold of 0 applies from the next page
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=failed, write=(model.REFRESH_THRESHOLD, 500))
+        registers.edge()
+        assert registers.status == model.PAGE_DONE
+        registers.edge(result=failed)
+        registers.edge()
+        assert registers.status == model.PAGE_DONE | model.REFRESH
+
+    check()
+    for variant in ((model, "ApbRegisters", NewThresholdAtOnce), (model, "ApbRegisters", PreviousFailedRows),
+                    (model, "asks_refresh", corrections_only)):
+        assert fails(check, variant), variant[2].__name__
+
+
+def test_refresh_edges():
+    word = page_word(20, 10, 5, 200)
+
+    def check():
+        # REFRESH sets with PAGE_DONE one edge after the load, and irq follows one edge later
+        registers = model.ApbRegisters()
+        registers.edge(write=(model.CTRL, model.ENABLE | model.IRQ_REFRESH))
+        registers.edge(write=(model.REFRESH_THRESHOLD, 235))
+        registers.edge(result=word)
+        assert registers.status == 0 and registers.page_status == word
+        registers.edge()
+        assert registers.status == model.PAGE_DONE | model.REFRESH and registers.irq == 0
+        registers.edge()
+        assert registers.irq == 1
+
+        # Writes of 1 to the other bits keep REFRESH, and a 1 to REFRESH clears it
+        registers.edge(write=(model.STATUS, 0x7))
+        assert registers.status == model.REFRESH
+        registers.edge(write=(model.STATUS, model.REFRESH))
+        assert registers.status == 0 and registers.irq == 1
+        registers.edge()
+        assert registers.irq == 0
+
+        # A threshold written on the load edge applies from the next page, in either direction
+        registers.edge(write=(model.REFRESH_THRESHOLD, 236))
+        registers.edge(result=word, write=(model.REFRESH_THRESHOLD, 235))
+        registers.edge()
+        assert not registers.status & model.REFRESH
+        registers.edge(result=word, write=(model.REFRESH_THRESHOLD, 236))
+        registers.edge()
+        assert registers.status & model.REFRESH
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=word)
+        registers.edge()
+        assert not registers.status & model.REFRESH
+
+        # One written on the edge before the load applies to that page
+        registers.edge(write=(model.REFRESH_THRESHOLD, 235))
+        registers.edge(result=word)
+        registers.edge()
+        assert registers.status & model.REFRESH
+
+        # A STATUS write of 1 to REFRESH on the edge that sets it leaves it set; one edge later it clears it
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=word)
+        registers.edge(write=(model.STATUS, model.REFRESH))
+        assert registers.status & model.REFRESH
+        registers.edge(result=word)
+        registers.edge()
+        registers.edge(write=(model.STATUS, model.REFRESH))
+        assert registers.status == model.PAGE_DONE
+
+        # IRQ_REFRESH written on the edge that sets REFRESH: both take effect, irq follows on the next edge
+        registers.edge(write=(model.CTRL, model.ENABLE))
+        registers.edge(write=(model.STATUS, 0xF))
+        registers.edge(result=word)
+        registers.edge(write=(model.CTRL, model.ENABLE | model.IRQ_REFRESH))
+        assert registers.ctrl == model.ENABLE | model.IRQ_REFRESH and registers.status & model.REFRESH
+        assert registers.irq == 0
+        registers.edge()
+        assert registers.irq == 1
+        assert registers.counts[model.PAGE_COUNT] == 8 and registers.counts[model.LEVEL4_COUNT] == 8 * 200
+
+    expect_caught(check, (model, "ApbRegisters", NewThresholdAtOnce))
+
+
 # Case files
 
 def test_case_file_round_trip():

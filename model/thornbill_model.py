@@ -416,6 +416,128 @@ def decode_page(received, stale_leaders=None):
     return PageResult(corrected, status, flipped, sum(failed_early), levels)
 
 
+# APB registers
+
+CTRL = 0x000
+STATUS = 0x004
+PAGE_STATUS = 0x008
+PAGE_COUNT = 0x00C
+UNCORR_COUNT = 0x010
+FRAMING_COUNT = 0x014
+LEVEL1_COUNT = 0x018
+LEVEL2_COUNT = 0x01C
+LEVEL3_COUNT = 0x020
+LEVEL4_COUNT = 0x024
+CLEAR = 0x028
+FAILED_ROWS = 0x02C
+REFRESH_THRESHOLD = 0x030
+COUNTERS = (PAGE_COUNT, UNCORR_COUNT, FRAMING_COUNT, LEVEL1_COUNT, LEVEL2_COUNT, LEVEL3_COUNT, LEVEL4_COUNT)
+WRITABLE = (CTRL, STATUS, CLEAR, REFRESH_THRESHOLD)
+
+# STATUS bits; CTRL bit k + 1 enables the interrupt of STATUS bit k
+PAGE_DONE = 1 << 0
+UNCORRECTABLE = 1 << 1
+FRAMING_ERROR = 1 << 2
+REFRESH = 1 << 3
+ENABLE = 1 << 0
+IRQ_PAGE = PAGE_DONE << 1
+IRQ_UNCORRECTABLE = UNCORRECTABLE << 1
+IRQ_FRAMING = FRAMING_ERROR << 1
+IRQ_REFRESH = REFRESH << 1
+CTRL_MASK = 0x1F
+STATUS_MASK = 0xF
+THRESHOLD_MASK = 0x7FF
+
+
+def page_corrections(word):
+    """Sum of the four figures of a PAGE_STATUS word or page result that the level counters add."""
+    return (word & 0x3F) + ((word >> 6) & 0x1F) + ((word >> 11) & 0xF) + ((word >> 16) & 0x7FF)
+
+
+def failed_rows(result):
+    return (result >> 27) & 0x1FF
+
+
+def asks_refresh(result, threshold):
+    """A correctable page result asks for a refresh when its corrections reach the threshold or any of its rows
+    failed row decoding at levels 1 to 3. A threshold of 0 turns both off."""
+    if threshold == 0 or (result >> 15) & 1:
+        return False
+    return page_corrections(result) >= threshold or failed_rows(result) != 0
+
+
+class ApbRegisters:
+    """The registers stepped one pclk edge at a time. A page result loads PAGE_STATUS and is judged against
+    REFRESH_THRESHOLD on one edge, and its counts and STATUS bits follow on the next."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.ctrl = 0
+        self.status = 0
+        self.page_status = 0
+        self.failed_rows = 0
+        self.threshold = 0
+        self.counts = dict.fromkeys(COUNTERS, 0)
+        self.loaded = None
+        self.irq = 0
+
+    def read(self, address):
+        """(data, pslverr) of a read."""
+        if address & 3 or address > REFRESH_THRESHOLD:
+            return 0, True
+        values = {CTRL: self.ctrl, STATUS: self.status, PAGE_STATUS: self.page_status, CLEAR: 0,
+                  FAILED_ROWS: self.failed_rows, REFRESH_THRESHOLD: self.threshold}
+        values.update(self.counts)
+        return values[address], False
+
+    def edge(self, write=None, result=None, framing=False):
+        """One edge, on which a write (address, data) may complete, a 36-bit page result
+        (FAILED_ROWS above PAGE_STATUS) may load and a framing error may set STATUS. Returns pslverr."""
+        irq = int(self.status & (self.ctrl >> 1) != 0)
+        addend = dict.fromkeys(COUNTERS, 0)
+        set_bits = 0
+        if framing:
+            set_bits |= FRAMING_ERROR
+            addend[FRAMING_COUNT] = 1
+        if self.loaded is not None:
+            word, refresh = self.loaded
+            uncorrectable = (word >> 15) & 1
+            set_bits |= PAGE_DONE | (UNCORRECTABLE if uncorrectable else 0) | (REFRESH if refresh else 0)
+            addend.update({PAGE_COUNT: 1, UNCORR_COUNT: uncorrectable, LEVEL1_COUNT: word & 0x3F,
+                           LEVEL2_COUNT: (word >> 6) & 0x1F, LEVEL3_COUNT: (word >> 11) & 0xF,
+                           LEVEL4_COUNT: (word >> 16) & 0x7FF})
+
+        # Judge the result against the threshold held before this edge
+        self.loaded = None
+        if result is not None:
+            self.page_status = result & ((1 << 27) - 1)
+            self.failed_rows = result >> 27
+            self.loaded = (self.page_status, asks_refresh(result, self.threshold))
+
+        # Take the write, where a setting event wins over a clearing write
+        clear_bits = 0
+        clear = False
+        error = False
+        if write is not None:
+            address, data = write
+            error = self.read(address)[1] or address not in WRITABLE
+            if not error and address == CTRL:
+                self.ctrl = data & CTRL_MASK
+            elif not error and address == STATUS:
+                clear_bits = data & STATUS_MASK
+            elif not error and address == CLEAR:
+                clear = bool(data & 1)
+            elif not error and address == REFRESH_THRESHOLD:
+                self.threshold = data & THRESHOLD_MASK
+        self.status = (self.status & ~clear_bits) | set_bits
+        for address in COUNTERS:
+            self.counts[address] = ((0 if clear else self.counts[address]) + addend[address]) & 0xFFFF_FFFF
+        self.irq = irq
+        return error
+
+
 # Memory words for unit comparisons
 
 def syndrome_word(syndromes, failed_early):

@@ -32,11 +32,13 @@ module apb_registers (
   localparam logic [11:0] LEVEL4_COUNT_ADDRESS = 12'h024;
   localparam logic [11:0] CLEAR_ADDRESS = 12'h028;
   localparam logic [11:0] FAILED_ROWS_ADDRESS = 12'h02C;
+  localparam logic [11:0] REFRESH_THRESHOLD_ADDRESS = 12'h030;
 
   // STATUS bits, also the order of the interrupt enables
   localparam int PAGE_DONE = 0;
   localparam int UNCORRECTABLE = 1;
   localparam int FRAMING_ERROR = 2;
+  localparam int REFRESH = 3;
 
   logic        apb_rst_n;
   logic        core_reset_sync;
@@ -55,15 +57,19 @@ module apb_registers (
   logic        ctrl_write;
   logic        status_write;
   logic        clear_write;
+  logic        threshold_write;
   logic        address_known;
   logic        address_writable;
   logic        access_error;
   logic [31:0] read_data;
 
-  logic [2:0]  irq_enables;
-  logic [2:0]  status;
-  logic [2:0]  status_set;
-  logic [2:0]  status_clear;
+  logic [3:0]  irq_enables;
+  logic [3:0]  status;
+  logic [3:0]  status_set;
+  logic [3:0]  status_clear;
+  logic [10:0] refresh_threshold;
+  logic [11:0] page_corrections;
+  logic        refresh_due;
   logic [26:0] page_status;
   logic [8:0]  failed_rows;
 
@@ -165,6 +171,20 @@ module apb_registers (
     end
   end
 
+  // Judge the refresh on the edge that loads PAGE_STATUS: a correctable page asks when its corrections reach
+  // the threshold or when any of its rows failed row decoding, while the threshold is not 0
+  assign page_corrections = 12'(result_data[5:0]) + 12'(result_data[10:6]) + 12'(result_data[14:11])
+                          + 12'(result_data[26:16]);
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      refresh_due <= 1'b0;
+    end else if (result_event) begin
+      refresh_due <= (refresh_threshold != '0) && !result_data[15]
+                   && ((page_corrections >= 12'(refresh_threshold)) || (result_data[35:27] != '0));
+    end
+  end
+
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       result_apply <= 1'b0;
@@ -180,8 +200,8 @@ module apb_registers (
     address_known = 1'b1;
     read_data = '0;
     case (paddr)
-      CTRL_ADDRESS: read_data = {28'd0, irq_enables, enable};
-      STATUS_ADDRESS: read_data = {29'd0, status};
+      CTRL_ADDRESS: read_data = {27'd0, irq_enables, enable};
+      STATUS_ADDRESS: read_data = {28'd0, status};
       PAGE_STATUS_ADDRESS: read_data = {5'd0, page_status};
       PAGE_COUNT_ADDRESS: read_data = page_count;
       UNCORR_COUNT_ADDRESS: read_data = uncorrectable_count;
@@ -192,11 +212,13 @@ module apb_registers (
       LEVEL4_COUNT_ADDRESS: read_data = level4_count;
       CLEAR_ADDRESS: read_data = '0;
       FAILED_ROWS_ADDRESS: read_data = {23'd0, failed_rows};
+      REFRESH_THRESHOLD_ADDRESS: read_data = {21'd0, refresh_threshold};
       default: address_known = 1'b0;
     endcase
   end
 
-  assign address_writable = (paddr == CTRL_ADDRESS) || (paddr == STATUS_ADDRESS) || (paddr == CLEAR_ADDRESS);
+  assign address_writable = (paddr == CTRL_ADDRESS) || (paddr == STATUS_ADDRESS) || (paddr == CLEAR_ADDRESS)
+                          || (paddr == REFRESH_THRESHOLD_ADDRESS);
   assign access_error = !address_known || (pwrite && !address_writable);
 
   // Answer in the second access cycle
@@ -219,10 +241,12 @@ module apb_registers (
       ctrl_write <= 1'b0;
       status_write <= 1'b0;
       clear_write <= 1'b0;
+      threshold_write <= 1'b0;
     end else begin
       ctrl_write <= access_start && pwrite && (paddr == CTRL_ADDRESS);
       status_write <= access_start && pwrite && (paddr == STATUS_ADDRESS);
       clear_write <= access_start && pwrite && (paddr == CLEAR_ADDRESS) && pwdata[0];
+      threshold_write <= access_start && pwrite && (paddr == REFRESH_THRESHOLD_ADDRESS);
     end
   end
 
@@ -233,7 +257,16 @@ module apb_registers (
       irq_enables <= '0;
     end else if (ctrl_write) begin
       enable <= pwdata[0];
-      irq_enables <= pwdata[3:1];
+      irq_enables <= pwdata[4:1];
+    end
+  end
+
+  // REFRESH_THRESHOLD
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      refresh_threshold <= '0;
+    end else if (threshold_write) begin
+      refresh_threshold <= pwdata[10:0];
     end
   end
 
@@ -241,7 +274,8 @@ module apb_registers (
   assign status_set[PAGE_DONE] = result_apply;
   assign status_set[UNCORRECTABLE] = result_apply && page_status[15];
   assign status_set[FRAMING_ERROR] = framing_event;
-  assign status_clear = status_write ? pwdata[2:0] : 3'b000;
+  assign status_set[REFRESH] = result_apply && refresh_due;
+  assign status_clear = status_write ? pwdata[3:0] : 4'b0000;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin

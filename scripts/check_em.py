@@ -57,6 +57,10 @@ class InputError(Exception):
     """An input that is missing or cannot be read."""
 
 
+class PeakError(InputError):
+    """A sign-off run that does not give the steady-state peak."""
+
+
 def log(text):
     print(f"check_em: {text}", flush=True)
 
@@ -321,41 +325,30 @@ def derating_estimate():
 
 
 def read_peak(path, run_mw, run_ns):
-    """The peak power that the run's currents are scaled to, from the peak-power figures. Where the sign-off run
-    covers the same window, its own power counts as a peak too; where it covers the whole run that the peak was
-    measured against, its power times the measured window-to-run ratio does. Either way the SRAM power that
-    weighing each clock edge by its own control states adds is added to it. The larger is taken, so that two
-    power engines that differ never scale the run's currents down."""
+    """The peak power that the run's currents are scaled to: the sign-off run's own power, once it is seen to cover
+    the peak-power window and to reach the peak measured there. Its macro figures carry the SRAM clock edges that
+    its power engine weighs by time, so a run below the measured peak lacks them and is refused."""
     try:
         with open(path) as handle:
             peak = json.load(handle)
         measured_mw = float(peak["peak_mw"])
-        ratio = float(peak["ratio_to_run"])
         window_ns = float(peak["window_ns"])
-        whole_ns = float(peak["run_ns"])
         window = peak["window"]
         corner = peak["corner"]
-        sram_edge_mw = float(peak["sram_edge_mw"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise InputError(f"cannot read the peak figures {path}: {error}")
     if run_ns is None:
         raise InputError("the sign-off run gives no workload_ns, so its span cannot be matched to the peak's")
-    if abs(run_ns - window_ns) <= SAME_SPAN_NS:
-        from_run = run_mw
-        how = f"the sign-off run covers the window itself ({run_ns:g} ns)"
-    elif abs(run_ns - whole_ns) <= SAME_SPAN_NS:
-        from_run = run_mw * ratio
-        how = (f"the sign-off run covers the whole workload run ({run_ns:g} ns), and the window draws {ratio:.4f} "
-               "times its power")
-    else:
-        raise InputError(f"the sign-off run covers {run_ns:g} ns, neither the window ({window_ns:g} ns) nor the whole "
-                         f"run ({whole_ns:g} ns) of the peak figures; run sign-off's power and ir checks on this bench")
-    from_run += sram_edge_mw
-    chosen = max(measured_mw, from_run)
-    text = (f"window {window}; measured peak {measured_mw:.4g} mW at {corner}; {how}, which with "
-            f"{sram_edge_mw:.4g} mW for the SRAM clock edges gives {from_run:.4g} mW; the larger, {chosen:.4g} mW, "
-            f"is used")
-    return chosen, text
+    if abs(run_ns - window_ns) > SAME_SPAN_NS:
+        raise PeakError(f"the sign-off run covers {run_ns:g} ns, not the window ({window_ns:g} ns) of the peak "
+                        "figures; run sign-off's power and ir checks over the window")
+    if run_mw < measured_mw:
+        raise PeakError(f"the sign-off run's power, {run_mw:.4g} mW, is below the measured peak of "
+                        f"{measured_mw:.4g} mW at {corner}, so its macro power lacks the SRAM clock edges; set "
+                        "macro_mw for each SRAM master under [power]")
+    text = (f"the sign-off run's own power over the window {window}, at or above the measured peak of "
+            f"{measured_mw:.4g} mW at {corner}")
+    return run_mw, text
 
 
 def main():
@@ -387,6 +380,10 @@ def main():
         log(f"reading {args.def_file}")
         design = read_def(args.def_file, technology, net_filter=set(files))
         units = design.units
+    except PeakError as error:
+        log(f"error: {error}")
+        log("FAIL (not the peak run)")
+        return 2
     except (InputError, LayoutError) as error:
         log(f"error: {error}")
         log("FAIL (input not readable)")

@@ -233,12 +233,30 @@ foreach report_mode $report_modes {
 }
 set_mode $mode
 
-# Every register and macro clock pin must see a clock
+# Every register and macro clock pin must see a clock, but a spare flop's, which its group's tie cell holds low
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {![dict exists $clocked [get_full_name $pin]]} {
-        lappend faults "no clock reaches [get_full_name $pin]"
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} {
+        continue
+    }
+    set tied 0
+    if {[regexp {^(spare_[^/]+)/CLK$} $name -> spare]} {
+        set net [[[$block findInst $spare] findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        incr spares
+    } else {
+        lappend faults "no clock reaches $name"
     }
 }
+puts $report ""
+puts $report "spare flops with their clock pin tied low: $spares"
 
 # Hold every net of the clock network to the fanout limit, clock pins included
 set wide_nets {}

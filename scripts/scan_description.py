@@ -2,6 +2,7 @@
 """Scan chain listing for the tester."""
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
@@ -600,6 +601,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="cell and macro Liberty files")
     parser.add_argument("--chains", help="the stitch stage's chain report, compared with the netlist")
     parser.add_argument("--output", help="the listing; written only when every check passes")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of spare flops, which stand on no chain and must drive nothing")
     args = parser.parse_args()
 
     if args.output and os.path.exists(args.output):
@@ -627,7 +630,16 @@ def main():
         kinds = defaultdict(list)
         for name, (cell_name, _) in netlist.instances.items():
             kinds[cells[cell_name].kind].append(name)
-        plain = sorted(set(kinds["flop"]) - scan_flops)
+        spares = sorted(name for name in kinds["flop"]
+                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare))
+        for name in spares:
+            if name in scan_flops:
+                failures.append(f"spare flop {name} stands on a chain")
+            for pin, nets in netlist.instances[name][1].items():
+                if cells[netlist.instances[name][0]].directions.get(pin) == "output" and \
+                        any(design.loads.get(net) for net in nets):
+                    failures.append(f"spare flop {name} drives {', '.join(nets)}")
+        plain = sorted(set(kinds["flop"]) - scan_flops - set(spares))
         for name in plain[:20]:
             failures.append(f"flop {name} ({netlist.instances[name][0]}) is no scan flop, so no chain holds it")
         for name in sorted(kinds["latch"])[:20]:
@@ -651,7 +663,8 @@ def main():
     counts = [
         ("flops in the netlist", len(kinds["flop"])),
         ("scan flops on a chain", sum(len(chain["flops"]) for chain in chains)),
-        ("flops on no chain", len(kinds["flop"]) - sum(len(chain["flops"]) for chain in chains)),
+        ("spare flops, on no chain", len(spares)),
+        ("other flops on no chain", len(kinds["flop"]) - len(spares) - sum(len(chain["flops"]) for chain in chains)),
         ("latches", len(kinds["latch"])),
         ("logic cells and clock gates", sum(len(kinds[kind]) for kind in ("logic", "buffer", "inverter", "clock gate"))),
     ]

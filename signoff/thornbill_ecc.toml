@@ -1,11 +1,11 @@
 include = "signoff/thornbill_ecc.limits.toml"
+name = "thornbill_ecc"
 design = "design.json"
 
 # The build folder, which a run on another build can name with -D build=FOLDER
 [vars]
 build = "build"
 
-[files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
@@ -22,6 +22,18 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
+# Release 2.0 is a new layout that the chip top takes as a drop-in for release 1.2: its ports, pin shapes, pin
+# order and outline are those of release 1.2's final layout, as the committed DEF of its pins holds them
+[frozen]
+start = "signoff/release_1_2_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.2 in the chip top without a change to its abstract pins or outline"
+
+# Power of the sign-off workload, at most 85% of release 1.2's 54.83 mW
+[[goal]]
+figure = "power_mw"
+max = 46.6
+
 # The kit's own technology LEF, which has the TopMetal via arrays and the TopMetal2 spacing table of the grid
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
@@ -33,6 +45,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# The SRAM port clocks run only while their port is enabled, but the power check weighs each clock edge by the
+# time that the enable is high. Each master's figure is its largest instance's edge energy left out over the
+# window, rounded up to 0.05 mW; the derivation is in the run record of the SRAM clock power.
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.85
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.75
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -49,11 +67,10 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 # APB write data bits that no register implements
 [[allow]]
 what = "unread_input"
-names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]",
-         "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
-         "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
-         "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "the register map uses pwdata[3:0] only; writes ignore the other bits"
+names = ["pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
+         "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+         "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the register map uses pwdata[10:0] only; writes ignore the other bits"
 
 # Resets in scan capture, ahead of the functional entries
 [[crossing]]
@@ -87,8 +104,8 @@ reason = "CTRL.ENABLE is a level taken into clk by two flops; the framing and re
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.result_data"]
-to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows"]
-reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge"
+to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows", "u_apb_registers.refresh_due"]
+reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge, into PAGE_STATUS and FAILED_ROWS and, through the sum of its correction figures and its failed rows, into the refresh judgement"
 
 # A scan chain that ends on an APB register
 [[crossing]]
@@ -110,3 +127,7 @@ built = "$build/handoff/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_spares.txt"
+built = "$build/handoff/*_spares.txt"

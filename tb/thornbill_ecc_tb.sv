@@ -30,14 +30,17 @@ module thornbill_ecc_tb;
   localparam logic [11:0] LEVEL4_COUNT = 12'h024;
   localparam logic [11:0] CLEAR = 12'h028;
   localparam logic [11:0] FAILED_ROWS = 12'h02C;
+  localparam logic [11:0] REFRESH_THRESHOLD = 12'h030;
 
-  localparam logic [3:0] ENABLE = 4'b0001;
-  localparam logic [3:0] IRQ_PAGE = 4'b0010;
-  localparam logic [3:0] IRQ_UNCORRECTABLE = 4'b0100;
-  localparam logic [3:0] IRQ_FRAMING = 4'b1000;
-  localparam logic [2:0] PAGE_DONE = 3'b001;
-  localparam logic [2:0] UNCORRECTABLE = 3'b010;
-  localparam logic [2:0] FRAMING_ERROR = 3'b100;
+  localparam logic [4:0] ENABLE = 5'b00001;
+  localparam logic [4:0] IRQ_PAGE = 5'b00010;
+  localparam logic [4:0] IRQ_UNCORRECTABLE = 5'b00100;
+  localparam logic [4:0] IRQ_FRAMING = 5'b01000;
+  localparam logic [4:0] IRQ_REFRESH = 5'b10000;
+  localparam logic [3:0] PAGE_DONE = 4'b0001;
+  localparam logic [3:0] UNCORRECTABLE = 4'b0010;
+  localparam logic [3:0] FRAMING_ERROR = 4'b0100;
+  localparam logic [3:0] REFRESH = 4'b1000;
 
   // Counter slots in the register model
   localparam int PAGES = 0;
@@ -145,12 +148,18 @@ module thornbill_ecc_tb;
   int page_starts [$];
 
   // Register model
-  logic [3:0]  model_ctrl = '0;
-  logic [2:0]  model_status = '0;
+  logic [4:0]  model_ctrl = '0;
+  logic [3:0]  model_status = '0;
   logic [31:0] model_count [7];
   logic [31:0] model_page_status = '0;
   logic [31:0] model_failed_rows = '0;
-  logic [2:0]  clear_after_result = '0;
+  logic [10:0] model_threshold = '0;
+  logic [3:0]  clear_after_result = '0;
+  real         threshold_times [$];
+  logic [10:0] threshold_values [$];
+  int          refresh_asked = 0;
+  int          refresh_on_failed_rows = 0;
+  int          refresh_declined = 0;
   page_item result_queue [$];
   page_item ambiguous_queue [$];
   int framing_queue [$];
@@ -160,8 +169,9 @@ module thornbill_ecc_tb;
   real irq_rise_time = 0.0;
   int irq_rises = 0;
   logic irq_seen = 1'b0;
-  logic [2:0] snapshot_status = '0;
-  logic [3:0] snapshot_ctrl = '0;
+  logic irq_wrong = 1'b0;
+  logic [3:0] snapshot_status = '0;
+  logic [4:0] snapshot_ctrl = '0;
   logic snapshot_known = 1'b0;
   logic presetn_before = 1'b0;
 
@@ -234,7 +244,74 @@ module thornbill_ecc_tb;
     return now >= page.t0 + LATENCY + SETTLE_CYCLES;
   endfunction
 
+  // Keep each REFRESH_THRESHOLD value with the time of the edge that wrote it
+  function automatic void log_threshold(real edge_ns, logic [10:0] value);
+    model_threshold = value;
+    threshold_times.push_back(edge_ns);
+    threshold_values.push_back(value);
+  endfunction
+
+  function automatic logic [10:0] threshold_before(real edge_ns);
+    logic [10:0] value;
+    value = '0;
+    foreach (threshold_times[k]) begin
+      if (threshold_times[k] < edge_ns - 0.1) begin
+        value = threshold_values[k];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int page_corrections(page_item page);
+    return int'(page.figures.status[5:0]) + int'(page.figures.status[10:6]) + int'(page.figures.status[14:11])
+      + int'(page.figures.flipped);
+  endfunction
+
+  // The threshold held before the edge that loads the page's result. Where the test has not timed that edge,
+  // the threshold must not change while the result may load.
+  function automatic logic [10:0] judged_threshold(page_item page);
+    real first;
+    real last;
+    if (page.load_time >= 0.0) begin
+      return threshold_before(page.load_time);
+    end
+    first = edge_time(page.t0 + RESULT_EARLIEST);
+    last = edge_time(page.t0 + LATENCY + SETTLE_CYCLES);
+    foreach (threshold_times[k]) begin
+      if (threshold_times[k] > first - 0.1 && threshold_times[k] < last + 0.1) begin
+        fail($sformatf("bench: REFRESH_THRESHOLD written at %0.2f ns, while the result of %s may load",
+          threshold_times[k], page_label(page)));
+      end
+    end
+    return threshold_before(first);
+  endfunction
+
   function automatic void apply_result(page_item page);
+    logic [10:0] threshold;
+    logic reached;
+    logic failed;
+    logic asked;
+    string verdict;
+    threshold = judged_threshold(page);
+    reached = page_corrections(page) >= int'(threshold);
+    failed = page.figures.failed_rows != '0;
+    asked = threshold != '0 && !page.figures.status[15] && (reached || failed);
+    if (asked) begin
+      model_status = model_status | REFRESH;
+    end
+    if (threshold != '0) begin
+      refresh_asked += int'(asked);
+      refresh_on_failed_rows += int'(asked && !reached);
+      refresh_declined += int'(!asked);
+    end
+    if (threshold != '0 || page.load_time >= 0.0) begin
+      verdict = !asked ? "no refresh" : reached ? "asks for a refresh" : "asks for a refresh on its failed rows";
+      if (page.figures.status[15]) begin
+        verdict = "uncorrectable, no refresh";
+      end
+      $display("cycle %0d: %s, %0d corrections, %0d failed rows, threshold %0d: %s", cycle, page_label(page),
+        page_corrections(page), page.figures.failed_rows, threshold, verdict);
+    end
     model_count[PAGES] += 1;
     model_count[UNCORRECTABLE_PAGES] += 32'(page.figures.status[15]);
     model_count[LEVEL1] += 32'(page.figures.status[5:0]);
@@ -474,19 +551,20 @@ module thornbill_ecc_tb;
   // APB and interrupt monitors
 
   function automatic logic address_error(logic write, logic [11:0] address);
-    if (address[1:0] != 2'b00 || address > FAILED_ROWS) begin
+    if (address[1:0] != 2'b00 || address > REFRESH_THRESHOLD) begin
       return 1'b1;
     end
     if (write) begin
-      return !(address == CTRL || address == STATUS || address == CLEAR);
+      return !(address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD);
     end
     return 1'b0;
   endfunction
 
   function automatic logic [31:0] unused_bits(logic [11:0] address);
     case (address)
-      CTRL: return 32'hFFFF_FFF0;
-      STATUS: return 32'hFFFF_FFF8;
+      CTRL: return 32'hFFFF_FFE0;
+      STATUS: return 32'hFFFF_FFF0;
+      REFRESH_THRESHOLD: return 32'hFFFF_F800;
       PAGE_STATUS: return 32'hF800_0000;
       FAILED_ROWS: return 32'hFFFF_FE00;
       CLEAR: return 32'hFFFF_FFFF;
@@ -551,12 +629,14 @@ module thornbill_ecc_tb;
           fail("irq is not 0 while presetn is asserted");
         end
       end else if (released > 1) begin
-        expected = |(snapshot_status & snapshot_ctrl[3:1]);
-        if (snapshot_known && irq !== expected) begin
-          fail($sformatf("irq %b, expected %b from STATUS %03b and CTRL %04b", irq, expected, snapshot_status,
+        expected = |(snapshot_status & snapshot_ctrl[4:1]);
+        // Report a wrong irq once until it is right again, so that the register checks still report
+        if (snapshot_known && irq !== expected && !irq_wrong) begin
+          fail($sformatf("irq %b, expected %b from STATUS %04b and CTRL %05b", irq, expected, snapshot_status,
             snapshot_ctrl));
         end
-        if (snapshot_ctrl[3:1] == 3'b000 && irq !== 1'b0) begin
+        irq_wrong = snapshot_known && irq !== expected;
+        if (snapshot_ctrl[4:1] == 4'b0000 && irq !== 1'b0) begin
           fail("irq is 1 with every interrupt enable clear");
         end
       end
@@ -664,10 +744,11 @@ module thornbill_ecc_tb;
             if (!apb_request_data[0] && model_ctrl[0]) begin
               enable_fall_cycle = cycle;
             end
-            model_ctrl = apb_request_data[3:0];
+            model_ctrl = apb_request_data[4:0];
             enable_now = apb_request_data[0];
           end
-          STATUS: model_status = model_status & ~apb_request_data[2:0];
+          STATUS: model_status = model_status & ~apb_request_data[3:0];
+          REFRESH_THRESHOLD: log_threshold(last_completion_time, apb_request_data[10:0]);
           CLEAR: begin
             if (apb_request_data[0]) begin
               model_clear_counters();
@@ -790,8 +871,9 @@ module thornbill_ecc_tb;
         expect_register(LEVEL4_COUNT, model_count[LEVEL4], check_where);
         expect_register(PAGE_STATUS, model_page_status, check_where);
         expect_register(FAILED_ROWS, model_failed_rows, check_where);
-        expect_register(STATUS, {29'd0, model_status}, check_where);
-        expect_register(CTRL, {28'd0, model_ctrl}, check_where);
+        expect_register(REFRESH_THRESHOLD, {21'd0, model_threshold}, check_where);
+        expect_register(STATUS, {28'd0, model_status}, check_where);
+        expect_register(CTRL, {27'd0, model_ctrl}, check_where);
         $display("cycle %0d: registers match after %s (pages %0d, framing errors %0d)", cycle, check_where,
           model_count[PAGES], model_count[FRAMING_ERRORS]);
       end
@@ -848,6 +930,7 @@ module thornbill_ecc_tb;
     model_clear_counters();
     model_page_status = '0;
     model_failed_rows = '0;
+    log_threshold($realtime, '0);
     if (enable_now) begin
       enable_fall_cycle = cycle;
     end
@@ -989,6 +1072,43 @@ module thornbill_ecc_tb;
     return page;
   endfunction
 
+  // Single errors only, so that no row fails row decoding before level 4
+  function automatic page_item single_error_page();
+    page_item page;
+    page = new_page("single-error page");
+    source.code_page(page);
+    for (int frame = 0; frame < 4; frame++) begin
+      source.weighted_frame(page, frame, 0, 0, 0, 16 + source.below(33));
+    end
+    page.within_capacity = 1'b1;
+    return page;
+  endfunction
+
+  // One row with two errors, which fails row decoding at level 1 and costs three corrections
+  function automatic page_item two_error_page();
+    page_item page;
+    page = new_page("page with one two-error row");
+    source.code_page(page);
+    source.random_errors(page, source.below(PAGE_ROWS), 2);
+    page.within_capacity = 1'b1;
+    return page;
+  endfunction
+
+  // Two errors 21 bits apart in every row. The pair adds nothing to S_3, so each row fails row decoding at
+  // level 1 with its level-1 symbol still right, and the page is corrected with all 256 rows failed.
+  function automatic page_item paired_error_page();
+    page_item page;
+    int position;
+    page = new_page("page of error pairs 21 bits apart");
+    source.code_page(page);
+    for (int row = 0; row < PAGE_ROWS; row++) begin
+      position = source.below(42);
+      page.flip(row, position);
+      page.flip(row, position + 21);
+    end
+    return page;
+  endfunction
+
   function automatic page_item random_page();
     page_item page;
     page = new_page("random correctable page");
@@ -1060,7 +1180,7 @@ module thornbill_ecc_tb;
       wait (pages_out > done);
       check_registers($sformatf("page %0d left", pages_out));
       if (clear_status) begin
-        apb_write(STATUS, 32'h7);
+        apb_write(STATUS, 32'hF);
       end
     end
     plan.delete();
@@ -1083,7 +1203,7 @@ module thornbill_ecc_tb;
     int from_ns;
     int span_ns;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
     take_cases("tests/cases/peak.hex", 0, 8);
     while (plan.size() < WORKLOAD_PAGES) begin
       plan.push_back(peak_page());
@@ -1120,16 +1240,34 @@ module thornbill_ecc_tb;
     end
   endtask
 
-  // Random correctable patterns with idle time between pages
+  // Check that a run's threshold split its pages, and that failed rows alone asked where the run needs it
+  task automatic expect_both_verdicts(input logic on_failed_rows = 1'b0);
+    $display("%s: %0d pages asked for a refresh, %0d of them on their failed rows alone, %0d did not", test_name,
+      refresh_asked, refresh_on_failed_rows, refresh_declined);
+    if (refresh_asked == 0 || refresh_declined == 0) begin
+      fail("bench: the refresh threshold did not split the pages of the run");
+    end
+    if (on_failed_rows && refresh_on_failed_rows == 0) begin
+      fail("bench: no page of the run asked for a refresh on its failed rows alone");
+    end
+  endtask
+
+  // Random correctable patterns with idle time between pages, judged against a threshold that the case pages of
+  // either seed reach and miss (176 to 278 corrections). Every case page has failed rows, so those below the
+  // threshold ask too, and only the clean page and random pages without failed rows decline.
+  localparam logic [31:0] RANDOM_THRESHOLD = 32'd220;
+
   task automatic test_random();
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_UNCORRECTABLE | IRQ_REFRESH});
+    apb_write(REFRESH_THRESHOLD, RANDOM_THRESHOLD);
     take_cases("tests/cases/random.hex", (seed % 2 == 1) ? 0 : 4, 4);
     for (int k = 0; k < 3; k++) begin
       plan.push_back(random_page());
     end
     plan.push_back(clean_page());
     run_plan(400, seed % 2 == 0);
+    expect_both_verdicts(1'b1);
   endtask
 
   // Five errors at bits 0, 23, 29, 42 and 53 of one row
@@ -1151,7 +1289,10 @@ module thornbill_ecc_tb;
   task automatic test_uncorrectable();
     page_item page;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_UNCORRECTABLE | IRQ_REFRESH});
+
+    // Any correction asks for a refresh, unless the page is uncorrectable
+    apb_write(REFRESH_THRESHOLD, 32'd1);
     plan.push_back(five_error_page(77));
     plan.push_back(clean_page());
     take_cases("tests/cases/five_error_row.hex", 2, 2);
@@ -1168,13 +1309,14 @@ module thornbill_ecc_tb;
     plan.push_back(page);
     plan.push_back(random_page());
     run_plan(0, 1'b1);
+    expect_both_verdicts();
   endtask
 
   // Bit 0, bit 63 and row 63 cases on top of the model's named cases
   task automatic test_special();
     page_item page;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     take_cases("tests/cases/special.hex", 0, 8);
 
     // All-ones rows: bit 0 in every row of frame 0, bit 63 in frame 1, both in eight rows of frame 2
@@ -1215,7 +1357,7 @@ module thornbill_ecc_tb;
     page_item page;
     page_item next;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_FRAMING});
 
     // Stray rows outside a page are taken and dropped
     page = clean_page();
@@ -1313,7 +1455,7 @@ module thornbill_ecc_tb;
     page_item page;
     int accepted;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
 
     // Clear in mid-page: the page completes, the next one waits
     first = random_page();
@@ -1327,7 +1469,7 @@ module thornbill_ecc_tb;
     while (!(page_open && page_rows >= 128)) begin
       @(negedge clk);
     end
-    apb_write(CTRL, {28'd0, IRQ_PAGE});
+    apb_write(CTRL, {27'd0, IRQ_PAGE});
     $display("cycle %0d: ENABLE cleared at row %0d", cycle, page_rows);
     while (!(first.t0 != 0 && cycle >= first.t0 + PAGE_PERIOD + 300)) begin
       @(negedge clk);
@@ -1335,14 +1477,14 @@ module thornbill_ecc_tb;
     if (pages_accepted != 1) begin
       fail("a page was accepted with ENABLE clear");
     end
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
 
     // Clear and set again in mid-page
     while (!(page_open && page_rows >= 40)) begin
       @(negedge clk);
     end
-    apb_write(CTRL, {28'd0, IRQ_PAGE});
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     wait_pages_out();
     check_registers("ENABLE cleared in mid-page");
 
@@ -1356,7 +1498,7 @@ module thornbill_ecc_tb;
     in_data <= page.received[80];
     fork
       core_reset(16, 1'b1);
-      apb_write(CTRL, {28'd0, IRQ_PAGE});
+      apb_write(CTRL, {27'd0, IRQ_PAGE});
     join
     fork
       begin
@@ -1369,7 +1511,7 @@ module thornbill_ecc_tb;
     if (transferred || in_ready) begin
       fail("rows are taken with ENABLE clear");
     end
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     accepted = pages_accepted;
     while (!(in_valid == 1'b0)) begin
       @(negedge clk);
@@ -1393,7 +1535,7 @@ module thornbill_ecc_tb;
     int window_first;
     int window_last;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
 
     // Measure when a page result raises irq
     page = peak_page();
@@ -1409,7 +1551,7 @@ module thornbill_ecc_tb;
     wait_pages_out();
     plan.delete();
     check_registers("first page");
-    apb_write(STATUS, 32'h7);
+    apb_write(STATUS, 32'hF);
 
     // Reset while one page drains and the next one decodes
     page = random_page();
@@ -1451,7 +1593,7 @@ module thornbill_ecc_tb;
       end
       last_outcome = counted;
       if (model_status[0]) begin
-        apb_write(STATUS, 32'h7);
+        apb_write(STATUS, 32'hF);
       end
       page = next;
       while (!(page.t0 != 0)) begin
@@ -1499,10 +1641,11 @@ module thornbill_ecc_tb;
     page_item second;
     page_item third;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     first = random_page();
     second = peak_page();
     third = random_page();
+    apb_write(REFRESH_THRESHOLD, 32'd1);
     fork
       begin
         send_page(first);
@@ -1527,7 +1670,7 @@ module thornbill_ecc_tb;
     check_registers("page after the APB reset");
 
     // Two pages done since the core reset
-    apb_reset_with_access(CTRL, 1'b1, {28'd0, ENABLE | IRQ_PAGE});
+    apb_reset_with_access(CTRL, 1'b1, {27'd0, ENABLE | IRQ_PAGE});
     check_registers("APB reset with two pages done");
     wait_pages_out();
     while (!(in_valid == 1'b0)) begin
@@ -1565,7 +1708,7 @@ module thornbill_ecc_tb;
     page_item first;
     page_item second;
     start_up();
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
     first = random_page();
     second = random_page();
     fork
@@ -1583,7 +1726,7 @@ module thornbill_ecc_tb;
     if (pages_accepted != 2) begin
       fail("a page was accepted before ENABLE was set again");
     end
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     plan.push_back(random_page());
     plan.push_back(random_page());
     fork
@@ -1593,7 +1736,7 @@ module thornbill_ecc_tb;
       @(negedge clk);
     end
     both_resets(1'b0);
-    apb_write(CTRL, {28'd0, ENABLE});
+    apb_write(CTRL, {27'd0, ENABLE});
     while (!(in_valid == 1'b0)) begin
       @(negedge clk);
     end
@@ -1666,6 +1809,117 @@ module thornbill_ecc_tb;
     return earliest;
   endfunction
 
+  // Pages judged against REFRESH_THRESHOLD, all at the phase of pclk of the result calibration, so that the
+  // edge that loads each result is known. Each threshold follows from the page's own corrections. Pages 0 to 3
+  // and 6 to 9 have no failed rows, so that their corrections alone decide: above, at, below and 1,024 above,
+  // then writes on the load edges of two pages, which must apply from the next page, and a write one edge before
+  // the load edge of a third, which applies to it. Pages 4 and 5 have failed rows at a threshold of 0 and on an
+  // uncorrectable page. Page 10 has failed rows and few corrections after a page without, and page 11 none after
+  // it. Page 12 has failed rows over the largest threshold, which is written to 0 on its load edge, and page 13
+  // is judged against that 0. Page 14 has 256 failed rows, FAILED_ROWS bit 8 alone, just under its threshold.
+  localparam int REFRESH_PAGES = 15;
+  localparam logic [REFRESH_PAGES - 1:0] REFRESH_ASKED = 15'b101_0110_1000_0110;
+  localparam logic [REFRESH_PAGES - 1:0] REFRESH_FAILED_ROWS = 15'b111_0100_0011_0000;
+
+  task automatic refresh_cases(input int origin);
+    page_item pages [$];
+    page_item page;
+    int total [REFRESH_PAGES];
+    real load_edge;
+    logic asked;
+
+    // Pages, their corrections and failed rows
+    take_cases("tests/cases/uncorrectable.hex", 0, 1);
+    for (int k = 0; k < REFRESH_PAGES; k++) begin
+      case (k)
+        4, 13: page = random_page();
+        5: page = plan.pop_front();
+        10: page = two_error_page();
+        12: page = peak_page();
+        14: page = paired_error_page();
+        default: page = single_error_page();
+      endcase
+      page.predict();
+      page.load_time = edge_time(origin + k * PAGE_PERIOD) + result_delay_time - PCLK_PERIOD;
+      total[k] = page_corrections(page);
+      if (total[k] < 2) begin
+        fail($sformatf("bench: %s has %0d corrections, too few for the threshold cases", page_label(page), total[k]));
+      end
+      if ((page.figures.failed_rows != '0) != REFRESH_FAILED_ROWS[k] || page.figures.status[15] != (k == 5)
+          || (k == 14 && page.figures.failed_rows != 9'd256)) begin
+        fail($sformatf("bench: %s has status %04h and %0d failed rows, against the plan of refresh case %0d",
+          page_label(page), page.figures.status, page.figures.failed_rows, k));
+      end
+      pages.push_back(page);
+    end
+    fork
+      begin
+        foreach (pages[k]) begin
+          send_page_at(pages[k], origin + k * PAGE_PERIOD);
+        end
+      end
+    join_none
+
+    apb_write(CTRL, {27'd0, ENABLE});
+    apb_write(STATUS, 32'hF);
+    for (int k = 0; k < REFRESH_PAGES; k++) begin
+      load_edge = pages[k].load_time;
+      case (k)
+        0: apb_write(REFRESH_THRESHOLD, 32'(total[0] + 1));
+        1: apb_write(REFRESH_THRESHOLD, 32'(total[1]));
+        2: apb_write(REFRESH_THRESHOLD, 32'(total[2] - 1));
+        3: apb_write(REFRESH_THRESHOLD, 32'(total[3] + 1024));
+        4: apb_write(REFRESH_THRESHOLD, 32'd0);
+        5: apb_write(REFRESH_THRESHOLD, 32'd1);
+        6: begin
+          apb_write(REFRESH_THRESHOLD, 32'(total[6] + 1));
+          apb_write_at(REFRESH_THRESHOLD, 32'((total[6] < total[7]) ? total[6] : total[7]), load_edge);
+        end
+        7: apb_write_at(REFRESH_THRESHOLD, 32'(((total[7] > total[8]) ? total[7] : total[8]) + 1), load_edge);
+        9: begin
+          apb_write(REFRESH_THRESHOLD, 32'(total[9] + 1));
+          apb_write_at(REFRESH_THRESHOLD, 32'(total[9]), load_edge - PCLK_PERIOD);
+        end
+        10: apb_write(REFRESH_THRESHOLD, 32'(total[10] + 1));
+        11: apb_write(REFRESH_THRESHOLD, 32'(total[11] + 1));
+        12: begin
+          apb_write(REFRESH_THRESHOLD, 32'h7FF);
+          apb_write_at(REFRESH_THRESHOLD, 32'd0, load_edge);
+        end
+        14: apb_write(REFRESH_THRESHOLD, 32'(total[14] + 1));
+        default: ;
+      endcase
+
+      // CTRL write of IRQ_REFRESH on the edge that sets REFRESH, with IRQ_PAGE clear
+      if (k == 1) begin
+        apb_write_at(CTRL, {27'd0, ENABLE | IRQ_REFRESH}, load_edge + PCLK_PERIOD);
+        if (irq !== 1'b0) begin
+          fail("irq rose on the edge of the CTRL write that sets IRQ_REFRESH");
+        end
+        @(negedge pclk);
+        if (irq !== 1'b1) begin
+          fail("irq did not follow the CTRL write of IRQ_REFRESH and REFRESH on the next edge");
+        end
+      end
+
+      wait_until_cycle(origin + k * PAGE_PERIOD + LATENCY + PAGE_ROWS);
+      check_registers($sformatf("refresh case %0d", k));
+      asked = (model_status & REFRESH) != '0;
+      if (asked != REFRESH_ASKED[k]) begin
+        fail($sformatf("bench: refresh case %0d gives REFRESH %0d, planned %0d", k, asked, REFRESH_ASKED[k]));
+      end
+
+      // Writes of 1 to the other STATUS bits keep REFRESH, and a write of 1 to it clears it
+      if (k == 2) begin
+        apb_write(STATUS, 32'h7);
+        expect_register(STATUS, {28'd0, REFRESH}, "STATUS write of bits 2 to 0");
+        apb_write(STATUS, {28'd0, REFRESH});
+        expect_register(STATUS, 32'h0, "STATUS write of REFRESH");
+      end
+      apb_write(STATUS, 32'hF);
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     page_item page;
@@ -1693,22 +1947,31 @@ module thornbill_ecc_tb;
         apb_write(12'(address), 32'hFFFF_FFFF);
       end
     end
-    apb_write(12'h030, 32'hFFFF_FFFF);
+    apb_write(12'h034, 32'hFFFF_FFFF);
     apb_write(12'hFFC, 32'hFFFF_FFFF);
     apb_write(12'h001, 32'h0000_000F);
     apb_write(12'h003, 32'h0000_000F);
+    apb_write(12'h032, 32'h0000_07FF);
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_write(CLEAR, 32'hFFFF_FFFE);
     check_registers("bad accesses");
-    apb_write(CTRL, 32'hFFFF_FFF0);
+    apb_write(CTRL, 32'hFFFF_FFE0);
     expect_register(CTRL, 32'h0, "CTRL upper bits");
     apb_write(CTRL, 32'h0000_000A);
     expect_register(CTRL, 32'hA, "CTRL write");
     apb_write(CTRL, 32'hFFFF_FFF5);
-    expect_register(CTRL, 32'h5, "CTRL write");
+    expect_register(CTRL, 32'h15, "CTRL write");
+
+    // REFRESH_THRESHOLD keeps bits 10 to 0
+    apb_write(REFRESH_THRESHOLD, 32'hFFFF_FAAA);
+    expect_register(REFRESH_THRESHOLD, 32'h2AA, "REFRESH_THRESHOLD write");
+    apb_write(REFRESH_THRESHOLD, 32'h0000_0555);
+    expect_register(REFRESH_THRESHOLD, 32'h555, "REFRESH_THRESHOLD write");
+    apb_write(REFRESH_THRESHOLD, 32'hFFFF_FFFF);
+    check_registers("REFRESH_THRESHOLD write");
 
     // Framing path delay for each phase of clk against pclk, with IRQ_FRAMING alone
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_FRAMING});
     wait_cycles(16);
     origin = cycle + 8 - cycle % 8;
     for (int phase = 0; phase < 8; phase++) begin
@@ -1719,13 +1982,15 @@ module thornbill_ecc_tb;
       $display("cycle %0d: framing error in phase %0d sets STATUS %0.2f ns later", cycle, last_framing_cycle % 8,
         framing_delay[last_framing_cycle % 8]);
       wait_cycles(SETTLE_CYCLES);
-      apb_write(STATUS, {29'd0, FRAMING_ERROR});
+      apb_write(STATUS, {28'd0, FRAMING_ERROR});
       wait_cycles(40);
     end
     check_registers("framing calibration");
 
-    // Result path delay, with IRQ_PAGE alone; the next page follows at the maximum rate
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    // Result path delay, with IRQ_PAGE alone; the next page follows at the maximum rate. Every correction asks
+    // for a refresh.
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
+    apb_write(REFRESH_THRESHOLD, 32'd1);
     pages.push_back(random_page());
     pages.push_back(random_page());
     pages.push_back(random_page());
@@ -1743,14 +2008,17 @@ module thornbill_ecc_tb;
     wait_until_cycle(pages[0].t0 + LATENCY + PAGE_ROWS);
     check_registers("result calibration");
 
-    // STATUS write of 1 on the edge that sets PAGE_DONE: the bit stays 1
-    apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[1].t0) + result_delay_time);
+    // STATUS write of 1 on the edge that sets PAGE_DONE and REFRESH: the bits stay 1
+    apb_write_at(STATUS, {28'd0, PAGE_DONE | REFRESH}, edge_time(pages[1].t0) + result_delay_time);
     wait_until_cycle(pages[1].t0 + LATENCY + PAGE_ROWS);
     check_registers("STATUS write on the result edge");
+    if (model_status != (PAGE_DONE | REFRESH)) begin
+      fail($sformatf("bench: STATUS %04b after a page that asks for a refresh", model_status));
+    end
 
-    // The same write one edge later clears the bit
-    clear_after_result = PAGE_DONE;
-    apb_write_at(STATUS, {29'd0, PAGE_DONE}, edge_time(pages[2].t0) + result_delay_time + PCLK_PERIOD);
+    // The same write one edge later clears the bits
+    clear_after_result = PAGE_DONE | REFRESH;
+    apb_write_at(STATUS, {28'd0, PAGE_DONE | REFRESH}, edge_time(pages[2].t0) + result_delay_time + PCLK_PERIOD);
     wait_until_cycle(pages[2].t0 + LATENCY + PAGE_ROWS);
     check_registers("STATUS write after the result edge");
 
@@ -1762,7 +2030,7 @@ module thornbill_ecc_tb;
     check_registers("page result and framing error on one edge");
 
     // CLEAR with a page result and a framing error on one edge
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
     take_cases("tests/cases/uncorrectable.hex", 2, 1);
     origin = page.t0 + 2 * PAGE_PERIOD;
     page = plan.pop_front();
@@ -1775,13 +2043,13 @@ module thornbill_ecc_tb;
     check_registers("CLEAR with a page result and a framing error");
 
     // CTRL write on the result edge: irq follows on the next edge
-    apb_write(STATUS, 32'h7);
-    apb_write(CTRL, {28'd0, ENABLE});
+    apb_write(STATUS, 32'hF);
+    apb_write(CTRL, {27'd0, ENABLE});
     page = clean_page();
     origin = page_starts[page_starts.size() - 1] + 2 * PAGE_PERIOD;
     fork
       send_page_at(page, origin);
-      apb_write_at(CTRL, {28'd0, ENABLE | IRQ_PAGE}, edge_time(origin) + result_delay_time);
+      apb_write_at(CTRL, {27'd0, ENABLE | IRQ_PAGE}, edge_time(origin) + result_delay_time);
     join
     if (irq !== 1'b0) begin
       fail("irq rose on the edge of the CTRL write");
@@ -1792,18 +2060,19 @@ module thornbill_ecc_tb;
     end
     wait_pages_out();
     check_registers("CTRL write on the result edge");
+    refresh_cases(page_starts[page_starts.size() - 1] + 2 * PAGE_PERIOD);
 
     // Interrupt enables one at a time
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
-    apb_write(STATUS, {29'd0, UNCORRECTABLE});
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
-    apb_write(STATUS, {29'd0, PAGE_DONE});
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_UNCORRECTABLE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_UNCORRECTABLE});
+    apb_write(STATUS, {28'd0, UNCORRECTABLE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE | IRQ_FRAMING});
+    apb_write(STATUS, {28'd0, PAGE_DONE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_UNCORRECTABLE});
     take_cases("tests/cases/uncorrectable.hex", 4, 1);
     run_plan(0, 1'b0);
-    apb_write(STATUS, {29'd0, UNCORRECTABLE});
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
-    apb_write(STATUS, {29'd0, PAGE_DONE});
+    apb_write(STATUS, {28'd0, UNCORRECTABLE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
+    apb_write(STATUS, {28'd0, PAGE_DONE});
     apb_write(CLEAR, 32'h1);
     check_registers("CLEAR");
   endtask
@@ -1835,7 +2104,7 @@ module thornbill_ecc_tb;
     $display("cycle %0d: presetn released, read of CTRL starts at once", cycle);
     apb_start_now = 1'b1;
     apb_read(CTRL, data);
-    if (data != {28'd0, model_ctrl}) begin
+    if (data != {27'd0, model_ctrl}) begin
       fail($sformatf("first read after presetn returned %h", data));
     end
   endtask
@@ -1869,19 +2138,20 @@ module thornbill_ecc_tb;
     check_registers("reset in scan capture");
 
     // Bad accesses and register writes
-    apb_read(12'h030, data);
+    apb_read(12'h034, data);
     apb_read(12'h002, data);
     apb_write(PAGE_COUNT, 32'hFFFF_FFFF);
     apb_write(12'h001, 32'h0000_000F);
     apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(REFRESH_THRESHOLD, 32'hFFFF_F801);
     apb_write(CTRL, 32'hFFFF_FFFA);
-    expect_register(CTRL, 32'hA, "CTRL write in scan capture");
+    expect_register(CTRL, 32'h1A, "CTRL write in scan capture");
     apb_write(CTRL, 32'h0000_0005);
     expect_register(CTRL, 32'h5, "CTRL write in scan capture");
     check_registers("bad accesses in scan capture");
 
     // Two pages, one of them uncorrectable, with every interrupt enabled
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE | IRQ_UNCORRECTABLE | IRQ_FRAMING | IRQ_REFRESH});
     plan.push_back(peak_page());
     take_cases("tests/cases/uncorrectable.hex", 0, 1);
     run_plan(0, 1'b1);
@@ -1893,16 +2163,16 @@ module thornbill_ecc_tb;
     idle_source();
     wait_cycles(SETTLE_CYCLES + 8);
     check_registers("framing error in scan capture");
-    apb_write(STATUS, {29'd0, FRAMING_ERROR});
+    apb_write(STATUS, {28'd0, FRAMING_ERROR});
     apb_write(CLEAR, 32'h1);
     check_registers("CLEAR in scan capture");
 
     // APB reset, which clears ENABLE and the counters at once
-    apb_write(STATUS, 32'h7);
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(STATUS, 32'hF);
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     capture_apb_reset(4);
     check_registers("APB reset in scan capture");
-    apb_write(CTRL, {28'd0, ENABLE | IRQ_PAGE});
+    apb_write(CTRL, {27'd0, ENABLE | IRQ_PAGE});
     plan.push_back(random_page());
     run_plan(0, 1'b0);
   endtask

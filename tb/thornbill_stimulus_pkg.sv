@@ -21,6 +21,7 @@ package thornbill_stimulus_pkg;
     page_figures_t case_figures;
     row_t case_rows [PAGE_ROWS];
     int t0;
+    real load_time;
 
     function new(string page_name);
       name = page_name;
@@ -38,6 +39,7 @@ package thornbill_stimulus_pkg;
       flag_row = 0;
       case_figures = '0;
       t0 = 0;
+      load_time = -1.0;
     endfunction
 
     // Flip bits of one row

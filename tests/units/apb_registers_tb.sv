@@ -11,6 +11,7 @@ module apb_registers_tb;
   localparam logic [11:0] LEVEL4_COUNT = 12'h024;
   localparam logic [11:0] CLEAR = 12'h028;
   localparam logic [11:0] FAILED_ROWS = 12'h02C;
+  localparam logic [11:0] REFRESH_THRESHOLD = 12'h030;
 
   // Counter index from offset 0x00C: page, uncorrectable, framing, levels 1 to 4
   localparam int COUNTERS = 7;
@@ -108,6 +109,41 @@ module apb_registers_tb;
     framing_flip = 1'b0;
   endtask
 
+  // Corrections of a page: the four figures that the level counters add
+  function automatic int corrections(input logic [35:0] data);
+    return int'(data[5:0]) + int'(data[10:6]) + int'(data[14:11]) + int'(data[26:16]);
+  endfunction
+
+  function automatic logic asks_refresh(input logic [35:0] data, input logic [10:0] threshold);
+    return threshold != '0 && !data[15] && (corrections(data) >= int'(threshold) || data[35:27] != '0);
+  endfunction
+
+  // A correctable page with a given number of corrections (0 to 1,080), spread over the levels in random order,
+  // and a given number of failed rows
+  function automatic logic [35:0] result_with(input int total, input int failed = 0);
+    logic [35:0] data;
+    int left;
+    int take;
+    int limit [4] = '{32, 16, 8, 1024};
+    int first;
+    data = 36'(9'(failed)) << 27;
+    left = total;
+    first = $urandom_range(3);
+    for (int k = 0; k < 4; k++) begin
+      int field;
+      field = (first + k) % 4;
+      take = (left < limit[field]) ? left : limit[field];
+      left -= take;
+      case (field)
+        0: data[5:0] = 6'(take);
+        1: data[10:6] = 5'(take);
+        2: data[14:11] = 4'(take);
+        default: data[26:16] = 11'(take);
+      endcase
+    end
+    return data;
+  endfunction
+
   // Random page figures within their ranges
   function automatic logic [35:0] random_result();
     logic [35:0] data;
@@ -126,18 +162,20 @@ module apb_registers_tb;
   logic        model_pslverr;
   logic        model_irq;
   logic        model_enable;
-  logic [2:0]  model_irq_enables;
-  logic [2:0]  model_status;
+  logic [3:0]  model_irq_enables;
+  logic [3:0]  model_status;
+  logic [10:0] model_threshold;
+  logic        model_refresh_due;
   logic [26:0] model_page_status;
   logic [8:0]  model_failed_rows;
   logic [31:0] model_count [COUNTERS];
 
   function automatic logic model_known(input logic [11:0] address);
-    return address[1:0] == 2'b00 && address <= FAILED_ROWS;
+    return address[1:0] == 2'b00 && address <= REFRESH_THRESHOLD;
   endfunction
 
   function automatic logic model_writable(input logic [11:0] address);
-    return address == CTRL || address == STATUS || address == CLEAR;
+    return address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD;
   endfunction
 
   function automatic logic [31:0] model_read(input logic [11:0] address);
@@ -145,10 +183,13 @@ module apb_registers_tb;
       return 32'd0;
     end
     if (address == CTRL) begin
-      return {28'd0, model_irq_enables, model_enable};
+      return {27'd0, model_irq_enables, model_enable};
     end
     if (address == STATUS) begin
-      return {29'd0, model_status};
+      return {28'd0, model_status};
+    end
+    if (address == REFRESH_THRESHOLD) begin
+      return {21'd0, model_threshold};
     end
     if (address == PAGE_STATUS) begin
       return {5'd0, model_page_status};
@@ -166,8 +207,8 @@ module apb_registers_tb;
     logic start;
     logic done;
     logic clear;
-    logic [2:0] set_bits;
-    logic [2:0] clear_bits;
+    logic [3:0] set_bits;
+    logic [3:0] clear_bits;
     logic [31:0] addend [COUNTERS];
     if (!dut.apb_rst_n) begin
       model_prdata <= '0;
@@ -177,6 +218,8 @@ module apb_registers_tb;
       model_enable <= 1'b0;
       model_irq_enables <= '0;
       model_status <= '0;
+      model_threshold <= '0;
+      model_refresh_due <= 1'b0;
       model_page_status <= '0;
       model_failed_rows <= '0;
       for (int i = 0; i < COUNTERS; i++) begin
@@ -191,16 +234,22 @@ module apb_registers_tb;
 
       if (done && pwrite && paddr == CTRL) begin
         model_enable <= pwdata[0];
-        model_irq_enables <= pwdata[3:1];
+        model_irq_enables <= pwdata[4:1];
+      end
+      if (done && pwrite && paddr == REFRESH_THRESHOLD) begin
+        model_threshold <= pwdata[10:0];
       end
 
+      // Judge the page on the edge that loads it, against the threshold held before the edge
       if (dut.result_event) begin
         model_page_status <= result_data[26:0];
         model_failed_rows <= result_data[35:27];
+        model_refresh_due <= asks_refresh(result_data, model_threshold);
       end
 
-      set_bits = {dut.framing_event, dut.result_apply && model_page_status[15], dut.result_apply};
-      clear_bits = (done && pwrite && paddr == STATUS) ? pwdata[2:0] : 3'b000;
+      set_bits = {dut.result_apply && model_refresh_due, dut.framing_event, dut.result_apply && model_page_status[15],
+        dut.result_apply};
+      clear_bits = (done && pwrite && paddr == STATUS) ? pwdata[3:0] : 4'b0000;
       model_status <= (model_status & ~clear_bits) | set_bits;
       model_irq <= |(model_status & model_irq_enables);
 
@@ -261,6 +310,7 @@ module apb_registers_tb;
   int status_write_edge;
   int clear_edge;
   int ctrl_edge;
+  int threshold_edge;
   int irq_rise_edge;
   logic irq_before;
 
@@ -283,6 +333,9 @@ module apb_registers_tb;
     end
     if (dut.ctrl_write) begin
       ctrl_edge = edge_number;
+    end
+    if (dut.threshold_write) begin
+      threshold_edge = edge_number;
     end
     if (irq && !irq_before) begin
       irq_rise_edge = edge_number - 1;
@@ -366,8 +419,9 @@ module apb_registers_tb;
 
   // Software view, kept from the pages and errors sent
   logic [31:0] expected_count [COUNTERS];
-  logic [3:0]  expected_ctrl;
-  logic [2:0]  expected_status;
+  logic [4:0]  expected_ctrl;
+  logic [3:0]  expected_status;
+  logic [10:0] expected_threshold;
   logic [26:0] expected_page_status;
   logic [8:0]  expected_failed_rows;
 
@@ -377,6 +431,7 @@ module apb_registers_tb;
     end
     expected_ctrl = '0;
     expected_status = '0;
+    expected_threshold = '0;
     expected_page_status = '0;
     expected_failed_rows = '0;
   endtask
@@ -392,6 +447,7 @@ module apb_registers_tb;
     expected_failed_rows = data[35:27];
     expected_status[0] = 1'b1;
     expected_status[1] = expected_status[1] | data[15];
+    expected_status[3] = expected_status[3] | asks_refresh(data, expected_threshold);
   endtask
 
   task automatic expect_framing();
@@ -409,10 +465,12 @@ module apb_registers_tb;
   // so that one fault is reported once and later cases start from the DUT's state
   task automatic check_all(input string label);
     logic [31:0] value;
-    check_read(CTRL, {28'd0, expected_ctrl}, label, value);
-    expected_ctrl = value[3:0];
-    check_read(STATUS, {29'd0, expected_status}, label, value);
-    expected_status = value[2:0];
+    check_read(CTRL, {27'd0, expected_ctrl}, label, value);
+    expected_ctrl = value[4:0];
+    check_read(STATUS, {28'd0, expected_status}, label, value);
+    expected_status = value[3:0];
+    check_read(REFRESH_THRESHOLD, {21'd0, expected_threshold}, label, value);
+    expected_threshold = value[10:0];
     check_read(PAGE_STATUS, {5'd0, expected_page_status}, label, value);
     expected_page_status = value[26:0];
     for (int i = 0; i < COUNTERS; i++) begin
@@ -425,7 +483,7 @@ module apb_registers_tb;
     if (enable !== expected_ctrl[0]) begin
       fail($sformatf("%s: enable %b", label, enable));
     end
-    if (irq !== |(expected_status & expected_ctrl[3:1])) begin
+    if (irq !== |(expected_status & expected_ctrl[4:1])) begin
       fail($sformatf("%s: irq %b", label, irq));
     end
   endtask
@@ -464,12 +522,37 @@ module apb_registers_tb;
     framing();
   endtask
 
+  // One page against a threshold, with STATUS cleared before it; counts the outcomes
+  int on_failed_rows;
+
+  task automatic refresh_case(input logic [35:0] data, input logic [10:0] threshold, inout int asked,
+                              inout int declined);
+    apb_write(REFRESH_THRESHOLD, {21'h1F_FFFF, threshold});
+    apb_write(STATUS, 32'hF);
+    expected_threshold = threshold;
+    expected_status = '0;
+    page(data);
+    if (asks_refresh(data, threshold)) begin
+      asked++;
+      on_failed_rows += int'(corrections(data) < int'(threshold));
+    end else begin
+      declined++;
+    end
+    check_all($sformatf("threshold %0d, %0d corrections, %0d failed rows%s", threshold, corrections(data),
+      data[35:27], data[15] ? ", uncorrectable" : ""));
+  endtask
+
   logic [31:0] value;
   logic [31:0] count_before;
   logic [35:0] data;
   int hits;
   int counted;
   int dropped;
+  int asked;
+  int declined;
+  int threshold;
+  int total;
+  logic [1:0] directions;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -511,15 +594,23 @@ module apb_registers_tb;
     // Wait state and every register
     $display("apb_registers_tb: register access and wait state");
     apb_write(CTRL, 32'hFFFF_FFF5);
-    expected_ctrl = 4'h5;
+    expected_ctrl = 5'h15;
     check_all("CTRL write");
     apb_write(CTRL, 32'h0000_000A);
-    expected_ctrl = 4'hA;
+    expected_ctrl = 5'h0A;
     check_all("CTRL write");
+    apb_write(REFRESH_THRESHOLD, 32'hFFFF_FAAA);
+    expected_threshold = 11'h2AA;
+    check_all("REFRESH_THRESHOLD write");
+    apb_write(REFRESH_THRESHOLD, 32'h0000_0555);
+    expected_threshold = 11'h555;
+    check_all("REFRESH_THRESHOLD write");
+    apb_write(REFRESH_THRESHOLD, 32'h0);
+    expected_threshold = 11'h0;
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_write(CLEAR, 32'hFFFF_FFFF);
     apb_write(CTRL, 32'h0);
-    expected_ctrl = 4'h0;
+    expected_ctrl = 5'h0;
     check_all("writes with nothing to clear");
 
     // Pages and framing errors
@@ -546,10 +637,13 @@ module apb_registers_tb;
 
     // Status clears bit by bit
     $display("apb_registers_tb: STATUS and CLEAR");
+    apb_write(REFRESH_THRESHOLD, 32'd1);
+    expected_threshold = 11'd1;
+    page(result_with(1));
     page({27'd0, 1'b1, 8'd0});
     check_all("uncorrectable page");
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      apb_write(STATUS, 32'hFFFF_FFF8 | (32'd1 << bit_index));
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      apb_write(STATUS, 32'hFFFF_FFF0 | (32'd1 << bit_index));
       expected_status[bit_index] = 1'b0;
       check_all("STATUS write one");
     end
@@ -563,7 +657,7 @@ module apb_registers_tb;
     $display("apb_registers_tb: pslverr cases");
     load_traffic(2);
     apb_write(CTRL, 32'h3);
-    expected_ctrl = 4'h3;
+    expected_ctrl = 5'h03;
     for (int i = 0; i < COUNTERS; i++) begin
       apb_write(PAGE_COUNT + 12'(4 * i), 32'hFFFF_FFFF, 1'b1);
     end
@@ -571,8 +665,10 @@ module apb_registers_tb;
     apb_write(FAILED_ROWS, 32'h0, 1'b1);
     for (int offset = 1; offset < 4; offset++) begin
       apb_write(CTRL + 12'(offset), 32'h0, 1'b1);
-      apb_write(STATUS + 12'(offset), 32'h7, 1'b1);
+      apb_write(STATUS + 12'(offset), 32'hF, 1'b1);
       apb_write(CLEAR + 12'(offset), 32'h1, 1'b1);
+      apb_write(REFRESH_THRESHOLD + 12'(offset), 32'h7FF, 1'b1);
+      apb_read(REFRESH_THRESHOLD + 12'(offset), value, 1'b1);
       apb_read(PAGE_COUNT + 12'(offset), value, 1'b1);
       if (value !== 32'd0) begin
         fail("misaligned read returned data");
@@ -581,7 +677,7 @@ module apb_registers_tb;
     check_all("after error writes");
     for (int i = 0; i < 6; i++) begin
       logic [11:0] address;
-      address = (i == 0) ? 12'h030 : (i == 1) ? 12'h034 : (i == 2) ? 12'h0FC : (i == 3) ? 12'h100 : (i == 4) ? 12'h800 : 12'hFFC;
+      address = (i == 0) ? 12'h034 : (i == 1) ? 12'h040 : (i == 2) ? 12'h0FC : (i == 3) ? 12'h100 : (i == 4) ? 12'h800 : 12'hFFC;
       apb_write(address, 32'hFFFF_FFFF, 1'b1);
       apb_read(address, value, 1'b1);
       if (value !== 32'd0) begin
@@ -592,30 +688,32 @@ module apb_registers_tb;
 
     // Interrupt enables one by one
     $display("apb_registers_tb: irq");
-    apb_write(STATUS, 32'h7);
+    apb_write(STATUS, 32'hF);
     expected_status = '0;
     apb_write(CTRL, 32'h1);
-    expected_ctrl = 4'h1;
+    expected_ctrl = 5'h01;
+    page(result_with(1));
     page({27'd0, 1'b1, 8'd0});
     framing();
     check_all("all status bits, no enables");
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
       apb_write(CTRL, 32'h1 | (32'd2 << bit_index));
-      expected_ctrl = 4'h1 | (4'd2 << bit_index);
+      expected_ctrl = 5'h01 | (5'd2 << bit_index);
       wait_pclk(1);
       check_all("one interrupt enable");
       apb_write(STATUS, 32'd1 << bit_index);
       expected_status[bit_index] = 1'b0;
       check_all("status bit cleared under its enable");
-      apb_write(STATUS, 32'h7);
+      apb_write(STATUS, 32'hF);
       expected_status = '0;
+      page(result_with(1));
       page({27'd0, 1'b1, 8'd0});
       framing();
       check_all("status set again");
     end
-    apb_write(CTRL, 32'hF);
-    expected_ctrl = 4'hF;
-    apb_write(STATUS, 32'h7);
+    apb_write(CTRL, 32'h1F);
+    expected_ctrl = 5'h1F;
+    apb_write(STATUS, 32'hF);
     expected_status = '0;
     check_all("irq falls");
 
@@ -653,13 +751,14 @@ module apb_registers_tb;
     $display("apb_registers_tb: same-edge cases");
     hits = 0;
     for (int delay = 0; delay < 24; delay++) begin
-      apb_write(STATUS, 32'h7);
+      apb_write(STATUS, 32'hF);
       expected_status = '0;
       data = random_result();
+      data[15] = data[15] && delay % 2 == 1;
       fork
         begin
           wait_pclk(4);
-          apb_write(STATUS, 32'h7);
+          apb_write(STATUS, 32'hF);
         end
         begin
           repeat (delay) @(posedge clk);
@@ -683,7 +782,7 @@ module apb_registers_tb;
 
     hits = 0;
     for (int delay = 0; delay < 24; delay++) begin
-      apb_write(STATUS, 32'h7);
+      apb_write(STATUS, 32'hF);
       expected_status = '0;
       fork
         begin
@@ -778,8 +877,8 @@ module apb_registers_tb;
     hits = 0;
     for (int delay = 0; delay < 24; delay++) begin
       apb_write(CTRL, 32'h0);
-      apb_write(STATUS, 32'h7);
-      expected_ctrl = 4'h0;
+      apb_write(STATUS, 32'hF);
+      expected_ctrl = 5'h0;
       expected_status = '0;
       data = random_result();
       fork
@@ -793,7 +892,7 @@ module apb_registers_tb;
         end
       join
       wait_pclk(12);
-      expected_ctrl = 4'h3;
+      expected_ctrl = 5'h03;
       expect_page(data);
       if (apply_edge == ctrl_edge) begin
         hits++;
@@ -807,6 +906,313 @@ module apb_registers_tb;
       fail("CTRL write never met a page result");
     end
     $display("apb_registers_tb: CTRL write met a page result %0d times", hits);
+
+    // Refresh threshold below, at and above each page's corrections, with each threshold bit alone
+    $display("apb_registers_tb: refresh threshold");
+    apb_write(CTRL, 32'h11);
+    expected_ctrl = 5'h11;
+    asked = 0;
+    declined = 0;
+    on_failed_rows = 0;
+    for (int k = 0; k <= 11; k++) begin
+      for (int step = -1; step <= 1; step++) begin
+        threshold = (k == 11) ? 1080 : 1 << k;
+        total = threshold - step;
+        if (total > 1080) begin
+          continue;
+        end
+        refresh_case(result_with(total), 11'(threshold), asked, declined);
+      end
+    end
+
+    // One level alone at its largest figure, every threshold from 0, and uncorrectable pages
+    for (int field = 0; field < 4; field++) begin
+      data = {9'd3, 11'd0, 1'b0, 4'd0, 5'd0, 6'd0};
+      case (field)
+        0: data[5:0] = 6'd32;
+        1: data[10:6] = 5'd16;
+        2: data[14:11] = 4'd8;
+        default: data[26:16] = 11'd1024;
+      endcase
+      refresh_case(data, 11'(corrections(data)), asked, declined);
+      refresh_case(data, 11'(corrections(data) + 1), asked, declined);
+    end
+    for (int k = 0; k < 24; k++) begin
+      data = random_result();
+      if ((k / 4) % 2 == 0) begin
+        data[35:27] = '0;
+      end
+      threshold = (k % 4 == 0) ? 0 : (k % 4 == 1) ? $urandom_range(2047) : corrections(data) + k % 4 - 2;
+      refresh_case(data, 11'(threshold), asked, declined);
+      data[15] = 1'b1;
+      refresh_case(data, 11'd1, asked, declined);
+    end
+
+    // Failed rows ask below any non-zero threshold, each FAILED_ROWS bit alone, but not at 0 or when uncorrectable
+    for (int k = 0; k <= 9; k++) begin
+      data = result_with($urandom_range(1079), (k == 9) ? 256 : 1 << k);
+      refresh_case(data, 11'(corrections(data) + 1), asked, declined);
+      refresh_case(data, 11'h7FF, asked, declined);
+      refresh_case(data, 11'd0, asked, declined);
+      data[15] = 1'b1;
+      refresh_case(data, 11'd1, asked, declined);
+    end
+
+    // The page's own failed rows decide, not those of the page before, which FAILED_ROWS still holds
+    for (int k = 0; k < 4; k++) begin
+      data = result_with(100, (k % 2 == 1) ? $urandom_range(1, 256) : 0);
+      refresh_case(data, 11'd101, asked, declined);
+    end
+
+    // Failed rows and corrections at or above the threshold, both on one page
+    for (int k = 0; k < 8; k++) begin
+      threshold = (k == 0) ? 1 : (k == 1) ? 1080 : $urandom_range(1, 1080);
+      total = (k % 2 == 0) ? threshold : $urandom_range(threshold, 1080);
+      data = result_with(total, (k < 2) ? 1 << (8 * k) : $urandom_range(1, 256));
+      refresh_case(data, 11'(threshold), asked, declined);
+      apb_read(STATUS, value);
+      if (value[3] !== 1'b1) begin
+        fail($sformatf("a page with %0d failed rows and %0d corrections did not ask for a refresh at threshold %0d",
+          data[35:27], total, threshold));
+      end
+    end
+    $display("apb_registers_tb: %0d pages asked for a refresh, %0d of them on their failed rows alone, %0d did not",
+      asked, on_failed_rows, declined);
+    if (asked < 10 || declined < 10 || on_failed_rows < 10) begin
+      fail("the refresh cases did not give every outcome");
+    end
+
+    // A REFRESH_THRESHOLD write and the edge that loads PAGE_STATUS: the page is judged against the old value.
+    // Even delays lower the threshold onto the page's corrections, odd ones raise it above them.
+    hits = 0;
+    directions = 2'b00;
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [10:0] old_threshold;
+      logic [10:0] new_threshold;
+      data = result_with(300);
+      old_threshold = (delay % 2 == 0) ? 11'd301 : 11'd300;
+      new_threshold = (delay % 2 == 0) ? 11'd300 : 11'd301;
+      apb_write(REFRESH_THRESHOLD, 32'(old_threshold));
+      apb_write(STATUS, 32'hF);
+      expected_threshold = old_threshold;
+      expected_status = '0;
+      fork
+        begin
+          wait_pclk(4);
+          apb_write(REFRESH_THRESHOLD, 32'(new_threshold));
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          send_page(data);
+        end
+      join
+      wait_pclk(12);
+      if (apply_edge - 1 > threshold_edge) begin
+        expected_threshold = new_threshold;
+      end
+      expect_page(data);
+      expected_threshold = new_threshold;
+      if (apply_edge - 1 == threshold_edge) begin
+        hits++;
+        directions[delay % 2] = 1'b1;
+      end
+      check_all("REFRESH_THRESHOLD write and page result");
+    end
+    if (directions != 2'b11) begin
+      fail("REFRESH_THRESHOLD write did not meet the load of PAGE_STATUS both lowering and raising the threshold");
+    end
+    $display("apb_registers_tb: REFRESH_THRESHOLD write met the load of PAGE_STATUS %0d times", hits);
+
+    // A REFRESH_THRESHOLD write of 0 and the load of a page with failed rows, over a threshold above its
+    // corrections: the page asks when the write lands on its load edge or later, and the next page does not
+    hits = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      data = result_with(300, $urandom_range(1, 256));
+      apb_write(REFRESH_THRESHOLD, 32'd301);
+      apb_write(STATUS, 32'hF);
+      expected_threshold = 11'd301;
+      expected_status = '0;
+      fork
+        begin
+          wait_pclk(4);
+          apb_write(REFRESH_THRESHOLD, 32'd0);
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          send_page(data);
+        end
+      join
+      wait_pclk(12);
+      if (apply_edge - 1 > threshold_edge) begin
+        expected_threshold = 11'd0;
+      end
+      expect_page(data);
+      expected_threshold = 11'd0;
+      if (apply_edge - 1 == threshold_edge) begin
+        hits++;
+        if (!expected_status[3]) begin
+          fail("a page with failed rows did not ask for a refresh over the threshold held before its load edge");
+        end
+      end
+      check_all("REFRESH_THRESHOLD write of 0 and page result with failed rows");
+      apb_write(STATUS, 32'hF);
+      expected_status = '0;
+      page(data);
+      check_all("page with failed rows after a REFRESH_THRESHOLD write of 0");
+    end
+    if (hits == 0) begin
+      fail("REFRESH_THRESHOLD write of 0 never met the load of a page with failed rows");
+    end
+    $display("apb_registers_tb: REFRESH_THRESHOLD write of 0 met the load of a page with failed rows %0d times", hits);
+
+    // A REFRESH_THRESHOLD write from 0 and the load of a page with failed rows and corrections below the new value:
+    // the page asks only when the write lands before its load edge, and the next such page asks
+    hits = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [10:0] new_threshold;
+      logic written_before;
+      new_threshold = 11'($urandom_range(1, 1080));
+      data = result_with($urandom_range(new_threshold - 1), $urandom_range(1, 256));
+      apb_write(REFRESH_THRESHOLD, 32'd0);
+      apb_write(STATUS, 32'hF);
+      expected_threshold = 11'd0;
+      expected_status = '0;
+      fork
+        begin
+          wait_pclk(4);
+          apb_write(REFRESH_THRESHOLD, 32'(new_threshold));
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          send_page(data);
+        end
+      join
+      wait_pclk(12);
+      written_before = apply_edge - 1 > threshold_edge;
+      if (written_before) begin
+        expected_threshold = new_threshold;
+      end
+      expect_page(data);
+      expected_threshold = new_threshold;
+      if (apply_edge - 1 == threshold_edge) begin
+        hits++;
+      end
+      apb_read(STATUS, value);
+      if (value[3] !== written_before) begin
+        fail($sformatf("REFRESH %b for a page with failed rows loaded on edge %0d, threshold 0 to %0d on edge %0d",
+          value[3], apply_edge - 1, new_threshold, threshold_edge));
+      end
+      check_all("REFRESH_THRESHOLD write from 0 and page result with failed rows");
+
+      // Judge the next page against the new threshold
+      apb_write(STATUS, 32'hF);
+      expected_status = '0;
+      page(result_with($urandom_range(new_threshold - 1), $urandom_range(1, 256)));
+      apb_read(STATUS, value);
+      if (value[3] !== 1'b1) begin
+        fail($sformatf("a page with failed rows did not ask for a refresh after the threshold went from 0 to %0d",
+          new_threshold));
+      end
+      check_all("page with failed rows after a REFRESH_THRESHOLD write from 0");
+    end
+    if (hits == 0) begin
+      fail("REFRESH_THRESHOLD write from 0 never met the load of a page with failed rows");
+    end
+    $display("apb_registers_tb: REFRESH_THRESHOLD write from 0 met the load of a page with failed rows %0d times",
+      hits);
+
+    // A CTRL write of IRQ_REFRESH and a page that asks for a refresh on one edge
+    apb_write(REFRESH_THRESHOLD, 32'd1);
+    expected_threshold = 11'd1;
+    hits = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      apb_write(CTRL, 32'h1);
+      apb_write(STATUS, 32'hF);
+      expected_ctrl = 5'h01;
+      expected_status = '0;
+      data = result_with($urandom_range(1, 1080));
+      fork
+        begin
+          wait_pclk(4);
+          apb_write(CTRL, 32'h11);
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          send_page(data);
+        end
+      join
+      wait_pclk(12);
+      expected_ctrl = 5'h11;
+      expect_page(data);
+      if (apply_edge == ctrl_edge) begin
+        hits++;
+        if (irq_rise_edge != ctrl_edge + 1) begin
+          fail("irq did not follow a CTRL write of IRQ_REFRESH and REFRESH on the next edge");
+        end
+      end
+      check_all("CTRL write of IRQ_REFRESH and page result");
+    end
+    if (hits == 0) begin
+      fail("CTRL write of IRQ_REFRESH never met a page that asks for a refresh");
+    end
+    $display("apb_registers_tb: CTRL write of IRQ_REFRESH met REFRESH %0d times", hits);
+
+    // A STATUS write of 1 to REFRESH on the edge that sets it, from a page that asks on its failed rows alone,
+    // with IRQ_REFRESH set and then clear
+    apb_write(REFRESH_THRESHOLD, 32'd501);
+    expected_threshold = 11'd501;
+    for (int irq_refresh = 1; irq_refresh >= 0; irq_refresh--) begin
+      logic [4:0] ctrl_value;
+      ctrl_value = (irq_refresh == 1) ? 5'h11 : 5'h01;
+      hits = 0;
+      for (int delay = 0; delay < 24; delay++) begin
+        logic refresh_kept;
+        apb_write(CTRL, 32'(ctrl_value));
+        apb_write(STATUS, 32'hF);
+        expected_ctrl = ctrl_value;
+        expected_status = '0;
+        irq_rise_edge = 0;
+        data = result_with($urandom_range(500), $urandom_range(1, 256));
+        fork
+          begin
+            wait_pclk(4);
+            apb_write(STATUS, 32'h8);
+          end
+          begin
+            repeat (delay) @(posedge clk);
+            send_page(data);
+          end
+        join
+        wait_pclk(12);
+        expect_page(data);
+        refresh_kept = apply_edge >= status_write_edge;
+        expected_status[3] = refresh_kept;
+        apb_read(STATUS, value);
+        if (value[3] !== refresh_kept) begin
+          fail($sformatf("REFRESH %b after a page with failed rows set it on edge %0d, STATUS write of 1 on edge %0d",
+            value[3], apply_edge, status_write_edge));
+        end
+        if (irq !== (ctrl_value[4] && refresh_kept)) begin
+          fail($sformatf("irq %b with IRQ_REFRESH %b, REFRESH set on edge %0d, STATUS write of 1 on edge %0d",
+            irq, ctrl_value[4], apply_edge, status_write_edge));
+        end
+        if (apply_edge == status_write_edge) begin
+          hits++;
+          if (irq_refresh == 1 && irq_rise_edge != apply_edge + 1) begin
+            fail("irq did not follow REFRESH on the next edge when a STATUS write of 1 met it");
+          end
+        end
+        if (irq_refresh == 0 && irq_rise_edge != 0) begin
+          fail($sformatf("irq rose on edge %0d with IRQ_REFRESH clear", irq_rise_edge));
+        end
+        check_all($sformatf("STATUS write of 1 to REFRESH and a page with failed rows, IRQ_REFRESH %0d", irq_refresh));
+      end
+      if (hits == 0) begin
+        fail($sformatf("STATUS write of 1 to REFRESH never met a page with failed rows, IRQ_REFRESH %0d", irq_refresh));
+      end
+      $display("apb_registers_tb: STATUS write of 1 to REFRESH met a page with failed rows %0d times, IRQ_REFRESH %0d",
+        hits, irq_refresh);
+    end
 
     // A page result and a framing error on one edge
     hits = 0;
@@ -843,8 +1249,8 @@ module apb_registers_tb;
       while (framing_toggle != 1'(odd)) begin
         framing();
       end
-      apb_write(CTRL, 32'hF);
-      expected_ctrl = 4'hF;
+      apb_write(CTRL, 32'h1F);
+      expected_ctrl = 5'h1F;
       check_all("before presetn");
       repeat ($urandom_range(190)) #0.1;
       pulse_presetn();
@@ -927,8 +1333,8 @@ module apb_registers_tb;
       while (framing_toggle != 1'(odd)) begin
         framing();
       end
-      apb_write(CTRL, 32'hB);
-      expected_ctrl = 4'hB;
+      apb_write(CTRL, 32'h1B);
+      expected_ctrl = 5'h1B;
       check_all("before core reset");
       repeat ($urandom_range(70)) #0.1;
       pulse_core_reset();
@@ -980,8 +1386,8 @@ module apb_registers_tb;
       while (!framing_toggle) begin
         framing();
       end
-      apb_write(CTRL, 32'hF);
-      expected_ctrl = 4'hF;
+      apb_write(CTRL, 32'h1F);
+      expected_ctrl = 5'h1F;
       repeat ($urandom_range(190)) #0.1;
       fork
         begin

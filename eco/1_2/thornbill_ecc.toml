@@ -1,151 +1,0 @@
-include = "signoff/thornbill_ecc.limits.toml"
-name = "thornbill_ecc"
-# The design description of the patched copy, written by make copy-1.2
-design = "$build/release_1_2/design.json"
-
-# The build folder, which a run on another build can name with -D build=FOLDER
-[vars]
-build = "build"
-
-# The synthesized netlist is release 1.0's with the ECO's patch, the netlist that the layout carries. Synthesis of
-# the changed RTL restructures logic everywhere; make equivalence proves that netlist equal to the RTL and to
-# the final one.
-[files]
-synth = "$build/release_1_2/synth_eco.v"
-def = "$build/release_1_2/final.def"
-gds = "$build/release_1_2/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/thornbill_ecc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/thornbill_ecc.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/thornbill_ecc.sdc"]
-
-# Release 1.2 is release 1.1's layout changed in metal and vias only: every cell, fill included, stands where
-# it stood, and the power grid's layers are held to the 1.1 layout as make rebuilds it
-[frozen]
-start = "$build/release_1_2/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2", "Metal5", "Via4"]
-reason = "release 1.2 makes the failed-rows refresh from spare cells of the signed-off release 1.1 layout, rewired in Metal1 to Metal4"
-
-# A metal-only change adds, removes, resizes and moves no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The kit's own technology LEF, which has the TopMetal via arrays and the TopMetal2 spacing table of the grid
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Peak power: the workload's steady state, a whole number of page periods in which fill, decode and drain all
-# run on pages with the most correctable errors at every level
-[power]
-workload = "test=workload"
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
-
-# The SRAM port clocks run only while their port is enabled, but the power check weighs each clock edge by the
-# time that the enable is high. Each master's figure is its largest instance's edge energy left out over the
-# window, rounded up to 0.05 mW; the derivation is in the run record of the SRAM clock power.
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.85
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.75
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode at 0"
-
-# APB write data bits that no register implements
-[[allow]]
-what = "unread_input"
-names = ["pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
-         "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
-         "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "the register map uses pwdata[10:0] only; writes ignore the other bits"
-
-# Resets in scan capture, ahead of the functional entries
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["capture"]
-reason = "test_mode bypasses the reset synchronizers, so in capture the tester drives every register's asynchronous reset from the ports; a scan test holds both resets inactive while it shifts and captures"
-
-# Resets, each released through its own synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.sync_stage", "u_apb_registers.u_core_reset_sync.sync_stage"]
-modes = ["func"]
-reason = "rst_n is asynchronous; it enters clk through the core reset synchronizer and pclk through the two-flop copy that blanks the result detectors"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_registers.u_apb_reset.sync_stage"]
-modes = ["func"]
-reason = "presetn is asynchronous and is released through the APB reset synchronizer"
-
-# Level and toggle signals between the domains
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_registers.enable", "u_row_input.framing_toggle", "u_sequencer.result_toggle"]
-reason = "CTRL.ENABLE is a level taken into clk by two flops; the framing and result toggles enter pclk through three flops each"
-
-# Page result held while its toggle crosses
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.result_data"]
-to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows", "u_apb_registers.refresh_due"]
-reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge, into PAGE_STATUS and FAILED_ROWS and, through the sum of its correction figures and its failed rows, into the refresh judgement"
-
-# A scan chain that ends on an APB register
-[[crossing]]
-scheme = "other"
-from = ["u_apb_registers.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries data only in shift, where clk clocks every register; in func scan_en is 0 and scan_out is not used"
-
-# Hand-off views, committed by make views and rebuilt by make handoff
-[[rebuilt]]
-committed = "views/*.lef"
-built = "$build/release_1_2/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$build/release_1_2/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "$build/release_1_2/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "views/*_spares.txt"
-built = "$build/release_1_2/handoff/*_spares.txt"

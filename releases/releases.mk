@@ -1,0 +1,91 @@
+# Releases 1.0, 1.1 and 1.2, rebuilt from their declared commits
+#
+# Each release is exported from the repository's history into build/release_X_Y/src and built there by that
+# commit's own make, in build/release_X_Y/build. Its GDS and netlist are then compared with the SHA-256 of
+# the release notes (releases/release_X_Y.sha256). These targets need the history: an export of the checkout
+# without it builds release 2.0 only. Release 1.1's commit exports release 1.0 from the history itself, so its
+# make is given the repository.
+
+RELEASE_COMMIT_1.0 := ed12461
+RELEASE_COMMIT_1.1 := 04958cb
+RELEASE_COMMIT_1.2 := 6fdc5e6
+# What each commit's make is asked for, and where in its build folder the GDS and netlist land
+RELEASE_GOALS_1.0 := final gds
+RELEASE_GOALS_1.1 := final gds
+RELEASE_GOALS_1.2 := release-1.2
+RELEASE_OUTPUT_1.0 :=
+RELEASE_OUTPUT_1.1 :=
+RELEASE_OUTPUT_1.2 := /release_1_2
+OLD_RELEASES := 1.0 1.1 1.2
+GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
+
+release_dir = $(B)/release_$(subst .,_,$(1))
+
+.PHONY: $(addprefix release-,$(OLD_RELEASES)) release-compare-case check-release-pins check-release-pins-case
+
+# Export a release's commit once; the export is renewed only where the commit differs from the one recorded
+define release_rules
+$(call release_dir,$(1))/src/.commit: FORCE
+	@test -n "$(GIT_DIR_ABS)" && git cat-file -e $(RELEASE_COMMIT_$(1))^{commit} 2>/dev/null || \
+	    { echo "release-$(1): FAIL, commit $(RELEASE_COMMIT_$(1)) is not in this repository; rebuilding release $(1) needs the history"; exit 1; }
+	@if [ "$$$$(cat $$@ 2>/dev/null)" != "$$$$(git rev-parse $(RELEASE_COMMIT_$(1)))" ]; then \
+	    echo "== release $(1): exporting commit $(RELEASE_COMMIT_$(1))"; \
+	    rm -rf $(call release_dir,$(1))/src && mkdir -p $(call release_dir,$(1))/src; \
+	    git archive $(RELEASE_COMMIT_$(1)) | tar -x -C $(call release_dir,$(1))/src; \
+	    git rev-parse $(RELEASE_COMMIT_$(1)) > $$@; \
+	fi
+
+$(call release_dir,$(1))/build$(RELEASE_OUTPUT_$(1))/final.gds: $(call release_dir,$(1))/src/.commit
+	@echo "== release $(1): make $(RELEASE_GOALS_$(1)) at commit $(RELEASE_COMMIT_$(1))"
+	@mkdir -p $(call release_dir,$(1))/build
+	@start=$$$$(date +%s); \
+	env -u RTL_FILES -u BUILD_DIR -u LAYOUT_HOOKS -u BUILD MAKEFLAGS= MAKELEVEL= GIT_DIR=$(GIT_DIR_ABS) \
+	    $(MAKE) --no-print-directory -C $(call release_dir,$(1))/src $(RELEASE_GOALS_$(1)) \
+	    BUILD=$(call release_dir,$(1))/build > $(call release_dir,$(1))/make.log 2>&1 || \
+	    { tail -20 $(call release_dir,$(1))/make.log; echo "release-$(1): FAIL, the build stopped (log $(call release_dir,$(1))/make.log)"; exit 1; }; \
+	echo "release $(1): built in $$$$(( $$$$(date +%s) - start )) s"
+
+release-$(1): $(call release_dir,$(1))/build$(RELEASE_OUTPUT_$(1))/final.gds
+	@cd $(call release_dir,$(1))/build$(RELEASE_OUTPUT_$(1)) && sha256sum -c $(CURDIR)/releases/release_$(subst .,_,$(1)).sha256 || \
+	    { echo "release-$(1): FAIL, the rebuilt layout differs from release $(1)"; exit 1; }
+	@echo "release-$(1): the rebuilt GDS and netlist are those of the release notes"
+endef
+
+$(foreach release,$(OLD_RELEASES),$(eval $(call release_rules,$(release))))
+
+R12_FINAL_DEF := $(call release_dir,1.2)/build/release_1_2/final.def
+RELEASE_PINS := signoff/release_1_2_pins.def
+
+# The pins and outline that release 2.0's sign-off holds: written again from the rebuilt release 1.2 layout
+# and compared with the committed DEF
+check-release-pins: release-1.2
+	@echo "== check-release-pins"
+	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R12_FINAL_DEF) --committed $(RELEASE_PINS)
+
+# The comparison must fail on a copy of the committed DEF in which one signal pin is moved by one unit
+RELEASE_PINS_CASE := $(B)/checks/release_pins_case
+
+check-release-pins-case: release-1.2
+	@echo "== check-release-pins-case"
+	@mkdir -p $(RELEASE_PINS_CASE)
+	@awk '/^ *- / { signal = ($$0 !~ /USE POWER|USE GROUND/) } \
+	    signal && !done && /(PLACED|FIXED) \( [0-9]+ / { sub(/\( [0-9]+/, "( " $$4 + 1); done = 1 } { print }' \
+	    $(RELEASE_PINS) > $(RELEASE_PINS_CASE)/pins.def
+	@test $$(diff $(RELEASE_PINS) $(RELEASE_PINS_CASE)/pins.def | grep -c '^<') -eq 1 || \
+	    { echo "check-release-pins-case: FAIL, no signal pin was moved in the copy"; exit 1; }
+	@$(call expect_failure,check-release-pins-case,1,pins-outline: FAIL.*differs,$(RELEASE_PINS_CASE)/check.log, \
+	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R12_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def)
+
+# The release comparison must fail on a list whose first GDS hash is changed in one digit
+release-compare-case: release-1.0
+	@echo "== release-compare-case"
+	@mkdir -p $(B)/checks/release_compare
+	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	    releases/release_1_0.sha256 > $(B)/checks/release_compare/release_1_0.sha256
+	@status=0; cd $(call release_dir,1.0)/build && sha256sum -c $(B)/checks/release_compare/release_1_0.sha256 \
+	    > $(B)/checks/release_compare/check.log 2>&1 || status=$$?; \
+	sed 's/^/    /' $(B)/checks/release_compare/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_compare/check.log; then \
+	    echo "release-compare-case: FAIL, the changed hash was not reported (exit $$status)"; exit 1; \
+	fi; \
+	echo "release-compare-case: PASS, the changed hash fails the comparison (exit $$status)"
