@@ -66,6 +66,8 @@ module row_decoder
 
   logic                            gated_clk;
   logic [ROW_DECODER_LATENCY:0]    row_valid;
+  logic [ROW_DECODER_LATENCY-1:0]  stage_load;
+  logic [ROW_DECODER_LATENCY-1:0]  stage_clk;
   logic                            row_active;
   request_t                        request_fields;
   request_t                        request_hold [REQUEST_STAGES];
@@ -120,6 +122,19 @@ module row_decoder
     end
   end
 
+  // Clock each stage only for the row it takes. Every bank of stage k loads
+  // while row_valid[k] is set, and the stages of one row share its gate.
+  assign stage_load = row_valid[ROW_DECODER_LATENCY-1:0];
+
+  for (genvar stage = 0; stage < ROW_DECODER_LATENCY; stage++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk(gated_clk),
+      .enable(stage_load[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
   // Hold the request fields
   always_comb begin
     request_fields.level = request_level;
@@ -133,11 +148,14 @@ module row_decoder
     request_fields.syndrome_7 = request_word[23:18];
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (request_valid) begin
       request_hold[0] <= request_fields;
     end
-    for (int stage = 1; stage < REQUEST_STAGES; stage++) begin
+  end
+
+  for (genvar stage = 1; stage < REQUEST_STAGES; stage++) begin : g_request
+    always_ff @(posedge stage_clk[stage * CHIEN_CYCLES]) begin
       if (row_valid[stage * CHIEN_CYCLES]) begin
         request_hold[stage] <= request_hold[stage - 1];
       end
@@ -159,12 +177,15 @@ module row_decoder
     .degree_high(locator_degree_high)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[LOCATOR_LATENCY]) begin
     if (row_valid[LOCATOR_LATENCY]) begin
       locator_hold[0].degree <= locator_degree;
       locator_hold[0].degree_high <= locator_degree_high;
     end
-    for (int stage = 1; stage < LOCATOR_STAGES; stage++) begin
+  end
+
+  for (genvar stage = 1; stage < LOCATOR_STAGES; stage++) begin : g_locator
+    always_ff @(posedge stage_clk[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin
       if (row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin
         locator_hold[stage] <= locator_hold[stage - 1];
       end
@@ -254,7 +275,7 @@ module row_decoder
   assign result_valid = row_valid[ROW_DECODER_LATENCY];
   assign result_word = {2'b00, result_status};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[ROW_DECODER_LATENCY - 1]) begin
     if (row_valid[ROW_DECODER_LATENCY - 1]) begin
       result_level <= request_final.level;
       result_frame <= request_final.frame;
