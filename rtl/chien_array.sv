@@ -2,7 +2,7 @@
 module chien_array
   import thornbill_pkg::*;
 (
-  input  logic           clk,
+  input  logic [4:0]     stage_clk,
   input  logic           load,
   input  gf_t [4:1]      locator,
   output gf_t [3:0]      root_position,
@@ -16,6 +16,13 @@ module chien_array
   localparam int STEP_REGISTERS = COPIES / COPIES_PER_STEP;
   localparam int GROUP_SIZE = 8;
   localparam int GROUPS = CHIEN_POSITIONS / GROUP_SIZE;
+
+  // Stages of the search, each on its own gated clock
+  localparam int STEP_STAGE = 0;
+  localparam int COPY_STAGE = 1;
+  localparam int HIT_STAGE = 2;
+  localparam int GROUP_STAGE = 3;
+  localparam int FOUND_STAGE = 4;
 
   // Roots found in a range of positions, in ascending order. Count 5 stands
   // for five or more, and every slot at or above the count holds zero.
@@ -107,9 +114,12 @@ module chien_array
   // copies and each copy two evaluators, which keeps every locator bit at
   // eight loads or fewer. The copies of one step register hold equal values,
   // and synthesis must keep them apart to hold that limit.
+  //
+  // Each stage clock runs only while a row passes the stage, so the registers
+  // hold between rows and the evaluators behind the copies stay still.
   for (genvar set = 0; set < STEP_REGISTERS; set++) begin : g_step
     if (CHIEN_CYCLES > 1) begin : g_stepping
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[STEP_STAGE]) begin
         for (int k = 1; k <= 4; k++) begin
           if (load) begin
             locator_step[set][k] <= locator[k];
@@ -119,7 +129,7 @@ module chien_array
         end
       end
     end else begin : g_loading
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[STEP_STAGE]) begin
         locator_step[set] <= locator;
       end
     end
@@ -127,14 +137,23 @@ module chien_array
 
   // Track the Chien cycle down the pipeline
   if (CHIEN_CYCLES > 1) begin : g_cycle
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[STEP_STAGE]) begin
       if (load) begin
         step_cycle <= '0;
       end else begin
         step_cycle <= step_cycle + 1'b1;
       end
+    end
+
+    always_ff @(posedge stage_clk[COPY_STAGE]) begin
       copy_cycle <= step_cycle;
+    end
+
+    always_ff @(posedge stage_clk[HIT_STAGE]) begin
       hit_cycle <= copy_cycle;
+    end
+
+    always_ff @(posedge stage_clk[GROUP_STAGE]) begin
       group_cycle <= hit_cycle;
     end
   end else begin : g_single_cycle
@@ -144,7 +163,7 @@ module chien_array
     assign group_cycle = '0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[COPY_STAGE]) begin
     for (int copy = 0; copy < COPIES; copy++) begin
       locator_copy[copy] <= locator_step[copy / COPIES_PER_STEP];
     end
@@ -180,12 +199,12 @@ module chien_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[HIT_STAGE]) begin
     hit <= hit_next;
   end
 
   // Collect the roots of each group
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[GROUP_STAGE]) begin
     for (int group = 0; group < GROUPS; group++) begin
       group_roots[group] <= collect_group(hit[group * GROUP_SIZE +: GROUP_SIZE]);
     end
@@ -214,7 +233,7 @@ module chien_array
     cycle_roots = nodes[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[FOUND_STAGE]) begin
     if (group_cycle == '0) begin
       found <= cycle_roots;
     end else begin

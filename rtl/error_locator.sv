@@ -2,7 +2,7 @@
 module error_locator
   import thornbill_pkg::*;
 (
-  input  logic       clk,
+  input  logic [4:1] stage_clk,
   input  logic [1:0] level,
   input  gf_t        syndrome_1,
   input  gf_t        syndrome_3,
@@ -134,7 +134,7 @@ module error_locator
   // bits that can be set. After step 1 the correction polynomial is
   // 1 + S_1 z, z^2 or z^3, and after step 2 it is Lambda or z^2 times the
   // last one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     stage_1_level <= level;
     stage_1_syndrome <= input_syndrome[7:2];
     stage_1_lambda <= second_state.lambda[3:0];
@@ -161,7 +161,7 @@ module error_locator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     stage_2_level <= stage_1_level;
     stage_2_syndrome <= stage_1_syndrome;
     stage_2_lambda <= third_state.lambda[5:0];
@@ -184,7 +184,7 @@ module error_locator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     stage_3_level <= stage_2_level;
     stage_3_lambda <= fourth_state.lambda;
   end
@@ -201,7 +201,7 @@ module error_locator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     for (int k = 1; k <= 4; k++) begin
       locator[k] <= gf_mul(stage_3_lambda[k], lambda_0_inverse);
     end

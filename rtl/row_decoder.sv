@@ -24,6 +24,7 @@ module row_decoder
   localparam int LOCATOR_LATENCY = 5;
   localparam int CHIEN_LATENCY = 4 + CHIEN_CYCLES;
   localparam int ROW_DECODER_LATENCY = LOCATOR_LATENCY + CHIEN_LATENCY + 2;
+  localparam int CHIEN_STAGES = 5;
 
   // Requests come at least CHIEN_CYCLES apart. A row's fields therefore wait
   // in registers that load once a row and hold for CHIEN_CYCLES cycles,
@@ -123,8 +124,16 @@ module row_decoder
   end
 
   // Clock each stage only for the row it takes. Every bank of stage k loads
-  // while row_valid[k] is set, and the stages of one row share its gate.
-  assign stage_load = row_valid[ROW_DECODER_LATENCY-1:0];
+  // while row_valid[k] is set, and the stages of one row share its gate. A
+  // stage of the Chien search takes a row for CHIEN_CYCLES cycles. The
+  // locator and search registers have no load enable of their own, because
+  // nothing reads them between rows.
+  always_comb begin
+    stage_load = row_valid[ROW_DECODER_LATENCY-1:0];
+    for (int stage = 0; stage < CHIEN_STAGES; stage++) begin
+      stage_load[LOCATOR_LATENCY + stage] = |row_valid[LOCATOR_LATENCY + stage +: CHIEN_CYCLES];
+    end
+  end
 
   for (genvar stage = 0; stage < ROW_DECODER_LATENCY; stage++) begin : g_stage
     clock_gate u_stage_gate (
@@ -166,7 +175,7 @@ module row_decoder
 
   // Solve for the locator
   error_locator u_error_locator (
-    .clk(gated_clk),
+    .stage_clk(stage_clk[4:1]),
     .level(request_hold[0].level),
     .syndrome_1(request_hold[0].syndrome_1),
     .syndrome_3(request_hold[0].syndrome_3),
@@ -196,7 +205,7 @@ module row_decoder
 
   // Search for the roots
   chien_array u_chien_array (
-    .clk(gated_clk),
+    .stage_clk(stage_clk[LOCATOR_LATENCY +: CHIEN_STAGES]),
     .load(row_valid[LOCATOR_LATENCY]),
     .locator(locator),
     .root_position(root_position),
@@ -220,7 +229,7 @@ module row_decoder
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[ROW_DECODER_LATENCY - 2]) begin
     error_sum_1 <= root_sum_1;
     error_sum_3 <= root_sum_3;
     error_sum_5 <= root_sum_5;
