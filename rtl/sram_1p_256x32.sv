@@ -17,6 +17,8 @@ module sram_1p_256x32 (
   logic [7:0]  address;
   logic [31:0] dout;
   logic        read_pending;
+  logic        read_load;
+  logic        read_clk;
 
   assign enable = read | write;
   assign address = write ? write_address : read_address;
@@ -59,8 +61,18 @@ module sram_1p_256x32 (
     read_pending <= read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
+  // Run the read register's clock only on the edge after a read
+  assign read_load = read_pending;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_load) begin
       read_data <= dout;
     end
   end

@@ -22,6 +22,10 @@ module sram_2p_256x32 (
   logic [31:0] b_dout;
   logic        a_read_pending;
   logic        b_read_pending;
+  logic        a_read_load;
+  logic        b_read_load;
+  logic        a_read_clk;
+  logic        b_read_clk;
 
   // Port clocks run only for an access
   clock_gate u_a_gate (
@@ -82,14 +86,32 @@ module sram_2p_256x32 (
     b_read_pending <= b_enable & ~b_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (a_read_pending) begin
+  // Run the read registers' clocks only on the edge after a read
+  assign a_read_load = a_read_pending;
+  assign b_read_load = b_read_pending;
+
+  clock_gate u_a_read_gate (
+    .clk(clk),
+    .enable(a_read_load),
+    .test_enable(scan_en),
+    .gated_clk(a_read_clk)
+  );
+
+  clock_gate u_b_read_gate (
+    .clk(clk),
+    .enable(b_read_load),
+    .test_enable(scan_en),
+    .gated_clk(b_read_clk)
+  );
+
+  always_ff @(posedge a_read_clk) begin
+    if (a_read_load) begin
       a_read_data <= a_dout;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_read_pending) begin
+  always_ff @(posedge b_read_clk) begin
+    if (b_read_load) begin
       b_read_data <= b_dout;
     end
   end
