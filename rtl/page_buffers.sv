@@ -28,6 +28,8 @@ module page_buffers (
   logic [1:0]  drain_buffer;
   logic [1:0]  complete_buffer;
   logic [1:0]  decode_pending;
+  logic        decode_data_load;
+  logic        decode_data_clk;
 
   logic [2:0]  a_enable;
   logic [7:0]  a_address [3];
@@ -172,8 +174,17 @@ module page_buffers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decode_pending[1]) begin
+  assign decode_data_load = decode_pending[1];
+
+  clock_gate u_decode_data_gate (
+    .clk(clk),
+    .enable(decode_data_load),
+    .test_enable(scan_en),
+    .gated_clk(decode_data_clk)
+  );
+
+  always_ff @(posedge decode_data_clk) begin
+    if (decode_data_load) begin
       decode_data <= a_read_data[decode_buffer];
     end
   end
