@@ -4,6 +4,7 @@ module coset_reencoder
   import code_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        update_valid,
   input  logic [1:0]  update_level,
@@ -53,7 +54,8 @@ module coset_reencoder
   logic        row_failed;
   logic        history_failed;
   logic [63:0] error_mask;
-  logic        count_row;
+  logic        figures_load;
+  logic        figures_clk;
 
   // Leader of the decided symbol
   always_comb begin
@@ -111,10 +113,17 @@ module coset_reencoder
   assign writeback_data = row_failed ? row_word : row_word ^ error_mask;
 
   // Page figures of the final update
-  assign count_row = update_valid & (update_level == 2'd3);
+  assign figures_load = update_valid & (update_level == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (count_row) begin
+  clock_gate u_figures_gate (
+    .clk(clk),
+    .enable(figures_load),
+    .test_enable(scan_en),
+    .gated_clk(figures_clk)
+  );
+
+  always_ff @(posedge figures_clk) begin
+    if (figures_load) begin
       if (update_first) begin
         flipped_bits <= row_failed ? 11'd0 : 11'(error_count) + 11'(bit_63);
         failed_rows <= 9'(history_failed);

@@ -4,6 +4,7 @@ module row_syndrome
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        row_valid,
   input  logic [7:0]  row_index,
@@ -35,6 +36,8 @@ module row_syndrome
   localparam logic [24:0][63:0] COLUMNS = syndrome_columns();
 
   logic [24:0] syndromes;
+  logic        word_load;
+  logic        word_clk;
 
   // XOR trees
   always_comb begin
@@ -54,8 +57,17 @@ module row_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
+  assign word_load = row_valid;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (word_load) begin
       write_address <= row_index;
       write_data <= {7'd0, syndromes};
     end

@@ -189,6 +189,7 @@ module thornbill_ecc (
   row_syndrome u_row_syndrome (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_index(row_index),
     .row_data(row_data),
@@ -324,6 +325,7 @@ module thornbill_ecc (
 
   coset_reencoder u_coset_reencoder (
     .clk(clk),
+    .scan_en(scan_en),
     .update_valid(update_valid),
     .update_level(update_level),
     .update_first(update_first),
