@@ -3,6 +3,7 @@ module apb_registers (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        core_rst_n,
   input  logic        psel,
   input  logic        penable,
@@ -80,6 +81,15 @@ module apb_registers (
   logic [31:0] level2_count;
   logic [31:0] level3_count;
   logic [31:0] level4_count;
+
+  logic        result_load;
+  logic        config_load;
+  logic        counter_load;
+  logic        framing_load;
+  logic        result_clk;
+  logic        config_clk;
+  logic        counter_clk;
+  logic        framing_clk;
 
   // Clear, then add this cycle's contribution
   function automatic logic [31:0] count_next(
@@ -161,11 +171,20 @@ module apb_registers (
   // Take the held result straight into PAGE_STATUS and FAILED_ROWS. The
   // counters add from PAGE_STATUS one cycle later, so no crossing path passes
   // through an adder.
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  assign result_load = result_event;
+
+  clock_gate u_result_gate (
+    .clk(pclk),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       page_status <= '0;
       failed_rows <= '0;
-    end else if (result_event) begin
+    end else if (result_load) begin
       page_status <= result_data[26:0];
       failed_rows <= result_data[35:27];
     end
@@ -176,10 +195,10 @@ module apb_registers (
   assign page_corrections = 12'(result_data[5:0]) + 12'(result_data[10:6]) + 12'(result_data[14:11])
                           + 12'(result_data[26:16]);
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge result_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       refresh_due <= 1'b0;
-    end else if (result_event) begin
+    end else if (result_load) begin
       refresh_due <= (refresh_threshold != '0) && !result_data[15]
                    && ((page_corrections >= 12'(refresh_threshold)) || (result_data[35:27] != '0));
     end
@@ -250,8 +269,18 @@ module apb_registers (
     end
   end
 
+  // Share one gate between CTRL and REFRESH_THRESHOLD
+  assign config_load = ctrl_write | threshold_write;
+
+  clock_gate u_config_gate (
+    .clk(pclk),
+    .enable(config_load),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
   // CTRL
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge config_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       enable <= 1'b0;
       irq_enables <= '0;
@@ -262,7 +291,7 @@ module apb_registers (
   end
 
   // REFRESH_THRESHOLD
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge config_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       refresh_threshold <= '0;
     end else if (threshold_write) begin
@@ -286,7 +315,24 @@ module apb_registers (
   end
 
   // Counters
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  assign counter_load = clear_write | result_apply;
+  assign framing_load = clear_write | framing_event;
+
+  clock_gate u_counter_gate (
+    .clk(pclk),
+    .enable(counter_load),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  clock_gate u_framing_gate (
+    .clk(pclk),
+    .enable(framing_load),
+    .test_enable(scan_en),
+    .gated_clk(framing_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       page_count <= '0;
       uncorrectable_count <= '0;
@@ -294,7 +340,7 @@ module apb_registers (
       level2_count <= '0;
       level3_count <= '0;
       level4_count <= '0;
-    end else if (clear_write || result_apply) begin
+    end else if (counter_load) begin
       page_count <= count_next(page_count, clear_write, 32'(result_apply));
       uncorrectable_count <= count_next(uncorrectable_count, clear_write, 32'(result_apply && page_status[15]));
       level1_count <= count_next(level1_count, clear_write, result_apply ? 32'(page_status[5:0]) : 32'd0);
@@ -304,10 +350,10 @@ module apb_registers (
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge framing_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       framing_count <= '0;
-    end else if (clear_write || framing_event) begin
+    end else if (framing_load) begin
       framing_count <= count_next(framing_count, clear_write, 32'(framing_event));
     end
   end

@@ -154,6 +154,7 @@ module thornbill_ecc (
     .pclk(apb_clk),
     .presetn(presetn),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .core_rst_n(rst_n),
     .psel(psel),
     .penable(penable),

@@ -44,6 +44,7 @@ module apb_registers_tb;
     .pclk(pclk),
     .presetn(presetn),
     .test_mode(test_mode),
+    .scan_en(1'b0),
     .core_rst_n(core_rst_n),
     .psel(psel),
     .penable(penable),
