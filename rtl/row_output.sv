@@ -2,6 +2,7 @@
 module row_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        drain_start,
   output logic        drain_read,
@@ -17,6 +18,8 @@ module row_output (
 
   logic [1:0] read_valid;
   logic [1:0] read_first;
+  logic       row_load;
+  logic       row_clk;
 
   // Read the drain buffer one row a cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,17 +46,34 @@ module row_output (
     end
   end
 
-  // Output registers, zero between rows.
-  // Data and status are reset too, so that they fall with out_valid.
+  // Output registers, zero between rows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
-      out_data <= '0;
-      out_status <= '0;
     end else begin
       out_valid <= read_valid[1];
       out_first <= read_first[1];
+    end
+  end
+
+  // Load data and status for a row and once after it to clear them. They
+  // are zero whenever out_valid is low, so a skipped load would store the
+  // value held. They are reset too, so that they fall with out_valid.
+  assign row_load = read_valid[1] | out_valid;
+
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_status <= '0;
+    end else if (row_load) begin
       out_data <= read_valid[1] ? drain_data : '0;
       out_status <= read_valid[1] ? page_status : '0;
     end

@@ -421,6 +421,7 @@ module thornbill_ecc (
   row_output u_row_output (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .drain_start(drain_start),
     .drain_read(drain_read),
     .drain_address(drain_address),
