@@ -4,6 +4,7 @@ module row_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   input  logic        in_valid,
@@ -36,6 +37,8 @@ module row_input
   logic        in_page_next;
   logic [12:0] period_wait_next;
   logic        framing_error;
+  logic        row_load;
+  logic        row_clk;
 
   // Classify the cycle. An early in_first ends the page in progress and
   // starts a new one only while the enable is set, since it falls between pages.
@@ -90,10 +93,23 @@ module row_input
     end
   end
 
-  // Load the input register every cycle, so that in_valid drives no data enable
-  always_ff @(posedge clk) begin
-    row_index <= start ? 8'd0 : row_count;
-    row_data <= in_data;
+  // Load the input registers in every ready cycle, so that in_valid drives
+  // no data enable. Rows are taken only while in_ready is set, and the
+  // registers are read only under row_valid, so they may hold otherwise.
+  assign row_load = in_ready;
+
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (row_load) begin
+      row_index <= start ? 8'd0 : row_count;
+      row_data <= in_data;
+    end
   end
 
   // Flip the framing toggle at most once every eight cycles.

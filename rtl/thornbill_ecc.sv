@@ -175,6 +175,7 @@ module thornbill_ecc (
   row_input u_row_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .enable(enable),
     .in_valid(in_valid),
     .in_first(in_first),
