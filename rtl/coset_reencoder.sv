@@ -9,12 +9,14 @@ module coset_reencoder
   input  logic        update_valid,
   input  logic [1:0]  update_level,
   input  logic        update_first,
+  input  logic        coset_write,
   input  logic [63:0] row_word,
   input  logic [63:0] coset_word,
   input  logic [31:0] syndrome_word,
   input  logic [5:0]  decided_symbol,
   input  logic        decided_fail,
 
+  output logic        coset_store,
   output logic [63:0] coset_write_data,
   output logic [31:0] syndrome_write_data,
   output logic [63:0] writeback_data,
@@ -70,6 +72,10 @@ module coset_reencoder
       end
     end
   end
+
+  // Store the leader of levels 1 and 2 only. Level 3 reads the leader of
+  // level 2, and no later read takes the one of level 3.
+  assign coset_store = coset_write & (update_level != 2'd2);
 
   // Accumulate the leader; level 1 starts from zero
   assign coset_old = (update_level == 2'd0) ? '0 : coset_word;

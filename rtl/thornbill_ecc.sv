@@ -70,6 +70,7 @@ module thornbill_ecc (
   logic [7:0]  coset_read_address;
   logic [63:0] coset_read_data;
   logic        coset_write;
+  logic        coset_store;
   logic [7:0]  coset_write_address;
   logic [63:0] coset_write_data;
 
@@ -331,11 +332,13 @@ module thornbill_ecc (
     .update_valid(update_valid),
     .update_level(update_level),
     .update_first(update_first),
+    .coset_write(coset_write),
     .row_word(decode_data),
     .coset_word(coset_read_data),
     .syndrome_word(update_syndrome),
     .decided_symbol(update_symbol),
     .decided_fail(update_fail),
+    .coset_store(coset_store),
     .coset_write_data(coset_write_data),
     .syndrome_write_data(update_syndrome_word),
     .writeback_data(writeback_data),
@@ -384,7 +387,7 @@ module thornbill_ecc (
     .a_address(coset_read_address),
     .a_write_data(32'd0),
     .a_read_data(coset_read_data[31:0]),
-    .b_enable(coset_write),
+    .b_enable(coset_store),
     .b_write(1'b1),
     .b_address(coset_write_address),
     .b_write_data(coset_write_data[31:0]),
@@ -399,7 +402,7 @@ module thornbill_ecc (
     .a_address(coset_read_address),
     .a_write_data(32'd0),
     .a_read_data(coset_read_data[63:32]),
-    .b_enable(coset_write),
+    .b_enable(coset_store),
     .b_write(1'b1),
     .b_address(coset_write_address),
     .b_write_data(coset_write_data[63:32]),
