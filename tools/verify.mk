@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top latency-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
+.PHONY: test test-model test-top latency-case storage-units-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
     equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
@@ -65,7 +65,7 @@ test-model: | $(TEST_RESULTS)
 	test $$status -eq 0 -a $$1 -eq $$2
 
 # Unit benches, with the outer decoder's vectors written by the reference model
-UNIT_BENCHES := row_decoder_tb outer_decoder_tb apb_registers_tb core_smoke_tb
+UNIT_BENCHES := row_decoder_tb outer_decoder_tb apb_registers_tb storage_units_tb core_smoke_tb
 OUTER_VECTORS = $(VERIFY)/outer_decoder_vectors
 BENCH_SETUP_outer_decoder_tb = python3 tests/units/outer_decoder_vectors.py $(OUTER_VECTORS) > $(OUTER_VECTORS).log 2>&1 &&
 BENCH_ARGS_outer_decoder_tb = +vectors=$(OUTER_VECTORS)
@@ -157,6 +157,30 @@ latency-case:
 	    exit 1; \
 	fi; \
 	echo "latency-case: PASS, the bench fails the run with latency $$1 against $$2 cycles (exit $$status, $$seconds s)"
+
+# The storage bench's bad case: the bench on a copy of the RTL whose east output registers keep the last
+# row after a drain. It passes only when the bench fails the copy on data between rows.
+STORAGE_CASE_PATCH := tests/cases/storage_units/row_output_no_clear.patch
+STORAGE_CASE := $(VERIFY)/storage_units_case
+
+storage-units-case:
+	@echo "== storage-units-case"
+	@rm -rf $(STORAGE_CASE) && mkdir -p $(STORAGE_CASE)
+	@cp -r rtl $(STORAGE_CASE)/rtl
+	@patch -s -p1 -d $(STORAGE_CASE) < $(STORAGE_CASE_PATCH) || \
+	    { echo "storage-units-case: FAIL, $(STORAGE_CASE_PATCH) does not apply to rtl/"; exit 1; }
+	@status=0; $(SIM_RUN) --top storage_units_tb $(addprefix $(STORAGE_CASE)/,$(RTL_FILES)) $(SIM_MODELS) \
+	    tests/units/storage_units_tb.sv > $(STORAGE_CASE)/bench.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|BENCH)' $(STORAGE_CASE)/bench.log | head -4 | sed 's/^/    /'; \
+	if [ $$status -ne 0 ] && [ $$status -ne 1 ]; then \
+	    echo "storage-units-case: FAIL, the simulator ended with exit $$status, log $(STORAGE_CASE)/bench.log"; exit 1; \
+	fi; \
+	if grep -q '^BENCH PASS' $(STORAGE_CASE)/bench.log || ! grep -q '^BENCH FAIL' $(STORAGE_CASE)/bench.log \
+	    || ! grep -q '^ERROR storage_units_tb.*between rows' $(STORAGE_CASE)/bench.log; then \
+	    echo "storage-units-case: FAIL, the bench did not fail the copy on data between rows, log $(STORAGE_CASE)/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "storage-units-case: PASS, the bench fails the copy whose output registers keep the last row"
 
 # Every test, then the count. A step that left no result counts as failed.
 TEST_STEPS := model $(UNIT_BENCHES) thornbill_ecc_tb
