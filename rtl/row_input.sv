@@ -93,9 +93,10 @@ module row_input
     end
   end
 
-  // Load the input registers in every ready cycle, so that in_valid drives
+  // Clock the input registers in every ready cycle, so that in_valid drives
   // no data enable. Rows are taken only while in_ready is set, and the
-  // registers are read only under row_valid, so they may hold otherwise.
+  // registers are read only under row_valid, so they may hold otherwise. The
+  // gate alone holds them, as they load on every edge that reaches them.
   assign row_load = in_ready;
 
   clock_gate u_row_gate (
@@ -106,10 +107,8 @@ module row_input
   );
 
   always_ff @(posedge row_clk) begin
-    if (row_load) begin
-      row_index <= start ? 8'd0 : row_count;
-      row_data <= in_data;
-    end
+    row_index <= start ? 8'd0 : row_count;
+    row_data <= in_data;
   end
 
   // Flip the framing toggle at most once every eight cycles.

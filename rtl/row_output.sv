@@ -57,8 +57,8 @@ module row_output (
     end
   end
 
-  // Load data and status for a row and once after it to clear them. They
-  // are zero whenever out_valid is low, so a skipped load would store the
+  // Clock data and status for a row and once after it to clear them. They
+  // are zero whenever out_valid is low, so a skipped edge would store the
   // value held. They are reset too, so that they fall with out_valid.
   assign row_load = read_valid[1] | out_valid;
 
@@ -73,7 +73,7 @@ module row_output (
     if (!rst_n) begin
       out_data <= '0;
       out_status <= '0;
-    end else if (row_load) begin
+    end else begin
       out_data <= read_valid[1] ? drain_data : '0;
       out_status <= read_valid[1] ? page_status : '0;
     end
