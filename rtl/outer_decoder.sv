@@ -155,6 +155,7 @@ module outer_decoder (
   outer_table u_table (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_frame(table_frame),
     .clear(table_clear),
     .write_enable(write_enable),

@@ -2,6 +2,7 @@
 module outer_table (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [1:0]      write_frame,
   input  logic            clear,
   input  logic [7:0]      write_enable,
@@ -16,34 +17,52 @@ module outer_table (
   logic [7:0][5:0] entry_row [4];
   logic [7:0][5:0] entry_value [4];
 
+  logic [3:0]      used_load;
+  logic [3:0]      used_clk;
+  logic [3:0]      entry_load;
+  logic [3:0]      entry_clk;
+
   logic [7:0]      frame_used;
   logic [7:0][5:0] frame_row;
   logic [7:0][5:0] frame_value;
 
-  // Mark entries, clearing a frame's table as a whole
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int frame = 0; frame < 4; frame++) begin
+  for (genvar frame = 0; frame < 4; frame++) begin : g_frame
+    // Clock a frame's marks only on a clear or a write, because an empty write leaves them as they are
+    assign used_load[frame] = write_frame == 2'(frame) && (clear || write_enable != '0);
+
+    clock_gate u_used_gate (
+      .clk(clk),
+      .enable(used_load[frame]),
+      .test_enable(scan_en),
+      .gated_clk(used_clk[frame])
+    );
+
+    // Mark entries, clearing a frame's table as a whole
+    always_ff @(posedge used_clk[frame] or negedge rst_n) begin
+      if (!rst_n) begin
         used[frame] <= '0;
-      end
-    end else begin
-      for (int frame = 0; frame < 4; frame++) begin
-        if (write_frame == frame[1:0]) begin
-          if (clear) begin
-            used[frame] <= '0;
-          end else begin
-            used[frame] <= used[frame] | write_enable;
-          end
+      end else if (used_load[frame]) begin
+        if (clear) begin
+          used[frame] <= '0;
+        end else begin
+          used[frame] <= used[frame] | write_enable;
         end
       end
     end
-  end
 
-  // Store row and value of each new entry
-  always_ff @(posedge clk) begin
-    for (int frame = 0; frame < 4; frame++) begin
+    // Store row and value of each new entry
+    assign entry_load[frame] = write_frame == 2'(frame) && write_enable != '0;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load[frame]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[frame])
+    );
+
+    always_ff @(posedge entry_clk[frame]) begin
       for (int slot = 0; slot < 8; slot++) begin
-        if (write_frame == frame[1:0] && write_enable[slot]) begin
+        if (write_frame == 2'(frame) && write_enable[slot]) begin
           entry_row[frame][slot] <= write_row[slot];
           entry_value[frame][slot] <= write_value[slot];
         end
