@@ -6,6 +6,7 @@ module outer_chien
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [8:1][5:0]  locator,
   input  gf_t              window_sum,
   input  gf_t              syndrome_zero,
@@ -46,6 +47,11 @@ module outer_chien
   gf_t                   found_sum;
   gf_t                   value_sum;
 
+  logic                  evaluator_load;
+  logic                  evaluator_clk;
+  logic                  count_load;
+  logic                  count_clk;
+
   // Collect the evaluator from the window sums, then step it with the locator
   for (genvar k = 0; k < 9; k++) begin : g_step
     localparam gf_t STEP = gf_alpha(LANES * k);
@@ -53,7 +59,16 @@ module outer_chien
     assign stepped_evaluator[k] = gf_mul(evaluator[k], STEP);
   end
 
-  always_ff @(posedge clk) begin
+  assign evaluator_load = shift || run;
+
+  clock_gate u_evaluator_gate (
+    .clk(clk),
+    .enable(evaluator_load),
+    .test_enable(scan_en),
+    .gated_clk(evaluator_clk)
+  );
+
+  always_ff @(posedge evaluator_clk) begin
     if (shift) begin
       for (int k = 0; k < 8; k++) begin
         evaluator[k] <= evaluator[k+1];
@@ -153,12 +168,22 @@ module outer_chien
     end
   end
 
-  // Count the roots, at most 8 for a locator of degree 8
-  always_ff @(posedge clk) begin
+  // Count the roots, at most 8 for a locator of degree 8. Without a root both
+  // sums would reload their own value, so their clock runs only on a start or a root.
+  assign count_load = start || found != '0;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (start) begin
       count <= '0;
       value_sum <= '0;
-    end else begin
+    end else if (count_load) begin
       count <= count + found;
       value_sum <= value_sum ^ found_sum;
     end

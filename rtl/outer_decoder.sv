@@ -82,6 +82,7 @@ module outer_decoder (
 
   outer_syndromes u_syndromes (
     .clk(gated_clk),
+    .scan_en(scan_en),
     .valid(input_valid),
     .row(input_row),
     .symbol(input_symbol),
@@ -120,6 +121,7 @@ module outer_decoder (
     .LANES(SEARCH_LANES)
   ) u_solver (
     .clk(gated_clk),
+    .scan_en(scan_en),
     .load(frame_done),
     .load_level(input_level),
     .syndromes(syndromes),
@@ -138,6 +140,7 @@ module outer_decoder (
   ) u_chien (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .locator(locator),
     .window_sum(window_sum),
     .syndrome_zero(syndrome_zero),

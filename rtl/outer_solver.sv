@@ -5,6 +5,7 @@ module outer_solver
   parameter int LANES = 2
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             load,
   input  logic [1:0]       load_level,
   input  logic [15:0][5:0] syndromes,
@@ -28,6 +29,15 @@ module outer_solver
   gf_t        sum_inverse;
   gf_t        stepped_locator [8:1];
   logic       grow;
+
+  logic       line_load;
+  logic       line_clk;
+  logic       locator_load;
+  logic       locator_clk;
+  logic       auxiliary_load;
+  logic       auxiliary_clk;
+  logic       length_load;
+  logic       length_clk;
 
   // Keep the level's 2T syndromes and zero the rest
   function automatic logic keep_syndrome(input logic [1:0] level, input int index);
@@ -62,7 +72,16 @@ module outer_solver
   end
 
   // Slide the syndromes through the window
-  always_ff @(posedge clk) begin
+  assign line_load = load || choose_second || shift;
+
+  clock_gate u_line_gate (
+    .clk(clk),
+    .enable(line_load),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (load) begin
       for (int i = 0; i < 16; i++) begin
         line[i] <= keep_syndrome(load_level, i) ? syndromes[i] : '0;
@@ -70,7 +89,6 @@ module outer_solver
       for (int i = 16; i < 24; i++) begin
         line[i] <= '0;
       end
-      syndrome_zero <= syndromes[0];
     end else if (choose_second) begin
       line[15] <= '0;
     end else if (shift) begin
@@ -81,41 +99,87 @@ module outer_solver
     end
   end
 
-  // Iterate Berlekamp-Massey over Z_(2T-1) .. Z_0, then step the result
+  // Keep Z_0 for the last row
   always_ff @(posedge clk) begin
+    if (load) begin
+      syndrome_zero <= syndromes[0];
+    end
+  end
+
+  // Iterate Berlekamp-Massey over Z_(2T-1) .. Z_0, then step the result
+  assign locator_load = load || iterate || search;
+
+  clock_gate u_locator_gate (
+    .clk(clk),
+    .enable(locator_load),
+    .test_enable(scan_en),
+    .gated_clk(locator_clk)
+  );
+
+  always_ff @(posedge locator_clk) begin
     if (load) begin
       for (int k = 1; k < 9; k++) begin
         locator[k] <= '0;
       end
-      auxiliary[0] <= 6'd1;
-      for (int k = 1; k < 8; k++) begin
-        auxiliary[k] <= '0;
-      end
-      inverse_scale <= 6'd1;
-      length <= '0;
-      iteration <= '0;
     end else if (iterate) begin
       for (int k = 1; k < 9; k++) begin
         locator[k] <= locator[k] ^ gf_mul(correction, auxiliary[k-1]);
       end
+    end else if (search) begin
+      for (int k = 1; k < 9; k++) begin
+        locator[k] <= stepped_locator[k];
+      end
+    end
+  end
+
+  assign auxiliary_load = load || iterate;
+
+  clock_gate u_auxiliary_gate (
+    .clk(clk),
+    .enable(auxiliary_load),
+    .test_enable(scan_en),
+    .gated_clk(auxiliary_clk)
+  );
+
+  always_ff @(posedge auxiliary_clk) begin
+    if (load) begin
+      auxiliary[0] <= 6'd1;
+      for (int k = 1; k < 8; k++) begin
+        auxiliary[k] <= '0;
+      end
+      iteration <= '0;
+    end else if (iterate) begin
       iteration <= iteration + 5'd1;
       if (grow) begin
         auxiliary[0] <= 6'd1;
         for (int k = 1; k < 8; k++) begin
           auxiliary[k] <= locator[k];
         end
-        inverse_scale <= sum_inverse;
-        length <= iteration + 5'd1 - length;
       end else begin
         auxiliary[0] <= '0;
         for (int k = 1; k < 8; k++) begin
           auxiliary[k] <= auxiliary[k-1];
         end
       end
-    end else if (search) begin
-      for (int k = 1; k < 9; k++) begin
-        locator[k] <= stepped_locator[k];
-      end
+    end
+  end
+
+  assign length_load = load || (iterate && grow);
+
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(length_load),
+    .test_enable(scan_en),
+    .gated_clk(length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (load) begin
+      inverse_scale <= 6'd1;
+      length <= '0;
+    end else if (iterate && grow) begin
+      inverse_scale <= sum_inverse;
+      length <= iteration + 5'd1 - length;
     end
   end
 
