@@ -4,6 +4,7 @@ module sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fill_write,
   input  logic [7:0]  fill_address,
@@ -139,6 +140,19 @@ module sequencer
   logic [3:0]  corrected_3;
   logic        outer_failed;
   logic [3:0]  solved_added;
+
+  logic        request_load;
+  logic        request_clk;
+  logic        lane_load;
+  logic        lane_clk;
+  logic        word_load;
+  logic        word_clk;
+  logic        level4_load;
+  logic        level4_clk;
+  logic        solved_load;
+  logic        solved_clk;
+  logic        result_load;
+  logic        result_clk;
 
   // Burst order: D0 D1 D2 U0 D3 U1 U2 U3 for levels 1 to 3, D0 U0 D1 U1 D2 U2 D3 U3 for level 4
   always_comb begin
@@ -309,8 +323,17 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_flags.decode) begin
+  assign request_load = d_flags.decode;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_load),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (request_load) begin
       request_level <= d_slot.level;
       request_frame <= d_slot.frame;
       request_row <= d_slot.row;
@@ -323,11 +346,32 @@ module sequencer
   assign estimate_valid = estimate_in;
   assign word_complete = estimate_in & (result_row[1:0] == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (estimate_in && result_row[1:0] != 2'd3) begin
+  assign lane_load = estimate_in && result_row[1:0] != 2'd3;
+
+  clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_load),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_load) begin
       symbol_lane[result_row[1:0]] <= {result_fail, result_symbol};
     end
-    if (word_complete) begin
+  end
+
+  assign word_load = word_complete;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (word_load) begin
       symbol_word <= {result_fail, result_symbol, symbol_lane[2], symbol_lane[1], symbol_lane[0]};
       symbol_write_address <= {result_level, result_frame, result_row[5:2]};
     end
@@ -362,8 +406,17 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_level == 2'd3) begin
+  assign level4_load = result_valid && result_level == 2'd3;
+
+  clock_gate u_level4_gate (
+    .clk(clk),
+    .enable(level4_load),
+    .test_enable(scan_en),
+    .gated_clk(level4_clk)
+  );
+
+  always_ff @(posedge level4_clk) begin
+    if (level4_load) begin
       level4_address <= {result_frame, result_row};
       level4_word <= result_word;
     end
@@ -392,8 +445,17 @@ module sequencer
   // Outer decoding results; a page's first solve is level 1, frame 0
   assign solved_added = solved_fail ? 4'd0 : solved_count;
 
-  always_ff @(posedge clk) begin
-    if (solved_valid) begin
+  assign solved_load = solved_valid;
+
+  clock_gate u_solved_gate (
+    .clk(clk),
+    .enable(solved_load),
+    .test_enable(scan_en),
+    .gated_clk(solved_clk)
+  );
+
+  always_ff @(posedge solved_clk) begin
+    if (solved_load) begin
       if (solved_level == 2'd0 && solved_frame == 2'd0) begin
         corrected_1 <= 6'(solved_added);
         corrected_2 <= '0;
@@ -411,8 +473,17 @@ module sequencer
   end
 
   // Load the page result after the last update, then flip the toggle
-  always_ff @(posedge clk) begin
-    if (e_last) begin
+  assign result_load = e_last;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (result_load) begin
       result_data <= {failed_rows, flipped_bits, outer_failed | level4_failed, corrected_3, corrected_2, corrected_1};
     end
   end

@@ -228,6 +228,7 @@ module thornbill_ecc (
   sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fill_write(fill_syndrome_write),
     .fill_address(fill_syndrome_address),
     .fill_word(fill_syndrome_word),
