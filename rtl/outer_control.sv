@@ -4,6 +4,7 @@ module outer_control #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start,
   input  logic [1:0] start_level,
   input  logic [1:0] start_frame,
@@ -43,6 +44,8 @@ module outer_control #(
   logic       holds;
   logic       last_row_wrong;
   logic       commit;
+  logic       solved_load;
+  logic       solved_clk;
 
   // Run the fixed schedule of one solve
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,23 +132,36 @@ module outer_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solved_valid <= 1'b0;
+    end else begin
+      solved_valid <= commit;
+    end
+  end
+
+  assign solved_load = commit;
+
+  clock_gate u_solved_gate (
+    .clk(clk),
+    .enable(solved_load),
+    .test_enable(scan_en),
+    .gated_clk(solved_clk)
+  );
+
+  always_ff @(posedge solved_clk or negedge rst_n) begin
+    if (!rst_n) begin
       solved_level <= '0;
       solved_frame <= '0;
       solved_fail <= 1'b0;
       solved_count <= '0;
-    end else begin
-      solved_valid <= commit;
-      if (commit) begin
-        solved_level <= level;
-        solved_frame <= table_frame;
-        solved_fail <= !holds;
-        if (!holds) begin
-          solved_count <= '0;
-        end else if (second) begin
-          solved_count <= count + {3'd0, last_row_wrong};
-        end else begin
-          solved_count <= count;
-        end
+    end else if (solved_load) begin
+      solved_level <= level;
+      solved_frame <= table_frame;
+      solved_fail <= !holds;
+      if (!holds) begin
+        solved_count <= '0;
+      end else if (second) begin
+        solved_count <= count + {3'd0, last_row_wrong};
+      end else begin
+        solved_count <= count;
       end
     end
   end

@@ -94,6 +94,7 @@ module outer_decoder (
   ) u_control (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(frame_done),
     .start_level(input_level),
     .start_frame(input_frame),
