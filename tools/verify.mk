@@ -483,3 +483,5 @@ refresh-case:
 	    fi; \
 	    echo "refresh-case: PASS, the bench fails $$(basename $$patch) (exit $$status)"; \
 	done
+
+include tools/gating.mk
