@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Registers of a flat netlist cut into inputs, for registers changed on purpose"""
+
+import argparse
+import re
+import sys
+
+FLOP = re.compile(r"^[ \t]*(sg13g2_\w*df\w*)\s+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+
+
+def register_name(instance):
+    return re.sub(r"\$_\w+_$", "", instance.lstrip("\\"))
+
+
+def listed(name, entries):
+    return next((entry for entry in entries if name == entry or name.startswith((entry + "[", entry + "."))), None)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--list", required=True, help="changed registers, one RTL name a line")
+    parser.add_argument("--cuts", required=True, help="where the cut registers are written")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    options = parser.parse_args()
+
+    entries = []
+    for line in open(options.list):
+        words = line.split("#")[0].split()
+        if words:
+            entries.append(words[0])
+    text = open(options.netlist).read()
+
+    # Replace each listed flop with an input of the same name in both designs, which drives its output net
+    cuts = []
+    used = set()
+
+    def cut(match):
+        name = register_name(match.group(2))
+        entry = listed(name, entries)
+        if not entry:
+            return match.group(0)
+        used.add(entry)
+        pins = dict(PIN.findall(match.group(3)))
+        port = "cut_" + re.sub(r"\W", "_", name)
+        cuts.append((name, port, pins["Q"]))
+        return f"  assign {pins['Q']} = {port};\n"
+
+    text = FLOP.sub(cut, text)
+    if cuts:
+        header = re.compile(r"^(module\s+" + re.escape(options.top) + r"\s*\()(.*?)(\);)", re.S | re.M)
+        ports = ",\n  ".join(port for name, port, net in cuts)
+        declarations = "".join(f"  input {port};\n" for name, port, net in cuts)
+        text, count = header.subn(lambda match: f"{match.group(1)}{match.group(2)},\n  {ports}{match.group(3)}\n"
+                                  f"{declarations}", text, count=1)
+        if count != 1:
+            print(f"cut registers: FAIL, no module {options.top} in {options.netlist}")
+            return 1
+    open(options.output, "w").write(text)
+    with open(options.cuts, "w") as listing:
+        for name, port, net in sorted(cuts):
+            listing.write(f"{name}\n")
+
+    unused = [entry for entry in entries if entry not in used]
+    print(f"cut registers: {len(cuts)} flops of {len(used)} listed registers cut in {options.netlist}")
+    for entry in unused:
+        print(f"cut registers: FAIL, {entry} is listed as changed but has no flop in {options.netlist}")
+    return 1 if unused else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
