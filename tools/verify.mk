@@ -485,3 +485,4 @@ refresh-case:
 	done
 
 include tools/gating.mk
+include tools/rtl_equivalence.mk
