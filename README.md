@@ -172,6 +172,8 @@ You need the IHP SG13G2 kit at `$PDK_ROOT`, the tools listed in
 | `make test` | The reference model's tests, the unit benches and the top-level bench's runs of the newest release, in its patched copy |
 | `make ci-flow` | Synthesis through legal placement of the newest release's RTL, with the flow's checks |
 | `make equivalence` | Proves the synthesized netlist equal to the RTL, then the placed netlist equal to the synthesized one |
+| `make rtl-equivalence` | Proves the RTL equal to release 1.2's RTL, register by register, with clock gates read as enables; `make rtl-equivalence-case` runs its bad case |
+| `make check-gating` | Counts each clock gate's input and passed edges and its bank's loads in the workload run, against the committed ceilings; `make gating-ceilings` rewrites them and `make check-gating-case` runs the bad cases |
 | `make release-1.0` | Rebuilds release 1.0 with the `Makefile` and checks it against the release notes |
 | `make release-1.1` | Rebuilds release 1.1, the functional ECO on 1.0, and checks it against the release notes |
 | `make release-1.2` | Builds release 1.2, the metal-only ECO on 1.1, with its checks and their bad cases |
