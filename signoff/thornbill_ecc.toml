@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 build = "build"
 
+[files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
