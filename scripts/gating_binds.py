@@ -47,7 +47,12 @@ def scan(files):
                 ports = connections(instance_body(body, instance.end() - 1) or "")
                 enable = ports.get("enable", "")
                 load = ""
-                if re.fullmatch(r"\w+_load", enable):
+                before = body[:instance.start()]
+                nested = len(re.findall(r"\bbegin\b", before)) - len(re.findall(r"\bend\b", before))
+                if nested > 0:
+                    # A gate in a generate block is counted, but a bind from the module can't name it
+                    load = ""
+                elif re.fullmatch(r"\w+_load", enable):
                     load = enable
                 else:
                     bank = re.fullmatch(r"u_(\w+)_gate", instance.group(1))
