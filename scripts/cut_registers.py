@@ -27,9 +27,12 @@ def main():
     options = parser.parse_args()
 
     entries = []
+    pin_entries = []
     for line in open(options.list):
         words = line.split("#")[0].split()
-        if words:
+        if words and words[0].startswith("pin:"):
+            pin_entries.append(words[0][4:])
+        elif words:
             entries.append(words[0])
     text = open(options.netlist).read()
 
@@ -49,6 +52,25 @@ def main():
         return f"  assign {pins['Q']} = {port};\n"
 
     text = FLOP.sub(cut, text)
+
+    # Disconnect each listed macro pin from its net and drive it from an input of the same name in both
+    # designs, for a pin whose drive is changed on purpose
+    for entry in pin_entries:
+        instance, _, pin = entry.rpartition(".")
+        head = re.compile(r"^([ \t]*\w+\s+\\?" + re.escape(instance) + r"\s*\()(.*?)(\);)", re.S | re.M)
+        port = "cut_pin_" + re.sub(r"\W", "_", entry)
+        found = []
+
+        def swap(match):
+            body, count = re.subn(r"\." + re.escape(pin) + r"\s*\(\s*[^()]*?\s*\)", f".{pin}({port})", match.group(2))
+            found.append(count)
+            return match.group(1) + body + match.group(3)
+
+        text = head.sub(swap, text, count=1)
+        if found and found[0] == 1:
+            used.add("pin:" + entry)
+            cuts.append((entry, port, None))
+    entries += ["pin:" + entry for entry in pin_entries]
     if cuts:
         header = re.compile(r"^(module\s+" + re.escape(options.top) + r"\s*\()(.*?)(\);)", re.S | re.M)
         ports = ",\n  ".join(port for name, port, net in cuts)
