@@ -26,11 +26,15 @@ module row_decoder
   localparam int ROW_DECODER_LATENCY = LOCATOR_LATENCY + CHIEN_LATENCY + 2;
   localparam int CHIEN_STAGES = 5;
 
-  // Requests come at least CHIEN_CYCLES apart. A row's fields therefore wait
-  // in registers that load once a row and hold for CHIEN_CYCLES cycles,
-  // rather than in a shift register that moves every cycle.
-  localparam int REQUEST_STAGES = (ROW_DECODER_LATENCY - 2) / CHIEN_CYCLES + 1;
+  // Requests come at least CHIEN_CYCLES apart. A row's locator degree
+  // therefore waits in registers that load once a row and hold for
+  // CHIEN_CYCLES cycles, rather than in a shift register that moves every
+  // cycle.
   localparam int LOCATOR_STAGES = (ROW_DECODER_LATENCY - 2 - LOCATOR_LATENCY) / CHIEN_CYCLES + 1;
+
+  // Ring of request entries from stage 1 to the error sums' stage
+  localparam int RING_LENGTH = ROW_DECODER_LATENCY - 3;
+  localparam int POINTER_BITS = $clog2(RING_LENGTH);
 
   typedef struct packed {
     logic [1:0] level;
@@ -71,7 +75,16 @@ module row_decoder
   logic [ROW_DECODER_LATENCY-1:0]  stage_clk;
   logic                            row_active;
   request_t                        request_fields;
-  request_t                        request_hold [REQUEST_STAGES];
+  request_t                        request_hold;
+  request_t                        request_ring [RING_LENGTH];
+  logic [RING_LENGTH-1:0]          ring_load;
+  logic [RING_LENGTH-1:0]          ring_clk;
+  logic [POINTER_BITS-1:0]         ring_pointer;
+  logic [POINTER_BITS-1:0]         ring_pointer_next;
+  logic                            ring_read_load;
+  logic [POINTER_BITS-1:0]         ring_read;
+  request_t                        ring_entry;
+  logic                            request_final_load;
   locator_info_t                   locator_hold [LOCATOR_STAGES];
   request_t                        request_final;
   locator_info_t                   locator_final;
@@ -159,28 +172,78 @@ module row_decoder
 
   always_ff @(posedge stage_clk[0]) begin
     if (request_valid) begin
-      request_hold[0] <= request_fields;
+      request_hold <= request_fields;
     end
   end
 
-  for (genvar stage = 1; stage < REQUEST_STAGES; stage++) begin : g_request
-    always_ff @(posedge stage_clk[stage * CHIEN_CYCLES]) begin
-      if (row_valid[stage * CHIEN_CYCLES]) begin
-        request_hold[stage] <= request_hold[stage - 1];
+  // Count unit-clock cycles round the ring
+  assign ring_pointer_next = (ring_pointer == POINTER_BITS'(RING_LENGTH - 1)) ? '0 : ring_pointer + 1'b1;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_pointer <= '0;
+    end else begin
+      ring_pointer <= ring_pointer_next;
+    end
+  end
+
+  // Write each request into the entry under the pointer as it leaves stage 0.
+  // The unit clock runs in every cycle of a row's flight, so the pointer is
+  // back at the row's entry when the row reaches the error sums' stage, and
+  // the next write to that entry comes on that edge at the earliest.
+  for (genvar entry = 0; entry < RING_LENGTH; entry++) begin : g_ring
+    assign ring_load[entry] = row_valid[1] && ring_pointer == POINTER_BITS'(entry);
+
+    clock_gate u_ring_gate (
+      .clk(gated_clk),
+      .enable(ring_load[entry]),
+      .test_enable(scan_en),
+      .gated_clk(ring_clk[entry])
+    );
+
+    always_ff @(posedge ring_clk[entry]) begin
+      if (ring_load[entry]) begin
+        request_ring[entry] <= request_hold;
       end
     end
   end
 
-  assign request_final = request_hold[REQUEST_STAGES - 1];
+  // Select the row's entry a stage ahead, and hold the select between rows
+  assign ring_read_load = row_valid[ROW_DECODER_LATENCY - 3];
+
+  always_ff @(posedge stage_clk[ROW_DECODER_LATENCY - 3]) begin
+    if (ring_read_load) begin
+      ring_read <= ring_pointer_next;
+    end
+  end
+
+  // Read entry 0 for a select past the ring, which no row makes
+  always_comb begin
+    ring_entry = request_ring[0];
+    for (int entry = 1; entry < RING_LENGTH; entry++) begin
+      if (ring_read == POINTER_BITS'(entry)) begin
+        ring_entry = request_ring[entry];
+      end
+    end
+  end
+
+  // Take the row's request beside its error sums
+  assign request_final_load = row_valid[ROW_DECODER_LATENCY - 2];
+
+  always_ff @(posedge stage_clk[ROW_DECODER_LATENCY - 2]) begin
+    if (request_final_load) begin
+      request_final <= ring_entry;
+    end
+  end
 
   // Solve for the locator
   error_locator u_error_locator (
     .stage_clk(stage_clk[4:1]),
-    .level(request_hold[0].level),
-    .syndrome_1(request_hold[0].syndrome_1),
-    .syndrome_3(request_hold[0].syndrome_3),
-    .syndrome_5(request_hold[0].syndrome_5),
-    .syndrome_7(request_hold[0].syndrome_7),
+    .level(request_hold.level),
+    .syndrome_1(request_hold.syndrome_1),
+    .syndrome_3(request_hold.syndrome_3),
+    .syndrome_5(request_hold.syndrome_5),
+    .syndrome_7(request_hold.syndrome_7),
     .locator(locator),
     .degree(locator_degree),
     .degree_high(locator_degree_high)
