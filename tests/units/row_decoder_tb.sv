@@ -315,9 +315,13 @@ module row_decoder_tb;
     return row;
   endfunction
 
-  // Drive one request and keep the spacing to the next
-  task automatic issue(expected_t row);
+  // Drive one request and keep the spacing to the next. With leave_reset the
+  // reset ends on the same edge, so the row comes in the first cycle after it.
+  task automatic issue(expected_t row, logic leave_reset = 1'b0);
     @(negedge clk);
+    if (leave_reset) begin
+      rst_n = 1'b1;
+    end
     request_valid = 1'b1;
     request_level = row.level;
     request_frame = row.frame;
@@ -461,6 +465,64 @@ module row_decoder_tb;
     end
   endtask
 
+  // Draw a row of any level that either passes or fails
+  function automatic expected_t any_row();
+    logic [1:0] level;
+    level = 2'($urandom);
+    if ($urandom_range(3) == 0) begin
+      return make_row(RESIDUAL, level, '0);
+    end
+    return make_row(CORRECTABLE, level, random_pattern(1 + int'($urandom_range(int'(level))), 0, 63));
+  endfunction
+
+  // Send rows at every spacing from back to back to past the ring's length,
+  // then runs longer than the ring after pauses that stop the unit clock with
+  // the ring pointer at each of its values
+  task automatic ring_rows();
+    int ring_length;
+    ring_length = dut.RING_LENGTH;
+    for (int gap = 0; gap <= ring_length + 2; gap++) begin
+      for (int count = 0; count < 2 * ring_length + 1; count++) begin
+        issue(any_row());
+        idle(gap);
+      end
+    end
+    // Each single row moves the stopped pointer by its flight's cycles
+    for (int stop = 0; stop < ring_length; stop++) begin
+      idle(latency + 2);
+      for (int count = 0; count < ring_length && int'(dut.ring_pointer) != stop; count++) begin
+        issue(any_row());
+        idle(latency + 2);
+      end
+      if (int'(dut.ring_pointer) != stop) begin
+        $display("ERROR: ring: pointer stopped at %0d, not %0d", dut.ring_pointer, stop);
+        errors++;
+      end
+      for (int count = 0; count < 3 * ring_length; count++) begin
+        issue(any_row());
+      end
+    end
+    idle(latency + 2);
+  endtask
+
+  // Reset with the ring full of older rows, send a row in the first cycle
+  // after the reset, and follow it with a run longer than the ring
+  task automatic row_after_reset();
+    for (int count = 0; count < 2 * dut.RING_LENGTH; count++) begin
+      issue(any_row());
+    end
+    idle(latency + 2);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    idle(16);
+    issue(any_row(), 1'b1);
+    for (int count = 0; count < 2 * dut.RING_LENGTH; count++) begin
+      issue(any_row());
+    end
+    idle(latency + 2);
+  endtask
+
   // Send every residual of levels 1 to 3, with random syndromes above them
   task automatic exhaustive_rows();
     for (int level = 0; level < 3; level++) begin
@@ -534,6 +596,63 @@ module row_decoder_tb;
     end
   end
 
+  // Check the request ring. Each row must read the entry that it wrote, and
+  // no entry may be written again before its row has read it; a write on the
+  // edge of the read is allowed, because the read takes the old value.
+  logic [63:0] ring_unread;
+  int          ring_row [64];
+  int          ring_writes;
+  int          ring_reads;
+  int          ring_checked;
+  int          ring_faults;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ring_unread = '0;
+      ring_writes = 0;
+      ring_reads = 0;
+    end else begin
+      if (dut.request_final_load) begin
+        int entry;
+        entry = int'(dut.ring_read);
+        if ($isunknown(dut.ring_read) || entry >= dut.RING_LENGTH || !ring_unread[entry]
+            || ring_row[entry] != ring_reads) begin
+          ring_faults++;
+          errors++;
+          if (ring_faults <= 10) begin
+            $display("ERROR: ring: row %0d reads entry %0d at cycle %0d, which holds %s", ring_reads,
+                     entry, cycle, ring_unread[entry] ? $sformatf("row %0d", ring_row[entry]) : "no row");
+          end
+        end else begin
+          ring_unread[entry] = 1'b0;
+        end
+        ring_reads++;
+        ring_checked++;
+      end
+      if ($countones(dut.ring_load) > (dut.row_valid[1] ? 1 : 0)) begin
+        ring_faults++;
+        errors++;
+        $display("ERROR: ring: entries %b written at cycle %0d with stage 1 valid %b", dut.ring_load, cycle,
+                 dut.row_valid[1]);
+      end
+      for (int entry = 0; entry < dut.RING_LENGTH; entry++) begin
+        if (dut.ring_load[entry]) begin
+          if (ring_unread[entry]) begin
+            ring_faults++;
+            errors++;
+            if (ring_faults <= 10) begin
+              $display("ERROR: ring: entry %0d written again at cycle %0d before row %0d read it", entry, cycle,
+                       ring_row[entry]);
+            end
+          end
+          ring_unread[entry] = 1'b1;
+          ring_row[entry] = ring_writes;
+          ring_writes++;
+        end
+      end
+    end
+  end
+
   // Print the rows of each class and fail on a class left out
   task automatic report_coverage();
     string names [CLASS_COUNT];
@@ -565,6 +684,8 @@ module row_decoder_tb;
     checked = 0;
     issued = 0;
     flushed = 0;
+    ring_checked = 0;
+    ring_faults = 0;
     latency = dut.ROW_DECODER_LATENCY;
     rst_n = 1'b0;
     request_valid = 1'b0;
@@ -586,8 +707,13 @@ module row_decoder_tb;
     $display("tables: %0d patterns of weight 2 or less", small_patterns.size());
 
     idle(4);
-    rst_n = 1'b1;
-    idle(4);
+    $display("first row in the first cycle after reset");
+    issue(make_row(CORRECTABLE, 2'd3, random_pattern(4, 0, 63)), 1'b1);
+    idle(latency + 2);
+
+    $display("ring of %0d entries: every spacing, and runs after the clock stops", dut.RING_LENGTH);
+    ring_rows();
+    row_after_reset();
 
     for (int level = 0; level < 4; level++) begin
       $display("directed rows at level %0d", level + 1);
@@ -615,6 +741,11 @@ module row_decoder_tb;
     end
     if (checked + flushed != issued) begin
       $display("ERROR: %0d rows issued, %0d checked, %0d dropped by reset", issued, checked, flushed);
+      errors++;
+    end
+    $display("ring: %0d reads checked, %0d faults", ring_checked, ring_faults);
+    if (ring_checked == 0) begin
+      $display("ERROR: ring: no read was checked");
       errors++;
     end
     $display("%0d rows checked, %0d dropped by reset, %0d errors", checked, flushed, errors);
