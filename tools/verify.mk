@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top latency-case storage-units-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
+.PHONY: test test-model test-top latency-case storage-units-case row-ring-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
     equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
@@ -181,6 +181,37 @@ storage-units-case:
 	    exit 1; \
 	fi; \
 	echo "storage-units-case: PASS, the bench fails the copy whose output registers keep the last row"
+
+# The request ring's bad case: the row decoder's unit bench, with make test's command line, on a copy of the RTL
+# whose ring is one entry shorter than a row's flight from stage 1 to the result stage, and whose rows read the
+# entry they wrote. Rows far apart still decode, and back-to-back rows write over entries not yet read. It passes
+# only when the bench fails the run with the ring's message for an entry written again before its row read it.
+ROW_RING_PATCH := tests/cases/row_ring/short_ring.patch
+ROW_RING_CASE := $(VERIFY)/row_ring_case
+
+row-ring-case:
+	@echo "== row-ring-case"
+	@rm -rf $(ROW_RING_CASE) && mkdir -p $(ROW_RING_CASE)
+	@cp -r rtl $(ROW_RING_CASE)/rtl
+	@patch -s -p1 -d $(ROW_RING_CASE) < $(ROW_RING_PATCH) || \
+	    { echo "row-ring-case: FAIL, $(ROW_RING_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "row-ring-case: $(ROW_RING_PATCH) applied to a copy in $(ROW_RING_CASE)/rtl"
+	@log=$(ROW_RING_CASE)/row_decoder_tb.log; \
+	start=$$(date +%s.%N); status=0; \
+	$(SIM_RUN) --top row_decoder_tb $(addprefix $(ROW_RING_CASE)/,$(RTL_FILES)) $(SIM_MODELS) \
+	    tests/units/row_decoder_tb.sv > $$log 2>&1 || status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	grep -E '^(ERROR|BENCH)' $$log | head -4 | sed 's/^/    /'; \
+	if [ $$status -gt 1 ]; then \
+	    echo "row-ring-case: FAIL, the simulator ended with exit $$status after $$seconds s, log $$log"; exit 1; \
+	fi; \
+	if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "row-ring-case: FAIL, the bench did not fail the short ring, log $$log"; exit 1; \
+	fi; \
+	if ! grep -qE '^ERROR: ring: entry [0-9]+ written again at cycle [0-9]+ before row [0-9]+ read it$$' $$log; then \
+	    echo "row-ring-case: FAIL, the bench failed without the ring's overwrite message, log $$log"; exit 1; \
+	fi; \
+	echo "row-ring-case: PASS, the bench fails the short ring with an entry written before its row read it (exit $$status, $$seconds s)"
 
 # Every test, then the count. A step that left no result counts as failed.
 TEST_STEPS := model $(UNIT_BENCHES) thornbill_ecc_tb
