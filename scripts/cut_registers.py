@@ -28,10 +28,14 @@ def main():
 
     entries = []
     pin_entries = []
+    new_entries = set()
     for line in open(options.list):
         words = line.split("#")[0].split()
         if words and words[0].startswith("pin:"):
             pin_entries.append(words[0][4:])
+        elif words and words[0].startswith("new:"):
+            entries.append(words[0][4:])
+            new_entries.add(words[0][4:])
         elif words:
             entries.append(words[0])
     text = open(options.netlist).read()
@@ -85,7 +89,10 @@ def main():
         for name, port, net in sorted(cuts):
             listing.write(f"{name}\n")
 
-    unused = [entry for entry in entries if entry not in used]
+    # A register that only release 2.0 has is cut where it is found; release 1.2's netlist has none of it
+    for entry in sorted(new_entries - used):
+        print(f"cut registers: {entry} is new in release 2.0 and has no flop in {options.netlist}")
+    unused = [entry for entry in entries if entry not in used and entry not in new_entries]
     print(f"cut registers: {len(cuts)} flops of {len(used)} listed registers cut in {options.netlist}")
     for entry in unused:
         print(f"cut registers: FAIL, {entry} is listed as changed but has no flop in {options.netlist}")
