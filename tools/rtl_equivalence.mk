@@ -59,8 +59,8 @@ define prove_registers
 rm -rf $(3) && mkdir -p $(3)/in; \
 $(call prepare_netlist,$(RELEASE_RTL)/synth/synth.v,$(3)/in/release.v,$(3)/release.cuts); \
 $(call prepare_netlist,$(2),$(3)/in/current.v,$(3)/current.cuts); \
-cmp -s $(3)/release.cuts $(3)/current.cuts || \
-    { diff $(3)/release.cuts $(3)/current.cuts | head; echo "$(1): FAIL, the designs differ in their changed registers"; exit 1; }; \
+echo "$(1): $$(grep -c . $(3)/release.cuts || true) flops cut in release 1.2, $$(grep -c . $(3)/current.cuts || true) in the current netlist"; \
+python3 scripts/match_cut_ports.py --top $(TOP_MODULE) $(3)/in/release.v $(3)/in/current.v || exit 1; \
 echo "$$eqcheck_registers_job" | sed 's/^budget_wall_s: .*/budget_wall_s: $(4)/' > $(3)/job.yaml; \
 $(call run_eqcheck,$(1),$(3),$(4)) | tee $(3).result
 endef
