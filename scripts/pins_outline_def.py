@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write the pins and outline of a layout as a DEF of their own.
 
-The DEF keeps the header, the die area and the PINS section of the given layout, and leaves out rows, tracks,
-components, nets and wiring. Release 2.0's sign-off compares its ports, pins, pin order and outline with this
-DEF of release 1.2's final layout, which is committed beside its generator (this script).
+The DEF keeps the header, the die area, the rows (which give the core's outline), the macros and the PINS
+section of the given layout, and leaves out tracks, standard cells, nets and wiring. Release 2.0's sign-off
+compares its ports, pins, pin order and outline with this DEF of release 1.2's final layout, which is
+committed beside its generator (this script); sign-off reads the start of such a comparison as a netlist, so
+the macros stand in it as its cells.
 
     pins_outline_def.py write --def FINAL.def --output PINS.def [--source TEXT]
     pins_outline_def.py compare --def FINAL.def --committed PINS.def
@@ -15,6 +17,7 @@ import argparse
 import re
 import sys
 
+MACRO_MASTERS = r"RM_IHPSG13_\w+"
 HEADER_KEYWORDS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA")
 
 
@@ -38,6 +41,12 @@ def extract(def_text, source):
     end = next((index for index in range(start, len(lines)) if lines[index].strip() == "END PINS"), None)
     if end is None:
         raise ValueError("the DEF's PINS section has no end")
+    rows = [line.strip() for line in lines if line.startswith("ROW ")]
+    if not rows:
+        raise ValueError("the DEF has no ROW lines")
+    macros = [line.rstrip() for line in lines if re.match(r"^\s+- \S+ " + MACRO_MASTERS + r" ", line)]
+    if not macros:
+        raise ValueError("the DEF places no macro")
     declared = int(lines[start].split()[1])
     pins = lines[start:end + 1]
     counted = sum(1 for line in pins[1:-1] if line.lstrip().startswith("- "))
@@ -45,6 +54,12 @@ def extract(def_text, source):
         raise ValueError(f"the PINS section declares {declared} pins and holds {counted}")
     text = [f"# Pins and outline of {source}, written by scripts/pins_outline_def.py; do not edit"]
     text += header
+    text.append("")
+    text += rows
+    text.append("")
+    text.append(f"COMPONENTS {len(macros)} ;")
+    text += macros
+    text.append("END COMPONENTS")
     text.append("")
     text += pins
     text.append("")
@@ -71,7 +86,7 @@ def main():
             parser.error("write needs --output")
         with open(args.output, "w") as handle:
             handle.write(text)
-        print(f"pins-outline: wrote {count} pins and the outline to {args.output}")
+        print(f"pins-outline: wrote {count} pins, the rows and the macros to {args.output}")
         return 0
     if not args.committed:
         parser.error("compare needs --committed")
