@@ -41,7 +41,7 @@ $(3) $(LAYOUT_RUN) -log $(B)/logs/$(1).log flow/$(2).tcl > /dev/null || { grep -
 echo "$(1) $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }') s" | tee $(B)/logs/$(1).time
 endef
 
-.PHONY: synth floorplan scan grid global_place stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
+.PHONY: synth floorplan scan grid global_place spares stitch place timing picture checks check-floorplan check-floorplan-case ci-flow clean FORCE
 .PHONY: tree cts clock-report clock-report-case groute route final gds final-picture handoff signoff
 .PHONY: scan-description scan-description-case
 FORCE:
@@ -95,8 +95,17 @@ $(B)/global_place.odb: $(B)/digests/global_place
 
 global_place: $(B)/global_place.odb
 
-# Scan chains stitched by placement
-$(B)/digests/stitched: $(B)/global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+# Spare cell groups within reach of every cell
+$(B)/digests/spares: $(B)/global_place.odb flow/spares.tcl flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
+	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
+
+$(B)/spares.odb: $(B)/digests/spares
+	$(call layout_stage,spares,spares)
+
+spares: $(B)/spares.odb
+
+# Scan chains stitched by placement, the spare flops at their ends
+$(B)/digests/stitched: $(B)/spares.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/stitched.odb: $(B)/digests/stitched
@@ -105,7 +114,7 @@ $(B)/stitched.odb: $(B)/digests/stitched
 stitch: $(B)/stitched.odb
 
 # Port buffers, repair and legal placement
-$(B)/digests/placed: $(B)/stitched.odb flow/place.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/placed: $(B)/stitched.odb flow/place.tcl flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/placed.odb: $(B)/digests/placed

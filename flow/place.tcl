@@ -1,6 +1,7 @@
 # Placement repair and legalization
 
 source flow/open.tcl
+source flow/spare_cells.tcl
 open_stage stitched
 
 estimate_parasitics -placement
@@ -23,5 +24,8 @@ repair_timing -setup -setup_margin 0.05
 
 detailed_placement
 check_placement -verbose
+
+# Check the legal spare groups and their reach
+report_spare_groups $build_dir/reports/spare_cells.txt
 
 save_stage placed 1

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/open.tcl
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_flops]
@@ -13,14 +13,18 @@ proc centre_of {object} {
 }
 
 # Collect the scan flops. Each synchronizer's stages form one item in stage order, so its first stage
-# feeds only its own second stage, and no chain ends on a first stage. Database names escape the brackets.
+# feeds only its own second stage. Spare flops go to the chains' ends, so no chain ends on a first stage.
+# Database names escape the brackets.
 set synchronizers [dict create]
 set items {}
+set spares {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
-    if {[regexp {^(.*sync_stage)\\?\[([0-9]+)\\?\]} [$inst getName] -> prefix stage]} {
+    if {[regexp {^spare_\d+_\d+_dff0$} [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[regexp {^(.*sync_stage)\\?\[([0-9]+)\\?\]} [$inst getName] -> prefix stage]} {
         dict set synchronizers $prefix $stage $inst
     } else {
         lappend items [list $inst]
@@ -37,10 +41,26 @@ set flop_count 0
 foreach item $items {
     incr flop_count [llength $item]
 }
-puts "scan stitch: $flop_count flops, [dict size $synchronizers] synchronizers kept whole"
+set spare_count [llength $spares]
+puts "scan stitch: $flop_count flops and $spare_count spare flops, [dict size $synchronizers] synchronizers kept whole"
 if {$flop_count < $scan_chains} {
     error "scan stitch: $flop_count scan flops for $scan_chains chains"
 }
+
+# Size the chains within one flop of each other, spares included, and share the spares out from west to
+# east as evenly
+set total [expr {$flop_count + $spare_count}]
+set spare_shares {}
+set functional_sizes {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set size [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+    set share [expr {$spare_count / $scan_chains + ($chain >= $scan_chains - $spare_count % $scan_chains ? 1 : 0)}]
+    lappend spare_shares $share
+    lappend functional_sizes [expr {$size - $share}]
+}
+set spare_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lmap inst $spares {
+    list {*}[centre_of $inst] $inst
+}]]] {lindex $entry 2}]
 
 # Share the items out by position from west to east, every chain within one flop of the others
 set ordered {}
@@ -51,7 +71,7 @@ foreach item $items {
 set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set size [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains ? 1 : 0)}]
+    set size [lindex $functional_sizes $chain]
     set members {}
     while {$size > 0} {
         for {set index 0} {$index < [llength $ordered]} {incr index} {
@@ -144,11 +164,18 @@ proc drive_scan_output {port_name net} {
     }
 }
 
-# Stitch scan_in[k], the chain's flops through SCD, and scan_out[k]
+# Stitch scan_in[k], the chain's flops through SCD, its spare flops, and scan_out[k]
 set report [open $build_dir/reports/scan_chains.rpt w]
+set spare_start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input_term [$block findBTerm "scan_in\[$chain\]"]
     set order [order_chain [lindex $chains $chain] [centre_of $input_term]]
+    set share [lindex $spare_shares $chain]
+    set chain_spares [lmap inst [lrange $spare_order $spare_start [expr {$spare_start + $share - 1}]] {
+        list {*}[centre_of $inst] [list $inst]
+    }]
+    incr spare_start $share
+    lappend order {*}[order_chain $chain_spares [centre_of [lindex $order end]]]
     set previous [$input_term getNet]
     foreach inst $order {
         set scan_data [$inst findITerm SCD]
@@ -159,8 +186,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [output_net $inst]
     }
     drive_scan_output "scan_out\[$chain\]" $previous
-    puts $report "chain $chain flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
-    puts "scan stitch: chain $chain, [llength $order] flops"
+    puts $report "chain $chain flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]\
+        spares $share"
+    puts "scan stitch: chain $chain, [llength $order] flops, the last $share of them spares"
 }
 close $report
 
