@@ -357,7 +357,8 @@ SCAN_LIBERTY := $(KIT_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
 SCAN_DESCRIPTION_NETLIST ?= $(B)/final.v
 SCAN_DESCRIPTION_CHAINS := $(B)/reports/scan_chains.rpt
 SCAN_DESCRIPTION := $(H)/thornbill_ecc_scan.txt
-SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY))
+SCAN_DESCRIPTION_RUN = $(CHECK_RUN) -u scripts/scan_description.py $(addprefix --liberty ,$(SCAN_LIBERTY)) \
+    --spare 'spare_*_dff0'
 
 $(SCAN_DESCRIPTION): $(SCAN_DESCRIPTION_NETLIST) $(B)/stitched.odb scripts/scan_description.py
 	@echo "== scan-description"
@@ -379,6 +380,12 @@ scan-description-case:
 	@grep -q '^     2 inv 1 u_unit.e' $(SCAN_CASE_LOGS)/good.txt || \
 	    { echo "scan-description-case: FAIL, the good case's inverted flop is not marked"; exit 1; }
 	@echo "scan-description-case: the good case passes"
+	@$(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/spares.v --chains $(SCAN_CASES)/spares_chains.rpt \
+	    --output $(SCAN_CASE_LOGS)/spares.txt > $(SCAN_CASE_LOGS)/spares.log 2>&1 || \
+	    { tail -5 $(SCAN_CASE_LOGS)/spares.log; echo "scan-description-case: FAIL, the good case with a spare fails"; exit 1; }
+	@grep -q '^     3 inv 1 spare_1_2_dff0 spare$$' $(SCAN_CASE_LOGS)/spares.txt || \
+	    { echo "scan-description-case: FAIL, the good case's spare flop is not marked"; exit 1; }
+	@echo "scan-description-case: the good case with a spare flop at the end of chain 1 passes"
 	@$(call expect_failure,scan-description-case cut,1,FAIL. chain 0 stops at u_unit.b,$(SCAN_CASE_LOGS)/cut.log, \
 	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/cut.v --chains $(SCAN_CASES)/chains.rpt)
 	@$(call expect_failure,scan-description-case fork,1,FAIL. chain 0 forks at u_unit.b,$(SCAN_CASE_LOGS)/fork.log, \
@@ -387,6 +394,12 @@ scan-description-case:
 	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/plain_flop.v --chains $(SCAN_CASES)/chains.rpt)
 	@$(call expect_failure,scan-description-case report,1,FAIL. chain 1 is missing from,$(SCAN_CASE_LOGS)/report.log, \
 	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/good.v --chains $(SCAN_CASES)/chains_line_removed.rpt)
+	@$(call expect_failure,scan-description-case spare ahead,1,FAIL. chain 1: spare flop spare_1_2_dff0 stands ahead of,\
+	    $(SCAN_CASE_LOGS)/spare_ahead.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/spare_ahead.v --chains $(SCAN_CASES)/spares_chains.rpt)
+	@$(call expect_failure,scan-description-case spare used,1,FAIL. spare flop spare_1_2_dff0 drives function_output/B,\
+	    $(SCAN_CASE_LOGS)/spare_used.log, \
+	    $(SCAN_DESCRIPTION_RUN) --netlist $(SCAN_CASES)/spare_used.v --chains $(SCAN_CASES)/spares_chains.rpt)
 
 # Timing model check: the ports of the final layout, timed flat with its parasitics, against a wrapper that holds
 # the block as its model, at each corner. MODEL_DIR holds the models under test.

@@ -413,6 +413,41 @@ def trace_chains(design, chain_count, failures):
     return chains, scan_flops
 
 
+def check_spares(design, chains, spares, failures):
+    """Spare flops stand at the ends of the chains, behind every other flop of theirs, and drive only the chain."""
+    found = set()
+    for chain in chains:
+        names = [name for name, _ in chain["flops"]]
+        marks = [name in spares for name in names]
+        chain["spares"] = sum(marks)
+        found.update(name for name in names if name in spares)
+        if True in marks and False in marks[marks.index(True):]:
+            first = names[marks.index(True)]
+            later = next(name for name, mark in zip(names[marks.index(True):], marks[marks.index(True):]) if not mark)
+            failures.append(f"chain {chain['chain']}: spare flop {first} stands ahead of {later}, "
+                            "so the chain does not end in its spares")
+    for name in sorted(spares - found):
+        failures.append(f"spare flop {name} stands on no chain")
+    for name in sorted(spares):
+        queue = deque([design.output_net(name)])
+        seen = set()
+        while queue:
+            net = queue.popleft()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in design.loads.get(net, []):
+                if instance is None:
+                    if not pin.startswith("scan_out["):
+                        failures.append(f"spare flop {name} drives the port {pin}")
+                    continue
+                cell = design.cell_of(instance)
+                if cell.kind in ("buffer", "inverter"):
+                    queue.append(design.output_net(instance))
+                elif pin != cell.scan_in:
+                    failures.append(f"spare flop {name} drives {instance}/{pin}, which is no scan input")
+
+
 def check_enables(design, scan_flops, failures):
     """Every scan flop's scan enable and every clock gate's test enable must come from scan_en without inversion."""
     gates = []
@@ -446,21 +481,25 @@ def compare_report(path, chains, failures):
             words = line.split()
             if not words:
                 continue
-            if len(words) != 8 or words[0] != "chain" or words[2] != "flops" or words[4] != "first" or words[6] != "last":
+            if len(words) not in (8, 10) or words[0] != "chain" or words[2] != "flops" or words[4] != "first" \
+                    or words[6] != "last" or (len(words) == 10 and words[8] != "spares"):
                 raise DescriptionError(f"{path}:{number}: cannot read '{line.strip()}'")
-            listed[int(words[1])] = (int(words[3]), words[5].replace("\\", ""), words[7].replace("\\", ""))
+            spares = int(words[9]) if len(words) == 10 else 0
+            listed[int(words[1])] = (int(words[3]), words[5].replace("\\", ""), words[7].replace("\\", ""), spares)
     for chain in chains:
         entry = listed.pop(chain["chain"], None)
         if entry is None:
             failures.append(f"chain {chain['chain']} is missing from {path}")
             continue
         flops = [name for name, _ in chain["flops"]]
-        length, first, last = entry
+        length, first, last, spares = entry
         if not chain["complete"]:
             continue
         if length != len(flops) or first != flops[0] or last != flops[-1]:
             failures.append(f"chain {chain['chain']}: {path} gives {length} flops from {first} to {last}, "
                             f"the netlist {len(flops)} from {flops[0]} to {flops[-1]}")
+        elif spares != chain["spares"]:
+            failures.append(f"chain {chain['chain']}: {path} gives {spares} spare flops, the netlist {chain['spares']}")
     for chain in sorted(listed):
         failures.append(f"{path} lists chain {chain}, which the netlist does not have")
 
@@ -552,7 +591,7 @@ def shadow_logic(design):
 
 # Listing
 
-def write_listing(path, netlist_path, chains_path, digest, chains, counts, shadow, gates, macros):
+def write_listing(path, netlist_path, chains_path, digest, chains, counts, shadow, gates, macros, spares):
     longest = max(len(chain["flops"]) for chain in chains)
     lines = [
         "# Thornbill-ECC scan chains",
@@ -564,6 +603,7 @@ def write_listing(path, netlist_path, chains_path, digest, chains, counts, shado
         "# Position 1 takes its scan input from scan_in, the last position drives scan_out. After a full load the",
         "# first bit shifted in sits in the last position, and it is the first bit to appear at scan_out.",
         "# inv 1 marks a flop that holds the complement of the bit applied at scan_in.",
+        "# spare marks a spare flop, whose D input is tied low, so it captures 0.",
         "",
         "summary",
     ]
@@ -577,10 +617,15 @@ def write_listing(path, netlist_path, chains_path, digest, chains, counts, shado
     lines.append("")
     for chain in chains:
         lines.append(f"chain {chain['chain']} in {chain['scan_in']} out {chain['scan_out']} length {len(chain['flops'])}"
-                     f" out_inverted {chain['output_inverted']}")
+                     f" out_inverted {chain['output_inverted']} spares {chain['spares']}")
         for position, (name, inverted) in enumerate(chain["flops"], 1):
-            lines.append(f"  {position:4d} inv {inverted} {name}")
+            lines.append(f"  {position:4d} inv {inverted} {name}" + (" spare" if name in spares else ""))
         lines.append("")
+    lines.append("spare flops")
+    for chain in chains:
+        lines.extend(f"  {name} chain {chain['chain']} position {position}"
+                     for position, (name, _) in enumerate(chain["flops"], 1) if name in spares)
+    lines.append("")
     lines.append("clock gates")
     lines.extend(f"  {name}" for name in gates)
     lines.append("")
@@ -602,7 +647,7 @@ def main():
     parser.add_argument("--chains", help="the stitch stage's chain report, compared with the netlist")
     parser.add_argument("--output", help="the listing; written only when every check passes")
     parser.add_argument("--spare", action="append", default=[],
-                        help="name pattern of spare flops, which stand on no chain and must drive nothing")
+                        help="name pattern of spare flops, which stand at the chains' ends and drive only the chain")
     args = parser.parse_args()
 
     if args.output and os.path.exists(args.output):
@@ -623,8 +668,6 @@ def main():
             raise DescriptionError("the netlist needs scan_in and scan_out buses of one width")
         chains, scan_flops = trace_chains(design, chain_count, failures)
         gates = check_enables(design, scan_flops, failures)
-        if args.chains:
-            compare_report(args.chains, chains, failures)
 
         # Flops and latches that no chain can hold
         kinds = defaultdict(list)
@@ -632,14 +675,10 @@ def main():
             kinds[cells[cell_name].kind].append(name)
         spares = sorted(name for name in kinds["flop"]
                         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare))
-        for name in spares:
-            if name in scan_flops:
-                failures.append(f"spare flop {name} stands on a chain")
-            for pin, nets in netlist.instances[name][1].items():
-                if cells[netlist.instances[name][0]].directions.get(pin) == "output" and \
-                        any(design.loads.get(net) for net in nets):
-                    failures.append(f"spare flop {name} drives {', '.join(nets)}")
-        plain = sorted(set(kinds["flop"]) - scan_flops - set(spares))
+        check_spares(design, chains, set(spares), failures)
+        if args.chains:
+            compare_report(args.chains, chains, failures)
+        plain = sorted(set(kinds["flop"]) - scan_flops)
         for name in plain[:20]:
             failures.append(f"flop {name} ({netlist.instances[name][0]}) is no scan flop, so no chain holds it")
         for name in sorted(kinds["latch"])[:20]:
@@ -663,17 +702,18 @@ def main():
     counts = [
         ("flops in the netlist", len(kinds["flop"])),
         ("scan flops on a chain", sum(len(chain["flops"]) for chain in chains)),
-        ("spare flops, on no chain", len(spares)),
-        ("other flops on no chain", len(kinds["flop"]) - len(spares) - sum(len(chain["flops"]) for chain in chains)),
+        ("spare flops, at the chains' ends", len(spares)),
+        ("flops on no chain", len(kinds["flop"]) - sum(len(chain["flops"]) for chain in chains)),
         ("latches", len(kinds["latch"])),
         ("logic cells and clock gates", sum(len(kinds[kind]) for kind in ("logic", "buffer", "inverter", "clock gate"))),
     ]
     if args.output:
-        write_listing(args.output, args.netlist, args.chains, digest, chains, counts, shadow, sorted(gates), sorted(kinds["macro"]))
+        write_listing(args.output, args.netlist, args.chains, digest, chains, counts, shadow, sorted(gates),
+                      sorted(kinds["macro"]), set(spares))
         log(f"wrote {args.output}")
     lengths = sorted(len(chain["flops"]) for chain in chains)
     log(f"PASS, {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops from scan_in to scan_out, "
-        f"{counts[1][1]} scan flops, none twice, none missing")
+        f"{counts[1][1]} scan flops with {len(spares)} spares at the ends, none twice, none missing")
     return 0
 
 
