@@ -107,6 +107,9 @@ $(SCAN)/good/scan_shift: $(SCAN_NETLIST) $(SCAN_SOURCES) tests/scan/scan_shift_t
 check-scan: $(SCAN)/good/scan_shift $(SCAN_CHAINS)
 	@echo "== check-scan"
 	@test $$(grep -c '^chain ' $(SCAN_CHAINS)) -eq 8 || { echo "check-scan: FAIL, $(SCAN_CHAINS) does not list 8 chains"; exit 1; }
+	@awk '$$1 == "chain" { spares = $$9 == "spares" ? $$10 : 0; total += spares; \
+	    printf "check-scan: chain %s, %s flops, the last %s of them spares (%s)\n", $$2, $$4, spares, $$8 } \
+	    END { printf "check-scan: %d spare flops on the chains\n", total }' $(SCAN_CHAINS)
 	@status=0; timeout $(CHECK_TIMEOUT) $(SCAN)/good/scan_shift $(SCAN_SIM_OPTIONS) > $(SCAN)/good.log 2>&1 || status=$$?; \
 	grep '^scan_shift_tb:' $(SCAN)/good.log || true; \
 	if [ $$status -ne 0 ] || ! grep -q '^scan_shift_tb: PASS' $(SCAN)/good.log; then \
