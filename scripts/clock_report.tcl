@@ -120,7 +120,11 @@ proc branch_of {pin} {
     if {$cell eq ""} {
         return ungated
     }
-    set master [[[$block findInst $cell.u_cell] getMaster] getName]
+    set gate [$block findInst $cell.u_cell]
+    if {$gate eq "NULL"} {
+        set gate [$block findInst $cell]
+    }
+    set master [[$gate getMaster] getName]
     if {[string match *slgcp* $master]} {
         return "gate $cell"
     }
@@ -233,30 +237,18 @@ foreach report_mode $report_modes {
 }
 set_mode $mode
 
-# Every register and macro clock pin must see a clock, but a spare flop's, which its group's tie cell holds low
+# Every register and macro clock pin must see a clock
 set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
-    if {[dict exists $clocked $name]} {
-        continue
-    }
-    set tied 0
-    if {[regexp {^(spare_[^/]+)/CLK$} $name -> spare]} {
-        set net [[[$block findInst $spare] findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
-                set tied 1
-            }
-        }
-    }
-    if {$tied} {
-        incr spares
-    } else {
+    if {![dict exists $clocked $name]} {
         lappend faults "no clock reaches $name"
+    } elseif {[regexp {^spare_[^/]+/CLK$} $name]} {
+        incr spares
     }
 }
 puts $report ""
-puts $report "spare flops with their clock pin tied low: $spares"
+puts $report "spare flops on the clock tree: $spares"
 
 # Hold every net of the clock network to the fanout limit, clock pins included
 set wide_nets {}
