@@ -290,13 +290,15 @@ final-picture: $(B)/final.png
 H := $(B)/handoff
 VIEW_CORNERS := slow typical fast
 HANDOFF_VIEWS := thornbill_ecc.lef $(foreach corner,$(VIEW_CORNERS),thornbill_ecc_$(corner).lib) \
-    $(foreach mode,$(MODES),thornbill_ecc.$(mode).sdc)
+    $(foreach mode,$(MODES),thornbill_ecc.$(mode).sdc) thornbill_ecc_spares.txt
 HANDOFF_FILES := thornbill_ecc.gds $(HANDOFF_VIEWS) thornbill_ecc.v $(foreach corner,$(VIEW_CORNERS),thornbill_ecc.$(corner).spef)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.tcl scripts/check_abstract.py
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_corners.tcl flow/timing_model.tcl scripts/check_abstract.py \
+    scripts/spare_cells.py scripts/layout_files.py
+SPARE_LISTING_RUN = $(CHECK_RUN) -u scripts/spare_cells.py --lef $(filter %_stdcell.lef,$(CHECK_LEFS))
 ABSTRACT_CHECK_RUN = $(CHECK_RUN) scripts/check_abstract.py --def $(B)/final.def --lef $(filter %_tech.lef,$(CHECK_LEFS)) \
     $(addprefix --macro-lef ,$(filter %_bm_bist.lef,$(CHECK_LEFS)))
 
-.PHONY: views check-abstract-case check-timing-model check-timing-model-case
+.PHONY: views check-abstract-case check-timing-model check-timing-model-case check-spares-case
 
 $(B)/digests/handoff: $(B)/final.odb $(B)/final.gds $(HANDOFF_SCRIPTS) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
@@ -313,6 +315,8 @@ $(H)/MANIFEST.txt: $(B)/digests/handoff
 	@cp $(B)/final.gds $(H)/thornbill_ecc.gds
 	@echo "== handoff: abstract against the final DEF"
 	@$(ABSTRACT_CHECK_RUN) --abstract $(H)/thornbill_ecc.lef
+	@echo "== handoff: spare listing"
+	@$(SPARE_LISTING_RUN) --def $(B)/final.def --output $(H)/thornbill_ecc_spares.txt
 	@commit=$$(git rev-parse --short HEAD); cd $(H) && { \
 	    echo "# Hand-off views of thornbill_ecc, written by make handoff at commit $$commit"; \
 	    echo "# file, size in bytes, SHA-256"; \
@@ -348,6 +352,14 @@ check-abstract-case: $(B)/final.def
 	    { echo "check-abstract-case: FAIL, no obstruction was added over a VDD tap"; exit 1; }
 	@$(call expect_failure,check-abstract-case tap,1,FAIL pin VDD: TopMetal2 shape .* lies under,$(ABSTRACT_CASE)/covered_tap.log, \
 	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/covered_tap.lef)
+
+# The spare listing must reject a layout with a cell 289 um from the only group
+check-spares-case:
+	@echo "== check-spares-case"
+	@mkdir -p $(B)/checks/spares_case
+	@$(call expect_failure,check-spares-case,1,FAIL. u_far lies 289.1 um from the nearest group centre,\
+	    $(B)/checks/spares_case/check.log, \
+	    $(SPARE_LISTING_RUN) --def tests/cases/spares_bad/layout.def --output $(B)/checks/spares_case/spares.txt)
 
 # Scan chain listing for the tester, traced from the final netlist and compared with the stitch stage's report
 KIT_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -449,7 +461,7 @@ SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
-    check-abstract-case check-timing-model-case scan-description-case
+    check-abstract-case check-timing-model-case scan-description-case check-spares-case
 
 signoff:
 	@$(MAKE) --no-print-directory gds final-picture handoff
