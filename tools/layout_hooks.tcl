@@ -1,8 +1,12 @@
 # laypnr options for the layout stages
 
 # Build the latency set on a clock pin as skew, which puts the SRAM clock pins ahead of the registers.
-# Bound the skew, or the tree builder spends it on data paths.
-set clock_tree_options {-latency_as_skew -max_skew 0.15}
+# Bound the skew, or the tree builder spends it on data paths. Aim the leaves at a slew of 0.15 ns, sign-off's
+# clock slew limit at typ, which the slow corner's estimate meets there with margin, and build with buffers
+# alone. Left to the library's pace (0.104 ns), the builder drove the leaves with inv_4, whose 11 fF inputs
+# took buf_16 above them and inverters for the polarity; with the slew aim alone it took inv_2 leaves. On one
+# placement the tree drew 9.4 mW at typ with every gate open, and 8.3 mW with these options.
+set clock_tree_options {-latency_as_skew -max_skew 0.15 -max_slew 0.15 -no_inverters}
 
 # Estimate wires from the kit's extraction rules. With set_wire_rc alone the long trunks between the bands
 # read about half their extracted capacitance, so a tree balanced on them came apart once routed.
