@@ -459,9 +459,12 @@ SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
 SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description
+OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description \
+    check-gating rtl-equivalence check-release-pins
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
-    check-abstract-case check-timing-model-case scan-description-case check-spares-case
+    check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
+    storage-units-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
+    release-compare-case
 
 signoff:
 	@$(MAKE) --no-print-directory gds final-picture handoff

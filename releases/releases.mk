@@ -76,13 +76,14 @@ check-release-pins-case: release-1.2
 	@$(call expect_failure,check-release-pins-case,1,pins-outline: FAIL.*differs,$(RELEASE_PINS_CASE)/check.log, \
 	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R12_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def)
 
-# The release comparison must fail on a list whose first GDS hash is changed in one digit
-release-compare-case: release-1.0
+# The release comparison must fail on a list whose first GDS hash is changed in one digit. It runs on release
+# 1.2's rebuild, which the pins check of make signoff needs too.
+release-compare-case: release-1.2
 	@echo "== release-compare-case"
 	@mkdir -p $(B)/checks/release_compare
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	    releases/release_1_0.sha256 > $(B)/checks/release_compare/release_1_0.sha256
-	@status=0; cd $(call release_dir,1.0)/build && sha256sum -c $(B)/checks/release_compare/release_1_0.sha256 \
+	    releases/release_1_2.sha256 > $(B)/checks/release_compare/release_1_2.sha256
+	@status=0; cd $(call release_dir,1.2)/build/release_1_2 && sha256sum -c $(B)/checks/release_compare/release_1_2.sha256 \
 	    > $(B)/checks/release_compare/check.log 2>&1 || status=$$?; \
 	sed 's/^/    /' $(B)/checks/release_compare/check.log; \
 	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_compare/check.log; then \
