@@ -425,10 +425,13 @@ estimate and failure flag (levels 1 to 3), or the error positions, their count,
 the bit-63 flag, the failure flag and the carried row status (level 4).
 error_locator is a pipeline that accepts a new row every cycle. chien_array
 holds one locator for x cycles and evaluates P positions a cycle: in Chien cycle
-c, evaluator e tests position cP + e. Each of the locator's 24 bits (Lambda_1 to
-Lambda_4) is duplicated so that no register drives more than 8 loads. The row
-decoder's registers sit behind a clock gate that runs only while a row is in
-flight.
+c, evaluator e tests position cP + e. The locator's 24 bits (Lambda_1 to
+Lambda_4) pass a step register and then eight copies, and each copy feeds four
+pairs of evaluators through buffers that the layout sizes to the fanout limit
+of 8. A register clocked at every row costs more than a buffer that switches
+only when the locator does. The row decoder's registers sit behind a clock gate
+that runs only while a row is in flight, and each pipeline stage behind a gate
+of its own that runs only while a row passes it.
 
 Outer decoder
 ~~~~~~~~~~~~~

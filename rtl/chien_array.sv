@@ -11,8 +11,10 @@ module chien_array
 );
 
   localparam int CYCLE_BITS = (CHIEN_CYCLES > 1) ? $clog2(CHIEN_CYCLES) : 1;
-  localparam int COPIES = CHIEN_POSITIONS / 2;
-  localparam int COPIES_PER_STEP = 4;
+  localparam int PAIRS = CHIEN_POSITIONS / 2;
+  localparam int PAIRS_PER_COPY = 4;
+  localparam int COPIES = PAIRS / PAIRS_PER_COPY;
+  localparam int COPIES_PER_STEP = (COPIES < 8) ? COPIES : 8;
   localparam int STEP_REGISTERS = COPIES / COPIES_PER_STEP;
   localparam int GROUP_SIZE = 8;
   localparam int GROUPS = CHIEN_POSITIONS / GROUP_SIZE;
@@ -110,10 +112,11 @@ module chien_array
   roots_t                   cycle_roots;
   roots_t                   found;
 
-  // Step the locator through the Chien cycles. Each step register feeds four
-  // copies and each copy two evaluators, which keeps every locator bit at
-  // eight loads or fewer. The copies of one step register hold equal values,
-  // and synthesis must keep them apart to hold that limit.
+  // Step the locator through the Chien cycles. Each step register feeds up to
+  // eight copies, and each copy four pairs of evaluators, whose inputs the
+  // layout buffers to the fanout limit. Registers clocked at every row cost
+  // more than buffers that switch only with the locator's bits. The copies of
+  // one step register hold equal values, and synthesis must keep them apart.
   //
   // Each stage clock runs only while a row passes the stage, so the registers
   // hold between rows and the evaluators behind the copies stay still.
@@ -169,11 +172,11 @@ module chien_array
     end
   end
 
-  // Evaluate Lambda(alpha^-n) at n = c P + 2 copy and the position above it.
+  // Evaluate Lambda(alpha^-n) at n = c P + 2 pair and the position above it.
   // The lower evaluator's terms are shared with the upper one, so each copy
-  // bit drives only the lower evaluator's constant multipliers.
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_evaluator
-    localparam scale_t LOWER_SCALE = scale_set(2 * copy);
+  // bit drives only the lower evaluators' constant multipliers.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_evaluator
+    localparam scale_t LOWER_SCALE = scale_set(2 * pair);
 
     gf_t [4:1] term;
     gf_t       lower_sum;
@@ -183,19 +186,19 @@ module chien_array
       lower_sum = 6'd1;
       upper_sum = 6'd1;
       for (int k = 1; k <= 4; k++) begin
-        term[k] = gf_mul(locator_copy[copy][k], LOWER_SCALE[k]);
+        term[k] = gf_mul(locator_copy[pair / PAIRS_PER_COPY][k], LOWER_SCALE[k]);
         lower_sum = lower_sum ^ term[k];
         upper_sum = upper_sum ^ gf_mul(term[k], NEXT_POSITION_SCALE[k]);
       end
     end
 
-    assign hit_next[2 * copy] = (lower_sum == '0);
+    assign hit_next[2 * pair] = (lower_sum == '0);
 
     // Position 63 would repeat position 0
-    if (2 * copy + 1 == CHIEN_POSITIONS - 1) begin : g_last
-      assign hit_next[2 * copy + 1] = (upper_sum == '0) && (copy_cycle != CYCLE_BITS'(CHIEN_CYCLES - 1));
+    if (2 * pair + 1 == CHIEN_POSITIONS - 1) begin : g_last
+      assign hit_next[2 * pair + 1] = (upper_sum == '0) && (copy_cycle != CYCLE_BITS'(CHIEN_CYCLES - 1));
     end else begin : g_inner
-      assign hit_next[2 * copy + 1] = (upper_sum == '0);
+      assign hit_next[2 * pair + 1] = (upper_sum == '0);
     end
   end
 
