@@ -425,3 +425,213 @@ with the tests and runs that answer them. Row 36 stays open.
        clear.
      - The unit bench; each case fails on its own broken RTL copy
        (runs/mutants_coverage.rst).
+
+Release 2.0 power recovery
+--------------------------
+
+The analysis and plan of the power recovery (runs/power_recovery_plan.rst) were
+reviewed from the requirements and the plan alone, before the RTL changed.
+The review found 23 faults (6 high, 12 medium, 5 low). The rows below give each
+with what was done and the check or run that answers it. Rows 38, 39 and 45
+changed the plan itself: the savings that the plan claimed did not add up, so
+the recovery took in more banks, a ring for the row decoder's requests, fewer
+locator copies and the clock tree's buffer choice (runs/power_recovery.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - Recomputed from the plan's own figures, its six items save 3.3 to
+       5.2 mW, not 8, which leaves the peak at 37 to 39 mW, over the bound of
+       35.9 mW.
+     - high
+     - Every bank of 8 bits or more in every unit got a gate; the coset
+       memories no longer write the level-3 leaders, which no level reads;
+       the row decoder keeps its requests in a ring and feeds its evaluators
+       from 8 locator copies in place of 32; the tree is built from buffers
+       with a leaf slew aim.
+     - ``make peak-power`` on the final netlist; runs/power_recovery.rst.
+   * - 39
+     - Rows come every second cycle at the peak (1,024 decodes a page
+       period), so gating the row decoder's stages by row valid saves about
+       10% of their edges, not the 2.6 mW of item 2.
+     - high
+     - Measured: each stage gate opens 50.0% of the window against 55.9% for
+       the unit gate. The stage gates stay (they cost no area), and the row
+       decoder's saving comes from the ring and the copies.
+     - ``make check-gating`` (open share of each gate); runs/power_recovery.rst.
+   * - 40
+     - A stage gate opened by the valid bit of the row it holds stays shut on
+       the cycle in which an empty stage must take the first row after reset
+       or after a gap.
+     - high
+     - Each stage gate opens on the valid of the row that enters the stage
+       (row_valid[k] is set while stage k-1's row moves into stage k), and
+       row_valid stays on the unit's clock with its reset.
+     - The row decoder unit bench (a row in the first cycle after reset,
+       rows after pauses at every ring position); ``test=core_reset``,
+       ``test=both_resets``.
+   * - 41
+     - A gate below the unit gate whose enable comes only from registers on
+       the unit's gated clock shuts the first stage on the unit's first edge
+       after idle.
+     - high
+     - The first stage's gate opens on request_valid, the same request that
+       opens the unit gate; later stages take their enables from row_valid on
+       the unit's clock.
+     - The row decoder unit bench; the workload's burst starts (4 a page
+       period).
+   * - 42
+     - Each load condition moved to a gate's enable loses the delay from the
+       gate down to its leaves; nested gates and large groups lose more.
+     - high
+     - Gating checks are timed as setup and hold at every gate's enable and
+       test enable pin, at every corner with OCV, after the tree.
+     - Sign-off slack (gating checks in func, shift and capture at slow,
+       typ and fast); the flow's checks at placement and final.
+   * - 43
+     - Deciding dropped SRAM accesses from one trace's data would drop writes
+       that other pages need.
+     - high
+     - Only accesses that the schedule makes useless for all data were
+       dropped: the coset memories' level-3 writes, which no level reads. No
+       access depends on data.
+     - The bench's 12 runs (random pages, seeds 1 and 2); ``make
+       rtl-equivalence`` with the coset write enables listed as changed.
+   * - 44
+     - A zero-detect on dropped loop writes would sit at the end of the row
+       update loop, and a dropped read with a kept write would write stale
+       data.
+     - medium
+     - No data-dependent drop was made. The level-3 coset drop comes from the
+       registered update level, off the loop's data path, and drops the write
+       only (the read at level 3 takes the level-2 leader).
+     - Sign-off slack on the loop at slow; the bench.
+   * - 45
+     - Item 1 claimed 3.0 mW where the banks' load shares allow about 2.3 mW.
+     - medium
+     - Savings are given from the measured open shares and the power engine
+       on the final netlist, not from per-flop estimates.
+     - runs/power_recovery.rst.
+   * - 46
+     - A read-data register gated by the access enable loads stale data on
+       the first edge of a burst and misses the last word.
+     - medium
+     - Every read-data gate opens on the registered read (read_pending), one
+       cycle after the access.
+     - The storage unit bench (single reads on each port, scan enable
+       toggled); ``make check-gating-case`` (read gate forced open).
+   * - 47
+     - Gating the launch registers of the row update loop (syndrome and
+       coset read data) delays their clock against the SRAM write ports.
+     - medium
+     - The tree builder balances the gated branches with the others; the
+       loop is timed with propagated clocks.
+     - Sign-off slack and clocks (port registers near their mean arrival).
+   * - 48
+     - An APB bank gate on pclk with an enable formed from clk events would
+       sample an unsynchronized enable.
+     - medium
+     - The APB gates are clocked by pclk and enabled only from pclk registers
+       (synchronized result and framing events, APB write strobes).
+     - Sign-off crossings; ``test=apb_reset``, ``test=both_resets``.
+   * - 49
+     - Synchronous clears folded into a bank's next state are lost if the
+       gate opens on the load alone.
+     - medium
+     - Each gate opens on the bank's whole load condition, clears included
+       (the counters' gate opens on clear or apply, the accumulator's on its
+       valid, which covers its clear).
+     - ``make rtl-equivalence``: every gated bank with a load enable is
+       proved equal to release 1.2's register by register; ``test=registers``
+       (APB clears).
+   * - 50
+     - Banks that now hold between rows keep their power-up value until the
+       first row, where release 1.2 flushed them at every edge.
+     - medium
+     - The east output registers keep their reset and are zero whenever
+       out_valid is low; the held registers are read only under their row's
+       valid.
+     - Sign-off gatesim (random starts and all ones); ``make check-reset``.
+   * - 51
+     - Nothing said which readers take the registers that now hold, or that
+       east out_data between valid beats stays as it was.
+     - medium
+     - tests/cases/equivalence/changed_registers.txt lists each such register
+       and why nothing reads it; out_data and out_status are zero between
+       rows as in release 1.2.
+     - ``make rtl-equivalence`` (those registers cut, all others proved);
+       the bench, which checks out_data with valid low.
+   * - 52
+     - A register-by-register proof cannot pass where registers change state
+       on purpose.
+     - medium
+     - The changed registers and pins are cut into inputs of both netlists;
+       every other register is proved equal to release 1.2's.
+     - ``make rtl-equivalence`` and its bad case (a widened load condition).
+   * - 53
+     - A gating check that compares passed edges with loads fails group and
+       delayed-read gates by design, and has no case of a gate shut on a
+       load.
+     - medium
+     - The check fails a gate that passes an edge its enable and test enable
+       do not ask for, holds back an asked-for edge, or passes more of its
+       input edges than its committed ceiling.
+     - ``make check-gating`` and ``make check-gating-case`` (three gates
+       forced open). Open: a gate shut on a load has no bad case of its own;
+       the bench fails it.
+   * - 54
+     - The clock tree item counted again the leaf saving of items 1 and 2,
+       and a tree without delay cells could move cost into hold buffers.
+     - medium
+     - The tree's own change is the leaf slew aim and buffers only; its
+       effect is measured on the same RTL.
+     - runs/power_recovery.rst (the tree before and after); sign-off slack
+       (hold at fast).
+   * - 55
+     - Gating the row input and output registers puts port registers behind
+       a gate, which moves their clock against valid and ready.
+     - medium
+     - Kept: the tree balances them, and the port budgets are judged with the
+       propagated clock.
+     - Sign-off slack (port budgets) and clocks (port-register skew).
+   * - 56
+     - Item 5's 1.28 mW is the row decoder's whole combinational power; only
+       toggles outside valid rows can go.
+     - low
+     - Not claimed; the copies' change lowers the evaluators' input fanout
+       instead.
+     - runs/power_recovery.rst.
+   * - 57
+     - One gate over six page buffer read registers opens for any of them.
+     - low
+     - Each read register has its own gate.
+     - ``make check-gating`` (each gate's share).
+   * - 58
+     - Stuck-at-1 faults on the enables of gates whose banks keep their load
+       multiplexer are untestable; shift across gated and free links is not
+       checked.
+     - low
+     - Every gate's test enable is scan_en. The untestable faults are
+       listed in doc/test.rst.
+     - ``make check-scan`` (shift on the final netlist); sign-off slack in
+       shift at fast.
+   * - 59
+     - The bound and the aim have no stated source or corner.
+     - low
+     - Both are the release's targets at typ: at most 15% and 20% below
+       release 1.2's measured 42.21 mW.
+     - runs/power_recovery_plan.rst.
+   * - 60
+     - Several figures of the plan did not agree (flop counts with the spare
+       flops, bank sums, per-flop ranges).
+     - low
+     - The plan's tables are corrected from the breakdown script's output;
+       4,253 scan flops and 47 plain spare flops make 4,300.
+     - runs/power_recovery_plan.rst.

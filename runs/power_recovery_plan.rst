@@ -95,8 +95,8 @@ u_symbol_memory.read_data                      E        28  0.091  0.041   none
 u_apb_registers (counters, status)             E       277  0.296  0.000   none
 =============================================  ====  =====  =====  ======  ====================
 
-Of the 4,253 flops, 2,271 are E and 2,029 P (47 plain spare flops among
-them). The banks under the decoders' gates draw 1.6 to 2.4 uW a flop, since
+Of the 4,300 flops (4,253 scan flops and the 47 plain spare flops), 2,271 are
+E and 2,029 P, the spares among the P. The banks under the decoders' gates draw 1.6 to 2.4 uW a flop, since
 their gate is shut for part of the window; the others draw 3.4 to 5.3 uW.
 
 SRAM accesses
@@ -197,3 +197,16 @@ Checks that follow the plan
   changed.
 - Scan: each gate is transparent in shift (test enable is scan enable); in
   capture each gate works functionally, as the decoders' gates do in 1.2.
+
+Review and revision
+-------------------
+
+The review of this plan (doc/design_review.rst, rows 38 to 60) recomputed the
+savings from the figures above at 3.3 to 5.2 mW, not 8: rows reach the row
+decoder every second cycle, so item 2 saves about a tenth of its stages' edges,
+and items 1 and 5 were taken at their ceilings. The recovery that was built
+therefore also gates every bank of 8 bits or more in every unit, drops the
+coset memories' level-3 writes (no level reads them), keeps the row decoder's
+requests in a ring of nine entries, feeds the Chien evaluators from eight
+locator copies in place of 32, and builds the clock tree from buffers with a
+leaf slew aim. runs/power_recovery.rst gives what each change saved.
