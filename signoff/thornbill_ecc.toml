@@ -49,7 +49,8 @@ to_ns = "peak_to_ns"
 
 # The SRAM port clocks run only while their port is enabled, but the power check weighs each clock edge by the
 # time that the enable is high. Each master's figure is its largest instance's edge energy left out over the
-# window, rounded up to 0.05 mW; the derivation is in the run record of the SRAM clock power.
+# window, rounded up to 0.05 mW, by the method of the SRAM clock power record; scripts/macro_mw.py derived the
+# same figures again from the 2.0 workload (the power recovery record)
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.85
 macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.75
 
