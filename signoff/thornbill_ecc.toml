@@ -109,14 +109,6 @@ from = ["u_sequencer.result_data"]
 to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows", "u_apb_registers.refresh_due"]
 reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge, into PAGE_STATUS and FAILED_ROWS and, through the sum of its correction figures and its failed rows, into the refresh judgement"
 
-# A scan chain that ends on an APB register
-[[crossing]]
-scheme = "other"
-from = ["u_apb_registers.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries data only in shift, where clk clocks every register; in func scan_en is 0 and scan_out is not used"
-
 # Hand-off views, committed by make views and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/*.lef"
