@@ -63,37 +63,37 @@ the bank must load from below. The load shares of the new gates are measured
 on the 2.0 RTL by the gating check (the share of cycles in which each gate
 opens).
 
-=============================================  ====  =====  =====  ======  ====================
-bank                                           kind  flops  mW     change  gate above it
-=============================================  ====  =====  =====  ======  ====================
-u_row_decoder.u_chien_array.locator_copy       P       768  1.751  0.078   row decoder
-u_row_decoder.request_hold                     E       396  1.399  0.197   row decoder
-u_row_decoder.u_chien_array.locator_step       P       192  0.457  0.078   row decoder
-u_page_buffers.decode_data                     E        64  0.336  0.250   none
-u_outer_decoder.u_table.entry_row              E       192  0.308  0.000   outer decoder
-u_outer_decoder.u_table.entry_value            E       192  0.308  0.000   outer decoder
-u_outer_decoder.u_syndromes.accumulator        E        96  0.300  0.187   outer decoder
-u_outer_decoder.u_solver.line                  E       144  0.270  0.024   outer decoder
-u_row_output.out_data                          P        64  0.247  0.063   none
-u_row_input.row_data                           P        64  0.233  0.063   none
-u_row_decoder.u_chien_array.group_roots        P       120  0.213  0.020   row decoder
-u_row_decoder.u_error_locator.stage_2_syndrome P        36  0.143  0.247   row decoder
-u_row_decoder.u_error_locator.stage_1_syndrome P        36  0.137  0.247   row decoder
-u_syndrome_memory1.a_read_data                 E        30  0.134  0.172   none
-u_page_buffers.u_buffer*_{lo,hi}.a_read_data   E     6x32  0.751  0.104   none
-u_sequencer.request_word                       E        26  0.127  0.234   none
-u_syndrome_memory0.a_read_data                 E        30  0.126  0.155   none
-u_outer_decoder.u_chien.evaluator              E        54  0.120  0.060   outer decoder
-u_row_decoder.u_chien_array.hit                P        64  0.114  0.017   row decoder
-u_coset_memory_{lo,hi}.a_read_data             E     2x32  0.208  0.031   none
-u_row_syndrome.write_data                      E        32  0.107  0.047   none
-u_outer_decoder.u_solver.locator               E        48  0.106  0.063   outer decoder
-u_row_decoder.u_error_locator.stage_3_lambda   P        48  0.105  0.062   row decoder
-u_sequencer.result_data                        E        36  0.103  0.000   none
-u_sequencer.level4_word                        E        32  0.101  0.020   none
-u_symbol_memory.read_data                      E        28  0.091  0.041   none
-u_apb_registers (counters, status)             E       277  0.296  0.000   none
-=============================================  ====  =====  =====  ======  ====================
+================================================  ====  =====  =====  ======  ====================
+bank                                              kind  flops  mW     change  gate above it
+================================================  ====  =====  =====  ======  ====================
+u_row_decoder.u_chien_array.locator_copy          P       768  1.751  0.078   row decoder
+u_row_decoder.request_hold                        E       396  1.399  0.197   row decoder
+u_row_decoder.u_chien_array.locator_step          P       192  0.457  0.078   row decoder
+u_page_buffers.decode_data                        E        64  0.336  0.250   none
+u_outer_decoder.u_table.entry_row                 E       192  0.308  0.000   outer decoder
+u_outer_decoder.u_table.entry_value               E       192  0.308  0.000   outer decoder
+u_outer_decoder.u_syndromes.accumulator           E        96  0.300  0.187   outer decoder
+u_outer_decoder.u_solver.line                     E       144  0.270  0.024   outer decoder
+u_row_output.out_data                             P        64  0.247  0.063   none
+u_row_input.row_data                              P        64  0.233  0.063   none
+u_row_decoder.u_chien_array.group_roots           P       120  0.213  0.020   row decoder
+u_row_decoder.u_error_locator.stage_2_syndrome    P        36  0.143  0.247   row decoder
+u_row_decoder.u_error_locator.stage_1_syndrome    P        36  0.137  0.247   row decoder
+u_syndrome_memory1.a_read_data                    E        30  0.134  0.172   none
+u_page_buffers.u_buffer*_{lo,hi}.a_read_data      E      6x32  0.751  0.104   none
+u_sequencer.request_word                          E        26  0.127  0.234   none
+u_syndrome_memory0.a_read_data                    E        30  0.126  0.155   none
+u_outer_decoder.u_chien.evaluator                 E        54  0.120  0.060   outer decoder
+u_row_decoder.u_chien_array.hit                   P        64  0.114  0.017   row decoder
+u_coset_memory_{lo,hi}.a_read_data                E      2x32  0.208  0.031   none
+u_row_syndrome.write_data                         E        32  0.107  0.047   none
+u_outer_decoder.u_solver.locator                  E        48  0.106  0.063   outer decoder
+u_row_decoder.u_error_locator.stage_3_lambda      P        48  0.105  0.062   row decoder
+u_sequencer.result_data                           E        36  0.103  0.000   none
+u_sequencer.level4_word                           E        32  0.101  0.020   none
+u_symbol_memory.read_data                         E        28  0.091  0.041   none
+u_apb_registers (counters, status)                E       277  0.296  0.000   none
+================================================  ====  =====  =====  ======  ====================
 
 Of the 4,300 flops (4,253 scan flops and the 47 plain spare flops), 2,271 are
 E and 2,029 P, the spares among the P. The banks under the decoders' gates draw 1.6 to 2.4 uW a flop, since
@@ -118,7 +118,7 @@ syndrome memory 1           A          938.5            0
 syndrome memory 1           B              0        674.1
 coset memory lo and hi      A            512            0
 coset memory lo and hi      B              0          768
-symbol memory               A      192 and 192 (read and write)
+symbol memory               A            192          192
 ==========================  ====  ==========  ===========  ======================
 
 Each access costs about 30 pJ at typ (4.0 mW for one access a cycle). The
