@@ -3,17 +3,19 @@ Thornbill-ECC scan and test
 
 Every flip-flop of Thornbill-ECC is a multiplexed-D scan flop (sg13g2_sdfrbpq_1
 or sg13g2_sdfrbpq_2). Placement stitches them into eight chains, each from
-scan_in[k] to scan_out[k], balanced to one flop. One clock, clk, shifts and
-captures every chain at the 25 MHz test clock, including the APB registers,
-which the clock multiplexer takes over from pclk in test mode. This page tells
-you how to drive the block on a tester and what its scan leaves untested.
+scan_in[k] to scan_out[k], balanced to one flop, with the 47 spare flops at
+the chains' ends. One clock, clk, shifts and captures every chain at the
+25 MHz test clock, including the APB registers, which the clock multiplexer
+takes over from pclk in test mode. This page tells you how to drive the block
+on a tester and what its scan leaves untested.
 
-The figures on this page come from the final netlist of release 1.2, listed
-by ``make scan-description`` in the sign-off run
-signoff_whole_release_1_2_record (runs/signoff_release_1_2.rst). The
-netlist's SHA-256 begins with 612e35ee3577a77e. The ECO of release 1.1 added
-15 scan flops to the shortest chains. The metal-only ECO of release 1.2 left
-the chains as they were, and uses nine spare logic cells but no spare flop.
+Release 2.0 is a new layout, and its chains are stitched anew. The chain
+figures on this page come from the stitch stage's chain report
+(build/reports/scan_chains.rpt) of the 2.0 flow at commit daeeae6: 3,517
+functional flops and 47 spare flops, 3,564 in all. The tester's listing
+(``make scan-description``) has not yet been written from the 2.0 final
+netlist, so the counts that only the listing gives are release 1.2's where
+this page names them.
 
 Test ports
 ----------
@@ -34,36 +36,33 @@ presetn        in         reset      held at 1   held at 1  Acts directly in tes
 test_mode and scan_en have no reset value inside the block. You must drive
 both to 0 from power-up on, also while the resets are asserted, because
 test_mode selects the reset path and the APB clock. In use, scan_out[k]
-follows the last flop of chain k, so it toggles with functional data. Route
-it to the test pins only.
+follows the last flop of chain k. That is a spare flop, which loads 0 on every
+clk edge, so scan_out[k] stays at 0 once clk runs, until a later change uses
+the flop. Route it to the test pins only.
 
 Scan chains
 -----------
 
-===== ============ ============= ======  ===========================================================
-Chain Input        Output        Flops   First flop (position 1) and last flop
-===== ============ ============= ======  ===========================================================
-0     scan_in[0]   scan_out[0]   532     u_row_decoder.u_chien_array.locator_copy[14][1],
-                                         u_row_decoder.u_chien_array.locator_step[5][15]
-1     scan_in[1]   scan_out[1]   532     u_row_decoder.u_chien_array.locator_step[2][1],
-                                         u_apb_registers.release_delay[0]
-2     scan_in[2]   scan_out[2]   532     u_row_decoder.u_chien_array.locator_step[1][7],
-                                         u_coset_reencoder.level4_failed
-3     scan_in[3]   scan_out[3]   532     u_row_decoder.locator_hold[4][3],
-                                         u_outer_decoder.u_solver.line[3][0]
-4     scan_in[4]   scan_out[4]   532     u_row_decoder.u_error_locator.degree[0],
-                                         u_outer_decoder.input_frame[0]
-5     scan_in[5]   scan_out[5]   531     u_row_decoder.u_error_locator.locator[0],
-                                         u_page_buffers.u_buffer1_lo.a_read_data[25]
-6     scan_in[6]   scan_out[6]   531     u_row_decoder.u_error_locator.stage_2_correction[21],
-                                         u_row_output.out_data[16]
-7     scan_in[7]   scan_out[7]   531     u_row_decoder.u_error_locator.stage_1_correction_high[3],
-                                         u_row_output.out_data[9]
-===== ============ ============= ======  ===========================================================
+===== ============ ============= ====== ====== ===========================================================
+Chain Input        Output        Flops  Spares First flop (position 1)
+===== ============ ============= ====== ====== ===========================================================
+0     scan_in[0]   scan_out[0]   446    5      u_outer_decoder.u_syndromes.accumulator[9][3]
+1     scan_in[1]   scan_out[1]   446    6      u_outer_decoder.u_syndromes.accumulator[3][0]
+2     scan_in[2]   scan_out[2]   446    6      u_row_decoder.u_error_locator.stage_1_correction_1[2]
+3     scan_in[3]   scan_out[3]   446    6      u_row_decoder.u_error_locator.stage_2_correction[8]
+4     scan_in[4]   scan_out[4]   445    6      u_row_decoder.u_error_locator.stage_3_lambda[46]
+5     scan_in[5]   scan_out[5]   445    6      u_row_decoder.u_chien_array.locator_step[0][14]
+6     scan_in[6]   scan_out[6]   445    6      u_row_decoder.u_chien_array.locator_copy[1][13]
+7     scan_in[7]   scan_out[7]   445    6      u_row_decoder.u_chien_array.locator_copy[3][13]
+===== ============ ============= ====== ====== ===========================================================
 
-The table gives register names. In the netlist each instance name adds the
-register's cell suffix (for example ``$_DFF_P_``), and the listing gives the
-instance names exactly.
+The flop counts include the spares, which take each chain's last positions
+(for chain 0, positions 442 to 446, ending in spare_24_209_dff0). The stitch
+shares the functional flops out by position from west to east, and then the
+spares, so that the eight chains differ by at most one flop in all. The table
+gives register names. In the netlist each instance name adds the register's
+cell suffix (for example ``$_DFFE_PP_``), and the listing gives the instance
+names exactly.
 
 ``make scan-description`` writes the whole listing to
 build/handoff/thornbill_ecc_scan.txt. Its header names the generator, the
@@ -72,17 +71,20 @@ made for the netlist you hold. Each chain lists its flops from position 1,
 whose scan input is scan_in[k], to the last position, which drives
 scan_out[k]. After a full load the first bit shifted in sits in the last
 position. A flop marked ``inv 1`` would hold the complement of the bit
-applied at scan_in. No chain of the current netlist has an inverter, so every
-flop is marked ``inv 0``.
+applied at scan_in. The stitch joins each Q straight to the next SCD, so such
+a mark can only come from a later repair. Each spare flop is marked
+``spare`` in its chain, and the section ``spare flops`` lists them with their
+chain and position.
 
 The generator traces each chain through the final netlist from scan_in[k]
 over buffers and inverters. It fails, and writes no listing, when a chain
 does not reach its own scan_out, when a flop's output reaches two scan inputs
 (so that a flop would be listed twice), when a flop is on no chain, when a
-spare flop stands on a chain or drives a net, when a
-scan flop's scan enable or a clock gate's test enable does not come from
-scan_en, or when the stitch stage's chain report disagrees with the netlist.
-``make scan-description-case`` shows each failure on a small bad netlist.
+spare flop stands ahead of a functional flop of its chain or drives anything
+but the chain, when a scan flop's scan enable or a clock gate's test enable
+does not come from scan_en, or when the stitch stage's chain report disagrees
+with the netlist in a chain's length, ends or spare count. ``make
+scan-description-case`` shows each failure on a small bad netlist.
 
 Test protocol
 -------------
@@ -93,7 +95,7 @@ Apply the test in this order:
    the whole test.
 2. Release rst_n and presetn (hold both at 1), and hold pclk at 0.
 3. Set scan_en to 1 and shift with clk at 25 MHz (40 ns). A full load takes
-   532 cycles, the length of the longest chain. Chains 5 to 7 hold 531
+   446 cycles, the length of the longest chain. Chains 4 to 7 hold 445
    flops, so pad their patterns with one leading bit.
 4. Set scan_en to 0 and give one capture pulse on clk at the test clock.
 5. Set scan_en to 1 and shift out the captured state while the next pattern
@@ -106,10 +108,14 @@ Shift and capture are timed at the 40 ns test clock with a quarter of the
 period for every port, as the specification sets for scan. Each input must
 arrive at most 10 ns after a rising edge of clk and hold until that edge, and
 each output is valid from 10 ns before the next edge, where the tester
-strobes it. The budgets count from the mean clock arrival at the registers.
-The clock report gives 1.715 to 1.843 ns of insertion delay from the clk pin
-to the clk registers at the slow corner (func mode, ``make clock-report``,
-commit ea59bdd), which you add to a budget set at the pin.
+strobes it. The budgets count from the mean clock arrival at the registers,
+so add the clock tree's insertion delay from the clk pin (``make
+clock-report``) to a budget set at the pin.
+
+Release 2.0 has not yet been signed off, and its clock tree is new. The
+figures below are those of release 1.0's sign-off, and the insertion delay of
+that tree was 1.715 to 1.843 ns at the slow corner (func mode, commit
+ea59bdd).
 
 =====================  =========  =========  ==========================================
 Mode                   Setup      Hold       Run
@@ -127,19 +133,24 @@ the shift paths (specification, section Clocks, resets and modes).
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of the
 final netlist at 25 MHz and checks that each comes out after exactly its
-length. It passed for all eight chains in the same run.
+length. It also lists each chain's spare flops from the chain report. It has
+not yet been run on the 2.0 final netlist.
 
 Clocks in test
 --------------
 
-The 23 clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper,
-with their test enable on scan_en. 21 of them gate the SRAM ports, and two
-gate the registers of the row decoder and the outer decoder. In shift,
-scan_en opens every gate, so every register shifts on each clk pulse. In
-capture, scan_en is 0 and each gate follows its functional enable, which the
+The synthesized netlist of release 2.0 holds 86 clock gates (build/synth.v at
+commit daeeae6), each an sg13g2_slgcp_1 behind the clock_gate wrapper with its
+test enable (SCE) on scan_en. 21 of them gate the SRAM ports and 65 gate
+register banks. The RTL has 96, and synthesis removes the ten gates of the
+SRAMs' B-port read registers, which nothing reads.
+
+In shift, scan_en holds every gate's SCE at 1, so every gate is open and every
+flop shifts on each clk pulse, whatever its functional enable. In capture,
+scan_en is 0 and each gate follows its functional enable, which the
 shifted-in state drives. A gated register therefore captures only where that
-enable is 1 and holds its value otherwise. Your pattern generator must model
-the gates as clock gates, from their Liberty view.
+enable is 1 and holds its shifted-in value otherwise. Your pattern generator
+must model the gates as clock gates, from their Liberty view.
 
 Note that the open gates also clock the SRAMs in every shift cycle, and each
 macro's enables and addresses follow the state being shifted. The memories
@@ -148,12 +159,19 @@ No clearing is needed afterwards, because the first update of a page takes
 the coset memory's read as zero (Thornbill-ECC specification, section
 Update) and every other memory word is written in a page before it is read.
 
-The clock multiplexer (clock_mux) selects clk for the APB registers while
-test_mode is 1, so a single clock shifts and captures every chain and the
-paths between the core and the APB registers become same-clock paths, which
-the capture mode times. The multiplexer is a plain kit cell (sg13g2_mux2_1),
-so change test_mode only while clk and pclk are both stopped, to avoid a
-short pulse on the APB clock.
+The clock multiplexer (clock_mux) selects clk for the APB registers and their
+four clock gates while test_mode is 1, so a single clock shifts and captures
+every chain and the paths between the core and the APB registers become
+same-clock paths, which the capture mode times. The multiplexer is a plain kit
+cell (sg13g2_mux2_1), so change test_mode only while clk and pclk are both
+stopped, to avoid a short pulse on the APB clock.
+
+The spare flops hang on the clk tree without a gate. Their D is tied low and
+their RESET_B high by their group's tie cells, so they shift like any other
+flop and capture 0 in every capture. Expect 0 from each of them after a
+capture. A metal-only change that uses one changes what it captures, and the
+listing then marks it differently (Metal-only ECO with spare cells, section
+Using a spare flop).
 
 Resets in test
 --------------
@@ -168,22 +186,37 @@ clocked by clk.
 What the scan does not test
 ---------------------------
 
-The figures come from the listing's summary.
-
-=========================================================  ======  ============================
+=========================================================  ======  ===============================
 Item                                                       Count   Tested by scan
-=========================================================  ======  ============================
-Flip-flops in the netlist                                  4,300   all but the spares, on a chain
-Spare flip-flops, tied, on no chain                        47      no
-Other flip-flops on no chain, or not scan flops            0
+=========================================================  ======  ===============================
+Flip-flops in the netlist, spares included                 3,564   yes, every one on a chain
+Spare flip-flops, at the chains' ends                      47      yes, they capture their tied D
 Latches                                                    0
-Logic cells and clock gates                                25,566  except the rows below
-Cells observed only by macros                              2,856   no
-Cells driven only by macro outputs                         258     no
-Cells that drive nothing (the free spare logic cells)      320     no
-Flip-flops that capture a macro output                     344     only with that input masked
+Spare logic cells, which drive nothing (7 a group)         329     no
+Clock gates whose banks keep their own load multiplexer    46      not for a stuck-at-1 enable
+SRAM port clock gates                                      21      no
 SRAM macros                                                11      no
-=========================================================  ======  ============================
+=========================================================  ======  ===============================
+
+Most bank gates clock banks that keep their own load multiplexer, as the RTL
+keeps each bank's load condition under its gated clock. The gate's enable is
+then redundant for the function. With a stuck-at-1 on the gate's enable (or
+on its SCE pin) the gate stays open, but the multiplexer still holds the bank
+where the load condition is 0, so every capture comes out the same. Such a
+gate stuck open costs power only and passes the test. In build/synth.v, 46
+of the 65 bank gates clock only flops with a load enable of their own: the
+APB register gates, the sequencer's, the outer decoder's solver, syndrome,
+Chien evaluator, solved and correction table entry gates, the SRAM read-data
+gates, the decode data gate, the row syndrome word gate, the coset
+reencoder's figures gate, the request ring's nine entry gates and the row
+decoder's first and last stage gates. The other 19 each clock a bank that
+loads on every edge that the gate passes (the row input and output registers,
+the row decoder's unit clock and stages 1 to 10, the outer decoder's input
+registers and Chien count, and the correction table's used bits), so a
+stuck-open gate changes a captured value and is found. A stuck-at-0 enable is
+found on every bank gate. ``make check-gating`` fails a gate that opens more
+often than its ceiling in the RTL workload run, which covers the design, not
+the silicon.
 
 The SRAMs are not tested. Their BIST inputs are tied off in the wrappers, so
 the block brings no memory test and no port reaches the macros' BIST pins.
@@ -192,10 +225,13 @@ The chip must test the memories by other means, or accept them untested.
 Logic that only the macros observe cannot be seen in a capture. It includes
 the write data, addresses and enables of the SRAM ports (the rows and
 syndromes written at fill and the new coset words among them) and the 21
-SRAM port clock gates. Most of it feeds the ports' write data. Logic driven only by the macros' read data cannot be set from
-the chains. The 344 read-data registers beside the macros capture data that
-the pattern generator cannot know, so mask their captured values in every
-capture in which they load.
+SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
+only by the macros' read data cannot be set from the chains. The read-data
+registers beside the macros capture data that the pattern generator cannot
+know, so mask their captured values in every capture in which they load.
+Release 1.2's listing counted 2,856 cells observed only by macros, 258
+driven only by macros and 344 flops that capture a macro output. The 2.0
+figures come with its listing.
 
 The capture is timed at 40 ns only, so the scan finds no delay fault at the
 133 MHz functional rate. The functional legs of the two multiplexers, the
