@@ -3,8 +3,8 @@ Metal-only ECO with spare cells
 
 The layout of Thornbill-ECC release 2.0 holds 47 groups of spare cells in its
 standard-cell rows, 517 cells in all. Every other standard cell lies within
-140.9 um of a group's centre (views/thornbill_ecc_spares.txt, commit
-565661e), inside the 150 um reach that the flow checks. A small logic fix can
+142.2 um of a group's centre (views/thornbill_ecc_spares.txt, commit
+f3d8646), inside the 150 um reach that the flow checks. A small logic fix can
 therefore be built from spares by changing only metal and vias. The cells,
 their places and the fill stay as they are, and the base layers of the
 released masks can be used again. This guide tells you how to find spares,
@@ -52,7 +52,7 @@ A group is named ``spare_ROW_SITE`` after its grid point, counted in rows from
 the bottom edge of the core and in sites from its west edge. Its cells are
 named after the group and the cell (``spare_154_2265_xor0``), and so are its
 tie nets (``spare_154_2265_low1``). Group ``spare_154_2265``, for example,
-lies at x 1134.2 um, y 631.8 um, in the band between the syndrome and coset
+lies at x 1133.4 um, y 628.7 um, in the band between the syndrome and coset
 memory strips.
 
 Every spare logic cell, tie cell and tie net is set dont_touch, so that
