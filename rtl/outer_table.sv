@@ -17,52 +17,60 @@ module outer_table (
   logic [7:0][5:0] entry_row [4];
   logic [7:0][5:0] entry_value [4];
 
-  logic [3:0]      used_load;
-  logic [3:0]      used_clk;
-  logic [3:0]      entry_load;
-  logic [3:0]      entry_clk;
+  logic            used_load;
+  logic            used_clk;
+  logic            entry_load;
+  logic            entry_clk;
 
   logic [7:0]      frame_used;
   logic [7:0][5:0] frame_row;
   logic [7:0][5:0] frame_value;
 
-  for (genvar frame = 0; frame < 4; frame++) begin : g_frame
-    // Clock a frame's marks only on a clear or a write, because an empty write leaves them as they are
-    assign used_load[frame] = write_frame == 2'(frame) && (clear || write_enable != '0);
+  // One gate serves the four frames' tables, so that each table keeps a
+  // single clock. Clock the marks only on a clear or a write, because an
+  // empty write leaves them as they are.
+  assign used_load = clear || write_enable != '0;
 
-    clock_gate u_used_gate (
-      .clk(clk),
-      .enable(used_load[frame]),
-      .test_enable(scan_en),
-      .gated_clk(used_clk[frame])
-    );
+  clock_gate u_used_gate (
+    .clk(clk),
+    .enable(used_load),
+    .test_enable(scan_en),
+    .gated_clk(used_clk)
+  );
 
-    // Mark entries, clearing a frame's table as a whole
-    always_ff @(posedge used_clk[frame] or negedge rst_n) begin
-      if (!rst_n) begin
+  // Mark entries, clearing a frame's table as a whole
+  always_ff @(posedge used_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int frame = 0; frame < 4; frame++) begin
         used[frame] <= '0;
-      end else if (used_load[frame]) begin
-        if (clear) begin
-          used[frame] <= '0;
-        end else begin
-          used[frame] <= used[frame] | write_enable;
+      end
+    end else if (used_load) begin
+      for (int frame = 0; frame < 4; frame++) begin
+        if (write_frame == frame[1:0]) begin
+          if (clear) begin
+            used[frame] <= '0;
+          end else begin
+            used[frame] <= used[frame] | write_enable;
+          end
         end
       end
     end
+  end
 
-    // Store row and value of each new entry
-    assign entry_load[frame] = write_frame == 2'(frame) && write_enable != '0;
+  // Store row and value of each new entry
+  assign entry_load = write_enable != '0;
 
-    clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(entry_load[frame]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk[frame])
-    );
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(entry_load),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
 
-    always_ff @(posedge entry_clk[frame]) begin
+  always_ff @(posedge entry_clk) begin
+    for (int frame = 0; frame < 4; frame++) begin
       for (int slot = 0; slot < 8; slot++) begin
-        if (write_frame == 2'(frame) && write_enable[slot]) begin
+        if (write_frame == frame[1:0] && write_enable[slot]) begin
           entry_row[frame][slot] <= write_row[slot];
           entry_value[frame][slot] <= write_value[slot];
         end

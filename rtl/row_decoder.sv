@@ -86,6 +86,8 @@ module row_decoder
   request_t                        ring_entry;
   logic                            request_final_load;
   locator_info_t                   locator_hold [LOCATOR_STAGES];
+  logic                            locator_hold_load;
+  logic                            locator_hold_clk;
   request_t                        request_final;
   locator_info_t                   locator_final;
 
@@ -201,11 +203,17 @@ module row_decoder
       .gated_clk(ring_clk[entry])
     );
 
+    // Each entry is a register of its own, since a memory of nine clocks
+    // has no map
+    request_t request_entry;
+
     always_ff @(posedge ring_clk[entry]) begin
       if (ring_load[entry]) begin
-        request_ring[entry] <= request_hold;
+        request_entry <= request_hold;
       end
     end
+
+    assign request_ring[entry] = request_entry;
   end
 
   // Select the row's entry a stage ahead, and hold the select between rows
@@ -249,15 +257,28 @@ module row_decoder
     .degree_high(locator_degree_high)
   );
 
-  always_ff @(posedge stage_clk[LOCATOR_LATENCY]) begin
+  // One gate serves the locator holds of every stage, so that the holds keep
+  // a single clock
+  always_comb begin
+    locator_hold_load = 1'b0;
+    for (int stage = 0; stage < LOCATOR_STAGES; stage++) begin
+      locator_hold_load |= row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES];
+    end
+  end
+
+  clock_gate u_locator_hold_gate (
+    .clk(gated_clk),
+    .enable(locator_hold_load),
+    .test_enable(scan_en),
+    .gated_clk(locator_hold_clk)
+  );
+
+  always_ff @(posedge locator_hold_clk) begin
     if (row_valid[LOCATOR_LATENCY]) begin
       locator_hold[0].degree <= locator_degree;
       locator_hold[0].degree_high <= locator_degree_high;
     end
-  end
-
-  for (genvar stage = 1; stage < LOCATOR_STAGES; stage++) begin : g_locator
-    always_ff @(posedge stage_clk[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin
+    for (int stage = 1; stage < LOCATOR_STAGES; stage++) begin
       if (row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin
         locator_hold[stage] <= locator_hold[stage - 1];
       end
