@@ -109,6 +109,78 @@ from = ["u_sequencer.result_data"]
 to = ["u_apb_registers.page_status", "u_apb_registers.failed_rows", "u_apb_registers.refresh_due"]
 reason = "the held page result is loaded before the result toggle flips and is sampled only on the synchronized toggle's edge, into PAGE_STATUS and FAILED_ROWS and, through the sum of its correction figures and its failed rows, into the refresh judgement"
 
+# The hold arm of a register bank under a gate of its own runs only on an edge that the gate passes while the
+# bank does not load, which scan shift alone gives (test enable); the bench holds scan_en at 0
+[[coverage.exclude]]
+module = "apb_registers"
+text = ["end else if (result_load) begin", "end else if (counter_load) begin", "end else if (framing_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "coset_reencoder"
+text = ["if (figures_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "outer_chien"
+text = ["end else if (run) begin", "end else if (count_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "outer_control"
+text = ["end else if (solved_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "outer_solver"
+text = ["end else if (shift) begin", "end else if (search) begin", "end else if (iterate) begin", "end else if (iterate && grow) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "outer_syndromes"
+text = ["if (accumulator_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "outer_table"
+text = ["end else if (used_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "page_buffers"
+text = ["if (decode_data_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "row_decoder"
+text = ["if (request_valid) begin", "if (ring_load[entry]) begin", "if (ring_read_load) begin", "if (request_final_load) begin", "if (row_valid[LOCATOR_LATENCY]) begin", "if (row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin", "if (row_valid[ROW_DECODER_LATENCY - 1]) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "row_syndrome"
+text = ["if (word_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["if (request_load) begin", "if (lane_load) begin", "if (word_load) begin", "if (level4_load) begin", "if (solved_load) begin", "if (result_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "sram_1p_256x32"
+text = ["if (read_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "sram_2p_256x32"
+text = ["if (a_read_load) begin"]
+reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
+
+[[coverage.exclude]]
+module = "sram_2p_256x32"
+text = ["always_ff @(posedge b_read_clk) begin", "if (b_read_load) begin"]
+reason = "no two-port memory of this design reads on port B, so the port B read register and its gate have no load"
+
 # Hand-off views, committed by make views and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/*.lef"
