@@ -6,4 +6,7 @@ open_stage global_place
 
 create_spare_groups
 
+# Join the new cells' supply pins to the grid's rails
+global_connect
+
 save_stage spares
