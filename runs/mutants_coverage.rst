@@ -302,3 +302,39 @@ survivor in the APB registers, the load enable of framing_count stuck at 1
 (line 311). It changes no value, because the counter then reloads its own
 count. Its other survivors and those of seed 2 lie in other modules, within
 the bars, and were not analysed.
+
+Release 2.0, clock gates
+------------------------
+
+The whole sign-off run of release 2.0 with --record (signoff_record_2_0, on
+commit 45b296f, whose RTL is the release's) ran bench, coverage and mutants on
+the gated RTL::
+
+    PASS  coverage     35 of 35 items passed, 160 s
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  mutants      2 of 2 items passed, 992 s
+
+Coverage leaves out 68 of 532 branch points by ``[[coverage.exclude]]``: the
+hold arm of each bank that sits under a gate of its own, which opens exactly
+on the bank's load, so the hold arm runs only in scan shift (the bench holds
+scan_en at 0), and the port-B read registers of the two-port memories, which
+no memory reads. Without them branches stood at 316 of 352 (89.8%), under the
+bar of 90%.
+
+Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic, the
+same figures as release 1.2. One control mutant was proved to change no output
+and replaced, and one (coset_read stuck at 1) was set aside by the command's
+rule for unused reads. The six survivors are those of release 1.0 above, at
+the lines of the 2.0 RTL: sequencer.sv:264 (the update term of the syndrome
+read stuck at 1), row_output.sv:39 (read_valid never reset),
+outer_control.sv:51 (step never reset), outer_decoder.sv:66 (input_valid
+never reset), apb_registers.sv:126 (release_delay's reset value, bit 1) and
+sequencer.sv:238 (update_valid never reset), for the reasons in the table.
+
+No mutant on a gate's enable was drawn. A gate forced open changes power only,
+and the command replaces such a mutant when its proof shows that no output
+changes; the bench cannot see it, so ``make check-gating`` covers the gates:
+it fails a gate that passes an edge that its enable and test enable do not ask
+for, or more of its input edges than its committed ceiling, and its three bad
+cases (the symbol memory's port gate and read gate, and the row decoder's
+stage gates, each forced open) fail it while the bench passes them.
