@@ -9,13 +9,14 @@ the chains' ends. One clock, clk, shifts and captures every chain at the
 takes over from pclk in test mode. This page tells you how to drive the block
 on a tester and what its scan leaves untested.
 
-Release 2.0 is a new layout, and its chains are stitched anew. The chain
-figures on this page come from the stitch stage's chain report
-(build/reports/scan_chains.rpt) of the 2.0 flow at commit daeeae6: 3,517
-functional flops and 47 spare flops, 3,564 in all. The tester's listing
-(``make scan-description``) has not yet been written from the 2.0 final
-netlist, so the counts that only the listing gives are release 1.2's where
-this page names them.
+Release 2.0 is a new layout, and its chains are stitched anew. The figures
+on this page come from the whole sign-off run of release 2.0,
+signoff_record_2_0 on commit 45b296f, whose RTL, flow and layout are those of
+the release. The chains are taken from its stitch stage's chain report
+(build/reports/scan_chains.rpt) and from the tester's listing that ``make
+scan-description`` wrote from its final netlist (SHA-256 beginning with
+0dd2172c5dcc2273). They hold 3,517 functional flops and 47 spare flops, 3,564
+in all.
 
 Test ports
 ----------
@@ -43,26 +44,25 @@ the flop. Route it to the test pins only.
 Scan chains
 -----------
 
-===== ============ ============= ====== ====== ===========================================================
-Chain Input        Output        Flops  Spares First flop (position 1)
-===== ============ ============= ====== ====== ===========================================================
-0     scan_in[0]   scan_out[0]   446    5      u_outer_decoder.u_syndromes.accumulator[9][3]
-1     scan_in[1]   scan_out[1]   446    6      u_outer_decoder.u_syndromes.accumulator[3][0]
-2     scan_in[2]   scan_out[2]   446    6      u_row_decoder.u_error_locator.stage_1_correction_1[2]
-3     scan_in[3]   scan_out[3]   446    6      u_row_decoder.u_error_locator.stage_2_correction[8]
-4     scan_in[4]   scan_out[4]   445    6      u_row_decoder.u_error_locator.stage_3_lambda[46]
-5     scan_in[5]   scan_out[5]   445    6      u_row_decoder.u_chien_array.locator_step[0][14]
-6     scan_in[6]   scan_out[6]   445    6      u_row_decoder.u_chien_array.locator_copy[1][13]
-7     scan_in[7]   scan_out[7]   445    6      u_row_decoder.u_chien_array.locator_copy[3][13]
-===== ============ ============= ====== ====== ===========================================================
+===== ============ ============= ====== ====== =============================================== ===================
+Chain Input        Output        Flops  Spares First flop (position 1)                         Last flop
+===== ============ ============= ====== ====== =============================================== ===================
+0     scan_in[0]   scan_out[0]   446    5      u_outer_decoder.u_solver.line[12][3]            spare_24_209_dff0
+1     scan_in[1]   scan_out[1]   446    6      u_outer_decoder.u_syndromes.accumulator[11][3]  spare_320_209_dff0
+2     scan_in[2]   scan_out[2]   446    6      u_row_input.row_data[49]                        spare_24_1001_dff0
+3     scan_in[3]   scan_out[3]   446    6      u_row_decoder.error_position[23]                spare_343_1179_dff0
+4     scan_in[4]   scan_out[4]   445    6      u_row_decoder.u_chien_array.hit[51]             spare_25_2266_dff0
+5     scan_in[5]   scan_out[5]   445    6      u_row_decoder.u_chien_array.hit[44]             spare_25_2696_dff0
+6     scan_in[6]   scan_out[6]   445    6      u_row_decoder.u_chien_array.locator_copy[3][20] spare_25_3126_dff0
+7     scan_in[7]   scan_out[7]   445    6      u_row_decoder.u_error_locator.locator[20]       spare_282_3986_dff0
+===== ============ ============= ====== ====== =============================================== ===================
 
 The flop counts include the spares, which take each chain's last positions
-(for chain 0, positions 442 to 446, ending in spare_24_209_dff0). The stitch
-shares the functional flops out by position from west to east, and then the
-spares, so that the eight chains differ by at most one flop in all. The table
-gives register names. In the netlist each instance name adds the register's
-cell suffix (for example ``$_DFFE_PP_``), and the listing gives the instance
-names exactly.
+(for chain 0, positions 442 to 446). The stitch shares the functional flops
+out by position from west to east, and then the spares, so that the eight
+chains differ by at most one flop in all. The table gives register names. In
+the netlist each instance name adds the register's cell suffix (for example
+``$_DFFE_PP_``), and the listing gives the instance names exactly.
 
 ``make scan-description`` writes the whole listing to
 build/handoff/thornbill_ecc_scan.txt. Its header names the generator, the
@@ -112,19 +112,20 @@ strobes it. The budgets count from the mean clock arrival at the registers,
 so add the clock tree's insertion delay from the clk pin (``make
 clock-report``) to a budget set at the pin.
 
-Release 2.0 has not yet been signed off, and its clock tree is new. The
-figures below are those of release 1.0's sign-off, and the insertion delay of
-that tree was 1.715 to 1.843 ns at the slow corner (func mode, commit
-ea59bdd).
+The figures below come from the sign-off report of signoff_record_2_0. In
+the same run the clock report gives 1.883 to 2.179 ns of insertion delay from
+the clk pin to the registers at the slow corner in shift mode.
 
-=====================  =========  =========  ==========================================
+=====================  =========  =========  =====================================
 Mode                   Setup      Hold       Run
-=====================  =========  =========  ==========================================
-Shift, slow corner     +2.257 ns  +0.343 ns  signoff_whole_release_1_0 (sign-off command)
-Shift, fast corner     +5.473 ns  +0.122 ns  signoff_whole_release_1_0 (sign-off command)
-Capture, slow corner   +2.257 ns  +0.343 ns  signoff_whole_release_1_0 (sign-off command)
-Capture, fast corner   +5.473 ns  +0.122 ns  signoff_whole_release_1_0 (sign-off command)
-=====================  =========  =========  ==========================================
+=====================  =========  =========  =====================================
+Shift, slow corner     +3.545 ns  +0.312 ns  signoff_record_2_0 (sign-off command)
+Shift, typ corner      +5.090 ns  +0.218 ns  signoff_record_2_0 (sign-off command)
+Shift, fast corner     +5.971 ns  +0.098 ns  signoff_record_2_0 (sign-off command)
+Capture, slow corner   +3.545 ns  +0.312 ns  signoff_record_2_0 (sign-off command)
+Capture, typ corner    +5.090 ns  +0.218 ns  signoff_record_2_0 (sign-off command)
+Capture, fast corner   +5.971 ns  +0.098 ns  signoff_record_2_0 (sign-off command)
+=====================  =========  =========  =====================================
 
 The setup figures of both modes are the resets' recovery, which test mode takes
 straight from the pins. In capture scan_en is free, so its paths to every scan
@@ -133,17 +134,19 @@ the shift paths (specification, section Clocks, resets and modes).
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of the
 final netlist at 25 MHz and checks that each comes out after exactly its
-length. It also lists each chain's spare flops from the chain report. It has
-not yet been run on the 2.0 final netlist.
+length. It also lists each chain's spare flops from the chain report. It
+passed for all eight chains on the final netlist of signoff_record_2_0.
 
 Clocks in test
 --------------
 
-The synthesized netlist of release 2.0 holds 86 clock gates (build/synth.v at
-commit daeeae6), each an sg13g2_slgcp_1 behind the clock_gate wrapper with its
-test enable (SCE) on scan_en. 21 of them gate the SRAM ports and 65 gate
-register banks. The RTL has 96, and synthesis removes the ten gates of the
-SRAMs' B-port read registers, which nothing reads.
+The synthesized netlist of release 2.0 holds 81 clock gates (build/synth.v of
+signoff_record_2_0), and its final netlist the same 81. Each is an
+sg13g2_slgcp_1 behind the clock_gate wrapper with its test enable (SCE) on
+scan_en, and the tester's listing names them in its section ``clock gates``.
+21 of them gate the SRAM ports and 60 gate register banks. The RTL has 91,
+and synthesis removes the ten gates of the SRAMs' B-port read registers,
+which nothing reads.
 
 In shift, scan_en holds every gate's SCE at 1, so every gate is open and every
 flop shifts on each clk pulse, whatever its functional enable. In capture,
@@ -189,11 +192,12 @@ What the scan does not test
 =========================================================  ======  ===============================
 Item                                                       Count   Tested by scan
 =========================================================  ======  ===============================
+Logic cells and clock gates                                25,746  yes, but for the items below
 Flip-flops in the netlist, spares included                 3,564   yes, every one on a chain
 Spare flip-flops, at the chains' ends                      47      yes, they capture their tied D
 Latches                                                    0
 Spare logic cells, which drive nothing (7 a group)         329     no
-Clock gates whose banks keep their own load multiplexer    46      not for a stuck-at-1 enable
+Clock gates whose banks keep their own load multiplexer    44      not for a stuck-at-1 enable
 SRAM port clock gates                                      21      no
 SRAM macros                                                11      no
 =========================================================  ======  ===============================
@@ -203,13 +207,14 @@ keeps each bank's load condition under its gated clock. The gate's enable is
 then redundant for the function. With a stuck-at-1 on the gate's enable (or
 on its SCE pin) the gate stays open, but the multiplexer still holds the bank
 where the load condition is 0, so every capture comes out the same. Such a
-gate stuck open costs power only and passes the test. In build/synth.v, 46
-of the 65 bank gates clock only flops with a load enable of their own: the
-APB register gates, the sequencer's, the outer decoder's solver, syndrome,
-Chien evaluator, solved and correction table entry gates, the SRAM read-data
-gates, the decode data gate, the row syndrome word gate, the coset
-reencoder's figures gate, the request ring's nine entry gates and the row
-decoder's first and last stage gates. The other 19 each clock a bank that
+gate stuck open costs power only and passes the test. In build/synth.v, 44
+of the 60 bank gates clock only flops with a load enable of their own
+(``$_DFFE`` in the flop's instance name): the APB register gates, the
+sequencer's, the outer decoder's solver, syndrome, Chien evaluator and solved
+gates, the correction table's entry gate, the SRAM read-data gates, the
+decode data gate, the row syndrome word gate, the coset reencoder's figures
+gate, the request ring's nine entry gates, the row decoder's locator hold
+gate and its first and last stage gates. The other 16 each clock a bank that
 loads on every edge that the gate passes (the row input and output registers,
 the row decoder's unit clock and stages 1 to 10, the outer decoder's input
 registers and Chien count, and the correction table's used bits), so a
@@ -229,9 +234,9 @@ SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
 only by the macros' read data cannot be set from the chains. The read-data
 registers beside the macros capture data that the pattern generator cannot
 know, so mask their captured values in every capture in which they load.
-Release 1.2's listing counted 2,856 cells observed only by macros, 258
-driven only by macros and 344 flops that capture a macro output. The 2.0
-figures come with its listing.
+The listing of release 2.0 counts 2,836 cells observed only by macros, 149
+driven only by macros and 344 flops that capture a macro output, and it names
+those flops in its section ``flops capturing macro outputs``.
 
 The capture is timed at 40 ns only, so the scan finds no delay fault at the
 133 MHz functional rate. The functional legs of the two multiplexers, the
