@@ -27,10 +27,12 @@ def main():
 
     with open(args.netlist) as handle:
         text = handle.read()
-    start = text.find(f" \\{last} ")
-    if start < 0:
+    # An escaped name (a flop of the RTL) or a plain one (a spare flop at a chain's end)
+    found = re.search(r" \\" + re.escape(last) + r" | " + re.escape(last) + r" \(", text)
+    if not found:
         print(f"cut_chain: no instance {last} in {args.netlist}")
         return 1
+    start = found.start()
     end = text.find(";", start)
     instance = text[start:end]
     cut, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", instance)
