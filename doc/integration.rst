@@ -2,23 +2,35 @@ Thornbill-ECC integration notes
 ===============================
 
 Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
-1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 26,000 cells,
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 32,500 cells,
 routes its signals on Metal1 to Metal5, and carries its power grid on
 TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
 Metal3 on the west and east edges and on Metal4 on the north and south
 edges. This guide tells you what the chip top must provide, where you may
 route over the block, and which views you get.
 
-Figures that a later layout can move name the run that measured them. Runs
-are recorded under runs/ (runs.csv gives each run's commit). Unless a row
-says otherwise, they come from release 1.0's whole sign-off run,
-signoff_whole_release_1_0 on commit ea59bdd (runs/signoff_release_1_0.rst).
-The ECO of release 1.1 kept the outline, pins, grid, floorplan and placement
-of release 1.0, so those figures hold for it. The clock, power and test
-figures below come from the 1.1 layout (runs/signoff_release_1_1.rst), as
-their rows say. Release 1.2 changed only Metal1 to Metal4 and Via1 to Via3 of
-the 1.1 layout, and its whole sign-off run (runs/signoff_release_1_2.rst) gave
-the same clock, power, drop and test figures.
+Release 2.0 is a new layout of the same function as release 1.2, built
+again from synthesis on. Its ports, pin shapes, pin order, outline, power
+grid, supply taps and macro places are those of release 1.2, so it drops into
+the chip top in place of release 1.2 without a change to the top's floorplan,
+routing or supply connections. Sign-off's frozen check holds the ports, pins,
+pin order and outline to the release 1.2 layout. What changed lies inside the
+block and lowers its power by about a fifth: clock gates on the register
+banks, no level-3 writes to the coset memories, a ring for the row decoder's
+requests, 8 locator copies in place of 32, a clock tree of buffers with a
+leaf slew aim, and spare groups placed again with scan flops. You must take
+the new timing models into the chip's timing and the new power figures into
+its supply plan.
+
+Figures that the layout sets come from the whole sign-off run of release 2.0
+with --record, signoff_record_2_0, on commit 45b296f (``make signoff
+SIGNOFF_FLAGS=--record``), unless a row says otherwise. Its sign-off command
+ended in SIGNOFF PASS with 31 checks, with a worst setup slack of +0.281 ns
+(func, slow) and a worst hold slack of +0.098 ns (func, fast). Four of the
+project's own checks that follow it failed, none on a figure given here (see
+the last section). Where this guide says that a figure is unchanged from
+release 1.2, the 2.0 run gave the same value or release 2.0 keeps that part
+of the layout, and runs/signoff_release_1_2.rst records the 1.2 runs.
 
 Clocks
 ------
@@ -38,27 +50,42 @@ clock. In test mode the clock multiplexer feeds clk to the APB registers, so
 the test clock alone shifts and captures the whole block, and pclk may be
 held at 0.
 
-Each clock has its own tree, from its pin. The insertion delays at the slow
-corner are:
+The clocks, their constraints and the clock multiplexer are unchanged from
+release 1.2.
 
-==============================  ==================  ===========  ================================
-Pins                            Insertion           Skew         Run
-==============================  ==================  ===========  ================================
-clk, 3,918 registers            1.710 to 1.849 ns   0.367 ns     ``make clock-report``, db6aefa
-clk, 21 SRAM clock pins         1.001 to 1.075 ns   0.186 ns     ``make clock-report``, db6aefa
-pclk, 335 registers             0.731 to 0.812 ns   0.201 ns     ``make clock-report``, db6aefa
-==============================  ==================  ===========  ================================
+Each clock has its own tree, from its pin, built from buffers alone. The
+insertion delays in the functional mode at the slow corner are:
+
+==============================  ==================  ========  =====================
+Pins                            Insertion           Skew      Insertion, release 1.2
+==============================  ==================  ========  =====================
+clk, 3,229 registers            1.941 to 2.179 ns   0.479 ns  1.710 to 1.849 ns
+clk, 21 SRAM clock pins         1.236 to 1.411 ns   0.308 ns  1.001 to 1.075 ns
+pclk, 335 registers             1.306 to 1.391 ns   0.230 ns  0.731 to 0.812 ns
+==============================  ==================  ========  =====================
 
 Skew here is the latest late arrival less the earliest early one, so it
-holds the 5% OCV derate. The ECO of release 1.1 clocks its 15 added pclk
-registers from five cloned leaf buffers, which widened the pclk skew from
-0.147 ns. The SRAM clock pins are clocked about 0.7 ns ahead
-of the mean of the ungated registers on purpose. The early edge gives the 5.3 ns read access more of the
-period and covers most of the input hold that the macros need at the slow
-corner. ``make clock-report`` lists every register and macro clock pin.
+holds the 5% OCV derate. The clk registers include the 47 spare flops. In
+shift the APB registers run on clk too, and the 3,564 registers then arrive
+at 1.883 to 2.179 ns with 0.501 ns of skew. The new trees are longer than
+release 1.2's, and their arrivals are 0.23 to 0.34 ns later on clk and about
+0.58 ns later on pclk.
+
+The block holds 81 clock gates, each the kit's integrated clock gate
+(sg13g2_slgcp_1) with its test enable on scan_en. 56 of them gate register
+banks on clk, 4 gate the APB register banks on pclk and 21 gate the SRAM
+ports. The tree builder balances every gated branch with the ungated
+registers, and each branch's mean arrival lies within 0.11 ns of theirs. The
+SRAM clock pins are clocked 0.612 to 0.787 ns ahead of the mean of the
+ungated registers on purpose. The early edge gives the 5.3 ns read access
+more of the period and covers most of the input hold that the macros need at
+the slow corner. ``make clock-report`` lists every register, macro clock pin
+and gated branch.
 
 Resets
 ------
+
+The resets are unchanged from release 1.2.
 
 =========  ===========  ==========  ===============  ==========================================
 Reset      Port, edge   Active      Minimum length   Release
@@ -91,7 +118,7 @@ cycles with out_valid set, row 0 with out_first set.
 Figure (CHIEN_POSITIONS = 64)              Value            Source
 =========================================  ===============  ===================================
 Latency, row accepted to row presented     2,313 clk        ``make latency-final`` on the final
-                                           cycles           netlist, commit ea59bdd
+                                           cycles           netlist, commit 45b296f
 Latency limit                              2,380 cycles     specification
 Page period                                2,048 cycles     ``make latency-final``, specification
 =========================================  ===============  ===================================
@@ -106,9 +133,10 @@ CHIEN_POSITIONS = 64 only, the value in this layout.
 Ports and budgets
 -----------------
 
-Every input must be driven by a cell no weaker than sg13g2_buf_4, and every
-output may be loaded with at most 15 fF. Each budget is the part of the clock
-period that the chip top may use outside the block. An input's figure is the
+The drive, load and budgets are unchanged from release 1.2, and so are the
+constraints. Every input must be driven by a cell no weaker than
+sg13g2_buf_4, and every output may be loaded with at most 15 fF. Each budget
+is the part of the clock period that the chip top may use outside the block. An input's figure is the
 latest arrival after the clock edge, and an output's figure is the time that
 the top needs before the next edge. Budgets count from the mean clock arrival
 at the block's registers, and every minimum is 0 ns.
@@ -141,8 +169,8 @@ Supply taps
 Each rail has five pins on TopMetal2, three on the north edge and two on the
 south edge. Each pin is a 10 by 10 um square at the die edge, over the end of
 a TopMetal1 strap of its own net, to which a field of TopVia2 cuts joins it.
-Coordinates are in um from the block's lower-left corner (build/final.def of
-commit ea59bdd, unchanged since dce423e).
+Coordinates are in um from the block's lower-left corner. They are unchanged
+from release 1.2, and the 2.0 run's build/final.def holds the same shapes.
 
 =====  =====  ==========  ======================================
 Net    Edge   Centre x    Rectangle (x0, y0) to (x1, y1)
@@ -162,9 +190,11 @@ VDD    south  1,470.12    (1465.12, 0.00) to (1475.12, 10.00)
 Ring and straps
 ~~~~~~~~~~~~~~~
 
-The ring runs round the core in the 45 um margin, with its west and east
-sides on TopMetal1 and its south and north sides on TopMetal2. VDD is the
-inner line and VSS the outer one.
+The ring and straps are unchanged from release 1.2, and the figures below
+were read again from the 2.0 run's build/final.def. The ring runs round the
+core in the 45 um margin, with its west and east sides on TopMetal1 and its
+south and north sides on TopMetal2. VDD is the inner line and VSS the outer
+one.
 
 ==============================  ==========================================================
 Ring figure                     Value (flow settings and build/final.def)
@@ -221,7 +251,7 @@ TopMetal2  lines side by side for more than 50 um where one is  5 um
 =========  ===================================================  ===========
 
 The spaces come from the technology LEF, and the 5 um rule is the kit's
-TM2.bR. On the block, ``make check-topmetal2`` found no pair of wide
+TM2.bR. On the 2.0 layout, ``make check-topmetal2`` found no pair of wide
 TopMetal2 lines closer than 6.000 um (the ring lines). The abstract
 obstructs exactly the block's straps and ring on TopMetal1 and TopMetal2, and
 leaves the supply taps and the gaps between the straps free, so a router that
@@ -232,39 +262,56 @@ Fill and density
 
 The block has filler and decap cells in its rows but no metal fill, and
 density was not checked on the block. The sign-off configuration leaves the
-kit's density rules off, and sign-off's DRC notes "density was not checked".
-Without fill those rules would judge bare wiring, and the density windows
-(200 um, stepped by 100 um) reach beyond the block's edge into the chip. You
-must fill the chip, the block's area included, and close density there. The technology LEF asks for 35% to 60% on Metal1 to Metal5 and 25% to
-70% on TopMetal1 and TopMetal2 in each window. The block's own TopMetal
+kit's density rules off, and sign-off's DRC of the 2.0 run notes "density was
+not checked". Without fill those rules would judge bare wiring, and the
+density windows (200 um, stepped by 100 um) reach beyond the block's edge
+into the chip. You must fill the chip, the block's area included, and close
+density there. The technology LEF asks for 35% to 60% on Metal1 to Metal5
+and 25% to 70% on TopMetal1 and TopMetal2 in each window. The block's own TopMetal
 grid covers about 12% of each layer (6 um straps every 50 um).
 
-Grid sizing
-~~~~~~~~~~~
+Grid sizing and supply plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Static IR drop and current density are judged at 1.25 times the peak power,
 the power of the workload's steady state, in which 15 page periods of peak
 pages fill, decode and drain back to back (the bench's window, 15,701 to
-246,101 ns of the workload run). Sign-off takes its power and static drop
-over that window. Its power check weighs each SRAM clock edge by the time
-that the port is enabled, so ``[power] macro_mw`` adds each SRAM master's
-largest missing edge power (1.85 mW dual-port, 0.75 mW single-port). The
-project's check scales sign-off's currents and drop to 1.25 times sign-off's
-power, which must reach the peak that the project measures with the edges
-weighed by their control states, and holds every wire and via under 70% of
-its DC limit.
+246,101 ns of the workload run). ``make peak-power`` measures that peak on
+the final netlist and weighs each SRAM clock edge by its port's control
+states. Sign-off takes its power and static drop over the same window, but
+weighs each SRAM clock edge by the time that the port is enabled, so ``[power]
+macro_mw`` adds each SRAM master's largest missing edge power (1.85 mW
+dual-port, 0.75 mW single-port) to every instance of that master. ``make
+check-em`` scales sign-off's currents and drop to 1.25 times sign-off's
+power, which must reach the measured peak, and holds every wire and via under
+70% of its DC limit.
 
-=============================================  ======================
-Figure                                         Value
-=============================================  ======================
-Sign-off power over the window, typical        54.824 mW
-Measured peak, slow and typical                35.094 and 42.209 mW
-Peak used for scaling                          54.82 mW
-Static drop at 1.25 times peak, VDD and VSS    0.639% and 0.594%
-Worst current density at 1.25 times peak       24.1% of the limit
-                                               (Metal1 rail)
-Worst current density on TopMetal1             13.7% of the limit
-=============================================  ======================
+=============================================  ======================  ======================
+Figure                                         Release 2.0             Release 1.2
+=============================================  ======================  ======================
+Measured peak, typical                         33.107 mW               42.209 mW
+Measured peak, slow                            27.692 mW               35.094 mW
+Sign-off power over the window, typical        42.597 mW               54.824 mW
+Peak used for scaling                          42.60 mW                54.82 mW
+Static drop at 1.25 times peak, VDD and VSS    0.497% and 0.442%       0.639% and 0.594%
+                                               (5.96 and 5.30 mV)
+Worst current density at 1.25 times peak       23.1% of the limit      24.1% of the limit
+                                               (Metal1 rail)           (Metal1 rail)
+Worst current density on TopMetal1             10.8% of the limit      13.7% of the limit
+=============================================  ======================  ======================
+
+The measured peaks come from build/handoff/peak_power_report.txt, sign-off's
+power from its power check, and the drop and current density from
+build/handoff/ir_report.txt and em_report.txt. Sign-off's power lies 9.5 mW
+above the measured peak, mostly in the macros (24.38 mW against 17.61 mW),
+since one ``macro_mw`` figure serves every instance of a master. The drop and
+current figures carry that margin.
+
+For the chip's supply plan, take the measured peak as the block's draw in
+its steady state, 33.1 mW at typical (about 27.6 mA at 1.20 V) and 27.7 mW at
+slow (about 25.6 mA at 1.08 V). Size the chip's supply to the block for
+53.2 mW, 1.25 times sign-off's power (about 44.4 mA at 1.20 V), the figure
+at which the block's own grid was judged.
 
 The current limits are those of the SG13G2 Process Specification, section
 Maximum Current Densities, where they are lower than the technology LEF's,
@@ -273,7 +320,7 @@ It gives its limits for 105 C, and none at 125 C, the slow corner's
 temperature, so the check uses the 105 C figures. An estimate by Black's
 equation, with an assumed activation energy of 0.8 eV and a current exponent
 of 2, puts the 125 C limit at 54% of the 105 C figure, and the worst wire
-then at 52% of it.
+then at 42.8% of it.
 
 Hand-off views
 --------------
@@ -283,7 +330,8 @@ build/handoff/ from the final database. They are rebuilt from the committed
 files. The LEF, Liberty and SDC views are also committed under views/, and
 sign-off compares them with the rebuilt ones. MANIFEST.txt gives the size and
 SHA-256 of the GDS, the abstract, the models, the constraints, the netlist and
-the SPEF files.
+the SPEF files. In the 2.0 run, sign-off's rebuilt check found the committed
+views equal to the rebuilt ones.
 
 =================================  ======================================================
 File                               Contents
@@ -317,27 +365,45 @@ MANIFEST.txt                       Size and SHA-256 of the views above it
 
 Each timing model is written with one corner loaded, from a copy of the
 constraints without the set_driving_cell lines, so that the port driver is
-not counted into every arc. ``make check-timing-model`` checks the models.
-The SRAM timing in every model comes from the kit's Liberty.
+not counted into every arc. The SRAM timing in every model comes from the
+kit's Liberty.
+
+The 2.0 timing models have the same pins as release 1.2's and the same 463
+arcs of the same kinds, but every arc's values are new, because the paths and
+the clock trees inside the block are. Only scan_out[1] changes its related
+clock, from pclk to clk, since its chain now ends on a spare flop on clk
+instead of an APB register. Replace the 1.2 models with the 2.0 ones and time
+the chip top again at every corner. A top path that met timing against the
+1.2 models is not thereby met, since the clock-to-output and setup arcs moved
+with the later clock arrival. The port budgets still hold inside the block,
+as sign-off's constrained and slack checks show. ``make check-timing-model``
+timed the ports of the 2.0 models against the flat netlist at the three
+corners, and all 48 group checks agreed within 15 ps plus 0.5% of the path
+delay, the largest difference being 12.2 ps (east outputs, setup, slow).
 
 Outline and floorplan
 ---------------------
 
 The outline was fixed with the RTL at commit 9667d47, from the synthesized
-netlist of that commit (the floorplan stage's report):
+netlist of that commit, which filled 52.88% of the core at the floorplan.
+Every release since keeps it, and release 2.0 also keeps the macro places.
+The cell figures below are release 2.0's (the floorplan stage's report and
+sign-off's size figures).
 
 =========================================  =============================
 Figure                                     Value
 =========================================  =============================
-Standard cells after synthesis             26,107 cells, 0.4268 mm2
-Standard cells in the final layout         0.5460 mm2 (scan, trees, repair)
+Standard cells after synthesis             25,832 cells, 0.3928 mm2
+Standard cells in the final layout         32,496 cells, 0.5060 mm2
+                                           (scan, trees, spares, repair)
 Macros (10 two-port, 1 single-port)        1.0122 mm2
 Core                                       2,086.56 x 1,304.10 um
                                            (4,347 sites by 345 rows), 2.721 mm2
 Die                                        2,176.80 x 1,394.82 um, 3.036 mm2
 Margin for the power ring                  45.12 um west and east, 45.36 um
                                            south and north
-Utilization at the floorplan               52.88% of the core
+Utilization at the floorplan               51.63% of the core
+Utilization of the final layout            55.79% of the core
 Aspect ratio                               1.600:1, long west to east
 =========================================  =============================
 
@@ -345,69 +411,81 @@ The ten two-port macros lie in five strips against the north edge, 80 um
 from the east edge, with a 20 um channel between the two macros of a strip.
 Their pins face three logic bands (204 um each) that run the full width of
 the block. The decided-symbol macro is turned a quarter and sits in the west
-column (581 um) beside band 2. Rows flow west to east along the bands. Repair,
-the clock trees and the scan flops raise utilization to about 58% by the
-final layout.
+column (581 um) beside band 2. Rows flow west to east along the bands.
 
 Spare cells
 -----------
 
-The layout carries 47 groups of 11 spare cells (a flop with reset, NAND2,
-NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their tie cells), 517 cells
-in all, so that every cell lies within 150 um of a group. Their inputs are
-tied and their outputs open. thornbill_ecc_spares.txt lists each group, and
-the metal-only ECO guide tells you how to build a fix from them without
-changing the base layers. Release 1.2 uses nine of them (marked used in the
-listing), in groups spare_271_628, spare_246_1001 and spare_221_628 near the
-APB registers. The spare flops are plain flops, so a fix that uses one leaves
-it off the scan chains.
+The layout carries 47 groups of 11 spare cells (a scan flop with reset,
+NAND2, NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their three tie
+cells), 517 cells in all. The flow places the groups after global placement
+so that every standard cell lies within 150 um of a group's centre, and in
+release 2.0 the farthest lies 140.0 um away. The logic cells' inputs are tied
+and their outputs open. Each spare flop is an sg13g2_sdfrbpq_1 on the clk tree
+without a gate, with its D tied low, and the scan stitch puts it at the end of
+a chain, so scan tests it and a fix that uses it can stay on its chain.
+thornbill_ecc_spares.txt lists each group, and the metal-only ECO guide tells
+you how to build a fix from them without changing the base layers. No spare
+is used in release 2.0, since the refresh change that release 1.2 made from
+spares is part of the 2.0 RTL.
 
 Test
 ----
 
-Every flip-flop but the spares is a scan flop, in eight chains of 531 or 532
-flops. The scan and test hand-off gives the chains, the tester protocol, the behaviour of the
-clock gates, the clock multiplexer and the resets in test, and what the scan
-does not test. The SRAMs bring no memory test, because their BIST inputs are
-tied off.
+Every flip-flop is a scan flop: 3,517 functional flops and the 47 spare flops,
+3,564 in all, in eight chains of 445 or 446 flops with the spares at the
+chains' ends. Each chain's last flop is a spare, which captures 0, so
+scan_out stays at 0 in use. All 81 clock gates take their test enable from
+scan_en. In the 2.0 run ``make check-scan`` shifted every chain of the final
+netlist at 25 MHz, and ``make scan-description`` wrote the tester's listing.
+The scan and test hand-off gives the chains, the tester protocol, the
+behaviour of the clock gates, the clock multiplexer and the resets in test,
+and what the scan does not test. The SRAMs bring no memory test, because
+their BIST inputs are tied off.
 
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 1.2, whose whole sign-off runs and release run are
-recorded in runs/signoff_release_1_2.rst. No item is pending.
-
-- The 1.2 database is read back from a DEF and holds no global routing
-  guides, so a later ECO on it must route globally first.
-- The spare flops are plain flops (sg13g2_dfrbpq_1), not scan flops.
+These are as of release 2.0 and its whole sign-off run with --record,
+signoff_record_2_0. The new layout ends three weaknesses of release 1.2: the
+spare flops are scan flops, the final database is written by the flow's own
+stages rather than read back from a DEF, and sign-off's equiv check proves the final netlist against
+the run's own synthesis (3,538 of 3,538 registers) instead of a patched one.
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
-  sign-off's power (54.82 mW) lies about 6 mW above the peak, mostly on the
-  page buffers, and the drop and current figures carry that margin.
-- Sign-off's equiv check compares the final netlist with release 1.0's
-  synthesis patched like the 1.1 and 1.2 layouts. ``make equivalence`` proves
-  the final netlist against a new synthesis of the 1.2 RTL, and that against
-  the RTL.
+  sign-off's power (42.60 mW) lies 9.5 mW above the measured peak of
+  33.11 mW, mostly in the macros, and the drop and current figures carry
+  that margin.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
-- Sign-off's rtl check rests 179 of 16,132 compare points on random runs. The
-  equivalence check proves the whole netlist.
-- The first equivalence step decides a bad case that shows within a few
-  clocks of reset (out_valid tied). A fault that shows only after a page
-  drains ends inconclusive there and is left to the second step.
-- Six mutants survive the benches. None is reachable by a test that keeps to
-  the interface specification (runs/mutants_coverage.rst).
+- The SRAMs are not tested, and 2,836 cells that only the macros observe are
+  not tested by scan (scan and test hand-off).
+- A stuck-at-1 fault on the enable of a bank clock gate whose bank keeps its
+  own load multiplexer cannot be found by scan. Such a gate stuck open costs
+  power only. The scan and test hand-off lists these gates.
+- The capture is timed at the 40 ns test clock only, so the scan finds no
+  delay fault at 133 MHz. Power during shift, with every clock gate open and
+  every SRAM port clocked, has not been measured.
+- Density was not checked on the block, which has no metal fill.
+- Sign-off's rtl check rests 189 of 13,924 compare points on random runs.
+  ``make equivalence`` proves the whole netlist, RTL to synthesis to the
+  final netlist.
+- Six mutants survive the benches, the same six as in release 1.2. None is
+  reachable by a test that keeps to the interface specification
+  (runs/mutants_coverage.rst).
 - The coset memories are redundant in function, since syndromes are linear.
   They are kept because the requirements list them.
-- Density was not checked on the block, which has no metal fill.
-- The SRAMs are not tested, and 2,856 cells that only the macros observe are
-  not tested by scan (scan and test hand-off).
-- The capture is timed at the 40 ns test clock only, so the scan finds no
-  delay fault at 133 MHz. Power during shift, with every SRAM port clocked,
-  has not been measured.
 - The timing models hold the reset and crossing bounds against the clock at
   the block's pin, so a top that times the resets against the models must
   count the clock's insertion delay (runs/handoff_views.rst).
-- The core reset reaches its registers through a chain of about twenty
-  buffers that repair built for slew, about 4.4 ns at the slow corner. Recovery
-  keeps 2.05 ns of slack in func.
+- The core reset reaches its registers through a chain of twelve buffers that
+  repair built for slew, about 3.0 ns at the slow corner. Recovery keeps
+  3.17 ns of slack in func (the flow's final timing report).
+- The whole sign-off run ended with exit 2, though its sign-off command
+  passed. check-floorplan holds the utilization at the floorplan to 53%
+  within 0.5%, which the smaller 2.0 netlist (51.63%) misses on a fixed
+  outline. Three bad cases no longer run on release 2.0: check-scan-case
+  looks for each chain's last flop by an escaped instance name, which the
+  spare flops do not have, and the patches of latency-case and refresh-case
+  no longer apply to the 2.0 RTL. None of them bears on a figure of this
+  guide.
