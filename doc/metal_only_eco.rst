@@ -3,8 +3,8 @@ Metal-only ECO with spare cells
 
 The layout of Thornbill-ECC release 2.0 holds 47 groups of spare cells in its
 standard-cell rows, 517 cells in all. Every other standard cell lies within
-142.2 um of a group's centre (views/thornbill_ecc_spares.txt, commit
-f3d8646), inside the 150 um reach that the flow checks. A small logic fix can
+140.0 um of a group's centre (views/thornbill_ecc_spares.txt, commit
+45b296f), inside the 150 um reach that the flow checks. A small logic fix can
 therefore be built from spares by changing only metal and vias. The cells,
 their places and the fill stay as they are, and the base layers of the
 released masks can be used again. This guide tells you how to find spares,
