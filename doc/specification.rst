@@ -366,7 +366,9 @@ Coset leaders
 ~~~~~~~~~~~~~
 
 The pair C holds each row's accumulated leader for the page being decoded.
-Port A reads and port B writes, both in U bursts at levels 1 to 3.
+Port A reads and port B writes, both in U bursts: the accumulated leader is
+written at levels 1 and 2 and read at levels 2 and 3. No level reads the
+leader accumulated at level 3, so it is not written.
 
 Decided symbols
 ~~~~~~~~~~~~~~~
@@ -484,14 +486,23 @@ analysis. Its port budget there is a quarter of the test clock period (10 ns),
 as for every port in the test modes, and its buffer tree is repaired for
 setup and hold in that mode with the rest of the design.
 
+Every register bank of 8 bits or more that holds between its loads sits
+behind a clock gate of its own (the clock_gate wrapper around the kit's
+integrated clock gate), opened by the bank's load condition, whose test enable
+is scan_en: in shift every gate is open, and in capture each follows its
+functional enable. A gate below a unit gate takes the unit's gated clock.
+APB banks have gates on pclk opened only by pclk registers. The SRAM port
+gates and the read-data gates behind them open one cycle apart: the read-data
+register's gate follows the registered read.
+
 The SRAM clock pins are the only intended clock offset. They are clocked 0.7 ns
 ahead of the mean arrival at the clk registers at the slow corner, because the
 5.3 ns read access leaves too little of the 7.5 ns period for the register that
 takes the read data. The earlier edge also covers most of the input hold that
 the macros need, and it is paid for in setup at the SRAM inputs. Every other
-branch of clk (the registers behind the row and outer decoders' clock gates,
-and the APB registers behind the clock mux in test) is balanced with the
-ungated registers, so you should read any offset between them as skew.
+branch of clk (the registers behind the unit and bank clock gates, and the
+APB registers behind the clock mux in test) is balanced with the ungated
+registers, so you should read any offset between them as skew.
 
 rst_n resets the core and presetn the APB domain. Each is active low, asserted
 asynchronously, and released through a reset synchronizer in its own domain,
