@@ -27,10 +27,15 @@ with --record, signoff_record_2_0, on commit 45b296f (``make signoff
 SIGNOFF_FLAGS=--record``), unless a row says otherwise. Its sign-off command
 ended in SIGNOFF PASS with 31 checks, with a worst setup slack of +0.281 ns
 (func, slow) and a worst hold slack of +0.098 ns (func, fast). Four of the
-project's own checks that follow it failed, none on a figure given here (see
-the last section). Where this guide says that a figure is unchanged from
-release 1.2, the 2.0 run gave the same value or release 2.0 keeps that part
-of the layout, and runs/signoff_release_1_2.rst records the 1.2 runs.
+project's own checks that follow it failed on that commit for reasons of
+their own (the floorplan check's utilization bound, and three bad cases whose
+patches or instance names no longer matched the 2.0 RTL and spare flops).
+They were mended by commit eb438ca, whose hand-off views are those of
+45b296f, and pass in the whole run and the release run on that commit
+(runs/signoff_release_2_0.rst). Where this guide says that a figure is
+unchanged from release 1.2, the 2.0 run gave the same value or release 2.0
+keeps that part of the layout, and runs/signoff_release_1_2.rst records the
+1.2 runs.
 
 Clocks
 ------
@@ -481,11 +486,3 @@ the run's own synthesis (3,538 of 3,538 registers) instead of a patched one.
 - The core reset reaches its registers through a chain of twelve buffers that
   repair built for slew, about 3.0 ns at the slow corner. Recovery keeps
   3.17 ns of slack in func (the flow's final timing report).
-- The whole sign-off run ended with exit 2, though its sign-off command
-  passed. check-floorplan holds the utilization at the floorplan to 53%
-  within 0.5%, which the smaller 2.0 netlist (51.63%) misses on a fixed
-  outline. Three bad cases no longer run on release 2.0: check-scan-case
-  looks for each chain's last flop by an escaped instance name, which the
-  spare flops do not have, and the patches of latency-case and refresh-case
-  no longer apply to the 2.0 RTL. None of them bears on a figure of this
-  guide.

@@ -1,6 +1,91 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block, from synthesis on, that draws less
+power at the same function. No register, field, address, port, pin shape, pin
+order, reset value, latency (2,313 cycles), page period (2,048 cycles) or
+outline changed, so the chip top takes it in place of release 1.2: sign-off's
+``[frozen]`` holds ports, pins, pin order and outline to release 1.2's final
+layout (signoff/release_1_2_pins.def), and the timing constraints are those of
+release 1.2. The power grid, its taps and the macro places are release 1.2's.
+runs/power_recovery.rst records the recovery, and runs/signoff_release_2_0.rst
+the whole sign-off runs and the release run.
+
+What changed
+~~~~~~~~~~~~
+
+- Clock gates on the register banks that hold: the clock gate wrapper around
+  the kit's integrated clock gate (sg13g2_slgcp_1), with scan enable as test
+  enable, opened by each bank's load condition; 91 gates in the RTL (86 in the
+  netlist), 23 of them release 1.2's.
+- The coset memories no longer write the level-3 leaders, which no level reads
+  (512 writes a page period in place of 768 on each).
+- The row decoder keeps its requests in a ring of nine entries that each load
+  once a row, clocks each pipeline stage only while a row passes it, and feeds
+  its Chien evaluators from eight locator copies in place of 32.
+- The clock tree is built from buffers alone, with a leaf slew aim of 0.15 ns.
+- The 47 spare groups are placed by the flow, and their flops are the kit's
+  scan flop sg13g2_sdfrbpq_1, on the core clock and stitched at the ends of
+  the eight chains, which stay balanced to one flop.
+- The checkout's sources are release 1.2's with its patches applied, and the
+  top-level bench equals the locked one. Releases 1.0 to 1.2 are rebuilt from
+  their declared commits (releases/README.rst).
+
+Registers whose contents between rows differ from release 1.2, each read only
+under its row's valid, are listed in
+tests/cases/equivalence/changed_registers.txt; every other register is proved
+equal to release 1.2's by ``make rtl-equivalence``.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of build/handoff/MANIFEST.txt, which
+``make handoff`` writes, in the whole sign-off run with --record
+(signoff_record_2_0, commit 45b296f); the whole run and the release run of
+runs/signoff_release_2_0.rst wrote the same.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            48,279,074  01e684c4a89f9079dad242e28b93033ed90813484d7bfbabec96b7598559d187
+thornbill_ecc.lef               141,776  c45bce5cde3afc17099644720957aaa2009b1d0766abb3635e8d12fbfdde153f
+thornbill_ecc_slow.lib          719,770  428d06e377b5f5cb87cf88f2ed0184241fc4bc07909922855bde91e30974534d
+thornbill_ecc_typical.lib       724,578  156f5406cfb5122519050598ec0e5e839d899a24be3b52be8c600918ba350c18
+thornbill_ecc_fast.lib          716,237  2e428198c7f5adc749d456d8a6880d6bd1e18cabbffae55759a3629074241fcf
+thornbill_ecc.func.sdc          111,523  00dbb74b5faa7de6376aa315f0d551387c2f1c95588d3d26bf965d07036ad2ba
+thornbill_ecc.shift.sdc         118,066  80e509395c00332b11a9a3afa43b24c558523e32bc1c3dec9cafe6ba0ebea752
+thornbill_ecc.capture.sdc       118,371  f33fd8107303b2598b77e322e0aa7365dfcae6c0c9399a6f843fd121a31ec6a6
+thornbill_ecc.v               6,129,496  0dd2172c5dcc2273feee9e71ea7de84e3d372dd7c161578d83ca70d8f65c8895
+thornbill_ecc.slow.spef      51,254,922  11501a409563d889ec9670e55ee436cda67feb60e86722d2117226909fb44f45
+thornbill_ecc.typical.spef   51,254,919  3de11874c434fc8ed1363f8ad7f30779035ec1f4bf540ab3e41b54b184d5ba4c
+thornbill_ecc.fast.spef      51,254,922  6b26a27ecd7ecfdedf74587e115eb22c04321741fdfc7c43289afb9fc096c036
+thornbill_ecc_spares.txt         29,051  ec722f3f3a1f03b0ce67bd939a49941e3967dbbb054f1d8ec7fda060817aae72
+===========================  ==========  ================================================================
+
+The abstract lists release 1.2's 255 pins with the same shapes; only the
+antenna figures of the pins and the obstructions follow the new routing.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Measured peak, typ and slow                     33.107 and 27.692 mW                 runs/power_recovery.rst
+Sign-off power over the window, typical         42.60 mW (goal 46.6 mW)              runs/signoff_release_2_0.rst
+Setup slack, every mode and corner              +0.281 ns (func, slow)               runs/signoff_release_2_0.rst
+Hold slack, every mode and corner               +0.098 ns (func and capture, fast)   runs/signoff_release_2_0.rst
+Static drop at 1.25 times sign-off power        0.497% VDD, 0.442% VSS               runs/power_recovery.rst
+Current density at 1.25 times sign-off power    23.1% of the limit (Metal1 rail)     runs/power_recovery.rst
+Cells after synthesis                           25,832                               runs/signoff_release_2_0.rst
+Latency and page period                         2,313 and 2,048 cycles               ``make latency-final``
+Scan chains                                     8 of 445 to 446 flops, 47 spares     ``make check-scan``
+==============================================  ===================================  ==============================
+
+
 Release 1.2
 -----------
 

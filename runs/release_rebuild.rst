@@ -70,3 +70,38 @@ The hand-off step writes the commit into its manifest with git, so it runs
 only in a clone. The whole sign-off runs of release 1.2
 (runs/signoff_release_1_2.rst) rebuild all three releases from an empty
 build folder in clean clones as well.
+
+Release 2.0: rebuilds from the declared commits
+-----------------------------------------------
+
+From commit d745c45 the checkout holds release 1.2's sources with the patches
+applied, and release 2.0 builds in place. ``releases/releases.mk`` rebuilds
+each earlier release from the commit on which it was declared: ``git
+archive`` of ed12461, 04958cb or 6fdc5e6 into build/release_X_Y/src, that
+commit's own make (``final gds`` for 1.0 and 1.1, ``release-1.2`` for 1.2) in
+build/release_X_Y/build, and ``sha256sum -c`` of the rebuilt GDS and netlist
+against releases/release_X_Y.sha256, which hold the release notes' SHA-256.
+Commit 04958cb exports release 1.0 from the history itself, so its make is
+given the repository's git folder.
+
+Each rebuild matched its release notes, in empty build folders:
+
+====================  =========================  =========================  ================================
+Target                First run (d745c45)        CI run (4a85a45)           Notes
+====================  =========================  =========================  ================================
+make release-1.0      122 s                      225 s                      beside release-1.2
+make release-1.1      203 s                      348 s                      rebuilds 1.0 at 04958cb inside
+make release-1.2      252 s                      324 s                      rebuilds 1.0, 1.1 and 1.2 at
+                                                                            6fdc5e6 inside
+====================  =========================  =========================  ================================
+
+The CI run is ``.ci/run`` from a fresh clone with no HOME, on a machine that
+was running two whole sign-off runs beside it. ``make release-compare-case``
+sees the comparison fail on a list whose GDS hash has one digit changed, and
+``make check-release-pins-case`` sees the pins check fail on a copy of the
+committed pins DEF with one pin moved by one unit.
+
+A tree exported without history builds release 2.0 only. ``make release-1.0``
+in a ``git archive`` of commit eb438ca, outside any repository, stopped at once
+with "release-1.0: FAIL, commit ed12461 is not in this repository; rebuilding
+release 1.0 needs the history".

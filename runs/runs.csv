@@ -30,3 +30,11 @@ signoff_whole_release_1_2_record,b30ecf9,64,signoff,0.395,0.000,0.095,0,0,555497
 release_export,168f8a6,64,releases 1.0 to 1.2 from git archive,,,,,,,release_rebuild.rst
 signoff_whole_release_1_2,6fdc5e6,64,signoff,0.395,0.000,0.095,0,0,555497,signoff_release_1_2.rst
 signoff_release_1_2,6fdc5e6,64,signoff release,0.395,0.000,0.095,0,0,555497,signoff_release_1_2.rst
+power_trial_1,8f1d3eb,64,final and peak-power (bank gates on 1.2's flow),0.127,0.000,0.092,,,,power_recovery.rst
+power_trial_2,f107632,64,final and peak-power (ring tree options spares),0.181,0.000,0.093,,,,power_recovery.rst
+power_trial_3,6f7c6da,64,final and peak-power (eight locator copies),0.113,0.000,0.092,,,,power_recovery.rst
+power_without_ring,0871f1a,64,final and peak-power (ring taken out),0.182,0.000,0.101,,,,power_recovery.rst
+power_without_tree_options,0871f1a,64,final and peak-power (1.2 tree options),0.191,0.000,0.096,,,,power_recovery.rst
+signoff_record_2_0,45b296f,64,signoff,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
+signoff_whole_release_2_0,eb438ca,64,signoff,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
+signoff_release_2_0,eb438ca,64,signoff release,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
