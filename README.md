@@ -129,6 +129,11 @@ Known weaknesses, each written up where it is measured:
   on purpose (the row decoder's pipeline stages and request ring, the row
   input and output registers) and the coset memories' port B enables
   (tests/cases/equivalence/changed_registers.txt); those rest on the bench.
+- The request ring's length and the row decoder's stage gates follow the
+  built CHIEN_POSITIONS of 64 (one Chien cycle a row); other position counts
+  were not simulated with them.
+- `make rtl-equivalence`, like the release rebuilds, exports release 1.2's
+  RTL from the repository's history (commit d745c45).
 - The gating check runs the workload only, and compares each gate with a
   ceiling from one clean run plus 0.02; a gate shut on a load has no bad case
   of its own (the bench fails it).
