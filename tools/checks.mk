@@ -170,7 +170,7 @@ check-reset-case:
 LATENCY_NETLIST ?= $(B)/final.v
 LATENCY := $(CHECKS)/latency
 LATENCY_REPORT := $(HANDOFF)/latency_report.txt
-LATENCY_RUN_ARGS := +test=workload +period_ns=7.5
+LATENCY_RUN_ARGS := +test=workload +period_ns=6.25
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATENCY_BUILD = timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module thornbill_ecc_tb
