@@ -1,22 +1,25 @@
-# Releases 1.0, 1.1 and 1.2, rebuilt from their declared commits
+# Releases 1.0, 1.1, 1.2 and 2.0, rebuilt from their declared commits
 #
 # Each release is exported from the repository's history into build/release_X_Y/src and built there by that
 # commit's own make, in build/release_X_Y/build. Its GDS and netlist are then compared with the SHA-256 of
 # the release notes (releases/release_X_Y.sha256). These targets need the history: an export of the checkout
-# without it builds release 2.0 only. Release 1.1's commit exports release 1.0 from the history itself, so its
+# without it builds the checkout's release only. Release 1.1's commit exports release 1.0 from the history itself, so its
 # make is given the repository.
 
 RELEASE_COMMIT_1.0 := ed12461
 RELEASE_COMMIT_1.1 := 04958cb
 RELEASE_COMMIT_1.2 := 6fdc5e6
+RELEASE_COMMIT_2.0 := eb438ca
 # What each commit's make is asked for, and where in its build folder the GDS and netlist land
 RELEASE_GOALS_1.0 := final gds
 RELEASE_GOALS_1.1 := final gds
 RELEASE_GOALS_1.2 := release-1.2
+RELEASE_GOALS_2.0 := final gds
 RELEASE_OUTPUT_1.0 :=
 RELEASE_OUTPUT_1.1 :=
 RELEASE_OUTPUT_1.2 := /release_1_2
-OLD_RELEASES := 1.0 1.1 1.2
+RELEASE_OUTPUT_2.0 :=
+OLD_RELEASES := 1.0 1.1 1.2 2.0
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 release_dir = $(B)/release_$(subst .,_,$(1))
@@ -53,19 +56,19 @@ endef
 
 $(foreach release,$(OLD_RELEASES),$(eval $(call release_rules,$(release))))
 
-R12_FINAL_DEF := $(call release_dir,1.2)/build/release_1_2/final.def
-RELEASE_PINS := signoff/release_1_2_pins.def
+R20_FINAL_DEF := $(call release_dir,2.0)/build/final.def
+RELEASE_PINS := signoff/release_2_0_pins.def
 
-# The pins and outline that release 2.0's sign-off holds: written again from the rebuilt release 1.2 layout
+# The pins and outline that release 3.0's sign-off holds: written again from the rebuilt release 2.0 layout
 # and compared with the committed DEF
-check-release-pins: release-1.2
+check-release-pins: release-2.0
 	@echo "== check-release-pins"
-	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R12_FINAL_DEF) --committed $(RELEASE_PINS)
+	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R20_FINAL_DEF) --committed $(RELEASE_PINS)
 
 # The comparison must fail on a copy of the committed DEF in which one signal pin is moved by one unit
 RELEASE_PINS_CASE := $(B)/checks/release_pins_case
 
-check-release-pins-case: release-1.2
+check-release-pins-case: release-2.0
 	@echo "== check-release-pins-case"
 	@mkdir -p $(RELEASE_PINS_CASE)
 	@awk '/^ *- / { signal = ($$0 !~ /USE POWER|USE GROUND/) } \
@@ -74,16 +77,16 @@ check-release-pins-case: release-1.2
 	@test $$(diff $(RELEASE_PINS) $(RELEASE_PINS_CASE)/pins.def | grep -c '^<') -eq 1 || \
 	    { echo "check-release-pins-case: FAIL, no signal pin was moved in the copy"; exit 1; }
 	@$(call expect_failure,check-release-pins-case,1,pins-outline: FAIL.*differs,$(RELEASE_PINS_CASE)/check.log, \
-	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R12_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def)
+	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R20_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def)
 
 # The release comparison must fail on a list whose first GDS hash is changed in one digit. It runs on release
-# 1.2's rebuild, which the pins check of make signoff needs too.
-release-compare-case: release-1.2
+# 2.0's rebuild, which the pins check of make signoff needs too.
+release-compare-case: release-2.0
 	@echo "== release-compare-case"
 	@mkdir -p $(B)/checks/release_compare
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	    releases/release_1_2.sha256 > $(B)/checks/release_compare/release_1_2.sha256
-	@status=0; cd $(call release_dir,1.2)/build/release_1_2 && sha256sum -c $(B)/checks/release_compare/release_1_2.sha256 \
+	    releases/release_2_0.sha256 > $(B)/checks/release_compare/release_2_0.sha256
+	@status=0; cd $(call release_dir,2.0)/build && sha256sum -c $(B)/checks/release_compare/release_2_0.sha256 \
 	    > $(B)/checks/release_compare/check.log 2>&1 || status=$$?; \
 	sed 's/^/    /' $(B)/checks/release_compare/check.log; \
 	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_compare/check.log; then \

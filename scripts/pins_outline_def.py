@@ -2,8 +2,8 @@
 """Write the pins and outline of a layout as a DEF of their own.
 
 The DEF keeps the header, the die area, the rows (which give the core's outline), the macros and the PINS
-section of the given layout, and leaves out tracks, standard cells, nets and wiring. Release 2.0's sign-off
-compares its ports, pins, pin order and outline with this DEF of release 1.2's final layout, which is
+section of the given layout, and leaves out tracks, standard cells, nets and wiring. Release 3.0's sign-off
+compares its ports, pins, pin order and outline with this DEF of release 2.0's final layout, which is
 committed beside its generator (this script); sign-off reads the start of such a comparison as a netlist, so
 the macros stand in it as its cells.
 
@@ -73,7 +73,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--output")
     parser.add_argument("--committed")
-    parser.add_argument("--source", default="release 1.2's final layout")
+    parser.add_argument("--source", default="release 2.0's final layout")
     args = parser.parse_args()
     try:
         with open(args.def_file) as handle:
