@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "pclk",

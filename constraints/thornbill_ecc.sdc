@@ -10,7 +10,7 @@ if {$mode ni {func shift capture}} {
 
 # Clocks
 if {$mode eq "func"} {
-    create_clock -name clk -period 7.5 [get_ports clk]
+    create_clock -name clk -period 6.25 [get_ports clk]
     create_clock -name pclk -period 20.0 [get_ports pclk]
 } else {
     create_clock -name clk -period 40.0 [get_ports clk]
@@ -80,15 +80,15 @@ if {$mode eq "func"} {
     set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
     # South scan ports, a quarter of the core period
-    set_input_delay {*}$core_clock -max 1.875 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_clock -max 1.5625 [get_ports {scan_in[*]}]
     set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_clock -max 1.875 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_clock -max 1.5625 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
     # Crossings between clk and pclk pass a synchronizer or a toggle-qualified hold register.
     # Bound each path to one core period so the receiving side samples settled data, and drop hold, which the scheme does not need.
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 } else {
@@ -108,5 +108,5 @@ if {$mode eq "func"} {
 # Asynchronous resets
 # rst_n and presetn assert asynchronously and are released through reset synchronizers (bypassed in test).
 # Bound their paths to one core period and drop hold, which an asynchronous input does not have.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -350,7 +350,7 @@ def main():
     window.add_argument("--from-ns", type=float)
     window.add_argument("--to-ns", type=float)
     window.add_argument("--page-cycles", type=int, default=2048)
-    window.add_argument("--clock-ns", type=float, default=7.5)
+    window.add_argument("--clock-ns", type=float, default=6.25)
     window.add_argument("--output", required=True)
 
     edges = commands.add_parser("edges", help="the SRAM control pins' states at their clocks' edges")

@@ -12,7 +12,7 @@ power that peak-power wrote for one corner (instances_window_CORNER.tsv). Writes
   split into reads and writes.
 
     power_breakdown.py --netlist final.v --vcd window.vcd --instances instances_window_typ.tsv \
-        --period-ns 7.5 --page-cycles 2048 --output report.txt [--json figures.json]
+        --period-ns 6.25 --page-cycles 2048 --output report.txt [--json figures.json]
 
 Exit 2 where an input can't be read or holds none of what the report needs.
 """
@@ -96,7 +96,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--instances", required=True)
-    parser.add_argument("--period-ns", type=float, default=7.5)
+    parser.add_argument("--period-ns", type=float, default=6.25)
     parser.add_argument("--page-cycles", type=int, default=2048)
     parser.add_argument("--min-bits", type=int, default=8)
     parser.add_argument("--clock", default="clk")

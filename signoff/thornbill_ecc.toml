@@ -23,17 +23,23 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
-# Release 2.0 is a new layout that the chip top takes as a drop-in for release 1.2: its ports, pin shapes, pin
-# order and outline are those of release 1.2's final layout, as the committed DEF of its pins holds them
+# Release 3.0 is a new layout that the chip top takes as a drop-in for release 2.0: its ports, pin shapes, pin
+# order and outline are those of release 2.0's final layout, as the committed DEF of its pins holds them
 [frozen]
-start = "signoff/release_1_2_pins.def"
+start = "signoff/release_2_0_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 replaces release 1.2 in the chip top without a change to its abstract pins or outline"
+reason = "release 3.0 replaces release 2.0 in the chip top without a change to its abstract pins or outline"
 
-# Power of the sign-off workload, at most 85% of release 1.2's 54.83 mW
+# Release 3.0 is the 160 MHz speed grade: the core clock of func at 6.25 ns, inside the specification's
+# longest period of 7.5 ns
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+# Power of the sign-off workload at 160 MHz: release 2.0's energy a page, held within 5%
 [[goal]]
 figure = "power_mw"
-max = 46.6
+max = 53.6
 
 # The kit's own technology LEF, which has the TopMetal via arrays and the TopMetal2 spacing table of the grid
 [platform]
