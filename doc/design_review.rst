@@ -635,3 +635,190 @@ locator copies and the clock tree's buffer choice (runs/power_recovery.rst).
      - The plan's tables are corrected from the breakdown script's output;
        4,253 scan flops and 47 plain spare flops make 4,300.
      - runs/power_recovery_plan.rst.
+
+Release 3.0 speed grade
+-----------------------
+
+The timing study and plan of the 160 MHz speed grade
+(runs/speed_grade_plan.rst) were reviewed from the requirements and the plan
+alone, before the RTL changed. The review found 21 faults (5 high, 9 medium,
+7 low). Rows 61, 72 and 81 changed the plan: the fallback of registered writes
+was dropped, the scan ports keep release 2.0's budget, and the routing layer
+change keeps the clock on Metal1. The trial that the rows cite is the build of
+the plan's four fixes, timed by sign-off's timing group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 61
+     - The registered-write fallback makes the row update two cycles where the
+       requirements give it one, and its read-after-write argument leaves out
+       fills, the coset leaders' read-modify-write and level-4 writebacks.
+     - high
+     - The fallback is dropped from the plan. No fix adds a register, and
+       computing the update a cycle earlier is named as the alternative.
+     - runs/speed_grade_plan.rst; ``make latency-final`` and the bench's
+       latency and page period checks.
+   * - 62
+     - Static IR drop and current density are not planned again, though the
+       clock alone raises power by a fifth.
+     - high
+     - Both are judged at 1.25 times the new sign-off power. Release 2.0 had
+       0.497% and 0.442% of drop and 23.1% of the current limit at 1.25
+       times 42.6 mW, so 1.25 times 53.6 mW leaves both far inside their
+       limits if they scale with power.
+     - Sign-off ir; ``make check-em`` (runs/speed_grade.rst).
+   * - 63
+     - Hold at the write inputs is understated: the 0.05 ns uncertainty, OCV
+       on both branches and the built advance's error are left out, and the
+       fast corner is argued only.
+     - high
+     - Hold is repaired in every mode at slow and fast with its 0.1 ns
+       margin, and judged by sign-off. On the trial the worst hold into a
+       port B input was +0.287 ns at slow and +0.104 ns at fast
+       (``u_coset_memory_lo`` ``B_DIN[8]``), which is the block's worst hold.
+     - Sign-off slack (hold, every mode and corner).
+   * - 64
+     - Dropping the read registers' load multiplexer is argued, not proved.
+     - high
+     - The RTL is proved equal to release 2.0's register by register, with
+       the clock gates read as enables (no register cut), and the gating
+       check counts each read gate's edges against its enable.
+     - ``make rtl-equivalence``; ``make check-gating``; the bench.
+   * - 65
+     - The sign-off power goal (53.6 mW) lies 28% above the 41.7 mW bound,
+       and the costs of repair, hold cells and the tree are not counted.
+     - high
+     - The two figures measure different things: the bound holds the
+       measured peak (``make peak-power``, the steady-state window, SRAM
+       edges weighed at their edges), and the goal holds sign-off's power
+       (the same window with SRAM edges weighed by time, and macro_mw). Both
+       are held. The trial's peak was 39.77 mW at typ, with the tree, the
+       repair and the hold cells in it; the breakdown is in the record.
+     - ``make peak-power``; sign-off goals (runs/speed_grade.rst).
+   * - 66
+     - The trial's +0.109 ns was the router's own figure, below the 0.2 ns
+       that the plan gives as its error against sign-off.
+     - high
+     - Sign-off's timing group was run on the trial before the RTL was
+       committed: setup +0.111 ns, hold +0.104 ns, every mode and corner.
+     - runs/speed_grade_plan.rst; the release's sign-off runs.
+   * - 67
+     - A read advance of 1.0 ns takes setup from the port A inputs and adds
+       to the read registers' hold.
+     - medium
+     - Both are timed. On the trial the worst port A input setup was
+       +0.343 ns (``A_ADDR[7]`` of buffer 2) and the read registers' worst
+       hold +1.24 ns at fast.
+     - Sign-off slack (setup at slow, hold at fast).
+   * - 68
+     - The gates' enable losses are understated, and the bank gates are not
+       reported again.
+     - medium
+     - Gating checks are reported as their own class. On the trial the worst
+       gating setup was +1.126 ns at slow and the worst gating hold +0.258 ns
+       at fast.
+     - Sign-off slack (gating); runs/speed_grade.rst.
+   * - 69
+     - The planned advances are taken as built, and the tree missed 2.0's by
+       up to 0.22 ns.
+     - medium
+     - The record gives each macro pin's built arrival against the register
+       mean, and the slack is judged on the built tree, not on the targets.
+     - ``make clock-report``; runs/speed_grade.rst.
+   * - 70
+     - Port A now runs 0.6 ns ahead of port B, which moves the spacing of a
+       read and a write of one word.
+     - medium
+     - A monitor in the core smoke bench counts, for each two-port memory,
+       reads of a word in the cycle of its write or the cycle after, and
+       fails on any. None occurs.
+     - ``make test`` (core_smoke_tb); ``make port-spacing-case``.
+   * - 71
+     - Checks other than setup and hold (slew, capacitance, fanout, pulse
+       width, recovery and removal) are not shown at 6.25 ns.
+     - medium
+     - Sign-off's timing group judges them all; the trial passed slack
+       (57 items), electrical (28) and clocks (18).
+     - Sign-off slack, electrical and clocks.
+   * - 72
+     - Hold cells on pins shared by short fill paths and the long update
+       path can undo the update's setup.
+     - medium
+     - Setup is judged after the hold repair; the final stage repairs setup
+       again after it. On the trial the worst port B data setup was
+       +0.272 ns.
+     - Sign-off slack (setup at slow).
+   * - 73
+     - Scan capture is not covered, and the read gates' test enable decides
+       what the read registers capture.
+     - medium
+     - Every read gate's test enable is scan_en, so in capture the gate
+       follows the read as in function and the register loads only after a
+       read.
+     - ``make check-scan``; sign-off slack in capture.
+   * - 74
+     - The release's sign-off configuration, build route and hand-off views
+       are not named.
+     - medium
+     - The configuration adds the period and power goals to the locked
+       limits, the release is rebuilt from synthesis by make, and make
+       handoff writes every view again.
+     - ``make signoff``; sign-off rebuilt.
+   * - 75
+     - Latency and page period are claimed, not measured.
+     - low
+     - Both are measured on the RTL and the final netlist.
+     - The bench (latency 2,313, page period 2,048); ``make latency-final``.
+   * - 76
+     - The restated crossing bounds are worded wrongly (6.25 ns equals the
+       core period), and recovery and removal are not named.
+     - low
+     - The wording is corrected; every bound is a set_max_delay with
+       -ignore_clock_latency, and recovery and removal are part of sign-off's
+       slack.
+     - Sign-off constrained and slack.
+   * - 77
+     - Synchronizer resolution time falls by 1.25 ns, and no MTBF is
+       given.
+     - low
+     - The settling time at 160 MHz is given in the integration notes. The
+       kit gives no metastability constants for its flops, so no MTBF is
+       computed; this is listed as open.
+     - doc/integration.rst.
+   * - 78
+     - Tying the func scan port budget to the core period changes it
+       unstated.
+     - low
+     - The scan ports keep release 2.0's 1.875 ns, above a quarter of the
+       new period.
+     - Sign-off sdc (port budgets).
+   * - 79
+     - The study table looks copied: typ setup mirrors slow, and shift,
+       capture and hold repeat.
+     - low
+     - The table was read again from sign-off's reports. The figures are as
+       timed; the shift and capture worst paths are the same paths at 40 ns,
+       and the worst hold path is the same in every mode.
+     - runs/speed_grade_plan.rst.
+   * - 80
+     - The first fix's cell count covers only the failing endpoints.
+     - low
+     - The change covers every read register (344 flops); synthesis gave
+       25,091 cells against release 2.0's 25,832.
+     - runs/speed_grade.rst.
+   * - 81
+     - Taking Metal1 from all signal routes is out of proportion to one
+       track of overflow.
+     - low
+     - Kept, for the router's time and the SRAM edges, and the floorplan
+       check now holds signals to Metal2 to Metal5 and clocks to Metal1 to
+       Metal5. The clock stays on Metal1, since a clock from Metal2 up drew
+       1.9 mW more.
+     - ``make check-floorplan``; sign-off routing, antenna and drc.

@@ -30,6 +30,13 @@ shift    +3.545  0.312  +5.090  0.218  +5.971  0.098
 capture  +3.545  0.312  +5.090  0.218  +5.971  0.098
 =======  ======  =====  ======  =====  ======  =====
 
+The worst endpoints: func setup at slow ``u_syndrome_memory1`` ``B_DIN[19]``,
+at typ ``u_row_input.framing_holdoff[1]``, at fast ``u_row_input.in_ready``;
+shift and capture setup the recovery of ``u_sequencer.syndrome_read[0]`` (the
+same path at 40 ns in both); hold at slow ``u_syndrome_memory0`` ``B_DIN[25]``,
+at typ ``stage_2_syndrome[34]`` of the error locator, at fast the scan input
+of ``u_sequencer.lookup_row[4]``, the same paths in every mode.
+
 Only setup in func at the slow corner fails: 160 of 7,737 setup endpoints.
 Hold does not depend on the period and is unchanged. The estimate of about
 160, read from the 2.0 release run's endpoints under 1.25 ns of slack at
@@ -130,7 +137,9 @@ Ports, gates and crossings
   a gate that the advance moved 0.95 ns early. The crossings between ``clk``
   and ``pclk`` and the resets' paths keep their bounds of one core period,
   now 6.25 ns; at 6.25 ns the worst of them has 4.54 ns of slack
-  (``result_data[19]`` into ``refresh_due``), the resets over 6.6 ns.
+  (``result_data[19]`` into ``refresh_due``). Every bound is a
+  ``set_max_delay -ignore_clock_latency`` with its hold dropped, and the
+  resets' release is also timed as recovery and removal.
 
 Each crossing bound again at 6.25 ns
   The bounds rest on one core period, and each is restated:
@@ -138,8 +147,8 @@ Each crossing bound again at 6.25 ns
   - ``clk`` to ``pclk`` and back (``set_max_delay 6.25``). The level of
     CTRL.ENABLE is taken into ``clk`` by two flops, and the framing and
     result toggles into ``pclk`` by three; each path only has to settle
-    within one period of its receiving side, and 6.25 ns is below both the
-    core period and the APB period. The held page result
+    within one period of its receiving side, and 6.25 ns equals the core
+    period and lies below the APB period. The held page result
     (``u_sequencer.result_data``) is loaded one core cycle before its toggle
     flips, and is sampled on the synchronized toggle's edge, at least two
     ``pclk`` periods (40 ns) later; a bound of 6.25 ns leaves it settled
@@ -149,9 +158,11 @@ Each crossing bound again at 6.25 ns
     asynchronous, and release passes a synchronizer, so the bound only
     keeps the release within the cycle in which the last synchronizer
     stage lets it go.
-  - The scan ports keep a quarter of the core period (1.5625 ns).
+  - The scan ports keep release 2.0's budget of 1.875 ns in func, above a
+    quarter of the new period.
 
-  The specification's bound on these delays is 7.5 ns; 6.25 ns is within it.
+  The specification's limits bound these delays at 7.5 ns; 6.25 ns is
+  within it.
 
 What the flow alone does
 ------------------------
@@ -185,7 +196,7 @@ function, so the latency stays at 2,313 cycles and the row schedule as it is.
    gate's enable is the condition that the multiplexer tested. In scan shift
    the gate's test enable opens the clock and the flop loads its scan input
    either way. Expected: reads gain 0.5 ns (the multiplexer, less the flop's
-   own data setup); 74 read endpoints.
+   own data setup) on all 344 read registers, of which 74 failed.
 
 2. **Planned macro clock arrivals, by port** (the tree). Asked for by the
    read class (the port 0.48 ns ahead) and by the write classes (the port
@@ -207,21 +218,27 @@ function, so the latency stays at 2,313 cycles and the row schedule as it is.
    the share of Metal1 kept for pin access, with every seed. Signal routes on
    Metal1 are short jogs between pins of neighbouring cells, and with Metal2
    as the lowest signal layer the global route had no overflow and detailed
-   routing took 26 s instead of 68 s. Metal1 stays with the cells' pins and
-   the rails, which also keeps signal wires off the SRAMs' wide Metal1 edges.
+   routing took 20 to 26 s instead of 68 s. Metal1 stays with the cells' pins
+   and the rails, which also keeps signal wires off the SRAMs' wide Metal1
+   edges. The clock keeps Metal1 to Metal5 as in release 2.0: with the clock
+   also from Metal2 up, the repair after routing rebuilt the tree from larger
+   buffers (119 ``buf_16`` and 605 ``buf_8`` against 49 and 259), and the
+   tree drew 7.58 mW at typ in the peak window against 5.64 mW for release
+   2.0's tree at 160 MHz.
 
 Expected slack after the four: every class at or above 0 in func at slow.
-A trial of all four at the study commit gave +0.109 ns setup and +0.103 ns
-hold in the final stage's own report; sign-off's slack is the one that counts
-and is given in the speed grade record.
+A trial of all four at the study commit (the clock from Metal1) gave +0.133 ns
+setup and +0.086 ns hold in the final stage's own report, and sign-off's
+timing group on it +0.111 ns setup and +0.104 ns hold, every mode and corner
+met. The trial with the clock from Metal2 gave +0.149 ns and +0.097 ns in
+sign-off, and a measured peak of 41.62 mW at typ, which left 0.08 mW of the
+power bound.
 
-Not planned, and why: registering the write data at the macro pins, or
-computing the update a cycle earlier. Either delays each write or moves the
-reads; a write delayed one cycle would meet the next read of the same word
-only across a level (the next level reads a row many cycles later), so it
-would be safe, but it adds about 400 flops of write registers and their
-clock gates, at some 1 mW at 160 MHz, and the trial showed it is not needed.
-It is the next fix should the write classes come back.
+Not planned, and why: registering the write data at the macro pins. That
+would make the row update, which the requirements give one cycle from its
+registered reads to the write ports, take two, and delay every write. Should
+the write classes come back, the update would be computed a cycle earlier
+instead, from reads moved ahead in the schedule.
 
 Hold at the macro inputs
   With the write ports 0.4 ns ahead, a path into ``B_DIN``, ``B_ADDR`` or
@@ -248,8 +265,11 @@ Power
   33.107 mW x 1.2 = 39.73 mW at typ before any change, against a bound of
   41.7 mW. The 1.97 mW between them pays for the larger cells of the repair
   at 6.25 ns, the hold cells at the write inputs and the tree. Fix 1 removes
-  74 x 2 multiplexers' worth of cells (about 150 cells) and saves a little.
+  the multiplexers of 344 read registers (synthesis gave 25,091 cells
+  against 25,832) and saves a little.
   Sign-off's power is held to 53.6 mW as a goal, with ``macro_mw`` derived
   again from the 160 MHz workload.
 
-The review of this plan is in the design review record (rows 61 on).
+The review of this plan is in the design review record (rows 61 to 81). It
+dropped the registered-write fallback, kept the scan ports' budget of release
+2.0, and had sign-off's timing group run on the trial before the RTL changed.
