@@ -79,10 +79,10 @@ if {$mode eq "func"} {
     set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
     set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-    # South scan ports, a quarter of the core period
-    set_input_delay {*}$core_clock -max 1.5625 [get_ports {scan_in[*]}]
+    # South scan ports, at release 2.0's 1.875 ns, above a quarter of the core period
+    set_input_delay {*}$core_clock -max 1.875 [get_ports {scan_in[*]}]
     set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_clock -max 1.5625 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_clock -max 1.875 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
     # Crossings between clk and pclk pass a synchronizer or a toggle-qualified hold register.

@@ -19,14 +19,14 @@ set capacitance_scale {slow 1.12 fast 0.88}
 
 # Read both corners' libraries and a stage's database, with the wire values of the kit
 proc open_libraries {name} {
-    global slow_libs fast_libs build_dir dont_use_cells min_routing_layer max_routing_layer
+    global slow_libs fast_libs build_dir dont_use_cells min_routing_layer min_clock_layer max_routing_layer
     foreach lib [concat $slow_libs $fast_libs] {
         read_liberty $lib
     }
     read_db $build_dir/$name.odb
     set_wire_parasitics
     set_dont_use $dont_use_cells
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
 # Read the constraints of each mode, timed at both corners in scenes named MODE_slow and MODE_fast.

@@ -21,7 +21,7 @@ proc set_wire_parasitics {} {
 
 # Open the database that an earlier stage wrote
 proc open_stage {name} {
-    global slow_libs build_dir sdc_file dont_use_cells min_routing_layer max_routing_layer
+    global slow_libs build_dir sdc_file dont_use_cells min_routing_layer min_clock_layer max_routing_layer
     foreach lib $slow_libs {
         read_liberty $lib
     }
@@ -29,7 +29,7 @@ proc open_stage {name} {
     read_sdc $sdc_file
     set_wire_parasitics
     set_dont_use $dont_use_cells
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
 # Write a stage's database, and a DEF where a later reader needs one

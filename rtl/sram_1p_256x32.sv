@@ -71,10 +71,9 @@ module sram_1p_256x32 (
     .gated_clk(read_clk)
   );
 
+  // The gated clock is the load enable. A data multiplexer here would lengthen the access path.
   always_ff @(posedge read_clk) begin
-    if (read_load) begin
-      read_data <= dout;
-    end
+    read_data <= dout;
   end
 
 endmodule

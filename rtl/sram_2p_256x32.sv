@@ -104,16 +104,13 @@ module sram_2p_256x32 (
     .gated_clk(b_read_clk)
   );
 
+  // The gated clock is the load enable. A data multiplexer here would lengthen the access path.
   always_ff @(posedge a_read_clk) begin
-    if (a_read_load) begin
-      a_read_data <= a_dout;
-    end
+    a_read_data <= a_dout;
   end
 
   always_ff @(posedge b_read_clk) begin
-    if (b_read_load) begin
-      b_read_data <= b_dout;
-    end
+    b_read_data <= b_dout;
   end
 
 endmodule

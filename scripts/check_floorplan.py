@@ -259,13 +259,16 @@ def check_settings(checks, settings):
         channel = float(settings["strip_channel"])
         east_gap = float(settings["strip_east_gap"])
         layers = (settings["min_routing_layer"], settings["max_routing_layer"])
+        clock_layers = (settings["min_clock_layer"], settings["max_routing_layer"])
     except (KeyError, ValueError) as error:
         raise CheckError(f"settings: missing or unreadable {error}")
     checks.record("settings", utilization == UTILIZATION and aspect == ASPECT_RATIO and chains == SCAN_CHAINS
                   and channel == STRIP_CHANNEL_UM and abs(east_gap - STRIP_EAST_GAP_UM) <= STRIP_EAST_TOLERANCE_UM
-                  and layers == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
+                  and all(layer in SIGNAL_LAYERS for layer in layers + clock_layers)
+                  and layers[1] == clock_layers[1] == SIGNAL_LAYERS[-1],
                   f"utilization {utilization}, aspect {aspect}, {chains} chains, channel {channel} um, "
-                  f"east gap {east_gap} um, signals {layers[0]} to {layers[1]}")
+                  f"east gap {east_gap} um, signals {layers[0]} to {layers[1]}, clocks {clock_layers[0]} to "
+                  f"{clock_layers[1]}")
 
 
 def check_outline(checks, floorplan, sizes):

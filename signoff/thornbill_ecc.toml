@@ -55,10 +55,10 @@ to_ns = "peak_to_ns"
 
 # The SRAM port clocks run only while their port is enabled, but the power check weighs each clock edge by the
 # time that the enable is high. Each master's figure is its largest instance's edge energy left out over the
-# window, rounded up to 0.05 mW, by the method of the SRAM clock power record; scripts/macro_mw.py derived the
-# same figures again from the 2.0 workload (the power recovery record)
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.85
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.75
+# window, rounded up to 0.05 mW, by the method of the SRAM clock power record; scripts/macro_mw.py derived them
+# from the 160 MHz workload (the speed grade record)
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 2.20
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.90
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -173,18 +173,8 @@ text = ["if (request_load) begin", "if (lane_load) begin", "if (word_load) begin
 reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
 
 [[coverage.exclude]]
-module = "sram_1p_256x32"
-text = ["if (read_load) begin"]
-reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
-
-[[coverage.exclude]]
 module = "sram_2p_256x32"
-text = ["if (a_read_load) begin"]
-reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
-
-[[coverage.exclude]]
-module = "sram_2p_256x32"
-text = ["always_ff @(posedge b_read_clk) begin", "if (b_read_load) begin"]
+text = ["always_ff @(posedge b_read_clk) begin"]
 reason = "no two-port memory of this design reads on port B, so the port B read register and its gate have no load"
 
 # Hand-off views, committed by make views and rebuilt by make handoff
