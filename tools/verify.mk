@@ -1,6 +1,6 @@
 # Verification targets and their tool command lines
 
-.PHONY: test test-model test-top latency-case storage-units-case row-ring-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
+.PHONY: test test-model test-top latency-case storage-units-case port-spacing-case row-ring-case refresh-case check-tools equivalence equivalence-case equivalence-case-rtl \
     equivalence-case-netlist clean-verify
 
 VERIFY := $(B)/verify
@@ -181,6 +181,29 @@ storage-units-case:
 	    exit 1; \
 	fi; \
 	echo "storage-units-case: PASS, the bench fails the copy whose output registers keep the last row"
+
+# The port spacing bad case: the core smoke bench on a copy of the RTL whose syndrome memories read the word
+# that stage D writes in the same cycle. It passes only when the bench fails the copy on port spacing.
+PORT_SPACING_PATCH := tests/cases/port_spacing/read_written_word.patch
+PORT_SPACING_CASE := $(VERIFY)/port_spacing_case
+
+port-spacing-case:
+	@echo "== port-spacing-case"
+	@rm -rf $(PORT_SPACING_CASE) && mkdir -p $(PORT_SPACING_CASE)
+	@cp -r rtl $(PORT_SPACING_CASE)/rtl
+	@patch -s -p1 -d $(PORT_SPACING_CASE) < $(PORT_SPACING_PATCH) || \
+	    { echo "port-spacing-case: FAIL, $(PORT_SPACING_PATCH) does not apply to rtl/"; exit 1; }
+	@status=0; $(SIM_RUN) --top core_smoke_tb $(addprefix $(PORT_SPACING_CASE)/,$(RTL_FILES)) $(SIM_MODELS) \
+	    tests/units/core_smoke_tb.sv > $(PORT_SPACING_CASE)/bench.log 2>&1 || status=$$?; \
+	grep -E 'port spacing: ' $(PORT_SPACING_CASE)/bench.log | head -2 | sed 's/^/    /'; \
+	if [ $$status -ne 1 ]; then \
+	    echo "port-spacing-case: FAIL, the simulator ended with exit $$status, not 1, log $(PORT_SPACING_CASE)/bench.log"; exit 1; \
+	fi; \
+	if ! grep -q 'port spacing: u_syndrome_memory[01] read a word in the cycle of its write' $(PORT_SPACING_CASE)/bench.log; then \
+	    echo "port-spacing-case: FAIL, the bench did not fail the copy on port spacing, log $(PORT_SPACING_CASE)/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "port-spacing-case: PASS, the bench fails the copy whose syndrome reads meet the same cycle's writes (exit $$status)"
 
 # The request ring's bad case: the row decoder's unit bench, with make test's command line, on a copy of the RTL
 # whose ring is one entry shorter than a row's flight from stage 1 to the result stage, and whose rows read the
