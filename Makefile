@@ -463,7 +463,7 @@ OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-t
     check-gating rtl-equivalence check-release-pins
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
     check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
-    storage-units-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
+    storage-units-case port-spacing-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
     release-compare-case
 
 signoff:

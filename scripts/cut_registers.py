@@ -89,9 +89,9 @@ def main():
         for name, port, net in sorted(cuts):
             listing.write(f"{name}\n")
 
-    # A register that only release 2.0 has is cut where it is found; release 1.2's netlist has none of it
+    # A register that only the current release has is cut where it is found; the earlier release's netlist has none
     for entry in sorted(new_entries - used):
-        print(f"cut registers: {entry} is new in release 2.0 and has no flop in {options.netlist}")
+        print(f"cut registers: {entry} is new in the current release and has no flop in {options.netlist}")
     unused = [entry for entry in entries if entry not in used and entry not in new_entries]
     print(f"cut registers: {len(cuts)} flops of {len(used)} listed registers cut in {options.netlist}")
     for entry in unused:

@@ -83,6 +83,145 @@ module core_smoke_tb;
     .scan_out(scan_out)
   );
 
+  // Port spacing of the two-port SRAMs. Their read and write port clocks arrive apart, so no word may be read
+  // in the cycle of its write or in the cycle after.
+  localparam int SRAMS = 10;
+  int          port_conflicts [SRAMS];
+  int          port_reads [SRAMS];
+  int          port_writes [SRAMS];
+  string       port_names [SRAMS] = '{"u_syndrome_memory0", "u_syndrome_memory1", "u_coset_memory_lo", "u_coset_memory_hi", "u_page_buffers.u_buffer0_lo", "u_page_buffers.u_buffer0_hi", "u_page_buffers.u_buffer1_lo", "u_page_buffers.u_buffer1_hi", "u_page_buffers.u_buffer2_lo", "u_page_buffers.u_buffer2_hi"};
+
+  sram_port_monitor u_port_monitor_0 (
+    .clk(clk),
+    .a_enable(dut.u_syndrome_memory0.a_enable),
+    .a_write(dut.u_syndrome_memory0.a_write),
+    .a_address(dut.u_syndrome_memory0.a_address),
+    .b_enable(dut.u_syndrome_memory0.b_enable),
+    .b_write(dut.u_syndrome_memory0.b_write),
+    .b_address(dut.u_syndrome_memory0.b_address),
+    .conflicts(port_conflicts[0]),
+    .reads(port_reads[0]),
+    .writes(port_writes[0])
+  );
+
+  sram_port_monitor u_port_monitor_1 (
+    .clk(clk),
+    .a_enable(dut.u_syndrome_memory1.a_enable),
+    .a_write(dut.u_syndrome_memory1.a_write),
+    .a_address(dut.u_syndrome_memory1.a_address),
+    .b_enable(dut.u_syndrome_memory1.b_enable),
+    .b_write(dut.u_syndrome_memory1.b_write),
+    .b_address(dut.u_syndrome_memory1.b_address),
+    .conflicts(port_conflicts[1]),
+    .reads(port_reads[1]),
+    .writes(port_writes[1])
+  );
+
+  sram_port_monitor u_port_monitor_2 (
+    .clk(clk),
+    .a_enable(dut.u_coset_memory_lo.a_enable),
+    .a_write(dut.u_coset_memory_lo.a_write),
+    .a_address(dut.u_coset_memory_lo.a_address),
+    .b_enable(dut.u_coset_memory_lo.b_enable),
+    .b_write(dut.u_coset_memory_lo.b_write),
+    .b_address(dut.u_coset_memory_lo.b_address),
+    .conflicts(port_conflicts[2]),
+    .reads(port_reads[2]),
+    .writes(port_writes[2])
+  );
+
+  sram_port_monitor u_port_monitor_3 (
+    .clk(clk),
+    .a_enable(dut.u_coset_memory_hi.a_enable),
+    .a_write(dut.u_coset_memory_hi.a_write),
+    .a_address(dut.u_coset_memory_hi.a_address),
+    .b_enable(dut.u_coset_memory_hi.b_enable),
+    .b_write(dut.u_coset_memory_hi.b_write),
+    .b_address(dut.u_coset_memory_hi.b_address),
+    .conflicts(port_conflicts[3]),
+    .reads(port_reads[3]),
+    .writes(port_writes[3])
+  );
+
+  sram_port_monitor u_port_monitor_4 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer0_lo.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer0_lo.a_write),
+    .a_address(dut.u_page_buffers.u_buffer0_lo.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer0_lo.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer0_lo.b_write),
+    .b_address(dut.u_page_buffers.u_buffer0_lo.b_address),
+    .conflicts(port_conflicts[4]),
+    .reads(port_reads[4]),
+    .writes(port_writes[4])
+  );
+
+  sram_port_monitor u_port_monitor_5 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer0_hi.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer0_hi.a_write),
+    .a_address(dut.u_page_buffers.u_buffer0_hi.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer0_hi.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer0_hi.b_write),
+    .b_address(dut.u_page_buffers.u_buffer0_hi.b_address),
+    .conflicts(port_conflicts[5]),
+    .reads(port_reads[5]),
+    .writes(port_writes[5])
+  );
+
+  sram_port_monitor u_port_monitor_6 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer1_lo.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer1_lo.a_write),
+    .a_address(dut.u_page_buffers.u_buffer1_lo.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer1_lo.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer1_lo.b_write),
+    .b_address(dut.u_page_buffers.u_buffer1_lo.b_address),
+    .conflicts(port_conflicts[6]),
+    .reads(port_reads[6]),
+    .writes(port_writes[6])
+  );
+
+  sram_port_monitor u_port_monitor_7 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer1_hi.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer1_hi.a_write),
+    .a_address(dut.u_page_buffers.u_buffer1_hi.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer1_hi.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer1_hi.b_write),
+    .b_address(dut.u_page_buffers.u_buffer1_hi.b_address),
+    .conflicts(port_conflicts[7]),
+    .reads(port_reads[7]),
+    .writes(port_writes[7])
+  );
+
+  sram_port_monitor u_port_monitor_8 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer2_lo.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer2_lo.a_write),
+    .a_address(dut.u_page_buffers.u_buffer2_lo.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer2_lo.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer2_lo.b_write),
+    .b_address(dut.u_page_buffers.u_buffer2_lo.b_address),
+    .conflicts(port_conflicts[8]),
+    .reads(port_reads[8]),
+    .writes(port_writes[8])
+  );
+
+  sram_port_monitor u_port_monitor_9 (
+    .clk(clk),
+    .a_enable(dut.u_page_buffers.u_buffer2_hi.a_enable),
+    .a_write(dut.u_page_buffers.u_buffer2_hi.a_write),
+    .a_address(dut.u_page_buffers.u_buffer2_hi.a_address),
+    .b_enable(dut.u_page_buffers.u_buffer2_hi.b_enable),
+    .b_write(dut.u_page_buffers.u_buffer2_hi.b_write),
+    .b_address(dut.u_page_buffers.u_buffer2_hi.b_address),
+    .conflicts(port_conflicts[9]),
+    .reads(port_reads[9]),
+    .writes(port_writes[9])
+  );
+
+
   // Clocks: 7.5 ns core, 20 ns APB
   initial begin
     clk = 1'b0;
@@ -411,6 +550,19 @@ module core_smoke_tb;
     check(latency <= LATENCY_LIMIT, $sformatf("latency %0d over %0d", latency, LATENCY_LIMIT));
     check(scan_out === '0, "scan_out not zero");
 
+    // Port spacing, on memories that saw both reads and writes
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      $display("core_smoke: %s read %0d and written %0d times, %0d port spacing conflicts", port_names[sram],
+        port_reads[sram], port_writes[sram], port_conflicts[sram]);
+      check(port_reads[sram] > 0 && port_writes[sram] > 0, $sformatf("%s saw no read or no write",
+        port_names[sram]));
+      if (port_conflicts[sram] != 0) begin
+        $display("core_smoke: port spacing: %s read a word in the cycle of its write or the cycle after, %0d times",
+          port_names[sram], port_conflicts[sram]);
+      end
+      check(port_conflicts[sram] == 0, $sformatf("port spacing conflicts in %s", port_names[sram]));
+    end
+
     // Page results and framing errors as software sees them
     repeat (20) @(posedge pclk);
     flipped_total = 0;
@@ -447,6 +599,48 @@ module core_smoke_tb;
   initial begin
     #(7.5 * (PAGES + 3) * (PAGE_PERIOD + 400));
     $fatal(1, "core_smoke: time-out after %0d pages", pages_seen);
+  end
+
+endmodule
+
+// Read and write port spacing of one two-port SRAM wrapper
+module sram_port_monitor (
+  input  logic       clk,
+  input  logic       a_enable,
+  input  logic       a_write,
+  input  logic [7:0] a_address,
+  input  logic       b_enable,
+  input  logic       b_write,
+  input  logic [7:0] b_address,
+  output int         conflicts,
+  output int         reads,
+  output int         writes
+);
+
+  logic       wrote;
+  logic [7:0] written;
+
+  initial begin
+    conflicts = 0;
+    reads = 0;
+    writes = 0;
+    wrote = 1'b0;
+    written = '0;
+  end
+
+  // Count reads that meet a write of the same word in this cycle or the one before
+  always @(posedge clk) begin
+    if (a_enable === 1'b1 && a_write === 1'b0) begin
+      reads++;
+      if ((b_enable === 1'b1 && b_write === 1'b1 && b_address === a_address) || (wrote && written === a_address)) begin
+        conflicts++;
+      end
+    end
+    if (b_enable === 1'b1 && b_write === 1'b1) begin
+      writes++;
+    end
+    wrote <= b_enable === 1'b1 && b_write === 1'b1;
+    written <= b_address;
   end
 
 endmodule
