@@ -15,7 +15,7 @@ Every input is driven by sg13g2_buf_4 and every output is loaded with 15 fF.
 =========  ============  =========  =====  =========  ===========================================
 Edge       Port          Direction  Width  Clock      Use
 =========  ============  =========  =====  =========  ===========================================
-west       clk           in         1                 Core clock, 133 MHz
+west       clk           in         1                 Core clock, 160 MHz
 west       rst_n         in         1                 Core reset, active low, asynchronous
 west       in_valid      in         1      clk        A row is offered
 west       in_first      in         1      clk        The row offered is row 0 of a page

@@ -6,7 +6,7 @@ concatenated code. It sits in the read path between the flash interface and the
 read buffer. Rows arrive on the west port one per cycle, are decoded in four
 levels by a row decoder and an outer decoder that share their hardware across
 the page's four frames, and leave on the east port a fixed number of cycles
-after they arrived. The block runs on one core clock (``clk``, 133 MHz) and an
+after they arrived. The block runs on one core clock (``clk``, 160 MHz) and an
 APB clock (``pclk``, 50 MHz), and is implemented flat in IHP SG13G2 as one hard
 block named ``thornbill_ecc``.
 
@@ -459,7 +459,7 @@ Clocks, resets and modes
 =========  ======  ==============================================  =================================
 Clock      Port    Period                                          Drives
 =========  ======  ==============================================  =================================
-``clk``    clk     7.5 ns in func, 40 ns in shift and capture      Everything but the APB registers
+``clk``    clk     6.25 ns in func, 40 ns in shift and capture     Everything but the APB registers
 ``pclk``   pclk    20 ns in func, asynchronous to ``clk``          APB registers
 =========  ======  ==============================================  =================================
 
@@ -495,11 +495,16 @@ APB banks have gates on pclk opened only by pclk registers. The SRAM port
 gates and the read-data gates behind them open one cycle apart: the read-data
 register's gate follows the registered read.
 
-The SRAM clock pins are the only intended clock offset. They are clocked 0.7 ns
-ahead of the mean arrival at the clk registers at the slow corner, because the
-5.3 ns read access leaves too little of the 7.5 ns period for the register that
-takes the read data. The earlier edge also covers most of the input hold that
-the macros need, and it is paid for in setup at the SRAM inputs. Every other
+The SRAM clock pins are the only intended clock offset. At the slow corner
+the read ports of the two-port memories are clocked 1.0 ns ahead of the mean
+arrival at the clk registers, because the 5.6 ns read access leaves too little
+of the 6.25 ns period for the register that takes the read data, and that
+register loads on its gated clock alone, with no load multiplexer after the
+access. The write ports are clocked 0.4 ns ahead, which keeps time for the row
+update's write data, computed in the cycle of its reads; hold cells cover the
+rest of the macros' input hold. The single-port symbol memory reads and
+writes on one clock, 0.7 ns ahead. Because the read port runs ahead of the
+write port, no word is read in the cycle of its write or the cycle after. Every other
 branch of clk (the registers behind the unit and bank clock gates, and the
 APB registers behind the clock mux in test) is balanced with the ungated
 registers, so you should read any offset between them as skew.
@@ -555,7 +560,8 @@ decode has not ended when rst_n asserts is lost with its result. A result whose
 toggle has already flipped is counted once, whole, or dropped if the blanking
 reaches the edge detector first; it is never counted twice, and a toggle that
 the reset returns to zero makes no event. The interrupt is driven from a pclk register.
-Every crossing is bounded by set_max_delay of at most 7.5 ns.
+Every crossing is bounded by set_max_delay of one core period, 6.25 ns, within
+the 7.5 ns that the limits allow.
 
 Test
 ----

@@ -28,7 +28,7 @@ test_mode      in         0          1           1          Static for the whole
 scan_en        in         0          1           0          Changes between shift and capture
 scan_in[7:0]   in         free       data        free       One input for each chain
 scan_out[7:0]  out        unused     data        unused     Last flop of each chain, through a buffer
-clk            in         133 MHz    25 MHz      25 MHz     The only clock in test
+clk            in         160 MHz    25 MHz      25 MHz     The only clock in test
 pclk           in         50 MHz     held at 0   held at 0  Not used in test mode
 rst_n          in         reset      held at 1   held at 1  Acts directly in test mode
 presetn        in         reset      held at 1   held at 1  Acts directly in test mode
@@ -239,6 +239,6 @@ driven only by macros and 344 flops that capture a macro output, and it names
 those flops in its section ``flops capturing macro outputs``.
 
 The capture is timed at 40 ns only, so the scan finds no delay fault at the
-133 MHz functional rate. The functional legs of the two multiplexers, the
+160 MHz functional rate. The functional legs of the two multiplexers, the
 pclk input of the clock multiplexer and the synchronizer outputs of the reset
 bypasses, are used only with test_mode at 0 and are not tested by scan.
