@@ -645,7 +645,8 @@ alone, before the RTL changed. The review found 21 faults (5 high, 9 medium,
 7 low). Rows 61, 72 and 81 changed the plan: the fallback of registered writes
 was dropped, the scan ports keep release 2.0's budget, and the routing layer
 change keeps the clock on Metal1. The trial that the rows cite is the build of
-the plan's four fixes, timed by sign-off's timing group.
+the plan's four fixes, timed by sign-off's timing group. Row 82 was found
+later, by the first whole sign-off run, and changed the plan's second fix.
 
 .. list-table::
    :header-rows: 1
@@ -683,6 +684,8 @@ the plan's four fixes, timed by sign-off's timing group.
        margin, and judged by sign-off. On the trial the worst hold into a
        port B input was +0.287 ns at slow and +0.104 ns at fast
        (``u_coset_memory_lo`` ``B_DIN[8]``), which is the block's worst hold.
+       The release keeps release 2.0's advance of 0.7 ns for every port
+       (row 82).
      - Sign-off slack (hold, every mode and corner).
    * - 64
      - Dropping the read registers' load multiplexer is argued, not proved.
@@ -715,7 +718,7 @@ the plan's four fixes, timed by sign-off's timing group.
      - medium
      - Both are timed. On the trial the worst port A input setup was
        +0.343 ns (``A_ADDR[7]`` of buffer 2) and the read registers' worst
-       hold +1.24 ns at fast.
+       hold +1.24 ns at fast. The release keeps 0.7 ns (row 82).
      - Sign-off slack (setup at slow, hold at fast).
    * - 68
      - The gates' enable losses are understated, and the bank gates are not
@@ -733,12 +736,13 @@ the plan's four fixes, timed by sign-off's timing group.
        mean, and the slack is judged on the built tree, not on the targets.
      - ``make clock-report``; runs/speed_grade.rst.
    * - 70
-     - Port A now runs 0.6 ns ahead of port B, which moves the spacing of a
-       read and a write of one word.
+     - Port A would run 0.6 ns ahead of port B, which moves the spacing of
+       a read and a write of one word.
      - medium
      - A monitor in the core smoke bench counts, for each two-port memory,
        reads of a word in the cycle of its write or the cycle after, and
-       fails on any. None occurs.
+       fails on any. None occurs. It stays, though the release clocks both
+       ports together (row 82).
      - ``make test`` (core_smoke_tb); ``make port-spacing-case``.
    * - 71
      - Checks other than setup and hold (slew, capacitance, fanout, pulse
@@ -822,3 +826,15 @@ the plan's four fixes, timed by sign-off's timing group.
        Metal5. The clock stays on Metal1, since a clock from Metal2 up drew
        1.9 mW more.
      - ``make check-floorplan``; sign-off routing, antenna and drc.
+   * - 82
+     - Found by the first whole sign-off run, after the review: with the
+       read ports 1.0 ns and the write ports 0.4 ns ahead, the tree built
+       the registers' later arrival with a level more and larger buffers.
+       Sign-off's power was 53.675 mW against its goal of 53.6 mW (the tree
+       8.22 mW against 5.66 mW in the trial), and the measured peak 42.47 mW
+       at typ against the 41.7 mW bound.
+     - high
+     - Each SRAM read register is placed beside its read data pin after
+       global placement, which takes the wire off the access, and every SRAM
+       clock pin keeps release 2.0's single advance of 0.7 ns.
+     - Sign-off slack and power; ``make peak-power``; runs/speed_grade.rst.

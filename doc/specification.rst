@@ -495,16 +495,13 @@ APB banks have gates on pclk opened only by pclk registers. The SRAM port
 gates and the read-data gates behind them open one cycle apart: the read-data
 register's gate follows the registered read.
 
-The SRAM clock pins are the only intended clock offset. At the slow corner
-the read ports of the two-port memories are clocked 1.0 ns ahead of the mean
-arrival at the clk registers, because the 5.6 ns read access leaves too little
-of the 6.25 ns period for the register that takes the read data, and that
-register loads on its gated clock alone, with no load multiplexer after the
-access. The write ports are clocked 0.4 ns ahead, which keeps time for the row
-update's write data, computed in the cycle of its reads; hold cells cover the
-rest of the macros' input hold. The single-port symbol memory reads and
-writes on one clock, 0.7 ns ahead. Because the read port runs ahead of the
-write port, no word is read in the cycle of its write or the cycle after. Every other
+The SRAM clock pins are the only intended clock offset. They are clocked 0.7 ns
+ahead of the mean arrival at the clk registers at the slow corner, because the
+5.6 ns read access leaves too little of the 6.25 ns period for the register that
+takes the read data. That register stands beside the macro's read data pin and
+loads on its gated clock alone, with no load multiplexer after the access. The
+earlier edge also covers most of the input hold that the macros need, and it is
+paid for in setup at the SRAM inputs. Every other
 branch of clk (the registers behind the unit and bank clock gates, and the
 APB registers behind the clock mux in test) is balanced with the ungated
 registers, so you should read any offset between them as skew.

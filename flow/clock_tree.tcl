@@ -25,26 +25,12 @@ if {[llength $sram_clock_pins] == 0} {
     error "clock tree: no SRAM clock pin found"
 }
 
-# Clock the SRAMs ahead of the registers, by port. A two-port macro reads on port A and writes on port B. The
-# read ports come 1.0 ns ahead, which the 5.6 ns access needs at 6.25 ns. The write ports come 0.4 ns ahead, so
-# that the row update's write data, computed in the cycle of its reads, keeps its time; the hold repair covers
-# the rest of the 1.0 ns hold at their inputs. The single-port symbol memory reads and writes on one clock.
-set read_advance 1.0
-set write_advance 0.4
-set shared_advance 0.7
-foreach pin $sram_clock_pins {
-    set inst [$block findInst [get_name [get_property $pin instance]]]
-    set port [lindex [split [get_full_name $pin] /] end]
-    if {[[$inst getMaster] getName] ne $strip_master} {
-        set_clock_latency -$shared_advance $pin
-    } elseif {$port eq "A_CLK"} {
-        set_clock_latency -$read_advance $pin
-    } elseif {$port eq "B_CLK"} {
-        set_clock_latency -$write_advance $pin
-    } else {
-        error "clock tree: unknown SRAM clock pin [get_full_name $pin]"
-    }
-}
+# Clock the SRAMs ahead of the registers. The earlier edge adds to the read margin of the 5.6 ns access and
+# takes up most of the 0.95 to 1.05 ns hold at the SRAM inputs, and is paid for in setup at the SRAM inputs,
+# where the row update writes back within the cycle of its reads. A larger advance for the read ports alone
+# met 6.25 ns too, but the deeper register tree that it took drew 2.6 mW more.
+set sram_clock_advance 0.7
+set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
 
 # Build one tree for clk, and one for pclk behind the APB clock multiplexer, within the fanout limit of 8.
 # Keep each leaf cluster within 200 um, less than the 278 um of a strip pair. Clustered by distance alone, a leaf

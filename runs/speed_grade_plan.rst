@@ -198,15 +198,27 @@ function, so the latency stays at 2,313 cycles and the row schedule as it is.
    either way. Expected: reads gain 0.5 ns (the multiplexer, less the flop's
    own data setup) on all 344 read registers, of which 74 failed.
 
-2. **Planned macro clock arrivals, by port** (the tree). Asked for by the
-   read class (the port 0.48 ns ahead) and by the write classes (the port
-   0.95 ns ahead). The tree builder is given a set latency for each SRAM
-   clock pin: read ports (``A_CLK`` of the two-port macros) 1.0 ns ahead of
-   the registers, write ports (``B_CLK``) 0.4 ns ahead, and the single-port
-   symbol memory, which reads and writes on one port, 0.7 ns as now.
-   Expected: reads gain 0.3 to 0.5 ns, writes and their gate enables 0.4 to
-   0.5 ns. Cost: hold at the write inputs, whose 1.0 ns is no longer covered
-   by the advance (see below).
+2. **Read registers beside their pins** (placement). Asked for by the same
+   read path, whose ``A_DOUT[21]`` drove 270 fF of wire (0.66 ns) to a
+   register that placement had put near its readers. After global placement
+   each SRAM read register is moved to its read data pin, just outside the
+   macro's halo, and legalized there; its output then drives the long wire,
+   with a whole cycle for it. Expected: reads gain up to 0.6 ns, so the SRAM
+   clock pins keep release 2.0's single advance of 0.7 ns.
+
+   The first plan had the tree set the read ports 1.0 ns and the write ports
+   0.4 ns ahead instead. It met timing (sign-off setup +0.111 ns in the
+   trial, +0.217 ns in the first whole run), but the deeper register tree
+   that the larger advance needs drew 2.6 mW more in sign-off's power
+   (8.22 mW for the tree against 5.66 mW in the trial, from the same
+   options), and the measured peak of that run, 42.47 mW at typ, broke the
+   41.7 mW bound. With the registers at their pins and one advance of
+   0.7 ns, sign-off's timing gave +0.226 ns setup and +0.090 ns hold. The
+   tree's power moved between 4.0 and 6.4 mW at 160 MHz (estimated with
+   placement wires) with the advances tried: 0.7 ns for all, 4.5 mW;
+   0.85 and 0.55 ns, 5.6 mW; 0.8 ns for all, 6.2 mW; 1.0 and 0.4 ns,
+   6.3 mW. The builder adds a level and larger buffers once the registers
+   must come much later than the macros.
 
 3. **Synthesis and repair at 6.25 ns** (the period). The weak drivers of the
    write paths were sized for 7.5 ns. The flow at 6.25 ns took 136 of the 160
@@ -227,6 +239,8 @@ function, so the latency stays at 2,313 cycles and the row schedule as it is.
    2.0's tree at 160 MHz.
 
 Expected slack after the four: every class at or above 0 in func at slow.
+(The trials below were made with the first plan's fix 2, the clock by port;
+the speed grade record gives the runs of the fix as built.)
 A trial of all four at the study commit (the clock from Metal1) gave +0.133 ns
 setup and +0.086 ns hold in the final stage's own report, and sign-off's
 timing group on it +0.111 ns setup and +0.104 ns hold, every mode and corner
@@ -241,18 +255,17 @@ the write classes come back, the update would be computed a cycle earlier
 instead, from reads moved ahead in the schedule.
 
 Hold at the macro inputs
-  With the write ports 0.4 ns ahead, a path into ``B_DIN``, ``B_ADDR`` or
-  ``B_MEN`` needs about 0.6 ns of minimum delay at slow and less at fast,
-  where the kit's hold is shorter. The update and fill data paths have it;
-  short ones (addresses from registers) get delay cells from the hold repair
-  with its 0.1 ns margin. Read ports move 0.3 ns earlier, which only helps
-  their inputs' hold.
+  The SRAM clock pins keep release 2.0's advance of 0.7 ns, which covers
+  most of the kit's hold of about 1.0 ns at slow; the hold repair with its
+  0.1 ns margin covers the rest, in every mode at slow and fast. (With the
+  first plan's write ports 0.4 ns ahead, a path would have needed about
+  0.6 ns of minimum delay, and more with uncertainty and OCV.)
 
 Clock gates
   A gate's enable must arrive before its clock's rising edge at the gate.
-  The read and write port gates move with their ports: the write port gates
-  gain 0.55 ns, the read port gates lose 0.3 ns from a worst of +0.63 ns at
-  6.25 ns on the 2.0 layout. The register banks' gates are unchanged.
+  The SRAM port gates keep their 2.0 arrival; the register banks' gates
+  lose 1.25 ns with the period, from a worst of +0.63 ns at 6.25 ns on the
+  2.0 layout. Gating checks are part of sign-off's slack.
 
 Scan shift and capture
   Both run at 40 ns and had over 3.5 ns of setup at 6.25 ns; hold is set
@@ -273,3 +286,5 @@ Power
 The review of this plan is in the design review record (rows 61 to 81). It
 dropped the registered-write fallback, kept the scan ports' budget of release
 2.0, and had sign-off's timing group run on the trial before the RTL changed.
+After the first whole sign-off run, fix 2 changed from the clock by port to
+the read registers at their pins, for power (above and row 82).
