@@ -78,11 +78,21 @@ def bench_window(lines):
     return edge_ns(starts[1]), edge_ns(starts[-1] + period), len(starts) - 1, "the bench's page lines"
 
 
+def run_clock_ns(lines):
+    """The clock period of the run, from its first line."""
+    for line in lines:
+        found = RUN_LINE.match(line)
+        if found:
+            return float(found[3])
+    raise InputError("the run's first line (test workload, ... page period, clk) is missing")
+
+
 def window_command(args):
     lines = read_lines(args.log)
     if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
         raise InputError(f"{args.log} does not end in BENCH PASS")
-    page_ns = args.page_cycles * args.clock_ns
+    clock_ns = args.clock_ns if args.clock_ns is not None else run_clock_ns(lines)
+    page_ns = args.page_cycles * clock_ns
     if args.from_ns is not None or args.to_ns is not None:
         if args.from_ns is None or args.to_ns is None:
             raise InputError("give both ends of the window")
@@ -350,7 +360,7 @@ def main():
     window.add_argument("--from-ns", type=float)
     window.add_argument("--to-ns", type=float)
     window.add_argument("--page-cycles", type=int, default=2048)
-    window.add_argument("--clock-ns", type=float, default=6.25)
+    window.add_argument("--clock-ns", type=float, help="the clock period; default: the run's own")
     window.add_argument("--output", required=True)
 
     edges = commands.add_parser("edges", help="the SRAM control pins' states at their clocks' edges")
