@@ -2,40 +2,40 @@ Thornbill-ECC integration notes
 ===============================
 
 Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
-1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 32,500 cells,
-routes its signals on Metal1 to Metal5, and carries its power grid on
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 32,400 cells,
+routes its signals on Metal2 to Metal5 and its clock on Metal1 to Metal5, and
+carries its power grid on
 TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
 Metal3 on the west and east edges and on Metal4 on the north and south
 edges. This guide tells you what the chip top must provide, where you may
 route over the block, and which views you get.
 
-Release 2.0 is a new layout of the same function as release 1.2, built
-again from synthesis on. Its ports, pin shapes, pin order, outline, power
-grid, supply taps and macro places are those of release 1.2, so it drops into
-the chip top in place of release 1.2 without a change to the top's floorplan,
-routing or supply connections. Sign-off's frozen check holds the ports, pins,
-pin order and outline to the release 1.2 layout. What changed lies inside the
-block and lowers its power by about a fifth: clock gates on the register
-banks, no level-3 writes to the coset memories, a ring for the row decoder's
-requests, 8 locator copies in place of 32, a clock tree of buffers with a
-leaf slew aim, and spare groups placed again with scan flops. You must take
-the new timing models into the chip's timing and the new power figures into
-its supply plan.
+Release 3.0 is the 160 MHz speed grade of release 2.0: the same function,
+registers, latency and page period, built again from synthesis on with the
+core clock at 6.25 ns. Its ports, pin shapes, pin order, outline, power grid,
+supply taps and macro places are those of release 2.0 (and of 1.2), so it
+drops into the chip top in place of release 2.0 without a change to the top's
+floorplan, routing or supply connections. Sign-off's frozen check holds the
+ports, pins, pin order and outline to the release 2.0 layout. What changed
+lies inside the block: the SRAM read registers load on their gated clock
+alone and stand beside their macros' read data pins, signals route from
+Metal2 up, and every path is sized for 6.25 ns. You must take the new timing
+models into the chip's timing, run the core clock at up to 160 MHz, and take
+the new power figures into the supply plan. The energy per page is 0.2% above
+release 2.0's, so the block draws about 1.2 times release 2.0's power at
+160 MHz.
 
-Figures that the layout sets come from the whole sign-off run of release 2.0
-with --record, signoff_record_2_0, on commit 45b296f (``make signoff
+Figures that the layout sets come from the whole sign-off run of release 3.0
+with --record, signoff_record_3_0, on commit 570ae97 (``make signoff
 SIGNOFF_FLAGS=--record``), unless a row says otherwise. Its sign-off command
-ended in SIGNOFF PASS with 31 checks, with a worst setup slack of +0.281 ns
-(func, slow) and a worst hold slack of +0.098 ns (func, fast). Four of the
-project's own checks that follow it failed on that commit for reasons of
-their own (the floorplan check's utilization bound, and three bad cases whose
-patches or instance names no longer matched the 2.0 RTL and spare flops).
-They were mended by commit eb438ca, whose hand-off views are those of
-45b296f, and pass in the whole run and the release run on that commit
-(runs/signoff_release_2_0.rst). Where this guide says that a figure is
-unchanged from release 1.2, the 2.0 run gave the same value or release 2.0
-keeps that part of the layout, and runs/signoff_release_1_2.rst records the
-1.2 runs.
+ended in SIGNOFF PASS with 31 checks, with a worst setup slack of +0.226 ns
+(func, slow) and a worst hold slack of +0.090 ns (fast), and every project
+check and bad case passed. The whole run and the release run on commit
+1efb159, each from a clean clone, gave the same figures and views
+(runs/signoff_release_3_0.rst). Where this guide says that a figure is
+unchanged from release 2.0, the 3.0 run gave the same value or release 3.0
+keeps that part of the layout, and runs/signoff_release_2_0.rst records the
+2.0 runs.
 
 Clocks
 ------
@@ -43,20 +43,32 @@ Clocks
 =====================  ======  =========  ===================  ======================================
 Clock                  Port    Edge       Period               Drives
 =====================  ======  =========  ===================  ======================================
-Core clock             clk     west       7.5 ns (133 MHz)     Every register but the APB registers
+Core clock             clk     west       6.25 ns (160 MHz)    Every register but the APB registers
 APB clock              pclk    north      20 ns (50 MHz)       APB registers
 Test clock             clk     west       40 ns (25 MHz)       Every register, in shift and capture
 =====================  ======  =========  ===================  ======================================
 
 clk and pclk are asynchronous to each other. Every path between them passes a
-synchronizer or a toggle-qualified hold register and is bounded to 7.5 ns.
+synchronizer or a toggle-qualified hold register and is bounded to one core
+period, 6.25 ns. You may run clk slower than 160 MHz; the block met 6.25 ns
+with 0.226 ns to spare at the slow corner, so its highest core clock there is
+about 166 MHz (6.024 ns).
+
+A synchronizer's first stage has one period less its clock-to-output and the
+second stage's setup to settle: at 160 MHz and the slow corner about 5.5 ns
+(6.25 ns less about 0.39 ns and 0.33 ns for the kit's scan flop), against
+6.8 ns at 133 MHz. The pclk synchronizers keep 19.3 ns at 50 MHz. The kit
+gives no metastability constants for its flops, so no MTBF is stated; if your
+safety analysis needs one, take the settling time above with your own
+figures for the flop.
 The constraints add 0.2 ns of setup and 0.05 ns of hold uncertainty to every
 clock. In test mode the clock multiplexer feeds clk to the APB registers, so
 the test clock alone shifts and captures the whole block, and pclk may be
 held at 0.
 
-The clocks, their constraints and the clock multiplexer are unchanged from
-release 1.2.
+The APB and test clocks, the uncertainties, the derates and the clock
+multiplexer are unchanged from release 2.0; only the core clock's period and
+the bounds that rest on it changed.
 
 Each clock has its own tree, from its pin, built from buffers alone. The
 insertion delays in the functional mode at the slow corner are:
@@ -159,7 +171,7 @@ shift    clk    every data port, APB and scan ports included        10.0 ns   10
 capture  clk    every data port, APB and scan ports included        10.0 ns   10.0 ns
 =======  =====  ==================================================  ========  =========
 
-rst_n and presetn are bounded to 7.5 ns from their pins in every mode, with no
+rst_n and presetn are bounded to 6.25 ns from their pins in every mode, with no
 hold check. test_mode is constant in each mode, and so is scan_en in func and
 shift. In use, drive test_mode and scan_en to 0 from power-up on. scan_en
 changes between shift and capture, so its paths to every scan flop's select
@@ -175,7 +187,7 @@ Each rail has five pins on TopMetal2, three on the north edge and two on the
 south edge. Each pin is a 10 by 10 um square at the die edge, over the end of
 a TopMetal1 strap of its own net, to which a field of TopVia2 cuts joins it.
 Coordinates are in um from the block's lower-left corner. They are unchanged
-from release 1.2, and the 2.0 run's build/final.def holds the same shapes.
+from release 1.2, and the 3.0 run's build/final.def holds the same shapes.
 
 =====  =====  ==========  ======================================
 Net    Edge   Centre x    Rectangle (x0, y0) to (x1, y1)
@@ -196,7 +208,7 @@ Ring and straps
 ~~~~~~~~~~~~~~~
 
 The ring and straps are unchanged from release 1.2, and the figures below
-were read again from the 2.0 run's build/final.def. The ring runs round the
+were read again from the 2.0 run's build/final.def; release 3.0 keeps them. The ring runs round the
 core in the 45 um margin, with its west and east sides on TopMetal1 and its
 south and north sides on TopMetal2. VDD is the inner line and VSS the outer
 one.
@@ -256,7 +268,7 @@ TopMetal2  lines side by side for more than 50 um where one is  5 um
 =========  ===================================================  ===========
 
 The spaces come from the technology LEF, and the 5 um rule is the kit's
-TM2.bR. On the 2.0 layout, ``make check-topmetal2`` found no pair of wide
+TM2.bR. On the 3.0 layout, ``make check-topmetal2`` found no pair of wide
 TopMetal2 lines closer than 6.000 um (the ring lines). The abstract
 obstructs exactly the block's straps and ring on TopMetal1 and TopMetal2, and
 leaves the supply taps and the gaps between the straps free, so a router that
@@ -267,7 +279,7 @@ Fill and density
 
 The block has filler and decap cells in its rows but no metal fill, and
 density was not checked on the block. The sign-off configuration leaves the
-kit's density rules off, and sign-off's DRC of the 2.0 run notes "density was
+kit's density rules off, and sign-off's DRC of the 3.0 run notes "density was
 not checked". Without fill those rules would judge bare wiring, and the
 density windows (200 um, stepped by 100 um) reach beyond the block's edge
 into the chip. You must fill the chip, the block's area included, and close
@@ -280,43 +292,46 @@ Grid sizing and supply plan
 
 Static IR drop and current density are judged at 1.25 times the peak power,
 the power of the workload's steady state, in which 15 page periods of peak
-pages fill, decode and drain back to back (the bench's window, 15,701 to
-246,101 ns of the workload run). ``make peak-power`` measures that peak on
+pages fill, decode and drain back to back (the bench's window, 13,116 to
+205,116 ns of the workload run at 6.25 ns). ``make peak-power`` measures that peak on
 the final netlist and weighs each SRAM clock edge by its port's control
 states. Sign-off takes its power and static drop over the same window, but
 weighs each SRAM clock edge by the time that the port is enabled, so ``[power]
-macro_mw`` adds each SRAM master's largest missing edge power (1.85 mW
-dual-port, 0.75 mW single-port) to every instance of that master. ``make
+macro_mw`` adds each SRAM master's largest missing edge power (2.20 mW
+dual-port, 0.90 mW single-port, at 160 MHz) to every instance of that master. ``make
 check-em`` scales sign-off's currents and drop to 1.25 times sign-off's
 power, which must reach the measured peak, and holds every wire and via under
 70% of its DC limit.
 
 =============================================  ======================  ======================
-Figure                                         Release 2.0             Release 1.2
+Figure                                         Release 3.0, 160 MHz    Release 2.0, 133 MHz
 =============================================  ======================  ======================
-Measured peak, typical                         33.107 mW               42.209 mW
-Measured peak, slow                            27.692 mW               35.094 mW
-Sign-off power over the window, typical        42.597 mW               54.824 mW
-Peak used for scaling                          42.60 mW                54.82 mW
-Static drop at 1.25 times peak, VDD and VSS    0.497% and 0.442%       0.639% and 0.594%
-                                               (5.96 and 5.30 mV)
-Worst current density at 1.25 times peak       23.1% of the limit      24.1% of the limit
+Measured peak, typical                         39.788 mW               33.107 mW
+Measured peak, slow                            33.292 mW               27.692 mW
+Energy per page period, typical                509.3 nJ                508.5 nJ
+Sign-off power over the window, typical        50.988 mW               42.597 mW
+Peak used for scaling                          50.99 mW                42.60 mW
+Static drop at 1.25 times peak, VDD and VSS    0.641% and 0.538%       0.497% and 0.442%
+                                               (7.69 and 6.46 mV)      (5.96 and 5.30 mV)
+Worst current density at 1.25 times peak       26.4% of the limit      23.1% of the limit
                                                (Metal1 rail)           (Metal1 rail)
-Worst current density on TopMetal1             10.8% of the limit      13.7% of the limit
+Worst current density on TopMetal1             13.0% of the limit      10.8% of the limit
 =============================================  ======================  ======================
 
 The measured peaks come from build/handoff/peak_power_report.txt, sign-off's
 power from its power check, and the drop and current density from
-build/handoff/ir_report.txt and em_report.txt. Sign-off's power lies 9.5 mW
-above the measured peak, mostly in the macros (24.38 mW against 17.61 mW),
+build/handoff/ir_report.txt and em_report.txt. Sign-off's power lies 11.2 mW
+above the measured peak, mostly in the macros (29.0 mW against 21.1 mW),
 since one ``macro_mw`` figure serves every instance of a master. The drop and
 current figures carry that margin.
 
 For the chip's supply plan, take the measured peak as the block's draw in
-its steady state, 33.1 mW at typical (about 27.6 mA at 1.20 V) and 27.7 mW at
-slow (about 25.6 mA at 1.08 V). Size the chip's supply to the block for
-53.2 mW, 1.25 times sign-off's power (about 44.4 mA at 1.20 V), the figure
-at which the block's own grid was judged.
+its steady state at 160 MHz, 39.8 mW at typical (about 33.2 mA at 1.20 V) and
+33.3 mW at slow (about 30.8 mA at 1.08 V). At a slower core clock the draw
+falls in proportion to the clock, less the leakage (about 0.07 mW at typical).
+Size the chip's supply to the block for 63.7 mW, 1.25 times sign-off's power
+(about 53.1 mA at 1.20 V), the figure at which the block's own grid was
+judged.
 
 The current limits are those of the SG13G2 Process Specification, section
 Maximum Current Densities, where they are lower than the technology LEF's,
@@ -325,7 +340,7 @@ It gives its limits for 105 C, and none at 125 C, the slow corner's
 temperature, so the check uses the 105 C figures. An estimate by Black's
 equation, with an assumed activation energy of 0.8 eV and a current exponent
 of 2, puts the 125 C limit at 54% of the 105 C figure, and the worst wire
-then at 42.8% of it.
+then at 48.9% of it.
 
 Hand-off views
 --------------
@@ -335,7 +350,7 @@ build/handoff/ from the final database. They are rebuilt from the committed
 files. The LEF, Liberty and SDC views are also committed under views/, and
 sign-off compares them with the rebuilt ones. MANIFEST.txt gives the size and
 SHA-256 of the GDS, the abstract, the models, the constraints, the netlist and
-the SPEF files. In the 2.0 run, sign-off's rebuilt check found the committed
+the SPEF files. In the 3.0 runs, sign-off's rebuilt check found the committed
 views equal to the rebuilt ones.
 
 =================================  ======================================================
@@ -373,33 +388,33 @@ constraints without the set_driving_cell lines, so that the port driver is
 not counted into every arc. The SRAM timing in every model comes from the
 kit's Liberty.
 
-The 2.0 timing models have the same pins as release 1.2's and the same 463
-arcs of the same kinds, but every arc's values are new, because the paths and
-the clock trees inside the block are. Only scan_out[1] changes its related
-clock, from pclk to clk, since its chain now ends on a spare flop on clk
-instead of an APB register. Replace the 1.2 models with the 2.0 ones and time
-the chip top again at every corner. A top path that met timing against the
-1.2 models is not thereby met, since the clock-to-output and setup arcs moved
-with the later clock arrival. The port budgets still hold inside the block,
-as sign-off's constrained and slack checks show. ``make check-timing-model``
-timed the ports of the 2.0 models against the flat netlist at the three
-corners, and all 48 group checks agreed within 15 ps plus 0.5% of the path
-delay, the largest difference being 12.2 ps (east outputs, setup, slow).
+The 3.0 timing models have the same pins as release 2.0's and the same 463
+arcs of the same kinds and related pins,
+but every arc's values are new, because the paths, the clock tree and the
+core clock inside the block are, and the models carry the 6.25 ns clock.
+Replace the 2.0 models with the 3.0 ones and time the chip top again at every
+corner, with the core clock at 160 MHz. A top path that met timing against
+the 2.0 models is not thereby met. The port budgets in ns are unchanged and
+still hold inside the block, as sign-off's constrained and slack checks show.
+``make check-timing-model`` timed the ports of the 3.0 models against the
+flat netlist at the three corners, and all 48 group checks agreed within
+15 ps plus 0.5% of the path delay, the largest difference being 4.8 ps (west
+inputs, setup, typical).
 
 Outline and floorplan
 ---------------------
 
 The outline was fixed with the RTL at commit 9667d47, from the synthesized
 netlist of that commit, which filled 52.88% of the core at the floorplan.
-Every release since keeps it, and release 2.0 also keeps the macro places.
-The cell figures below are release 2.0's (the floorplan stage's report and
-sign-off's size figures).
+Every release since keeps it, and releases 2.0 and 3.0 also keep the macro
+places. The cell figures below are release 3.0's (the floorplan stage's
+report, the spare listing and sign-off's size figures).
 
 =========================================  =============================
 Figure                                     Value
 =========================================  =============================
-Standard cells after synthesis             25,832 cells, 0.3928 mm2
-Standard cells in the final layout         32,496 cells, 0.5060 mm2
+Standard cells after synthesis             25,091 cells, 0.3865 mm2
+Standard cells in the final layout         32,354 cells, 0.5033 mm2
                                            (scan, trees, spares, repair)
 Macros (10 two-port, 1 single-port)        1.0122 mm2
 Core                                       2,086.56 x 1,304.10 um
@@ -407,8 +422,8 @@ Core                                       2,086.56 x 1,304.10 um
 Die                                        2,176.80 x 1,394.82 um, 3.036 mm2
 Margin for the power ring                  45.12 um west and east, 45.36 um
                                            south and north
-Utilization at the floorplan               51.63% of the core
-Utilization of the final layout            55.79% of the core
+Utilization at the floorplan               51.40% of the core
+Utilization of the final layout            55.49% of the core
 Aspect ratio                               1.600:1, long west to east
 =========================================  =============================
 
@@ -425,14 +440,13 @@ The layout carries 47 groups of 11 spare cells (a scan flop with reset,
 NAND2, NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their three tie
 cells), 517 cells in all. The flow places the groups after global placement
 so that every standard cell lies within 150 um of a group's centre, and in
-release 2.0 the farthest lies 140.0 um away. The logic cells' inputs are tied
+release 3.0 the farthest lies 139.8 um away. The logic cells' inputs are tied
 and their outputs open. Each spare flop is an sg13g2_sdfrbpq_1 on the clk tree
 without a gate, with its D tied low, and the scan stitch puts it at the end of
 a chain, so scan tests it and a fix that uses it can stay on its chain.
 thornbill_ecc_spares.txt lists each group, and the metal-only ECO guide tells
 you how to build a fix from them without changing the base layers. No spare
-is used in release 2.0, since the refresh change that release 1.2 made from
-spares is part of the 2.0 RTL.
+is used in release 3.0.
 
 Test
 ----
@@ -441,7 +455,7 @@ Every flip-flop is a scan flop: 3,517 functional flops and the 47 spare flops,
 3,564 in all, in eight chains of 445 or 446 flops with the spares at the
 chains' ends. Each chain's last flop is a spare, which captures 0, so
 scan_out stays at 0 in use. All 81 clock gates take their test enable from
-scan_en. In the 2.0 run ``make check-scan`` shifted every chain of the final
+scan_en. In the 3.0 run ``make check-scan`` shifted every chain of the final
 netlist at 25 MHz, and ``make scan-description`` wrote the tester's listing.
 The scan and test hand-off gives the chains, the tester protocol, the
 behaviour of the clock gates, the clock multiplexer and the resets in test,
@@ -451,31 +465,30 @@ their BIST inputs are tied off.
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 2.0 and its whole sign-off run with --record,
-signoff_record_2_0. The new layout ends three weaknesses of release 1.2: the
-spare flops are scan flops, the final database is written by the flow's own
-stages rather than read back from a DEF, and sign-off's equiv check proves the final netlist against
-the run's own synthesis (3,538 of 3,538 registers) instead of a patched one.
+These are as of release 3.0 and its whole sign-off run with --record,
+signoff_record_3_0.
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
-  sign-off's power (42.60 mW) lies 9.5 mW above the measured peak of
-  33.11 mW, mostly in the macros, and the drop and current figures carry
+  sign-off's power (50.99 mW) lies 11.2 mW above the measured peak of
+  39.79 mW, mostly in the macros, and the drop and current figures carry
   that margin.
+- No synchronizer MTBF is stated, since the kit gives no metastability
+  constants; the settling time is under Clocks.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
-- The SRAMs are not tested, and 2,836 cells that only the macros observe are
+- The SRAMs are not tested, and 2,996 cells that only the macros observe are
   not tested by scan (scan and test hand-off).
 - A stuck-at-1 fault on the enable of a bank clock gate whose bank keeps its
   own load multiplexer cannot be found by scan. Such a gate stuck open costs
   power only. The scan and test hand-off lists these gates.
 - The capture is timed at the 40 ns test clock only, so the scan finds no
-  delay fault at 133 MHz. Power during shift, with every clock gate open and
+  delay fault at 160 MHz. Power during shift, with every clock gate open and
   every SRAM port clocked, has not been measured.
 - Density was not checked on the block, which has no metal fill.
-- Sign-off's rtl check rests 189 of 13,924 compare points on random runs.
+- Sign-off's rtl check rests 181 of 13,924 compare points on random runs.
   ``make equivalence`` proves the whole netlist, RTL to synthesis to the
   final netlist.
-- Six mutants survive the benches, the same six as in release 1.2. None is
+- Six mutants survive the benches, the same six as in releases 1.2 and 2.0. None is
   reachable by a test that keeps to the interface specification
   (runs/mutants_coverage.rst).
 - The coset memories are redundant in function, since syndromes are linear.

@@ -1,10 +1,10 @@
 Metal-only ECO with spare cells
 ===============================
 
-The layout of Thornbill-ECC release 2.0 holds 47 groups of spare cells in its
+The layout of Thornbill-ECC release 3.0 holds 47 groups of spare cells in its
 standard-cell rows, 517 cells in all. Every other standard cell lies within
-140.0 um of a group's centre (views/thornbill_ecc_spares.txt, commit
-45b296f), inside the 150 um reach that the flow checks. A small logic fix can
+139.8 um of a group's centre (views/thornbill_ecc_spares.txt, commit
+570ae97), inside the 150 um reach that the flow checks. A small logic fix can
 therefore be built from spares by changing only metal and vias. The cells,
 their places and the fill stay as they are, and the base layers of the
 released masks can be used again. This guide tells you how to find spares,
@@ -52,8 +52,8 @@ A group is named ``spare_ROW_SITE`` after its grid point, counted in rows from
 the bottom edge of the core and in sites from its west edge. Its cells are
 named after the group and the cell (``spare_154_2265_xor0``), and so are its
 tie nets (``spare_154_2265_low1``). Group ``spare_154_2265``, for example,
-lies at x 1133.4 um, y 628.7 um, in the band between the syndrome and coset
-memory strips.
+lies at x 1132.7 um, y 627.7 um in release 3.0, in the band between the
+syndrome and coset memory strips.
 
 Every spare logic cell, tie cell and tie net is set dont_touch, so that
 timing repair leaves them alone. The database then also refuses to rewire
@@ -217,7 +217,7 @@ the released layout. Release 1.2's (eco/1_2/thornbill_ecc.toml at commit
     keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
     layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2", "Metal5", "Via4"]
 
-For a change on release 2.0, start names the 2.0 layout as it is rebuilt
+For a change on release 3.0, start names the 3.0 layout as it is rebuilt
 from its declared commit (releases/README.rst), and reason says what the
 fix is. ``base_layers`` holds every cell, fill included, to its
 master and its place, and that is what makes the change metal-only.

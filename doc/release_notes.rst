@@ -1,6 +1,89 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the 160 MHz speed grade of release 2.0: a new layout of the
+block, from synthesis on, with the core clock at 6.25 ns at the slow corner
+in place of 7.5 ns. No register, field, address, port, pin shape, pin order,
+reset value, latency (2,313 cycles), page period (2,048 cycles) or outline
+changed, so the chip top takes it in place of release 2.0: sign-off's
+``[frozen]`` holds ports, pins, pin order and outline to release 2.0's final
+layout (signoff/release_2_0_pins.def). The APB and test clocks, the
+uncertainties, the derates and the port budgets in ns are release 2.0's. The
+power grid, its taps and the macro places are release 2.0's.
+runs/speed_grade.rst records the speed grade, and
+runs/signoff_release_3_0.rst the whole sign-off runs and the release run.
+
+What changed
+~~~~~~~~~~~~
+
+- The core clock of func is 6.25 ns, and the bounds that rest on one core
+  period (the clk and pclk crossings, the resets) are 6.25 ns.
+- The SRAM read registers load on their gated clock alone. The load
+  multiplexer that synthesis had kept after the 5.6 ns access is gone
+  (741 cells fewer after synthesis).
+- Each SRAM read register is placed beside its read data pin after global
+  placement.
+- Signals route from Metal2 up; the clock keeps Metal1 to Metal5.
+- Sign-off's ``macro_mw`` is 2.20 mW for the two-port master and 0.90 mW for
+  the single-port one, derived again at 160 MHz.
+- Release 2.0 is rebuilt from its declared commit eb438ca (``make
+  release-2.0``) and holds the pins DEF that the frozen check uses.
+
+Every register is proved equal to release 2.0's by ``make rtl-equivalence``,
+with no register cut.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of build/handoff/MANIFEST.txt, which
+``make handoff`` writes, in the whole sign-off run with --record
+(signoff_record_3_0, commit 570ae97); the whole run and the release run of
+runs/signoff_release_3_0.rst, on commit 1efb159, wrote the same.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            45,247,686  8fd861ce25a54bd45b6ea16f5f6157c9e100570a852ed0926da38ce91ab833d0
+thornbill_ecc.lef               138,317  5dfb1817a916e8b63291f7d62315c88ab544496b91488544f278a45a289dbddd
+thornbill_ecc_slow.lib          718,804  64a9550f661611a1aad671fadb0723b94704a85a28847d1be0dba91a0534f5c8
+thornbill_ecc_typical.lib       725,484  6eee01ebbd9d386870985e423ffe1573bd91332a1c2e03f6988b7144f3b9c963
+thornbill_ecc_fast.lib          722,760  07ead218418a123539df42bfb73fb78dbdc7500524f9604c9068e05fe7df43b6
+thornbill_ecc.func.sdc          114,657  eb81b6a88a5a9f29e75911d779df5c49ad1758e4aef49a07fa5b49961b9622ce
+thornbill_ecc.shift.sdc         115,102  eaa4cb0d5aad22971ffe32d8270b4782a83742ae266d5a773502482d66d41040
+thornbill_ecc.capture.sdc       115,395  505256b16d3ce0469d7f96a3cf59be11c23be1351f60e43bb435492562bc9248
+thornbill_ecc.v               5,986,193  b3f5960df85666fce2df319b6f17a5281cff56f9d6f1d0865810c6025c83059e
+thornbill_ecc.slow.spef      48,620,729  a2dac4bb8ad54b9dc7898ad0fa135aac3cf056b62d0382c5ebcf7976752fc8f8
+thornbill_ecc.typical.spef   48,620,726  151ebf99a912ce0415a1dea4850ee14ecfa11e1d7e4070baac3c196a63f254b8
+thornbill_ecc.fast.spef      48,620,729  1b990e45b590a1bc672588e28a063b1cba30153b662227424cd7029e3b7c6392
+thornbill_ecc_spares.txt         29,051  9f048a082cd51bad947be9caf4a84dac70f38d1106c3f9dab39f5147895c95b9
+===========================  ==========  ================================================================
+
+The abstract lists release 2.0's 255 pins with the same shapes; only the
+antenna figures of the pins and the obstructions follow the new routing.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Core clock, func, slow corner                   6.25 ns; highest about 166 MHz       runs/signoff_release_3_0.rst
+Measured peak, typ and slow                     39.788 and 33.292 mW                 runs/speed_grade.rst
+Energy per page period, typ                     509.3 nJ (2.0: 508.5 nJ)             runs/speed_grade.rst
+Sign-off power over the window, typical         50.99 mW (goal 53.6 mW)              runs/signoff_release_3_0.rst
+Setup slack, every mode and corner              +0.226 ns (func, slow)               runs/signoff_release_3_0.rst
+Hold slack, every mode and corner               +0.090 ns (fast)                     runs/signoff_release_3_0.rst
+Static drop at 1.25 times sign-off power        0.641% VDD, 0.538% VSS               runs/speed_grade.rst
+Current density at 1.25 times sign-off power    26.4% of the limit (Metal1 rail)     runs/speed_grade.rst
+Cells after synthesis                           25,091                               runs/signoff_release_3_0.rst
+Latency and page period                         2,313 and 2,048 cycles               ``make latency-final``
+Scan chains                                     8 of 445 to 446 flops, 47 spares     ``make check-scan``
+==============================================  ===================================  ==============================
+
+
 Release 2.0
 -----------
 

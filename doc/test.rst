@@ -9,13 +9,13 @@ the chains' ends. One clock, clk, shifts and captures every chain at the
 takes over from pclk in test mode. This page tells you how to drive the block
 on a tester and what its scan leaves untested.
 
-Release 2.0 is a new layout, and its chains are stitched anew. The figures
-on this page come from the whole sign-off run of release 2.0,
-signoff_record_2_0 on commit 45b296f, whose RTL, flow and layout are those of
+Release 3.0 is a new layout, and its chains are stitched anew. The figures
+on this page come from the whole sign-off run of release 3.0,
+signoff_record_3_0 on commit 570ae97, whose RTL, flow and layout are those of
 the release. The chains are taken from its stitch stage's chain report
 (build/reports/scan_chains.rpt) and from the tester's listing that ``make
 scan-description`` wrote from its final netlist (SHA-256 beginning with
-0dd2172c5dcc2273). They hold 3,517 functional flops and 47 spare flops, 3,564
+b3f5960df85666fc). They hold 3,517 functional flops and 47 spare flops, 3,564
 in all.
 
 Test ports
@@ -112,36 +112,38 @@ strobes it. The budgets count from the mean clock arrival at the registers,
 so add the clock tree's insertion delay from the clk pin (``make
 clock-report``) to a budget set at the pin.
 
-The figures below come from the sign-off report of signoff_record_2_0. In
-the same run the clock report gives 1.883 to 2.179 ns of insertion delay from
+The figures below come from the sign-off report of signoff_record_3_0. In
+the same run the clock report gives 1.839 to 2.039 ns of insertion delay from
 the clk pin to the registers at the slow corner in shift mode.
 
 =====================  =========  =========  =====================================
 Mode                   Setup      Hold       Run
 =====================  =========  =========  =====================================
-Shift, slow corner     +3.545 ns  +0.312 ns  signoff_record_2_0 (sign-off command)
-Shift, typ corner      +5.090 ns  +0.218 ns  signoff_record_2_0 (sign-off command)
-Shift, fast corner     +5.971 ns  +0.098 ns  signoff_record_2_0 (sign-off command)
-Capture, slow corner   +3.545 ns  +0.312 ns  signoff_record_2_0 (sign-off command)
-Capture, typ corner    +5.090 ns  +0.218 ns  signoff_record_2_0 (sign-off command)
-Capture, fast corner   +5.971 ns  +0.098 ns  signoff_record_2_0 (sign-off command)
+Shift, slow corner     +1.420 ns  +0.292 ns  signoff_record_3_0 (sign-off command)
+Shift, typ corner      +3.292 ns  +0.204 ns  signoff_record_3_0 (sign-off command)
+Shift, fast corner     +4.363 ns  +0.090 ns  signoff_record_3_0 (sign-off command)
+Capture, slow corner   +1.420 ns  +0.291 ns  signoff_record_3_0 (sign-off command)
+Capture, typ corner    +3.292 ns  +0.204 ns  signoff_record_3_0 (sign-off command)
+Capture, fast corner   +4.363 ns  +0.090 ns  signoff_record_3_0 (sign-off command)
 =====================  =========  =========  =====================================
 
 The setup figures of both modes are the resets' recovery, which test mode takes
-straight from the pins. In capture scan_en is free, so its paths to every scan
+straight from the pins. The bound on rst_n is one core period, 6.25 ns, in
+every mode, so these figures follow the period and the layout's reset tree.
+In capture scan_en is free, so its paths to every scan
 flop's select and every clock gate's test enable are timed there, and so are
 the shift paths (specification, section Clocks, resets and modes).
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of the
 final netlist at 25 MHz and checks that each comes out after exactly its
 length. It also lists each chain's spare flops from the chain report. It
-passed for all eight chains on the final netlist of signoff_record_2_0.
+passed for all eight chains on the final netlist of signoff_record_3_0.
 
 Clocks in test
 --------------
 
-The synthesized netlist of release 2.0 holds 81 clock gates (build/synth.v of
-signoff_record_2_0), and its final netlist the same 81. Each is an
+The synthesized netlist of release 3.0 holds 81 clock gates (build/synth.v of
+signoff_record_3_0), and its final netlist the same 81. Each is an
 sg13g2_slgcp_1 behind the clock_gate wrapper with its test enable (SCE) on
 scan_en, and the tester's listing names them in its section ``clock gates``.
 21 of them gate the SRAM ports and 60 gate register banks. The RTL has 91,
@@ -234,9 +236,10 @@ SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
 only by the macros' read data cannot be set from the chains. The read-data
 registers beside the macros capture data that the pattern generator cannot
 know, so mask their captured values in every capture in which they load.
-The listing of release 2.0 counts 2,836 cells observed only by macros, 149
-driven only by macros and 344 flops that capture a macro output, and it names
-those flops in its section ``flops capturing macro outputs``.
+The listing of release 3.0 counts 2,996 cells observed only by macros, none
+driven only by macros (the read-data registers no longer have a load
+multiplexer after the macro) and 344 flops that capture a macro output, and it
+names those flops in its section ``flops capturing macro outputs``.
 
 The capture is timed at 40 ns only, so the scan finds no delay fault at the
 160 MHz functional rate. The functional legs of the two multiplexers, the

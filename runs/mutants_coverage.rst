@@ -338,3 +338,28 @@ it fails a gate that passes an edge that its enable and test enable do not ask
 for, or more of its input edges than its committed ceiling, and its three bad
 cases (the symbol memory's port gate and read gate, and the row decoder's
 stage gates, each forced open) fail it while the bench passes them.
+
+Release 3.0, read registers without a load multiplexer
+------------------------------------------------------
+
+Release 3.0 drops the ``if (read_load)`` and ``if (a_read_load)`` arms of the
+SRAM read registers, which load on their gated clock alone, so the two
+coverage exclusions that gave those hold arms their reason are gone with them.
+The port B read register of the two-port memories keeps its exclusion, since
+no memory reads on port B. In the whole sign-off run with --record
+(signoff_record_3_0):
+
+.. code-block:: text
+
+    lines 100 % (at least 90), 870 of 870 covered
+    branches 98.955 % (at least 90), 284 of 287 covered; not rtl/chien_array.sv:248 (cond_then),
+        rtl/chien_array.sv:60 (cond_then), rtl/coset_reencoder.sv:134 (cond_then)
+    all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The mutant figures are those of releases 1.2 and 2.0, and the six survivors are
+the same six, at the same lines of the RTL: sequencer.sv:264, row_output.sv:39,
+outer_control.sv:51, outer_decoder.sv:66, apb_registers.sv:126 and
+sequencer.sv:238, for the reasons in the table above. The core smoke bench's
+new port spacing monitor is judged by its own bad case
+(``make port-spacing-case``), not by the mutants.

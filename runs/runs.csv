@@ -38,3 +38,13 @@ power_without_tree_options,0871f1a,64,final and peak-power (1.2 tree options),0.
 signoff_record_2_0,45b296f,64,signoff,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
 signoff_whole_release_2_0,eb438ca,64,signoff,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
 signoff_release_2_0,eb438ca,64,signoff release,0.281,0.000,0.098,0,0,506038,signoff_release_2_0.rst
+study_2_0_at_6_25,eb438ca,64,signoff timing (2.0 layout; period 6.25 ns),-0.969,,0.098,,,,speed_grade_plan.rst
+flow_6_25_2_0_rtl,91146bc,64,final (period 6.25 ns only),-0.513,-4.777,0.098,0,0,,speed_grade_plan.rst
+trial_by_port_metal1,91146bc,64,global route (overflow 1 track on Metal1),,,,1,,,speed_grade_plan.rst
+trial_by_port_metal2,91146bc,64,final and signoff timing and peak-power,0.149,0.000,0.097,0,0,,speed_grade_plan.rst
+trial_by_port_clock_metal1,91146bc,64,final and signoff timing and peak-power,0.111,0.000,0.104,0,0,,speed_grade_plan.rst
+signoff_whole_by_port,99152a1,64,signoff (goals failed: power 53.675 mW),0.217,0.000,0.081,0,0,519250,speed_grade.rst
+steps_2_0_rtl_at_6_25,99152a1,64,final and signoff timing and peak-power (2.0 wrappers and tree),-0.129,,0.097,0,0,,speed_grade.rst
+steps_read_registers_only,99152a1,64,final and signoff timing and peak-power (2.0 tree),0.014,0.000,0.101,0,0,,speed_grade.rst
+trial_registers_at_pins,7d69b06,64,final and signoff timing and peak-power,0.226,0.000,0.090,0,0,,speed_grade.rst
+signoff_record_3_0,570ae97,64,signoff,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
