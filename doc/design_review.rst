@@ -823,8 +823,9 @@ later, by the first whole sign-off run, and changed the plan's second fix.
      - low
      - Kept, for the router's time and the SRAM edges, and the floorplan
        check now holds signals to Metal2 to Metal5 and clocks to Metal1 to
-       Metal5. The clock stays on Metal1, since a clock from Metal2 up drew
-       1.9 mW more.
+       Metal5. The clock keeps release 2.0's range: a trial with the clock
+       from Metal2 up had a heavier tree (1.9 mW), though row 82 shows that
+       the tree's weight also moves between runs with the same layers.
      - ``make check-floorplan``; sign-off routing, antenna and drc.
    * - 82
      - Found by the first whole sign-off run, after the review: with the

@@ -2,9 +2,9 @@ Thornbill-ECC integration notes
 ===============================
 
 Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
-1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 32,400 cells,
-routes its signals on Metal2 to Metal5 and its clock on Metal1 to Metal5, and
-carries its power grid on
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 32,100 cells,
+routes its signals and clock on Metal2 to Metal5 (the clock may also use
+Metal1, and in release 3.0 none of it does), and carries its power grid on
 TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
 Metal3 on the west and east edges and on Metal4 on the north and south
 edges. This guide tells you what the chip top must provide, where you may
@@ -414,7 +414,7 @@ report, the spare listing and sign-off's size figures).
 Figure                                     Value
 =========================================  =============================
 Standard cells after synthesis             25,091 cells, 0.3865 mm2
-Standard cells in the final layout         32,354 cells, 0.5033 mm2
+Standard cells in the final layout         32,100 cells, 0.5033 mm2
                                            (scan, trees, spares, repair)
 Macros (10 two-port, 1 single-port)        1.0122 mm2
 Core                                       2,086.56 x 1,304.10 um
@@ -423,7 +423,7 @@ Die                                        2,176.80 x 1,394.82 um, 3.036 mm2
 Margin for the power ring                  45.12 um west and east, 45.36 um
                                            south and north
 Utilization at the floorplan               51.40% of the core
-Utilization of the final layout            55.49% of the core
+Utilization of the final layout            55.69% of the core
 Aspect ratio                               1.600:1, long west to east
 =========================================  =============================
 

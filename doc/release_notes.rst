@@ -26,7 +26,8 @@ What changed
   (741 cells fewer after synthesis).
 - Each SRAM read register is placed beside its read data pin after global
   placement.
-- Signals route from Metal2 up; the clock keeps Metal1 to Metal5.
+- Signals route from Metal2 up; the clock may also take Metal1 (none of it
+  does in the release layout).
 - Sign-off's ``macro_mw`` is 2.20 mW for the two-port master and 0.90 mW for
   the single-port one, derived again at 160 MHz.
 - Release 2.0 is rebuilt from its declared commit eb438ca (``make

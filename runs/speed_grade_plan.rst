@@ -232,11 +232,13 @@ function, so the latency stays at 2,313 cycles and the row schedule as it is.
    as the lowest signal layer the global route had no overflow and detailed
    routing took 20 to 26 s instead of 68 s. Metal1 stays with the cells' pins
    and the rails, which also keeps signal wires off the SRAMs' wide Metal1
-   edges. The clock keeps Metal1 to Metal5 as in release 2.0: with the clock
-   also from Metal2 up, the repair after routing rebuilt the tree from larger
-   buffers (119 ``buf_16`` and 605 ``buf_8`` against 49 and 259), and the
-   tree drew 7.58 mW at typ in the peak window against 5.64 mW for release
-   2.0's tree at 160 MHz.
+   edges. The clock keeps the range Metal1 to Metal5 of release 2.0: the
+   trial with the clock also from Metal2 up came out with a heavier tree
+   (119 ``buf_16`` and 605 ``buf_8`` against 49 and 259), which drew 7.58 mW
+   at typ in the peak window against 5.64 mW for release 2.0's tree at
+   160 MHz. The first whole run later showed the tree's weight moving between
+   layouts with the same options (row 82), so the layer range is not shown to
+   be the cause; it was kept as in release 2.0 all the same.
 
 Expected slack after the four: every class at or above 0 in func at slow.
 (The trials below were made with the first plan's fix 2, the clock by port;

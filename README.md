@@ -42,7 +42,8 @@ The energy per page is 0.2% above release 2.0's: the measured peak at typ is
   placement;
 - synthesis, placement and repair work to 6.25 ns, and the SRAM clock pins
   keep release 2.0's advance of 0.7 ns;
-- signals route from Metal2 up, and the clock from Metal1.
+- signals route from Metal2 up; the clock may also take Metal1, and its
+  routes came out on Metal2 to Metal5 as well.
 
 Release 2.0's layout timed at 6.25 ns failed 160 endpoints, by up to 0.969 ns.
 The study, the plan and its review are in
