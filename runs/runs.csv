@@ -48,3 +48,5 @@ steps_2_0_rtl_at_6_25,99152a1,64,final and signoff timing and peak-power (2.0 wr
 steps_read_registers_only,99152a1,64,final and signoff timing and peak-power (2.0 tree),0.014,0.000,0.101,0,0,,speed_grade.rst
 trial_registers_at_pins,7d69b06,64,final and signoff timing and peak-power,0.226,0.000,0.090,0,0,,speed_grade.rst
 signoff_record_3_0,570ae97,64,signoff,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
+signoff_whole_release_3_0,1efb159,64,signoff,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
+signoff_release_3_0,1efb159,64,signoff release,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst

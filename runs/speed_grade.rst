@@ -152,9 +152,9 @@ Total                  33.107        39.788        508.5          509.3
 
 The measured peak is 39.788 mW at typ (33.292 mW at slow), against the bound
 of 41.7 mW (release 2.0's 33.107 mW times 160/133.33 times 1.05). The energy
-per page is 0.2% above release 2.0's: the SRAMs' accesses per page are the
-same (9,088 writes and reads of the ports a page period in both), the tree
-and the flops draw a little more for the repair's larger cells, and the
+per page is 0.2% above release 2.0's. The SRAMs' accesses per page period are
+the same in both, to within 0.1 on a port, and so is the macros' energy. The
+tree and the flops draw a little more for the repair's larger cells, and the
 combinational logic a little less without the read multiplexers.
 
 Sign-off's power is 50.988 mW against its goal of 53.6 mW. Its ``macro_mw``
