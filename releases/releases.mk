@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1, 1.2 and 2.0, rebuilt from their declared commits
+# Releases 1.0, 1.1, 1.2, 2.0 and 3.0, rebuilt from their declared commits
 #
 # Each release is exported from the repository's history into build/release_X_Y/src and built there by that
 # commit's own make, in build/release_X_Y/build. Its GDS and netlist are then compared with the SHA-256 of
@@ -10,16 +10,19 @@ RELEASE_COMMIT_1.0 := ed12461
 RELEASE_COMMIT_1.1 := 04958cb
 RELEASE_COMMIT_1.2 := 6fdc5e6
 RELEASE_COMMIT_2.0 := eb438ca
+RELEASE_COMMIT_3.0 := 1efb159
 # What each commit's make is asked for, and where in its build folder the GDS and netlist land
 RELEASE_GOALS_1.0 := final gds
 RELEASE_GOALS_1.1 := final gds
 RELEASE_GOALS_1.2 := release-1.2
 RELEASE_GOALS_2.0 := final gds
+RELEASE_GOALS_3.0 := final gds
 RELEASE_OUTPUT_1.0 :=
 RELEASE_OUTPUT_1.1 :=
 RELEASE_OUTPUT_1.2 := /release_1_2
 RELEASE_OUTPUT_2.0 :=
-OLD_RELEASES := 1.0 1.1 1.2 2.0
+RELEASE_OUTPUT_3.0 :=
+OLD_RELEASES := 1.0 1.1 1.2 2.0 3.0
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 release_dir = $(B)/release_$(subst .,_,$(1))
@@ -56,37 +59,43 @@ endef
 
 $(foreach release,$(OLD_RELEASES),$(eval $(call release_rules,$(release))))
 
-R20_FINAL_DEF := $(call release_dir,2.0)/build/final.def
-RELEASE_PINS := signoff/release_2_0_pins.def
+R30_FINAL_DEF := $(call release_dir,3.0)/build/final.def
+RELEASE_PINS := signoff/release_3_0_pins.def
+# The source that the DEF's header names. The DEF was written from the rebuild by scripts/pins_outline_def.py
+# write --def $(R30_FINAL_DEF) --output $(RELEASE_PINS) --source "$(RELEASE_PINS_SOURCE)"
+RELEASE_PINS_SOURCE := release 3.0's final layout
 
-# The pins and outline that release 3.0's sign-off holds: written again from the rebuilt release 2.0 layout
-# and compared with the committed DEF
-check-release-pins: release-2.0
+# The pins and outline that the next release's sign-off holds: written again from the rebuilt release 3.0
+# layout and compared with the committed DEF
+check-release-pins: release-3.0
 	@echo "== check-release-pins"
-	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R20_FINAL_DEF) --committed $(RELEASE_PINS)
+	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R30_FINAL_DEF) --committed $(RELEASE_PINS) \
+	    --source "$(RELEASE_PINS_SOURCE)"
 
-# The comparison must fail on a copy of the committed DEF in which one signal pin is moved by one unit
+# The comparison must fail on a copy of the committed DEF in which one signal pin is moved by one unit (in the
+# PINS section: the macros of COMPONENTS are placed with the same keywords)
 RELEASE_PINS_CASE := $(B)/checks/release_pins_case
 
-check-release-pins-case: release-2.0
+check-release-pins-case: release-3.0
 	@echo "== check-release-pins-case"
 	@mkdir -p $(RELEASE_PINS_CASE)
-	@awk '/^ *- / { signal = ($$0 !~ /USE POWER|USE GROUND/) } \
-	    signal && !done && /(PLACED|FIXED) \( [0-9]+ / { sub(/\( [0-9]+/, "( " $$4 + 1); done = 1 } { print }' \
+	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /^ *- / { signal = ($$0 !~ /USE POWER|USE GROUND/) } \
+	    pins && signal && !done && /(PLACED|FIXED) \( [0-9]+ / { sub(/\( [0-9]+/, "( " $$4 + 1); done = 1 } { print }' \
 	    $(RELEASE_PINS) > $(RELEASE_PINS_CASE)/pins.def
 	@test $$(diff $(RELEASE_PINS) $(RELEASE_PINS_CASE)/pins.def | grep -c '^<') -eq 1 || \
 	    { echo "check-release-pins-case: FAIL, no signal pin was moved in the copy"; exit 1; }
 	@$(call expect_failure,check-release-pins-case,1,pins-outline: FAIL.*differs,$(RELEASE_PINS_CASE)/check.log, \
-	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R20_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def)
+	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R30_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def \
+	    --source "$(RELEASE_PINS_SOURCE)")
 
 # The release comparison must fail on a list whose first GDS hash is changed in one digit. It runs on release
-# 2.0's rebuild, which the pins check of make signoff needs too.
-release-compare-case: release-2.0
+# 3.0's rebuild, which the pins check of make signoff needs too.
+release-compare-case: release-3.0
 	@echo "== release-compare-case"
 	@mkdir -p $(B)/checks/release_compare
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	    releases/release_2_0.sha256 > $(B)/checks/release_compare/release_2_0.sha256
-	@status=0; cd $(call release_dir,2.0)/build && sha256sum -c $(B)/checks/release_compare/release_2_0.sha256 \
+	    releases/release_3_0.sha256 > $(B)/checks/release_compare/release_3_0.sha256
+	@status=0; cd $(call release_dir,3.0)/build && sha256sum -c $(B)/checks/release_compare/release_3_0.sha256 \
 	    > $(B)/checks/release_compare/check.log 2>&1 || status=$$?; \
 	sed 's/^/    /' $(B)/checks/release_compare/check.log; \
 	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_compare/check.log; then \
