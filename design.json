@@ -4,6 +4,8 @@
     "rtl/thornbill_pkg.sv",
     "rtl/code_tables_pkg.sv",
     "rtl/apb_registers.sv",
+    "rtl/mbist_port.sv",
+    "rtl/mbist_controller.sv",
     "rtl/chien_array.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

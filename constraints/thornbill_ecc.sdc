@@ -12,6 +12,9 @@ if {$mode ni {func shift capture}} {
 if {$mode eq "func"} {
     create_clock -name clk -period 6.25 [get_ports clk]
     create_clock -name pclk -period 20.0 [get_ports pclk]
+} elseif {$mode eq "capture"} {
+    # Launch and capture pulses at the functional period, for transition faults
+    create_clock -name clk -period 6.25 [get_ports clk]
 } else {
     create_clock -name clk -period 40.0 [get_ports clk]
 }
@@ -91,6 +94,14 @@ if {$mode eq "func"} {
     set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+    # BIST_EN has no timing check in the macros' Liberty. The memory test changes it only with no port clock edge
+    # in the cycle before or after, which each SRAM wrapper asserts, so one core period bounds its path.
+    set bist_enable_pins [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
+    if {[llength $bist_enable_pins] != 21} {
+        error "constraints: expected the 21 BIST_EN pins of the 11 macros, found [llength $bist_enable_pins]"
+    }
+    set_max_delay 6.25 -to $bist_enable_pins
 } else {
     # Every port in shift and capture, a quarter of the test clock period
     set shift_inputs [get_ports {in_valid in_first in_data[*] psel penable pwrite paddr[*] pwdata[*] scan_in[*]}]
@@ -102,6 +113,15 @@ if {$mode eq "func"} {
     if {$mode eq "capture"} {
         set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
         set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+
+        # The tester moves inputs and scan_en and strobes outputs on its own 40 ns cycle, and holds every input
+        # from the launch pulse through the capture pulse, so port paths get six core periods (37.5 ns). The
+        # launch-on-capture bench asserts that no input moves within 37.5 ns ahead of a capture pulse.
+        set tester_inputs [concat $shift_inputs [get_ports scan_en]]
+        set_multicycle_path -setup 6 -from $tester_inputs
+        set_multicycle_path -hold 5 -from $tester_inputs
+        set_multicycle_path -setup 6 -to $shift_outputs
+        set_multicycle_path -hold 5 -to $shift_outputs
     }
 }
 

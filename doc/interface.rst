@@ -123,9 +123,9 @@ Register map
 Offset  Register           Access  Reset      Contents
 ======  =================  ======  =========  ==================================================
 0x000   CTRL               RW      0          [0] ENABLE, [1] IRQ_PAGE, [2] IRQ_UNCORRECTABLE,
-                                              [3] IRQ_FRAMING, [4] IRQ_REFRESH
+                                              [3] IRQ_FRAMING, [4] IRQ_REFRESH, [5] IRQ_MBIST
 0x004   STATUS             RW1C    0          [0] PAGE_DONE, [1] UNCORRECTABLE, [2] FRAMING_ERROR,
-                                              [3] REFRESH
+                                              [3] REFRESH, [4] MBIST_DONE
 0x008   PAGE_STATUS        RO      0          [15:0] the last page's out_status,
                                               [26:16] bits flipped by its final write-back
 0x00C   PAGE_COUNT         RO      0          Pages completed
@@ -142,6 +142,14 @@ Offset  Register           Access  Reset      Contents
 0x030   REFRESH_THRESHOLD  RW      0          [10:0] corrections in one page that ask for a
                                               refresh (a page with failed rows asks too);
                                               0 turns the check off
+0x034   MBIST_CTRL         WO      0          [0] START: writing 1 starts the memory test;
+                                              reads as 0
+0x038   MBIST_STATUS       RO      0          [0] BUSY, [1] DONE, [2] FAIL, [3] ABORTED,
+                                              [4] REFUSED, [26:16] FAIL_MAP (bit 16 + m for
+                                              macro m)
+0x03C   MBIST_FAILURE      RO      0          First failure: [7:0] ADDRESS, [8] PORT (0 for A,
+                                              1 for B), [15:12] MACRO
+0x040   MBIST_FAIL_BITS    RO      0          First failure: read data XOR expected data
 ======  =================  ======  =========  ==================================================
 
 Counters are 32 bits wide and wrap. When a page's result arrives, PAGE_COUNT
@@ -163,7 +171,7 @@ REFRESH is then set one pclk cycle later, on the edge that sets PAGE_DONE.
 
 irq is 1 while any STATUS bit is 1 together with its enable in CTRL (PAGE_DONE
 with IRQ_PAGE, UNCORRECTABLE with IRQ_UNCORRECTABLE, FRAMING_ERROR with
-IRQ_FRAMING, REFRESH with IRQ_REFRESH). It is driven from a register, so it follows STATUS and CTRL one
+IRQ_FRAMING, REFRESH with IRQ_REFRESH, MBIST_DONE with IRQ_MBIST). It is driven from a register, so it follows STATUS and CTRL one
 pclk cycle later.
 
 Requests that meet

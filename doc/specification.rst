@@ -413,6 +413,8 @@ Sequencer          sequencer                                  Burst schedule, le
                                                               fixed latency, page status
 Output stage       row_output                                 Drain read, out_valid, out_data, out_status
 Registers          apb_registers                              APB slave, counters, interrupt, crossings
+Memory test        mbist_controller, mbist_port               Passes, command, fail lines, first failure;
+                                                              BIST pins, background, compare
 Wrappers           sram_2p_256x32, sram_1p_256x32,            Kit cells and macros
                    clock_gate, clock_mux, synchronizer,
                    reset_synchronizer
@@ -452,6 +454,142 @@ A U burst looks up (frame, row) and gets the error value one cycle later (zero
 when the row has no entry). At the end of each solve it reports the level,
 frame, failure flag and number of corrections to the sequencer's page status.
 Its registers sit behind a clock gate that runs only while it has work.
+
+Memory test
+-----------
+
+The memory built-in self-test (MBIST) runs March C- over every port of the 11
+SRAM macros through their BIST pins. Software starts it over APB while the
+decoder is idle, and reads back pass or fail, the macros that failed and the
+place of the first failure. A whole test takes 20,600 clk cycles, about 129 us
+at 160 MHz.
+
+Algorithm
+~~~~~~~~~
+
+Each port runs the six elements of March C- twice, first over the solid
+background and then over the checkerboard background. "0" in the table is the
+background and "1" its complement.
+
+=======  =========  ====================  ======================
+Element  Order      Operations            Accesses
+=======  =========  ====================  ======================
+1        Up         Write 0               256
+2        Up         Read 0, write 1       512
+3        Up         Read 1, write 0       512
+4        Down       Read 0, write 1       512
+5        Down       Read 1, write 0       512
+6        Up         Read 0                256
+=======  =========  ====================  ======================
+
+Up runs from address 0 to 255 and down from 255 to 0. Both operations of an
+element are made at one address, read first, before the next address. The
+solid background is 0x00000000. The checkerboard background of address a is
+0xFFFFFFFF where a[0] XOR a[2] is 1 and 0x00000000 where it is 0, which
+alternates between neighbouring cells along the macro's rows and columns.
+
+The macros run in two groups, one after the other, and in each group port A
+before port B. The decoder writes the two-port macros through port B and reads
+them through port A, so port B's passes write through port B and read through
+port A, and port A's passes both read and write through port A. Port B's read
+path is not used by the decoder and is not tested. The one-port macro has no
+port B and rests in port B's passes. One access is made a cycle, in every
+macro of the group at once, so the order of passes is:
+
+=====  =====  ====  ==================================================
+Pass   Group  Port  Macros that act
+=====  =====  ====  ==================================================
+1      0      A     0 to 5
+2      0      B     0 to 5
+3      1      A     6 to 10
+4      1      B     6 to 9
+=====  =====  ====  ==================================================
+
+========  =============================================
+Macro     Instance
+========  =============================================
+0, 1      Page buffer 0, lo and hi (u_buffer0_lo, u_buffer0_hi)
+2, 3      Page buffer 1, lo and hi
+4, 5      Page buffer 2, lo and hi
+6, 7      Row syndromes Y0 and Y1 (u_syndrome_memory0, 1)
+8, 9      Coset leaders, lo and hi (u_coset_memory_lo, hi)
+10        Decided symbols (u_symbol_memory, one port)
+========  =============================================
+
+Every read is compared with the value that the algorithm last wrote there. A
+macro fails when any read differs. The first failure is taken from the first
+cycle in which any compare fails: the lowest-numbered macro that failed in that
+cycle, the port of the pass (A or B), the address of the read, and the failing
+bits (the read data XOR the expected data). The test runs to the end after a failure, so
+FAIL_MAP lists every macro that failed anywhere.
+
+After a test that ran to its end, every word holds its checkerboard value. The
+decoder writes every word of a page before it reads it, so the first page after
+a test decodes as after reset.
+
+Structure
+~~~~~~~~~
+
+A controller (mbist_controller) in the clk domain runs the passes and
+broadcasts a registered command of 11 bits to a local interface (mbist_port)
+beside each macro, inside its wrapper. The local interface registers the
+command, keeps its own address counter, makes the background, and drives the
+macro's BIST pins from registers. Each port's clock gate opens for a
+functional access or a BIST access, and the BIST clock pin takes the same
+gated clock as the port's functional clock pin, so a BIST read is timed as a
+functional one. The read data register beside the macro loads on a BIST read
+too, and the compare works on it. The local interface holds its first failure
+(port, address and failing bits) and raises its fail line. The controller
+registers the 11 fail lines and, after the last compare, shifts the first
+failed macro's record in over its fail line. No multiplexer enters the
+functional paths to the macros.
+
+BIST_EN rises three cycles before the first access and falls three cycles
+after the last, with no access in between, as the datasheet asks. An assertion
+in each wrapper fails when a port clock edge comes in the cycle before or
+after a BIST_EN change, or when a functional access is requested while BIST_EN
+is high. In test mode BIST_EN is held low, so scan shift never switches a
+macro to BIST mode.
+
+Starting and ending
+~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to MBIST_CTRL.START is taken when CTRL.ENABLE is 0, MBIST_STATUS
+shows no test busy, and the core reports no test in progress. A taken start
+clears DONE, FAIL, ABORTED and REFUSED, sets BUSY, and raises a request to the
+core. A write of 1 at any other time sets REFUSED and changes nothing else.
+
+The core takes the request on its rising edge. If a page is being filled,
+decoded or drained, or the core's copy of ENABLE is 1, it runs nothing and
+answers at once with the start refused. Otherwise it runs the test. in_ready
+is 0 from the moment the core takes the request until it answers, so no row is
+accepted during a test, and a write of 1 to CTRL.ENABLE during a test takes
+effect only after the test.
+
+When the answer reaches the APB domain, BUSY falls, STATUS.MBIST_DONE is set,
+and MBIST_STATUS, MBIST_FAILURE and MBIST_FAIL_BITS load the result on the
+same edge. A test that ran sets DONE, with FAIL if any macro failed. A start
+refused by the core sets REFUSED with DONE at 0. The test passes when DONE is 1
+and FAIL is 0. The result stays until the next taken start.
+
+===========================  ==================================================
+Event during a test          Effect
+===========================  ==================================================
+rst_n alone                  The core and the BIST pins return to their reset
+                             state at once, so the test stops. In the APB
+                             domain BUSY falls and ABORTED and
+                             STATUS.MBIST_DONE are set, in the cycle in which
+                             the core reset reaches it. The memories hold an
+                             undefined mix of the backgrounds.
+presetn alone                The APB registers return to reset (BUSY, DONE,
+                             FAIL and the result fields 0). The core runs the
+                             test to its end and its answer is dropped. A
+                             start is refused until the core has answered and
+                             the request has fallen.
+A write of 1 to START        Sets REFUSED, which stays set until the next
+                             taken start. The running test goes on.
+A write of 1 to CTRL.ENABLE  Takes effect after the test.
+===========================  ==================================================
 
 Clocks, resets and modes
 ------------------------

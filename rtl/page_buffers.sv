@@ -1,8 +1,11 @@
 // Page buffers
-module page_buffers (
+module page_buffers
+  import thornbill_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        fill_write,
   input  logic [7:0]  fill_address,
@@ -20,7 +23,10 @@ module page_buffers (
   input  logic        drain_take,
   input  logic        drain_read,
   input  logic [7:0]  drain_address,
-  output logic [63:0] drain_data
+  output logic [63:0] drain_data,
+
+  input  mbist_command_t bist_command,
+  output logic [5:0]  bist_fail
 );
 
   logic [1:0]  fill_buffer;
@@ -75,9 +81,13 @@ module page_buffers (
   end
 
   // Buffer pairs: bits 31:0 in lo, 63:32 in hi
-  sram_2p_256x32 u_buffer0_lo (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer0_lo (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[0]),
     .a_write(1'b0),
     .a_address(a_address[0]),
@@ -87,12 +97,18 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[0]),
     .b_write_data(b_write_data[0][31:0]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[0])
   );
 
-  sram_2p_256x32 u_buffer0_hi (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer0_hi (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[0]),
     .a_write(1'b0),
     .a_address(a_address[0]),
@@ -102,12 +118,18 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[0]),
     .b_write_data(b_write_data[0][63:32]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[1])
   );
 
-  sram_2p_256x32 u_buffer1_lo (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer1_lo (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[1]),
     .a_write(1'b0),
     .a_address(a_address[1]),
@@ -117,12 +139,18 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[1]),
     .b_write_data(b_write_data[1][31:0]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[2])
   );
 
-  sram_2p_256x32 u_buffer1_hi (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer1_hi (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[1]),
     .a_write(1'b0),
     .a_address(a_address[1]),
@@ -132,12 +160,18 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[1]),
     .b_write_data(b_write_data[1][63:32]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[3])
   );
 
-  sram_2p_256x32 u_buffer2_lo (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer2_lo (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[2]),
     .a_write(1'b0),
     .a_address(a_address[2]),
@@ -147,12 +181,18 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[2]),
     .b_write_data(b_write_data[2][31:0]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[4])
   );
 
-  sram_2p_256x32 u_buffer2_hi (
+  sram_2p_256x32 #(
+    .GROUP(1'b0)
+  ) u_buffer2_hi (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(a_enable[2]),
     .a_write(1'b0),
     .a_address(a_address[2]),
@@ -162,7 +202,9 @@ module page_buffers (
     .b_write(1'b1),
     .b_address(b_address[2]),
     .b_write_data(b_write_data[2][63:32]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[5])
   );
 
   // Register the decode read once more to bring it out of the buffer's band

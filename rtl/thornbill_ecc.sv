@@ -1,5 +1,7 @@
 // Thornbill-ECC top
-module thornbill_ecc (
+module thornbill_ecc
+  import thornbill_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -123,6 +125,19 @@ module thornbill_ecc (
   logic        result_toggle;
   logic [35:0] result_data;
 
+  // Memory test
+  mbist_command_t                   bist_command;
+  logic [MBIST_MACROS-1:0]          bist_fail;
+  logic                             mbist_request;
+  logic                             mbist_active;
+  logic                             mbist_busy;
+  logic                             mbist_answer;
+  logic                             mbist_ran;
+  logic [MBIST_MACROS-1:0]          mbist_fail_map;
+  logic [3:0]                       mbist_first_macro;
+  logic [MBIST_RECORD_BITS-1:0]     mbist_first_record;
+  logic                             input_enable;
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -169,15 +184,44 @@ module thornbill_ecc (
     .enable(enable_apb),
     .result_toggle(result_toggle),
     .result_data(result_data),
-    .framing_toggle(framing_toggle)
+    .framing_toggle(framing_toggle),
+    .mbist_request(mbist_request),
+    .mbist_busy(mbist_busy),
+    .mbist_answer(mbist_answer),
+    .mbist_ran(mbist_ran),
+    .mbist_fail_map(mbist_fail_map),
+    .mbist_first_macro(mbist_first_macro),
+    .mbist_first_record(mbist_first_record)
   );
+
+  // Memory test
+  mbist_controller u_mbist_controller (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .request(mbist_request),
+    .enable(enable),
+    .row_valid(row_valid),
+    .command(bist_command),
+    .fail(bist_fail),
+    .active(mbist_active),
+    .busy(mbist_busy),
+    .answer(mbist_answer),
+    .ran(mbist_ran),
+    .fail_map(mbist_fail_map),
+    .first_macro(mbist_first_macro),
+    .first_record(mbist_first_record)
+  );
+
+  // No page starts while a memory test runs
+  assign input_enable = enable & ~mbist_active;
 
   // Fill
   row_input u_row_input (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .enable(enable),
+    .enable(input_enable),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_data(in_data),
@@ -207,6 +251,7 @@ module thornbill_ecc (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .fill_write(row_valid),
     .fill_address(row_index),
     .fill_data(row_data),
@@ -221,7 +266,9 @@ module thornbill_ecc (
     .drain_take(drain_start),
     .drain_read(drain_read),
     .drain_address(drain_address),
-    .drain_data(drain_data)
+    .drain_data(drain_data),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[5:0])
   );
 
   // Decode
@@ -349,9 +396,13 @@ module thornbill_ecc (
   );
 
   // Syndrome memories Y0 and Y1: port A reads, port B writes
-  sram_2p_256x32 u_syndrome_memory0 (
+  sram_2p_256x32 #(
+    .GROUP(1'b1)
+  ) u_syndrome_memory0 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(syndrome_read[0]),
     .a_write(1'b0),
     .a_address(syndrome_read_address),
@@ -361,12 +412,18 @@ module thornbill_ecc (
     .b_write(1'b1),
     .b_address(syndrome_write_address[0]),
     .b_write_data(syndrome_write_data[0]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[6])
   );
 
-  sram_2p_256x32 u_syndrome_memory1 (
+  sram_2p_256x32 #(
+    .GROUP(1'b1)
+  ) u_syndrome_memory1 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(syndrome_read[1]),
     .a_write(1'b0),
     .a_address(syndrome_read_address),
@@ -376,13 +433,19 @@ module thornbill_ecc (
     .b_write(1'b1),
     .b_address(syndrome_write_address[1]),
     .b_write_data(syndrome_write_data[1]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[7])
   );
 
   // Coset pair: bits 31:0 in lo, 63:32 in hi
-  sram_2p_256x32 u_coset_memory_lo (
+  sram_2p_256x32 #(
+    .GROUP(1'b1)
+  ) u_coset_memory_lo (
     .clk(clk),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(coset_read),
     .a_write(1'b0),
     .a_address(coset_read_address),
@@ -392,12 +455,18 @@ module thornbill_ecc (
     .b_write(1'b1),
     .b_address(coset_write_address),
     .b_write_data(coset_write_data[31:0]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[8])
   );
 
-  sram_2p_256x32 u_coset_memory_hi (
+  sram_2p_256x32 #(
+    .GROUP(1'b1)
+  ) u_coset_memory_hi (
     .clk(clk),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .a_enable(coset_read),
     .a_write(1'b0),
     .a_address(coset_read_address),
@@ -407,19 +476,27 @@ module thornbill_ecc (
     .b_write(1'b1),
     .b_address(coset_write_address),
     .b_write_data(coset_write_data[63:32]),
-    .b_read_data()
+    .b_read_data(),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[9])
   );
 
   // Decided symbols
-  sram_1p_256x32 u_symbol_memory (
+  sram_1p_256x32 #(
+    .GROUP(1'b1)
+  ) u_symbol_memory (
     .clk(clk),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .read(symbol_read),
     .read_address(symbol_read_address),
     .read_data(symbol_read_data),
     .write(symbol_write),
     .write_address(symbol_write_address),
-    .write_data(symbol_write_data)
+    .write_data(symbol_write_data),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[10])
   );
 
   // Drain

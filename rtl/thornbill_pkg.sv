@@ -76,4 +76,22 @@ package thornbill_pkg;
     return result;
   endfunction
 
+  // Memory test
+  localparam int MBIST_MACROS = 11;
+  localparam int MBIST_RECORD_BITS = 41;
+
+  typedef struct packed {
+    logic mode;
+    logic access;
+    logic write;
+    logic port;
+    logic group;
+    logic invert;
+    logic checkerboard;
+    logic first;
+    logic down;
+    logic step;
+    logic unload;
+  } mbist_command_t;
+
 endpackage

@@ -23,14 +23,14 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
-# Release 3.0 is a new layout that the chip top takes as a drop-in for release 2.0: its ports, pin shapes, pin
-# order and outline are those of release 2.0's final layout, as the committed DEF of its pins holds them
+# Release 4.0 is a new layout that the chip top takes as a drop-in for release 3.0: its ports, pin shapes, pin
+# order and outline are those of release 3.0's final layout, as the committed DEF of its pins holds them
 [frozen]
-start = "signoff/release_2_0_pins.def"
+start = "signoff/release_3_0_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 replaces release 2.0 in the chip top without a change to its abstract pins or outline"
+reason = "release 4.0 replaces release 3.0 in the chip top without a change to its abstract pins or outline"
 
-# Release 3.0 is the 160 MHz speed grade: the core clock of func at 6.25 ns, inside the specification's
+# The 160 MHz speed grade of release 3.0, kept: the core clock of func at 6.25 ns, inside the specification's
 # longest period of 7.5 ns
 [[goal]]
 figure = "period_ns"
@@ -108,6 +108,19 @@ scheme = "synchroniser"
 from = ["u_apb_registers.enable", "u_row_input.framing_toggle", "u_sequencer.result_toggle"]
 reason = "CTRL.ENABLE is a level taken into clk by two flops; the framing and result toggles enter pclk through three flops each"
 
+# Memory test request, answer and core state: levels, each taken by its own synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.mbist_request", "u_mbist_controller.answer", "u_mbist_controller.busy"]
+reason = "the memory test handshake is a request level into clk through two flops and an answer level and the core's test state into pclk through three flops each; each level holds until the other side has seen it"
+
+# Memory test result held while the answer crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.ran", "u_mbist_controller.fail_map", "u_mbist_controller.first_macro", "u_mbist_controller.first_record"]
+to = ["u_apb_registers.mbist_done", "u_apb_registers.mbist_failed", "u_apb_registers.mbist_refused", "u_apb_registers.mbist_map", "u_apb_registers.mbist_macro", "u_apb_registers.mbist_port", "u_apb_registers.mbist_address", "u_apb_registers.mbist_bits"]
+reason = "the core loads the result before it raises the answer and holds it until the next start, and the APB domain samples it only on the synchronized answer's rising edge"
+
 # Page result held while its toggle crosses
 [[crossing]]
 scheme = "qualified"
@@ -119,7 +132,7 @@ reason = "the held page result is loaded before the result toggle flips and is s
 # bank does not load, which scan shift alone gives (test enable); the bench holds scan_en at 0
 [[coverage.exclude]]
 module = "apb_registers"
-text = ["end else if (result_load) begin", "end else if (counter_load) begin", "end else if (framing_load) begin"]
+text = ["end else if (result_load) begin", "end else if (counter_load) begin", "end else if (framing_load) begin", "end else if (mbist_result_load) begin"]
 reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
 
 [[coverage.exclude]]
