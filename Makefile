@@ -177,6 +177,7 @@ ci-flow:
 
 include tools/verify.mk
 include tools/checks.mk
+include tools/atspeed.mk
 include releases/releases.mk
 
 # Clock trees, with the SRAM clock pins ahead of the registers
@@ -460,11 +461,11 @@ SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description \
-    check-gating rtl-equivalence check-release-pins
+    check-gating rtl-equivalence check-release-pins check-at-speed test-power
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
     check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
     storage-units-case port-spacing-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
-    release-compare-case
+    release-compare-case check-at-speed-case test-power-case
 
 signoff:
 	@$(MAKE) --no-print-directory gds final-picture handoff
