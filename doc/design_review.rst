@@ -839,3 +839,211 @@ later, by the first whole sign-off run, and changed the plan's second fix.
        global placement, which takes the wire off the access, and every SRAM
        clock pin keeps release 2.0's single advance of 0.7 ns.
      - Sign-off slack and power; ``make peak-power``; runs/speed_grade.rst.
+
+Release 4.0 production test
+---------------------------
+
+The production test plan (runs/production_test_plan.rst) was reviewed from the
+requirements and the plan alone, before the RTL changed, with the kit's SRAM
+datasheets, Liberty and models at hand. The review found 25 faults (6 high, 11
+medium, 8 low). Rows 92 and 93 changed the plan: port B is written through
+port B and read through port A, and one register drives all BIST_DIN pins.
+Rows 86 and 95 changed the RTL before its first run: the request synchronizer
+resets to 1, and every start write ends in one MBIST_DONE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 83
+     - A start refused by the core may answer with a pulse shorter than a
+       pclk period, which the three-flop synchronizer can miss, leaving BUSY
+       at 1.
+     - high
+     - The answer is a level of a four-phase handshake: the core holds it
+       until it sees the request fall, and the APB side drops the request
+       only on the answer's edge.
+     - The refused-start and start-during-page runs of the top-level bench.
+   * - 84
+     - A short rst_n can pass unseen by the APB side, and a core reset that
+       comes after the answer rose can reset the held result before the APB
+       side loads it, which reads as a pass.
+     - high
+     - rst_n lasts at least 16 clk cycles (the specification's minimum), which
+       the APB side's two-flop copy always sees. The held result has no reset,
+       as the page result, so a load that meets a core reset takes a whole
+       result, and DONE needs the core's ran flag, which a reset cannot set.
+     - The core-reset run of the top-level bench.
+   * - 85
+     - A request left high across rst_n can start a test after the APB side
+       has aborted, because the synchronizer stages reset to 0.
+     - medium
+     - The request synchronizer and its seen flop both reset to 1, so a high
+       request after reset is no rising edge.
+     - The core-reset run of the top-level bench.
+   * - 86
+     - A start can be taken while the core is in reset and then hang.
+     - medium
+     - A start is refused while the core reset is seen in the APB domain
+       (the blanking window).
+     - The core-reset run of the top-level bench.
+   * - 87
+     - After presetn a stale answer can set DONE, and a start in the first
+       pclk cycles can be taken while the core still runs the old test.
+     - medium
+     - An answer counts only while BUSY. The core-state synchronizer resets
+       to busy, and starts are refused until it has shown the core idle once.
+     - The APB-reset run of the top-level bench.
+   * - 88
+     - Minimum reset lengths, both resets together and an access in the first
+       cycle after a reset are not given for the test.
+     - medium
+     - The specification's reset minimums (16 clk, 4 pclk) hold for the test,
+       and both resets together reset the whole block. The bench makes an APB
+       access in the first pclk cycle after a test.
+     - The specification's reset table; the top-level bench.
+   * - 89
+     - Software cannot see when the decoder is idle, so a start may be
+       refused for reasons it cannot see.
+     - low
+     - Not changed. The core counts as busy until 2,560 cycles after it last
+       accepted a row, and REFUSED with MBIST_DONE tells software to try
+       again.
+     - Listed as a weakness.
+   * - 90
+     - rst_n in mid-test drops BIST_EN with an access in flight, and leaving
+       test mode after scan can raise BIST_EN from a shifted mode flop.
+     - medium
+     - The specification says the memories are undefined after an abort. The
+       test guide asks for rst_n across every change of test_mode, which
+       resets the mode flops.
+     - The wrapper assertions (reset edges excluded); the test guide.
+   * - 91
+     - A read on port A and a write on port B in one cycle are never made, so
+       faults between the ports escape, and the kit's model hides a collision
+       at one address.
+     - medium
+     - Not tested. Each two-port wrapper now asserts that the two ports never
+       access one address in one cycle; no run of the bench trips it.
+     - Wrapper assertion; listed as a weakness.
+   * - 92
+     - Port B has no read register, so reading port B would add 320 flops and
+       a new access path, and test a read path that the decoder never uses.
+     - high
+     - Port B's passes write on port B and read on port A. Port B's read path
+       is unused and untested.
+     - The fault runs of the top-level bench, port B among them.
+   * - 93
+     - About 1,500 new flops on the ungated clock would take the functional
+       peak past its bound.
+     - high
+     - Every local interface runs behind gates opened only while the command
+       holds the mode, and one register drives all 32 BIST_DIN pins of a
+       macro. The first layout still drew 43.2 mW, with the clock tree 2.4 mW
+       over release 3.0's, so the read's port and address moved to the
+       controller, the local command register was dropped and the compare
+       input was gated: 456 fewer flops than the first layout had, and the
+       tree back at release 3.0's power.
+     - ``make peak-power``; runs/production_test.rst.
+   * - 94
+     - Hold at the BIST inputs needs more than the 0.7 ns advance at slow
+       (BIST_DIN hold up to 1.20 ns).
+     - medium
+     - The pin registers are ordinary register-tree sinks, and hold repair
+       covers the BIST pins at every corner.
+     - Sign-off hold slack.
+   * - 95
+     - STATUS.MBIST_DONE is not cleared by a new start, and a start refused
+       in the APB domain raises no interrupt.
+     - low
+     - A taken start clears MBIST_DONE, and every start write ends in exactly
+       one MBIST_DONE (refused at once, refused by the core, aborted or done).
+     - The register and refused-start runs of the top-level bench.
+   * - 96
+     - The added area and the routing at the macros' pin edges are not
+       estimated for the fixed outline.
+     - medium
+     - Measured at the first layout: 29,419 cells after synthesis, 54.8%
+       utilization, no overflow at global route and no router violation.
+     - runs/production_test.rst.
+   * - 97
+     - The command bus is given as 10 bits in the text and 11 in the table.
+     - low
+     - 11 bits. The command leaves the controller from a register, and its
+       wire and the local decode share one cycle. Fail lines are registered
+       at both ends.
+     - Sign-off setup slack.
+   * - 98
+     - In shift the port clock gates run the macros with random pins, capture
+       takes unknown read data, and the macros' functional pins are observed
+       by neither scan nor the memory test.
+     - medium
+     - Not changed. Shift power is measured with the macros clocked, and the
+       macros' functional pins are left to the decoder's own function test.
+     - Listed as a weakness; ``make test-power``.
+   * - 99
+     - The at-speed bench compares the netlist with a zero-delay reference,
+       so it checks the protocol and the chains, not timing or coverage.
+     - high
+     - Kept as the protocol check. Timing at speed is sign-off's capture mode
+       at 6.25 ns. Transition-fault patterns and their coverage are not made.
+     - Listed as a weakness.
+   * - 100
+     - The APB domain is tested at 6.25 ns, three times its functional speed,
+       and the crossings become single-cycle paths in capture.
+     - medium
+     - Kept: the counters are rebuilt so that every path meets 6.25 ns in
+       capture at every corner, so the test needs no exception.
+     - Sign-off slack in capture.
+   * - 101
+     - The scan_en window between the last shift edge and the launch pulse is
+       not given, and a six-period multicycle needs its hold partner.
+     - medium
+     - The multicycle is written with -setup 6 and -hold 5. The launch pulse
+       comes at least 40 ns after the last shift edge, and scan_en moves
+       within 10 ns of that edge.
+     - The at-speed bench's assertion; doc/test.rst.
+   * - 102
+     - The BIST access enters the port and read clock gates' enables, which
+       the plan's "no multiplexer" sentence hides.
+     - low
+     - The plan names both OR gates. They are timed in func and capture.
+     - Sign-off slack.
+   * - 103
+     - Coupling between two bits of one word is never sensitized, because
+       every bit of a word takes the same value.
+     - medium
+     - The claim is narrowed to cells of different words.
+     - The plan and the specification.
+   * - 104
+     - The checkerboard's physical claim rests on datasheet text common to
+       every macro size.
+     - low
+     - The checkerboard is called a logical pattern.
+     - The plan and the specification.
+   * - 105
+     - The register map's rows from 0x024 to 0x030 are not in the plan.
+     - low
+     - The interface document's register map gives every register.
+     - doc/interface.rst.
+   * - 106
+     - The memories' content after a test, the decoder's read-before-write
+       and the equivalence constraints are not stated.
+     - low
+     - The pass order ends on the checkerboard, stated in the specification.
+       The bench decodes a page after a test. ``make rtl-equivalence`` ties
+       every new register to its idle value and lists them.
+     - The top-level bench; ``make rtl-equivalence``.
+   * - 107
+     - The grouping compares block totals, while drop and current density
+       are local to the page buffers' strips.
+     - medium
+     - The grid is judged at 1.25 times the highest measured figure with the
+       functional spread of power. A run with the memory test's own spread
+       is not made.
+     - Listed as a weakness; ``make check-em``.

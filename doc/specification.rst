@@ -532,17 +532,22 @@ Structure
 
 A controller (mbist_controller) in the clk domain runs the passes and
 broadcasts a registered command of 11 bits to a local interface (mbist_port)
-beside each macro, inside its wrapper. The local interface registers the
-command, keeps its own address counter, makes the background, and drives the
-macro's BIST pins from registers. Each port's clock gate opens for a
+beside each macro, inside its wrapper. The command's wire and the local
+decode share one cycle. The local interface keeps its own address counter,
+makes the background, and drives the macro's BIST pins from registers. Every
+bit of a word takes the same value in both backgrounds, so one register
+drives all 32 BIST_DIN pins. Each port's clock gate opens for a
 functional access or a BIST access, and the BIST clock pin takes the same
 gated clock as the port's functional clock pin, so a BIST read is timed as a
 functional one. The read data register beside the macro loads on a BIST read
-too, and the compare works on it. The local interface holds its first failure
-(port, address and failing bits) and raises its fail line. The controller
-registers the 11 fail lines and, after the last compare, shifts the first
-failed macro's record in over its fail line. No multiplexer enters the
-functional paths to the macros.
+too, and the compare works on it. The local interface holds the failing bits
+of its first failure and raises its fail line. The controller registers the 11
+fail lines, keeps the port and address of each read until its compare can show
+on them, and after the last compare shifts the first failed macro's failing
+bits in over its fail line. No multiplexer enters the functional address, data
+or enable pins of the macros. The BIST access enters only the enables of the
+port clock gate and of the read data register's gate, through an OR gate
+each.
 
 BIST_EN rises three cycles before the first access and falls three cycles
 after the last, with no access in between, as the datasheet asks. An assertion

@@ -24,7 +24,9 @@ module apb_registers (
   input  logic        mbist_ran,
   input  logic [10:0] mbist_fail_map,
   input  logic [3:0]  mbist_first_macro,
-  input  logic [40:0] mbist_first_record
+  input  logic        mbist_first_port,
+  input  logic [7:0]  mbist_first_address,
+  input  logic [31:0] mbist_first_record
 );
 
   // Register offsets
@@ -494,7 +496,9 @@ module apb_registers (
     end else if (mbist_result_load) begin
       mbist_map <= mbist_fail_map;
       mbist_macro <= mbist_first_macro;
-      {mbist_port, mbist_address, mbist_bits} <= mbist_first_record;
+      mbist_port <= mbist_first_port;
+      mbist_address <= mbist_first_address;
+      mbist_bits <= mbist_first_record;
     end
   end
 

@@ -19,6 +19,8 @@ module mbist_controller
   output logic                          ran,
   output logic [MBIST_MACROS-1:0]       fail_map,
   output logic [3:0]                    first_macro,
+  output logic                          first_port,
+  output logic [7:0]                    first_address,
   output logic [MBIST_RECORD_BITS-1:0]  first_record
 );
 
@@ -27,6 +29,8 @@ module mbist_controller
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
   localparam int SETTLE_CYCLES = 3;
   localparam int DRAIN_CYCLES = 10;
+  // Cycles from a read's command leaving this block to its compare's failure in the fail samples
+  localparam int FAIL_LATENCY = 6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -68,7 +72,9 @@ module mbist_controller
   logic [MBIST_MACROS-1:0]  new_fail;
   logic [3:0]               lowest_new;
   logic                     watching;
-  logic [2:0]               unload_delay;
+  logic [1:0]               unload_delay;
+  logic [8:0]               issued [FAIL_LATENCY];
+  logic [7:0]               command_address;
   logic                     result_load;
   logic                     result_clk;
 
@@ -95,8 +101,9 @@ module mbist_controller
   assign request_rise = request_sync && !request_seen;
   assign taking = (state == IDLE) && request_rise;
 
-  // Count the quiet cycles since the last accepted row
-  assign quiet_load = row_valid || (quiet != QUIET_BITS'(QUIET_CYCLES));
+  // Count the quiet cycles since the last accepted row, only while the decoder is disabled, since a test is
+  // refused while it is enabled. The counter then rests at zero through function.
+  assign quiet_load = enable ? (quiet != '0) : (row_valid || (quiet != QUIET_BITS'(QUIET_CYCLES)));
 
   clock_gate u_quiet_gate (
     .clk(clk),
@@ -109,7 +116,7 @@ module mbist_controller
     if (!rst_n) begin
       quiet <= QUIET_BITS'(QUIET_CYCLES);
     end else begin
-      quiet <= row_valid ? '0 : quiet + 1'b1;
+      quiet <= (enable || row_valid) ? '0 : quiet + 1'b1;
     end
   end
 
@@ -242,11 +249,14 @@ module mbist_controller
     end
   end
 
-  // Broadcast the command from a register, so the wire to every macro has a whole cycle
+  // Broadcast the command from a register, so the wire to every macro has a whole cycle. The address that the
+  // macros take stays here, for the failure record.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
+      command_address <= '0;
     end else begin
+      command_address <= access_command.down ? ~address : address;
       command <= '0;
       case (state)
         ENTER, DRAIN: begin
@@ -265,6 +275,18 @@ module mbist_controller
     end
   end
 
+  // Follow each command's port and address to the cycle in which its compare can show in the fail samples
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '{default: '0};
+    end else begin
+      issued[0] <= {command.port, command_address};
+      for (int stage = 1; stage < FAIL_LATENCY; stage++) begin
+        issued[stage] <= issued[stage - 1];
+      end
+    end
+  end
+
   // Sample the fail lines, which cross the block in a cycle of their own
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +294,7 @@ module mbist_controller
       unload_delay <= '0;
     end else begin
       fail_sample <= fail;
-      unload_delay <= {unload_delay[1:0], command.unload};
+      unload_delay <= {unload_delay[0], command.unload};
     end
   end
 
@@ -290,10 +312,10 @@ module mbist_controller
 
   // Keep the failed macros and the first failure until the next start. The held result has no reset, so an
   // answer that the APB domain takes as rst_n asserts carries a whole result.
-  assign result_load = taking || (watching && (new_fail != '0)) || unload_delay[2] || (state == LEAVE);
+  assign result_load = taking || (watching && (new_fail != '0)) || unload_delay[1] || (state == LEAVE);
 
   clock_gate u_result_gate (
-    .clk(unit_clk),
+    .clk(clk),
     .enable(result_load),
     .test_enable(scan_en),
     .gated_clk(result_clk)
@@ -304,15 +326,18 @@ module mbist_controller
       ran <= 1'b0;
       fail_map <= '0;
       first_macro <= '0;
+      first_port <= 1'b0;
+      first_address <= '0;
       first_record <= '0;
     end else if (state == LEAVE) begin
       ran <= 1'b1;
-    end else if (unload_delay[2]) begin
+    end else if (unload_delay[1]) begin
       first_record <= {first_record[MBIST_RECORD_BITS-2:0], fail_sample[first_macro]};
     end else if (watching) begin
       fail_map <= fail_map | fail_sample;
       if (fail_map == '0) begin
         first_macro <= lowest_new;
+        {first_port, first_address} <= issued[FAIL_LATENCY - 1];
       end
     end
   end

@@ -26,14 +26,9 @@ module mbist_port
 
   typedef struct packed {
     logic       compare;
-    logic       port;
-    logic [7:0] address;
     logic       expected;
   } descriptor_t;
 
-  mbist_command_t command_q;
-  logic           command_load;
-  logic           command_clk;
   logic           mode_q;
   logic           unit_load;
   logic           unit_clk;
@@ -48,7 +43,7 @@ module mbist_port
   logic           failing;
   logic           starting;
   logic           failed;
-  logic [40:0]    record;
+  logic [31:0]    record;
   logic           record_load;
   logic           record_clk;
 
@@ -57,26 +52,8 @@ module mbist_port
     return checkerboard && (word_address[0] ^ word_address[2]);
   endfunction
 
-  // Take the broadcast command while a test holds the mode
-  assign command_load = command.mode | command_q.mode;
-
-  clock_gate u_command_gate (
-    .clk(clk),
-    .enable(command_load),
-    .test_enable(scan_en),
-    .gated_clk(command_clk)
-  );
-
-  always_ff @(posedge command_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      command_q <= '0;
-    end else begin
-      command_q <= command;
-    end
-  end
-
-  // Run the interface only while a test holds the mode, and one cycle after
-  assign unit_load = command_q.mode | mode_q;
+  // Run the interface only while a test holds the mode, and two cycles after
+  assign unit_load = command.mode | mode_q;
 
   clock_gate u_unit_gate (
     .clk(clk),
@@ -85,19 +62,20 @@ module mbist_port
     .gated_clk(unit_clk)
   );
 
+  // The broadcast command comes from a register, and its wire and this decode share one cycle
   // Decide whether this macro acts
-  assign acts = command_q.access && (command_q.group == GROUP) && (TWO_PORT || !command_q.port);
+  assign acts = command.access && (command.group == GROUP) && (TWO_PORT || !command.port);
   always_comb begin
-    if (command_q.first) begin
-      address_now = {8{command_q.down}};
+    if (command.first) begin
+      address_now = {8{command.down}};
     end else if (stepped) begin
-      address_now = command_q.down ? bist_address - 8'd1 : bist_address + 8'd1;
+      address_now = command.down ? bist_address - 8'd1 : bist_address + 8'd1;
     end else begin
       address_now = bist_address;
     end
   end
 
-  assign starting = command_q.mode && !mode_q;
+  assign starting = command.mode && !mode_q;
 
   // Drive the BIST pins from registers
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -108,11 +86,11 @@ module mbist_port
       bist_write <= 1'b0;
       bist_read <= 1'b0;
     end else begin
-      mode_q <= command_q.mode;
-      a_access <= acts && !(command_q.port && command_q.write);
-      b_access <= acts && command_q.port && command_q.write;
-      bist_write <= acts && command_q.write;
-      bist_read <= acts && !command_q.write;
+      mode_q <= command.mode;
+      a_access <= acts && !(command.port && command.write);
+      b_access <= acts && command.port && command.write;
+      bist_write <= acts && command.write;
+      bist_read <= acts && !command.write;
     end
   end
 
@@ -122,7 +100,7 @@ module mbist_port
   // Address and data load only on an access. Port B's passes write through port B and read through port A,
   // as the decoder uses the two-port macros.
   clock_gate u_access_gate (
-    .clk(unit_clk),
+    .clk(clk),
     .enable(acts),
     .test_enable(scan_en),
     .gated_clk(access_clk)
@@ -134,9 +112,9 @@ module mbist_port
       bist_address <= '0;
       bist_data <= 1'b0;
     end else begin
-      stepped <= command_q.step;
+      stepped <= command.step;
       bist_address <= address_now;
-      bist_data <= background(address_now, command_q.checkerboard) ^ command_q.invert;
+      bist_data <= background(address_now, command.checkerboard) ^ command.invert;
     end
   end
 
@@ -147,17 +125,16 @@ module mbist_port
       access_stage <= '0;
       compare_stage <= '0;
     end else begin
-      pins_stage.compare <= acts && !command_q.write;
-      pins_stage.port <= command_q.port;
-      pins_stage.address <= address_now;
-      pins_stage.expected <= background(address_now, command_q.checkerboard) ^ command_q.invert;
+      pins_stage.compare <= acts && !command.write;
+      pins_stage.expected <= background(address_now, command.checkerboard) ^ command.invert;
       access_stage <= pins_stage;
       compare_stage <= access_stage;
     end
   end
 
-  // Compare the registered read data, never DOUT
-  assign mismatch = read_data ^ {32{compare_stage.expected}};
+  // Compare the registered read data, never DOUT. The read data enters through AND gates, so that the
+  // compare stays still while the decoder reads.
+  assign mismatch = (read_data & {32{compare_stage.compare}}) ^ {32{compare_stage.expected & compare_stage.compare}};
   assign failing = compare_stage.compare && (mismatch != '0);
 
   // Hold the first failure, and shift it out on unload
@@ -167,14 +144,14 @@ module mbist_port
       fail <= 1'b0;
     end else begin
       failed <= !starting && (failed || failing);
-      fail <= command_q.unload ? record[40] : (!starting && failed);
+      fail <= command.unload ? record[31] : (!starting && failed);
     end
   end
 
-  assign record_load = starting || command_q.unload || (failing && !failed);
+  assign record_load = starting || command.unload || (failing && !failed);
 
   clock_gate u_record_gate (
-    .clk(unit_clk),
+    .clk(clk),
     .enable(record_load),
     .test_enable(scan_en),
     .gated_clk(record_clk)
@@ -185,10 +162,10 @@ module mbist_port
       record <= '0;
     end else if (starting) begin
       record <= '0;
-    end else if (command_q.unload) begin
-      record <= {record[39:0], 1'b0};
+    end else if (command.unload) begin
+      record <= {record[30:0], 1'b0};
     end else begin
-      record <= {compare_stage.port, compare_stage.address, mismatch};
+      record <= mismatch;
     end
   end
 

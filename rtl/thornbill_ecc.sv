@@ -135,6 +135,8 @@ module thornbill_ecc
   logic                             mbist_ran;
   logic [MBIST_MACROS-1:0]          mbist_fail_map;
   logic [3:0]                       mbist_first_macro;
+  logic                             mbist_first_port;
+  logic [7:0]                       mbist_first_address;
   logic [MBIST_RECORD_BITS-1:0]     mbist_first_record;
   logic                             input_enable;
 
@@ -191,6 +193,8 @@ module thornbill_ecc
     .mbist_ran(mbist_ran),
     .mbist_fail_map(mbist_fail_map),
     .mbist_first_macro(mbist_first_macro),
+    .mbist_first_port(mbist_first_port),
+    .mbist_first_address(mbist_first_address),
     .mbist_first_record(mbist_first_record)
   );
 
@@ -210,6 +214,8 @@ module thornbill_ecc
     .ran(mbist_ran),
     .fail_map(mbist_fail_map),
     .first_macro(mbist_first_macro),
+    .first_port(mbist_first_port),
+    .first_address(mbist_first_address),
     .first_record(mbist_first_record)
   );
 

@@ -78,7 +78,7 @@ package thornbill_pkg;
 
   // Memory test
   localparam int MBIST_MACROS = 11;
-  localparam int MBIST_RECORD_BITS = 41;
+  localparam int MBIST_RECORD_BITS = 32;
 
   typedef struct packed {
     logic mode;

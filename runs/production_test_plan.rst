@@ -141,7 +141,10 @@ cycle. The read register loads on a BIST read as on a functional one. The
 compare runs in the cycle after that load, against data made again from a
 delayed copy of the address, the background and the polarity, and the first
 mismatch is held: port, address (8 bits) and the failing bits (32), 41 bits.
-The interface raises its fail line on the cycle after. No multiplexer enters
+The interface raises its fail line on the cycle after. (The first layout
+moved the port and address to the controller, which follows each read to its
+compare, and dropped the local command register; see the production test
+record.) No multiplexer enters
 the functional address, data or access-enable pins of the macros. The only
 functional paths that change are the two clock gate enables above, one OR
 gate each.

@@ -117,7 +117,7 @@ reason = "the memory test handshake is a request level into clk through two flop
 # Memory test result held while the answer crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_controller.ran", "u_mbist_controller.fail_map", "u_mbist_controller.first_macro", "u_mbist_controller.first_record"]
+from = ["u_mbist_controller.ran", "u_mbist_controller.fail_map", "u_mbist_controller.first_macro", "u_mbist_controller.first_port", "u_mbist_controller.first_address", "u_mbist_controller.first_record"]
 to = ["u_apb_registers.mbist_done", "u_apb_registers.mbist_failed", "u_apb_registers.mbist_refused", "u_apb_registers.mbist_map", "u_apb_registers.mbist_macro", "u_apb_registers.mbist_port", "u_apb_registers.mbist_address", "u_apb_registers.mbist_bits"]
 reason = "the core loads the result before it raises the answer and holds it until the next start, and the APB domain samples it only on the synchronized answer's rising edge"
 
