@@ -8,6 +8,7 @@ import sys
 MUX = re.compile(r"sg13g2_mux2_1\s+(\S+)\s*\((.*?)\);", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[[^\]]*\])?)\s*=\s*([^;]+?)\s*;", re.M)
+BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+\s+\S+\s*\((.*?)\);", re.S)
 
 
 def main():
@@ -20,11 +21,28 @@ def main():
     text = open(options.netlist).read()
     aliases = {" ".join(left.split()): right.strip() for left, right in ASSIGN.findall(text)}
 
+    # Buffers pass their input, and so do two inverters in a row, where synthesis buffers a wide select
+    buffers = {}
+    inverters = {}
+    for kind, body in BUFFER.findall(text):
+        pins = dict(PIN.findall(body))
+        if kind == "buf" and "X" in pins:
+            buffers[pins["X"]] = pins["A"]
+        elif kind == "inv" and "Y" in pins:
+            inverters[pins["Y"]] = pins["A"]
+
     def source(net):
         seen = set()
-        while net in aliases and net not in seen:
+        while net not in seen:
             seen.add(net)
-            net = aliases[net]
+            if net in aliases:
+                net = aliases[net]
+            elif net in buffers:
+                net = buffers[net]
+            elif net in inverters and inverters[net] in inverters:
+                net = inverters[inverters[net]]
+            else:
+                break
         return net
 
     # Replace each multiplexer selected by the test input with a buffer of its A0 input
