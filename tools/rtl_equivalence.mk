@@ -1,11 +1,13 @@
-# Equivalence with release 2.0's RTL: eqcheck
+# Equivalence with release 3.0's RTL: eqcheck
 
 .PHONY: rtl-equivalence rtl-equivalence-case
 
 RTL_EQUIVALENCE := $(B)/rtl_equivalence
-RELEASE_COMMIT := eb438ca
-RELEASE_RTL := $(RTL_EQUIVALENCE)/release_2_0
+RELEASE_COMMIT := 1efb159
+RELEASE_RTL := $(RTL_EQUIVALENCE)/release_3_0
 CHANGED_REGISTERS := tests/cases/equivalence/changed_registers.txt
+# Cut clock pins become clock inputs of both netlists, so that every macro clock still comes from a clock input
+CUT_CLOCKS := $(shell sed -n 's/^pin:\([^ #]*_CLK\).*/\1/p' $(CHANGED_REGISTERS) | sed 's/[^A-Za-z0-9_]/_/g; s/^/, '"'"'cut_pin_/; s/$$/'"'"'/' | tr -d '\n')
 RTL_EQUIVALENCE_CASE_PATCH := tests/cases/equivalence/row_syndrome_load.patch
 
 # RTL files of a folder, packages first as make orders rtl/: $(1) folder
@@ -19,16 +21,16 @@ RTL_FILES="$(call folder_rtl_files,$(1))" BUILD_DIR=$(2) STAGES_DIR=$(3) gatesyn
     'source tools/synth.tcl' > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; echo "rtl-equivalence: FAIL, synthesis of $(1)"; exit 1; }
 endef
 
-# Reduce the test-mode multiplexers to their functional input, then cut the changed registers:
-# $(1) netlist, $(2) copy, $(3) list of the cut registers
+# Reduce the test-mode multiplexers to their functional input, then cut the changed registers and tie the new
+# ones idle: $(1) netlist, $(2) copy, $(3) list of the cut registers, $(4) options for the current netlist
 define prepare_netlist
 python3 scripts/functional_muxes.py $(1) $(2).muxes || { echo "rtl-equivalence: FAIL, no test-mode multiplexer in $(1)"; exit 1; }; \
-python3 scripts/cut_registers.py --top $(TOP_MODULE) --list $(CHANGED_REGISTERS) --cuts $(3) $(2).muxes $(2) || exit 1; \
+python3 scripts/cut_registers.py --top $(TOP_MODULE) --list $(CHANGED_REGISTERS) --cuts $(3) $(4) $(2).muxes $(2) || exit 1; \
 rm $(2).muxes
 endef
 
 # The register proof pairs the flops of both netlists by name from the first frame. Clock gates are read as
-# enables, so that a bank moved under a new gate with its own load kept pairs with 2.0's enabled flops.
+# enables, so that a bank moved under a new gate with its own load kept pairs with 3.0's enabled flops.
 # controls: plain wants clocks through buffers and gates alone, which the test-mode multiplexers would break,
 # so both netlists get them reduced to their functional input under the held test_mode.
 define eqcheck_registers_job
@@ -46,29 +48,32 @@ $(eqcheck_common)
 endef
 export eqcheck_registers_job
 
-# Release 2.0's RTL from its commit, its synthesis with stages and its reference
+# Release 3.0's RTL from its commit, its synthesis with stages and its reference
 $(RELEASE_RTL)/synth/synth.v: tools/synth.tcl flow/settings.tcl $(SDC)
-	@echo "== rtl-equivalence: release 2.0 RTL from $(RELEASE_COMMIT), synthesis with stages"
+	@echo "== rtl-equivalence: release 3.0 RTL from $(RELEASE_COMMIT), synthesis with stages"
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
 	@$(call synth_folder,$(RELEASE_RTL)/rtl,$(RELEASE_RTL)/synth,$(RELEASE_RTL)/stages)
 
-# Prove a current netlist against release 2.0's register by register: $(1) step name, $(2) netlist, $(3) folder,
+# Prove a current netlist against release 3.0's register by register: $(1) step name, $(2) netlist, $(3) folder,
 # $(4) wall budget
 define prove_registers
 rm -rf $(3) && mkdir -p $(3)/in; \
 $(call prepare_netlist,$(RELEASE_RTL)/synth/synth.v,$(3)/in/release.v,$(3)/release.cuts); \
-$(call prepare_netlist,$(2),$(3)/in/current.v,$(3)/current.cuts); \
-echo "$(1): $$(grep -c . $(3)/release.cuts || true) flops cut in release 2.0, $$(grep -c . $(3)/current.cuts || true) in the current netlist"; \
+$(call prepare_netlist,$(2),$(3)/in/current.v,$(3)/current.cuts,--current --tied $(3)/current.idle); \
+echo "$(1): new registers tied to their idle value: $$(grep -c . $(3)/current.idle || true), listed in $(3)/current.idle"; \
+sed 's/^/    /' $(3)/current.idle; \
+echo "$(1): $$(grep -c . $(3)/release.cuts || true) flops cut in release 3.0, $$(grep -c . $(3)/current.cuts || true) in the current netlist"; \
 python3 scripts/match_cut_ports.py --top $(TOP_MODULE) $(3)/in/release.v $(3)/in/current.v || exit 1; \
-echo "$$eqcheck_registers_job" | sed 's/^budget_wall_s: .*/budget_wall_s: $(4)/' > $(3)/job.yaml; \
+echo "$$eqcheck_registers_job" | sed 's/^budget_wall_s: .*/budget_wall_s: $(4)/' \
+    | sed "s/^clock: \[\(.*\)\]$$/clock: [\1$(CUT_CLOCKS)]/" > $(3)/job.yaml; \
 $(call run_eqcheck,$(1),$(3),$(4)) | tee $(3).result
 endef
 
-# Two proofs: release 2.0's synthesized netlist against its RTL, as make equivalence proves the current one,
-# then the current synthesized netlist against release 2.0's register by register
+# Two proofs: release 3.0's synthesized netlist against its RTL, as make equivalence proves the current one,
+# then the current synthesized netlist against release 3.0's register by register
 rtl-equivalence: $(RELEASE_RTL)/synth/synth.v $(B)/synth.v
-	@echo "== eqcheck, release 2.0 RTL and its synthesized netlist"
+	@echo "== eqcheck, release 3.0 RTL and its synthesized netlist"
 	@rm -rf $(RTL_EQUIVALENCE)/release && mkdir -p $(RTL_EQUIVALENCE)/release/in
 	@cd $(RELEASE_RTL) && gatesyn ref --top $(TOP_MODULE) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(RTL_EQUIVALENCE)/release/in/ref.findings \
@@ -82,13 +87,13 @@ rtl-equivalence: $(RELEASE_RTL)/synth/synth.v $(B)/synth.v
 	fi; \
 	echo "$$eqcheck_rtl_job" | sed "s/GOLDEN_X/$$golden_x/" > $(RTL_EQUIVALENCE)/release/job.yaml
 	@$(call run_eqcheck,eqcheck release,$(RTL_EQUIVALENCE)/release,$(EQCHECK_WALL_S)) | tee $(RTL_EQUIVALENCE)/release.result
-	@echo "== eqcheck, release 2.0 and current netlists, register by register"
+	@echo "== eqcheck, release 3.0 and current netlists, register by register"
 	@$(call prove_registers,eqcheck registers,$(B)/synth.v,$(RTL_EQUIVALENCE)/registers,$(EQCHECK_WALL_S))
 	@failed=""; \
 	grep -q '^eqcheck release: exit 0,' $(RTL_EQUIVALENCE)/release.result || failed="$$failed release"; \
 	grep -q '^eqcheck registers: exit 0,' $(RTL_EQUIVALENCE)/registers.result || failed="$$failed registers"; \
 	if [ -n "$$failed" ]; then echo "rtl-equivalence: FAIL:$$failed"; exit 1; fi; \
-	echo "rtl-equivalence: pass, release 2.0 RTL = its netlist = current netlist register by register," \
+	echo "rtl-equivalence: pass, release 3.0 RTL = its netlist = current netlist register by register," \
 	    "$$(grep -c . $(RTL_EQUIVALENCE)/registers/current.cuts || true) changed flops cut"
 
 # The bad case: one register's load condition changed in a copy of the RTL, which the second proof must
