@@ -560,13 +560,17 @@ Starting and ending
 ~~~~~~~~~~~~~~~~~~~
 
 A write of 1 to MBIST_CTRL.START is taken when CTRL.ENABLE is 0, MBIST_STATUS
-shows no test busy, and the core reports no test in progress. A taken start
-clears DONE, FAIL, ABORTED and REFUSED, sets BUSY, and raises a request to the
-core. A write of 1 at any other time sets REFUSED and changes nothing else.
+shows no test busy, the core reports no test in progress, and the core reset
+is not seen in the APB domain. A taken start clears DONE, FAIL, ABORTED,
+REFUSED and STATUS.MBIST_DONE, sets BUSY, and raises a request to the core. A
+write of 1 at any other time sets REFUSED and STATUS.MBIST_DONE and changes
+nothing else, so every write of 1 to START ends in exactly one MBIST_DONE.
 
 The core takes the request on its rising edge. If a page is being filled,
 decoded or drained, or the core's copy of ENABLE is 1, it runs nothing and
-answers at once with the start refused. Otherwise it runs the test. in_ready
+answers at once with the start refused. The core counts a page as in flight
+until 64 clk cycles after the last cycle in which a row was accepted, a page
+completed its fill, decoded or drained. Otherwise it runs the test. in_ready
 is 0 from the moment the core takes the request until it answers, so no row is
 accepted during a test, and a write of 1 to CTRL.ENABLE during a test takes
 effect only after the test.
@@ -592,7 +596,8 @@ presetn alone                The APB registers return to reset (BUSY, DONE,
                              start is refused until the core has answered and
                              the request has fallen.
 A write of 1 to START        Sets REFUSED, which stays set until the next
-                             taken start. The running test goes on.
+                             taken start, and STATUS.MBIST_DONE. The running
+                             test goes on.
 A write of 1 to CTRL.ENABLE  Takes effect after the test.
 ===========================  ==================================================
 

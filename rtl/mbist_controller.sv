@@ -8,7 +8,7 @@ module mbist_controller
 
   input  logic                          request,
   input  logic                          enable,
-  input  logic                          row_valid,
+  input  logic                          activity,
 
   output mbist_command_t                command,
   input  logic [MBIST_MACROS-1:0]       fail,
@@ -24,8 +24,9 @@ module mbist_controller
   output logic [MBIST_RECORD_BITS-1:0]  first_record
 );
 
-  // Cycles after the last accepted row by which every page has left the decoder
-  localparam int QUIET_CYCLES = 2560;
+  // Cycles without decoder activity after which no page is in flight. The activity signals leave gaps of a few
+  // cycles between a page's stages.
+  localparam int QUIET_CYCLES = 64;
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
   localparam int SETTLE_CYCLES = 3;
   localparam int DRAIN_CYCLES = 10;
@@ -101,9 +102,8 @@ module mbist_controller
   assign request_rise = request_sync && !request_seen;
   assign taking = (state == IDLE) && request_rise;
 
-  // Count the quiet cycles since the last accepted row, only while the decoder is disabled, since a test is
-  // refused while it is enabled. The counter then rests at zero through function.
-  assign quiet_load = enable ? (quiet != '0) : (row_valid || (quiet != QUIET_BITS'(QUIET_CYCLES)));
+  // Count the quiet cycles since the decoder's last activity. While pages flow the counter rests at zero.
+  assign quiet_load = activity ? (quiet != '0) : (quiet != QUIET_BITS'(QUIET_CYCLES));
 
   clock_gate u_quiet_gate (
     .clk(clk),
@@ -116,7 +116,7 @@ module mbist_controller
     if (!rst_n) begin
       quiet <= QUIET_BITS'(QUIET_CYCLES);
     end else begin
-      quiet <= (enable || row_valid) ? '0 : quiet + 1'b1;
+      quiet <= activity ? '0 : quiet + 1'b1;
     end
   end
 

@@ -72,7 +72,9 @@ module sequencer
   input  logic        level4_failed,
 
   output logic        result_toggle,
-  output logic [35:0] result_data
+  output logic [35:0] result_data,
+
+  output logic        decode_busy
 );
 
   localparam int CHIEN_SHIFT = $clog2(CHIEN_CYCLES);
@@ -208,6 +210,8 @@ module sequencer
       end
     end
   end
+
+  assign decode_busy = decoding;
 
   // The period rule lets a page start only in the last slot of the one before
   always_ff @(posedge clk) begin

@@ -139,6 +139,8 @@ module thornbill_ecc
   logic [7:0]                       mbist_first_address;
   logic [MBIST_RECORD_BITS-1:0]     mbist_first_record;
   logic                             input_enable;
+  logic                             decode_busy;
+  logic                             decoder_activity;
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -205,7 +207,7 @@ module thornbill_ecc
     .scan_en(scan_en),
     .request(mbist_request),
     .enable(enable),
-    .row_valid(row_valid),
+    .activity(decoder_activity),
     .command(bist_command),
     .fail(bist_fail),
     .active(mbist_active),
@@ -218,6 +220,9 @@ module thornbill_ecc
     .first_address(mbist_first_address),
     .first_record(mbist_first_record)
   );
+
+  // A page is in the decoder while rows arrive, its syndromes complete, it decodes or it drains
+  assign decoder_activity = row_valid | page_complete | page_ready | decode_busy | drain_read | out_valid;
 
   // No page starts while a memory test runs
   assign input_enable = enable & ~mbist_active;
@@ -340,7 +345,8 @@ module thornbill_ecc
     .failed_rows(failed_rows),
     .level4_failed(level4_failed),
     .result_toggle(result_toggle),
-    .result_data(result_data)
+    .result_data(result_data),
+    .decode_busy(decode_busy)
   );
 
   row_decoder u_row_decoder (
