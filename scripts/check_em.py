@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply current density at 1.25 times peak power."""
+"""Supply current density and drop at 1.25 times the highest power of the functional and test runs."""
 
 import argparse
 import csv
@@ -41,6 +41,9 @@ BOLTZMANN_EV = 8.617333e-5
 
 # A peak and a sign-off run belong together when their lengths agree this closely
 SAME_SPAN_NS = 1.0
+
+# The test figures are taken at the corner of the sign-off run's power
+TEST_CORNER = "typ"
 
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
                    "Node1 Y location", "Current"]
@@ -351,6 +354,53 @@ def read_peak(path, run_mw, run_ns):
     return run_mw, text
 
 
+def figure_value(value, what, path):
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or not value > 0:
+        raise InputError(f"the {what} in {path} is {value!r}, not a power")
+    return float(value)
+
+
+def read_mbist(path):
+    """The memory test's highest pass at the typical corner."""
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)
+        highest = figures["highest"][TEST_CORNER]
+        value = figure_value(highest["total_mw"], f"memory test's highest power at {TEST_CORNER}", path)
+        detail = f"pass {highest['pass']}, group {highest['group']}, port {highest['port']}"
+        netlist = figures["netlist_sha256"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"cannot read the memory test figures {path}: {error}")
+    return [("the memory test's highest pass", value, detail, netlist)]
+
+
+def read_scan(path):
+    """The scan test's shift and its worst launch-to-capture cycle at the typical corner."""
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)
+        shift = figure_value(figures["shift"][TEST_CORNER]["total_mw"], f"scan shift power at {TEST_CORNER}", path)
+        capture = figures["capture"][TEST_CORNER]
+        worst = figure_value(capture["worst_mw"], f"worst launch-to-capture power at {TEST_CORNER}", path)
+        netlist = figures["netlist_sha256"]
+        shift_detail = f"{figures['shift']['period_ns']:g} ns shift period"
+        worst_detail = f"pattern {capture['worst_pattern']}"
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"cannot read the scan test figures {path}: {error}")
+    return [("the scan test's shift", shift, shift_detail, netlist),
+            ("the scan test's worst launch-to-capture cycle", worst, worst_detail, netlist)]
+
+
+def highest_figure(candidates):
+    """The highest of the functional peak and the test figures."""
+    netlists = sorted({candidate[3] for candidate in candidates[1:]})
+    if len(netlists) > 1:
+        raise InputError(f"the test figures are of different netlists (sha256 {', '.join(netlists)})")
+    for name, value, detail, _ in candidates:
+        log(f"{name}: {value:.4g} mW ({detail})")
+    return max(candidates, key=lambda candidate: candidate[1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
@@ -361,6 +411,8 @@ def main():
     peak.add_argument("--peak-mw", type=float,
                       help="peak power, when the run's workload is not the peak workload (default: the run's)")
     peak.add_argument("--peak-figures", help="the peak-power figures (JSON) of the steady-state window")
+    parser.add_argument("--mbist-figures", help="the memory test power figures (JSON)")
+    parser.add_argument("--test-figures", help="the scan test power figures (JSON)")
     args = parser.parse_args()
 
     try:
@@ -371,8 +423,19 @@ def main():
             peak_mw, source = args.peak_mw, "given"
         else:
             peak_mw, source = power_mw, "the run's workload, taken as the peak workload"
+        candidates = [("the functional peak", peak_mw, source, None)]
+        if args.mbist_figures:
+            candidates += read_mbist(args.mbist_figures)
+        if args.test_figures:
+            candidates += read_scan(args.test_figures)
+        listing = None
+        if len(candidates) > 1:
+            name, peak_mw, detail, _ = highest_figure(candidates)
+            log(f"the highest is {name}, {peak_mw:.4g} mW")
+            source = f"{name}, {detail}, the highest at {TEST_CORNER}"
+            listing = "; ".join(f"{candidate[0]} {candidate[1]:.4g} mW" for candidate in candidates)
         factor = LOAD_FACTOR * peak_mw / power_mw
-        log(f"run power {power_mw:.4g} mW, peak {peak_mw:.4g} mW ({source})")
+        log(f"run power {power_mw:.4g} mW, judged at {LOAD_FACTOR} x {peak_mw:.4g} mW")
         log(f"scale factor {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = {factor:.4g}")
 
         log(f"reading {len(args.lef)} LEF files")
@@ -509,9 +572,11 @@ def main():
     os.makedirs(args.handoff, exist_ok=True)
     em_path = os.path.join(args.handoff, "em_report.txt")
     with open(em_path, "w") as report:
-        report.write("Thornbill-ECC supply current density at 1.25 times peak power\n\n")
+        report.write("Thornbill-ECC supply current density at 1.25 times the highest power\n\n")
         report.write(f"Sign-off run: {os.path.abspath(args.run)}\nLayout: {os.path.abspath(args.def_file)}\n")
-        report.write(f"Run power: {power_mw:.4g} mW. Peak power: {peak_mw:.4g} mW ({source}).\n")
+        report.write(f"Run power: {power_mw:.4g} mW. Power judged: {peak_mw:.4g} mW ({source}).\n")
+        if listing:
+            report.write(f"Figures at {TEST_CORNER}: {listing}.\n")
         report.write(f"Currents are scaled by {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = {factor:.4g}.\n")
         report.write(f"Limit: {EM_SHARE:.0%} of the lower of the technology LEF's DCCURRENTDENSITY AVERAGE and the "
                      f"maximum current density of {DOCUMENT}, at each wire's width and per cut for vias.\n\n")
@@ -549,9 +614,11 @@ def main():
 
     ir_path = os.path.join(args.handoff, "ir_report.txt")
     with open(ir_path, "w") as report:
-        report.write("Thornbill-ECC static IR drop at 1.25 times peak power\n\n")
+        report.write("Thornbill-ECC static IR drop at 1.25 times the highest power\n\n")
         report.write(f"Sign-off run: {os.path.abspath(args.run)}\n")
-        report.write(f"Run power: {power_mw:.4g} mW. Peak power: {peak_mw:.4g} mW ({source}).\n")
+        report.write(f"Run power: {power_mw:.4g} mW. Power judged: {peak_mw:.4g} mW ({source}).\n")
+        if listing:
+            report.write(f"Figures at {TEST_CORNER}: {listing}.\n")
         report.write(f"The run's static drop is scaled linearly by {LOAD_FACTOR} x {peak_mw:.4g} / {power_mw:.4g} = "
                      f"{factor:.4g}, since drop is linear in current.\n")
         report.write(f"Target: {IR_TARGET_PCT:g}% of the supply on each rail.\n\n")
@@ -564,7 +631,7 @@ def main():
                          f"{scaled:>9.3g} {verdict:>7}  {drop['where']}\n")
     log(f"wrote {ir_path}")
     for net, drop in sorted(drops.items()):
-        log(f"IR {net}: {drop['pct']:.3g}% at run power, {drop['pct'] * factor:.3g}% at 1.25 x peak "
+        log(f"IR {net}: {drop['pct']:.3g}% at run power, {drop['pct'] * factor:.3g}% at 1.25 x the power judged "
             f"(target {IR_TARGET_PCT:g}%)")
 
     for layer in order:
