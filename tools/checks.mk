@@ -46,39 +46,71 @@ check-topmetal2-case:
 	    $(TOPMETAL2_RUN) --def tests/cases/topmetal2_bad/layout.def)
 
 # Current density and drop: Python, on the sign-off run's current files and the DEF that it read, scaled to 1.25
-# times the run's own power. The run must cover the window that peak-power measured and reach its peak.
+# times the highest of the functional peak and the test figures at typ. The run must cover the window that
+# peak-power measured and reach its peak, and stands for the functional peak.
 EM_RUN_DIR ?= $(B)/signoff/thornbill_ecc
 EM_DEF ?= $(B)/final.def
 HANDOFF := $(B)/handoff
 EM_CHECK_RUN = python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECK_LEFS))
+EM_FIGURES = $(PEAK_POWER_FIGURES):peak-power $(MBIST_POWER_FIGURES):mbist-power $(TEST_POWER_FIGURES):test-power
+EM_CASES := tests/cases/em
 
 check-em:
 	@echo "== check-em"
-	@test -s $(PEAK_POWER_FIGURES) || { echo "check-em: FAIL, no peak figures in $(PEAK_POWER_FIGURES); run make peak-power"; exit 1; }
-	@$(EM_CHECK_RUN) --run $(EM_RUN_DIR) --def $(EM_DEF) --handoff $(HANDOFF) --peak-figures $(PEAK_POWER_FIGURES)
+	@for entry in $(EM_FIGURES); do \
+	    file=$${entry%:*}; target=$${entry##*:}; \
+	    test -n "$$file" -a -s "$$file" || { echo "check-em: FAIL, the figures '$$file' are missing or empty; run make $$target"; exit 1; }; \
+	done
+	@$(EM_CHECK_RUN) --run $(EM_RUN_DIR) --def $(EM_DEF) --handoff $(HANDOFF) --peak-figures $(PEAK_POWER_FIGURES) \
+	    --mbist-figures $(MBIST_POWER_FIGURES) --test-figures $(TEST_POWER_FIGURES)
 
+# The good case passes with the functional peak highest. The bad cases: currents over the Metal5 and TopVia1
+# limits, a run that does not cover the peak window or lies below the peak, a scan figure that takes the good case
+# over the limit, and memory and scan figures that are missing, unreadable or of another netlist.
 check-em-case:
 	@echo "== check-em-case"
 	@mkdir -p $(CHECKS)/cases
-	@$(EM_CHECK_RUN) --run tests/cases/em/good --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_good \
-	    --peak-figures tests/cases/em/good/peak_power.json \
+	@$(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_good \
+	    --peak-figures $(EM_CASES)/good/peak_power.json --mbist-figures $(EM_CASES)/good/mbist_power.json \
+	    --test-figures $(EM_CASES)/good/test_power.json \
 	    > $(CHECKS)/cases/em_good.log 2>&1 || { cat $(CHECKS)/cases/em_good.log; echo "check-em-case: FAIL, the good case fails"; exit 1; }
+	@grep -q '^check_em: the highest is the functional peak' $(CHECKS)/cases/em_good.log || \
+	    { echo "check-em-case: FAIL, the good case does not name the functional peak as the highest"; exit 1; }
 	@echo "check-em-case: the good case passes"
 	@$(call expect_failure,check-em-case,1,over 70%: .* Metal5 wire,$(CHECKS)/cases/em_bad.log, \
-	    $(EM_CHECK_RUN) --run tests/cases/em/bad --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_bad)
+	    $(EM_CHECK_RUN) --run $(EM_CASES)/bad --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_bad)
 	@awk '/^LAYER / { layer = $$2 } layer == "TopVia1" && /DCCURRENTDENSITY AVERAGE 1.4 ;/ { sub("1.4", "2.8"); changed++ } \
 	    { print } END { exit changed != 1 }' $(word 1,$(CHECK_LEFS)) > $(CHECKS)/cases/em_via_tech.lef || \
 	    { echo "check-em-case: FAIL, the TopVia1 limit of 1.4 mA was not found in the technology LEF"; exit 1; }
 	@echo "check-em-case: TopVia1 at 2.8 mA per cut in a copy of the technology LEF, above the process specification"
 	@$(call expect_failure,check-em-case,1,over 70%: .* TopVia1 via,$(CHECKS)/cases/em_via_bad.log, \
 	    python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECKS)/cases/em_via_tech.lef $(wordlist 2,9,$(CHECK_LEFS))) \
-	    --run tests/cases/em/via_bad --def tests/cases/em/via_bad/layout.def --handoff $(CHECKS)/cases/em_via_bad)
+	    --run $(EM_CASES)/via_bad --def $(EM_CASES)/via_bad/layout.def --handoff $(CHECKS)/cases/em_via_bad)
 	@$(call expect_failure,check-em-case,2,covers 82863.3 ns. not the window,$(CHECKS)/cases/em_stale.log, \
-	    $(EM_CHECK_RUN) --run tests/cases/em/stale --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_stale \
-	    --peak-figures tests/cases/em/stale/peak_power.json)
+	    $(EM_CHECK_RUN) --run $(EM_CASES)/stale --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_stale \
+	    --peak-figures $(EM_CASES)/stale/peak_power.json)
 	@$(call expect_failure,check-em-case,2,is below the measured peak,$(CHECKS)/cases/em_below_peak.log, \
-	    $(EM_CHECK_RUN) --run tests/cases/em/good --def tests/cases/em/layout.def --handoff $(CHECKS)/cases/em_below_peak \
-	    --peak-figures tests/cases/em/below_peak/peak_power.json)
+	    $(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_below_peak \
+	    --peak-figures $(EM_CASES)/below_peak/peak_power.json)
+	@echo "check-em-case: the good case with a worst launch-to-capture cycle of 1.5 times the run's power"
+	@$(call expect_failure,check-em-case,1,^check_em: the highest is the scan test.s worst launch-to-capture cycle, \
+	    $(CHECKS)/cases/em_scan_highest.log,$(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def \
+	    --handoff $(CHECKS)/cases/em_scan_highest --peak-figures $(EM_CASES)/good/peak_power.json \
+	    --mbist-figures $(EM_CASES)/good/mbist_power.json --test-figures $(EM_CASES)/scan_highest/test_power.json)
+	@grep -q 'over 70%: .* Metal5 wire' $(CHECKS)/cases/em_scan_highest.log || \
+	    { echo "check-em-case: FAIL, the scan figure did not take Metal5 over the limit"; exit 1; }
+	@$(call expect_failure,check-em-case,2,cannot read the memory test figures .*em_missing/mbist_power.json, \
+	    $(CHECKS)/cases/em_missing.log,$(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def \
+	    --handoff $(CHECKS)/cases/em_missing --peak-figures $(EM_CASES)/good/peak_power.json \
+	    --mbist-figures $(CHECKS)/cases/em_missing/mbist_power.json --test-figures $(EM_CASES)/good/test_power.json)
+	@$(call expect_failure,check-em-case,2,cannot read the scan test figures .*unparsable/test_power.json, \
+	    $(CHECKS)/cases/em_unparsable.log,$(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def \
+	    --handoff $(CHECKS)/cases/em_unparsable --peak-figures $(EM_CASES)/good/peak_power.json \
+	    --mbist-figures $(EM_CASES)/good/mbist_power.json --test-figures $(EM_CASES)/unparsable/test_power.json)
+	@$(call expect_failure,check-em-case,2,the test figures are of different netlists,$(CHECKS)/cases/em_other_netlist.log, \
+	    $(EM_CHECK_RUN) --run $(EM_CASES)/good --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_other_netlist \
+	    --peak-figures $(EM_CASES)/good/peak_power.json --mbist-figures $(EM_CASES)/other_netlist/mbist_power.json \
+	    --test-figures $(EM_CASES)/good/test_power.json)
 
 # Scan shift: Verilator, with cell models that Yosys writes from the kit's Liberty and the clock gate's own model
 SCAN_NETLIST ?= $(B)/placed.v
