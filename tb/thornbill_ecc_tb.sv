@@ -31,16 +31,30 @@ module thornbill_ecc_tb;
   localparam logic [11:0] CLEAR = 12'h028;
   localparam logic [11:0] FAILED_ROWS = 12'h02C;
   localparam logic [11:0] REFRESH_THRESHOLD = 12'h030;
+  localparam logic [11:0] MBIST_CTRL = 12'h034;
+  localparam logic [11:0] MBIST_STATUS = 12'h038;
+  localparam logic [11:0] MBIST_FAILURE = 12'h03C;
+  localparam logic [11:0] MBIST_FAIL_BITS = 12'h040;
 
   localparam logic [4:0] ENABLE = 5'b00001;
   localparam logic [4:0] IRQ_PAGE = 5'b00010;
   localparam logic [4:0] IRQ_UNCORRECTABLE = 5'b00100;
   localparam logic [4:0] IRQ_FRAMING = 5'b01000;
   localparam logic [4:0] IRQ_REFRESH = 5'b10000;
+  localparam logic [5:0] IRQ_MBIST = 6'b100000;
   localparam logic [3:0] PAGE_DONE = 4'b0001;
   localparam logic [3:0] UNCORRECTABLE = 4'b0010;
   localparam logic [3:0] FRAMING_ERROR = 4'b0100;
   localparam logic [3:0] REFRESH = 4'b1000;
+  localparam logic [4:0] MBIST_DONE = 5'b10000;
+
+  // MBIST_STATUS fields
+  localparam logic [31:0] TEST_BUSY = 32'h01;
+  localparam logic [31:0] TEST_DONE = 32'h02;
+  localparam logic [31:0] TEST_FAIL = 32'h04;
+  localparam logic [31:0] TEST_ABORTED = 32'h08;
+  localparam logic [31:0] TEST_REFUSED = 32'h10;
+  localparam logic [31:0] TEST_FLAGS = 32'h1F;
 
   // Counter slots in the register model
   localparam int PAGES = 0;
@@ -148,13 +162,13 @@ module thornbill_ecc_tb;
   int page_starts [$];
 
   // Register model
-  logic [4:0]  model_ctrl = '0;
-  logic [3:0]  model_status = '0;
+  logic [5:0]  model_ctrl = '0;
+  logic [4:0]  model_status = '0;
   logic [31:0] model_count [7];
   logic [31:0] model_page_status = '0;
   logic [31:0] model_failed_rows = '0;
   logic [10:0] model_threshold = '0;
-  logic [3:0]  clear_after_result = '0;
+  logic [4:0]  clear_after_result = '0;
   real         threshold_times [$];
   logic [10:0] threshold_values [$];
   int          refresh_asked = 0;
@@ -170,10 +184,27 @@ module thornbill_ecc_tb;
   int irq_rises = 0;
   logic irq_seen = 1'b0;
   logic irq_wrong = 1'b0;
-  logic [3:0] snapshot_status = '0;
-  logic [4:0] snapshot_ctrl = '0;
+  logic [4:0] snapshot_status = '0;
+  logic [5:0] snapshot_ctrl = '0;
   logic snapshot_known = 1'b0;
   logic presetn_before = 1'b0;
+
+  // Memory test model. A whole test takes MBIST_CYCLES clk cycles from the START write to BUSY falling, checked
+  // within MBIST_CYCLES_MARGIN. The answer to a taken START is applied when the bench has seen it.
+  localparam int MBIST_CYCLES = 20600;
+  localparam int MBIST_CYCLES_MARGIN = 206;
+  localparam int MBIST_TAKE_CYCLES = 16;
+  logic [31:0] model_mbist_status = '0;
+  logic [31:0] model_mbist_failure = '0;
+  logic [31:0] model_mbist_fail_bits = '0;
+  logic mbist_in_flight = 1'b0;
+  real  mbist_start_time = 0.0;
+  int   mbist_start_cycle = 0;
+  logic mbist_orphan = 1'b0;
+  int   mbist_orphan_cycle = 0;
+  int   mbist_answer_cycle = -1000;
+  int   mbist_first_ready = -1;
+  real  core_reset_time = 0.0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -230,6 +261,11 @@ module thornbill_ecc_tb;
   // Time of the clk edge that ends cycle k
   function automatic real edge_time(int k);
     return clk_origin + real'(k) * clk_period;
+  endfunction
+
+  // Cycle whose ending clk edge is nearest to a time
+  function automatic int cycle_at(real at);
+    return int'((at - clk_origin) / clk_period + 0.5);
   endfunction
 
   // Register model updates
@@ -349,7 +385,61 @@ module thornbill_ecc_tb;
         return 1'b1;
       end
     end
-    return framing_queue.size() > 0 || ambiguous_queue.size() > 0;
+    return framing_queue.size() > 0 || ambiguous_queue.size() > 0 || mbist_in_flight;
+  endfunction
+
+  // Memory test model
+
+  // Whether the core may still run a test whose answer presetn dropped: 0 no, 1 yes, 2 perhaps
+  function automatic int mbist_orphan_state(int now);
+    if (!mbist_orphan) begin
+      return 0;
+    end
+    if (now < mbist_orphan_cycle + MBIST_CYCLES - MBIST_CYCLES_MARGIN) begin
+      return 1;
+    end
+    if (now < mbist_orphan_cycle + MBIST_CYCLES + MBIST_CYCLES_MARGIN) begin
+      return 2;
+    end
+    mbist_orphan = 1'b0;
+    return 0;
+  endfunction
+
+  // A write of 1 to START, on the edge that completes it. Every such write ends in one MBIST_DONE: at once
+  // when the registers refuse it, else with the core's answer.
+  function automatic void mbist_start_model();
+    int orphan;
+    logic core_reset_seen;
+    orphan = mbist_orphan_state(cycle);
+    if (orphan == 2) begin
+      fail("bench: START written while the core may or may not still run the test that presetn cut off");
+    end
+    core_reset_seen = !rst_n || real'(cycle - release_cycle) * clk_period < 4.0 * PCLK_PERIOD;
+    if (rst_n && core_reset_seen) begin
+      fail("bench: START written while the release of rst_n crosses into the APB domain");
+    end
+    if (model_ctrl[0] || model_mbist_status[0] || orphan != 0 || core_reset_seen) begin
+      model_mbist_status = model_mbist_status | TEST_REFUSED;
+      model_status = model_status | MBIST_DONE;
+      $display("cycle %0d: START refused in the registers (ENABLE %0d, BUSY %0d, core still running %0d, core reset %0d)",
+        cycle, model_ctrl[0], model_mbist_status[0], orphan != 0, core_reset_seen);
+    end else begin
+      model_mbist_status = (model_mbist_status & ~TEST_FLAGS) | TEST_BUSY;
+      model_status = model_status & ~MBIST_DONE;
+      mbist_in_flight = 1'b1;
+      mbist_start_time = last_completion_time;
+      mbist_start_cycle = cycle;
+      mbist_first_ready = -1;
+`ifdef THORNBILL_MBIST_PROBES
+      probe_restart();
+`endif
+      $display("cycle %0d: START taken", cycle);
+    end
+  endfunction
+
+  // in_ready may be held low by a test in the core, and for eight cycles after its answer was seen
+  function automatic logic mbist_holds_input(int k);
+    return mbist_in_flight || mbist_orphan_state(k) != 0 || k < mbist_answer_cycle + 8;
   endfunction
 
   // Input monitor and model
@@ -398,6 +488,10 @@ module thornbill_ecc_tb;
     k = cycle;
     transfer = in_valid && in_ready;
     transferred <= transfer;
+    if (core_checks && mbist_in_flight && in_ready === 1'b1 && k >= mbist_start_cycle + MBIST_TAKE_CYCLES
+        && mbist_first_ready < 0) begin
+      mbist_first_ready = k;
+    end
     if (core_checks) begin
       if ($isunknown(in_ready)) begin
         fail("in_ready is unknown");
@@ -414,7 +508,8 @@ module thornbill_ecc_tb;
           fail($sformatf("in_ready is 1 outside a page with enable %0d, %0d cycles after the last complete page",
             enable_now, k - last_complete_t0));
         end
-        if (!in_ready && enable_now && k - enable_rise_cycle >= 8 && k - release_cycle >= 8 && period_elapsed(k)) begin
+        if (!in_ready && enable_now && k - enable_rise_cycle >= 8 && k - release_cycle >= 8 && period_elapsed(k)
+            && !mbist_holds_input(k)) begin
           fail("in_ready is 0 although the block is enabled, out of reset and a page period has passed");
         end
       end
@@ -551,23 +646,27 @@ module thornbill_ecc_tb;
   // APB and interrupt monitors
 
   function automatic logic address_error(logic write, logic [11:0] address);
-    if (address[1:0] != 2'b00 || address > REFRESH_THRESHOLD) begin
+    if (address[1:0] != 2'b00 || address > MBIST_FAIL_BITS) begin
       return 1'b1;
     end
     if (write) begin
-      return !(address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD);
+      return !(address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD
+        || address == MBIST_CTRL);
     end
     return 1'b0;
   endfunction
 
   function automatic logic [31:0] unused_bits(logic [11:0] address);
     case (address)
-      CTRL: return 32'hFFFF_FFE0;
-      STATUS: return 32'hFFFF_FFF0;
+      CTRL: return 32'hFFFF_FFC0;
+      STATUS: return 32'hFFFF_FFE0;
       REFRESH_THRESHOLD: return 32'hFFFF_F800;
       PAGE_STATUS: return 32'hF800_0000;
       FAILED_ROWS: return 32'hFFFF_FE00;
       CLEAR: return 32'hFFFF_FFFF;
+      MBIST_CTRL: return 32'hFFFF_FFFF;
+      MBIST_STATUS: return 32'hF800_FFE0;
+      MBIST_FAILURE: return 32'hFFFF_0E00;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -629,14 +728,14 @@ module thornbill_ecc_tb;
           fail("irq is not 0 while presetn is asserted");
         end
       end else if (released > 1) begin
-        expected = |(snapshot_status & snapshot_ctrl[4:1]);
+        expected = |(snapshot_status & snapshot_ctrl[5:1]);
         // Report a wrong irq once until it is right again, so that the register checks still report
         if (snapshot_known && irq !== expected && !irq_wrong) begin
-          fail($sformatf("irq %b, expected %b from STATUS %04b and CTRL %05b", irq, expected, snapshot_status,
+          fail($sformatf("irq %b, expected %b from STATUS %05b and CTRL %06b", irq, expected, snapshot_status,
             snapshot_ctrl));
         end
         irq_wrong = snapshot_known && irq !== expected;
-        if (snapshot_ctrl[4:1] == 4'b0000 && irq !== 1'b0) begin
+        if (snapshot_ctrl[5:1] == 5'b00000 && irq !== 1'b0) begin
           fail("irq is 1 with every interrupt enable clear");
         end
       end
@@ -744,10 +843,15 @@ module thornbill_ecc_tb;
             if (!apb_request_data[0] && model_ctrl[0]) begin
               enable_fall_cycle = cycle;
             end
-            model_ctrl = apb_request_data[4:0];
+            model_ctrl = apb_request_data[5:0];
             enable_now = apb_request_data[0];
           end
-          STATUS: model_status = model_status & ~apb_request_data[3:0];
+          STATUS: model_status = model_status & ~apb_request_data[4:0];
+          MBIST_CTRL: begin
+            if (apb_request_data[0]) begin
+              mbist_start_model();
+            end
+          end
           REFRESH_THRESHOLD: log_threshold(last_completion_time, apb_request_data[10:0]);
           CLEAR: begin
             if (apb_request_data[0]) begin
@@ -824,6 +928,10 @@ module thornbill_ecc_tb;
     while (check_request) begin
       @(negedge clk);
     end
+    if (mbist_in_flight) begin
+      fail($sformatf("bench: register check at %s while a memory test is in flight", where));
+      return;
+    end
     check_where = where;
     check_request = 1'b1;
     wait (check_request == 1'b0);
@@ -872,8 +980,12 @@ module thornbill_ecc_tb;
         expect_register(PAGE_STATUS, model_page_status, check_where);
         expect_register(FAILED_ROWS, model_failed_rows, check_where);
         expect_register(REFRESH_THRESHOLD, {21'd0, model_threshold}, check_where);
-        expect_register(STATUS, {28'd0, model_status}, check_where);
-        expect_register(CTRL, {27'd0, model_ctrl}, check_where);
+        expect_register(STATUS, {27'd0, model_status}, check_where);
+        expect_register(CTRL, {26'd0, model_ctrl}, check_where);
+        expect_register(MBIST_CTRL, 32'h0, check_where);
+        expect_register(MBIST_STATUS, model_mbist_status, check_where);
+        expect_register(MBIST_FAILURE, model_mbist_failure, check_where);
+        expect_register(MBIST_FAIL_BITS, model_mbist_fail_bits, check_where);
         $display("cycle %0d: registers match after %s (pages %0d, framing errors %0d)", cycle, check_where,
           model_count[PAGES], model_count[FRAMING_ERRORS]);
       end
@@ -888,6 +1000,8 @@ module thornbill_ecc_tb;
     page_item kept [$];
     settle(cycle);
     reset_cycle = cycle;
+    core_reset_time = $realtime;
+    mbist_orphan = 1'b0;
     page_open = 1'b0;
     last_complete_t0 = -1;
     out_queue.delete();
@@ -930,6 +1044,14 @@ module thornbill_ecc_tb;
     model_clear_counters();
     model_page_status = '0;
     model_failed_rows = '0;
+    model_mbist_status = '0;
+    model_mbist_failure = '0;
+    model_mbist_fail_bits = '0;
+    if (mbist_in_flight) begin
+      mbist_in_flight = 1'b0;
+      mbist_orphan = 1'b1;
+      mbist_orphan_cycle = mbist_start_cycle;
+    end
     log_threshold($realtime, '0);
     if (enable_now) begin
       enable_fall_cycle = cycle;
@@ -1151,6 +1273,10 @@ module thornbill_ecc_tb;
     end
     $display("loaded %0d pages from %s", count, file);
   endtask
+
+`ifdef THORNBILL_MBIST_PROBES
+`include "thornbill_mbist_probes.svh"
+`endif
 
   // Tests
 
@@ -1931,7 +2057,7 @@ module thornbill_ecc_tb;
     check_registers("reset");
 
     // Every address, bad ones included
-    for (int address = 0; address <= 12'h040; address += 4) begin
+    for (int address = 0; address <= 12'h044; address += 4) begin
       apb_read(12'(address), data);
     end
     apb_read(12'h100, data);
@@ -1947,20 +2073,27 @@ module thornbill_ecc_tb;
         apb_write(12'(address), 32'hFFFF_FFFF);
       end
     end
-    apb_write(12'h034, 32'hFFFF_FFFF);
+    apb_write(12'h044, 32'hFFFF_FFFF);
     apb_write(12'hFFC, 32'hFFFF_FFFF);
     apb_write(12'h001, 32'h0000_000F);
     apb_write(12'h003, 32'h0000_000F);
     apb_write(12'h032, 32'h0000_07FF);
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_write(CLEAR, 32'hFFFF_FFFE);
+
+    // Memory test registers: the status registers are read-only, and MBIST_CTRL takes a write without START
+    apb_write(MBIST_STATUS, 32'hFFFF_FFFF);
+    apb_write(MBIST_FAILURE, 32'hFFFF_FFFF);
+    apb_write(MBIST_FAIL_BITS, 32'hFFFF_FFFF);
+    apb_write(MBIST_CTRL, 32'hFFFF_FFFE);
+    apb_write(12'h035, 32'h0000_0001);
     check_registers("bad accesses");
     apb_write(CTRL, 32'hFFFF_FFE0);
-    expect_register(CTRL, 32'h0, "CTRL upper bits");
+    expect_register(CTRL, 32'h20, "CTRL upper bits");
     apb_write(CTRL, 32'h0000_000A);
     expect_register(CTRL, 32'hA, "CTRL write");
     apb_write(CTRL, 32'hFFFF_FFF5);
-    expect_register(CTRL, 32'h15, "CTRL write");
+    expect_register(CTRL, 32'h35, "CTRL write");
 
     // REFRESH_THRESHOLD keeps bits 10 to 0
     apb_write(REFRESH_THRESHOLD, 32'hFFFF_FAAA);
@@ -2075,6 +2208,13 @@ module thornbill_ecc_tb;
     apb_write(STATUS, {28'd0, PAGE_DONE});
     apb_write(CLEAR, 32'h1);
     check_registers("CLEAR");
+
+    // START with ENABLE set is refused in the registers alone, and START reads as 0
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_MBIST});
+    apb_write(MBIST_CTRL, 32'hFFFF_FFFF);
+    expect_register(MBIST_STATUS, TEST_REFUSED, "START with ENABLE set");
+    expect_register(MBIST_CTRL, 32'h0, "START with ENABLE set");
+    check_registers("START with ENABLE set");
   endtask
 
   // Scan capture: clk runs the APB registers through the clock mux, and both resets act directly
@@ -2104,7 +2244,7 @@ module thornbill_ecc_tb;
     $display("cycle %0d: presetn released, read of CTRL starts at once", cycle);
     apb_start_now = 1'b1;
     apb_read(CTRL, data);
-    if (data != {27'd0, model_ctrl}) begin
+    if (data != {26'd0, model_ctrl}) begin
       fail($sformatf("first read after presetn returned %h", data));
     end
   endtask
@@ -2138,14 +2278,14 @@ module thornbill_ecc_tb;
     check_registers("reset in scan capture");
 
     // Bad accesses and register writes
-    apb_read(12'h034, data);
+    apb_read(12'h044, data);
     apb_read(12'h002, data);
     apb_write(PAGE_COUNT, 32'hFFFF_FFFF);
     apb_write(12'h001, 32'h0000_000F);
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_write(REFRESH_THRESHOLD, 32'hFFFF_F801);
     apb_write(CTRL, 32'hFFFF_FFFA);
-    expect_register(CTRL, 32'h1A, "CTRL write in scan capture");
+    expect_register(CTRL, 32'h3A, "CTRL write in scan capture");
     apb_write(CTRL, 32'h0000_0005);
     expect_register(CTRL, 32'h5, "CTRL write in scan capture");
     check_registers("bad accesses in scan capture");
@@ -2177,6 +2317,635 @@ module thornbill_ecc_tb;
     run_plan(0, 1'b0);
   endtask
 
+  // Memory test
+
+  // Cycles for the core's answer to cross into the APB domain
+  function automatic int mbist_answer_cycles();
+    return int'(5.0 * PCLK_PERIOD / clk_period) + 1;
+  endfunction
+
+  // Wait for the answer to a taken START. With IRQ_MBIST set and irq low, the rise of irq gives the edge that
+  // loaded it. Otherwise BUSY is read until it falls, and the edge is the earliest one it may have come on.
+  task automatic mbist_wait_answer(input int limit, output real answer_edge);
+    logic [31:0] data;
+    int rises;
+    int start;
+    real busy_seen;
+    start = cycle;
+    answer_edge = $realtime;
+    if (model_ctrl[5] && (model_status & model_ctrl[5:1]) == '0 && irq === 1'b0) begin
+      rises = irq_rises;
+      while (irq_rises == rises && cycle < start + limit) begin
+        @(negedge clk);
+      end
+      if (irq_rises == rises) begin
+        fail($sformatf("memory test: irq did not rise within %0d cycles", limit));
+      end else begin
+        answer_edge = irq_rise_time - PCLK_PERIOD;
+      end
+    end else begin
+      busy_seen = mbist_start_time;
+      do begin
+        apb_read(MBIST_STATUS, data);
+        if (data[0] === 1'b1) begin
+          busy_seen = last_completion_time;
+        end
+      end while (data[0] === 1'b1 && cycle < start + limit);
+      if (data[0] !== 1'b0) begin
+        fail($sformatf("memory test: BUSY did not fall within %0d cycles", limit));
+      end
+      answer_edge = busy_seen + PCLK_PERIOD;
+    end
+  endtask
+
+  // Check the answer to a taken START and apply it to the model. A known edge skips the wait, and a STATUS
+  // write that cleared MBIST_DONE after the answer leaves it clear.
+  task automatic mbist_finish(input string where, input logic [31:0] status, input logic [31:0] failure,
+                              input logic [31:0] fail_bits, input int limit, output real answer_edge,
+                              input real known_edge = -1.0, input logic done_cleared = 1'b0);
+    logic [31:0] seen_status;
+    logic [31:0] seen_failure;
+    logic [31:0] seen_bits;
+    int answer_cycle;
+    if (!mbist_in_flight) begin
+      fail($sformatf("bench: %s: no memory test in flight", where));
+    end
+    if (known_edge >= 0.0) begin
+      answer_edge = known_edge;
+    end else begin
+      mbist_wait_answer(limit, answer_edge);
+    end
+    apb_read(MBIST_STATUS, seen_status);
+    apb_read(MBIST_FAILURE, seen_failure);
+    apb_read(MBIST_FAIL_BITS, seen_bits);
+    if (seen_status !== status || seen_failure !== failure || seen_bits !== fail_bits) begin
+      fail($sformatf("%s: MBIST_STATUS, MBIST_FAILURE and MBIST_FAIL_BITS read %h %h %h, expected %h %h %h", where,
+        seen_status, seen_failure, seen_bits, status, failure, fail_bits));
+    end
+
+    // No row is taken from the core's START to its answer
+    answer_cycle = cycle_at(answer_edge);
+    if ((status & (TEST_DONE | TEST_ABORTED)) != 0 && mbist_first_ready >= 0
+        && mbist_first_ready < answer_cycle - mbist_answer_cycles()) begin
+      fail($sformatf("%s: in_ready rose in cycle %0d, %0d cycles after START and %0d before the answer reached the registers",
+        where, mbist_first_ready, mbist_first_ready - mbist_start_cycle, answer_cycle - mbist_first_ready));
+    end
+`ifdef THORNBILL_MBIST_PROBES
+    probe_answer(seen_status, where);
+`endif
+    model_mbist_status = status;
+    model_mbist_failure = failure;
+    model_mbist_fail_bits = fail_bits;
+    if (!done_cleared) begin
+      model_status = model_status | MBIST_DONE;
+    end
+    mbist_in_flight = 1'b0;
+    mbist_answer_cycle = cycle;
+    $display("cycle %0d: %s: answer on the pclk edge at %0.2f ns, %0d clk cycles after START, MBIST_STATUS %h, MBIST_FAILURE %h, MBIST_FAIL_BITS %h",
+      cycle, where, answer_edge, int'((answer_edge - mbist_start_time) / clk_period + 0.5), seen_status, seen_failure,
+      seen_bits);
+  endtask
+
+  // Start a test and check what the registers show while it runs
+  task automatic mbist_start(input string where);
+    logic [31:0] data;
+    apb_write(MBIST_CTRL, 32'h1);
+    if (!mbist_in_flight) begin
+      fail($sformatf("bench: %s: START was not taken", where));
+    end
+    apb_read(MBIST_STATUS, data);
+    if ((data & TEST_FLAGS) !== TEST_BUSY) begin
+      fail($sformatf("%s: MBIST_STATUS reads %h after START, expected BUSY alone among bits 4 to 0", where, data));
+    end
+    expect_register(MBIST_CTRL, 32'h0, $sformatf("%s: START reads", where));
+  endtask
+
+  // Run a whole test and return its cycles from the START write to BUSY falling
+  task automatic mbist_run(input string where, input logic [31:0] status, input logic [31:0] failure,
+                           input logic [31:0] fail_bits, output int cycles);
+    real answer_edge;
+    mbist_start(where);
+    mbist_finish(where, status, failure, fail_bits, MBIST_CYCLES + 4 * MBIST_CYCLES_MARGIN, answer_edge);
+    cycles = int'((answer_edge - mbist_start_time) / clk_period + 0.5);
+    if (cycles < MBIST_CYCLES - MBIST_CYCLES_MARGIN || cycles > MBIST_CYCLES + MBIST_CYCLES_MARGIN) begin
+      fail($sformatf("%s: the test took %0d cycles from the START write to BUSY falling, not %0d within %0d",
+        where, cycles, MBIST_CYCLES, MBIST_CYCLES_MARGIN));
+    end
+  endtask
+
+  // Check STATUS.MBIST_DONE alone, since page results may set the other bits
+  task automatic expect_mbist_done(input logic expected, input string where);
+    logic [31:0] data;
+    apb_read(STATUS, data);
+    if (data[4] !== expected) begin
+      fail($sformatf("%s: STATUS reads %h, MBIST_DONE is not %0d", where, data, expected));
+    end
+  endtask
+
+  // Clear MBIST_DONE and let irq settle
+  task automatic mbist_clear_done();
+    apb_write(STATUS, {27'd0, MBIST_DONE});
+    repeat (2) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // A START that the registers take and the core refuses at once
+  task automatic mbist_refused_by_core(input string where, input logic busy_core);
+    real answer_edge;
+    real started;
+    apb_write(MBIST_CTRL, 32'h1);
+    started = last_completion_time;
+    if (!busy_core) begin
+      fail($sformatf("bench: %s: the page has left the state planned for the START", where));
+    end
+    if (!mbist_in_flight) begin
+      fail($sformatf("bench: %s: START was not taken by the registers", where));
+      return;
+    end
+    mbist_finish(where, TEST_REFUSED, 32'h0, 32'h0, 200, answer_edge);
+    if (answer_edge - started > 8.0 * PCLK_PERIOD + 0.1) begin
+      fail($sformatf("%s: the core answered %0.1f pclk cycles after START, not at once", where,
+        (answer_edge - started) / PCLK_PERIOD));
+    end
+    expect_mbist_done(1'b1, where);
+    mbist_clear_done();
+  endtask
+
+  // A whole test that passes, and two pages after it
+  task automatic mbist_body();
+    int cycles;
+    check_registers("reset");
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_run("memory test", TEST_DONE, 32'h0, 32'h0, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+`ifdef THORNBILL_MBIST_PROBES
+    $display("FIGURE mbist_core_cycles %0d", probe_last_fall - probe_first_rise);
+`else
+    $display("memory test: the BIST pins and the arrays are not checked, because the testbench was built without the memory probes");
+`endif
+
+    // MBIST_DONE raises irq with IRQ_MBIST, and a write of 1 clears it
+    expect_register(STATUS, {27'd0, MBIST_DONE}, "memory test done");
+    if (irq !== 1'b1) begin
+      fail("irq is not 1 with MBIST_DONE and IRQ_MBIST set");
+    end
+    check_registers("memory test done");
+    apb_write(CTRL, {26'd0, IRQ_PAGE});
+    repeat (2) begin
+      @(negedge pclk);
+    end
+    if (irq !== 1'b0) begin
+      fail("irq is not 0 with IRQ_MBIST clear");
+    end
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_clear_done();
+    if (irq !== 1'b0) begin
+      fail("irq is not 0 after MBIST_DONE was cleared");
+    end
+    check_registers("MBIST_DONE cleared");
+
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_PAGE | IRQ_MBIST});
+    plan.push_back(random_page());
+    plan.push_back(peak_page());
+    run_plan(0, 1'b1);
+  endtask
+
+  // START with ENABLE set, while a page is filled, decoded and drained with ENABLE clear, and after it left
+  task automatic mbist_start_during_page_body();
+    page_item page;
+    int cycles;
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_MBIST});
+    apb_write(MBIST_CTRL, 32'h1);
+    expect_register(MBIST_STATUS, TEST_REFUSED, "START with ENABLE set");
+    expect_register(STATUS, {27'd0, MBIST_DONE}, "START with ENABLE set");
+    check_registers("START with ENABLE set");
+    mbist_clear_done();
+
+    page = random_page();
+    fork
+      send_page(page);
+    join_none
+    while (!(page_open && page_rows >= 64)) begin
+      @(negedge clk);
+    end
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_refused_by_core("START while a page is filled", page_open);
+    wait_until_cycle(page.t0 + PAGE_ROWS + DECODE_CYCLES / 2);
+    mbist_refused_by_core("START while a page is decoded", cycle < page.t0 + LATENCY - 64);
+    wait_until_cycle(page.t0 + LATENCY + 64);
+    mbist_refused_by_core("START while a page is drained", cycle < page.t0 + LATENCY + PAGE_ROWS - 16);
+    wait_pages_out();
+    check_registers("pages after the refused starts");
+
+    // The page has left, so a START runs once the core has seen 64 quiet cycles
+    wait_until_cycle(page.t0 + LATENCY + PAGE_ROWS + 128);
+    mbist_run("START after the page left", TEST_DONE, 32'h0, 32'h0, cycles);
+    mbist_clear_done();
+    check_registers("test after the page left");
+
+    // ENABLE set in mid-page: the registers refuse
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_MBIST | IRQ_PAGE});
+    page = random_page();
+    plan.push_back(page);
+    fork
+      begin
+        while (!(page_open && page_rows >= 100)) begin
+          @(negedge clk);
+        end
+        apb_write(MBIST_CTRL, 32'h1);
+      end
+    join_none
+    run_plan(0, 1'b1);
+    check_registers("START in mid-page with ENABLE set");
+  endtask
+
+  // rst_n alone in mid-test, then a whole test and a page
+  task automatic mbist_core_reset_body();
+    real answer_edge;
+    int cycles;
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_start("test cut by rst_n");
+    wait_cycles(MBIST_CYCLES / 3);
+    fork
+      core_reset(16);
+    join_none
+    mbist_finish("rst_n in mid-test", TEST_ABORTED, 32'h0, 32'h0, 64, answer_edge);
+    $display("cycle %0d: the abort reached the registers %0.2f ns after rst_n fell", cycle,
+      answer_edge - core_reset_time);
+    if (answer_edge <= core_reset_time || answer_edge > core_reset_time + 3.0 * PCLK_PERIOD + 0.1) begin
+      fail($sformatf("rst_n in mid-test: ABORTED was set %0.2f ns after rst_n fell, not on the edge that its two-flop synchronizer reaches",
+        answer_edge - core_reset_time));
+    end
+    expect_mbist_done(1'b1, "rst_n in mid-test");
+    check_registers("rst_n in mid-test");
+    mbist_clear_done();
+    mbist_run("memory test after the core reset", TEST_DONE, 32'h0, 32'h0, cycles);
+    mbist_clear_done();
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_PAGE | IRQ_MBIST});
+    plan.push_back(random_page());
+    run_plan(0, 1'b1);
+  endtask
+
+  // presetn alone in mid-test: the core's answer is dropped and START is refused until the core has answered
+  task automatic mbist_apb_reset_body();
+    int cycles;
+    int origin;
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_start("test cut by presetn");
+    origin = mbist_start_cycle;
+    wait_cycles(MBIST_CYCLES / 4);
+    apb_reset(4);
+    check_registers("presetn in mid-test");
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    apb_write(MBIST_CTRL, 32'h1);
+    expect_register(MBIST_STATUS, TEST_REFUSED, "START just after presetn");
+    expect_mbist_done(1'b1, "START just after presetn");
+    mbist_clear_done();
+    wait_until_cycle(origin + MBIST_CYCLES - MBIST_CYCLES_MARGIN - 64);
+    apb_write(MBIST_CTRL, 32'h1);
+    expect_register(MBIST_STATUS, TEST_REFUSED, "START near the end of the test cut off by presetn");
+    expect_mbist_done(1'b1, "START near the end of the test cut off by presetn");
+    mbist_clear_done();
+
+    // The answer of the test cut off by presetn must not set MBIST_DONE
+    wait_until_cycle(origin + MBIST_CYCLES + MBIST_CYCLES_MARGIN + 64);
+    check_registers("the end of the test cut off by presetn");
+    mbist_run("memory test after presetn", TEST_DONE, 32'h0, 32'h0, cycles);
+    mbist_clear_done();
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_PAGE | IRQ_MBIST});
+    plan.push_back(random_page());
+    run_plan(0, 1'b1);
+  endtask
+
+  // Start an APB transfer so that it completes on the pclk edge at a given time
+  task automatic apb_transfer_at(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                 input real target, output logic [31:0] read_data);
+    logic error;
+    @(negedge pclk);
+    while ($realtime + 2.5 * PCLK_PERIOD < target - 0.1) begin
+      @(negedge pclk);
+    end
+    if ($realtime + 2.5 * PCLK_PERIOD > target + 0.1) begin
+      fail($sformatf("bench: transfer to %03h cannot complete at %0.2f ns", address, target));
+    end
+    apb_start_now = 1'b1;
+    apb_transfer(write, address, data, read_data, error);
+    if (last_completion_time < target - 0.1 || last_completion_time > target + 0.1) begin
+      fail($sformatf("bench: transfer to %03h completed at %0.2f ns, not %0.2f ns", address, last_completion_time,
+        target));
+    end
+  endtask
+
+  // The next transfer, starting in the pclk cycle after the last one completed
+  task automatic apb_transfer_next(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    logic error;
+    real previous;
+    previous = last_completion_time;
+    apb_start_now = 1'b1;
+    apb_transfer(write, address, data, read_data, error);
+    if (last_completion_time > previous + 3.0 * PCLK_PERIOD + 0.1) begin
+      fail($sformatf("bench: transfer to %03h did not follow the one before at once", address));
+    end
+  endtask
+
+  // A pclk edge after earliest at which clk stands in the same phase as at origin
+  function automatic real same_phase_edge(real origin, real earliest);
+    int periods;
+    real common;
+    real candidate;
+    periods = 1;
+    while (periods < 400 && (real'(periods) * PCLK_PERIOD / clk_period
+        - real'(int'(real'(periods) * PCLK_PERIOD / clk_period))) ** 2 > 1.0e-12) begin
+      periods++;
+    end
+    if (periods >= 400) begin
+      fail("bench: clk and pclk have no common period");
+    end
+    common = real'(periods) * PCLK_PERIOD;
+    candidate = origin;
+    while (candidate < earliest) begin
+      candidate = candidate + common;
+    end
+    return candidate;
+  endfunction
+
+  // Wait for the rise of irq after a count of rises, and return the edge that set STATUS
+  task automatic mbist_irq_edge(input int rises, input int limit, output real status_edge);
+    int start;
+    start = cycle;
+    while (irq_rises == rises && cycle < start + limit) begin
+      @(negedge clk);
+    end
+    status_edge = irq_rise_time - PCLK_PERIOD;
+    if (irq_rises == rises) begin
+      fail($sformatf("memory test: irq did not rise within %0d cycles", limit));
+      status_edge = -1.0;
+    end
+  endtask
+
+  // START and ENABLE during a test, then APB transfers on the answer's edge and in the pclk cycle after it
+  task automatic mbist_apb_after_body();
+    page_item page;
+    logic [31:0] data;
+    real first_start;
+    real answer_edge;
+    real planned;
+    real seen;
+    real duration;
+    int rises;
+
+    // START and ENABLE written during a test; a page offered meanwhile waits for its end
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    mbist_start("test with START and ENABLE written during it");
+    first_start = mbist_start_time;
+    wait_cycles(2000);
+    apb_write(MBIST_CTRL, 32'h1);
+    apb_read(MBIST_STATUS, data);
+    if ((data & TEST_FLAGS) !== (TEST_BUSY | TEST_REFUSED)) begin
+      fail($sformatf("START during a test: MBIST_STATUS reads %h, expected BUSY and REFUSED among bits 4 to 0", data));
+    end
+    expect_mbist_done(1'b1, "START during a test");
+    mbist_clear_done();
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_MBIST});
+    page = random_page();
+    fork
+      send_page(page);
+    join_none
+    mbist_finish("test with START and ENABLE written during it", TEST_DONE | TEST_REFUSED, 32'h0, 32'h0,
+      MBIST_CYCLES + 4 * MBIST_CYCLES_MARGIN, answer_edge);
+    duration = answer_edge - first_start;
+    wait_pages_out();
+    if (page.t0 < cycle_at(answer_edge) - mbist_answer_cycles()) begin
+      fail($sformatf("the page offered during the test was taken in cycle %0d, before the test ended", page.t0));
+    end
+    $display("cycle %0d: in_ready rose for the page offered during the test %0d cycles after START, %0d cycles before BUSY fell",
+      cycle, page.t0 - mbist_start_cycle, cycle_at(answer_edge) - page.t0);
+    check_registers("page offered during the test");
+    apb_write(STATUS, 32'hF);
+    mbist_clear_done();
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    wait_cycles(16);
+
+    // A read that completes on the answer's edge, then a STATUS write of MBIST_DONE in the pclk cycle after
+    rises = irq_rises;
+    planned = same_phase_edge(first_start, $realtime + 4.0 * PCLK_PERIOD);
+    apb_transfer_at(1'b1, MBIST_CTRL, 32'h1, planned, data);
+    planned = mbist_start_time + duration;
+    apb_transfer_at(1'b0, MBIST_STATUS, 32'h0, planned, data);
+    if ((data & TEST_FLAGS) !== TEST_BUSY && (data & TEST_FLAGS) !== TEST_DONE) begin
+      fail($sformatf("read of MBIST_STATUS on the answer's edge gives %h, neither the running nor the ended test", data));
+    end
+    $display("cycle %0d: read of MBIST_STATUS on the answer's edge gives %h", cycle, data);
+    apb_transfer_next(1'b1, STATUS, {27'd0, MBIST_DONE}, data);
+    mbist_irq_edge(rises, 64, seen);
+    if (seen < planned - 0.1 || seen > planned + 0.1) begin
+      fail($sformatf("bench: the test ended on the edge at %0.2f ns, not at %0.2f ns as the first one", seen, planned));
+    end
+    mbist_finish("STATUS write in the pclk cycle after the answer", TEST_DONE, 32'h0, 32'h0, 0, answer_edge, seen,
+      1'b1);
+    @(negedge pclk);
+    if (irq !== 1'b0) begin
+      fail("irq stays 1 after the STATUS write in the pclk cycle after the answer");
+    end
+    check_registers("STATUS write in the pclk cycle after the answer");
+
+    // A STATUS write of MBIST_DONE that completes on the answer's edge, then a read of MBIST_STATUS and a CTRL
+    // write in the pclk cycles after
+    rises = irq_rises;
+    planned = same_phase_edge(first_start, $realtime + 4.0 * PCLK_PERIOD);
+    apb_transfer_at(1'b1, MBIST_CTRL, 32'h1, planned, data);
+    planned = mbist_start_time + duration;
+    apb_transfer_at(1'b1, STATUS, {27'd0, MBIST_DONE}, planned, data);
+    apb_transfer_next(1'b0, MBIST_STATUS, 32'h0, data);
+    if (data !== TEST_DONE) begin
+      fail($sformatf("read of MBIST_STATUS in the pclk cycle after the answer gives %h, not %h", data, TEST_DONE));
+    end
+    apb_transfer_next(1'b1, CTRL, 32'h0, data);
+    mbist_irq_edge(rises, 64, seen);
+    if (seen < planned - 0.1 || seen > planned + 0.1) begin
+      fail($sformatf("bench: the test ended on the edge at %0.2f ns, not at %0.2f ns as the first one", seen, planned));
+    end
+    mbist_finish("STATUS write on the answer's edge", TEST_DONE, 32'h0, 32'h0, 0, answer_edge, seen);
+    expect_mbist_done(1'b1, "STATUS write of MBIST_DONE on the answer's edge");
+    if (irq !== 1'b0) begin
+      fail("irq is 1 after the CTRL write that cleared IRQ_MBIST");
+    end
+    check_registers("STATUS write on the answer's edge");
+  endtask
+
+  // Fault cases: each puts its faults into the models, and the reference passes give what the test must report
+  localparam int FAULT_CASES = 10;
+
+  function automatic memory_fault_t cell_fault(fault_kind_t kind, int macro, int address, int position, logic value);
+    memory_fault_t fault;
+    fault = '0;
+    fault.kind = kind;
+    fault.macro = 4'(macro);
+    fault.address = 8'(address);
+    fault.position = 5'(position);
+    fault.value = value;
+    return fault;
+  endfunction
+
+  function automatic memory_fault_t port_fault(fault_kind_t kind, int macro, int port, int position, logic value);
+    memory_fault_t fault;
+    fault = cell_fault(kind, macro, 0, position, value);
+    fault.port = port[0];
+    return fault;
+  endfunction
+
+  // A transition of the aggressor from value inverts the victim, or sets it to victim_value
+  function automatic memory_fault_t coupling_fault(int macro, int address, int position, logic value,
+                                                   int victim_address, int victim_position, logic invert,
+                                                   logic victim_value);
+    memory_fault_t fault;
+    fault = cell_fault(FAULT_COUPLING, macro, address, position, value);
+    fault.victim_address = 8'(victim_address);
+    fault.victim_position = 5'(victim_position);
+    fault.invert = invert;
+    fault.victim_value = victim_value;
+    return fault;
+  endfunction
+
+  task automatic fault_case(input int number, output string name, output memory_fault_t faults [$]);
+    faults.delete();
+    case (number)
+      0: begin
+        name = "stuck-at-0 in page buffer 1 hi (macro 3)";
+        faults.push_back(cell_fault(FAULT_STUCK, 3, 77, 13, 1'b0));
+      end
+      1: begin
+        name = "stuck-at-1 in the decided-symbol macro (macro 10)";
+        faults.push_back(cell_fault(FAULT_STUCK, 10, 200, 31, 1'b1));
+      end
+      2: begin
+        name = "cell that cannot rise in row syndromes Y0 (macro 6)";
+        faults.push_back(cell_fault(FAULT_TRANSITION, 6, 5, 0, 1'b0));
+      end
+      3: begin
+        name = "cell that cannot fall in the decided-symbol macro (macro 10)";
+        faults.push_back(cell_fault(FAULT_TRANSITION, 10, 128, 7, 1'b1));
+      end
+      4: begin
+        name = "port A address bit 0 stuck at 0 in page buffer 1 lo (macro 2)";
+        faults.push_back(port_fault(FAULT_ADDRESS, 2, 0, 0, 1'b0));
+      end
+      5: begin
+        name = "port B address bit 4 stuck at 1 in row syndromes Y1 (macro 7)";
+        faults.push_back(port_fault(FAULT_ADDRESS, 7, 1, 4, 1'b1));
+      end
+      6: begin
+        name = "port B data-in bit 2 stuck at 1 in page buffer 0 lo (macro 0)";
+        faults.push_back(port_fault(FAULT_DATA, 0, 1, 2, 1'b1));
+      end
+      7: begin
+        name = "rise of address 40 bit 9 inverts address 41 bit 9 in coset leaders hi (macro 9)";
+        faults.push_back(coupling_fault(9, 40, 9, 1'b0, 41, 9, 1'b1, 1'b0));
+      end
+      8: begin
+        name = "rise of address 61 bit 20 clears address 60 bit 20 in the decided-symbol macro (macro 10)";
+        faults.push_back(coupling_fault(10, 61, 20, 1'b0, 60, 20, 1'b0, 1'b0));
+      end
+      default: begin
+        name = "stuck cells in macros 1, 3, 5 and 8, those of 3 and 5 failing in one cycle";
+        faults.push_back(cell_fault(FAULT_STUCK, 1, 200, 3, 1'b0));
+        faults.push_back(cell_fault(FAULT_STUCK, 3, 10, 6, 1'b1));
+        faults.push_back(cell_fault(FAULT_STUCK, 5, 10, 20, 1'b1));
+        faults.push_back(cell_fault(FAULT_STUCK, 8, 0, 0, 1'b1));
+      end
+    endcase
+  endtask
+
+`ifdef THORNBILL_MBIST_PROBES
+  // Put one case's faults into the models, run the test and check its report against the reference passes
+  task automatic mbist_fault_run(input int number);
+    string name;
+    memory_fault_t faults [$];
+    march_fault_model reference;
+    logic [MEMORY_MACROS - 1:0] faulty;
+    int cycles;
+    fault_case(number, name, faults);
+    $display("cycle %0d: fault case %0d: %s", cycle, number, name);
+    probe_inject(faults);
+    repeat (2) begin
+      @(negedge clk);
+    end
+
+    // Reference passes from the arrays as they are now
+    reference = new();
+    reference.faults = faults;
+    for (int macro = 0; macro < MEMORY_MACROS; macro++) begin
+      for (int address = 0; address < MEMORY_WORDS; address++) begin
+        reference.memory[macro][address] = memory_word(macro, address);
+      end
+    end
+    reference.run();
+    faulty = '0;
+    foreach (faults[k]) begin
+      faulty[faults[k].macro] = 1'b1;
+    end
+    if (reference.fail_map != faulty || !reference.failed) begin
+      fail($sformatf("bench: fault case %0d: the reference passes find macros %h failing, not %h", number,
+        reference.fail_map, faulty));
+    end
+    $display("cycle %0d: fault case %0d: first failure expected in pass %0d, access %0d: macro %0d port %s address %0d bits %h, FAIL_MAP %h",
+      cycle, number, reference.first_pass + 1, reference.first_step, reference.first_macro,
+      reference.first_port == 0 ? "A" : "B", reference.first_address, reference.first_bits, reference.fail_map);
+
+    mbist_run($sformatf("fault case %0d", number), reference.status(), reference.failure(), reference.fail_bits(),
+      cycles);
+    probe_release();
+    expect_mbist_done(1'b1, $sformatf("fault case %0d", number));
+    mbist_clear_done();
+  endtask
+`endif
+
+  // Faults of every class in both macro types and on both ports, one case a test, then a page
+  task automatic mbist_faults_body();
+    int first;
+    int last;
+    if (!$value$plusargs("fault_case=%d", first)) begin
+      first = 0;
+      last = FAULT_CASES - 1;
+    end else begin
+      last = first;
+    end
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+`ifdef THORNBILL_MBIST_PROBES
+    for (int number = first; number <= last; number++) begin
+      mbist_fault_run(number);
+    end
+    check_registers("fault cases");
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_PAGE});
+    plan.push_back(random_page());
+    run_plan(0, 1'b1);
+`else
+    fail("mbist_faults needs the memory probes: build the testbench with +define+THORNBILL_MBIST_PROBES");
+`endif
+  endtask
+
+  // Restart from both resets between the bodies of one run
+  task automatic restart();
+    wait_pages_out();
+    both_resets(1'b1);
+    wait_cycles(32);
+  endtask
+
+  task automatic test_mbist_all();
+    start_up();
+    mbist_body();
+    restart();
+    mbist_start_during_page_body();
+    restart();
+    mbist_core_reset_body();
+    restart();
+    mbist_apb_reset_body();
+    restart();
+    mbist_apb_after_body();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2190,6 +2959,31 @@ module thornbill_ecc_tb;
       "both_resets": test_both_resets();
       "registers": test_registers();
       "test_mode": test_test_mode();
+      "mbist": begin
+        start_up();
+        mbist_body();
+      end
+      "mbist_faults": begin
+        start_up();
+        mbist_faults_body();
+      end
+      "mbist_start_during_page": begin
+        start_up();
+        mbist_start_during_page_body();
+      end
+      "mbist_core_reset": begin
+        start_up();
+        mbist_core_reset_body();
+      end
+      "mbist_apb_reset": begin
+        start_up();
+        mbist_apb_reset_body();
+      end
+      "mbist_apb_after": begin
+        start_up();
+        mbist_apb_after_body();
+      end
+      "mbist_all": test_mbist_all();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

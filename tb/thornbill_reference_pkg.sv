@@ -447,4 +447,229 @@ package thornbill_reference_pkg;
 
   endclass
 
+  // Memory test: March C- on every port of the 11 SRAM macros
+  localparam int MEMORY_MACROS = 11;
+  localparam int MEMORY_WORDS = 256;
+  localparam int MARCH_BACKGROUND_STEPS = 2560;
+  localparam int MARCH_PASS_STEPS = 2 * MARCH_BACKGROUND_STEPS;
+  localparam int MARCH_PASSES = 4;
+
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } march_step_t;
+
+  // Faults that the testbench puts into the SRAM models. Cell faults sit in the array and act on both ports;
+  // address and data faults sit in one port's BIST multiplexer.
+  typedef enum logic [2:0] {
+    FAULT_STUCK,
+    FAULT_TRANSITION,
+    FAULT_COUPLING,
+    FAULT_ADDRESS,
+    FAULT_DATA
+  } fault_kind_t;
+
+  // value is the stuck value, the value that a transition fault cannot leave, or the aggressor's value before
+  // the transition that triggers a coupling fault. position is a data bit, or an address bit of FAULT_ADDRESS.
+  typedef struct packed {
+    fault_kind_t kind;
+    logic [3:0]  macro;
+    logic        port;
+    logic [7:0]  address;
+    logic [4:0]  position;
+    logic        value;
+    logic [7:0]  victim_address;
+    logic [4:0]  victim_position;
+    logic        invert;
+    logic        victim_value;
+  } memory_fault_t;
+
+  class march_reference;
+
+    // Solid background, or the checkerboard of address bits 0 and 2
+    static function automatic logic [31:0] background(int checkerboard, logic [7:0] address);
+      return (checkerboard != 0 && (address[0] ^ address[2])) ? 32'hFFFF_FFFF : 32'h0000_0000;
+    endfunction
+
+    // Access k of a pass: the six elements over the solid background, then over the checkerboard
+    static function automatic march_step_t step(int index);
+      march_step_t access;
+      int rest;
+      int element;
+      int position;
+      logic complement;
+      rest = index % MARCH_BACKGROUND_STEPS;
+      if (rest < MEMORY_WORDS) begin
+        element = 1;
+        position = rest;
+        access.write = 1'b1;
+      end else if (rest < MEMORY_WORDS + 8 * MEMORY_WORDS) begin
+        element = 2 + (rest - MEMORY_WORDS) / (2 * MEMORY_WORDS);
+        position = ((rest - MEMORY_WORDS) % (2 * MEMORY_WORDS)) / 2;
+        access.write = ((rest - MEMORY_WORDS) % 2) == 1;
+      end else begin
+        element = 6;
+        position = rest - 9 * MEMORY_WORDS;
+        access.write = 1'b0;
+      end
+      access.address = (element == 4 || element == 5) ? 8'(MEMORY_WORDS - 1 - position) : 8'(position);
+
+      // Read 0, write 1 in elements 2 and 4; read 1, write 0 in elements 3 and 5
+      case (element)
+        1, 6: complement = 1'b0;
+        2, 4: complement = access.write;
+        default: complement = !access.write;
+      endcase
+      access.data = background(index / MARCH_BACKGROUND_STEPS, access.address);
+      if (complement) begin
+        access.data = ~access.data;
+      end
+      return access;
+    endfunction
+
+    // Pass of a macro's port: group 0 (macros 0 to 5) runs port A then B, then group 1 (macros 6 to 10)
+    static function automatic int pass_of(int macro, int port);
+      if (macro == MEMORY_MACROS - 1 && port == 1) begin
+        return -1;
+      end
+      return 2 * int'(macro >= 6) + port;
+    endfunction
+
+  endclass
+
+  // The memories with their faults, run through the four passes to find what the test must report
+  class march_fault_model;
+    memory_fault_t faults [$];
+    logic [31:0] memory [MEMORY_MACROS][MEMORY_WORDS];
+    logic [MEMORY_MACROS - 1:0] fail_map;
+    logic failed;
+    int first_macro;
+    int first_port;
+    int first_address;
+    logic [31:0] first_bits;
+    int first_pass;
+    int first_step;
+
+    function new();
+      fail_map = '0;
+      failed = 1'b0;
+      first_macro = 0;
+      first_port = 0;
+      first_address = 0;
+      first_bits = '0;
+      first_pass = 0;
+      first_step = 0;
+    endfunction
+
+    function logic [7:0] port_address(int macro, int port, logic [7:0] address);
+      logic [7:0] mapped;
+      mapped = address;
+      foreach (faults[k]) begin
+        if (faults[k].kind == FAULT_ADDRESS && faults[k].macro == macro && faults[k].port == port) begin
+          mapped[faults[k].position[2:0]] = faults[k].value;
+        end
+      end
+      return mapped;
+    endfunction
+
+    function logic [31:0] port_data(int macro, int port, logic [31:0] data);
+      logic [31:0] written;
+      written = data;
+      foreach (faults[k]) begin
+        if (faults[k].kind == FAULT_DATA && faults[k].macro == macro && faults[k].port == port) begin
+          written[faults[k].position] = faults[k].value;
+        end
+      end
+      return written;
+    endfunction
+
+    // Write a word, then let the cell faults act in list order, as the testbench does after each clock edge
+    function void store(int macro, logic [7:0] address, logic [31:0] value);
+      logic [31:0] previous;
+      logic now;
+      previous = memory[macro][address];
+      memory[macro][address] = value;
+      foreach (faults[k]) begin
+        if (faults[k].macro != macro) begin
+          continue;
+        end
+        case (faults[k].kind)
+          FAULT_STUCK: memory[macro][faults[k].address][faults[k].position] = faults[k].value;
+          FAULT_TRANSITION: begin
+            if (faults[k].address == address && previous[faults[k].position] === faults[k].value
+                && value[faults[k].position] === !faults[k].value) begin
+              memory[macro][address][faults[k].position] = faults[k].value;
+            end
+          end
+          FAULT_COUPLING: begin
+            now = memory[macro][address][faults[k].position];
+            if (faults[k].address == address && previous[faults[k].position] === faults[k].value
+                && now === !faults[k].value) begin
+              if (faults[k].invert) begin
+                memory[macro][faults[k].victim_address][faults[k].victim_position] =
+                  !memory[macro][faults[k].victim_address][faults[k].victim_position];
+              end else begin
+                memory[macro][faults[k].victim_address][faults[k].victim_position] = faults[k].victim_value;
+              end
+            end
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // Run the passes. Macros of a group take each access in the same cycle, so the first failure is the
+    // earliest access that fails, and the lowest-numbered macro among those that fail in it. Port B's passes
+    // write through port B and read through port A, as the decoder does.
+    function void run();
+      march_step_t access;
+      logic [7:0] address;
+      logic [31:0] bits;
+      int port;
+      for (int pass = 0; pass < MARCH_PASSES; pass++) begin
+        port = pass % 2;
+        for (int index = 0; index < MARCH_PASS_STEPS; index++) begin
+          access = march_reference::step(index);
+          for (int macro = 0; macro < MEMORY_MACROS; macro++) begin
+            if (march_reference::pass_of(macro, port) != pass) begin
+              continue;
+            end
+            address = port_address(macro, access.write ? port : 0, access.address);
+            if (access.write) begin
+              store(macro, address, port_data(macro, port, access.data));
+            end else begin
+              bits = memory[macro][address] ^ access.data;
+              if (bits !== 32'h0) begin
+                fail_map[macro] = 1'b1;
+                if (!failed) begin
+                  failed = 1'b1;
+                  first_macro = macro;
+                  first_port = port;
+                  first_address = int'(access.address);
+                  first_bits = bits;
+                  first_pass = pass;
+                  first_step = index;
+                end
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Register values that the test must load
+    function logic [31:0] status();
+      return 32'h2 | (failed ? 32'h4 : 32'h0) | (32'(fail_map) << 16);
+    endfunction
+
+    function logic [31:0] failure();
+      return failed ? 32'((first_macro << 12) | (first_port << 8) | first_address) : 32'h0;
+    endfunction
+
+    function logic [31:0] fail_bits();
+      return failed ? first_bits : 32'h0;
+    endfunction
+  endclass
+
 endpackage
