@@ -178,6 +178,9 @@ ci-flow:
 include tools/verify.mk
 include tools/checks.mk
 include tools/atspeed.mk
+include tools/mbist.mk
+include tools/mbist_mutants.mk
+include tools/mbist_power.mk
 include releases/releases.mk
 
 # Clock trees, with the SRAM clock pins ahead of the registers
@@ -460,12 +463,12 @@ SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
 SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks check-floorplan clock-report own-checks equivalence check-timing-model scan-description \
-    check-gating rtl-equivalence check-release-pins check-at-speed test-power
+OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
+    scan-description check-gating rtl-equivalence check-release-pins check-at-speed mbist-rtl mbist-final mbist-mutants
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
     check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
     storage-units-case port-spacing-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
-    release-compare-case check-at-speed-case test-power-case
+    release-compare-case check-at-speed-case test-power-case mbist-rtl-case mbist-final-case mbist-power-case
 
 signoff:
 	@$(MAKE) --no-print-directory gds final-picture handoff
