@@ -5,8 +5,11 @@
 # clock slew limit at typ, which the slow corner's estimate meets there with margin, and build with buffers
 # alone. Left to the library's pace (0.104 ns), the builder drove the leaves with inv_4, whose 11 fF inputs
 # took buf_16 above them and inverters for the polarity; with the slew aim alone it took inv_2 leaves. On one
-# placement the tree drew 9.4 mW at typ with every gate open, and 8.3 mW with these options.
-set clock_tree_options {-latency_as_skew -max_skew 0.15 -max_slew 0.15 -no_inverters}
+# placement the tree drew 9.4 mW at typ with every gate open, and 8.3 mW with these options. With the memory
+# test's 37 gates and 900 more registers, a skew bound of 0.15 ns had the builder pad the open decoder branches
+# and the root: the tree drew 8.3 mW in the functional peak at typ, and 6.3 mW with 0.25 ns on the same
+# placement, with sign-off's setup and hold still met at every corner.
+set clock_tree_options {-latency_as_skew -max_skew 0.25 -max_slew 0.15 -no_inverters}
 
 # Estimate wires from the kit's extraction rules. With set_wire_rc alone the long trunks between the bands
 # read about half their extracted capacitance, so a tree balanced on them came apart once routed.
