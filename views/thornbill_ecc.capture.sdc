@@ -7,506 +7,1006 @@ current_design thornbill_ecc
 ###############################################################################
 # Timing Constraints
 ###############################################################################
-create_clock -name clk -period 40.0000 [get_ports {clk}]
+create_clock -name clk -period 6.2500 [get_ports {clk}]
 set_clock_uncertainty -setup 0.2000 clk
 set_clock_uncertainty -hold 0.0500 clk
 set_propagated_clock [get_clocks {clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[52]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[53]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[54]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[55]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[56]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[57]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[58]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[59]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[60]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[61]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[62]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[63]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_first}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_first}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_valid}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[10]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[11]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[8]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[9]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {penable}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {penable}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {psel}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {psel}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwrite}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_ready}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {in_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {irq}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {irq}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[32]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[33]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[34]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[35]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[36]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[37]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[38]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[39]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[40]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[41]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[42]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[43]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[44]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[45]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[46]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[47]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[48]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[49]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[50]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[51]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[52]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[53]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[54]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[55]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[56]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[57]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[58]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[59]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[60]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[61]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[62]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[63]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_first}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_first}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[0]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[10]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[11]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[12]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[13]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[14]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[15]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[1]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[2]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[3]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[4]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[5]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[6]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[7]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[8]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[9]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_status[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_valid}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pready}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pslverr}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_outer_decoder.u_chien.stage_odd[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[52]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[53]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[54]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[55]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[56]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[57]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[58]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[59]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[60]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[61]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[62]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[63]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_first}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_first}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_valid}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[10]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[11]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[8]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[9]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {penable}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {penable}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {psel}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {psel}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwrite}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_ready}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {in_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {irq}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[32]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[33]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[34]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[35]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[36]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[37]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[38]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[39]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[40]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[41]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[42]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[43]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[44]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[45]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[46]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[47]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[48]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[49]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[50]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[51]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[52]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[53]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[54]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[55]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[56]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[57]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[58]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[59]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[60]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[61]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[62]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[63]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_first}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_first}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[0]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[10]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[11]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[12]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[13]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[14]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[15]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[1]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[2]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[3]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[4]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[5]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[6]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[7]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[8]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[9]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_status[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_valid}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pready}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pslverr}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_symbol_memory.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_multicycle_path -hold\
+    -from [list [get_ports {in_data[0]}]\
+           [get_ports {in_data[10]}]\
+           [get_ports {in_data[11]}]\
+           [get_ports {in_data[12]}]\
+           [get_ports {in_data[13]}]\
+           [get_ports {in_data[14]}]\
+           [get_ports {in_data[15]}]\
+           [get_ports {in_data[16]}]\
+           [get_ports {in_data[17]}]\
+           [get_ports {in_data[18]}]\
+           [get_ports {in_data[19]}]\
+           [get_ports {in_data[1]}]\
+           [get_ports {in_data[20]}]\
+           [get_ports {in_data[21]}]\
+           [get_ports {in_data[22]}]\
+           [get_ports {in_data[23]}]\
+           [get_ports {in_data[24]}]\
+           [get_ports {in_data[25]}]\
+           [get_ports {in_data[26]}]\
+           [get_ports {in_data[27]}]\
+           [get_ports {in_data[28]}]\
+           [get_ports {in_data[29]}]\
+           [get_ports {in_data[2]}]\
+           [get_ports {in_data[30]}]\
+           [get_ports {in_data[31]}]\
+           [get_ports {in_data[32]}]\
+           [get_ports {in_data[33]}]\
+           [get_ports {in_data[34]}]\
+           [get_ports {in_data[35]}]\
+           [get_ports {in_data[36]}]\
+           [get_ports {in_data[37]}]\
+           [get_ports {in_data[38]}]\
+           [get_ports {in_data[39]}]\
+           [get_ports {in_data[3]}]\
+           [get_ports {in_data[40]}]\
+           [get_ports {in_data[41]}]\
+           [get_ports {in_data[42]}]\
+           [get_ports {in_data[43]}]\
+           [get_ports {in_data[44]}]\
+           [get_ports {in_data[45]}]\
+           [get_ports {in_data[46]}]\
+           [get_ports {in_data[47]}]\
+           [get_ports {in_data[48]}]\
+           [get_ports {in_data[49]}]\
+           [get_ports {in_data[4]}]\
+           [get_ports {in_data[50]}]\
+           [get_ports {in_data[51]}]\
+           [get_ports {in_data[52]}]\
+           [get_ports {in_data[53]}]\
+           [get_ports {in_data[54]}]\
+           [get_ports {in_data[55]}]\
+           [get_ports {in_data[56]}]\
+           [get_ports {in_data[57]}]\
+           [get_ports {in_data[58]}]\
+           [get_ports {in_data[59]}]\
+           [get_ports {in_data[5]}]\
+           [get_ports {in_data[60]}]\
+           [get_ports {in_data[61]}]\
+           [get_ports {in_data[62]}]\
+           [get_ports {in_data[63]}]\
+           [get_ports {in_data[6]}]\
+           [get_ports {in_data[7]}]\
+           [get_ports {in_data[8]}]\
+           [get_ports {in_data[9]}]\
+           [get_ports {in_first}]\
+           [get_ports {in_valid}]\
+           [get_ports {paddr[0]}]\
+           [get_ports {paddr[10]}]\
+           [get_ports {paddr[11]}]\
+           [get_ports {paddr[1]}]\
+           [get_ports {paddr[2]}]\
+           [get_ports {paddr[3]}]\
+           [get_ports {paddr[4]}]\
+           [get_ports {paddr[5]}]\
+           [get_ports {paddr[6]}]\
+           [get_ports {paddr[7]}]\
+           [get_ports {paddr[8]}]\
+           [get_ports {paddr[9]}]\
+           [get_ports {penable}]\
+           [get_ports {psel}]\
+           [get_ports {pwdata[0]}]\
+           [get_ports {pwdata[10]}]\
+           [get_ports {pwdata[11]}]\
+           [get_ports {pwdata[12]}]\
+           [get_ports {pwdata[13]}]\
+           [get_ports {pwdata[14]}]\
+           [get_ports {pwdata[15]}]\
+           [get_ports {pwdata[16]}]\
+           [get_ports {pwdata[17]}]\
+           [get_ports {pwdata[18]}]\
+           [get_ports {pwdata[19]}]\
+           [get_ports {pwdata[1]}]\
+           [get_ports {pwdata[20]}]\
+           [get_ports {pwdata[21]}]\
+           [get_ports {pwdata[22]}]\
+           [get_ports {pwdata[23]}]\
+           [get_ports {pwdata[24]}]\
+           [get_ports {pwdata[25]}]\
+           [get_ports {pwdata[26]}]\
+           [get_ports {pwdata[27]}]\
+           [get_ports {pwdata[28]}]\
+           [get_ports {pwdata[29]}]\
+           [get_ports {pwdata[2]}]\
+           [get_ports {pwdata[30]}]\
+           [get_ports {pwdata[31]}]\
+           [get_ports {pwdata[3]}]\
+           [get_ports {pwdata[4]}]\
+           [get_ports {pwdata[5]}]\
+           [get_ports {pwdata[6]}]\
+           [get_ports {pwdata[7]}]\
+           [get_ports {pwdata[8]}]\
+           [get_ports {pwdata[9]}]\
+           [get_ports {pwrite}]\
+           [get_ports {scan_en}]\
+           [get_ports {scan_in[0]}]\
+           [get_ports {scan_in[1]}]\
+           [get_ports {scan_in[2]}]\
+           [get_ports {scan_in[3]}]\
+           [get_ports {scan_in[4]}]\
+           [get_ports {scan_in[5]}]\
+           [get_ports {scan_in[6]}]\
+           [get_ports {scan_in[7]}]] 5
+set_multicycle_path -hold\
+    -to [list [get_ports {in_ready}]\
+           [get_ports {irq}]\
+           [get_ports {out_data[0]}]\
+           [get_ports {out_data[10]}]\
+           [get_ports {out_data[11]}]\
+           [get_ports {out_data[12]}]\
+           [get_ports {out_data[13]}]\
+           [get_ports {out_data[14]}]\
+           [get_ports {out_data[15]}]\
+           [get_ports {out_data[16]}]\
+           [get_ports {out_data[17]}]\
+           [get_ports {out_data[18]}]\
+           [get_ports {out_data[19]}]\
+           [get_ports {out_data[1]}]\
+           [get_ports {out_data[20]}]\
+           [get_ports {out_data[21]}]\
+           [get_ports {out_data[22]}]\
+           [get_ports {out_data[23]}]\
+           [get_ports {out_data[24]}]\
+           [get_ports {out_data[25]}]\
+           [get_ports {out_data[26]}]\
+           [get_ports {out_data[27]}]\
+           [get_ports {out_data[28]}]\
+           [get_ports {out_data[29]}]\
+           [get_ports {out_data[2]}]\
+           [get_ports {out_data[30]}]\
+           [get_ports {out_data[31]}]\
+           [get_ports {out_data[32]}]\
+           [get_ports {out_data[33]}]\
+           [get_ports {out_data[34]}]\
+           [get_ports {out_data[35]}]\
+           [get_ports {out_data[36]}]\
+           [get_ports {out_data[37]}]\
+           [get_ports {out_data[38]}]\
+           [get_ports {out_data[39]}]\
+           [get_ports {out_data[3]}]\
+           [get_ports {out_data[40]}]\
+           [get_ports {out_data[41]}]\
+           [get_ports {out_data[42]}]\
+           [get_ports {out_data[43]}]\
+           [get_ports {out_data[44]}]\
+           [get_ports {out_data[45]}]\
+           [get_ports {out_data[46]}]\
+           [get_ports {out_data[47]}]\
+           [get_ports {out_data[48]}]\
+           [get_ports {out_data[49]}]\
+           [get_ports {out_data[4]}]\
+           [get_ports {out_data[50]}]\
+           [get_ports {out_data[51]}]\
+           [get_ports {out_data[52]}]\
+           [get_ports {out_data[53]}]\
+           [get_ports {out_data[54]}]\
+           [get_ports {out_data[55]}]\
+           [get_ports {out_data[56]}]\
+           [get_ports {out_data[57]}]\
+           [get_ports {out_data[58]}]\
+           [get_ports {out_data[59]}]\
+           [get_ports {out_data[5]}]\
+           [get_ports {out_data[60]}]\
+           [get_ports {out_data[61]}]\
+           [get_ports {out_data[62]}]\
+           [get_ports {out_data[63]}]\
+           [get_ports {out_data[6]}]\
+           [get_ports {out_data[7]}]\
+           [get_ports {out_data[8]}]\
+           [get_ports {out_data[9]}]\
+           [get_ports {out_first}]\
+           [get_ports {out_status[0]}]\
+           [get_ports {out_status[10]}]\
+           [get_ports {out_status[11]}]\
+           [get_ports {out_status[12]}]\
+           [get_ports {out_status[13]}]\
+           [get_ports {out_status[14]}]\
+           [get_ports {out_status[15]}]\
+           [get_ports {out_status[1]}]\
+           [get_ports {out_status[2]}]\
+           [get_ports {out_status[3]}]\
+           [get_ports {out_status[4]}]\
+           [get_ports {out_status[5]}]\
+           [get_ports {out_status[6]}]\
+           [get_ports {out_status[7]}]\
+           [get_ports {out_status[8]}]\
+           [get_ports {out_status[9]}]\
+           [get_ports {out_valid}]\
+           [get_ports {prdata[0]}]\
+           [get_ports {prdata[10]}]\
+           [get_ports {prdata[11]}]\
+           [get_ports {prdata[12]}]\
+           [get_ports {prdata[13]}]\
+           [get_ports {prdata[14]}]\
+           [get_ports {prdata[15]}]\
+           [get_ports {prdata[16]}]\
+           [get_ports {prdata[17]}]\
+           [get_ports {prdata[18]}]\
+           [get_ports {prdata[19]}]\
+           [get_ports {prdata[1]}]\
+           [get_ports {prdata[20]}]\
+           [get_ports {prdata[21]}]\
+           [get_ports {prdata[22]}]\
+           [get_ports {prdata[23]}]\
+           [get_ports {prdata[24]}]\
+           [get_ports {prdata[25]}]\
+           [get_ports {prdata[26]}]\
+           [get_ports {prdata[27]}]\
+           [get_ports {prdata[28]}]\
+           [get_ports {prdata[29]}]\
+           [get_ports {prdata[2]}]\
+           [get_ports {prdata[30]}]\
+           [get_ports {prdata[31]}]\
+           [get_ports {prdata[3]}]\
+           [get_ports {prdata[4]}]\
+           [get_ports {prdata[5]}]\
+           [get_ports {prdata[6]}]\
+           [get_ports {prdata[7]}]\
+           [get_ports {prdata[8]}]\
+           [get_ports {prdata[9]}]\
+           [get_ports {pready}]\
+           [get_ports {pslverr}]\
+           [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]\
+           [get_ports {scan_out[2]}]\
+           [get_ports {scan_out[3]}]\
+           [get_ports {scan_out[4]}]\
+           [get_ports {scan_out[5]}]\
+           [get_ports {scan_out[6]}]\
+           [get_ports {scan_out[7]}]] 5
+set_multicycle_path -setup\
+    -from [list [get_ports {in_data[0]}]\
+           [get_ports {in_data[10]}]\
+           [get_ports {in_data[11]}]\
+           [get_ports {in_data[12]}]\
+           [get_ports {in_data[13]}]\
+           [get_ports {in_data[14]}]\
+           [get_ports {in_data[15]}]\
+           [get_ports {in_data[16]}]\
+           [get_ports {in_data[17]}]\
+           [get_ports {in_data[18]}]\
+           [get_ports {in_data[19]}]\
+           [get_ports {in_data[1]}]\
+           [get_ports {in_data[20]}]\
+           [get_ports {in_data[21]}]\
+           [get_ports {in_data[22]}]\
+           [get_ports {in_data[23]}]\
+           [get_ports {in_data[24]}]\
+           [get_ports {in_data[25]}]\
+           [get_ports {in_data[26]}]\
+           [get_ports {in_data[27]}]\
+           [get_ports {in_data[28]}]\
+           [get_ports {in_data[29]}]\
+           [get_ports {in_data[2]}]\
+           [get_ports {in_data[30]}]\
+           [get_ports {in_data[31]}]\
+           [get_ports {in_data[32]}]\
+           [get_ports {in_data[33]}]\
+           [get_ports {in_data[34]}]\
+           [get_ports {in_data[35]}]\
+           [get_ports {in_data[36]}]\
+           [get_ports {in_data[37]}]\
+           [get_ports {in_data[38]}]\
+           [get_ports {in_data[39]}]\
+           [get_ports {in_data[3]}]\
+           [get_ports {in_data[40]}]\
+           [get_ports {in_data[41]}]\
+           [get_ports {in_data[42]}]\
+           [get_ports {in_data[43]}]\
+           [get_ports {in_data[44]}]\
+           [get_ports {in_data[45]}]\
+           [get_ports {in_data[46]}]\
+           [get_ports {in_data[47]}]\
+           [get_ports {in_data[48]}]\
+           [get_ports {in_data[49]}]\
+           [get_ports {in_data[4]}]\
+           [get_ports {in_data[50]}]\
+           [get_ports {in_data[51]}]\
+           [get_ports {in_data[52]}]\
+           [get_ports {in_data[53]}]\
+           [get_ports {in_data[54]}]\
+           [get_ports {in_data[55]}]\
+           [get_ports {in_data[56]}]\
+           [get_ports {in_data[57]}]\
+           [get_ports {in_data[58]}]\
+           [get_ports {in_data[59]}]\
+           [get_ports {in_data[5]}]\
+           [get_ports {in_data[60]}]\
+           [get_ports {in_data[61]}]\
+           [get_ports {in_data[62]}]\
+           [get_ports {in_data[63]}]\
+           [get_ports {in_data[6]}]\
+           [get_ports {in_data[7]}]\
+           [get_ports {in_data[8]}]\
+           [get_ports {in_data[9]}]\
+           [get_ports {in_first}]\
+           [get_ports {in_valid}]\
+           [get_ports {paddr[0]}]\
+           [get_ports {paddr[10]}]\
+           [get_ports {paddr[11]}]\
+           [get_ports {paddr[1]}]\
+           [get_ports {paddr[2]}]\
+           [get_ports {paddr[3]}]\
+           [get_ports {paddr[4]}]\
+           [get_ports {paddr[5]}]\
+           [get_ports {paddr[6]}]\
+           [get_ports {paddr[7]}]\
+           [get_ports {paddr[8]}]\
+           [get_ports {paddr[9]}]\
+           [get_ports {penable}]\
+           [get_ports {psel}]\
+           [get_ports {pwdata[0]}]\
+           [get_ports {pwdata[10]}]\
+           [get_ports {pwdata[11]}]\
+           [get_ports {pwdata[12]}]\
+           [get_ports {pwdata[13]}]\
+           [get_ports {pwdata[14]}]\
+           [get_ports {pwdata[15]}]\
+           [get_ports {pwdata[16]}]\
+           [get_ports {pwdata[17]}]\
+           [get_ports {pwdata[18]}]\
+           [get_ports {pwdata[19]}]\
+           [get_ports {pwdata[1]}]\
+           [get_ports {pwdata[20]}]\
+           [get_ports {pwdata[21]}]\
+           [get_ports {pwdata[22]}]\
+           [get_ports {pwdata[23]}]\
+           [get_ports {pwdata[24]}]\
+           [get_ports {pwdata[25]}]\
+           [get_ports {pwdata[26]}]\
+           [get_ports {pwdata[27]}]\
+           [get_ports {pwdata[28]}]\
+           [get_ports {pwdata[29]}]\
+           [get_ports {pwdata[2]}]\
+           [get_ports {pwdata[30]}]\
+           [get_ports {pwdata[31]}]\
+           [get_ports {pwdata[3]}]\
+           [get_ports {pwdata[4]}]\
+           [get_ports {pwdata[5]}]\
+           [get_ports {pwdata[6]}]\
+           [get_ports {pwdata[7]}]\
+           [get_ports {pwdata[8]}]\
+           [get_ports {pwdata[9]}]\
+           [get_ports {pwrite}]\
+           [get_ports {scan_en}]\
+           [get_ports {scan_in[0]}]\
+           [get_ports {scan_in[1]}]\
+           [get_ports {scan_in[2]}]\
+           [get_ports {scan_in[3]}]\
+           [get_ports {scan_in[4]}]\
+           [get_ports {scan_in[5]}]\
+           [get_ports {scan_in[6]}]\
+           [get_ports {scan_in[7]}]] 6
+set_multicycle_path -setup\
+    -to [list [get_ports {in_ready}]\
+           [get_ports {irq}]\
+           [get_ports {out_data[0]}]\
+           [get_ports {out_data[10]}]\
+           [get_ports {out_data[11]}]\
+           [get_ports {out_data[12]}]\
+           [get_ports {out_data[13]}]\
+           [get_ports {out_data[14]}]\
+           [get_ports {out_data[15]}]\
+           [get_ports {out_data[16]}]\
+           [get_ports {out_data[17]}]\
+           [get_ports {out_data[18]}]\
+           [get_ports {out_data[19]}]\
+           [get_ports {out_data[1]}]\
+           [get_ports {out_data[20]}]\
+           [get_ports {out_data[21]}]\
+           [get_ports {out_data[22]}]\
+           [get_ports {out_data[23]}]\
+           [get_ports {out_data[24]}]\
+           [get_ports {out_data[25]}]\
+           [get_ports {out_data[26]}]\
+           [get_ports {out_data[27]}]\
+           [get_ports {out_data[28]}]\
+           [get_ports {out_data[29]}]\
+           [get_ports {out_data[2]}]\
+           [get_ports {out_data[30]}]\
+           [get_ports {out_data[31]}]\
+           [get_ports {out_data[32]}]\
+           [get_ports {out_data[33]}]\
+           [get_ports {out_data[34]}]\
+           [get_ports {out_data[35]}]\
+           [get_ports {out_data[36]}]\
+           [get_ports {out_data[37]}]\
+           [get_ports {out_data[38]}]\
+           [get_ports {out_data[39]}]\
+           [get_ports {out_data[3]}]\
+           [get_ports {out_data[40]}]\
+           [get_ports {out_data[41]}]\
+           [get_ports {out_data[42]}]\
+           [get_ports {out_data[43]}]\
+           [get_ports {out_data[44]}]\
+           [get_ports {out_data[45]}]\
+           [get_ports {out_data[46]}]\
+           [get_ports {out_data[47]}]\
+           [get_ports {out_data[48]}]\
+           [get_ports {out_data[49]}]\
+           [get_ports {out_data[4]}]\
+           [get_ports {out_data[50]}]\
+           [get_ports {out_data[51]}]\
+           [get_ports {out_data[52]}]\
+           [get_ports {out_data[53]}]\
+           [get_ports {out_data[54]}]\
+           [get_ports {out_data[55]}]\
+           [get_ports {out_data[56]}]\
+           [get_ports {out_data[57]}]\
+           [get_ports {out_data[58]}]\
+           [get_ports {out_data[59]}]\
+           [get_ports {out_data[5]}]\
+           [get_ports {out_data[60]}]\
+           [get_ports {out_data[61]}]\
+           [get_ports {out_data[62]}]\
+           [get_ports {out_data[63]}]\
+           [get_ports {out_data[6]}]\
+           [get_ports {out_data[7]}]\
+           [get_ports {out_data[8]}]\
+           [get_ports {out_data[9]}]\
+           [get_ports {out_first}]\
+           [get_ports {out_status[0]}]\
+           [get_ports {out_status[10]}]\
+           [get_ports {out_status[11]}]\
+           [get_ports {out_status[12]}]\
+           [get_ports {out_status[13]}]\
+           [get_ports {out_status[14]}]\
+           [get_ports {out_status[15]}]\
+           [get_ports {out_status[1]}]\
+           [get_ports {out_status[2]}]\
+           [get_ports {out_status[3]}]\
+           [get_ports {out_status[4]}]\
+           [get_ports {out_status[5]}]\
+           [get_ports {out_status[6]}]\
+           [get_ports {out_status[7]}]\
+           [get_ports {out_status[8]}]\
+           [get_ports {out_status[9]}]\
+           [get_ports {out_valid}]\
+           [get_ports {prdata[0]}]\
+           [get_ports {prdata[10]}]\
+           [get_ports {prdata[11]}]\
+           [get_ports {prdata[12]}]\
+           [get_ports {prdata[13]}]\
+           [get_ports {prdata[14]}]\
+           [get_ports {prdata[15]}]\
+           [get_ports {prdata[16]}]\
+           [get_ports {prdata[17]}]\
+           [get_ports {prdata[18]}]\
+           [get_ports {prdata[19]}]\
+           [get_ports {prdata[1]}]\
+           [get_ports {prdata[20]}]\
+           [get_ports {prdata[21]}]\
+           [get_ports {prdata[22]}]\
+           [get_ports {prdata[23]}]\
+           [get_ports {prdata[24]}]\
+           [get_ports {prdata[25]}]\
+           [get_ports {prdata[26]}]\
+           [get_ports {prdata[27]}]\
+           [get_ports {prdata[28]}]\
+           [get_ports {prdata[29]}]\
+           [get_ports {prdata[2]}]\
+           [get_ports {prdata[30]}]\
+           [get_ports {prdata[31]}]\
+           [get_ports {prdata[3]}]\
+           [get_ports {prdata[4]}]\
+           [get_ports {prdata[5]}]\
+           [get_ports {prdata[6]}]\
+           [get_ports {prdata[7]}]\
+           [get_ports {prdata[8]}]\
+           [get_ports {prdata[9]}]\
+           [get_ports {pready}]\
+           [get_ports {pslverr}]\
+           [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]\
+           [get_ports {scan_out[2]}]\
+           [get_ports {scan_out[3]}]\
+           [get_ports {scan_out[4]}]\
+           [get_ports {scan_out[5]}]\
+           [get_ports {scan_out[6]}]\
+           [get_ports {scan_out[7]}]] 6
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {presetn}]\
            [get_ports {rst_n}]] 6.2500
