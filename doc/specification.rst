@@ -554,7 +554,8 @@ after the last, with no access in between, as the datasheet asks. An assertion
 in each wrapper fails when a port clock edge comes in the cycle before or
 after a BIST_EN change, or when a functional access is requested while BIST_EN
 is high. In test mode BIST_EN is held low, so scan shift never switches a
-macro to BIST mode.
+macro to BIST mode. A test started with test_mode at 1 therefore reaches no
+macro: it runs to its end, and every macro fails (FAIL_MAP is 0x7FF).
 
 Starting and ending
 ~~~~~~~~~~~~~~~~~~~
