@@ -5,18 +5,19 @@ thornbill_ecc,bench_page_cycles,2048
 thornbill_ecc,bench_peak_from_ns,13116
 thornbill_ecc,bench_peak_pages,15
 thornbill_ecc,bench_peak_to_ns,205116
-thornbill_ecc,cell_area_um2,503338
+thornbill_ecc,cell_area_um2,594218
 thornbill_ecc,core_area_um2,2.72108e+06
 thornbill_ecc,die_area_um2,3.03624e+06
-thornbill_ecc,excepted_endpoints,2522
-thornbill_ecc,exceptions,11
-thornbill_ecc,hold_slack_ns,0.090352
+thornbill_ecc,excepted_endpoints,15601
+thornbill_ecc,exceptions,16
+thornbill_ecc,hold_slack_ns,0.082708
 thornbill_ecc,latency_margin,67
 thornbill_ecc,max_delays_ns,6.25
+thornbill_ecc,multicycles,11
 thornbill_ecc,page_cycles_margin,0
 thornbill_ecc,period_ns,6.25
-thornbill_ecc,power_mw,50.9883
-thornbill_ecc,setup_slack_ns,0.225809
-thornbill_ecc,synth_cells,25091
-thornbill_ecc,timed_endpoints,28910
-thornbill_ecc,wire_length_um,2.29125e+06
+thornbill_ecc,power_mw,51.7336
+thornbill_ecc,setup_slack_ns,0.29329
+thornbill_ecc,synth_cells,28877
+thornbill_ecc,timed_endpoints,40243
+thornbill_ecc,wire_length_um,2.70023e+06

@@ -234,6 +234,8 @@ module thornbill_ecc_tb;
   end
 
   // Hold pclk in scan capture, where clk runs the APB
+  logic pclk_stopped = 1'b0;
+
   initial begin
     if ($test$plusargs("test=test_mode")) begin
       wait (0);
@@ -241,7 +243,7 @@ module thornbill_ecc_tb;
     #(PCLK_PHASE);
     forever begin
       #(PCLK_PERIOD / 2.0);
-      pclk = 1'b1;
+      pclk = !pclk_stopped;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
     end
@@ -2926,6 +2928,121 @@ module thornbill_ecc_tb;
 `endif
   endtask
 
+  // Switch the clock mux while pclk is held low and clk is low, so that the APB clock makes no edge. The mux is a
+  // plain cell, and its select is static in every mode.
+  task automatic enter_test_mode();
+    while (apb_request) begin
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    pclk_stopped = 1'b1;
+    apb_checks = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    apb_on_clk = 1'b1;
+    apb_release_cycle = cycle - 16;
+    capture_checks = 1'b1;
+    $display("cycle %0d: test_mode set, pclk held low, APB on clk", cycle);
+    wait_cycles(4);
+  endtask
+
+  task automatic leave_test_mode();
+    while (apb_request) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    capture_checks = 1'b0;
+    apb_on_clk = 1'b0;
+    pclk_stopped = 1'b0;
+    apb_checks = 1'b1;
+    $display("cycle %0d: test_mode cleared, APB back on pclk", cycle);
+    repeat (4) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // A test started in test mode reaches no macro, since BIST_EN is held low. It must run to its end with every
+  // macro failed, and the next test in functional mode must clear those failures and pass.
+  task automatic mbist_test_mode_body();
+    logic [31:0] status;
+    logic [31:0] failure;
+    logic [31:0] fail_bits;
+    real busy_seen;
+    int limit;
+    int cycles;
+    apb_write(CTRL, {26'd0, IRQ_MBIST});
+    check_registers("before test mode");
+    enter_test_mode();
+
+    // Start in test mode, with scan_en at 0
+    mbist_start("START in test mode");
+    wait_until_cycle(mbist_start_cycle + MBIST_CYCLES - MBIST_CYCLES_MARGIN);
+    apb_read(MBIST_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("memory test in test mode: BUSY fell within %0d cycles of START, MBIST_STATUS %h",
+        MBIST_CYCLES - MBIST_CYCLES_MARGIN, status));
+    end
+
+    // Poll BUSY to the end of the test
+    busy_seen = last_completion_time;
+    limit = mbist_start_cycle + MBIST_CYCLES + 4 * MBIST_CYCLES_MARGIN;
+    while (status[0] === 1'b1 && cycle < limit) begin
+      apb_read(MBIST_STATUS, status);
+      if (status[0] === 1'b1) begin
+        busy_seen = last_completion_time;
+      end
+    end
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("memory test in test mode: BUSY did not fall within %0d cycles", limit - mbist_start_cycle));
+    end
+    cycles = int'((busy_seen + clk_period - mbist_start_time) / clk_period + 0.5);
+    $display("cycle %0d: memory test in test mode: BUSY fell about %0d clk cycles after START", cycle, cycles);
+    if (cycles > MBIST_CYCLES + MBIST_CYCLES_MARGIN) begin
+      fail($sformatf("memory test in test mode took %0d cycles, not %0d within %0d", cycles, MBIST_CYCLES,
+        MBIST_CYCLES_MARGIN));
+    end
+
+    // Every macro fails. The first failure depends on the stale read data, so only its bits are checked for
+    // a difference.
+    apb_read(MBIST_FAILURE, failure);
+    apb_read(MBIST_FAIL_BITS, fail_bits);
+    if (status !== (32'h07FF_0000 | TEST_DONE | TEST_FAIL)) begin
+      fail($sformatf("memory test in test mode: MBIST_STATUS reads %h, expected %h (DONE, FAIL, FAIL_MAP 7FF)",
+        status, 32'h07FF_0000 | TEST_DONE | TEST_FAIL));
+    end
+    if (fail_bits === 32'h0 || $isunknown(fail_bits)) begin
+      fail($sformatf("memory test in test mode: MBIST_FAIL_BITS reads %h for a failed test", fail_bits));
+    end
+    model_mbist_status = status;
+    model_mbist_failure = failure;
+    model_mbist_fail_bits = fail_bits;
+    model_status = model_status | MBIST_DONE;
+    mbist_in_flight = 1'b0;
+    mbist_answer_cycle = cycle;
+    $display("cycle %0d: memory test in test mode: MBIST_STATUS %h, MBIST_FAILURE %h, MBIST_FAIL_BITS %h", cycle,
+      status, failure, fail_bits);
+    expect_mbist_done(1'b1, "memory test in test mode");
+    wait_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("memory test in test mode: irq is not 1 with MBIST_DONE and IRQ_MBIST set");
+    end
+    check_registers("memory test in test mode");
+    apb_write(STATUS, {27'd0, MBIST_DONE});
+    wait_cycles(2);
+    check_registers("MBIST_DONE cleared in test mode");
+
+    // Back to functional mode without a reset; a new start clears the failures
+    leave_test_mode();
+    mbist_run("memory test after test mode", TEST_DONE, 32'h0, 32'h0, cycles);
+    expect_mbist_done(1'b1, "memory test after test mode");
+    mbist_clear_done();
+    check_registers("memory test after test mode");
+    apb_write(CTRL, {26'd0, ENABLE | IRQ_PAGE | IRQ_MBIST});
+    plan.push_back(random_page());
+    run_plan(0, 1'b1);
+  endtask
+
   // Restart from both resets between the bodies of one run
   task automatic restart();
     wait_pages_out();
@@ -2944,6 +3061,8 @@ module thornbill_ecc_tb;
     mbist_apb_reset_body();
     restart();
     mbist_apb_after_body();
+    restart();
+    mbist_test_mode_body();
   endtask
 
   task automatic run_test();
