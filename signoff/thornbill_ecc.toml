@@ -72,15 +72,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode at 0"
 
-# The memory test's port-level runs, which the design bench's twelve runs leave no room for: a passing test, a
-# start during a page, each reset alone in mid-test and APB accesses around the end, one after the other. The
-# fault cases reach into the SRAM models and run under make mbist-rtl and mbist-final instead.
-[[extra_bench]]
-top = "thornbill_ecc_tb"
-files = ["tb/thornbill_reference_pkg.sv", "tb/thornbill_stimulus_pkg.sv", "tb/thornbill_ecc_tb.sv"]
-plusargs = ["+test=mbist_all"]
-timescale = "1ns/1ps"
-
 # APB write data bits that no register implements
 [[allow]]
 what = "unread_input"

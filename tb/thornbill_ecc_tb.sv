@@ -3052,6 +3052,10 @@ module thornbill_ecc_tb;
 
   task automatic test_mbist_all();
     start_up();
+    mbist_all_steps();
+  endtask
+
+  task automatic mbist_all_steps();
     mbist_body();
     restart();
     mbist_start_during_page_body();
@@ -3076,7 +3080,11 @@ module thornbill_ecc_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        restart();
+        mbist_all_steps();
+      end
       "test_mode": test_test_mode();
       "mbist": begin
         start_up();
@@ -3112,6 +3120,10 @@ module thornbill_ecc_tb;
     int limit;
     if (!$value$plusargs("watchdog=%d", limit)) begin
       limit = 60 * (PAGE_PERIOD + LATENCY);
+      // The registers run ends with the memory test's port-level steps, seven tests of about 20,600 cycles
+      if ($test$plusargs("test=registers")) begin
+        limit += 240000;
+      end
     end
     wait (cycle >= limit);
     fail($sformatf("watchdog: %0d cycles", limit));
