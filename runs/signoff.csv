@@ -1,6 +1,7 @@
 name,figure,value
 thornbill_ecc,bench_chien_positions,64
 thornbill_ecc,bench_latency_cycles,2313
+thornbill_ecc,bench_mbist_cycles,20509
 thornbill_ecc,bench_page_cycles,2048
 thornbill_ecc,bench_peak_from_ns,13116
 thornbill_ecc,bench_peak_pages,15
