@@ -34,9 +34,18 @@ module storage_units_tb;
   logic [31:0] b_write_data;
   logic [31:0] b_read_data;
 
+  // The memory test stays idle in this bench
+  mbist_command_t bist_command = '0;
+  logic           bist_fail_2p;
+  logic           bist_fail_1p;
+
   sram_2p_256x32 u_sram_2p (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(1'b0),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail_2p),
     .a_enable(a_enable),
     .a_write(a_write),
     .a_address(a_address),
@@ -59,7 +68,11 @@ module storage_units_tb;
 
   sram_1p_256x32 u_sram_1p (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(1'b0),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail_1p),
     .read(single_read),
     .read_address(single_read_address),
     .read_data(single_read_data),
