@@ -461,8 +461,9 @@ Memory test
 The memory built-in self-test (MBIST) runs March C- over every port of the 11
 SRAM macros through their BIST pins. Software starts it over APB while the
 decoder is idle, and reads back pass or fail, the macros that failed and the
-place of the first failure. A whole test takes 20,600 clk cycles, about 129 us
-at 160 MHz.
+place of the first failure. A passing test takes 20,509 clk cycles from the
+start write to the answer, about 128 us at 160 MHz, and a failing one about 40
+cycles more for the unload.
 
 Algorithm
 ~~~~~~~~~
@@ -561,11 +562,16 @@ Starting and ending
 ~~~~~~~~~~~~~~~~~~~
 
 A write of 1 to MBIST_CTRL.START is taken when CTRL.ENABLE is 0, MBIST_STATUS
-shows no test busy, the core reports no test in progress, and the core reset
-is not seen in the APB domain. A taken start clears DONE, FAIL, ABORTED,
+shows no test busy, the core reset is not seen in the APB domain, and, since
+the last presetn, the core has once reported no test in progress. Outside
+presetn the request and answer handshake alone orders a start after the end
+of the previous test, since the core takes a start only on a rising request
+and the request falls at the answer. A taken start clears DONE, FAIL, ABORTED,
 REFUSED and STATUS.MBIST_DONE, sets BUSY, and raises a request to the core. A
 write of 1 at any other time sets REFUSED and STATUS.MBIST_DONE and changes
-nothing else, so every write of 1 to START ends in exactly one MBIST_DONE.
+nothing else, so every write of 1 to START ends in exactly one MBIST_DONE. A
+write of 1 that completes on the pclk edge on which a test ends is dropped,
+and that edge's MBIST_DONE stands for both.
 
 The core takes the request on its rising edge. If a page is being filled,
 decoded or drained, or the core's copy of ENABLE is 1, it runs nothing and
@@ -608,16 +614,17 @@ Clocks, resets and modes
 =========  ======  ==============================================  =================================
 Clock      Port    Period                                          Drives
 =========  ======  ==============================================  =================================
-``clk``    clk     6.25 ns in func, 40 ns in shift and capture     Everything but the APB registers
+``clk``    clk     6.25 ns in func and capture, 40 ns in shift     Everything but the APB registers
 ``pclk``   pclk    20 ns in func, asynchronous to ``clk``          APB registers
 =========  ======  ==============================================  =================================
 
 The modes are ``func``, ``shift`` and ``capture``. In func, test_mode and
 scan_en are 0. In shift and capture, test_mode is 1 and the clock mux
-(clock_mux) clocks the APB domain from clk, so one clock at 40 ns runs every
-register. In shift, scan_en is 1 and every chain shifts. In capture, the
-tester lowers scan_en for the capture edge and raises it again for the next
-shift, so scan_en is a live input at the test clock.
+(clock_mux) clocks the APB domain from clk, so one clock runs every register.
+In shift, scan_en is 1 and every chain shifts at 40 ns. In capture, the tester
+lowers scan_en, gives a launch and a capture pulse 6.25 ns apart, and raises
+scan_en again for the next shift, so scan_en is a live input on the tester's
+40 ns cycle.
 
 =========  =========  =======  ==============================================
 Mode       test_mode  scan_en  Timed paths
@@ -625,15 +632,18 @@ Mode       test_mode  scan_en  Timed paths
 func       0          0        Functional paths on clk and pclk, crossings
                                 bounded to one clk period
 shift      1          1        Scan chains on clk at 40 ns
-capture    1          free     Functional and scan paths on clk at 40 ns, and
-                                scan_en from its port to every scan flop's
-                                select and every clock gate's test enable
+capture    1          free     Functional and scan paths on clk at 6.25 ns,
+                                ports and scan_en on a multicycle of six
+                                periods (37.5 ns)
 =========  =========  =======  ==============================================
 
 scan_en is timed in capture only, since the other modes hold it by case
-analysis. Its port budget there is a quarter of the test clock period (10 ns),
-as for every port in the test modes, and its buffer tree is repaired for
-setup and hold in that mode with the rest of the design.
+analysis. In capture every port, scan_en among them, keeps the test modes'
+budget of 10 ns and has six core periods to its register, because the tester
+moves inputs and strobes outputs on its own 40 ns cycle and holds them from
+the launch pulse through the capture pulse. The launch-on-capture bench
+asserts that no input moves within 37.5 ns of a pulse. scan_en's buffer tree
+is repaired for setup and hold with the rest of the design.
 
 Every register bank of 8 bits or more that holds between its loads sits
 behind a clock gate of its own (the clock_gate wrapper around the kit's
@@ -717,4 +727,5 @@ to one flop and stitched by placement. Clock gates are clock_gate (sg13g2_slgcp_
 test enable on scan_en. They gate each SRAM port's clock and the row and outer
 decoders' registers when idle. Scan ports are declared in the RTL: scan_in and
 scan_out (8 bits each), scan_en and test_mode. No chain ends on the first stage
-of a synchronizer.
+of a synchronizer. The memory test's flops are scan flops on the chains like
+every other, and its BIST enables are held at 0 while test_mode is 1.

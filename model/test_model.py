@@ -535,7 +535,7 @@ def test_register_map():
             name: getattr(model, name) for name in offsets}
         bits = dict(re.findall(r"localparam int (\w+) = (\d+);", source))
         assert {name: 1 << int(value) for name, value in bits.items()} == {name: getattr(model, name) for name in bits}
-        assert len(offsets) == 13 and len(bits) == 4
+        assert len(offsets) == 17 and len(bits) == 5
 
     expect_caught(check, (model, "REFRESH_THRESHOLD", 0x034))
 
@@ -622,13 +622,13 @@ def test_refresh_threshold():
         assert not refresh_after_page(0, word) and not refresh_after_page(0, 0)
         assert not refresh_after_page(1, word | 1 << 15)
 
-        # Eleven bits, written without error; the next word and misaligned writes fail
+        # Eleven bits, written without error; the word past the map and misaligned writes fail
         registers = model.ApbRegisters()
         assert not registers.edge(write=(model.REFRESH_THRESHOLD, 0xFFFF_F955))
         assert registers.read(model.REFRESH_THRESHOLD) == (0x155, False)
-        assert registers.edge(write=(model.REFRESH_THRESHOLD + 4, 1))
+        assert registers.edge(write=(model.MBIST_FAIL_BITS + 4, 1))
         assert registers.edge(write=(model.REFRESH_THRESHOLD + 2, 1))
-        assert registers.read(model.REFRESH_THRESHOLD + 4) == (0, True)
+        assert registers.read(model.MBIST_FAIL_BITS + 4) == (0, True)
         assert registers.read(model.REFRESH_THRESHOLD) == (0x155, False)
 
     check()

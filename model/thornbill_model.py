@@ -431,21 +431,27 @@ LEVEL4_COUNT = 0x024
 CLEAR = 0x028
 FAILED_ROWS = 0x02C
 REFRESH_THRESHOLD = 0x030
+MBIST_CTRL = 0x034
+MBIST_STATUS = 0x038
+MBIST_FAILURE = 0x03C
+MBIST_FAIL_BITS = 0x040
 COUNTERS = (PAGE_COUNT, UNCORR_COUNT, FRAMING_COUNT, LEVEL1_COUNT, LEVEL2_COUNT, LEVEL3_COUNT, LEVEL4_COUNT)
-WRITABLE = (CTRL, STATUS, CLEAR, REFRESH_THRESHOLD)
+WRITABLE = (CTRL, STATUS, CLEAR, REFRESH_THRESHOLD, MBIST_CTRL)
 
 # STATUS bits; CTRL bit k + 1 enables the interrupt of STATUS bit k
 PAGE_DONE = 1 << 0
 UNCORRECTABLE = 1 << 1
 FRAMING_ERROR = 1 << 2
 REFRESH = 1 << 3
+MBIST_DONE = 1 << 4
 ENABLE = 1 << 0
 IRQ_PAGE = PAGE_DONE << 1
 IRQ_UNCORRECTABLE = UNCORRECTABLE << 1
 IRQ_FRAMING = FRAMING_ERROR << 1
 IRQ_REFRESH = REFRESH << 1
-CTRL_MASK = 0x1F
-STATUS_MASK = 0xF
+IRQ_MBIST = MBIST_DONE << 1
+CTRL_MASK = 0x3F
+STATUS_MASK = 0x1F
 THRESHOLD_MASK = 0x7FF
 
 
@@ -468,7 +474,8 @@ def asks_refresh(result, threshold):
 
 class ApbRegisters:
     """The registers stepped one pclk edge at a time. A page result loads PAGE_STATUS and is judged against
-    REFRESH_THRESHOLD on one edge, and its counts and STATUS bits follow on the next."""
+    REFRESH_THRESHOLD on one edge, and its counts and STATUS bits follow on the next. The memory test is not
+    modelled, so a MBIST_CTRL write takes no action and the memory test registers read 0."""
 
     def __init__(self):
         self.reset()
@@ -485,10 +492,11 @@ class ApbRegisters:
 
     def read(self, address):
         """(data, pslverr) of a read."""
-        if address & 3 or address > REFRESH_THRESHOLD:
+        if address & 3 or address > MBIST_FAIL_BITS:
             return 0, True
         values = {CTRL: self.ctrl, STATUS: self.status, PAGE_STATUS: self.page_status, CLEAR: 0,
-                  FAILED_ROWS: self.failed_rows, REFRESH_THRESHOLD: self.threshold}
+                  FAILED_ROWS: self.failed_rows, REFRESH_THRESHOLD: self.threshold,
+                  MBIST_CTRL: 0, MBIST_STATUS: 0, MBIST_FAILURE: 0, MBIST_FAIL_BITS: 0}
         values.update(self.counts)
         return values[address], False
 

@@ -12,6 +12,10 @@ module apb_registers_tb;
   localparam logic [11:0] CLEAR = 12'h028;
   localparam logic [11:0] FAILED_ROWS = 12'h02C;
   localparam logic [11:0] REFRESH_THRESHOLD = 12'h030;
+  localparam logic [11:0] MBIST_CTRL = 12'h034;
+  localparam logic [11:0] MBIST_STATUS = 12'h038;
+  localparam logic [11:0] MBIST_FAILURE = 12'h03C;
+  localparam logic [11:0] MBIST_FAIL_BITS = 12'h040;
 
   // Counter index from offset 0x00C: page, uncorrectable, framing, levels 1 to 4
   localparam int COUNTERS = 7;
@@ -34,6 +38,15 @@ module apb_registers_tb;
   logic        result_toggle;
   logic [35:0] result_data;
   logic        framing_toggle;
+  logic        mbist_request;
+  logic        mbist_busy;
+  logic        mbist_answer;
+  logic        mbist_ran;
+  logic [10:0] mbist_fail_map;
+  logic [3:0]  mbist_first_macro;
+  logic        mbist_first_port;
+  logic [7:0]  mbist_first_address;
+  logic [31:0] mbist_first_record;
 
   logic        page_flip;
   logic        framing_flip;
@@ -58,7 +71,16 @@ module apb_registers_tb;
     .enable(enable),
     .result_toggle(result_toggle),
     .result_data(result_data),
-    .framing_toggle(framing_toggle)
+    .framing_toggle(framing_toggle),
+    .mbist_request(mbist_request),
+    .mbist_busy(mbist_busy),
+    .mbist_answer(mbist_answer),
+    .mbist_ran(mbist_ran),
+    .mbist_fail_map(mbist_fail_map),
+    .mbist_first_macro(mbist_first_macro),
+    .mbist_first_port(mbist_first_port),
+    .mbist_first_address(mbist_first_address),
+    .mbist_first_record(mbist_first_record)
   );
 
   // Clocks
@@ -163,20 +185,31 @@ module apb_registers_tb;
   logic        model_pslverr;
   logic        model_irq;
   logic        model_enable;
-  logic [3:0]  model_irq_enables;
-  logic [3:0]  model_status;
+  logic [4:0]  model_irq_enables;
+  logic [4:0]  model_status;
   logic [10:0] model_threshold;
   logic        model_refresh_due;
   logic [26:0] model_page_status;
   logic [8:0]  model_failed_rows;
   logic [31:0] model_count [COUNTERS];
+  logic        model_request;
+  logic [4:0]  model_mbist;
+  logic [2:0]  model_busy_sync;
+  logic        model_core_unknown;
+
+  // MBIST_STATUS bits
+  localparam int BUSY = 0;
+  localparam int ABORTED = 3;
+  localparam int REFUSED = 4;
+  localparam int MBIST_DONE = 4;
 
   function automatic logic model_known(input logic [11:0] address);
-    return address[1:0] == 2'b00 && address <= REFRESH_THRESHOLD;
+    return address[1:0] == 2'b00 && address <= MBIST_FAIL_BITS;
   endfunction
 
   function automatic logic model_writable(input logic [11:0] address);
-    return address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD;
+    return address == CTRL || address == STATUS || address == CLEAR || address == REFRESH_THRESHOLD
+        || address == MBIST_CTRL;
   endfunction
 
   function automatic logic [31:0] model_read(input logic [11:0] address);
@@ -184,10 +217,18 @@ module apb_registers_tb;
       return 32'd0;
     end
     if (address == CTRL) begin
-      return {27'd0, model_irq_enables, model_enable};
+      return {26'd0, model_irq_enables, model_enable};
     end
     if (address == STATUS) begin
-      return {28'd0, model_status};
+      return {27'd0, model_status};
+    end
+    if (address == MBIST_STATUS) begin
+      return {27'd0, model_mbist};
+    end
+
+    // Read MBIST_CTRL and the result fields as 0, since the core never answers here
+    if (address >= MBIST_CTRL) begin
+      return 32'd0;
     end
     if (address == REFRESH_THRESHOLD) begin
       return {21'd0, model_threshold};
@@ -208,8 +249,11 @@ module apb_registers_tb;
     logic start;
     logic done;
     logic clear;
-    logic [3:0] set_bits;
-    logic [3:0] clear_bits;
+    logic start_write;
+    logic take;
+    logic abort;
+    logic [4:0] set_bits;
+    logic [4:0] clear_bits;
     logic [31:0] addend [COUNTERS];
     if (!dut.apb_rst_n) begin
       model_prdata <= '0;
@@ -226,6 +270,10 @@ module apb_registers_tb;
       for (int i = 0; i < COUNTERS; i++) begin
         model_count[i] <= '0;
       end
+      model_request <= 1'b0;
+      model_mbist <= '0;
+      model_busy_sync <= 3'b111;
+      model_core_unknown <= 1'b1;
     end else begin
       start = psel && penable && !model_pready;
       done = psel && penable && model_pready;
@@ -235,7 +283,7 @@ module apb_registers_tb;
 
       if (done && pwrite && paddr == CTRL) begin
         model_enable <= pwdata[0];
-        model_irq_enables <= pwdata[4:1];
+        model_irq_enables <= pwdata[5:1];
       end
       if (done && pwrite && paddr == REFRESH_THRESHOLD) begin
         model_threshold <= pwdata[10:0];
@@ -248,9 +296,29 @@ module apb_registers_tb;
         model_refresh_due <= asks_refresh(result_data, model_threshold);
       end
 
-      set_bits = {dut.result_apply && model_refresh_due, dut.framing_event, dut.result_apply && model_page_status[15],
-        dut.result_apply};
-      clear_bits = (done && pwrite && paddr == STATUS) ? pwdata[3:0] : 4'b0000;
+      // Take a START only with the decoder disabled, no test busy, the core seen idle and the core reset not seen
+      start_write = done && pwrite && paddr == MBIST_CTRL && pwdata[0];
+      take = start_write && !model_enable && !model_mbist[BUSY] && !model_core_unknown && !model_busy_sync[2]
+          && !dut.blank;
+      abort = model_mbist[BUSY] && dut.blank;
+      model_busy_sync <= {model_busy_sync[1:0], mbist_busy};
+      if (!model_busy_sync[2]) begin
+        model_core_unknown <= 1'b0;
+      end
+      if (take) begin
+        model_request <= 1'b1;
+        model_mbist <= 5'b00001;
+      end else if (abort) begin
+        model_request <= 1'b0;
+        model_mbist <= {model_mbist[REFUSED] || start_write, 4'b1000};
+      end else if (start_write) begin
+        model_mbist[REFUSED] <= 1'b1;
+      end
+
+      set_bits = {(start_write && !take) || abort, dut.result_apply && model_refresh_due, dut.framing_event,
+        dut.result_apply && model_page_status[15], dut.result_apply};
+      clear_bits = (done && pwrite && paddr == STATUS) ? pwdata[4:0] : 5'b00000;
+      clear_bits[4] = clear_bits[4] || take;
       model_status <= (model_status & ~clear_bits) | set_bits;
       model_irq <= |(model_status & model_irq_enables);
 
@@ -292,6 +360,9 @@ module apb_registers_tb;
       end
       if (enable !== model_enable) begin
         fail($sformatf("enable %b, model %b", enable, model_enable));
+      end
+      if (mbist_request !== model_request) begin
+        fail($sformatf("mbist_request %b, model %b", mbist_request, model_request));
       end
     end
   end
@@ -420,8 +491,9 @@ module apb_registers_tb;
 
   // Software view, kept from the pages and errors sent
   logic [31:0] expected_count [COUNTERS];
-  logic [4:0]  expected_ctrl;
-  logic [3:0]  expected_status;
+  logic [5:0]  expected_ctrl;
+  logic [4:0]  expected_status;
+  logic [4:0]  expected_mbist;
   logic [10:0] expected_threshold;
   logic [26:0] expected_page_status;
   logic [8:0]  expected_failed_rows;
@@ -432,6 +504,7 @@ module apb_registers_tb;
     end
     expected_ctrl = '0;
     expected_status = '0;
+    expected_mbist = '0;
     expected_threshold = '0;
     expected_page_status = '0;
     expected_failed_rows = '0;
@@ -466,10 +539,10 @@ module apb_registers_tb;
   // so that one fault is reported once and later cases start from the DUT's state
   task automatic check_all(input string label);
     logic [31:0] value;
-    check_read(CTRL, {27'd0, expected_ctrl}, label, value);
-    expected_ctrl = value[4:0];
-    check_read(STATUS, {28'd0, expected_status}, label, value);
-    expected_status = value[3:0];
+    check_read(CTRL, {26'd0, expected_ctrl}, label, value);
+    expected_ctrl = value[5:0];
+    check_read(STATUS, {27'd0, expected_status}, label, value);
+    expected_status = value[4:0];
     check_read(REFRESH_THRESHOLD, {21'd0, expected_threshold}, label, value);
     expected_threshold = value[10:0];
     check_read(PAGE_STATUS, {5'd0, expected_page_status}, label, value);
@@ -481,11 +554,19 @@ module apb_registers_tb;
     check_read(CLEAR, 32'd0, label, value);
     check_read(FAILED_ROWS, {23'd0, expected_failed_rows}, label, value);
     expected_failed_rows = value[8:0];
+    check_read(MBIST_CTRL, 32'd0, label, value);
+    check_read(MBIST_STATUS, {27'd0, expected_mbist}, label, value);
+    expected_mbist = value[4:0];
+    check_read(MBIST_FAILURE, 32'd0, label, value);
+    check_read(MBIST_FAIL_BITS, 32'd0, label, value);
     if (enable !== expected_ctrl[0]) begin
       fail($sformatf("%s: enable %b", label, enable));
     end
-    if (irq !== |(expected_status & expected_ctrl[4:1])) begin
+    if (irq !== |(expected_status & expected_ctrl[5:1])) begin
       fail($sformatf("%s: irq %b", label, irq));
+    end
+    if (mbist_request !== expected_mbist[BUSY]) begin
+      fail($sformatf("%s: mbist_request %b", label, mbist_request));
     end
   endtask
 
@@ -554,6 +635,7 @@ module apb_registers_tb;
   int threshold;
   int total;
   logic [1:0] directions;
+  int first_taken;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -573,6 +655,14 @@ module apb_registers_tb;
     result_data = '0;
     page_flip = 1'b0;
     framing_flip = 1'b0;
+    mbist_busy = 1'b0;
+    mbist_answer = 1'b0;
+    mbist_ran = 1'b0;
+    mbist_fail_map = '0;
+    mbist_first_macro = '0;
+    mbist_first_port = 1'b0;
+    mbist_first_address = '0;
+    mbist_first_record = '0;
     expect_reset();
 
     // Both resets from the start state
@@ -595,7 +685,7 @@ module apb_registers_tb;
     // Wait state and every register
     $display("apb_registers_tb: register access and wait state");
     apb_write(CTRL, 32'hFFFF_FFF5);
-    expected_ctrl = 5'h15;
+    expected_ctrl = 6'h35;
     check_all("CTRL write");
     apb_write(CTRL, 32'h0000_000A);
     expected_ctrl = 5'h0A;
@@ -664,8 +754,14 @@ module apb_registers_tb;
     end
     apb_write(PAGE_STATUS, 32'h0, 1'b1);
     apb_write(FAILED_ROWS, 32'h0, 1'b1);
+    apb_write(MBIST_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(MBIST_FAILURE, 32'hFFFF_FFFF, 1'b1);
+    apb_write(MBIST_FAIL_BITS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(MBIST_CTRL, 32'hFFFF_FFFE);
     for (int offset = 1; offset < 4; offset++) begin
       apb_write(CTRL + 12'(offset), 32'h0, 1'b1);
+      apb_write(MBIST_CTRL + 12'(offset), 32'hFFFF_FFFF, 1'b1);
+      apb_read(MBIST_FAIL_BITS + 12'(offset), value, 1'b1);
       apb_write(STATUS + 12'(offset), 32'hF, 1'b1);
       apb_write(CLEAR + 12'(offset), 32'h1, 1'b1);
       apb_write(REFRESH_THRESHOLD + 12'(offset), 32'h7FF, 1'b1);
@@ -678,7 +774,7 @@ module apb_registers_tb;
     check_all("after error writes");
     for (int i = 0; i < 6; i++) begin
       logic [11:0] address;
-      address = (i == 0) ? 12'h034 : (i == 1) ? 12'h040 : (i == 2) ? 12'h0FC : (i == 3) ? 12'h100 : (i == 4) ? 12'h800 : 12'hFFC;
+      address = (i == 0) ? 12'h044 : (i == 1) ? 12'h048 : (i == 2) ? 12'h0FC : (i == 3) ? 12'h100 : (i == 4) ? 12'h800 : 12'hFFC;
       apb_write(address, 32'hFFFF_FFFF, 1'b1);
       apb_read(address, value, 1'b1);
       if (value !== 32'd0) begin
@@ -1420,6 +1516,144 @@ module apb_registers_tb;
       framing();
       check_all("first page after both resets");
     end
+
+    // Memory test start, with the core side idle
+    $display("apb_registers_tb: memory test start");
+    first_taken = -1;
+    for (int delay = 0; delay < 10; delay++) begin
+      pulse_presetn();
+      expect_reset();
+      @(posedge pclk);
+      wait_pclk(delay);
+      max_waits = 3;
+      apb_write(MBIST_CTRL, 32'h1);
+      max_waits = 1;
+      apb_read(MBIST_STATUS, value);
+      if (value[BUSY] === 1'b1) begin
+        first_taken = (first_taken < 0) ? delay : first_taken;
+        expected_mbist = 5'b00001;
+      end else begin
+        if (first_taken >= 0) begin
+          fail($sformatf("START refused %0d cycles after presetn but taken after %0d", delay, first_taken));
+        end
+        expected_mbist = 5'b10000;
+        expected_status[MBIST_DONE] = 1'b1;
+      end
+      if (value !== {27'd0, expected_mbist}) begin
+        fail($sformatf("MBIST_STATUS %h after a START %0d cycles after presetn", value, delay));
+      end
+      check_all($sformatf("START %0d cycles after presetn", delay));
+    end
+    if (first_taken <= 0) begin
+      fail($sformatf("START after presetn was not refused at first and then taken (first taken %0d)", first_taken));
+    end
+    $display("apb_registers_tb: START after presetn first taken %0d cycles after the release", first_taken);
+
+    // Keep the core busy across presetn, so that START is refused until the core shows idle
+    mbist_busy = 1'b1;
+    pulse_presetn();
+    expect_reset();
+    wait_pclk(12);
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b10000;
+    expected_status[MBIST_DONE] = 1'b1;
+    check_all("START with the core busy after presetn");
+    mbist_busy = 1'b0;
+    wait_pclk(6);
+    apb_write(STATUS, 32'h10);
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b00001;
+    expected_status[MBIST_DONE] = 1'b0;
+    check_all("START once the core shows idle after presetn");
+
+    // Refuse a START with ENABLE set
+    pulse_presetn();
+    expect_reset();
+    wait_pclk(12);
+    apb_write(CTRL, 32'h1);
+    expected_ctrl = 6'h01;
+    apb_write(MBIST_CTRL, 32'hFFFF_FFFF);
+    expected_mbist = 5'b10000;
+    expected_status[MBIST_DONE] = 1'b1;
+    check_all("START with ENABLE set");
+
+    // Raise irq from MBIST_DONE under IRQ_MBIST alone
+    apb_write(CTRL, 32'h21);
+    expected_ctrl = 6'h21;
+    wait_pclk(1);
+    #1;
+    if (irq !== 1'b1) begin
+      fail("irq low with MBIST_DONE and IRQ_MBIST set");
+    end
+    check_all("IRQ_MBIST");
+
+    // Clear the other STATUS bits, keeping MBIST_DONE
+    apb_write(STATUS, 32'hF);
+    expected_status[3:0] = 4'b0000;
+    check_all("STATUS write of 1 to bits 3 to 0 with MBIST_DONE set");
+
+    // Take a START with ENABLE clear, which clears REFUSED and MBIST_DONE
+    apb_write(CTRL, 32'h20);
+    expected_ctrl = 6'h20;
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b00001;
+    expected_status[MBIST_DONE] = 1'b0;
+    wait_pclk(1);
+    #1;
+    if (mbist_request !== 1'b1 || irq !== 1'b0) begin
+      fail($sformatf("taken START: mbist_request %b, irq %b", mbist_request, irq));
+    end
+    check_all("START with ENABLE clear");
+
+    // Write START with bit 0 low during the test
+    apb_write(MBIST_CTRL, 32'hFFFF_FFFE);
+    check_all("MBIST_CTRL write of 0 to START during a test");
+
+    // Refuse a START during the test, which goes on
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b10001;
+    expected_status[MBIST_DONE] = 1'b1;
+    check_all("START during a test");
+    apb_write(STATUS, 32'h10);
+    expected_status[MBIST_DONE] = 1'b0;
+    check_all("STATUS write of 1 to MBIST_DONE");
+
+    // Abort the test with a core reset, keeping REFUSED
+    pulse_core_reset();
+    wait_pclk(12);
+    expected_mbist = 5'b11000;
+    expected_status[MBIST_DONE] = 1'b1;
+    check_all("core reset during a test");
+
+    // Take a START again, which clears ABORTED and REFUSED
+    apb_write(STATUS, 32'h10);
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b00001;
+    expected_status[MBIST_DONE] = 1'b0;
+    check_all("START after an aborted test");
+
+    // Abort again and refuse a START at the release of the core reset, while the reset is still seen
+    pulse_core_reset();
+    if (dut.blank !== 1'b1) begin
+      fail("core reset not seen in the APB domain at its release");
+    end
+    apb_write(MBIST_CTRL, 32'h1);
+    wait_pclk(12);
+    expected_mbist = 5'b11000;
+    expected_status[MBIST_DONE] = 1'b1;
+    check_all("START at the release of a core reset that aborted a test");
+
+    // Take a START once the core reset is no longer seen
+    apb_write(MBIST_CTRL, 32'h1);
+    expected_mbist = 5'b00001;
+    expected_status[MBIST_DONE] = 1'b0;
+    check_all("START after the core reset");
+
+    // Return to reset with presetn during the test
+    pulse_presetn();
+    expect_reset();
+    wait_pclk(12);
+    check_all("presetn during a test");
 
     wait_pclk(4);
     if (failures == 0) begin
