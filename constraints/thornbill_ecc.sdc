@@ -97,11 +97,14 @@ if {$mode eq "func"} {
 
     # BIST_EN has no timing check in the macros' Liberty. The memory test changes it only with no port clock edge
     # in the cycle before or after, which each SRAM wrapper asserts, so one core period bounds its path.
-    set bist_enable_pins [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
-    if {[llength $bist_enable_pins] != 21} {
-        error "constraints: expected the 21 BIST_EN pins of the 11 macros, found [llength $bist_enable_pins]"
+    # The block's own timing model has no macros, and so no such pin.
+    if {[llength [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"]] > 0} {
+        set bist_enable_pins [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
+        if {[llength $bist_enable_pins] != 21} {
+            error "constraints: expected the 21 BIST_EN pins of the 11 macros, found [llength $bist_enable_pins]"
+        }
+        set_max_delay 6.25 -to $bist_enable_pins
     }
-    set_max_delay 6.25 -to $bist_enable_pins
 } else {
     # Every port in shift and capture, a quarter of the test clock period
     set shift_inputs [get_ports {in_valid in_first in_data[*] psel penable pwrite paddr[*] pwdata[*] scan_in[*]}]
