@@ -849,7 +849,9 @@ datasheets, Liberty and models at hand. The review found 25 faults (6 high, 11
 medium, 8 low). Rows 92 and 93 changed the plan: port B is written through
 port B and read through port A, and one register drives all BIST_DIN pins.
 Rows 86 and 95 changed the RTL before its first run: the request synchronizer
-resets to 1, and every start write ends in one MBIST_DONE.
+resets to 1, and every start write ends in one MBIST_DONE. Rows 108 to 110
+were found later, by the bench, the trial layouts and the first whole
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -968,8 +970,10 @@ resets to 1, and every start write ends in one MBIST_DONE.
      - The added area and the routing at the macros' pin edges are not
        estimated for the fixed outline.
      - medium
-     - Measured at the first layout: 29,419 cells after synthesis, 54.8%
-       utilization, no overflow at global route and no router violation.
+     - Measured on the release layout: 28,877 cells after synthesis (release
+       3.0: 25,091), 53.97% utilization at the floorplan and 59.03% final, no
+       overflow at global route and no router violation. The floorplan check
+       now allows the frozen core to 55%.
      - runs/production_test.rst.
    * - 97
      - The command bus is given as 10 bits in the text and 11 in the table.
@@ -1047,3 +1051,27 @@ resets to 1, and every start write ends in one MBIST_DONE.
        functional spread of power. A run with the memory test's own spread
        is not made.
      - Listed as a weakness; ``make check-em``.
+   * - 108
+     - Found by the top-level bench: a start soon after a page had left was
+       refused, because the core took a page as in flight for 2,560 cycles
+       after its last row.
+     - medium
+     - The core counts 64 quiet cycles after its last accepted row, fill
+       completion, decode or drain.
+     - The start-during-page run of the top-level bench.
+   * - 109
+     - Found by the trial layouts: the clock tree's power moved by up to
+       2.3 mW between layouts that differed in little, and the functional
+       peak crossed its 41.7 mW bound.
+     - high
+     - The tree's skew bound is 0.25 ns, which takes the padding out of the
+       open decoder branches (runs/production_test.rst).
+     - ``make peak-power``; sign-off slack and power.
+   * - 110
+     - Found by the first whole sign-off run: no sign-off run saw a failing
+       memory test, so mutants in the failure path survived (13 of 20 in
+       control logic against 14).
+     - medium
+     - The extra bench's run starts a test in test mode, which the
+       specification says fails every macro, then a passing one.
+     - Sign-off mutants (27 of 30, 15 of 20).

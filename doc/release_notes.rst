@@ -1,6 +1,126 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds a memory built-in self-test of the 11 SRAMs and launch-on-capture
+scan at the functional clock to release 3.0. It is a new layout from synthesis
+on. The decoder's function, the core clock (6.25 ns at the slow corner), the
+latency (2,313 cycles), the page period (2,048 cycles), the ports, the pin
+shapes, the pin order and the outline are release 3.0's, so the chip top takes
+it as a drop-in: sign-off's ``[frozen]`` holds ports, pins, pin order and
+outline to release 3.0's final layout (signoff/release_3_0_pins.def). The APB
+register map grows. runs/production_test.rst records the design runs, and
+runs/signoff_release_4_0.rst the sign-off runs.
+
+What changed
+~~~~~~~~~~~~
+
+- The memory test: a controller and a local interface beside each macro run
+  March C- over a solid and a checkerboard background on every port, through
+  the macros' BIST pins, in two groups of macros (Thornbill-ECC
+  specification, section Memory test). It takes 20,509 clk cycles.
+- New APB registers MBIST_CTRL (0x034), MBIST_STATUS (0x038), MBIST_FAILURE
+  (0x03C) and MBIST_FAIL_BITS (0x040), CTRL[5] IRQ_MBIST and STATUS[4]
+  MBIST_DONE. A read of 0x034 to 0x040 no longer ends with pslverr.
+- Each SRAM port clock gate opens for a BIST access too, and the port's BIST
+  clock pin takes the same gated clock. The BIST enables are held at 0 in
+  test mode.
+- Capture is timed at 6.25 ns, with the ports on the tester's 40 ns cycle
+  (six core periods). The APB counters add their low 12 bits and select their
+  incremented high bits by the carry, with the same function.
+- The clock tree's skew bound is 0.25 ns (release 3.0: 0.15 ns).
+- Release 3.0 is rebuilt from its declared commit 1efb159 (``make
+  release-3.0``) and holds the pins DEF that the frozen check uses.
+
+Every register of release 3.0 is proved equal by ``make rtl-equivalence``,
+with the memory test's registers tied to their idle values and the APB read
+data and error flag cut, which answer the new addresses.
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+The top-level bench keeps every check of release 3.0. It changes by the new
+registers in its APB reference and by added tests:
+
+=========================  ====================================================================
+Test                       Checks
+=========================  ====================================================================
+registers                  The new registers' reset values, read-only fields, pslverr on
+                           writes to read-only registers and misaligned writes, START read
+                           as 0, a start refused with ENABLE set; the unknown address moved
+                           from 0x034 to 0x044
+mbist                      A passing test on all 11 macros, its run time, STATUS.MBIST_DONE
+                           and irq, the checkerboard left in every word, then a page
+mbist_faults               Ten injected fault cases against a March C- reference: macro, port,
+                           address and failing bits of the first failure, and FAIL_MAP
+mbist_start_during_page    Starts refused during a page and with ENABLE set; the page decodes
+mbist_core_reset           rst_n alone in mid-test: ABORTED, then a passing test and a page
+mbist_apb_reset            presetn alone in mid-test: the answer dropped, starts refused until
+                           the core is idle, then a passing test
+mbist_apb_after            APB accesses in the first pclk cycle after the end, a start during a
+                           test, ENABLE written during a test
+mbist_all                  The port-level tests in one run, and a test started in test mode,
+                           which fails every macro, followed by a passing one; the registers
+                           run ends with these steps, so that sign-off's bench runs them
+=========================  ====================================================================
+
+The fault cases reach into the kit's SRAM models and run under ``make
+mbist-rtl`` and ``make mbist-final``. The APB registers' unit bench and the
+reference model take the new registers too.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of build/handoff/MANIFEST.txt, which
+``make handoff`` writes, in the release's sign-off runs.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            51,237,780  335cc94ec9c0e77037c9a3a17f67874a9f5caff2eb748ab6eb2e18552fa18b6b
+thornbill_ecc.lef               127,720  3cc8cbdcff37d275abd9d39177c01b9d8e4fa74a8eeb4a8c374a61f75918e5a6
+thornbill_ecc_slow.lib          719,310  1193726c4eaaccc93a7a96ced1c01c3bb90991bcdbb737dad28d0819fdf54fde
+thornbill_ecc_typical.lib       721,591  49e0538294eb8fe34774efb5d22d1da3a6b525a04168e6554963e3baf8d4f8b4
+thornbill_ecc_fast.lib          732,681  3a8a1205e8f8faa1b0ec8ee94a7ee0c068a3aab97a35f5d92907c2da94fb4360
+thornbill_ecc.func.sdc          119,387  1d4d2a9eb7e15918f970070edb930b1d29d70926c02b983d4ef4c053e73905e7
+thornbill_ecc.shift.sdc         109,668  92fa80906684a843a7f8a58603162e4e43e7205f8abd85ab7575709c8549ebe2
+thornbill_ecc.capture.sdc       128,732  63d977a57179cbe4df284eaf72c830b1d69cd2923c381e317f43d6f61b7d791a
+thornbill_ecc.v               7,040,476  68346c81da09dbf0c616e082ed9b233611c85088c2a4b2b6c1c0ecffc75040f0
+thornbill_ecc.slow.spef      58,371,050  37f1010ce52faafd1d62df23919f5d6c46c433aef5e6156e0eaae2699931ffb6
+thornbill_ecc.typical.spef   58,371,047  dd44c17e79fb6df30e36aea5205f30710813cea2f82c1402f777cbead8591567
+thornbill_ecc.fast.spef      58,371,050  1557037689e3dbb13039e3ff801393853110feaf63953ce7ff3b009e7d97293f
+thornbill_ecc_spares.txt         29,051  16a165eae27ac185b8c292d32c84cd044f994469a42b999b9ecad5ba97fd910a
+===========================  ==========  ================================================================
+
+The abstract lists release 3.0's 255 pins with the same shapes; only the
+antenna figures of the pins and the obstructions follow the new routing. The
+timing models add no pin.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure                                          Value                                Run
+==============================================  ===================================  ==============================
+Core clock, func and capture, slow corner       6.25 ns; highest about 167.9 MHz     runs/signoff_release_4_0.rst
+Setup slack, every mode and corner              +0.293 ns (func and capture, slow)   runs/signoff_release_4_0.rst
+Hold slack, every mode and corner               +0.083 ns (fast)                     runs/signoff_release_4_0.rst
+Memory test run time                            20,509 clk cycles (128.2 us)         runs/production_test.rst
+Measured functional peak, typ and slow          40.536 and 33.943 mW                 runs/signoff_release_4_0.rst
+Sign-off power over the window, typical         51.73 mW (goal 53.6 mW)              runs/signoff_release_4_0.rst
+Memory test, busiest pass, typ                  43.78 mW                             runs/production_test.rst
+Scan shift, typ                                 25.017 mW                            runs/signoff_release_4_0.rst
+Launch to capture, mean and worst, typ          103.482 and 123.801 mW               runs/signoff_release_4_0.rst
+Static drop at 1.25 times the highest figure    1.35% VDD, 1.37% VSS                                 runs/signoff_release_4_0.rst
+Current density at 1.25 times the highest       52.5% of the limit (Metal1 rail)                                 runs/signoff_release_4_0.rst
+Cells after synthesis                           28,877 (release 3.0: 25,091)         runs/signoff_release_4_0.rst
+Utilization, floorplan and final                53.97% and 59.03%                    runs/signoff_release_4_0.rst
+Scan chains                                     8 of 553 to 554 flops                runs/signoff_release_4_0.rst
+==============================================  ===================================  ==============================
+
+
 Release 3.0
 -----------
 

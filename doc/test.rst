@@ -1,22 +1,68 @@
 Thornbill-ECC scan and test
 ===========================
 
-Every flip-flop of Thornbill-ECC is a multiplexed-D scan flop (sg13g2_sdfrbpq_1
-or sg13g2_sdfrbpq_2). Placement stitches them into eight chains, each from
+Thornbill-ECC brings two production tests. A memory built-in self-test runs
+March C- on the 11 SRAMs at the functional clock, started over APB. Scan
+covers the logic: every flip-flop is a multiplexed-D scan flop (sg13g2_sdfrbpq_1
+or sg13g2_sdfrbpq_2), and placement stitches them into eight chains, each from
 scan_in[k] to scan_out[k], balanced to one flop, with the 47 spare flops at
-the chains' ends. One clock, clk, shifts and captures every chain at the
-25 MHz test clock, including the APB registers, which the clock multiplexer
-takes over from pclk in test mode. This page tells you how to drive the block
-on a tester and what its scan leaves untested.
+the chains' ends. One clock, clk, shifts every chain at the 25 MHz test clock
+and captures at the functional 6.25 ns (launch-on-capture), including the APB
+registers, which the clock multiplexer takes over from pclk in test mode. This
+page tells you how to run both tests and what they leave untested.
 
-Release 3.0 is a new layout, and its chains are stitched anew. The figures
-on this page come from the whole sign-off run of release 3.0,
-signoff_record_3_0 on commit 570ae97, whose RTL, flow and layout are those of
-the release. The chains are taken from its stitch stage's chain report
+Release 4.0 is a new layout, and its chains are stitched anew. The figures
+on this page come from the whole sign-off runs of release 4.0
+(runs/signoff_release_4_0.rst), whose RTL, flow and layout are those of the
+release. The chains are taken from the stitch stage's chain report
 (build/reports/scan_chains.rpt) and from the tester's listing that ``make
-scan-description`` wrote from its final netlist (SHA-256 beginning with
-b3f5960df85666fc). They hold 3,517 functional flops and 47 spare flops, 3,564
+scan-description`` writes from the final netlist (SHA-256 beginning with
+68346c81da09dbf0). They hold 4,382 functional flops and 47 spare flops, 4,429
 in all.
+
+Memory test
+-----------
+
+The block tests its 11 SRAMs itself, with March C- over a solid and a
+checkerboard background on every port (Thornbill-ECC specification, section
+Memory test). You run it over APB in functional mode (test_mode and scan_en
+at 0) with clk at its functional rate, so it runs at speed. The test takes
+20,509 clk cycles from the start write to the end, 128.2 us at 160 MHz
+(the bench's FIGURE mbist_cycles).
+
+1. Release both resets and run clk and pclk.
+2. Leave CTRL.ENABLE at 0, or clear it and let any page in flight leave the
+   east port. The core refuses a start until 64 clk cycles after its last
+   activity.
+3. Write 1 to CTRL.IRQ_MBIST if you wait on irq, and clear STATUS.MBIST_DONE.
+4. Write 0x1 to MBIST_CTRL.
+5. Wait for irq, or poll MBIST_STATUS until BUSY is 0.
+6. Read MBIST_STATUS. The memories pass when DONE is 1 and FAIL is 0. REFUSED
+   with DONE at 0 means the start was not taken (step 2), and ABORTED means a
+   core reset stopped the test.
+7. On a failure, FAIL_MAP names every macro that failed, and MBIST_FAILURE
+   and MBIST_FAIL_BITS give the first failure: the macro, the port of the
+   pass, the address and the failing bits.
+
+=====  ================================  ==========================================
+Macro  Memory                            Instance
+=====  ================================  ==========================================
+0 - 5  Page buffers 0 to 2, lo and hi    u_page_buffers.u_buffer{0,1,2}_{lo,hi}
+6, 7   Row syndromes Y0, Y1              u_syndrome_memory0, u_syndrome_memory1
+8, 9   Coset leaders, lo and hi          u_coset_memory_lo, u_coset_memory_hi
+10     Decided symbols (one port)        u_symbol_memory
+=====  ================================  ==========================================
+
+in_ready stays at 0 for the whole test, and the decoder accepts pages again
+once the test has ended. Each word then holds its checkerboard value, which
+the decoder overwrites before it reads. The memories are not cleared.
+
+The test reaches the macros through their BIST pins, so it does not test the
+functional address, data and enable pins between the decoder and the macros,
+nor port B's read path, which the decoder does not use. It makes no pause for
+data retention, and every bit of a word takes the same value, so coupling
+between two bits of one word is not sensitized. In test mode the BIST enables
+are held at 0 and the macros stay in functional mode.
 
 Test ports
 ----------
@@ -25,10 +71,13 @@ Test ports
 Port           Direction  In use     Shift       Capture    Notes
 =============  =========  =========  ==========  =========  =======================================
 test_mode      in         0          1           1          Static for the whole test
-scan_en        in         0          1           0          Changes between shift and capture
+scan_en        in         0          1           0          Changes between shift and capture,
+                                                                on the tester's 40 ns cycle
 scan_in[7:0]   in         free       data        free       One input for each chain
 scan_out[7:0]  out        unused     data        unused     Last flop of each chain, through a buffer
-clk            in         160 MHz    25 MHz      25 MHz     The only clock in test
+clk            in         160 MHz    25 MHz      2 pulses,  The only clock in test
+                                                 6.25 ns
+                                                 apart
 pclk           in         50 MHz     held at 0   held at 0  Not used in test mode
 rst_n          in         reset      held at 1   held at 1  Acts directly in test mode
 presetn        in         reset      held at 1   held at 1  Acts directly in test mode
@@ -44,21 +93,21 @@ the flop. Route it to the test pins only.
 Scan chains
 -----------
 
-===== ============ ============= ====== ====== =============================================== ===================
-Chain Input        Output        Flops  Spares First flop (position 1)                         Last flop
-===== ============ ============= ====== ====== =============================================== ===================
-0     scan_in[0]   scan_out[0]   446    5      u_outer_decoder.u_solver.line[12][3]            spare_24_209_dff0
-1     scan_in[1]   scan_out[1]   446    6      u_outer_decoder.u_syndromes.accumulator[11][3]  spare_320_209_dff0
-2     scan_in[2]   scan_out[2]   446    6      u_row_input.row_data[49]                        spare_24_1001_dff0
-3     scan_in[3]   scan_out[3]   446    6      u_row_decoder.error_position[23]                spare_343_1179_dff0
-4     scan_in[4]   scan_out[4]   445    6      u_row_decoder.u_chien_array.hit[51]             spare_25_2266_dff0
-5     scan_in[5]   scan_out[5]   445    6      u_row_decoder.u_chien_array.hit[44]             spare_25_2696_dff0
-6     scan_in[6]   scan_out[6]   445    6      u_row_decoder.u_chien_array.locator_copy[3][20] spare_25_3126_dff0
-7     scan_in[7]   scan_out[7]   445    6      u_row_decoder.u_error_locator.locator[20]       spare_282_3986_dff0
-===== ============ ============= ====== ====== =============================================== ===================
+===== ============ ============= ====== ====== ================================================= ===================
+Chain Input        Output        Flops  Spares First flop (position 1)                           Last flop
+===== ============ ============= ====== ====== ================================================= ===================
+0     scan_in[0]   scan_out[0]   554    5      u_outer_decoder.u_solver.line[14][3]              spare_24_209_dff0
+1     scan_in[1]   scan_out[1]   554    6      u_outer_decoder.u_syndromes.accumulator[14][4]    spare_271_209_dff0
+2     scan_in[2]   scan_out[2]   554    6      u_row_decoder.g_ring[6].request_entry[0]          spare_246_1001_dff0
+3     scan_in[3]   scan_out[3]   554    6      u_row_decoder.g_ring[6].request_entry[17]         spare_343_1179_dff0
+4     scan_in[4]   scan_out[4]   554    6      u_row_decoder.u_error_locator.stage_2_syndrome[2] spare_25_1406_dff0
+5     scan_in[5]   scan_out[5]   553    6      u_row_decoder.u_error_locator.locator[19]         spare_25_2266_dff0
+6     scan_in[6]   scan_out[6]   553    6      u_row_decoder.u_chien_array.hit[11]               spare_25_3556_dff0
+7     scan_in[7]   scan_out[7]   553    6      u_row_decoder.u_chien_array.hit[27]               spare_25_3986_dff0
+===== ============ ============= ====== ====== ================================================= ===================
 
 The flop counts include the spares, which take each chain's last positions
-(for chain 0, positions 442 to 446). The stitch shares the functional flops
+(for chain 0, positions 550 to 554). The stitch shares the functional flops
 out by position from west to east, and then the spares, so that the eight
 chains differ by at most one flop in all. The table gives register names. In
 the netlist each instance name adds the register's cell suffix (for example
@@ -89,66 +138,85 @@ scan-description-case`` shows each failure on a small bad netlist.
 Test protocol
 -------------
 
-Apply the test in this order:
+Apply the scan test in this order:
 
 1. With clk and pclk stopped at 0, set test_mode to 1 and keep it there for
    the whole test.
 2. Release rst_n and presetn (hold both at 1), and hold pclk at 0.
 3. Set scan_en to 1 and shift with clk at 25 MHz (40 ns). A full load takes
-   446 cycles, the length of the longest chain. Chains 4 to 7 hold 445
+   554 cycles, the length of the longest chain. Chains 5 to 7 hold 553
    flops, so pad their patterns with one leading bit.
-4. Set scan_en to 0 and give one capture pulse on clk at the test clock.
-5. Set scan_en to 1 and shift out the captured state while the next pattern
-   is shifted in.
+4. Set scan_en to 0 within 10 ns after the last shift edge, and give the
+   launch pulse on clk no earlier than 40 ns after that edge. Give the
+   capture pulse 6.25 ns after the launch pulse. For a stuck-at pattern, the
+   launch pulse alone serves.
+5. Set scan_en to 1 after the capture pulse, and give the next shift edge no
+   earlier than 40 ns after it. Shift out the captured state while the next
+   pattern is shifted in.
 6. After the last pattern, set scan_en to 0, stop clk, and set test_mode to 0.
    Then assert rst_n for at least 16 clk cycles and presetn for at least 4
-   pclk cycles before the block is used.
+   pclk cycles before the block is used. The reset also clears the memory
+   test's mode flops, which shifting has set at random.
 
-Shift and capture are timed at the 40 ns test clock with a quarter of the
-period for every port, as the specification sets for scan. Each input must
-arrive at most 10 ns after a rising edge of clk and hold until that edge, and
-each output is valid from 10 ns before the next edge, where the tester
-strobes it. The budgets count from the mean clock arrival at the registers,
-so add the clock tree's insertion delay from the clk pin (``make
-clock-report``) to a budget set at the pin.
+Hold every other input from the last shift edge until after the capture
+pulse, and strobe outputs only on the 40 ns tester cycle. The capture mode's
+constraints give every port path six core periods (37.5 ns) for this reason,
+and give scan_en the same, so scan_en must settle at every scan flop's select
+and every clock gate's test enable before the launch pulse. Shift is timed at
+the 40 ns test clock with a quarter of the period for every port: each input
+must arrive at most 10 ns after a rising edge of clk and hold until that edge,
+and each output is valid from 10 ns before the next edge. The budgets count
+from the mean clock arrival at the registers, so add the clock tree's
+insertion delay from the clk pin (``make clock-report``) to a budget set at
+the pin.
 
-The figures below come from the sign-off report of signoff_record_3_0. In
-the same run the clock report gives 1.839 to 2.039 ns of insertion delay from
-the clk pin to the registers at the slow corner in shift mode.
+The figures below come from the sign-off report of the whole run with
+--record on commit 2af3d01 (runs/signoff_release_4_0.rst).
 
-=====================  =========  =========  =====================================
-Mode                   Setup      Hold       Run
-=====================  =========  =========  =====================================
-Shift, slow corner     +1.420 ns  +0.292 ns  signoff_record_3_0 (sign-off command)
-Shift, typ corner      +3.292 ns  +0.204 ns  signoff_record_3_0 (sign-off command)
-Shift, fast corner     +4.363 ns  +0.090 ns  signoff_record_3_0 (sign-off command)
-Capture, slow corner   +1.420 ns  +0.291 ns  signoff_record_3_0 (sign-off command)
-Capture, typ corner    +3.292 ns  +0.204 ns  signoff_record_3_0 (sign-off command)
-Capture, fast corner   +4.363 ns  +0.090 ns  signoff_record_3_0 (sign-off command)
-=====================  =========  =========  =====================================
+=====================  =========  =========
+Mode                   Setup      Hold
+=====================  =========  =========
+Shift, slow corner     +5.151 ns  +0.347 ns
+Shift, typ corner      +5.581 ns  +0.199 ns
+Shift, fast corner     +5.811 ns  +0.083 ns
+Capture, slow corner   +0.293 ns  +0.347 ns
+Capture, typ corner    +2.463 ns  +0.199 ns
+Capture, fast corner   +3.803 ns  +0.083 ns
+=====================  =========  =========
 
-The setup figures of both modes are the resets' recovery, which test mode takes
-straight from the pins. The bound on rst_n is one core period, 6.25 ns, in
-every mode, so these figures follow the period and the layout's reset tree.
-In capture scan_en is free, so its paths to every scan
-flop's select and every clock gate's test enable are timed there, and so are
-the shift paths (specification, section Clocks, resets and modes).
+In capture the worst setup path is the memory test's command broadcast from
+its controller to a macro's local interface, the same path as in func. The
+APB registers run on clk through the clock multiplexer in capture, so their
+own paths and the paths between them and the core are timed at 6.25 ns too.
+Their counters were rebuilt for it (runs/production_test.rst), so a pattern
+may test them at speed. Shift's setup figures are the resets' recovery, which
+test mode takes straight from the pins.
+
+``make check-at-speed`` simulates this protocol on the final netlist: it
+loads the chains with random data from four seeds of 16 patterns, gives the
+launch and capture pulses 6.25 ns apart, and unloads. Every unloaded bit must
+equal the state that the synthesized netlist reaches from the same loaded
+state after the same two edges, with the SRAM arrays and read registers copied
+from the final netlist's run. The bench asserts that no input and scan_en move
+within 37.5 ns of a pulse. Its bad cases invert one flop's D input in a copy
+of the netlist, and move an input into the window. The simulation has no
+delays: the timing at speed is sign-off's capture mode.
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of the
 final netlist at 25 MHz and checks that each comes out after exactly its
 length. It also lists each chain's spare flops from the chain report. It
-passed for all eight chains on the final netlist of signoff_record_3_0.
+passed for all eight chains on the final netlist of the release runs.
 
 Clocks in test
 --------------
 
-The synthesized netlist of release 3.0 holds 81 clock gates (build/synth.v of
-signoff_record_3_0), and its final netlist the same 81. Each is an
-sg13g2_slgcp_1 behind the clock_gate wrapper with its test enable (SCE) on
-scan_en, and the tester's listing names them in its section ``clock gates``.
-21 of them gate the SRAM ports and 60 gate register banks. The RTL has 91,
-and synthesis removes the ten gates of the SRAMs' B-port read registers,
-which nothing reads.
+The synthesized netlist of release 4.0 holds 118 clock gates, and its final
+netlist the same 118. Each is an sg13g2_slgcp_1 behind the clock_gate wrapper
+with its test enable (SCE) on scan_en, and the tester's listing names them in
+its section ``clock gates``. 21 of them gate the SRAM ports, 37 the memory
+test's local interfaces and controller, and 60 the decoder's and APB
+register banks. The RTL has 128, and synthesis removes the ten gates of the
+SRAMs' B-port read registers, which nothing reads.
 
 In shift, scan_en holds every gate's SCE at 1, so every gate is open and every
 flop shifts on each clk pulse, whatever its functional enable. In capture,
@@ -194,14 +262,14 @@ What the scan does not test
 =========================================================  ======  ===============================
 Item                                                       Count   Tested by scan
 =========================================================  ======  ===============================
-Logic cells and clock gates                                25,746  yes, but for the items below
-Flip-flops in the netlist, spares included                 3,564   yes, every one on a chain
+Logic cells and clock gates                                29,995  yes, but for the items below
+Flip-flops in the netlist, spares included                 4,429   yes, every one on a chain
 Spare flip-flops, at the chains' ends                      47      yes, they capture their tied D
 Latches                                                    0
 Spare logic cells, which drive nothing (7 a group)         329     no
 Clock gates whose banks keep their own load multiplexer    44      not for a stuck-at-1 enable
 SRAM port clock gates                                      21      no
-SRAM macros                                                11      no
+SRAM macros                                                11      no, by the memory test
 =========================================================  ======  ===============================
 
 Most bank gates clock banks that keep their own load multiplexer, as the RTL
@@ -225,9 +293,9 @@ found on every bank gate. ``make check-gating`` fails a gate that opens more
 often than its ceiling in the RTL workload run, which covers the design, not
 the silicon.
 
-The SRAMs are not tested. Their BIST inputs are tied off in the wrappers, so
-the block brings no memory test and no port reaches the macros' BIST pins.
-The chip must test the memories by other means, or accept them untested.
+The SRAMs are tested by the memory test (section Memory test), through their
+BIST pins. In test mode their BIST enables are held at 0, so scan sees them in
+functional mode only.
 
 Logic that only the macros observe cannot be seen in a capture. It includes
 the write data, addresses and enables of the SRAM ports (the rows and
@@ -236,12 +304,12 @@ SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
 only by the macros' read data cannot be set from the chains. The read-data
 registers beside the macros capture data that the pattern generator cannot
 know, so mask their captured values in every capture in which they load.
-The listing of release 3.0 counts 2,996 cells observed only by macros, none
-driven only by macros (the read-data registers no longer have a load
-multiplexer after the macro) and 344 flops that capture a macro output, and it
+The listing of release 4.0 counts 3,677 cells observed only by macros, none
+driven only by macros and 352 flops that capture a macro output, and it
 names those flops in its section ``flops capturing macro outputs``.
 
-The capture is timed at 40 ns only, so the scan finds no delay fault at the
-160 MHz functional rate. The functional legs of the two multiplexers, the
+The capture is timed at 6.25 ns, so launch-on-capture patterns can find delay
+faults at the 160 MHz functional rate. No transition-fault patterns or their
+coverage are made here. The functional legs of the two multiplexers, the
 pclk input of the clock multiplexer and the synchronizer outputs of the reset
 bypasses, are used only with test_mode at 0 and are not tested by scan.

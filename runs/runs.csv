@@ -50,3 +50,11 @@ trial_registers_at_pins,7d69b06,64,final and signoff timing and peak-power,0.226
 signoff_record_3_0,570ae97,64,signoff,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
 signoff_whole_release_3_0,1efb159,64,signoff,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
 signoff_release_3_0,1efb159,64,signoff release,0.226,0.000,0.090,0,0,503338,signoff_release_3_0.rst
+capture_at_6_25_on_release_3_0,1efb159,64,signoff timing (capture at 6.25 ns),-5.454,-307.8,0.090,0,0,503338,production_test.rst
+first_layout_memory_test,886b2fc,64,final and signoff timing and peak-power,0.074,0.000,0.078,0,0,,production_test.rst
+trial_gates_on_clk,886b2fc,64,final and peak-power,-0.262,-0.514,0.226,0,0,,production_test.rst
+trial_one_gate_for_local_interfaces,886b2fc,64,final and peak-power,0.092,0.000,0.266,0,0,,production_test.rst
+trial_fewer_local_flops,482c78b,64,final and signoff timing and peak-power,0.194,0.000,0.093,0,0,,production_test.rst
+trial_skew_bound_0_15,a3b658e,64,final and peak-power,0.103,0.000,0.223,0,0,,production_test.rst
+trial_skew_bound_0_25,a3b658e,64,final and signoff timing and peak-power,0.293,0.000,0.083,0,0,,production_test.rst
+signoff_whole_first_release_4_0,3cf6f59,64,signoff (mutants failed),0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
