@@ -363,3 +363,40 @@ outer_control.sv:51, outer_decoder.sv:66, apb_registers.sv:126 and
 sequencer.sv:238, for the reasons in the table above. The core smoke bench's
 new port spacing monitor is judged by its own bad case
 (``make port-spacing-case``), not by the mutants.
+
+Release 4.0
+-----------
+
+The whole sign-off runs of release 4.0 on commit 71ab550 caught 27 of 30
+mutants over all modules and 15 of 20 in control logic, and covered 99.82% of
+lines and 98.74% of branches with the twelve design bench runs, the
+registers run ending with the memory test's port-level steps. Eight mutants
+survive: the six of releases 1.2 to 3.0 and two new ones.
+
+- Bit 3 of level-3 count's high incrementer stuck at 1 (rtl/apb_registers.sv,
+  the carry-select count): it shows only when the counter's low 12 bits
+  carry, which needs more than 4,095 level-3 rows, and no top-level run comes
+  near that. The APB unit bench already forces every counter to just below
+  its wrap and counts on. A copy of the RTL with this mutation alone (a copy
+  of the count function that only level-3 count uses) failed that bench's
+  run at 51,970 ns with its first read of the wrapped counters: 0x0000800a
+  against the model's 0x0000000a. The run was made by hand; the unit bench
+  is in ``make test``, outside sign-off's mutant runs.
+- Buffer 1's high-half local interface with its port B access stuck at 1
+  (rtl/mbist_port.sv:81): in function it only opens the port B clock gate,
+  with the macro's functional enable low, and in the memory test port B
+  repeats each port A access at the same address with the same data, so no
+  block output changes. tests/cases/mbist_mutants/port_b_access_stuck.patch
+  makes the same change through a wrapper parameter on that instance alone,
+  and ``make mbist-mutants`` (this patch alone, on the RTL of 71ab550)
+  caught it in all six memory tests: the bench's pin probes report BIST_MEN
+  at a port B clock edge with BIST_EN low from cycle 2, and the wrapper's
+  assertion reports a port clock edge next to the BIST_EN change. Sign-off's
+  mutant runs build the bench without those probes and without assertions,
+  so the draw still counts it as a survivor.
+
+The uncovered points of the memory test are the controller's default state,
+which no state code reaches, and the hold arm of its result bank, which only
+scan shift reaches. ``make mbist-mutants`` adds hand mutants of the comparator,
+the address order and the backgrounds, eight on commit 71ab550, which the
+memory tests catch, and the port B access mutant above as the ninth.

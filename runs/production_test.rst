@@ -129,9 +129,12 @@ A rise that clears the previous word's bit     10     A     coupling (idempotent
 Faults in four macros at once                  3      A     first failure and FAIL_MAP
 =============================================  =====  ====  ===========================
 
-``make mbist-mutants`` applies eight hand mutants to copies of the RTL (the
+``make mbist-mutants`` applies hand mutants to copies of the RTL (the
 comparator, the address order and the backgrounds), and the memory tests
-catch all eight. The comparator that looks at bits 15:0 only is caught by the
+catch all eight of them on commit 71ab550. A ninth, added after that commit,
+holds one local interface's port B access at 1, as sign-off's surviving
+control mutant does (runs/mutants_coverage.rst), and all six memory tests
+catch it. The comparator that looks at bits 15:0 only is caught by the
 fault cases alone.
 
 Power, by pass of 5,120 cycles at typ on the final netlist (``make

@@ -90,7 +90,7 @@ same figures and hand-off views
 | Latency, row in to row out, fixed | at most 2,380 cycles | 2,313 for every row of every run, RTL and final netlist | bench; make latency-final |
 | Function against release 3.0 | unchanged | every bench run passes; register by register equal to release 3.0's netlist with the memory test tied idle (201 new registers listed, APB read data and error flag cut) | make test, make rtl-equivalence |
 | Memory test | all 11 macros, every port, faults found with their place | passes on all 11 macros in 20,509 cycles; 10 injected fault cases each reported with macro, port, address and bits, on the RTL and the final netlist | make mbist-rtl, make mbist-final |
-| Memory test mutants | caught | 8 of 8 (comparator, address order, backgrounds) | make mbist-mutants |
+| Memory test mutants | caught | 9 of 9 (comparator, address order, backgrounds, and sign-off's surviving port B access stuck at 1); 8 of 8 on 71ab550, before the ninth was added | make mbist-mutants |
 | At-speed capture | the final netlist's unloaded bits equal the synthesized netlist's two-edge states | 283,456 bits compared over 4 seeds of 16 patterns, none differ; an inverted flop input and an input moved into the hold window each fail | make check-at-speed |
 | Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.536 mW (slow 33.943 mW) | make peak-power |
 | Power over the window, sign-off | at most 53.6 mW | 51.73 mW typical | sign-off power and goals |
@@ -177,8 +177,15 @@ Known weaknesses, each written up where it is measured:
   at 1.25 times the worst launch-to-capture cycle the worst wire reaches
   97.3% of the 125 C estimate, although that cycle's average current is far
   lower.
-- Six mutants of releases 1.2 to 3.0 survive, none reachable by a test that
-  keeps to the interface specification (runs/mutants_coverage.rst).
+- Eight of sign-off's drawn mutants survive its bench. Six are those of
+  releases 1.2 to 3.0, none reachable by a test that keeps to the interface
+  specification. An APB counter's high incrementer bit stuck at 1 needs more
+  than 4,095 level-3 rows, which no top-level run reaches; the APB unit
+  bench's wrapped-counter case catches it, as a run of that bench with the
+  mutation applied by hand showed. A local interface's port B access stuck
+  at 1 changes only the macro's pins; the memory test's pin probes and the
+  wrapper's assertion catch it (`make mbist-mutants`), but sign-off's mutant
+  runs leave both out (runs/mutants_coverage.rst).
 - Sign-off's rtl check rests some compare points on random runs; the
   equivalence check proves the whole netlist.
 - The timing models count the reset and crossing bounds against the clock at
@@ -203,7 +210,7 @@ the project's sign-off.
 | `make equivalence` | Proves the synthesized netlist equal to the RTL, then the placed netlist equal to the synthesized one |
 | `make rtl-equivalence` | Proves the synthesized netlist equal to release 3.0's, register by register, with the memory test tied idle and the registers changed on purpose cut |
 | `make mbist-rtl`, `make mbist-final` | The memory test runs, fault cases among them, on the RTL and on the final netlist |
-| `make mbist-mutants` | The memory test runs on eight hand mutants of the comparator, address order and backgrounds |
+| `make mbist-mutants` | The memory test runs on nine hand mutants of the comparator, address order, backgrounds and port B access |
 | `make check-at-speed` | The launch-on-capture simulation of the final netlist against the synthesized one |
 | `make mbist-power`, `make test-power` | Power of the memory test and of scan shift and capture on the final netlist |
 | `make check-gating` | The workload with a counter in every clock gate, against each gate's enable and ceiling |
