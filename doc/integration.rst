@@ -23,7 +23,7 @@ launch-on-capture protocol (the scan and test hand-off), and take the test
 power figures below into the supply plan.
 
 Figures that the layout sets come from the release's sign-off runs on commit
-2af3d01 (runs/signoff_release_4_0.rst), unless a row says otherwise. The
+71ab550 (runs/signoff_release_4_0.rst), unless a row says otherwise. The
 sign-off command passed with a worst setup slack of +0.293 ns (func and
 capture, slow) and a worst hold slack of +0.083 ns (fast). Where this guide
 says that a figure is unchanged from an earlier release, the 4.0 run gave the
@@ -468,7 +468,7 @@ how to run the memory test, and what the tests do not cover.
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 4.0 and its sign-off runs on commit 2af3d01.
+These are as of release 4.0 and its sign-off runs on commit 71ab550.
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
   sign-off's power (51.73 mW) lies 11.2 mW above the measured peak of

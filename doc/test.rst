@@ -171,7 +171,7 @@ insertion delay from the clk pin (``make clock-report``) to a budget set at
 the pin.
 
 The figures below come from the sign-off report of the whole run with
---record on commit 2af3d01 (runs/signoff_release_4_0.rst).
+--record on commit 71ab550 (runs/signoff_release_4_0.rst).
 
 =====================  =========  =========
 Mode                   Setup      Hold

@@ -58,3 +58,5 @@ trial_fewer_local_flops,482c78b,64,final and signoff timing and peak-power,0.194
 trial_skew_bound_0_15,a3b658e,64,final and peak-power,0.103,0.000,0.223,0,0,,production_test.rst
 trial_skew_bound_0_25,a3b658e,64,final and signoff timing and peak-power,0.293,0.000,0.083,0,0,,production_test.rst
 signoff_whole_first_release_4_0,3cf6f59,64,signoff (mutants failed),0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
+signoff_release_4_0,71ab550,64,signoff release,0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
+signoff_record_4_0,71ab550,64,signoff,0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst

@@ -63,7 +63,7 @@ each by its own make, and compared with the SHA-256 of the release notes
 | 1.2 | 6fdc5e6 | failed rows ask for a refresh | metal-only ECO on 1.1 | `make release-1.2` |
 | 2.0 | eb438ca | power recovery, scan spare flops | full flow, 1.2's pins and outline | `make release-2.0` |
 | 3.0 | 1efb159 | 160 MHz speed grade | full flow, 2.0's pins and outline | `make release-3.0` |
-| 4.0 | 2af3d01 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make final gds` |
+| 4.0 | 71ab550 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make final gds` |
 
 These five targets need the repository's history: an export of the
 checkout without it (`git archive`) builds release 4.0 only, and
@@ -75,7 +75,7 @@ sign-off's `[frozen]` compares with.
 
 CHIEN_POSITIONS is 64, so the throughput and latency targets are those for
 P = 64. Figures come from the whole sign-off run with --record on commit
-2af3d01 and the own checks of the same `make signoff`, unless a row names
+71ab550 and the own checks of the same `make signoff`, unless a row names
 another run; the release run on the same commit, from a clean clone, gave the
 same figures and hand-off views
 ([runs/signoff_release_4_0.rst](runs/signoff_release_4_0.rst)).
