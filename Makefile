@@ -11,8 +11,28 @@ THREADS ?= 8
 # Synthesis and layout run on a pinned thread count, so that each stage repeats exactly whatever THREADS
 # gives the checks and simulations
 FLOW_THREADS := 8
-export BUILD_DIR := $(abspath $(BUILD))
 export THREADS FLOW_THREADS
+
+# Configuration: the block in its own outline (main), or the compact derivative of the same RTL, which builds
+# in a folder of its own below the build folder, with its own settings and stages from flow/compact/
+CONFIG ?= main
+ifeq ($(CONFIG),main)
+export BUILD_DIR := $(abspath $(BUILD))
+export FLOW_CONFIG :=
+SIGNOFF_NAME := thornbill_ecc
+VIEWS_DIR := views
+CONFIG_SCRIPTS :=
+stage_script = flow/$(1).tcl
+else ifeq ($(CONFIG),compact)
+export BUILD_DIR := $(abspath $(BUILD))/compact
+export FLOW_CONFIG := compact
+SIGNOFF_NAME := thornbill_ecc_compact
+VIEWS_DIR := views/compact
+CONFIG_SCRIPTS := flow/compact/settings.tcl
+stage_script = $(firstword $(wildcard flow/compact/$(1).tcl) flow/$(1).tcl)
+else
+$(error CONFIG is main or compact, not $(CONFIG))
+endif
 
 RTL_PACKAGES ?= $(wildcard rtl/*_pkg.sv)
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
@@ -22,7 +42,7 @@ SDC := constraints/thornbill_ecc.sdc
 include tools/tools.mk
 
 B := $(BUILD_DIR)
-STAGE_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC)
+STAGE_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC) $(CONFIG_SCRIPTS)
 
 # Refresh a stage's digest only when the content of its inputs or its command changes,
 # so that a stage is redone on content and never on file dates. Inputs in the build folder are named
@@ -37,7 +57,7 @@ endef
 define layout_stage
 @echo "== $(1)"
 @start=$$(date +%s.%N); \
-$(3) $(LAYOUT_RUN) -log $(B)/logs/$(1).log flow/$(2).tcl > /dev/null || { grep -E "^(Error|\[ERROR|check )" $(B)/logs/$(1).log | tail -20; exit 1; }; \
+$(3) $(LAYOUT_RUN) -log $(B)/logs/$(1).log $(call stage_script,$(2)) > /dev/null || { grep -E "^(Error|\[ERROR|check )" $(B)/logs/$(1).log | tail -20; exit 1; }; \
 echo "$(1) $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }') s" | tee $(B)/logs/$(1).time
 endef
 
@@ -47,7 +67,7 @@ endef
 FORCE:
 
 # Synthesis
-$(B)/digests/synth: $(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl FORCE
+$(B)/digests/synth: $(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl $(CONFIG_SCRIPTS) FORCE
 	$(call refresh_digest,$(SYNTH_VERSION) $(SYNTH_RUN))
 
 $(B)/synth.v: $(B)/digests/synth
@@ -60,7 +80,7 @@ $(B)/synth.v: $(B)/digests/synth
 synth: $(B)/synth.v
 
 # Floorplan, macros, blockages and pins
-$(B)/digests/floorplan: $(B)/synth.v flow/floorplan.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/floorplan: $(B)/synth.v $(call stage_script,floorplan) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/floorplan.odb: $(B)/digests/floorplan
@@ -69,7 +89,7 @@ $(B)/floorplan.odb: $(B)/digests/floorplan
 floorplan: $(B)/floorplan.odb
 
 # Scan flops in place of plain ones
-$(B)/digests/scan: $(B)/floorplan.odb flow/scan_swap.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/scan: $(B)/floorplan.odb $(call stage_script,scan_swap) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/scan.odb: $(B)/digests/scan
@@ -78,7 +98,7 @@ $(B)/scan.odb: $(B)/digests/scan
 scan: $(B)/scan.odb
 
 # Power grid and supply pins
-$(B)/digests/grid: $(B)/scan.odb flow/power_grid.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/grid: $(B)/scan.odb $(call stage_script,power_grid) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/grid.odb: $(B)/digests/grid
@@ -87,7 +107,7 @@ $(B)/grid.odb: $(B)/digests/grid
 grid: $(B)/grid.odb
 
 # Global placement
-$(B)/digests/global_place: $(B)/grid.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/global_place: $(B)/grid.odb $(call stage_script,global_place) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/global_place.odb: $(B)/digests/global_place
@@ -96,7 +116,7 @@ $(B)/global_place.odb: $(B)/digests/global_place
 global_place: $(B)/global_place.odb
 
 # Spare cell groups within reach of every cell
-$(B)/digests/spares: $(B)/global_place.odb flow/spares.tcl flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/spares: $(B)/global_place.odb $(call stage_script,spares) flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/spares.odb: $(B)/digests/spares
@@ -105,7 +125,7 @@ $(B)/spares.odb: $(B)/digests/spares
 spares: $(B)/spares.odb
 
 # Scan chains stitched by placement, the spare flops at their ends
-$(B)/digests/stitched: $(B)/spares.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/stitched: $(B)/spares.odb $(call stage_script,scan_stitch) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/stitched.odb: $(B)/digests/stitched
@@ -114,7 +134,7 @@ $(B)/stitched.odb: $(B)/digests/stitched
 stitch: $(B)/stitched.odb
 
 # Port buffers, repair and legal placement
-$(B)/digests/placed: $(B)/stitched.odb flow/place.tcl flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/placed: $(B)/stitched.odb $(call stage_script,place) flow/spare_cells.tcl $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/placed.odb: $(B)/digests/placed
@@ -123,7 +143,7 @@ $(B)/placed.odb: $(B)/digests/placed
 place: $(B)/placed.odb
 
 # Setup timing after placement, ideal clocks
-$(B)/digests/timing: $(B)/placed.odb flow/timing.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/timing: $(B)/placed.odb $(call stage_script,timing) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/reports/timing.rpt: $(B)/digests/timing
@@ -133,7 +153,7 @@ $(B)/reports/timing.rpt: $(B)/digests/timing
 timing: $(B)/reports/timing.rpt
 
 # Small layout picture for the README
-$(B)/digests/picture: $(B)/placed.odb flow/picture.tcl flow/settings.tcl FORCE
+$(B)/digests/picture: $(B)/placed.odb flow/picture.tcl flow/settings.tcl $(CONFIG_SCRIPTS) FORCE
 	$(call refresh_digest,$(PICTURE_VERSION) $(PICTURE_RUN))
 
 $(B)/layout.png: $(B)/digests/picture
@@ -148,7 +168,7 @@ CHECK_STAGE ?= placed
 export CHECK_STAGE
 MODES := func shift capture
 
-$(B)/digests/checks_$(CHECK_STAGE)_%: $(B)/$(CHECK_STAGE).odb flow/checks.tcl $(STAGE_SCRIPTS) FORCE
+$(B)/digests/checks_$(CHECK_STAGE)_%: $(B)/$(CHECK_STAGE).odb $(call stage_script,checks) $(STAGE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN) $*)
 
 $(B)/reports/checks_$(CHECK_STAGE)_%.rpt: $(B)/digests/checks_$(CHECK_STAGE)_%
@@ -186,7 +206,7 @@ include releases/releases.mk
 # Clock trees, with the SRAM clock pins ahead of the registers
 LATE_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl $(LAYOUT_HOOKS)
 
-$(B)/digests/tree: $(B)/placed.odb flow/clock_tree.tcl $(LATE_SCRIPTS) FORCE
+$(B)/digests/tree: $(B)/placed.odb $(call stage_script,clock_tree) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/tree.odb: $(B)/digests/tree
@@ -195,7 +215,7 @@ $(B)/tree.odb: $(B)/digests/tree
 tree: $(B)/tree.odb
 
 # Setup and hold repair behind the trees, in every mode
-$(B)/digests/cts: $(B)/tree.odb flow/clock_repair.tcl $(LATE_SCRIPTS) FORCE
+$(B)/digests/cts: $(B)/tree.odb $(call stage_script,clock_repair) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/cts.odb: $(B)/digests/cts
@@ -235,7 +255,7 @@ clock-report-case: $(B)/tree.odb
 	@echo "clock-report-case: both faults are reported"
 
 # Global routing without overflow, antenna repair and fill
-$(B)/digests/groute: $(B)/cts.odb flow/global_route.tcl $(LATE_SCRIPTS) FORCE
+$(B)/digests/groute: $(B)/cts.odb $(call stage_script,global_route) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/groute.odb: $(B)/digests/groute
@@ -245,7 +265,7 @@ $(B)/groute.odb: $(B)/digests/groute
 groute: $(B)/groute.odb
 
 # Detailed routing, and the extraction that the ECO reads
-$(B)/digests/routed: $(B)/groute.odb flow/detailed_route.tcl $(LATE_SCRIPTS) FORCE
+$(B)/digests/routed: $(B)/groute.odb $(call stage_script,detailed_route) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/routed.odb: $(B)/digests/routed
@@ -255,7 +275,7 @@ $(B)/routed.odb: $(B)/digests/routed
 route: $(B)/routed.odb
 
 # ECO on the routed database: the final database, DEF, netlist and SPEF of each corner
-$(B)/digests/final: $(B)/routed.odb flow/eco.tcl $(LATE_SCRIPTS) FORCE
+$(B)/digests/final: $(B)/routed.odb $(call stage_script,eco) $(LATE_SCRIPTS) FORCE
 	$(call refresh_digest,$(LAYOUT_VERSION) $(LAYOUT_RUN))
 
 $(B)/final.odb: $(B)/digests/final
@@ -279,7 +299,7 @@ $(B)/final.gds: $(B)/digests/gds
 gds: $(B)/final.gds
 
 # Picture of the routed block
-$(B)/digests/final_picture: $(B)/final.def flow/final_picture.tcl flow/settings.tcl FORCE
+$(B)/digests/final_picture: $(B)/final.def flow/final_picture.tcl flow/settings.tcl $(CONFIG_SCRIPTS) FORCE
 	$(call refresh_digest,$(PICTURE_VERSION) $(PICTURE_RUN))
 
 $(B)/final.png: $(B)/digests/final_picture
@@ -332,11 +352,12 @@ $(H)/MANIFEST.txt: $(B)/digests/handoff
 
 handoff: $(H)/MANIFEST.txt
 
-# Copy the abstract, the timing models and the constraints of the hand-off into views/, to be committed
+# Copy the abstract, the timing models and the constraints of the hand-off into the configuration's views
+# folder, to be committed
 views: $(H)/MANIFEST.txt
-	@mkdir -p views
-	@for view in $(HANDOFF_VIEWS); do cp $(H)/$$view views/$$view; done
-	@echo "views: copied $(words $(HANDOFF_VIEWS)) views from $(H) into views/"
+	@mkdir -p $(VIEWS_DIR)
+	@for view in $(HANDOFF_VIEWS); do cp $(H)/$$view $(VIEWS_DIR)/$$view; done
+	@echo "views: copied $(words $(HANDOFF_VIEWS)) views from $(H) into $(VIEWS_DIR)/"
 
 # The abstract check must reject a copy of the committed abstract without the Metal3 obstruction over the core
 ABSTRACT_CASE := $(B)/checks/abstract_case
@@ -345,14 +366,14 @@ check-abstract-case: $(B)/final.def
 	@echo "== check-abstract-case"
 	@mkdir -p $(ABSTRACT_CASE)
 	@awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal3 ;/ { drop = 1; print; next } \
-	    drop && /RECT/ { drop = 0; next } { print }' views/thornbill_ecc.lef > $(ABSTRACT_CASE)/thornbill_ecc.lef
-	@test $$(diff views/thornbill_ecc.lef $(ABSTRACT_CASE)/thornbill_ecc.lef | grep -c '^<') -eq 1 || \
-	    { echo "check-abstract-case: FAIL, the Metal3 obstruction was not found in views/thornbill_ecc.lef"; exit 1; }
+	    drop && /RECT/ { drop = 0; next } { print }' $(VIEWS_DIR)/thornbill_ecc.lef > $(ABSTRACT_CASE)/thornbill_ecc.lef
+	@test $$(diff $(VIEWS_DIR)/thornbill_ecc.lef $(ABSTRACT_CASE)/thornbill_ecc.lef | grep -c '^<') -eq 1 || \
+	    { echo "check-abstract-case: FAIL, the Metal3 obstruction was not found in $(VIEWS_DIR)/thornbill_ecc.lef"; exit 1; }
 	@$(call expect_failure,check-abstract-case,1,FAIL Metal3: no obstruction covers the core,$(ABSTRACT_CASE)/check.log, \
 	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/thornbill_ecc.lef)
 	@awk '/^  PIN VDD/ { pin = 1 } pin && /^ *RECT / && !tap { tap = $$0 } /^  OBS/ { obs = 1 } { print } \
-	    obs && /LAYER TopMetal2 ;/ { print tap }' views/thornbill_ecc.lef > $(ABSTRACT_CASE)/covered_tap.lef
-	@test $$(diff views/thornbill_ecc.lef $(ABSTRACT_CASE)/covered_tap.lef | grep -c '^>') -eq 1 || \
+	    obs && /LAYER TopMetal2 ;/ { print tap }' $(VIEWS_DIR)/thornbill_ecc.lef > $(ABSTRACT_CASE)/covered_tap.lef
+	@test $$(diff $(VIEWS_DIR)/thornbill_ecc.lef $(ABSTRACT_CASE)/covered_tap.lef | grep -c '^>') -eq 1 || \
 	    { echo "check-abstract-case: FAIL, no obstruction was added over a VDD tap"; exit 1; }
 	@$(call expect_failure,check-abstract-case tap,1,FAIL pin VDD: TopMetal2 shape .* lies under,$(ABSTRACT_CASE)/covered_tap.log, \
 	    $(ABSTRACT_CHECK_RUN) --abstract $(ABSTRACT_CASE)/covered_tap.lef)
@@ -451,7 +472,7 @@ MODEL_CASE := $(B)/checks/timing_model_case
 check-timing-model-case: $(H)/MANIFEST.txt
 	@echo "== check-timing-model-case"
 	@rm -rf $(MODEL_CASE) && mkdir -p $(MODEL_CASE)/models
-	@cp $(foreach corner,$(VIEW_CORNERS),views/thornbill_ecc_$(corner).lib) $(MODEL_CASE)/models/
+	@cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/thornbill_ecc_$(corner).lib) $(MODEL_CASE)/models/
 	@$(MODEL_CHECK_RUN) edit-arc --liberty $(MODEL_CASE)/models/thornbill_ecc_slow.lib --pin in_ready \
 	    --timing-type rising_edge --add 0.1
 	@$(call expect_failure,check-timing-model-case,nonzero,FAIL in_ready slow setup,$(MODEL_CASE)/check.log, \
@@ -459,8 +480,8 @@ check-timing-model-case: $(H)/MANIFEST.txt
 
 # Every stage to GDS, then the sign-off command, the project's own scripts and their bad cases. Each failure is
 # listed, and the target fails while any is open.
-SIGNOFF_CONFIG := signoff/thornbill_ecc.toml
-SIGNOFF_OUT := $(B)/signoff/thornbill_ecc
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT := $(B)/signoff/$(SIGNOFF_NAME)
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \

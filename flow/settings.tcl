@@ -88,3 +88,8 @@ set scan_chains 8
 set min_routing_layer Metal2
 set min_clock_layer Metal1
 set max_routing_layer Metal5
+
+# A derivative's own settings, over these
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+    source flow/$::env(FLOW_CONFIG)/settings.tcl
+}
