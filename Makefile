@@ -189,6 +189,23 @@ check-floorplan-case:
 	if [ $$status -ne 1 ]; then echo "check-floorplan-case: expected the check to fail with 1, it gave $$status"; exit 1; fi; \
 	echo "check-floorplan-case: the bad case is rejected"
 
+# Documents: every reStructuredText file parses without a warning, and the bad case, a simple table whose
+# heading is wider than its column, fails
+.PHONY: check-docs check-docs-case
+
+check-docs:
+	@echo "== check-docs"
+	@$(CHECK_RUN) scripts/check_rst.py doc runs releases tools
+
+check-docs-case:
+	@echo "== check-docs-case"
+	@status=0; output=$$($(CHECK_RUN) scripts/check_rst.py tests/cases/rst_bad/malformed_table.rst 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "check-docs-case: expected the check to fail with 1, it gave $$status"; exit 1; fi; \
+	if ! grep -q "malformed_table.rst:[0-9]*: (ERROR/3) Malformed table" <<< "$$output"; then \
+	    echo "check-docs-case: the output does not name the malformed table"; exit 1; fi; \
+	echo "check-docs-case: the bad case is rejected"
+
 # What CI runs: synthesis through legal placement, then the flow checks in both modes and the floorplan check
 ci-flow:
 	@$(MAKE) --no-print-directory place

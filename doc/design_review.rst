@@ -915,7 +915,7 @@ sign-off run.
      - low
      - Not changed. The core counts as busy until 2,560 cycles after it last
        accepted a row, and REFUSED with MBIST_DONE tells software to try
-       again.
+       again. Superseded by row 108.
      - Listed as a weakness.
    * - 90
      - rst_n in mid-test drops BIST_EN with an access in flight, and leaving

@@ -29,15 +29,16 @@ database then met timing:
     u_syndrome_memory0.u_macro/A_DOUT[5]  ...a_read_data[5]/D           0.648
     u_outer_decoder.u_solver.locator[46]  ...locator[17]/D              0.649
 
-==================  ===========  ===========
-Figure              Before       After
-==================  ===========  ===========
-WNS                 -3.370 ns    +0.608 ns
-TNS                 -88.854 ns   0 ns
+==================  ==================  ===========
+Figure              Before              After
+==================  ==================  ===========
+WNS                 -3.370 ns           +0.608 ns
+TNS                 -88.854 ns          0 ns
 Die                 2176.8 x 1394.8 um
 Core utilization    52.9% at the floorplan, 57.8% after repair
+------------------  -------------------------------
 Bands, west column  203.8 um, 580.8 um
-==================  ===========  ===========
+==================  ==================  ===========
 
 The placed WNS is within the target of -0.375 ns. The SRAM read paths
 (5.3 ns access into the register beside each macro) now lead the list, as the

@@ -19,17 +19,17 @@ mode and corner passed but capture at slow (-5.454 ns) and at typ (-0.989 ns).
 The 135 failing endpoints at slow are all APB counters, each reached from the
 counter clear through the clear multiplexer and a 32-bit ripple adder:
 
-==================  ========  =========
-Counter             Endpoints Worst (ns)
-==================  ========  =========
-LEVEL4_COUNT        23        -5.454
-LEVEL1_COUNT        22        -5.155
-LEVEL2_COUNT        22        -4.741
-LEVEL3_COUNT        20        -4.503
-PAGE_COUNT          16        -3.367
-UNCORR_COUNT        18        -2.910
-FRAMING_COUNT       14        -2.596
-==================  ========  =========
+==================  ==========  =========
+Counter             Endpoints   Worst (ns)
+==================  ==========  =========
+LEVEL4_COUNT        23          -5.454
+LEVEL1_COUNT        22          -5.155
+LEVEL2_COUNT        22          -4.741
+LEVEL3_COUNT        20          -4.503
+PAGE_COUNT          16          -3.367
+UNCORR_COUNT        18          -2.910
+FRAMING_COUNT       14          -2.596
+==================  ==========  =========
 
 Synthesis sized these adders for the 20 ns APB clock. In capture the clock
 mux runs the APB registers from clk, so they are timed at 6.25 ns.
@@ -81,13 +81,13 @@ are never made.
 One algorithm pass takes 10 x 256 = 2,560 accesses, one a cycle. A port needs
 two passes (two backgrounds), 5,120 cycles. The macros run in two groups:
 
-=====  ===================================================  ==========
-Group  Macros                                               Ports
-=====  ===================================================  ==========
-0      The six page buffers                                 A, then B
-1      Row syndromes (2), coset leaders (2), decided symbols A, then B
+=====  =====================================================  ==========
+Group  Macros                                                 Ports
+=====  =====================================================  ==========
+0      The six page buffers                                   A, then B
+1      Row syndromes (2), coset leaders (2), decided symbols  A, then B
        (one-port, so it runs in port A's passes only)
-=====  ===================================================  ==========
+=====  =====================================================  ==========
 
 The whole test takes 4 x 5,120 = 20,480 access cycles and a few dozen more to
 enter, drain, unload and leave, about 20,600 cycles or 129 us at 160 MHz.
@@ -186,17 +186,17 @@ Access and modes
 
 New APB registers and fields:
 
-=============  ========  =====================================================
-Register       Offset    Contents
-=============  ========  =====================================================
-CTRL           0x000     [5] IRQ_MBIST, the interrupt enable of STATUS[4]
-STATUS         0x004     [4] MBIST_DONE, a taken start has ended
-MBIST_CTRL     0x034     [0] START, write 1 to start; reads 0
-MBIST_STATUS   0x038     [0] BUSY, [1] DONE, [2] FAIL, [3] ABORTED,
-                         [4] REFUSED, [26:16] FAIL_MAP
-MBIST_FAILURE  0x03C     [7:0] ADDRESS, [8] PORT, [15:12] MACRO
-MBIST_FAIL_BITS 0x040    Failing bits of the first failure
-=============  ========  =====================================================
+===============  ========  =====================================================
+Register         Offset    Contents
+===============  ========  =====================================================
+CTRL             0x000     [5] IRQ_MBIST, the interrupt enable of STATUS[4]
+STATUS           0x004     [4] MBIST_DONE, a taken start has ended
+MBIST_CTRL       0x034     [0] START, write 1 to start; reads 0
+MBIST_STATUS     0x038     [0] BUSY, [1] DONE, [2] FAIL, [3] ABORTED,
+                           [4] REFUSED, [26:16] FAIL_MAP
+MBIST_FAILURE    0x03C     [7:0] ADDRESS, [8] PORT, [15:12] MACRO
+MBIST_FAIL_BITS  0x040     Failing bits of the first failure
+===============  ========  =====================================================
 
 A start is taken only while CTRL.ENABLE is 0, no test is busy and the core
 side reports no test in progress. It clears DONE, FAIL, ABORTED and REFUSED

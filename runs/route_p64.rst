@@ -110,22 +110,20 @@ On the layout before the Metal1 keep-off, the whole run passed lock, design, siz
 placement, antenna, grid, parasitics, electrical, corners, slack, constrained, clocks, exceptions,
 routing and macros. These failed:
 
-==============  ==================================================================================
-Check           Item and figure
-==============  ==================================================================================
-drc             rule/M1.e, one marker (mended since, see above)
-sdc             period, uncertainty and port budgets of mode capture, which the locked limits do
-                not give; capture is now timed by the flow alone
-structure       unread_input: 28 inputs (pwdata[10] and 27 more)
-crossings       unlisted/func: 45 crossings with no entry; unlisted/capture: 579
-rtl             registers: 232 of 4,259 next states differ from the RTL (outer decoder Chien
-                search and correction table); equiv with the synthesized netlist passed
-bench, gatesim  every run ends on 'BENCH PASS NAME: ...', where the check wants 'BENCH PASS'
-coverage,       not run, since the workload run does not pass by that rule
-mutants, power,
-ir, goals
-record          runs/signoff.csv has no row yet
-==============  ==================================================================================
+====================================  ==================================================================================
+Check                                 Item and figure
+====================================  ==================================================================================
+drc                                   rule/M1.e, one marker (mended since, see above)
+sdc                                   period, uncertainty and port budgets of mode capture, which the locked limits do
+                                      not give; capture is now timed by the flow alone
+structure                             unread_input: 28 inputs (pwdata[10] and 27 more)
+crossings                             unlisted/func: 45 crossings with no entry; unlisted/capture: 579
+rtl                                   registers: 232 of 4,259 next states differ from the RTL (outer decoder Chien
+                                      search and correction table); equiv with the synthesized netlist passed
+bench, gatesim                        every run ends on 'BENCH PASS NAME: ...', where the check wants 'BENCH PASS'
+coverage, mutants, power, ir, goals   not run, since the workload run does not pass by that rule
+record                                runs/signoff.csv has no row yet
+====================================  ==================================================================================
 
 On the layout with the keep-off, drc, lvs, routing, antenna, slack, electrical, clocks and sdc
 passed. IR drop and power were not judged, since they wait on the workload run.

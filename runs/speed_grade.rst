@@ -24,25 +24,25 @@ release's worst slack over the same class, or over the same endpoints where
 their worst path now starts elsewhere (``in_first`` for the west input,
 ``d_slot`` for the re-encoder's figures).
 
-===============================================  ======  ======  ============
-class                                            before  worst   after, worst
-===============================================  ======  ======  ============
-write u_sequencer -> u_syndrome_memory1 (data)       25  -0.969  +0.388
-write u_syndrome_memory0 -> u_page_buffers (data)    21  -0.735  +0.325
-write u_sequencer -> u_syndrome_memory0 (data)       17  -0.696  +0.541
-read u_page_buffers -> u_page_buffers                66  -0.478  +0.741
-write u_row_input -> u_page_buffers (enable)          2  -0.420  +0.873
-port in_valid -> u_row_input                          4  -0.258  +0.875
-logic u_row_input -> u_page_buffers (gate enable)     2  -0.237  +0.958
-write u_page_buffers -> u_page_buffers (address)      4  -0.191  +0.486
-logic u_row_decoder -> u_row_decoder                  3  -0.173  +0.325
-read u_syndrome_memory0 -> u_syndrome_memory0         2  -0.160  +0.855
-read u_syndrome_memory1 -> u_syndrome_memory1         6  -0.105  +0.891
-logic u_sequencer -> u_outer_decoder                  6  -0.098  +0.644
-logic u_syndrome_memory0 -> u_coset_reencoder         1  -0.064  +0.610
-logic u_outer_decoder -> u_outer_decoder              1  -0.037  +0.585
-total failing                                       160          0
-===============================================  ======  ======  ============
+=================================================  ======  ======  ============
+class                                              before  worst   after, worst
+=================================================  ======  ======  ============
+write u_sequencer -> u_syndrome_memory1 (data)         25  -0.969  +0.388
+write u_syndrome_memory0 -> u_page_buffers (data)      21  -0.735  +0.325
+write u_sequencer -> u_syndrome_memory0 (data)         17  -0.696  +0.541
+read u_page_buffers -> u_page_buffers                  66  -0.478  +0.741
+write u_row_input -> u_page_buffers (enable)            2  -0.420  +0.873
+port in_valid -> u_row_input                            4  -0.258  +0.875
+logic u_row_input -> u_page_buffers (gate enable)       2  -0.237  +0.958
+write u_page_buffers -> u_page_buffers (address)        4  -0.191  +0.486
+logic u_row_decoder -> u_row_decoder                    3  -0.173  +0.325
+read u_syndrome_memory0 -> u_syndrome_memory0           2  -0.160  +0.855
+read u_syndrome_memory1 -> u_syndrome_memory1           6  -0.105  +0.891
+logic u_sequencer -> u_outer_decoder                    6  -0.098  +0.644
+logic u_syndrome_memory0 -> u_coset_reencoder           1  -0.064  +0.610
+logic u_outer_decoder -> u_outer_decoder                1  -0.037  +0.585
+total failing                                         160          0
+=================================================  ======  ======  ============
 
 In the release, 11 endpoints lie under +0.4 ns, all in func at slow:
 
@@ -71,8 +71,9 @@ Layout                                                 Flow     Sign-off setup, 
 =====================================================  =======  ===============  ==========
 Release 2.0's layout, period only                      ..       -0.969, +0.098   ..
 2.0 RTL, flow at 6.25 ns                               -0.114   -0.129, +0.097   39.663
-Read registers without the load multiplexer (fix 1)   +0.081   +0.014, +0.101   39.560
+Read registers without the load multiplexer (fix 1)    +0.081   +0.014, +0.101   39.560
 Fix 1, SRAM clocks by port (read 1.0, write 0.4 ns)    overflow on Metal1 in global route
+-----------------------------------------------------  ------------------------------------
 Signals and clock from Metal2                          +0.109   +0.149, +0.097   41.622
 Clock from Metal1 (the plan's trial)                   +0.133   +0.111, +0.104   39.773
 First whole run (scan ports at 1.875 ns)               +0.125   +0.217, +0.081   42.466

@@ -49,25 +49,25 @@ A class is named by the kind of path (``read`` from an SRAM's read data,
 ``write`` into an SRAM input, ``port``, ``logic`` between registers) and the
 units at both ends.
 
-===============================================  =========  ======
-class                                            endpoints  worst
-===============================================  =========  ======
-write u_sequencer -> u_syndrome_memory1 (data)          25  -0.969
-write u_syndrome_memory0 -> u_page_buffers (data)       21  -0.735
-write u_sequencer -> u_syndrome_memory0 (data)          17  -0.696
-read u_page_buffers -> u_page_buffers                   66  -0.478
-write u_row_input -> u_page_buffers (enable)             2  -0.420
-port in_valid -> u_row_input                             4  -0.258
-logic u_row_input -> u_page_buffers (gate enable)        2  -0.237
-write u_page_buffers -> u_page_buffers (address)         4  -0.191
-logic u_row_decoder -> u_row_decoder                     3  -0.173
-read u_syndrome_memory0 -> u_syndrome_memory0            2  -0.160
-read u_syndrome_memory1 -> u_syndrome_memory1            6  -0.105
-logic u_sequencer -> u_outer_decoder                     6  -0.098
-logic u_syndrome_memory0 -> u_coset_reencoder            1  -0.064
-logic u_outer_decoder -> u_outer_decoder                 1  -0.037
-total                                                  160
-===============================================  =========  ======
+=================================================  =========  ======
+class                                              endpoints  worst
+=================================================  =========  ======
+write u_sequencer -> u_syndrome_memory1 (data)            25  -0.969
+write u_syndrome_memory0 -> u_page_buffers (data)         21  -0.735
+write u_sequencer -> u_syndrome_memory0 (data)            17  -0.696
+read u_page_buffers -> u_page_buffers                     66  -0.478
+write u_row_input -> u_page_buffers (enable)               2  -0.420
+port in_valid -> u_row_input                               4  -0.258
+logic u_row_input -> u_page_buffers (gate enable)          2  -0.237
+write u_page_buffers -> u_page_buffers (address)           4  -0.191
+logic u_row_decoder -> u_row_decoder                       3  -0.173
+read u_syndrome_memory0 -> u_syndrome_memory0              2  -0.160
+read u_syndrome_memory1 -> u_syndrome_memory1              6  -0.105
+logic u_sequencer -> u_outer_decoder                       6  -0.098
+logic u_syndrome_memory0 -> u_coset_reencoder              1  -0.064
+logic u_outer_decoder -> u_outer_decoder                   1  -0.037
+total                                                    160
+=================================================  =========  ======
 
 What the paths show
 -------------------
