@@ -6,3 +6,7 @@
 set core_utilization 0.638
 set core_sites 4000
 set core_rows 317
+
+# Strips. The channel between the macros of a strip is 40 um, twice release 4.0's: in its global route the
+# 20 um channels were full, and about 300 nets a strip row that have no pin in either column went round.
+set strip_channel 40.0
