@@ -177,17 +177,33 @@ $(B)/reports/checks_$(CHECK_STAGE)_%.rpt: $(B)/digests/checks_$(CHECK_STAGE)_%
 checks: $(foreach mode,$(MODES),$(B)/reports/checks_$(CHECK_STAGE)_$(mode).rpt)
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK_RUN = $(CHECK_RUN) scripts/check_floorplan.py --config $(CONFIG) $(addprefix --settings ,flow/settings.tcl $(CONFIG_SCRIPTS))
+
 check-floorplan: $(B)/floorplan.odb $(B)/placed.odb
 	@echo "== check-floorplan"
-	@$(CHECK_RUN) scripts/check_floorplan.py --floorplan $(B)/floorplan.def --placed $(B)/placed.def
+	@$(FLOORPLAN_CHECK_RUN) --floorplan $(B)/floorplan.def --placed $(B)/placed.def
 
-# The floorplan check must reject its bad case
+# The floorplan check must reject its bad case: for the block a small committed layout, and for the compact
+# derivative a copy of its placed layout whose die is one tenth wider, over the outline's area
+FLOORPLAN_CASE := $(B)/checks/floorplan_case
+
+ifeq ($(CONFIG),compact)
+check-floorplan-case: $(B)/floorplan.odb $(B)/placed.odb
+	@echo "== check-floorplan-case"
+	@mkdir -p $(FLOORPLAN_CASE)
+	@awk '/^DIEAREA / && !done { $$7 = int($$7 * 1.1); done = 1 } { print }' $(B)/floorplan.def > $(FLOORPLAN_CASE)/floorplan.def
+	@test $$(diff $(B)/floorplan.def $(FLOORPLAN_CASE)/floorplan.def | grep -c '^<') -eq 1 || \
+	    { echo "check-floorplan-case: FAIL, the die area was not found in $(B)/floorplan.def"; exit 1; }
+	@$(call expect_failure,check-floorplan-case,1,outline: FAIL .* at most 2.600.000,$(FLOORPLAN_CASE)/check.log, \
+	    $(FLOORPLAN_CHECK_RUN) --floorplan $(FLOORPLAN_CASE)/floorplan.def --placed $(B)/placed.def)
+else
 check-floorplan-case:
 	@echo "== check-floorplan-case"
-	@status=0; $(CHECK_RUN) scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/layout.def \
+	@status=0; $(FLOORPLAN_CHECK_RUN) --floorplan tests/cases/floorplan_bad/layout.def \
 	    --placed tests/cases/floorplan_bad/layout.def || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-floorplan-case: expected the check to fail with 1, it gave $$status"; exit 1; fi; \
 	echo "check-floorplan-case: the bad case is rejected"
+endif
 
 # Documents: every reStructuredText file parses without a warning, and the bad case, a simple table whose
 # heading is wider than its column, fails
@@ -495,23 +511,63 @@ check-timing-model-case: $(H)/MANIFEST.txt
 	@$(call expect_failure,check-timing-model-case,nonzero,FAIL in_ready slow setup,$(MODEL_CASE)/check.log, \
 	    $(MAKE) --no-print-directory check-timing-model MODEL_DIR=$(MODEL_CASE)/models MODEL_CHECK=$(MODEL_CASE)/run)
 
-# Every stage to GDS, then the sign-off command, the project's own scripts and their bad cases. Each failure is
-# listed, and the target fails while any is open.
+# Release 4.0 rebuilt by the main configuration: its GDS and netlist must be those of the release notes, and
+# its pins those of the committed DEF that the derivative's sign-off holds to. The bad case changes one digit
+# of the list's GDS hash.
+RELEASE_4_0_PINS := signoff/release_4_0_pins.def
+
+.PHONY: check-release-4.0 check-release-4.0-case
+
+check-release-4.0: $(B)/final.gds $(B)/final.def
+	@echo "== check-release-4.0"
+	@cd $(B) && sha256sum -c $(CURDIR)/releases/release_4_0.sha256 || \
+	    { echo "check-release-4.0: FAIL, this build's layout differs from release 4.0"; exit 1; }
+	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(B)/final.def --committed $(RELEASE_4_0_PINS) \
+	    --source "release 4.0's final layout"
+	@echo "check-release-4.0: the GDS, netlist and pins are release 4.0's"
+
+check-release-4.0-case: $(B)/final.gds
+	@echo "== check-release-4.0-case"
+	@mkdir -p $(B)/checks/release_4_0_case
+	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	    releases/release_4_0.sha256 > $(B)/checks/release_4_0_case/release_4_0.sha256
+	@status=0; cd $(B) && sha256sum -c $(B)/checks/release_4_0_case/release_4_0.sha256 \
+	    > $(B)/checks/release_4_0_case/check.log 2>&1 || status=$$?; \
+	sed 's/^/    /' $(B)/checks/release_4_0_case/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_4_0_case/check.log; then \
+	    echo "check-release-4.0-case: FAIL, the changed hash was not reported (exit $$status)"; exit 1; \
+	fi; \
+	echo "check-release-4.0-case: PASS, the changed hash fails the comparison (exit $$status)"
+
+# Every stage to GDS, then the sign-off command, the project's own scripts and their bad cases, for one
+# configuration. Each failure is listed, and the target fails while any is open.
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(B)/signoff/$(SIGNOFF_NAME)
 # Set SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, or --release for the release bars
 SIGNOFF_FLAGS ?=
+ifeq ($(CONFIG),compact)
+# The derivative's own layout, netlists and views; the RTL's own checks run once, in the main configuration
 OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
-    scan-description check-gating rtl-equivalence check-release-pins check-at-speed mbist-rtl mbist-final mbist-mutants
+    scan-description check-at-speed mbist-final
+OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case check-abstract-case \
+    check-timing-model-case check-spares-case check-at-speed-case test-power-case mbist-final-case mbist-power-case
+else
+OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
+    scan-description check-gating rtl-equivalence check-release-pins check-release-4.0 check-at-speed mbist-rtl \
+    mbist-final mbist-mutants
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
     check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
     storage-units-case port-spacing-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
-    release-compare-case check-at-speed-case test-power-case mbist-rtl-case mbist-final-case mbist-power-case
+    release-compare-case check-release-4.0-case check-at-speed-case test-power-case mbist-rtl-case mbist-final-case \
+    mbist-power-case
+endif
 
-signoff:
+.PHONY: signoff-config signoff-main signoff-compact signoff-releases
+
+signoff-config:
 	@$(MAKE) --no-print-directory gds final-picture handoff
 	@failed=""; \
-	echo "== signoff run"; \
+	echo "== signoff run $(SIGNOFF_NAME)"; \
 	start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(B) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	    > $(B)/logs/signoff.log 2>&1 || failed="$$failed signoff"; \
@@ -521,8 +577,32 @@ signoff:
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final TOPMETAL2_DEF=$(B)/final.def SCAN_NETLIST=$(B)/final.v \
 	        EQUIVALENCE_NETLIST=$(B)/final.v EM_RUN_DIR=$(SIGNOFF_OUT) || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every project script and bad case passed"
+	if [ -n "$$failed" ]; then echo "signoff: $(SIGNOFF_NAME) failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(SIGNOFF_NAME): the sign-off command and every project script and bad case passed"
+
+# Both configurations and the earlier releases side by side, each with its output held until it ends. The
+# releases' rebuilds are long, so they run here and not in CI.
+signoff-main:
+	@$(MAKE) --no-print-directory signoff-config CONFIG=main > $(abspath $(BUILD))/signoff_main.log 2>&1; \
+	status=$$?; cat $(abspath $(BUILD))/signoff_main.log; exit $$status
+
+signoff-compact:
+	@mkdir -p $(abspath $(BUILD))/compact
+	@$(MAKE) --no-print-directory signoff-config CONFIG=compact > $(abspath $(BUILD))/signoff_compact.log 2>&1; \
+	status=$$?; cat $(abspath $(BUILD))/signoff_compact.log; exit $$status
+
+signoff-releases:
+	@$(MAKE) --no-print-directory -k release-1.0 release-1.1 release-1.2 release-2.0 CONFIG=main \
+	    > $(abspath $(BUILD))/signoff_releases.log 2>&1; status=$$?; cat $(abspath $(BUILD))/signoff_releases.log; exit $$status
+
+signoff:
+	@mkdir -p $(abspath $(BUILD))
+	@status=0; $(MAKE) --no-print-directory -k -j 3 signoff-main signoff-compact signoff-releases || status=$$?; \
+	echo "== signoff summary"; \
+	grep -hE "^(SIGNOFF |signoff: |release-[0-9.]+: )" $(abspath $(BUILD))/signoff_main.log $(abspath $(BUILD))/signoff_compact.log \
+	    $(abspath $(BUILD))/signoff_releases.log || true; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see the summary above"; exit 1; fi; \
+	echo "signoff: both configurations and the earlier releases passed"
 
 clean:
 	@test -n "$(BUILD)" -a "$(B)" != "/"

@@ -7,15 +7,18 @@ import os
 import re
 import sys
 
-# Targets of the specification, section Floorplan and section Test
-UTILIZATION = 0.53
-# Release 4.0 adds the memory test to the drop-in outline, so its netlist fills the frozen core to 53.97%. The
-# bound stands 1 point above it: that layout routed with no overflow and no router violation.
-UTILIZATION_TOLERANCE = 0.02
+# Targets of the specification, section Floorplan and section Test, for each configuration. Release 4.0 adds
+# the memory test to the drop-in outline, so its netlist fills the frozen core to 53.97%; the bound stands 1 point
+# above it, where that layout routed with no overflow and no router violation. The compact outline holds release
+# 4.0's netlist at 63.8% in at most 2,600,000 um2, with its core at 1.6:1 within 0.5%.
+TARGETS = {
+    "main": {"utilization": 0.53, "utilization_tolerance": 0.02, "aspect_tolerance": 0.01, "die_area_um2": None,
+             "strip_channel_um": 20.0},
+    "compact": {"utilization": 0.638, "utilization_tolerance": 0.01, "aspect_tolerance": 0.005,
+                "die_area_um2": 2600000.0, "strip_channel_um": 40.0},
+}
 UTILIZATION_SHRINK = 0.15
 ASPECT_RATIO = 1.6
-ASPECT_TOLERANCE = 0.01
-STRIP_CHANNEL_UM = 20.0
 STRIP_EAST_GAP_UM = 80.0
 STRIP_EAST_TOLERANCE_UM = 5.0
 MACRO_COUNT = 11
@@ -47,11 +50,12 @@ class CheckError(Exception):
     """An input that cannot be read."""
 
 
-def read_settings(path):
-    """Read the 'set NAME VALUE' lines of the flow settings, with $NAME and $::env(NAME) substituted."""
+def read_settings(path, settings=None):
+    """Read the 'set NAME VALUE' lines of the flow settings, with $NAME and $::env(NAME) substituted, over any
+    settings read before."""
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
-    settings = {}
+    settings = dict(settings or {})
     position = 0
     pattern = re.compile(r"^set\s+(\w+)\s+", re.M)
     while True:
@@ -253,7 +257,7 @@ def bus_bits(ports, name):
     return [bits[index] for index in sorted(bits)]
 
 
-def check_settings(checks, settings):
+def check_settings(checks, settings, targets):
     try:
         utilization = float(settings["core_utilization"])
         aspect = float(settings["aspect_ratio"])
@@ -264,8 +268,8 @@ def check_settings(checks, settings):
         clock_layers = (settings["min_clock_layer"], settings["max_routing_layer"])
     except (KeyError, ValueError) as error:
         raise CheckError(f"settings: missing or unreadable {error}")
-    checks.record("settings", utilization == UTILIZATION and aspect == ASPECT_RATIO and chains == SCAN_CHAINS
-                  and channel == STRIP_CHANNEL_UM and abs(east_gap - STRIP_EAST_GAP_UM) <= STRIP_EAST_TOLERANCE_UM
+    checks.record("settings", utilization == targets["utilization"] and aspect == ASPECT_RATIO and chains == SCAN_CHAINS
+                  and channel == targets["strip_channel_um"] and abs(east_gap - STRIP_EAST_GAP_UM) <= STRIP_EAST_TOLERANCE_UM
                   and all(layer in SIGNAL_LAYERS for layer in layers + clock_layers)
                   and layers[1] == clock_layers[1] == SIGNAL_LAYERS[-1],
                   f"utilization {utilization}, aspect {aspect}, {chains} chains, channel {channel} um, "
@@ -273,7 +277,7 @@ def check_settings(checks, settings):
                   f"{clock_layers[1]}")
 
 
-def check_outline(checks, floorplan, sizes):
+def check_outline(checks, floorplan, sizes, targets):
     core = floorplan.core()
     width, height = core[2] - core[0], core[3] - core[1]
     missing = sorted({master for master, _ in floorplan.components.values() if master not in sizes})
@@ -284,15 +288,20 @@ def check_outline(checks, floorplan, sizes):
     # The core was fixed at the RTL freeze of release 1.0 from 53% and is kept for the drop-in releases, so a
     # netlist that shrank since fills it less, and one that grew fills it more. One more than 2 points past the
     # freeze's figure fails, and so does one that shrank by more than 15%, which would call for a new outline.
-    lowest = UTILIZATION * (1 - UTILIZATION_SHRINK)
-    checks.record("utilization", lowest <= utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+    highest = targets["utilization"] + targets["utilization_tolerance"]
+    lowest = targets["utilization"] * (1 - UTILIZATION_SHRINK)
+    checks.record("utilization", lowest <= utilization <= highest,
                   f"{100 * utilization:.2f}% of a {width:.1f} x {height:.1f} um core at the floorplan, "
-                  f"within {100 * lowest:.1f}% to {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.1f}%")
-    checks.record("outline", abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                  f"{width / height:.3f}:1, long west to east")
+                  f"within {100 * lowest:.1f}% to {100 * highest:.1f}%")
+    aspect_tolerance = ASPECT_RATIO * targets["aspect_tolerance"]
+    die_area = (floorplan.die[2] - floorplan.die[0]) * (floorplan.die[3] - floorplan.die[1])
+    largest = targets["die_area_um2"]
+    checks.record("outline", abs(width / height - ASPECT_RATIO) <= aspect_tolerance and (largest is None or die_area <= largest),
+                  f"{width / height:.3f}:1, long west to east, within {aspect_tolerance:.3f} of {ASPECT_RATIO}; die "
+                  f"{die_area:,.0f} um2" + (f", at most {largest:,.0f}" if largest else ""))
 
 
-def check_macros(checks, layout, sizes, settings):
+def check_macros(checks, layout, sizes, settings, targets):
     boxes = macro_boxes(layout, sizes)
     core = layout.core()
     faults = []
@@ -311,8 +320,8 @@ def check_macros(checks, layout, sizes, settings):
     two_port = sorted((box for box, _, master in boxes.values() if "_2P_" in master), key=lambda box: (-box[1], box[0]))
     strips = [two_port[index:index + 2] for index in range(0, len(two_port) - 1, 2)]
     for west, east in strips:
-        if abs(west[1] - east[1]) > 0.01 or abs(east[0] - west[2] - STRIP_CHANNEL_UM) > 0.01:
-            faults.append(f"strip at y {west[1]:.2f} is not a pair with a {STRIP_CHANNEL_UM} um channel")
+        if abs(west[1] - east[1]) > 0.01 or abs(east[0] - west[2] - targets["strip_channel_um"]) > 0.01:
+            faults.append(f"strip at y {west[1]:.2f} is not a pair with a {targets['strip_channel_um']} um channel")
         if abs(core[2] - east[2] - STRIP_EAST_GAP_UM) > STRIP_EAST_TOLERANCE_UM:
             faults.append(f"strip at y {west[1]:.2f} lies {core[2] - east[2]:.1f} um from the east edge")
     if strips and abs(strips[0][0][3] - core[3]) > 0.01:
@@ -523,23 +532,29 @@ def check_layers(checks, layout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
+    parser.add_argument("--settings", action="append", help="flow settings, each file over the ones before "
+                        "(default flow/settings.tcl)")
+    parser.add_argument("--config", choices=sorted(TARGETS), default="main", help="the targets of this configuration")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     arguments = parser.parse_args()
 
     checks = Checks()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings or ["flow/settings.tcl"]:
+            settings = read_settings(path, settings)
+        targets = TARGETS[arguments.config]
+        print(f"check_floorplan: configuration {arguments.config}", flush=True)
         lefs = [settings.get("tech_lef", ""), settings.get("cell_lef", "")] + settings.get("macro_lefs", "").split()
         print(f"check_floorplan: reading {arguments.floorplan} and {arguments.placed}", flush=True)
         sizes = read_lef_sizes([path for path in lefs if path])
         row_height = float(settings["row_height"])
         floorplan = Layout(arguments.floorplan, row_height)
         placed = Layout(arguments.placed, row_height)
-        check_settings(checks, settings)
-        check_outline(checks, floorplan, sizes)
-        check_macros(checks, placed, sizes, settings)
+        check_settings(checks, settings, targets)
+        check_outline(checks, floorplan, sizes, targets)
+        check_macros(checks, placed, sizes, settings, targets)
         check_pins(checks, placed)
         check_scan(checks, placed)
         check_layers(checks, placed)
