@@ -48,7 +48,7 @@ check-topmetal2-case:
 # Current density and drop: Python, on the sign-off run's current files and the DEF that it read, scaled to 1.25
 # times the highest of the functional peak and the test figures at typ. The run must cover the window that
 # peak-power measured and reach its peak, and stands for the functional peak.
-EM_RUN_DIR ?= $(B)/signoff/thornbill_ecc
+EM_RUN_DIR ?= $(B)/signoff/$(SIGNOFF_NAME)
 EM_DEF ?= $(B)/final.def
 HANDOFF := $(B)/handoff
 EM_CHECK_RUN = python3 -u scripts/check_em.py $(addprefix --lef ,$(CHECK_LEFS))
