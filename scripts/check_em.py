@@ -319,6 +319,16 @@ def limit_table(technology):
     return rows
 
 
+def rail_worst(results):
+    """Each rail's worst item, by the net that begins the item's place, as (rail, entry)."""
+    worst = {}
+    for entry in results:
+        rail = entry[3].split()[0]
+        if rail not in worst or entry[0] > worst[rail][0]:
+            worst[rail] = entry
+    return sorted(worst.items())
+
+
 def derating_estimate():
     """The share of the 105 C limit that gives the same lifetime at 125 C, by the assumed Black's equation."""
     kelvin = 273.15
@@ -599,6 +609,10 @@ def main():
         worst_share = results[0][0]
         report.write(f"\nWorst item against the 125 C estimate: {worst_share / share:.1%} of its limit "
                      f"(an estimate, not judged).\n")
+        report.write(f"\n{'rail':<8} {'worst':>8} {'headroom':>9} {'125 C':>8}  worst item\n")
+        for rail, worst in rail_worst(results):
+            report.write(f"{rail:<8} {worst[0]:>8.1%} {EM_SHARE - worst[0]:>9.1%} {worst[0] / share:>8.1%}  "
+                         f"{worst[1]} {worst[3]} ({worst[4]})\n")
         report.write(f"\nItems over {EM_SHARE:.0%} of the limit: {len(over)}\n\n")
         report.write(f"Worst {min(LISTED, len(results))} items\n")
         for entry in results[:LISTED]:
@@ -637,6 +651,10 @@ def main():
     for layer in order:
         worst = by_layer[layer]["worst"]
         log(f"{layer}: worst {worst[0]:.1%} of the limit at {worst[3]} ({worst[4]})")
+    share = derating_estimate()
+    for rail, worst in rail_worst(results):
+        log(f"rail {rail}: worst {worst[0]:.1%} of the limit, {100 * (EM_SHARE - worst[0]):.1f} points under "
+            f"{EM_SHARE:.0%}, {worst[0] / share:.1%} of the 125 C estimate ({worst[1]} at {worst[3]})")
     if cell_rows:
         log(f"cell and macro pins: {len(cell_rows)} segments not judged, worst {cell_rows[0][0]:.1%} "
             f"({cell_rows[0][1]} at {cell_rows[0][3]}), {len(cell_over)} over {EM_SHARE:.0%}")
