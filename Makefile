@@ -511,6 +511,20 @@ check-timing-model-case: $(H)/MANIFEST.txt
 	@$(call expect_failure,check-timing-model-case,nonzero,FAIL in_ready slow setup,$(MODEL_CASE)/check.log, \
 	    $(MAKE) --no-print-directory check-timing-model MODEL_DIR=$(MODEL_CASE)/models MODEL_CHECK=$(MODEL_CASE)/run)
 
+# The routed database's entry into the ECO: within 0.1 ns of the period and with no slew or capacitance miss.
+# The compact derivative's flow is held to it; release 4.0's own layout, whose report is the bad case, is not.
+.PHONY: check-eco-entry check-eco-entry-case
+
+check-eco-entry: $(B)/final.odb
+	@echo "== check-eco-entry"
+	@$(CHECK_RUN) scripts/check_eco_entry.py $(B)/reports/eco.rpt
+
+check-eco-entry-case:
+	@echo "== check-eco-entry-case"
+	@mkdir -p $(B)/checks
+	@$(call expect_failure,check-eco-entry-case,1,FAIL .worst setup -0.789 ns,$(B)/checks/eco_entry_case.log, \
+	    $(CHECK_RUN) scripts/check_eco_entry.py tests/cases/eco_entry/release_4_0_eco.rpt)
+
 # Release 4.0 rebuilt by the main configuration: its GDS and netlist must be those of the release notes, and
 # its pins those of the committed DEF that the derivative's sign-off holds to. The bad case changes one digit
 # of the list's GDS hash.
@@ -547,10 +561,11 @@ SIGNOFF_OUT := $(B)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 ifeq ($(CONFIG),compact)
 # The derivative's own layout, netlists and views; the RTL's own checks run once, in the main configuration
-OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
-    scan-description check-at-speed mbist-final
-OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case check-abstract-case \
-    check-timing-model-case check-spares-case check-at-speed-case test-power-case mbist-final-case mbist-power-case
+OWN_CHECKS := checks check-floorplan check-eco-entry clock-report test-power mbist-power own-checks equivalence \
+    check-timing-model scan-description check-at-speed mbist-final
+OWN_CHECK_CASES := own-check-cases check-floorplan-case check-eco-entry-case clock-report-case equivalence-case \
+    check-abstract-case check-timing-model-case check-spares-case check-at-speed-case test-power-case mbist-final-case \
+    mbist-power-case
 else
 OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
     scan-description check-gating rtl-equivalence check-release-pins check-release-4.0 check-at-speed mbist-rtl \
