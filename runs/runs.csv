@@ -60,3 +60,8 @@ trial_skew_bound_0_25,a3b658e,64,final and signoff timing and peak-power,0.293,0
 signoff_whole_first_release_4_0,3cf6f59,64,signoff (mutants failed),0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
 signoff_release_4_0,71ab550,64,signoff release,0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
 signoff_record_4_0,71ab550,64,signoff,0.293,0.000,0.083,0,0,594218,signoff_release_4_0.rst
+compact_trial_1_block_route_stage,d5a94bc,64,final,0.047,0.000,0.096,0,0,,compact_outline.rst
+compact_trial_2_incremental_route,d5a94bc+,64,final,0.174,0.000,0.091,0,0,,compact_outline.rst
+compact_trial_3_repair_buffers,d5a94bc+,64,final,0.109,0.000,0.082,0,0,,compact_outline.rst
+compact_trial_4_capacitance_margin_40,d5a94bc+,64,final,0.083,0.000,0.084,0,0,,compact_outline.rst
+compact_trial_5_channels_40,b4f1321,64,final and signoff (hold failed),0.106,0.000,0.099,0,0,591140,compact_outline.rst
