@@ -1075,3 +1075,183 @@ sign-off run.
      - The extra bench's run starts a test in test mode, which the
        specification says fails every macro, then a passing one.
      - Sign-off mutants (27 of 30, 15 of 20).
+
+Release 5.0 compact outline
+---------------------------
+
+The plan of the compact outline (runs/compact_outline_plan.rst) was reviewed
+from the requirements, the plan and release 4.0's layout and sign-off reports
+alone. The review found 11 faults (3 high, 6 medium, 2 low), rows 111 to 121.
+Row 113 changed the flow before the derivative's sign-off: the routed
+database's entry into the ECO is now a check of its own. Rows 122 to 125 are
+the findings of the review of release 4.0 that this release answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 111
+     - Current density on the west column's Metal1 rails follows the cells'
+       own density there, not the core's utilization with the macros: release
+       4.0's worst item (52.5%, a Metal1 rail under the north tap in the west
+       column) scales to 70 to 77% at the compact column's density, over the
+       70% bound, and the quarter-width tap moves off the column.
+     - high
+     - Not changed. Measured on the derivative at 1.25 times its worst
+       launch-to-capture cycle (140.0 mW), the worst Metal1 rail reaches
+       55.9% of the limit on VDD (band 1) and 59.9% on VSS (band 2), and the
+       west column stays below both. A rail's current follows the cells
+       between two strap connections, and the straps keep their 100 um
+       pitch, so the denser TopMetal1 pitch held in reserve was not needed.
+     - ``make check-em`` on the derivative, at 1.25 times the highest of its
+       own measured figures (runs/signoff_release_5_0.rst).
+   * - 112
+     - Congestion gathers where release 4.0's global route was tightest: the
+       50 um gap beside the decided-symbol macro at the C and Y rows (123 and
+       124%) and the 80 um east gap (120%). The plan kept both and divided the
+       expected track use by the core, not by the area outside the macros
+       (about 20% in all and 27.5% on Metal5, not 18% and 25%).
+     - high
+     - Judged on the derivative's global route, not on averages. Trial 5's
+       route used 18.8% of the tracks in all and 25.3% of Metal5, with its
+       tightest gcell at a channel's mouth at 119% and 1.0% of the die over
+       100%, under release 4.0's 120% and 1.2%. The strip crossings were
+       counted again on it.
+     - Trials 1 to 5 at global route, no overflow in any
+       (runs/compact_outline.rst).
+   * - 113
+     - The entry into the ECO within 0.1 ns of the period rests on a figure
+       that no report shows (round 2 at +0.427 ns is in the stage's log only),
+       and nothing stops a routed database that misses it.
+     - high
+     - The derivative's global route prints its slack after each round, and
+       ``make check-eco-entry`` fails where the ECO report's entry is more
+       than 0.1 ns short or has a slew or capacitance miss. The fallback
+       before any RTL change was the channel width (trial 5).
+     - ``make check-eco-entry`` (+0.042 ns, no miss) and its bad case,
+       release 4.0's own report (-0.789 ns).
+   * - 114
+     - The plan sizes the west column from its width, without the
+       decided-symbol macro standing in it, and from the synthesized cell
+       area (456,434 um2) where the routed block holds 594,218 um2; the
+       column's logic could be pushed out of it.
+     - medium
+     - Measured on trial 5's layout: standard cells cover 50.5% of the
+       free west column after the ECO (release 4.0: 31.2%), 57.3% of
+       the bands and 42.8% of the east column. The final utilization
+       is 69.8% of the core. Placement is legal and the column's
+       paths (APB counters, outer decoder) meet timing.
+     - Sign-off placement and slack on the derivative; the densities in
+       runs/compact_outline.rst.
+   * - 115
+     - The die is 1.56:1, the core 1.6:1, and 318 rows by 4,000 sites
+       (2,598,758 um2) also fit the area, which the plan's reasoning missed.
+     - medium
+     - Not changed. As in every release, the outline's ratio is the core's
+       (release 4.0: core 1.600:1 in a die of 1.561:1), and the specification's
+       63.6% utilization for this outline is that of a 1.6:1 core. The plan now
+       says that 318 rows by 4,000 sites also fit; one row (3.78 um) was not
+       worth a new layout.
+     - ``make check-floorplan`` on the derivative (core 1.602:1 within 0.5%,
+       die 2,591,159 um2) and its bad case.
+   * - 116
+     - The derivative would fail release 4.0's checks: the floorplan check's
+       55% bound, and ``[frozen]`` on pins and outline against release 3.0's
+       DEF; the plan names a release 4.0 pins DEF that did not exist.
+     - medium
+     - The derivative has its own configuration, with ``[frozen]`` on ports
+       and pin order against signoff/release_4_0_pins.def, written from
+       release 4.0's layout, and the floorplan check takes each
+       configuration's targets.
+     - Sign-off frozen (2 of 2) and ``make check-floorplan`` on the
+       derivative; ``make check-release-4.0`` compares the DEF with the
+       block's layout.
+   * - 117
+     - Scan chains, spare cells and hold are not planned: release 4.0's
+       spares carry its rows in their names, and its worst hold path is a scan
+       stitch at +0.083 ns.
+     - medium
+     - The flow places the spares and stitches the chains again on the
+       derivative's placement, by the same stages. Its chains are 552 to 553
+       flops with the spare flops at their ends.
+     - ``make check-floorplan``, ``make check-scan`` and ``make
+       scan-description`` on the derivative; sign-off hold at every corner.
+   * - 118
+     - The clock tree aims its leaves at the 0.15 ns limit itself, and
+       sign-off reads clock slew at the typical corner only, where the slow
+       corner runs about 1.6 times slower.
+     - medium
+     - Not changed. The SDC sets no clock-path slew limit, so the
+       specification's own measurement at every corner does not apply;
+       sign-off's clocks check holds every clock pin to 150 ps at the typical
+       corner. On the derivative it read at most 98.9 ps.
+     - Sign-off clocks on the derivative.
+   * - 119
+     - The hand-off views of the derivative, their cell name, the timing model
+       check and the latency on its netlist are not planned.
+     - medium
+     - The derivative writes its own views into build/compact/handoff, with
+       the cell name ``thornbill_ecc`` of the RTL, and commits them in
+       views/compact/. Its timing models, latency and page period are checked
+       on its own netlist.
+     - Sign-off rebuilt (8 of 8), ``make check-timing-model``, ``make
+       latency-final`` on the derivative.
+   * - 120
+     - IR drop and current density are judged at release 4.0's figures, not
+       at the derivative's own, and the power goal has 3.5% of margin.
+     - low
+     - The functional peak, the memory test and scan shift and capture are
+       measured on the derivative's netlist, and the grid is judged at 1.25
+       times the highest of them.
+     - ``make peak-power``, ``make mbist-power``, ``make test-power`` and
+       ``make check-em`` on the derivative; sign-off power.
+   * - 121
+     - The TopMetal2 straps near the ring move with the narrower core and are
+       not derived against TM2.bR.
+     - low
+     - Measured on the derivative's layout. The closest pair of wide
+       TopMetal2 lines is still the ring's two rails, 6 um apart.
+     - ``make check-topmetal2`` on the derivative.
+   * - 122
+     - Review of release 4.0: the routed database enters the ECO at
+       -0.789 ns with 7 setup, 4 slew and 1 capacitance misses, after round 2
+       of the global route's repair had ended at +0.427 ns. The last detailed
+       placement moved no cell and the antenna repair found no violation: the
+       full route after the last repair detoured nets that no repair then
+       saw, such as page buffer write data at -2.294 ns.
+     - high
+     - The derivative's global route routes again after each repair only
+       around what it touched, repairs the timing repair's buffers against
+       slew and capacitance, and is held by ``make check-eco-entry``. Listed
+       for release 4.0, whose layout stays as released.
+     - runs/compact_outline.rst, trials 1 to 5 (trial 5 enters at
+       +0.042 ns with no miss); ``make check-eco-entry``.
+   * - 123
+     - Review of release 4.0: CI ran 2,386 s on 4 threads against the
+       specification's aim of 20 minutes, mostly in the release rebuilds.
+     - medium
+     - CI keeps the bench, lock, design, mutants, coverage, the flow through
+       placement and the early sign-off of both configurations, equivalence,
+       the floorplan check and the quick bad cases; the release rebuilds and
+       the long own checks run in ``make signoff``.
+     - ``.ci/run`` (16 steps in 1,112 s on 4 threads, from a fresh clone with no HOME set).
+   * - 124
+     - Review of release 4.0: row 89 gives a 2,560-cycle idle count that row
+       108 replaced with 64.
+     - low
+     - Row 89 is marked as superseded by row 108.
+     - This document.
+   * - 125
+     - Review of release 4.0: five run records have tables that docutils
+       rejects, so they don't render.
+     - low
+     - The tables are mended (three more in the same records came to light
+       once the first were), and ``make check-docs`` parses every document
+       in CI and fails on any warning.
+     - ``make check-docs`` and ``make check-docs-case``, a table whose
+       heading is wider than its column.

@@ -337,6 +337,69 @@ figure is an estimate on an estimate and is not judged: the launch-to-capture
 power lasts one 6.25 ns cycle in each shift of 554 cycles, so its average
 current, which sets electromigration, is far lower.
 
+Compact derivative
+------------------
+
+Release 5.0 adds ``thornbill_ecc_compact``, the same block in a smaller
+outline for a second chip: release 4.0's RTL, function, clocks, modes, memory
+test and launch-on-capture, with release 4.0's ports, pin sides, pin layers
+and pin order. Its cell name in every view stays ``thornbill_ecc``, the RTL's,
+so a chip takes one of the two, never both. Its views are written into
+build/compact/handoff by ``make handoff CONFIG=compact``, and its LEF,
+Liberty, SDC and spare listing are committed in views/compact/. Everything
+else in this guide applies to it too, except the figures below, which come
+from its sign-off runs (runs/signoff_release_5_0.rst).
+
+========================================  ================================================
+Figure                                    Compact derivative
+========================================  ================================================
+Die                                       2,010.24 x 1,288.98 um, 2,591,159 um2
+Core                                      1,920.00 x 1,198.26 um (4,000 sites by 317 rows),
+                                          x 45.12 to 1,965.12, y 45.36 to 1,243.62
+Aspect ratio of the core                  1.602:1, long west to east
+Strips                                    the five of release 4.0, against the north edge
+                                          and 80 um from the east edge, with a 40 um channel
+                                          between the two macros of a strip
+Bands and west column                     168.5 um each; 394.3 um
+West pins (Metal3)                        69, y 55.44 to 1,233.54
+East pins (Metal3)                        82, y 55.44 to 1,233.54
+North pins (Metal4)                       84, x 55.20 to 419.04, over the west column
+South pins (Metal4)                       18, x 84.96 to 1,925.28
+========================================  ================================================
+
+The pins keep release 4.0's order along each edge and are spread by the same
+rules over the shorter edges; in_data[31:0] and out_data[31:0] stay in the
+upper half. The supply taps are 10 by 10 um squares on TopMetal2 at the die
+edge, as in release 4.0, at the strap nearest a quarter of the width (north)
+and a third (south):
+
+=====  =====  ==========  ======================================
+Net    Edge   Centre x    Rectangle (x0, y0) to (x1, y1)
+=====  =====  ==========  ======================================
+VDD    north  470.12      (465.12, 1278.98) to (475.12, 1288.98)
+VSS    north  520.12      (515.12, 1278.98) to (525.12, 1288.98)
+VDD    north  970.12      (965.12, 1278.98) to (975.12, 1288.98)
+VSS    north  1,020.12    (1015.12, 1278.98) to (1025.12, 1288.98)
+VDD    north  1,470.12    (1465.12, 1278.98) to (1475.12, 1288.98)
+VSS    north  1,520.12    (1515.12, 1278.98) to (1525.12, 1288.98)
+VSS    south  620.12      (615.12, 0.00) to (625.12, 10.00)
+VDD    south  670.12      (665.12, 0.00) to (675.12, 10.00)
+VSS    south  1,320.12    (1315.12, 0.00) to (1325.12, 10.00)
+VDD    south  1,370.12    (1365.12, 0.00) to (1375.12, 10.00)
+=====  =====  ==========  ======================================
+
+The ring keeps release 4.0's widths and spacing: VSS outer at x 14.12 to
+24.12 and 1,986.12 to 1,996.12 (TopMetal1) and y 14.36 to 24.36 and 1,264.62
+to 1,274.62 (TopMetal2), VDD inner at x 30.12 to 40.12 and 1,970.12 to
+1,980.12 and y 30.36 to 40.36 and 1,248.62 to 1,258.62. The TopMetal1 and
+TopMetal2 straps keep their 6 um width and 100 um pitch for each net, from
+the same offsets: TopMetal1 VDD at x = 70.12 + 100 n (to 1,870.12) and VSS at
+x = 120.12 + 100 n (to 1,920.12), TopMetal2 VDD at y = 70.36 + 100 n (to
+1,170.36) and VSS at y = 120.36 + 100 n (to 1,220.36). Short 6 um TopMetal1
+straps lie beside macros at x = 407.48 and 1,930.52 (VDD) and 1,159.88 (VSS).
+The Metal5 straps over the SRAM strips are release 4.0's. The rules for
+routing over the block are release 4.0's.
+
 Hand-off views
 --------------
 
