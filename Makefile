@@ -595,19 +595,20 @@ signoff-config:
 	if [ -n "$$failed" ]; then echo "signoff: $(SIGNOFF_NAME) failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(SIGNOFF_NAME): the sign-off command and every project script and bad case passed"
 
-# Both configurations and the earlier releases side by side, each with its output held until it ends. The
-# releases' rebuilds are long, so they run here and not in CI.
+# Both configurations and the earlier releases side by side, each with its output held until it ends and each
+# serial inside, since some own checks read what an earlier one wrote. The releases' rebuilds are long, so they
+# run here and not in CI.
 signoff-main:
-	@$(MAKE) --no-print-directory signoff-config CONFIG=main > $(abspath $(BUILD))/signoff_main.log 2>&1; \
+	@$(MAKE) --no-print-directory -j1 signoff-config CONFIG=main > $(abspath $(BUILD))/signoff_main.log 2>&1; \
 	status=$$?; cat $(abspath $(BUILD))/signoff_main.log; exit $$status
 
 signoff-compact:
 	@mkdir -p $(abspath $(BUILD))/compact
-	@$(MAKE) --no-print-directory signoff-config CONFIG=compact > $(abspath $(BUILD))/signoff_compact.log 2>&1; \
+	@$(MAKE) --no-print-directory -j1 signoff-config CONFIG=compact > $(abspath $(BUILD))/signoff_compact.log 2>&1; \
 	status=$$?; cat $(abspath $(BUILD))/signoff_compact.log; exit $$status
 
 signoff-releases:
-	@$(MAKE) --no-print-directory -k release-1.0 release-1.1 release-1.2 release-2.0 CONFIG=main \
+	@$(MAKE) --no-print-directory -j1 -k release-1.0 release-1.1 release-1.2 release-2.0 CONFIG=main \
 	    > $(abspath $(BUILD))/signoff_releases.log 2>&1; status=$$?; cat $(abspath $(BUILD))/signoff_releases.log; exit $$status
 
 signoff:

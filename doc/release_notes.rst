@@ -1,6 +1,95 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 5.0
+-----------
+
+Release 5.0 adds a compact derivative of release 4.0 for a second chip,
+``thornbill_ecc_compact``, and keeps release 4.0 as released. The derivative
+is release 4.0's RTL, function, core clock (6.25 ns at the slow corner),
+latency (2,313 cycles), page period (2,048 cycles), modes, ports, pin sides,
+pin layers, pin order, memory test and launch-on-capture, laid out from
+synthesis on in an outline of 2,010.24 by 1,288.98 um (2,591,159 um2, core
+1.602:1) in place of release 4.0's 2,176.80 by 1,394.82 um. Its cell name in
+every view stays ``thornbill_ecc``. Sign-off's ``[frozen]`` holds its ports
+and pin order to release 4.0's (signoff/release_4_0_pins.def).
+runs/compact_outline.rst records the design runs, and
+runs/signoff_release_5_0.rst the sign-off runs.
+
+What changed
+~~~~~~~~~~~~
+
+- A second configuration, signoff/thornbill_ecc_compact.toml, with the
+  specification's limits for the compact outline and the goals die area at
+  most 2,600,000 um2, period at most 6.25 ns and power at most 53.6 mW.
+  ``make CONFIG=compact`` builds it in build/compact.
+- The derivative's floorplan keeps release 4.0's arrangement of strips,
+  bands, west column, pins and grid, with 40 um channels between the two
+  macros of each strip (release 4.0: 20 um).
+- Its global route stage routes again only around what each repair touched,
+  and its ECO pads the SRAMs' BIST inputs for hold.
+- Release 4.0's layout is unchanged, and ``make signoff`` checks its GDS and
+  netlist against the SHA-256 below (``make check-release-4.0``).
+- ``make signoff`` signs off both configurations and rebuilds releases 1.0 to
+  3.0; CI keeps the short checks and parses every document.
+
+No RTL, bench, constraint or register changed.
+
+Views of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes and SHA-256 below are those of build/compact/handoff/MANIFEST.txt,
+which ``make handoff CONFIG=compact`` writes.
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            50,125,882  6123e0b0dbc8d6e03c29ce1695704728fb81961209b8511242dd68fd735dfcc0
+thornbill_ecc.lef               141,041  197428cc1b71fdc59ce3f05af56cbf0542de7626afdad7f18e75a274bb76920e
+thornbill_ecc_slow.lib          711,062  9c4d6b8558429567ea267cca07e8e15a865d0528c2e3087481d4de4d858c121d
+thornbill_ecc_typical.lib       725,145  499a4342f1ff9e05c9d5caf0db37653e998a944c9b53ff374e7f336782e30311
+thornbill_ecc_fast.lib          735,204  263d9a861d99df03e29ad1dc16161724923284a09ffc77d221ab2ed6b6251c9e
+thornbill_ecc.func.sdc          113,115  8ca06ad75a2061f8e473335c7f68a25bdb9e3c660f15c9b6e9e25c0466a90ff0
+thornbill_ecc.shift.sdc         109,668  6d237f3a74ad7abbb66c450fbca3355a06fa501c350b247c357dac12bef48c3d
+thornbill_ecc.capture.sdc       128,732  ba620ea5fca6cc277d943d646e590024bfb4517bf9224c857c03158c682c45ae
+thornbill_ecc.v               7,026,786  22ec98b351219bdacb6d1fd0056069ffa60825f2aa1a0a851a79a1bed2981fe4
+thornbill_ecc.slow.spef      60,823,800  661dc7a3514a6029124b3082ea6eead4d891cc2b2110d4af83fe001c8e1a0117
+thornbill_ecc.typical.spef   60,823,797  fcf5c48a9a0aaabab16401028b7890cfb7616eaf80c30b75681a33c01d56f14e
+thornbill_ecc.fast.spef      60,823,800  bab21b780b15e3647d69f8cdaea45941f25cd89bb7800c91a50af6cc0798d5f1
+thornbill_ecc_spares.txt         22,281  699df85f9ecce7e0f909d3704c989d40f3815d6a59eb336e872a83a9c8ec0b26
+===========================  ==========  ================================================================
+
+The abstract lists release 4.0's 255 pins in the same order on the same
+edges and layers, at the places of the compact outline. The timing models
+have release 4.0's pins.
+
+Views of the main configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main configuration's views are release 4.0's, byte for byte: its table
+below holds for release 5.0 too.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================  ==============================
+Figure of the compact derivative                Value                                Run
+==============================================  ===================================  ==============================
+Die and core                                    2,591,159 um2; core 1.602:1          runs/signoff_release_5_0.rst
+Setup slack, every mode and corner              +0.195 ns (func and capture, slow)   runs/signoff_release_5_0.rst
+Hold slack, every mode and corner               +0.065 ns (fast)                     runs/signoff_release_5_0.rst
+Measured functional peak, typ and slow          40.283 and 33.762 mW                 runs/signoff_release_5_0.rst
+Sign-off power over the window, typical         51.46 mW (goal 53.6 mW)              runs/signoff_release_5_0.rst
+Memory test, busiest pass, typ                  44.121 mW                            runs/signoff_release_5_0.rst
+Scan shift, typ                                 26.937 mW                            runs/signoff_release_5_0.rst
+Launch to capture, mean and worst, typ          101.802 and 139.964 mW               runs/signoff_release_5_0.rst
+Static drop at 1.25 times the highest figure    1.63% VDD, 1.40% VSS                 runs/signoff_release_5_0.rst
+Current density at 1.25 times the highest       59.9% of the limit (Metal1, VSS)     runs/signoff_release_5_0.rst
+Utilization, floorplan and final                63.83% and 69.8%                     runs/signoff_release_5_0.rst
+Scan chains                                     8 of 552 to 553 flops                runs/signoff_release_5_0.rst
+==============================================  ===================================  ==============================
+
+
 Release 4.0
 -----------
 

@@ -12,6 +12,8 @@ SRAMs.
 
 ![The routed release 4.0 block](runs/routed_4_0.png)
 
+![The routed compact derivative of release 5.0](runs/routed_5_0_compact.png)
+
 The specification is in [doc/specification.rst](doc/specification.rst) and the
 ports and registers in [doc/interface.rst](doc/interface.rst).
 [doc/integration.rst](doc/integration.rst) tells the chip top what the block
@@ -23,6 +25,33 @@ keeps the review findings and the tests that cover them, and
 [doc/metal_only_eco.rst](doc/metal_only_eco.rst) is the guide to changes from
 the spare cells. The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
+
+## Release 5.0
+
+Release 5.0 adds a second configuration of the block for a second chip,
+`thornbill_ecc_compact`: release 4.0's RTL, function, clocks, modes, ports,
+pin sides, pin order, memory test and launch-on-capture, laid out in an
+outline of 2,591,159 um2 (2,010.24 by 1,288.98 um, core 1.602:1) in place of
+release 4.0's 3,036,244 um2. Release 4.0, in its own outline, stays the block
+`thornbill_ecc` that the checkout builds, bit for bit: its GDS and netlist
+are checked against the release notes' SHA-256 in every `make signoff`.
+
+- The derivative keeps release 4.0's arrangement of macros, pins and grid,
+  with 40 um channels between the macros of each strip, where release 4.0
+  has 20 um.
+- Its own global route stage routes again after each repair only around what
+  the repair touched, so that its routed database enters the ECO within
+  0.1 ns of the period with no slew or capacitance miss (`make
+  check-eco-entry`). Its ECO pads the SRAMs' BIST inputs for hold.
+- `make CONFIG=compact` builds it in build/compact with flow/compact/ over the
+  block's settings and stages; signoff/thornbill_ecc_compact.toml signs it
+  off; its views are in views/compact/.
+
+The plan and its review are in
+[runs/compact_outline_plan.rst](runs/compact_outline_plan.rst) and
+[doc/design_review.rst](doc/design_review.rst) (rows 111 to 125), the trials
+in [runs/compact_outline.rst](runs/compact_outline.rst), and the sign-off runs
+in [runs/signoff_release_5_0.rst](runs/signoff_release_5_0.rst).
 
 ## Release 4.0
 
@@ -51,7 +80,8 @@ The sign-off runs are in [runs/signoff_release_4_0.rst](runs/signoff_release_4_0
 
 ## Releases
 
-The checkout builds release 4.0. Releases 1.0 to 3.0 are rebuilt from the
+The checkout builds release 4.0 and the compact derivative of release 5.0.
+Releases 1.0 to 3.0 are rebuilt from the
 commits on which they were declared, exported from the repository's history,
 each by its own make, and compared with the SHA-256 of the release notes
 ([releases/README.rst](releases/README.rst)):
@@ -64,12 +94,13 @@ each by its own make, and compared with the SHA-256 of the release notes
 | 2.0 | eb438ca | power recovery, scan spare flops | full flow, 1.2's pins and outline | `make release-2.0` |
 | 3.0 | 1efb159 | 160 MHz speed grade | full flow, 2.0's pins and outline | `make release-3.0` |
 | 4.0 | 71ab550 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make final gds` |
+| 5.0 | in runs/signoff_release_5_0.rst | compact derivative | 4.0 unchanged; the derivative a full flow in its own outline, 4.0's pins and order | `make final gds CONFIG=compact` |
 
 These five targets need the repository's history: an export of the
-checkout without it (`git archive`) builds release 4.0 only, and
-`make release-X.Y` then stops and names the missing commit. `make signoff`
-rebuilds release 3.0 only, for the check of the committed pins DEF that
-sign-off's `[frozen]` compares with.
+checkout without it (`git archive`) builds release 4.0 and the derivative
+only, and `make release-X.Y` then stops and names the missing commit.
+`make signoff` rebuilds all five, and checks the committed pins DEF of
+release 3.0 that the block's `[frozen]` compares with.
 
 ## Targets and results
 
@@ -112,9 +143,54 @@ same figures and hand-off views
 | Hand-off views equal to the rebuilt ones | equal | 8 of 8 | sign-off rebuilt |
 | Releases 1.0 to 3.0 rebuilt from their commits | GDS and netlist equal to the release notes | equal (releases 1.0 to 3.0) | make release-1.0 to release-3.0 |
 
+## Compact derivative: targets and results
+
+The targets of `thornbill_ecc_compact` are the specification's limits
+(signoff/thornbill_ecc_compact.limits.toml) and the goals of its
+configuration. Figures come from the derivative's whole sign-off run with
+--record on the layout of commit 62e42e6 and its own checks in build/compact
+(runs/signoff_release_5_0.rst), unless a row names another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Outline | at most 2,600,000 um2, 1.6:1 within 0.5%, long west to east | die 2,010.24 x 1,288.98 um, 2,591,159 um2; core 1,920.00 x 1,198.26 um, 1.602:1 | sign-off goals; make check-floorplan |
+| Ports, pin sides, pin order | release 4.0's | equal; frozen ports and pin order 2 of 2 | sign-off frozen against signoff/release_4_0_pins.def; make check-floorplan |
+| Core clock, func and capture, slow corner | 6.25 ns (goal) | 6.25 ns; setup +0.195 ns, so about 165.2 MHz | sign-off slack and goals |
+| Scan shift | 40 ns | 40 ns | sign-off sdc and slack |
+| Setup slack, func, shift and capture, every corner, extracted | 0 or more | +0.195 ns (func and capture, slow) | sign-off slack |
+| Hold slack, func, shift and capture, every corner, extracted | 0 or more | +0.065 ns (fast) | sign-off slack |
+| Latency and page period on the final netlist | 2,313 and 2,048 cycles | 2,313 and 2,048 | make latency-final; sign-off bench |
+| Memory test on the final netlist | every macro and fault case | 6 of 6 runs pass, fault cases among them | make mbist-final |
+| At-speed capture | no difference | 282,752 bits compared over 4 seeds of 16 patterns, none differ | make check-at-speed |
+| Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.283 mW (slow 33.762 mW) | make peak-power |
+| Power over the window, sign-off | at most 53.6 mW | 51.46 mW typical | sign-off power and goals |
+| Memory test power, typ | measured | 44.121 mW in its busiest pass | make mbist-power |
+| Scan test power, typ | measured | shift 26.937 mW; launch to capture 101.802 mW mean, 139.964 mW worst of 16 | make test-power |
+| Static IR drop at 1.25 x the highest figure | 2% per rail | 1.63% VDD, 1.40% VSS (at 1.25 x 140.0 mW) | make check-em; sign-off ir (0.48% and 0.41% at run power) |
+| Current density at 1.25 x the highest figure | under 70% of the DC limit | 59.9% (VSS) and 55.9% (VDD), Metal1 rails: 10.1 and 14.1 points of headroom; 111.0% and 103.6% of the 125 C estimate | make check-em |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest pair 6.000 um, the ring's rails | make check-topmetal2 |
+| Routed database into the ECO | within 0.1 ns of the period, no slew or capacitance miss | +0.042 ns, none | make check-eco-entry |
+| Scan chains | 8, balanced to one flop | 8 of 552 to 553 flops, 36 spare flops at their ends; shift passes on the final netlist | make check-scan, make scan-description |
+| Spare cells | about 1%, within about 150 um of any logic | 396 cells in 36 groups (1.1% of the cells); 142.3 um worst | views/compact/thornbill_ecc_spares.txt |
+| Equivalence, RTL to synthesized to final netlist | proved | proved in both steps; each step disproves its bad case | make equivalence, make equivalence-case |
+| DRC, LVS and antenna | clean | clean | sign-off drc, lvs, antenna |
+| Timing models against the flat layout | within 15 ps + 0.5% | 48 group checks at 3 corners within | make check-timing-model |
+| Hand-off views equal to the rebuilt ones | equal | 8 of 8 | sign-off rebuilt |
+| Utilization | reported | 63.83% at the floorplan, 69.8% final | floorplan report; sign-off placement |
+| Release 4.0 in the main configuration | bit-identical | GDS and netlist SHA-256 equal to the release notes' 4.0 table; pins equal to signoff/release_4_0_pins.def | make check-release-4.0 and its bad case |
+
 ## Status
 
-Closed in this release: the memory test runs on all 11 macros through their
+Closed in release 5.0: the compact derivative meets every target of its
+table above in its own sign-off run and own checks, at 2,591,159 um2; release
+4.0 is rebuilt bit for bit in every `make signoff`; the derivative's routed
+database enters the ECO within 0.1 ns of the period with no slew or
+capacitance miss; CI keeps to the specification's list and its aim of 20
+minutes; every document parses in CI; design review row 89 is marked as
+superseded.
+The release's sign-off runs are recorded in runs/signoff_release_5_0.rst.
+
+Closed in release 4.0: the memory test runs on all 11 macros through their
 BIST pins and finds every injected fault with its place, on the RTL and the
 final netlist; capture is timed at 6.25 ns, and setup and hold are met in
 every mode at every corner in sign-off; the decoder's function, latency, page
@@ -123,7 +199,35 @@ period, pins and outline are release 3.0's; the measured peak is below
 release run end in SIGNOFF PASS on one commit; releases 1.0 to 3.0 rebuild
 equal to their release notes.
 
-Known weaknesses, each written up where it is measured:
+Listed for release 4.0, whose layout stays as released: its routed database
+enters the ECO at -0.789 ns with 7 setup, 4 slew and 1 capacitance misses,
+because its global route stage routes every net again after its last repair
+(design review row 122). The derivative's own stage fixes this; applying it
+to the block would change release 4.0's layout.
+
+Known weaknesses of the compact derivative, each written up where it is
+measured:
+
+- At 1.25 times its worst launch-to-capture cycle (140.0 mW, 13% above
+  release 4.0's 123.8 mW) the worst wires reach 111.0% (VSS) and 103.6%
+  (VDD) of the 125 C estimate of the current limit, an estimate that the
+  check reports and does not judge; that cycle's average current is far
+  lower. Segments on the cells' own supply pins, which the check lists and
+  does not judge, reach 101.4% of the 105 C limit, 9 of them over 70%
+  (release 4.0: 76.3%, 3).
+- The flow reads hold at the SRAMs' BIST inputs up to 0.27 ns more
+  optimistically than sign-off, at the port's gated clock; its ECO pads them
+  by an added 0.2 ns of hold uncertainty, which rests on the one measurement
+  of runs/compact_outline.rst.
+- Its global route repairs against an estimate that reads 0.5 to 0.8 ns worse
+  than the routed extraction, and where its incremental routes leave
+  overflow, the router moves neighbouring nets, so that the entry into the
+  ECO moves between near-identical trials (+0.174 to -0.308 ns).
+- Setup at +0.195 ns leaves less margin than release 4.0's +0.293 ns.
+- The chains are 552 to 553 flops with 36 spare flops, where release 4.0 has
+  553 to 554 with 47: a tester program for one does not run the other.
+
+Known weaknesses of release 4.0, each written up where it is measured:
 
 - The clock tree's power moves between layouts that differ in little: with
   release 3.0's skew bound of 0.15 ns, near-identical layouts of release 4.0
@@ -218,15 +322,24 @@ the project's sign-off.
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of each mode and the spare listing in build/handoff/, with a manifest |
 | `make views` | Copies the LEF, Liberty, SDC and spare listing views into views/, where they are committed |
 | `make release-1.0` to `release-3.0` | Rebuilds an earlier release from its commit and checks it against the release notes |
-| `make signoff` | Every stage to GDS, the sign-off command, every own check and every bad case, and lists their failures |
+| `make signoff` | Both configurations to GDS, their sign-off runs, every own check and every bad case, and the rebuilds of releases 1.0 to 3.0, with their failures listed |
+| `make CONFIG=compact TARGET` | Any layout or check target above for the compact derivative, in build/compact |
+| `make check-docs` | Parses every document under doc/, runs/, releases/ and tools/, and fails on any warning |
+| `make check-eco-entry` | The routed database's entry into the ECO (compact derivative): within 0.1 ns of the period, no slew or capacitance miss |
+| `make check-release-4.0` | The main configuration's GDS, netlist and pins against release 4.0's |
 
 The test command is `make test`. CI runs `.ci/run`, which also runs the
-latency, refresh, scan listing, unit-bench and port spacing bad cases, the gating check, the
-memory test runs on the RTL with their mutants and bad case, the
-sign-off groups lock, design, bench, mutants and coverage, the flow through
-placement, both equivalence checks and their bad cases, the early sign-off run
-on the placed DEF, the floorplan check, and the five release rebuilds with
-the pins check. `make signoff SIGNOFF_FLAGS=--release` gives the release run.
+document check, the latency, refresh, scan listing, unit-bench, TopMetal2,
+current density, spare listing and ECO entry bad cases, the sign-off groups
+lock, design, bench, mutants and coverage on the main configuration and lock
+on the compact one, the flow through placement of both configurations with
+the flow checks and the floorplan check and its bad case, both equivalence
+checks and their bad cases, and the early sign-off run on each placed DEF.
+The release rebuilds, the memory test runs and mutants, the gating check and
+`make rtl-equivalence` run in `make signoff`. On commit 3a4de5f, from a fresh
+clone with 4 threads and no HOME set, CI passed its 16 steps in 1,112 s
+(18.5 minutes), against the specification's aim of 20 minutes.
+`make signoff SIGNOFF_FLAGS=--release` gives the release run.
 
 The build folder is `build/`. On a long-lived machine you can make it a link to
 a folder under /var/cache, because every result is rebuilt from the committed
