@@ -65,3 +65,7 @@ compact_trial_2_incremental_route,d5a94bc+,64,final,0.174,0.000,0.091,0,0,,compa
 compact_trial_3_repair_buffers,d5a94bc+,64,final,0.109,0.000,0.082,0,0,,compact_outline.rst
 compact_trial_4_capacitance_margin_40,d5a94bc+,64,final,0.083,0.000,0.084,0,0,,compact_outline.rst
 compact_trial_5_channels_40,b4f1321,64,final and signoff (hold failed),0.106,0.000,0.099,0,0,591140,compact_outline.rst
+signoff_whole_compact_record,62e42e6,64,signoff,0.195,0.000,0.065,0,0,592966,signoff_release_5_0.rst
+signoff_release_5_0_compact,8695b42,64,signoff release,0.195,0.000,0.065,0,0,592966,signoff_release_5_0.rst
+signoff_release_5_0_main,8695b42,64,signoff release,0.293,0.000,0.083,0,0,594218,signoff_release_5_0.rst
+signoff_record_5_0,8695b42,64,signoff,0.195,0.000,0.065,0,0,592966,signoff_release_5_0.rst

@@ -72,3 +72,58 @@ Current density at 1.25 x the highest    59.9%                52.5%
 Wire length                              2.600 m              2.700 m
 Final cell area                          592,966 um2          594,218 um2
 =======================================  ===================  ===================
+
+Runs on commit 8695b42
+----------------------
+
+Release 5.0 is declared on commit 8695b42. Its layouts are those of commit
+62e42e6, and the commits between change the documents, the run records and
+the order of the own checks in ``make signoff``. Two runs were made on it,
+side by side, each with 4 threads for the sign-off command:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an empty
+  build folder: SIGNOFF PASS for both configurations, 32 checks each with
+  record 25 of 25 among them (2,715 s for the block's sign-off command and
+  2,363 s for the derivative's), and every own check and bad case of both
+  passed, with the rebuilds of releases 1.0 to 3.0. The whole target took
+  7,035 s, from the clean clone's first synthesis to its last bad case.
+- ``make signoff SIGNOFF_FLAGS=--record`` in the long-lived build folder:
+  SIGNOFF PASS for both, 31 checks each (record not applicable, since the
+  run writes it), in 3,142 s and 2,750 s; every own check and bad case
+  passed, and runs/signoff.csv came out unchanged.
+
+Both runs wrote the same hand-off views for each configuration (the
+MANIFEST.txt files are equal). The
+block's views equal the release notes' 4.0 table, so release 4.0 is rebuilt
+byte for byte, and the derivative's equal the 5.0 table. Lines of the
+release run::
+
+    SIGNOFF PASS thornbill_ecc: 32 passed; not applicable: levels, faults
+    check-release-4.0: the GDS, netlist and pins are release 4.0's
+    release-3.0: the rebuilt GDS and netlist are those of the release notes
+    rtl-equivalence: pass, release 3.0 RTL = its netlist = current netlist register by register, 75 changed flops cut
+    mbist-mutants: 9 of 9 caught
+    signoff: thornbill_ecc: the sign-off command and every project script and bad case passed
+    SIGNOFF PASS thornbill_ecc_compact: 32 passed; not applicable: levels, faults
+    check_floorplan: outline: pass 1.602:1, long west to east, within 0.008 of 1.6; die 2,591,159 um2, at most 2,600,000
+    check_eco_entry: PASS (within 0.1 ns of the period, no slew or capacitance miss)
+    peak_power: peak 40.283 mW at typ, window 13116.00 to 205116.00 ns
+    check_em: IR VDD: 0.48% at run power, 1.63% at 1.25 x the power judged (target 2%)
+    check_em: rail VSS: worst 59.9% of the limit, 10.1 points under 70%, 111.0% of the 125 C estimate
+    check-at-speed: PASS, 282752 bits compared (282752 expected), 0 mismatches, 0 latch differences
+    mbist-final: 6 passed, 0 failed
+    signoff: thornbill_ecc_compact: the sign-off command and every project script and bad case passed
+    release-1.0: the rebuilt GDS and netlist are those of the release notes
+    release-1.1: the rebuilt GDS and netlist are those of the release notes
+    release-1.2: the rebuilt GDS and netlist are those of the release notes
+    release-2.0: the rebuilt GDS and netlist are those of the release notes
+    signoff: both configurations and the earlier releases passed
+
+The block's own checks gave release 4.0's figures again: peak 40.536 mW,
+launch to capture 123.801 mW worst, drop 1.35% and 1.37%, current density
+52.5%, at-speed 283,456 bits with none differing. Every figure of the
+derivative equals the first runs above.
+
+``.ci/run`` on commit 8695b42, from a fresh clone with no HOME set and 4
+threads, passed its 16 steps in 1,262 s, with these two runs beside it on the
+machine; on commit 3a4de5f, alone, the same steps took 1,112 s.

@@ -94,7 +94,7 @@ each by its own make, and compared with the SHA-256 of the release notes
 | 2.0 | eb438ca | power recovery, scan spare flops | full flow, 1.2's pins and outline | `make release-2.0` |
 | 3.0 | 1efb159 | 160 MHz speed grade | full flow, 2.0's pins and outline | `make release-3.0` |
 | 4.0 | 71ab550 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make final gds` |
-| 5.0 | in runs/signoff_release_5_0.rst | compact derivative | 4.0 unchanged; the derivative a full flow in its own outline, 4.0's pins and order | `make final gds CONFIG=compact` |
+| 5.0 | 8695b42 | compact derivative | 4.0 unchanged; the derivative a full flow in its own outline, 4.0's pins and order | `make final gds CONFIG=compact` |
 
 These five targets need the repository's history: an export of the
 checkout without it (`git archive`) builds release 4.0 and the derivative
@@ -148,8 +148,10 @@ same figures and hand-off views
 The targets of `thornbill_ecc_compact` are the specification's limits
 (signoff/thornbill_ecc_compact.limits.toml) and the goals of its
 configuration. Figures come from the derivative's whole sign-off run with
---record on the layout of commit 62e42e6 and its own checks in build/compact
-(runs/signoff_release_5_0.rst), unless a row names another run.
+--record on the layout of commit 62e42e6 and its own checks in build/compact,
+unless a row names another run. Release 5.0 is declared on commit 8695b42,
+whose layouts are those of 62e42e6: its record run and its release run from a
+clean clone gave the same figures and views (runs/signoff_release_5_0.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -187,8 +189,11 @@ table above in its own sign-off run and own checks, at 2,591,159 um2; release
 database enters the ECO within 0.1 ns of the period with no slew or
 capacitance miss; CI keeps to the specification's list and its aim of 20
 minutes; every document parses in CI; design review row 89 is marked as
-superseded.
-The release's sign-off runs are recorded in runs/signoff_release_5_0.rst.
+superseded. Release 5.0 is declared on commit 8695b42: the whole sign-off run
+with --record and the release run from a clean clone with an empty build
+folder both ended in SIGNOFF PASS for both configurations, with every own
+check and bad case passing and the views of both configurations equal
+(runs/signoff_release_5_0.rst).
 
 Closed in release 4.0: the memory test runs on all 11 macros through their
 BIST pins and finds every injected fault with its place, on the RTL and the
@@ -338,7 +343,9 @@ checks and their bad cases, and the early sign-off run on each placed DEF.
 The release rebuilds, the memory test runs and mutants, the gating check and
 `make rtl-equivalence` run in `make signoff`. On commit 3a4de5f, from a fresh
 clone with 4 threads and no HOME set, CI passed its 16 steps in 1,112 s
-(18.5 minutes), against the specification's aim of 20 minutes.
+(18.5 minutes), against the specification's aim of 20 minutes. On commit
+8695b42 it passed the same steps in 1,262 s with two sign-off runs beside it
+on the machine.
 `make signoff SIGNOFF_FLAGS=--release` gives the release run.
 
 The build folder is `build/`. On a long-lived machine you can make it a link to
