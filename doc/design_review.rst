@@ -1239,8 +1239,8 @@ the findings of the review of release 4.0 that this release answers.
        placement and the early sign-off of both configurations, equivalence,
        the floorplan check and the quick bad cases; the release rebuilds and
        the long own checks run in ``make signoff``.
-     - ``.ci/run`` (16 steps in 1,112 s on 4 threads, from a fresh clone with
-       no HOME set, on commit 3a4de5f).
+     - ``.ci/run`` (16 steps on 4 threads, from a fresh clone with no HOME
+       set: 1,112 s on commit 3a4de5f and 1,204 s on 094462e).
    * - 124
      - Review of release 4.0: row 89 gives a 2,560-cycle idle count that row
        108 replaced with 64.

@@ -126,4 +126,5 @@ derivative equals the first runs above.
 
 ``.ci/run`` on commit 8695b42, from a fresh clone with no HOME set and 4
 threads, passed its 16 steps in 1,262 s, with these two runs beside it on the
-machine; on commit 3a4de5f, alone, the same steps took 1,112 s.
+machine; on commit 3a4de5f, alone, the same steps took 1,112 s, and on
+commit 094462e, which records these runs, 1,204 s.

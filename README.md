@@ -187,8 +187,9 @@ Closed in release 5.0: the compact derivative meets every target of its
 table above in its own sign-off run and own checks, at 2,591,159 um2; release
 4.0 is rebuilt bit for bit in every `make signoff`; the derivative's routed
 database enters the ECO within 0.1 ns of the period with no slew or
-capacitance miss; CI keeps to the specification's list and its aim of 20
-minutes; every document parses in CI; design review row 89 is marked as
+capacitance miss; CI keeps to the specification's list and runs about its
+aim of 20 minutes (1,204 s on commit 094462e, 1,112 s on 3a4de5f); every
+document parses in CI; design review row 89 is marked as
 superseded. Release 5.0 is declared on commit 8695b42: the whole sign-off run
 with --record and the release run from a clean clone with an empty build
 folder both ended in SIGNOFF PASS for both configurations, with every own
@@ -341,11 +342,11 @@ on the compact one, the flow through placement of both configurations with
 the flow checks and the floorplan check and its bad case, both equivalence
 checks and their bad cases, and the early sign-off run on each placed DEF.
 The release rebuilds, the memory test runs and mutants, the gating check and
-`make rtl-equivalence` run in `make signoff`. On commit 3a4de5f, from a fresh
-clone with 4 threads and no HOME set, CI passed its 16 steps in 1,112 s
-(18.5 minutes), against the specification's aim of 20 minutes. On commit
-8695b42 it passed the same steps in 1,262 s with two sign-off runs beside it
-on the machine.
+`make rtl-equivalence` run in `make signoff`. From a fresh clone with 4
+threads and no HOME set, CI passed its 16 steps in 1,204 s (20.1 minutes) on
+commit 094462e, against the specification's aim of 20 minutes, and in 1,112 s
+on commit 3a4de5f; the sign-off groups lock, design, bench, mutants and
+coverage take 850 to 920 s of it.
 `make signoff SIGNOFF_FLAGS=--release` gives the release run.
 
 The build folder is `build/`. On a long-lived machine you can make it a link to
