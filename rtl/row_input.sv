@@ -40,12 +40,14 @@ module row_input
   logic        row_load;
   logic        row_clk;
 
-  // Classify the cycle. An early in_first ends the page in progress and
-  // starts a new one only while the enable is set, since it falls between pages.
+  // Classify the cycle. An in_first that transfers always starts a page:
+  // between pages in_ready already holds the enable, and inside a page the
+  // early in_first ends the page in progress and starts the new one, whose
+  // row 0 in_ready has taken whatever the enable holds now.
   assign transfer = in_valid & in_ready;
   assign gap = in_page & ~in_valid;
   assign restart = in_page & transfer & in_first;
-  assign start = transfer & in_first & (~in_page | enable);
+  assign start = transfer & in_first;
   assign next_row = in_page & transfer & ~in_first;
   assign last_row = next_row & (row_count == 8'd255);
   assign framing_error = gap | restart;

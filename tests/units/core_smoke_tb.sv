@@ -4,8 +4,15 @@ module core_smoke_tb;
   import thornbill_pkg::*;
   import code_tables_pkg::*;
 
-  localparam int PAGES = 8;
+  localparam int PAGES = 10;
   localparam int STREAM_PAGES = 6;
+  // Pages 8 and 9 begin with a broken page that an early in_first ends. While it fills, ENABLE is cleared
+  // (page 8) or presetn is pulsed (page 9), from the offer of its row BREAK_ACTION_ROW on; ENABLE is set
+  // again RESTORE_CYCLES after the new page's row 0 is accepted
+  localparam int DISABLE_PAGE = 8;
+  localparam int PRESET_PAGE = 9;
+  localparam int BREAK_ACTION_ROW = 40;
+  localparam int RESTORE_CYCLES = 300;
   localparam int TAIL_LIMIT = (CHIEN_POSITIONS == 16) ? 74 : (CHIEN_POSITIONS == 32) ? 72 : 76;
   localparam int LATENCY_LIMIT = PAGE_ROWS + DECODE_CYCLES + TAIL_LIMIT;
   localparam logic [63:0] GENERATOR_4 = 64'h1db2777;
@@ -42,6 +49,11 @@ module core_smoke_tb;
   int          idle_before [PAGES];
   int          broken_rows [PAGES];
   logic        broken_by_gap [PAGES];
+  logic        held_back [PAGES];
+  logic        page_released;
+  logic        page_started [PAGES];
+  int          break_action_page;
+  int          flipped_before_preset;
   longint      accept_cycle [PAGES][PAGE_ROWS];
   longint      cycle;
   int          pages_sent;
@@ -418,6 +430,9 @@ module core_smoke_tb;
     wait (rst_n === 1'b0);
     wait (rst_n === 1'b1);
     for (int page = 0; page < PAGES; page++) begin
+      if (held_back[page]) begin
+        wait (page_released === 1'b1);
+      end
       if (idle_before[page] != 0) begin
         @(negedge clk);
         in_valid = 1'b0;
@@ -428,9 +443,18 @@ module core_smoke_tb;
         in_valid = 1'b1;
         in_first = (row == 0);
         in_data = ~sent_rows[page][row];
-        do begin
+        if (row == BREAK_ACTION_ROW) begin
+          break_action_page = page;
+        end
+        @(posedge clk);
+        // Once row 0 has transferred, in_ready stays 1 to the end of the page
+        if (row != 0) begin
+          check(in_ready === 1'b1, $sformatf("in_ready 0 in mid-page, broken page before page %0d, row %0d", page,
+            row));
+        end
+        while (!in_ready) begin
           @(posedge clk);
-        end while (!in_ready);
+        end
       end
       if (broken_rows[page] != 0 && broken_by_gap[page]) begin
         @(negedge clk);
@@ -442,10 +466,17 @@ module core_smoke_tb;
         in_valid = 1'b1;
         in_first = (row == 0);
         in_data = sent_rows[page][row];
-        do begin
+        @(posedge clk);
+        if (row != 0) begin
+          check(in_ready === 1'b1, $sformatf("in_ready 0 in mid-page, page %0d row %0d", page, row));
+        end
+        while (!in_ready) begin
           @(posedge clk);
-        end while (!in_ready);
+        end
         accept_cycle[page][row] = cycle;
+        if (row == 0) begin
+          page_started[page] = 1'b1;
+        end
       end
       pages_sent++;
       $display("core_smoke: page %0d sent, row 0 accepted at cycle %0d", page, accept_cycle[page][0]);
@@ -505,11 +536,13 @@ module core_smoke_tb;
     pwdata = '0;
 
     // Pages: two clean, three with single errors and one with double errors
-    // at the maximum rate, then two after idle time and broken pages
+    // at the maximum rate, then two after idle time and broken pages, and two
+    // clean pages that start inside a broken page after ENABLE is cleared or
+    // presetn is pulsed
     $display("core_smoke: P = %0d, page period %0d", CHIEN_POSITIONS, PAGE_PERIOD);
     frame_rows = 64;
     fill_field_tables();
-    for (int page = 0; page < PAGES; page++) begin
+    for (int page = 0; page < DISABLE_PAGE; page++) begin
       make_page(page);
     end
     add_single_errors(2, 20);
@@ -517,15 +550,24 @@ module core_smoke_tb;
     add_single_errors(4, 256);
     add_double_errors(5, 3);
     add_single_errors(7, 40);
+    make_page(DISABLE_PAGE);
+    make_page(PRESET_PAGE);
     for (int page = 0; page < PAGES; page++) begin
       idle_before[page] = 0;
       broken_rows[page] = 0;
       broken_by_gap[page] = 1'b0;
+      held_back[page] = 1'b0;
+      page_started[page] = 1'b0;
     end
     idle_before[6] = 700;
     broken_rows[6] = 100;
     broken_by_gap[6] = 1'b1;
     broken_rows[7] = 37;
+    broken_rows[DISABLE_PAGE] = 120;
+    broken_rows[PRESET_PAGE] = 120;
+    held_back[PRESET_PAGE] = 1'b1;
+    page_released = 1'b0;
+    break_action_page = -1;
 
     #1;
     rst_n = 1'b0;
@@ -537,6 +579,56 @@ module core_smoke_tb;
     $display("core_smoke: reset released");
     apb_write(12'h000, 32'h1);
     $display("core_smoke: enable set");
+
+    // ENABLE cleared while the broken page before page 8 fills; the early in_first of page 8 must still start it
+    wait (break_action_page == DISABLE_PAGE);
+    apb_write(12'h000, 32'h0);
+    $display("core_smoke: enable cleared at cycle %0d, inside the broken page before page %0d", cycle, DISABLE_PAGE);
+    wait (page_started[DISABLE_PAGE] === 1'b1);
+    repeat (RESTORE_CYCLES) @(posedge clk);
+    apb_write(12'h000, 32'h1);
+    $display("core_smoke: enable set again at cycle %0d", cycle);
+
+    // Results of pages 0 to 8 as software sees them, before presetn clears the counters
+    wait (cycle >= accept_cycle[DISABLE_PAGE][0] + LATENCY_LIMIT + PAGE_ROWS + 16);
+    repeat (20) @(posedge pclk);
+    flipped_before_preset = 0;
+    for (int page = 0; page <= DISABLE_PAGE; page++) begin
+      for (int row = 0; row < PAGE_ROWS; row++) begin
+        flipped_before_preset += $countones(sent_rows[page][row] ^ clean_rows[page][row]);
+      end
+    end
+    check(pages_seen == DISABLE_PAGE + 1, $sformatf("%0d pages received before page %0d, expected %0d", pages_seen,
+      PRESET_PAGE, DISABLE_PAGE + 1));
+    apb_read(12'h00C, register_value);
+    check(register_value == 32'(DISABLE_PAGE + 1), $sformatf("PAGE_COUNT %0d before presetn", register_value));
+    apb_read(12'h010, register_value);
+    check(register_value == 32'd0, $sformatf("UNCORR_COUNT %0d before presetn", register_value));
+    apb_read(12'h014, register_value);
+    check(register_value == 32'd3, $sformatf("FRAMING_COUNT %0d before presetn", register_value));
+    apb_read(12'h018, register_value);
+    check(register_value == 32'd12, $sformatf("LEVEL1_COUNT %0d before presetn", register_value));
+    apb_read(12'h024, register_value);
+    check(register_value == 32'(flipped_before_preset), $sformatf("LEVEL4_COUNT %0d before presetn, expected %0d",
+      register_value, flipped_before_preset));
+    $display("core_smoke: registers read before presetn, %0d bits corrected at level 4", flipped_before_preset);
+    page_released = 1'b1;
+
+    // presetn alone pulsed while the broken page before page 9 fills; the early in_first of page 9 must still
+    // start it
+    wait (break_action_page == PRESET_PAGE);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    $display("core_smoke: presetn pulsed up to cycle %0d, inside the broken page before page %0d", cycle,
+      PRESET_PAGE);
+    wait (page_started[PRESET_PAGE] === 1'b1);
+    repeat (RESTORE_CYCLES) @(posedge clk);
+    apb_write(12'h000, 32'h1);
+    $display("core_smoke: enable set again at cycle %0d", cycle);
 
     wait (pages_seen == PAGES);
     repeat (10) @(posedge clk);
@@ -563,26 +655,24 @@ module core_smoke_tb;
       check(port_conflicts[sram] == 0, $sformatf("port spacing conflicts in %s", port_names[sram]));
     end
 
-    // Page results and framing errors as software sees them
+    // Page 9's result and the framing error of the page that it broke, as software sees them since presetn
     repeat (20) @(posedge pclk);
     flipped_total = 0;
-    for (int page = 0; page < PAGES; page++) begin
-      for (int row = 0; row < PAGE_ROWS; row++) begin
-        flipped_total += $countones(sent_rows[page][row] ^ clean_rows[page][row]);
-      end
+    for (int row = 0; row < PAGE_ROWS; row++) begin
+      flipped_total += $countones(sent_rows[PRESET_PAGE][row] ^ clean_rows[PRESET_PAGE][row]);
     end
     apb_read(12'h00C, register_value);
-    check(register_value == 32'(PAGES), $sformatf("PAGE_COUNT %0d", register_value));
+    check(register_value == 32'd1, $sformatf("PAGE_COUNT %0d since presetn", register_value));
     apb_read(12'h010, register_value);
-    check(register_value == 32'd0, $sformatf("UNCORR_COUNT %0d", register_value));
+    check(register_value == 32'd0, $sformatf("UNCORR_COUNT %0d since presetn", register_value));
     apb_read(12'h014, register_value);
-    check(register_value == 32'd2, $sformatf("FRAMING_COUNT %0d", register_value));
+    check(register_value == 32'd1, $sformatf("FRAMING_COUNT %0d since presetn", register_value));
     apb_read(12'h018, register_value);
-    check(register_value == 32'd12, $sformatf("LEVEL1_COUNT %0d", register_value));
+    check(register_value == 32'd0, $sformatf("LEVEL1_COUNT %0d since presetn", register_value));
     apb_read(12'h024, register_value);
-    check(register_value == 32'(flipped_total), $sformatf("LEVEL4_COUNT %0d, expected %0d", register_value,
-      flipped_total));
-    $display("core_smoke: registers read, %0d bits corrected at level 4", flipped_total);
+    check(register_value == 32'(flipped_total), $sformatf("LEVEL4_COUNT %0d since presetn, expected %0d",
+      register_value, flipped_total));
+    $display("core_smoke: registers read since presetn, %0d bits corrected at level 4", flipped_total);
 
     $display("FIGURE chien_positions %0d", CHIEN_POSITIONS);
     $display("FIGURE page_cycles %0d", accept_cycle[STREAM_PAGES - 1][0] - accept_cycle[STREAM_PAGES - 2][0]);
@@ -597,7 +687,7 @@ module core_smoke_tb;
 
   // Bound the run
   initial begin
-    #(7.5 * (PAGES + 3) * (PAGE_PERIOD + 400));
+    #(7.5 * (PAGES + 5) * (PAGE_PERIOD + 400));
     $fatal(1, "core_smoke: time-out after %0d pages", pages_seen);
   end
 
