@@ -59,7 +59,8 @@ in_first with the block idle and ready         A page starts with this row
 Row without in_first outside a page            Transferred and dropped
 A cycle without in_valid inside a page         Framing error: the page is dropped and counted
 in_first on rows 1 to 255 of a page            Framing error for the page in progress, which is
-                                               dropped, and a new page starts with this row
+                                               dropped, and a new page starts with this row,
+                                               whatever ENABLE holds
 Rows after a core reset                        Dropped until in_first
 =============================================  ====================================================
 
@@ -105,8 +106,9 @@ APB
 ---
 
 The slave follows AMBA APB with one wait state: pready is 1 in the second cycle
-of the access phase, together with prdata and pslverr. A write takes effect on
-the edge that completes the transfer. paddr[1:0] and pwdata bits not listed are
+of the access phase, together with prdata and pslverr. prdata returns the
+register as it stood in the first cycle of the access phase. A write takes
+effect on the edge that completes the transfer. pwdata bits not listed are
 ignored on writes, and unlisted bits read as 0. An access to an address not in
 the table, a write to a read-only register, or an access with paddr[1:0] not
 zero completes with pslverr set and has no effect, and a read of it returns 0.
@@ -152,11 +154,12 @@ Offset  Register           Access  Reset      Contents
 0x040   MBIST_FAIL_BITS    RO      0          First failure: read data XOR expected data
 ======  =================  ======  =========  ==================================================
 
-Counters are 32 bits wide and wrap. When a page's result arrives, PAGE_COUNT
-increments, UNCORR_COUNT increments if the page is uncorrectable, the four level
-counters add the page's figures, PAGE_STATUS and FAILED_ROWS load, and STATUS
-sets PAGE_DONE, and UNCORRECTABLE if the page is uncorrectable. A framing error
-increments FRAMING_COUNT and sets STATUS.FRAMING_ERROR.
+Counters are 32 bits wide and wrap. When a page's result arrives, PAGE_STATUS
+and FAILED_ROWS load on one pclk edge. On the next edge PAGE_COUNT increments,
+UNCORR_COUNT increments if the page is uncorrectable, the four level counters
+add the page's figures, and STATUS sets PAGE_DONE, and UNCORRECTABLE if the
+page is uncorrectable. A framing error increments FRAMING_COUNT and sets
+STATUS.FRAMING_ERROR.
 
 STATUS.REFRESH tells software that a flash block should be refreshed before its
 pages become uncorrectable. A page's corrections are the sum of the four figures
@@ -185,17 +188,21 @@ on one edge
 A CLEAR write and a page result or framing error, on one    The counters hold the new event's contribution
 edge                                                        alone
 A CTRL write and a page result on one edge                  Both take effect; irq follows on the next edge
-Software clears ENABLE in mid-page                          The page completes; no new page is accepted
+Software clears ENABLE in mid-page                          The page completes, or the page that an in_first
+                                                            inside it starts; no other new page is accepted
 Software sets ENABLE in mid-page (a page being dropped      Takes effect between pages only; rows without
 after reset)                                                in_first stay dropped
-Two framing errors less than eight clk cycles apart         Counted as one
+Two framing errors less than eight clk cycles apart         An error less than eight clk cycles after a
+                                                            counted one is not counted. A framing error
+                                                            occurs in the cycle without in_valid, or in the
+                                                            cycle in which the early in_first row transfers
 A page result and a framing error on one pclk edge          Both are counted
-A REFRESH_THRESHOLD write on the edge that loads             The page is judged against the old threshold;
-PAGE_STATUS                                                  the new one applies from the next page
-A REFRESH_THRESHOLD write of 0 on the edge that loads a      The page asks for a refresh (the old threshold
-page with failed rows, over a non-zero threshold             holds); the next page does not
-A STATUS write of 1 to REFRESH on the edge that sets it      REFRESH stays 1
-A CTRL write of IRQ_REFRESH and a page that asks for a       Both take effect; irq follows on the next edge
+A REFRESH_THRESHOLD write on the edge that loads            The page is judged against the old threshold;
+PAGE_STATUS                                                 the new one applies from the next page
+A REFRESH_THRESHOLD write of 0 on the edge that loads a     The page asks for a refresh (the old threshold
+page with failed rows, over a non-zero threshold            holds); the next page does not
+A STATUS write of 1 to REFRESH on the edge that sets it     REFRESH stays 1
+A CTRL write of IRQ_REFRESH and a page that asks for a      Both take effect; irq follows on the next edge
 refresh, on the edge that sets REFRESH
 ==========================================================  ================================================
 

@@ -563,21 +563,26 @@ Starting and ending
 
 A write of 1 to MBIST_CTRL.START is taken when CTRL.ENABLE is 0, MBIST_STATUS
 shows no test busy, the core reset is not seen in the APB domain, and, since
-the last presetn, the core has once reported no test in progress. Outside
-presetn the request and answer handshake alone orders a start after the end
-of the previous test, since the core takes a start only on a rising request
-and the request falls at the answer. A taken start clears DONE, FAIL, ABORTED,
-REFUSED and STATUS.MBIST_DONE, sets BUSY, and raises a request to the core. A
-write of 1 at any other time sets REFUSED and STATUS.MBIST_DONE and changes
-nothing else, so every write of 1 to START ends in exactly one MBIST_DONE. A
-write of 1 that completes on the pclk edge on which a test ends is dropped,
-and that edge's MBIST_DONE stands for both.
+the last presetn, the core has once reported no test in progress. The core
+reset is seen in the APB domain from the second pclk edge after rst_n falls to
+the fourth after it rises, while the event detectors are blanked. With the core
+idle, the report of no test in progress holds from the sixth pclk edge after
+presetn's release, and a start before then is refused. Outside presetn the
+request and answer handshake alone orders a start after the end of the previous
+test, since the core takes a start only on a rising request and the request
+falls at the answer. A taken start clears DONE, FAIL, ABORTED, REFUSED and
+STATUS.MBIST_DONE, sets BUSY, and raises a request to the core. A write of 1 at
+any other time sets REFUSED and STATUS.MBIST_DONE and changes nothing else, so
+every write of 1 to START ends in exactly one MBIST_DONE. A write of 1 that
+completes on the pclk edge on which a test ends, or on which the core reset
+aborts it, is dropped, and that edge's MBIST_DONE stands for both.
 
 The core takes the request on its rising edge. If a page is being filled,
 decoded or drained, or the core's copy of ENABLE is 1, it runs nothing and
 answers at once with the start refused. The core counts a page as in flight
-until 64 clk cycles after the last cycle in which a row was accepted, a page
-completed its fill, decoded or drained. Otherwise it runs the test. in_ready
+until 64 clk cycles after the last cycle in which a row of a page was accepted,
+a page completed its fill, decoded or drained. rst_n ends the count, so the
+core is idle once its reset is released. Otherwise it runs the test. in_ready
 is 0 from the moment the core takes the request until it answers, so no row is
 accepted during a test, and a write of 1 to CTRL.ENABLE during a test takes
 effect only after the test.
@@ -586,7 +591,10 @@ When the answer reaches the APB domain, BUSY falls, STATUS.MBIST_DONE is set,
 and MBIST_STATUS, MBIST_FAILURE and MBIST_FAIL_BITS load the result on the
 same edge. A test that ran sets DONE, with FAIL if any macro failed. A start
 refused by the core sets REFUSED with DONE at 0. The test passes when DONE is 1
-and FAIL is 0. The result stays until the next taken start.
+and FAIL is 0, and both stay until the next taken start. FAIL_MAP,
+MBIST_FAILURE and MBIST_FAIL_BITS load with each answer, and are 0 after a
+passing test or a refusal by the core. They keep their values through a taken
+start and an abort.
 
 ===========================  ==================================================
 Event during a test          Effect
@@ -685,7 +693,8 @@ presetn alone      The registers return to their reset values (enable 0,
                    while the APB domain is in reset. The core finishes the pages
                    it holds, and their results are dropped while the result
                    crossing is blanked. Because enable reads 0, the core accepts
-                   no new page until software sets it again.
+                   no new page until software sets it again, except the page
+                   that an in_first inside a page being filled starts.
 Both               The whole block starts from its reset state.
 =================  ===============================================================
 
@@ -700,24 +709,27 @@ Enable                     pclk to clk     Two-flop synchronizer, reset by the c
 Page result                clk to pclk     Held data (not reset) qualified by a toggle, three-flop
                                            synchronizer, edge detector; loaded into PAGE_STATUS and
                                            judged against REFRESH_THRESHOLD on the same edge
-Framing error event        clk to pclk     Toggle, three-flop synchronizer, edge detector; events
-                                           less than eight clk cycles apart count once
+Framing error event        clk to pclk     Toggle, three-flop synchronizer, edge detector; an
+                                           error less than eight clk cycles after a counted one is
+                                           not counted
 rst_n                      to pclk         Two-flop synchronizer that blanks the edge detectors
 =========================  ==============  ========================================================
 
 The core loads the held result and then flips the result toggle when a page's
-decode ends. While either reset is asserted, and for two pclk cycles after the
-later release, each edge detector follows its synchronizer, so no event is made
-up when a toggle returns to zero in reset. Because the rst_n copy in the pclk
+decode ends. At P = 64 the toggle flips 2,311 clk cycles after the page's row 0
+is accepted, and PAGE_STATUS loads on the fourth or fifth pclk edge after that.
+While either reset is asserted, and for two pclk cycles after the later
+release, each edge detector follows its synchronizer, so no event is made up
+when a toggle returns to zero in reset. Because the rst_n copy in the pclk
 domain takes two flops and the toggle three, the blanking always arrives before
 a toggle that the core reset has cleared. The held data has no reset, so a load
 that coincides with a core reset takes a whole result or none. A page whose
 decode has not ended when rst_n asserts is lost with its result. A result whose
 toggle has already flipped is counted once, whole, or dropped if the blanking
 reaches the edge detector first; it is never counted twice, and a toggle that
-the reset returns to zero makes no event. The interrupt is driven from a pclk register.
-Every crossing is bounded by set_max_delay of one core period, 6.25 ns, within
-the 7.5 ns that the limits allow.
+the reset returns to zero makes no event. The interrupt is driven from a pclk
+register. Every crossing is bounded by set_max_delay of one core period,
+6.25 ns, within the 7.5 ns that the limits allow.
 
 Test
 ----

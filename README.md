@@ -263,7 +263,7 @@ Known weaknesses of release 4.0, each written up where it is measured:
 - The decoder counts as busy for 64 cycles after its last activity, and
   software cannot see its idle state; a refused start sets REFUSED and
   MBIST_DONE. A start write that completes on the pclk edge on which a test
-  ends is dropped without REFUSED.
+  ends, or on which the core reset aborts it, is dropped without REFUSED.
 - `make rtl-equivalence` cuts the APB read data and error flag, which answer
   the new addresses, so APB reads are proved only through the bench.
 - No synchronizer MTBF is given: the kit has no metastability constants for
