@@ -127,7 +127,7 @@ reason = "the hold arm of a bank under its own clock gate is reached only in sca
 
 [[coverage.exclude]]
 module = "row_decoder"
-text = ["if (request_valid) begin", "if (ring_load[entry]) begin", "if (ring_read_load) begin", "if (request_final_load) begin", "if (row_valid[LOCATOR_LATENCY]) begin", "if (row_valid[LOCATOR_LATENCY + stage * CHIEN_CYCLES]) begin", "if (row_valid[ROW_DECODER_LATENCY - 1]) begin"]
+text = ["if (request_valid) begin", "if (ring_load[entry]) begin", "if (ring_read_load) begin", "if (request_final_load) begin", "if (row_valid[ROW_DECODER_LATENCY - 1]) begin"]
 reason = "the hold arm of a bank under its own clock gate is reached only in scan shift, where the gate opens without a load"
 
 [[coverage.exclude]]
