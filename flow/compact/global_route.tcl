@@ -92,13 +92,16 @@ proc route_without_overflow {} {
     error "global route: overflow left with every seed, see $congestion_report"
 }
 
-# Repair on the global routes, twice, and route again only the nets that the repair and the legalizer touched.
+# Repair on the global routes, and route again only the nets that the repair and the legalizer touched.
 # A full route after the last repair detoured other nets through the crowded strip channels, which no repair
 # then saw: release 4.0's layout left round 2 at +0.427 ns and came out of the stage at -2.294 ns, on write data
-# to the page buffers that had gone round a strip's west end. The margins on slew and capacitance cover what
-# the extracted wires add to the estimate.
+# to the page buffers that had gone round a strip's west end. The incremental route can do the same to the
+# nets around the congestion that it clears, so the rounds go on until one from the second on ends with no
+# overflow and no setup miss, up to four. The margins on slew and capacitance cover what the extracted wires
+# add to the estimate.
 route_without_overflow
-for {set round 1} {$round <= 2} {incr round} {
+set last_round 4
+for {set round 1} {$round <= $last_round} {incr round} {
     estimate_parasitics -global_routing
     puts "global route: round $round, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
     global_route -start_incremental
@@ -111,13 +114,25 @@ for {set round 1} {$round <= 2} {incr round} {
     # Timing repair's own buffers are sized without the margins, and one came out over the capacitance limit
     repair_design_all_nets -slew_margin 30 -cap_margin 20
     detailed_placement
+
+    # Drop the markers of the route before, which the router would otherwise write into this route's report
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
     file delete $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report
-    if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-        error "global route: the routes of round $round's repair left overflow, see $congestion_report"
-    }
+    set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
     estimate_parasitics -global_routing
-    puts [format "global route: round %d ends at %.3f ns" $round [sta::worst_slack -max]]
+    set slack [sta::worst_slack -max]
+    puts [format "global route: round %d ends at %.3f ns, %s" $round $slack \
+        [expr {$overflow ? "overflow left" : "no overflow"}]]
+    if {$round >= 2 && !$overflow && $slack >= 0} {
+        break
+    }
+}
+if {$overflow} {
+    error "global route: the routes of the last round's repair left overflow, see $congestion_report"
 }
 
 # Protect gates from long wires; the repair routes only the nets that take a diode
