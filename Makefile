@@ -525,34 +525,6 @@ check-eco-entry-case:
 	@$(call expect_failure,check-eco-entry-case,1,FAIL .worst setup -0.789 ns,$(B)/checks/eco_entry_case.log, \
 	    $(CHECK_RUN) scripts/check_eco_entry.py tests/cases/eco_entry/release_4_0_eco.rpt)
 
-# Release 4.0 rebuilt by the main configuration: its GDS and netlist must be those of the release notes, and
-# its pins those of the committed DEF that the derivative's sign-off holds to. The bad case changes one digit
-# of the list's GDS hash.
-RELEASE_4_0_PINS := signoff/release_4_0_pins.def
-
-.PHONY: check-release-4.0 check-release-4.0-case
-
-check-release-4.0: $(B)/final.gds $(B)/final.def
-	@echo "== check-release-4.0"
-	@cd $(B) && sha256sum -c $(CURDIR)/releases/release_4_0.sha256 || \
-	    { echo "check-release-4.0: FAIL, this build's layout differs from release 4.0"; exit 1; }
-	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(B)/final.def --committed $(RELEASE_4_0_PINS) \
-	    --source "release 4.0's final layout"
-	@echo "check-release-4.0: the GDS, netlist and pins are release 4.0's"
-
-check-release-4.0-case: $(B)/final.gds
-	@echo "== check-release-4.0-case"
-	@mkdir -p $(B)/checks/release_4_0_case
-	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	    releases/release_4_0.sha256 > $(B)/checks/release_4_0_case/release_4_0.sha256
-	@status=0; cd $(B) && sha256sum -c $(B)/checks/release_4_0_case/release_4_0.sha256 \
-	    > $(B)/checks/release_4_0_case/check.log 2>&1 || status=$$?; \
-	sed 's/^/    /' $(B)/checks/release_4_0_case/check.log; \
-	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_4_0_case/check.log; then \
-	    echo "check-release-4.0-case: FAIL, the changed hash was not reported (exit $$status)"; exit 1; \
-	fi; \
-	echo "check-release-4.0-case: PASS, the changed hash fails the comparison (exit $$status)"
-
 # Every stage to GDS, then the sign-off command, the project's own scripts and their bad cases, for one
 # configuration. Each failure is listed, and the target fails while any is open.
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -562,18 +534,18 @@ SIGNOFF_FLAGS ?=
 ifeq ($(CONFIG),compact)
 # The derivative's own layout, netlists and views; the RTL's own checks run once, in the main configuration
 OWN_CHECKS := checks check-floorplan check-eco-entry clock-report test-power mbist-power own-checks equivalence \
-    check-timing-model scan-description check-at-speed mbist-final
+    check-timing-model scan-description check-release-pins check-at-speed mbist-final
 OWN_CHECK_CASES := own-check-cases check-floorplan-case check-eco-entry-case clock-report-case equivalence-case \
-    check-abstract-case check-timing-model-case check-spares-case check-at-speed-case test-power-case mbist-final-case \
-    mbist-power-case
+    check-abstract-case check-timing-model-case check-spares-case check-release-pins-case check-at-speed-case \
+    test-power-case mbist-final-case mbist-power-case
 else
 OWN_CHECKS := checks check-floorplan clock-report test-power mbist-power own-checks equivalence check-timing-model \
-    scan-description check-gating rtl-equivalence check-release-pins check-release-4.0 check-at-speed mbist-rtl \
+    scan-description check-gating rtl-equivalence check-release-pins check-at-speed mbist-rtl \
     mbist-final mbist-mutants
 OWN_CHECK_CASES := own-check-cases check-floorplan-case clock-report-case equivalence-case latency-case \
     check-abstract-case check-timing-model-case scan-description-case check-spares-case refresh-case \
     storage-units-case port-spacing-case row-ring-case check-gating-case rtl-equivalence-case check-release-pins-case \
-    release-compare-case check-release-4.0-case check-at-speed-case test-power-case mbist-rtl-case mbist-final-case \
+    release-compare-case check-at-speed-case test-power-case mbist-rtl-case mbist-final-case \
     mbist-power-case
 endif
 
@@ -608,7 +580,7 @@ signoff-compact:
 	status=$$?; cat $(abspath $(BUILD))/signoff_compact.log; exit $$status
 
 signoff-releases:
-	@$(MAKE) --no-print-directory -j1 -k release-1.0 release-1.1 release-1.2 release-2.0 CONFIG=main \
+	@$(MAKE) --no-print-directory -j1 -k release-1.0 release-1.1 release-1.2 release-2.0 release-3.0 CONFIG=main \
 	    > $(abspath $(BUILD))/signoff_releases.log 2>&1; status=$$?; cat $(abspath $(BUILD))/signoff_releases.log; exit $$status
 
 signoff:

@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1, 1.2, 2.0 and 3.0, rebuilt from their declared commits
+# Releases 1.0 to 5.0, rebuilt from their declared commits
 #
 # Each release is exported from the repository's history into build/release_X_Y/src and built there by that
 # commit's own make, in build/release_X_Y/build. Its GDS and netlist are then compared with the SHA-256 of
@@ -11,18 +11,24 @@ RELEASE_COMMIT_1.1 := 04958cb
 RELEASE_COMMIT_1.2 := 6fdc5e6
 RELEASE_COMMIT_2.0 := eb438ca
 RELEASE_COMMIT_3.0 := 1efb159
+RELEASE_COMMIT_4.0 := 71ab550
+RELEASE_COMMIT_5.0 := 8695b42
 # What each commit's make is asked for, and where in its build folder the GDS and netlist land
 RELEASE_GOALS_1.0 := final gds
 RELEASE_GOALS_1.1 := final gds
 RELEASE_GOALS_1.2 := release-1.2
 RELEASE_GOALS_2.0 := final gds
 RELEASE_GOALS_3.0 := final gds
+RELEASE_GOALS_4.0 := final gds
+RELEASE_GOALS_5.0 := final gds CONFIG=compact
 RELEASE_OUTPUT_1.0 :=
 RELEASE_OUTPUT_1.1 :=
 RELEASE_OUTPUT_1.2 := /release_1_2
 RELEASE_OUTPUT_2.0 :=
 RELEASE_OUTPUT_3.0 :=
-OLD_RELEASES := 1.0 1.1 1.2 2.0 3.0
+RELEASE_OUTPUT_4.0 :=
+RELEASE_OUTPUT_5.0 := /compact
+OLD_RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 release_dir = $(B)/release_$(subst .,_,$(1))
@@ -45,7 +51,7 @@ $(call release_dir,$(1))/build$(RELEASE_OUTPUT_$(1))/final.gds: $(call release_d
 	@echo "== release $(1): make $(RELEASE_GOALS_$(1)) at commit $(RELEASE_COMMIT_$(1))"
 	@mkdir -p $(call release_dir,$(1))/build
 	@start=$$$$(date +%s); \
-	env -u RTL_FILES -u BUILD_DIR -u LAYOUT_HOOKS -u BUILD MAKEFLAGS= MAKELEVEL= GIT_DIR=$(GIT_DIR_ABS) \
+	env -u RTL_FILES -u BUILD_DIR -u LAYOUT_HOOKS -u BUILD -u CONFIG -u FLOW_CONFIG MAKEFLAGS= MAKELEVEL= GIT_DIR=$(GIT_DIR_ABS) \
 	    $(MAKE) --no-print-directory -C $(call release_dir,$(1))/src $(RELEASE_GOALS_$(1)) \
 	    BUILD=$(call release_dir,$(1))/build > $(call release_dir,$(1))/make.log 2>&1 || \
 	    { tail -20 $(call release_dir,$(1))/make.log; echo "release-$(1): FAIL, the build stopped (log $(call release_dir,$(1))/make.log)"; exit 1; }; \
@@ -59,24 +65,30 @@ endef
 
 $(foreach release,$(OLD_RELEASES),$(eval $(call release_rules,$(release))))
 
-R30_FINAL_DEF := $(call release_dir,3.0)/build/final.def
-RELEASE_PINS := signoff/release_3_0_pins.def
-# The source that the DEF's header names. The DEF was written from the rebuild by scripts/pins_outline_def.py
-# write --def $(R30_FINAL_DEF) --output $(RELEASE_PINS) --source "$(RELEASE_PINS_SOURCE)"
-RELEASE_PINS_SOURCE := release 3.0's final layout
+# The release whose pins and outline the configuration's sign-off holds in [frozen], with the DEF written from
+# its rebuilt final layout by scripts/pins_outline_def.py write --def FINAL_DEF --output RELEASE_PINS --source
+# "RELEASE_PINS_SOURCE"
+ifeq ($(CONFIG),compact)
+PINS_RELEASE := 5.0
+else
+PINS_RELEASE := 4.0
+endif
+PINS_RELEASE_BUILD := $(call release_dir,$(PINS_RELEASE))/build$(RELEASE_OUTPUT_$(PINS_RELEASE))
+PINS_RELEASE_DEF := $(PINS_RELEASE_BUILD)/final.def
+RELEASE_PINS := signoff/release_$(subst .,_,$(PINS_RELEASE))_pins.def
+RELEASE_PINS_SOURCE := release $(PINS_RELEASE)'s final layout
 
-# The pins and outline that the next release's sign-off holds: written again from the rebuilt release 3.0
-# layout and compared with the committed DEF
-check-release-pins: release-3.0
+# Write the pins and outline again from the rebuilt release and compare them with the committed DEF
+check-release-pins: release-$(PINS_RELEASE)
 	@echo "== check-release-pins"
-	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R30_FINAL_DEF) --committed $(RELEASE_PINS) \
+	@$(CHECK_RUN) scripts/pins_outline_def.py compare --def $(PINS_RELEASE_DEF) --committed $(RELEASE_PINS) \
 	    --source "$(RELEASE_PINS_SOURCE)"
 
 # The comparison must fail on a copy of the committed DEF in which one signal pin is moved by one unit (in the
 # PINS section: the macros of COMPONENTS are placed with the same keywords)
 RELEASE_PINS_CASE := $(B)/checks/release_pins_case
 
-check-release-pins-case: release-3.0
+check-release-pins-case: release-$(PINS_RELEASE)
 	@echo "== check-release-pins-case"
 	@mkdir -p $(RELEASE_PINS_CASE)
 	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /^ *- / { signal = ($$0 !~ /USE POWER|USE GROUND/) } \
@@ -85,20 +97,23 @@ check-release-pins-case: release-3.0
 	@test $$(diff $(RELEASE_PINS) $(RELEASE_PINS_CASE)/pins.def | grep -c '^<') -eq 1 || \
 	    { echo "check-release-pins-case: FAIL, no signal pin was moved in the copy"; exit 1; }
 	@$(call expect_failure,check-release-pins-case,1,pins-outline: FAIL.*differs,$(RELEASE_PINS_CASE)/check.log, \
-	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(R30_FINAL_DEF) --committed $(RELEASE_PINS_CASE)/pins.def \
+	    $(CHECK_RUN) scripts/pins_outline_def.py compare --def $(PINS_RELEASE_DEF) --committed $(RELEASE_PINS_CASE)/pins.def \
 	    --source "$(RELEASE_PINS_SOURCE)")
 
-# The release comparison must fail on a list whose first GDS hash is changed in one digit. It runs on release
-# 3.0's rebuild, which the pins check of make signoff needs too.
-release-compare-case: release-3.0
+# The release comparison must fail on a list whose first GDS hash is changed in one digit. It runs on the
+# rebuild that the pins check needs too.
+RELEASE_COMPARE_CASE := $(B)/checks/release_compare
+RELEASE_COMPARE_LIST := release_$(subst .,_,$(PINS_RELEASE)).sha256
+
+release-compare-case: release-$(PINS_RELEASE)
 	@echo "== release-compare-case"
-	@mkdir -p $(B)/checks/release_compare
+	@mkdir -p $(RELEASE_COMPARE_CASE)
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	    releases/release_3_0.sha256 > $(B)/checks/release_compare/release_3_0.sha256
-	@status=0; cd $(call release_dir,3.0)/build && sha256sum -c $(B)/checks/release_compare/release_3_0.sha256 \
-	    > $(B)/checks/release_compare/check.log 2>&1 || status=$$?; \
-	sed 's/^/    /' $(B)/checks/release_compare/check.log; \
-	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(B)/checks/release_compare/check.log; then \
+	    releases/$(RELEASE_COMPARE_LIST) > $(RELEASE_COMPARE_CASE)/$(RELEASE_COMPARE_LIST)
+	@status=0; cd $(PINS_RELEASE_BUILD) && sha256sum -c $(RELEASE_COMPARE_CASE)/$(RELEASE_COMPARE_LIST) \
+	    > $(RELEASE_COMPARE_CASE)/check.log 2>&1 || status=$$?; \
+	sed 's/^/    /' $(RELEASE_COMPARE_CASE)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "final.gds: FAILED" $(RELEASE_COMPARE_CASE)/check.log; then \
 	    echo "release-compare-case: FAIL, the changed hash was not reported (exit $$status)"; exit 1; \
 	fi; \
 	echo "release-compare-case: PASS, the changed hash fails the comparison (exit $$status)"
