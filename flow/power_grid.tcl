@@ -25,6 +25,14 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
     -offset [expr {$strap_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 4}] -extend_to_core_ring
+
+# Inner straps, where the settings give them: a narrower pair in each gap, over the core alone, so that a
+# rail's run between its via stacks is at most 62.5 um in place of 100 um and the edge straps that carry the
+# supply pins stay as they are
+if {[info exists inner_strap_width]} {
+    add_pdn_stripe -grid core_grid -layer TopMetal1 -width $inner_strap_width -pitch $strap_pitch \
+        -offset $inner_strap_offset
+}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
