@@ -39,6 +39,31 @@ set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 {*}$clock_tree_options
 unset_clock_latency $sram_clock_pins
 
+# Keep clk's root buffer near its port. The tree builder can put it among the sinks, and the port then drives
+# the long wire itself: the block's first layout with the row input change had the root 1,116 um from the pin,
+# on 1.1 mm of port wire with an antenna diode, and its timing model then read every clk group 17 to 25 ps
+# away from the flat layout. A root farther than 300 um goes to the core's edge beside the pin.
+set root [$block findInst clkbuf_0_clk]
+if {$root eq "NULL"} {
+    error "clock tree: no root buffer clkbuf_0_clk"
+}
+set units [$block getDbUnitsPerMicron]
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+lassign [$root getLocation] root_x root_y
+set root_distance [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($units)}]
+if {$root_distance > 300} {
+    set core [$block getCoreArea]
+    $root setLocation [$core xMin] $port_y
+    detailed_placement
+    lassign [$root getLocation] root_x root_y
+    puts [format "clock tree: clk's root moved from %.1f um of its port to (%.2f, %.2f)" $root_distance \
+        [expr {$root_x / double($units)}] [expr {$root_y / double($units)}]]
+} else {
+    puts [format "clock tree: clk's root %.1f um from its port" $root_distance]
+}
+
 # Give the tree's nets the routing that the hook asks for
 if {[info procs hold_clock_routes] ne ""} {
     hold_clock_routes $block
