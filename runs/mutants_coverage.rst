@@ -400,3 +400,36 @@ which no state code reaches, and the hold arm of its result bank, which only
 scan shift reaches. ``make mbist-mutants`` adds hand mutants of the comparator,
 the address order and the backgrounds, eight on commit 71ab550, which the
 memory tests catch, and the port B access mutant above as the ninth.
+
+Release 5.1
+-----------
+
+The whole sign-off run of the block with --record, after the row input change
+and with the row decoder's locator hold arms counted, covered 99.82% of lines
+and 98.75% of branches, and caught 27 of 30 mutants over all modules and 14 of
+20 in control logic (one more in each draw proved equivalent by the command).
+The row input change moved the draw: two of its mutants fall in
+rtl/row_input.sv, and both are caught (``'in_page & transfer'`` stuck at 1 by
+test=both_resets, ``framing_holdoff[2]`` stuck at 1 by test=framing). Nine
+mutants survive: the eight of release 4.0 and one new one in control logic.
+
+- ``compare_stage.compare`` stuck at 1 in ``compare_stage.compare &&
+  (mismatch != '0)`` (rtl/mbist_port.sv:138, buffer 2's low-half local
+  interface). The mutant is equivalent to the design: ``mismatch`` is already
+  gated by ``compare_stage.compare``, so it is zero whenever the compare bit
+  is 0, and ``failing`` keeps its value. No test can catch it. Yosys's SAT
+  solver proved the two forms equal for every read word, compare bit and
+  expected bit, on this module::
+
+      module m(input [31:0] read_data, input compare, input expected, output ok);
+        wire [31:0] mismatch = (read_data & {32{compare}}) ^ {32{expected & compare}};
+        wire failing = compare && (mismatch != 32'd0);
+        wire failing_mutant = 1'b1 && (mismatch != 32'd0);
+        assign ok = (failing == failing_mutant);
+      endmodule
+
+      yosys -p "read_verilog m.v; prep -top m; sat -prove ok 1 -verify"
+
+  The proof passed; with ``mismatch`` replaced by ``read_data`` in the mutant
+  line the same command failed ("Called with -verify and proof did fail!").
+  The proof was run by hand and is not part of make.

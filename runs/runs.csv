@@ -69,3 +69,8 @@ signoff_whole_compact_record,62e42e6,64,signoff,0.195,0.000,0.065,0,0,592966,sig
 signoff_release_5_0_compact,8695b42,64,signoff release,0.195,0.000,0.065,0,0,592966,signoff_release_5_0.rst
 signoff_release_5_0_main,8695b42,64,signoff release,0.293,0.000,0.083,0,0,594218,signoff_release_5_0.rst
 signoff_record_5_0,8695b42,64,signoff,0.195,0.000,0.065,0,0,592966,signoff_release_5_0.rst
+release_5_1_block_run_1,90c622c,64,final and signoff (timing model failed),0.275,0.000,0.096,0,0,595212,release_5_1.rst
+release_5_1_compact_run_1,90c622c,64,global route (overflow),-3.507,,,1,,,release_5_1.rst
+release_5_1_compact_run_3,a654ae4,64,final and signoff (current density failed),0.317,0.000,0.084,0,0,586160,release_5_1.rst
+release_5_1_compact_run_4,48c5527,64,signoff,0.414,0.000,0.055,0,0,592545,signoff_release_5_1.rst
+release_5_1_block_run_2,c7d2782,64,final,0.167,0.000,0.097,0,0,,release_5_1.rst
