@@ -2,9 +2,9 @@ Thornbill-ECC integration notes
 ===============================
 
 Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
-1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 36,700 cells,
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 36,600 cells,
 routes its signals and clock on Metal2 to Metal5 (the clock may also use
-Metal1, and in release 4.0 none of it does), and carries its power grid on
+Metal1, and in release 5.1 none of it does), and carries its power grid on
 TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
 Metal3 on the west and east edges and on Metal4 on the north and south
 edges. This guide tells you what the chip top must provide, where you may
@@ -15,19 +15,27 @@ scan capture to release 3.0, with release 3.0's function, core clock (160 MHz),
 latency, page period, ports, pin shapes, pin order, outline, power grid,
 supply taps and macro places, so it drops into the chip top in place of
 release 3.0 without a change to the top's floorplan, routing or supply
-connections. Sign-off's frozen check holds the ports, pins, pin order and
-outline to the release 3.0 layout. The APB register map grows (the interface
-document, section Register map). You must take the new timing models into the
-chip's timing, give the chip's test program the memory test and the
-launch-on-capture protocol (the scan and test hand-off), and take the test
-power figures below into the supply plan.
+connections. The APB register map grows (the interface document, section
+Register map). You must take the new timing models into the chip's timing,
+give the chip's test program the memory test and the launch-on-capture
+protocol (the scan and test hand-off), and take the test power figures below
+into the supply plan.
 
-Figures that the layout sets come from the release's sign-off runs on commit
-71ab550 (runs/signoff_release_4_0.rst), unless a row says otherwise. The
-sign-off command passed with a worst setup slack of +0.293 ns (func and
-capture, slow) and a worst hold slack of +0.083 ns (fast). Where this guide
-says that a figure is unchanged from an earlier release, the 4.0 run gave the
-same value or release 4.0 keeps that part of the layout.
+Release 5.1 is a new layout from synthesis on, with one correction in the row
+input stage (runs/release_5_1.rst). It keeps release 4.0's ports, pins, pin
+order, outline, power grid, supply taps, clocks, constraints, modes and
+registers, so it replaces release 4.0 without a change to the chip top's
+floorplan, routing or supply connections. Sign-off's frozen check holds the
+ports, pins, pin order and outline to the release 4.0 layout. You must time
+the chip top again with the new timing models and make new scan patterns for
+the new chains.
+
+Figures that the layout sets come from the whole sign-off run of release 5.1
+with --record (runs/signoff_release_5_1.rst), unless a row says otherwise. The
+sign-off command passed with a worst setup slack of +0.303 ns (func and
+capture, slow) and a worst hold slack of +0.090 ns (fast). Where this guide
+says that a figure is unchanged from an earlier release, the 5.1 run gave the
+same value or release 5.1 keeps that part of the layout.
 
 Clocks
 ------
@@ -45,8 +53,8 @@ Test clock             clk     west       40 ns (25 MHz), and  Every register, i
 clk and pclk are asynchronous to each other. Every path between them passes a
 synchronizer or a toggle-qualified hold register and is bounded to one core
 period, 6.25 ns. You may run clk slower than 160 MHz; the block met 6.25 ns
-with 0.293 ns to spare at the slow corner, so its highest core clock there is
-about 167.9 MHz (5.957 ns).
+with 0.303 ns to spare at the slow corner, so its highest core clock there is
+about 168.2 MHz (5.947 ns).
 
 A synchronizer's first stage has one period less its clock-to-output and the
 second stage's setup to settle: at 160 MHz and the slow corner about 5.5 ns
@@ -68,28 +76,28 @@ period, and the tree is built with a skew bound of 0.25 ns (release 3.0:
 Each clock has its own tree, from its pin, built from buffers alone. The
 insertion delays in the functional mode at the slow corner are:
 
-==============================  ==================  ========  =====================
-Pins                            Insertion           Skew      Insertion, release 3.0
-==============================  ==================  ========  =====================
-clk, 4,021 registers            2.257 to 2.559 ns   0.552 ns  1.839 to 2.039 ns
-clk, 21 SRAM clock pins         1.541 to 1.642 ns   0.276 ns  1.091 to 1.168 ns
-pclk, 408 registers             1.333 to 1.465 ns   0.297 ns  1.306 to 1.391 ns
-==============================  ==================  ========  =====================
+==============================  ==================  ========  ======================
+Pins                            Insertion           Skew      Insertion, release 4.0
+==============================  ==================  ========  ======================
+clk, 4,021 registers            1.998 to 2.348 ns   0.593 ns  2.257 to 2.559 ns
+clk, 21 SRAM clock pins         1.371 to 1.498 ns   0.274 ns  1.541 to 1.642 ns
+pclk, 408 registers             1.467 to 1.534 ns   0.238 ns  1.333 to 1.465 ns
+==============================  ==================  ========  ======================
 
 Skew here is the latest late arrival less the earliest early one, so it
 holds the 5% OCV derate. The clk registers include the 47 spare flops. In
 shift the APB registers run on clk too, and the 4,429 registers then arrive
-at 2.257 to 2.559 ns with 0.552 ns of skew. The trees are longer than
-release 3.0's, by about 0.4 ns on clk, because release 4.0 has 37 more gated
-branches and 1,000 more registers.
+at 1.998 to 2.348 ns with 0.593 ns of skew. The clk tree is longer than
+release 3.0's, by 0.2 to 0.3 ns, because the block has 37 more gated branches
+and 1,000 more registers than release 3.0.
 
 The block holds 118 clock gates, each the kit's integrated clock gate
 (sg13g2_slgcp_1) with its test enable on scan_en. 92 of them gate register
 banks on clk (36 of them the memory test's, closed in function), 5 gate the
 APB register banks on pclk and 21 gate the SRAM ports. The tree builder
 balances every gated branch with the ungated registers, and each branch's
-mean arrival lies within 0.11 ns of theirs. The SRAM clock pins are clocked
-0.708 to 0.809 ns ahead of the mean of the registers on purpose. The early
+mean arrival lies within 0.197 ns of theirs. The SRAM clock pins are clocked
+0.670 to 0.797 ns ahead of the mean of the registers on purpose. The early
 edge gives the 5.3 ns read access more of the period and covers most of the
 input hold that the macros need at the slow corner. ``make clock-report``
 lists every register, macro clock pin and gated branch.
@@ -263,7 +271,7 @@ TopMetal2  lines side by side for more than 50 um where one is  5 um
 =========  ===================================================  ===========
 
 The spaces come from the technology LEF, and the 5 um rule is the kit's
-TM2.bR. On the 3.0 layout, ``make check-topmetal2`` found no pair of wide
+TM2.bR. On the 5.1 layout, ``make check-topmetal2`` found no pair of wide
 TopMetal2 lines closer than 6.000 um (the ring lines). The abstract
 obstructs exactly the block's straps and ring on TopMetal1 and TopMetal2, and
 leaves the supply taps and the gaps between the straps free, so a router that
@@ -274,7 +282,7 @@ Fill and density
 
 The block has filler and decap cells in its rows but no metal fill, and
 density was not checked on the block. The sign-off configuration leaves the
-kit's density rules off, and sign-off's DRC of the 3.0 run notes "density was
+kit's density rules off, and sign-off's DRC of the 5.1 run notes "density was
 not checked". Without fill those rules would judge bare wiring, and the
 density windows (200 um, stepped by 100 um) reach beyond the block's edge
 into the chip. You must fill the chip, the block's area included, and close
@@ -300,30 +308,30 @@ master's largest missing edge power (2.20 mW dual-port, 0.90 mW single-port).
 ``make check-em`` scales sign-off's currents and drop to 1.25 times the
 highest figure and holds every wire and via under 70% of its DC limit.
 
-=============================================  ===============================  ======================
-Figure, typical corner                         Release 4.0, 160 MHz             Release 3.0, 160 MHz
-=============================================  ===============================  ======================
-Functional peak, measured                      40.536 mW                        39.788 mW
-Functional peak, measured, slow corner         33.943 mW                        33.292 mW
-Sign-off power over the window                 51.734 mW                        50.988 mW
-Memory test, busiest pass (group 0, port B)    43.777 mW                        none
-Memory test, group 0 and group 1 averages      40.900 and 31.530 mW             none
-Scan shift at 25 MHz, a whole load             25.017 mW                        not measured
-Launch to capture, mean and worst of 16        103.482 and 123.801 mW           not measured
-Figure used for scaling                        123.801 mW (launch to capture)   50.99 mW (sign-off)
-Static drop at 1.25 times it, VDD and VSS      1.35% and 1.37%                  0.641% and 0.538%
-Worst current density at 1.25 times it         52.5% of the limit (Metal1)      26.4% of the limit
-=============================================  ===============================  ======================
+=============================================  ===============================  ===============================
+Figure, typical corner                         Release 5.1, 160 MHz             Release 4.0, 160 MHz
+=============================================  ===============================  ===============================
+Functional peak, measured                      40.564 mW                        40.536 mW
+Functional peak, measured, slow corner         33.967 mW                        33.943 mW
+Sign-off power over the window                 51.773 mW                        51.734 mW
+Memory test, busiest pass (group 0, port B)    44.165 mW                        43.777 mW
+Memory test, group 0 and group 1 averages      41.280 and 31.824 mW             40.900 and 31.530 mW
+Scan shift at 25 MHz, a whole load             25.116 mW                        25.017 mW
+Launch to capture, mean and worst of 16        101.065 and 135.558 mW           103.482 and 123.801 mW
+Figure used for scaling                        135.558 mW (launch to capture)   123.801 mW (launch to capture)
+Static drop at 1.25 times it, VDD and VSS      2.01% and 1.52%                  1.35% and 1.37%
+Worst current density at 1.25 times it         59.4% of the limit (Metal1)      52.5% of the limit (Metal1)
+=============================================  ===============================  ===============================
 
 The launch-to-capture figure is the energy of one pattern from the launch
-pulse to the capture pulse over 6.25 ns. About half of it is in the SRAMs,
+pulse to the capture pulse over 6.25 ns. About 60% of it is in the SRAMs,
 whose enables random scan data sets. Judged statically it is a worst case,
 since a tester repeats the pair only once every shift of 554 cycles, and the
-shift itself draws 25.017 mW. For the chip's supply plan, take the functional
+shift itself draws 25.116 mW. For the chip's supply plan, take the functional
 peak as the block's draw in its steady state at 160 MHz, and the memory test's
-busiest pass (43.777 mW) while the key-on test runs. At a slower core
+busiest pass (44.165 mW) while the key-on test runs. At a slower core
 clock the draw falls in proportion to the clock, less the leakage (about
-0.07 mW at typical). The block's grid was judged at 154.8 mW.
+0.07 mW at typical). The block's grid was judged at 169.5 mW.
 
 The current limits are those of the SG13G2 Process Specification, section
 Maximum Current Densities, where they are lower than the technology LEF's,
@@ -332,7 +340,7 @@ It gives its limits for 105 C, and none at 125 C, the slow corner's
 temperature, so the check uses the 105 C figures. An estimate by Black's
 equation, with an assumed activation energy of 0.8 eV and a current exponent
 of 2, puts the 125 C limit at 54% of the 105 C figure, and the worst wire
-then at 97.3% of it at 1.25 times the worst launch-to-capture cycle. That
+then at 110.0% of it at 1.25 times the worst launch-to-capture cycle. That
 figure is an estimate on an estimate and is not judged: the launch-to-capture
 power lasts one 6.25 ns cycle in each shift of 554 cycles, so its average
 current, which sets electromigration, is far lower.
@@ -397,8 +405,17 @@ the same offsets: TopMetal1 VDD at x = 70.12 + 100 n (to 1,870.12) and VSS at
 x = 120.12 + 100 n (to 1,920.12), TopMetal2 VDD at y = 70.36 + 100 n (to
 1,170.36) and VSS at y = 120.36 + 100 n (to 1,220.36). Short 6 um TopMetal1
 straps lie beside macros at x = 407.48 and 1,930.52 (VDD) and 1,159.88 (VSS).
-The Metal5 straps over the SRAM strips are release 4.0's. The rules for
-routing over the block are release 4.0's.
+Between them lie 2 um TopMetal1 inner straps over the core alone, from about
+y = 45 to 1,244: VDD at x = 107.62 + 100 n (to 1,907.62) and VSS at x =
+157.62 + 100 n (to 1,957.62), so that every Metal1 rail meets a via stack at
+least every 62.5 um. Those at x = 307.62 and 357.62 stop over the
+decided-symbol macro, between y = 352 and 801. The Metal5 straps over the SRAM strips are release 4.0's.
+
+The rules for routing over the block are release 4.0's, with narrower
+TopMetal1 gaps: between the 6 um and 2 um straps they are 33.5 um and 8.5 um
+wide in turn, in place of 44 um. The abstract obstructs the inner straps, so a
+chip top that routed TopMetal1 over release 5.0's derivative must route again
+around them.
 
 Hand-off views
 --------------
@@ -408,7 +425,7 @@ build/handoff/ from the final database. They are rebuilt from the committed
 files. The LEF, Liberty and SDC views are also committed under views/, and
 sign-off compares them with the rebuilt ones. MANIFEST.txt gives the size and
 SHA-256 of the GDS, the abstract, the models, the constraints, the netlist and
-the SPEF files. In the 3.0 runs, sign-off's rebuilt check found the committed
+the SPEF files. In the 5.1 run, sign-off's rebuilt check found the committed
 views equal to the rebuilt ones.
 
 =================================  ======================================================
@@ -446,34 +463,33 @@ constraints without the set_driving_cell lines, so that the port driver is
 not counted into every arc. The SRAM timing in every model comes from the
 kit's Liberty.
 
-The 3.0 timing models have the same pins as release 2.0's and the same 463
-arcs of the same kinds and related pins,
-but every arc's values are new, because the paths, the clock tree and the
-core clock inside the block are, and the models carry the 6.25 ns clock.
-Replace the 2.0 models with the 3.0 ones and time the chip top again at every
-corner, with the core clock at 160 MHz. A top path that met timing against
-the 2.0 models is not thereby met. The port budgets in ns are unchanged and
-still hold inside the block, as sign-off's constrained and slack checks show.
-``make check-timing-model`` timed the ports of the 3.0 models against the
-flat netlist at the three corners, and all 48 group checks agreed within
-15 ps plus 0.5% of the path delay, the largest difference being 4.8 ps (west
-inputs, setup, typical).
+The 5.1 timing models have the same pins as release 4.0's and the same 463
+arcs of the same kinds and related pins, but every arc's values are new,
+because the layout and the clock tree inside the block are. Replace the 4.0
+models with the 5.1 ones and time the chip top again at every corner, with
+the core clock at 160 MHz. A top path that met timing against the 4.0 models
+is not thereby met. The port budgets in ns are unchanged and still hold
+inside the block, as sign-off's constrained and slack checks show. ``make
+check-timing-model`` timed the ports of the 5.1 models against the flat
+netlist at the three corners, and all 48 group checks agreed within 15 ps
+plus 0.5% of the path delay, the largest difference being 6.9 ps (APB
+outputs, setup, slow).
 
 Outline and floorplan
 ---------------------
 
 The outline was fixed with the RTL at commit 9667d47, from the synthesized
 netlist of that commit, which filled 52.88% of the core at the floorplan.
-Every release since keeps it, and releases 2.0 to 4.0 also keep the macro
-places. The cell figures below are release 4.0's (the floorplan stage's
-report, the spare listing and sign-off's size figures), with release 3.0's
+Every release since keeps it, and releases 2.0 to 5.1 also keep the macro
+places. The cell figures below are release 5.1's (the floorplan stage's
+report, the spare listing and sign-off's size figures), with release 4.0's
 beside them.
 
 =========================================  ======================================  ==========================
-Figure                                     Release 4.0                             Release 3.0
+Figure                                     Release 5.1                             Release 4.0
 =========================================  ======================================  ==========================
-Standard cells after synthesis             28,877 cells                            25,091 cells
-Standard cells in the final layout         36,674 cells, 0.5942 mm2                32,100 cells, 0.5033 mm2
+Standard cells after synthesis             28,759 cells                            28,877 cells
+Standard cells in the final layout         36,562 cells, 0.5937 mm2                36,674 cells, 0.5942 mm2
                                            (scan, trees, spares, repair)
 Macros (10 two-port, 1 single-port)        1.0122 mm2                              the same
 Core                                       2,086.56 x 1,304.10 um                  the same
@@ -481,8 +497,8 @@ Core                                       2,086.56 x 1,304.10 um               
 Die                                        2,176.80 x 1,394.82 um, 3.036 mm2       the same
 Margin for the power ring                  45.12 um west and east,                 the same
                                            45.36 um south and north
-Utilization at the floorplan               53.97% of the core                      51.40%
-Utilization of the final layout            59.03% of the core                      55.69%
+Utilization at the floorplan               53.95% of the core                      53.97%
+Utilization of the final layout            59.02% of the core                      59.03%
 Aspect ratio                               1.600:1, long west to east              the same
 =========================================  ======================================  ==========================
 
@@ -499,13 +515,13 @@ The layout carries 47 groups of 11 spare cells (a scan flop with reset,
 NAND2, NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their three tie
 cells), 517 cells in all. The flow places the groups after global placement
 so that every standard cell lies within 150 um of a group's centre, and in
-release 4.0 the farthest lies 141.2 um away. The logic cells' inputs are tied
+release 5.1 the farthest lies 140.5 um away. The logic cells' inputs are tied
 and their outputs open. Each spare flop is an sg13g2_sdfrbpq_1 on the clk tree
 without a gate, with its D tied low, and the scan stitch puts it at the end of
 a chain, so scan tests it and a fix that uses it can stay on its chain.
 thornbill_ecc_spares.txt lists each group, and the metal-only ECO guide tells
 you how to build a fix from them without changing the base layers. No spare
-is used in release 4.0.
+is used in release 5.1.
 
 Test
 ----
@@ -514,7 +530,7 @@ Every flip-flop is a scan flop: 4,382 functional flops and the 47 spare flops,
 4,429 in all, in eight chains of 553 or 554 flops with the spares at the
 chains' ends. Each chain's last flop is a spare, which captures 0, so
 scan_out stays at 0 in use. All 118 clock gates take their test enable from
-scan_en. Capture runs at the core period (launch-on-capture). In the 4.0
+scan_en. Capture runs at the core period (launch-on-capture). In the 5.1
 runs ``make check-scan`` shifted every chain of the final netlist at 25 MHz,
 ``make check-at-speed`` simulated the launch-on-capture protocol, and ``make
 scan-description`` wrote the tester's listing.
@@ -531,17 +547,18 @@ how to run the memory test, and what the tests do not cover.
 Open items and known weaknesses
 -------------------------------
 
-These are as of release 4.0 and its sign-off runs on commit 71ab550.
+These are as of the whole sign-off run of release 5.1 with --record
+(runs/signoff_release_5_1.rst).
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
-  sign-off's power (51.73 mW) lies 11.2 mW above the measured peak of
-  40.536 mW, mostly in the macros.
+  sign-off's power (51.77 mW) lies 11.2 mW above the measured peak of
+  40.564 mW, mostly in the macros.
 - No synchronizer MTBF is stated, since the kit gives no metastability
   constants; the settling time is under Clocks.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
 - The memory test reaches the SRAMs through their BIST pins, so their
-  functional pins, port B's read path and the 3,677 cells that only the
+  functional pins, port B's read path and the 3,513 cells that only the
   macros observe are tested by neither test. It makes no retention pause and
   does not sensitize coupling between bits of one word.
 - A stuck-at-1 fault on the enable of a bank clock gate whose bank keeps its
@@ -551,15 +568,15 @@ These are as of release 4.0 and its sign-off runs on commit 71ab550.
   coverage are made here; the at-speed check is a zero-delay simulation of the
   protocol. The APB registers are tested at 6.25 ns in capture, three times
   their functional rate.
-- The worst launch-to-capture cycle draws 123.801 mW at typ, about three
-  times the functional peak, half of it in SRAMs that random scan data
+- The worst launch-to-capture cycle draws 135.558 mW at typ, about three
+  times the functional peak, 60% of it in SRAMs that random scan data
   enables. Drop and current density are judged statically at 1.25 times it;
   dynamic drop in that cycle is not analysed.
 - Density was not checked on the block, which has no metal fill.
-- Sign-off's rtl check rests 184 of 16,519 compare points on random runs.
+- Sign-off's rtl check rests 188 of 16,519 compare points on random runs.
   ``make equivalence`` proves the whole netlist, RTL to synthesis to the
   final netlist.
-- Sign-off's mutants: 27 of 30 and 15 of 20 caught. The six survivors of releases 1.2 to 3.0
+- Sign-off's mutants: 27 of 30 and 14 of 20 caught. The six survivors of releases 1.2 to 3.0
   are not reachable by a test that keeps to the interface specification
   (runs/mutants_coverage.rst).
 - The coset memories are redundant in function, since syndromes are linear.
@@ -567,6 +584,6 @@ These are as of release 4.0 and its sign-off runs on commit 71ab550.
 - The timing models hold the reset and crossing bounds against the clock at
   the block's pin, so a top that times the resets against the models must
   count the clock's insertion delay (runs/handoff_views.rst).
-- The core reset reaches its registers through a chain of twelve buffers that
-  repair built for slew, about 3.0 ns at the slow corner. Recovery keeps
-  3.17 ns of slack in func (the flow's final timing report).
+- The core reset reaches its registers through a chain of 18 buffers that
+  repair built for slew, about 4.4 ns at the slow corner. Recovery keeps
+  0.72 ns of slack in func (the flow's final timing report).

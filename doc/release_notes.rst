@@ -1,6 +1,131 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 5.1
+-----------
+
+Release 5.1 mends the row input stage in both configurations. An in_first
+that transfers inside a page now starts the new page whatever CTRL.ENABLE
+holds: with ENABLE cleared, or presetn pulsed, during a page, release 5.0
+took the new page's row 0, dropped the page in progress and then held
+in_ready at 0, so that the new page stalled in mid-page and was lost without
+a report. ENABLE keeps its effect between pages. The block ``thornbill_ecc``
+and the compact derivative are new layouts from synthesis on, each a drop-in
+for the release it replaces: sign-off's ``[frozen]`` holds the block's
+ports, pins, pin order and outline to release 4.0's final layout
+(signoff/release_4_0_pins.def) and the derivative's to release 5.0's
+(signoff/release_5_0_pins.def). The core clock (6.25 ns at the slow corner),
+latency (2,313 cycles), page period (2,048 cycles), registers, modes, memory
+test and launch-on-capture are release 5.0's. runs/release_5_1.rst records the
+design runs, and runs/signoff_release_5_1.rst the sign-off runs.
+
+What changed
+~~~~~~~~~~~~
+
+- rtl/row_input.sv starts a page on every in_first that transfers. Nothing
+  else acts on a page whose row 0 has transferred.
+- The core smoke bench starts a page inside a broken page after ENABLE is
+  cleared and after a presetn pulse, and checks that in_ready stays 1 after
+  row 0, that both pages leave decoded and the counters. It fails on release
+  5.0's RTL.
+- ``make rtl-equivalence`` cuts the input stage's in_page, row_count,
+  in_ready, row_valid and row_index, whose loads differ when an in_first
+  transfers inside a page with the enable clear. Every other register is
+  proved equal to release 3.0's as in release 4.0.
+- Sign-off's coverage counts the row decoder's locator hold arms, which the
+  first burst row of every page reaches.
+- The derivative's global route repairs until a round from the second on ends
+  with no overflow and no setup miss, up to four rounds, and its grid adds a
+  2 um TopMetal1 pair in each gap of the straps, over the core alone, 62.5 um
+  from the first straps' edge. The added straps narrow the gaps in which a
+  chip top may route TopMetal1 over the derivative (doc/integration.rst,
+  section Compact derivative).
+- The tree stage keeps clk's root buffer within 300 um of its port; the
+  block's was put among the sinks, 1,131 um from the pin, and its timing
+  model read the clk groups up to 25 ps off the flat layout.
+- Releases 4.0 (71ab550) and 5.0 (8695b42) are rebuilt from their commits
+  (``make release-4.0``, ``make release-5.0``) and hold the pins DEFs that
+  the frozen checks use. ``make check-release-4.0`` is gone: the block is no
+  longer release 4.0's layout.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of the MANIFEST.txt files that ``make
+handoff`` and ``make handoff CONFIG=compact`` write, in the run of ``make
+signoff`` with --record from a clean clone (runs/signoff_release_5_1.rst).
+The cell name in every view of both configurations is ``thornbill_ecc``.
+
+The block, build/handoff:
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            50,682,506  3b8749b42821f95db9273714334778feb4d29f0558ef0ad41228437669a27bec
+thornbill_ecc.lef               130,081  a30eed0d215102cb314c9cb5f9663ab8acdb9ae56e5e02aca2a3e2755a86801d
+thornbill_ecc_slow.lib          723,485  2402c32dcab9ba0916de7527569ae46b61471796a5199d5a5e827a95347e0b5b
+thornbill_ecc_typical.lib       730,395  bea8ad261cb954b6c90d242f478c33e680cf8aced89c63ebdadec0c106a77be5
+thornbill_ecc_fast.lib          729,693  9be9ebc3b8cc4f0fd9747b56afa90e2c5f744c3ddba19dee8781fe6149281342
+thornbill_ecc.func.sdc          121,037  bb8a81d51fa4f6812959ab3c28023195c515fbc295aa5c8703fad84d47694561
+thornbill_ecc.shift.sdc         118,560  20a165d137738998e63848466fecbf4175c7332c3e73657ad53b400dce7fe990
+thornbill_ecc.capture.sdc       137,660  482a4fb8d378c57129b382a2b89fe31e6410d3e3f2de15f2e145f9e8731baaf4
+thornbill_ecc.v               7,004,982  4b049b0faf0db506c962a8f62d7796067b9ce61df5b16e933d4b9eaab2dd9f7f
+thornbill_ecc.slow.spef      57,852,437  1fbf0e40636fa1f347a03d5abd7edc3a4c01833dca63dcd990b3065037be5d09
+thornbill_ecc.typical.spef   57,852,434  73b5accd5cfc9706f951a52f969e7e664ee32eb17375abac758cece43e790b25
+thornbill_ecc.fast.spef      57,852,437  17f5cd26c7a29a64750b315ac2ff01f86eff5a2953b85075eaaeffaedadfcd23
+thornbill_ecc_spares.txt         29,051  d76579092a752a3e620b61e36d5b0e01d6ea5cf8b3f7007f61f44c22e51fdfa8
+===========================  ==========  ================================================================
+
+The compact derivative, build/compact/handoff:
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            51,042,202  0e7381ea73ed87358fe59847d456e21707cc459ef8c5711330a18c3b85a8ba56
+thornbill_ecc.lef               143,610  680df134fc24729f6f6dc95e6e0f28697c68cc6708caaaa95ccd379b73e3d60f
+thornbill_ecc_slow.lib          715,563  1d7ceed8c41bcd6fddd152e21047f661578979a5e3463689f2ecbe04a1d64acf
+thornbill_ecc_typical.lib       731,248  44d55f6a41e42820c2706a6856fa538e56616f8f71c7aa3c693cb807011ad7e6
+thornbill_ecc_fast.lib          733,478  afe66d6be0b84a442d4b78c636f8bf8ebffb9c572d0ec7171702d841622c8c25
+thornbill_ecc.func.sdc          116,749  651570fbf0a496af848f217f17241978d88fa76691ae4e92e594f6aaf8d90679
+thornbill_ecc.shift.sdc         116,090  80cf000583f9b5655ce3e0f53a39d29aa0d1e3546a3a2f1f83c65552d4dc6c5a
+thornbill_ecc.capture.sdc       135,180  2c88b7d6471d7c49dbf4c8d098ea189a74a3d0895034766bd15c91606c51658e
+thornbill_ecc.v               7,023,141  5b2c9b0364adddbac8410d8bfadbeb58e37625bfb32f2b3491059518db111fcc
+thornbill_ecc.slow.spef      59,973,681  ca8fecab6ff21c8a1a55e706b3b1ef95583a48566aa212cb114a8e29076a66a7
+thornbill_ecc.typical.spef   59,973,678  c6df530baed282f57564c18d1a57d878694b97ffd85f2899e0be53f471871149
+thornbill_ecc.fast.spef      59,973,681  54887ac51d06338cfd21d2ff73888e857c329d4d99d553fb6685db33c21eb65d
+thornbill_ecc_spares.txt         22,281  af4f43838f19120686b5ec7191290d868932d76334c8940b9d64bb15e34bee4c
+===========================  ==========  ================================================================
+
+The abstracts list the same 255 pins as the releases they replace; the
+derivative's adds the inner straps to its TopMetal1 obstructions. The timing
+models add no pin.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ==================================  ==================================
+Figure                                        Block                               Derivative
+============================================  ==================================  ==================================
+Setup slack, every mode and corner            +0.303 ns (func and capture, slow)  +0.414 ns (func and capture, slow)
+Hold slack, every mode and corner             +0.090 ns (fast)                    +0.055 ns (fast)
+Highest core clock, slow corner               about 168.2 MHz                     about 171.3 MHz
+Measured functional peak, typ and slow        40.564 and 33.967 mW                40.077 and 33.603 mW
+Sign-off power over the window, typical       51.77 mW (goal 53.6 mW)             51.25 mW (goal 53.6 mW)
+Memory test, busiest pass, typ                44.165 mW                           43.697 mW
+Scan shift, typ                               25.116 mW                           26.568 mW
+Launch to capture, mean and worst, typ        101.065 and 135.558 mW              98.642 and 147.659 mW
+Static drop at 1.25 times the highest figure  2.01% VDD, 1.52% VSS                1.60% VDD, 1.41% VSS
+Current density at 1.25 times the highest     59.4% of the limit (Metal1, VDD)    52.8% of the limit (Metal1, VSS)
+Cells after synthesis                         28,759                              28,759
+Utilization, floorplan and final              53.95% and 59.02%                   63.81% and 69.7%
+Scan chains                                   8 of 553 to 554 flops               8 of 552 to 553 flops
+============================================  ==================================  ==================================
+
+Every figure comes from runs/signoff_release_5_1.rst. The block's drop on VDD
+is 0.01 points over the 2% that the project holds at 1.25 times the highest
+measured figure; at 1.25 times the functional peak it is about 0.6%.
+
+
 Release 5.0
 -----------
 

@@ -11,13 +11,13 @@ and captures at the functional 6.25 ns (launch-on-capture), including the APB
 registers, which the clock multiplexer takes over from pclk in test mode. This
 page tells you how to run both tests and what they leave untested.
 
-Release 4.0 is a new layout, and its chains are stitched anew. The figures
-on this page come from the whole sign-off runs of release 4.0
-(runs/signoff_release_4_0.rst), whose RTL, flow and layout are those of the
+Release 5.1 is a new layout, and its chains are stitched anew. The figures
+on this page come from the whole sign-off run of release 5.1 with --record
+(runs/signoff_release_5_1.rst), whose RTL, flow and layout are those of the
 release. The chains are taken from the stitch stage's chain report
 (build/reports/scan_chains.rpt) and from the tester's listing that ``make
 scan-description`` writes from the final netlist (SHA-256 beginning with
-68346c81da09dbf0). They hold 4,382 functional flops and 47 spare flops, 4,429
+4b049b0faf0db506). They hold 4,382 functional flops and 47 spare flops, 4,429
 in all.
 
 Memory test
@@ -93,18 +93,18 @@ the flop. Route it to the test pins only.
 Scan chains
 -----------
 
-===== ============ ============= ====== ====== ================================================= ===================
-Chain Input        Output        Flops  Spares First flop (position 1)                           Last flop
-===== ============ ============= ====== ====== ================================================= ===================
-0     scan_in[0]   scan_out[0]   554    5      u_outer_decoder.u_solver.line[14][3]              spare_24_209_dff0
-1     scan_in[1]   scan_out[1]   554    6      u_outer_decoder.u_syndromes.accumulator[14][4]    spare_271_209_dff0
-2     scan_in[2]   scan_out[2]   554    6      u_row_decoder.g_ring[6].request_entry[0]          spare_246_1001_dff0
-3     scan_in[3]   scan_out[3]   554    6      u_row_decoder.g_ring[6].request_entry[17]         spare_343_1179_dff0
-4     scan_in[4]   scan_out[4]   554    6      u_row_decoder.u_error_locator.stage_2_syndrome[2] spare_25_1406_dff0
-5     scan_in[5]   scan_out[5]   553    6      u_row_decoder.u_error_locator.locator[19]         spare_25_2266_dff0
-6     scan_in[6]   scan_out[6]   553    6      u_row_decoder.u_chien_array.hit[11]               spare_25_3556_dff0
-7     scan_in[7]   scan_out[7]   553    6      u_row_decoder.u_chien_array.hit[27]               spare_25_3986_dff0
-===== ============ ============= ====== ====== ================================================= ===================
+===== ============ ============= ====== ====== ==================================================== ===================
+Chain Input        Output        Flops  Spares First flop (position 1)                              Last flop
+===== ============ ============= ====== ====== ==================================================== ===================
+0     scan_in[0]   scan_out[0]   554    5      u_outer_decoder.u_syndromes.accumulator[10][3]       spare_24_209_dff0
+1     scan_in[1]   scan_out[1]   554    6      u_row_decoder.u_chien_array.locator_copy[2][14]      spare_24_628_dff0
+2     scan_in[2]   scan_out[2]   554    6      u_row_decoder.u_chien_array.locator_copy[0][15]      spare_320_628_dff0
+3     scan_in[3]   scan_out[3]   554    6      u_row_decoder.u_chien_array.locator_copy[1][15]      spare_25_1406_dff0
+4     scan_in[4]   scan_out[4]   554    6      u_row_decoder.error_position[11]                     spare_282_1406_dff0
+5     scan_in[5]   scan_out[5]   553    6      u_row_decoder.g_ring[1].request_entry[32]            spare_25_2696_dff0
+6     scan_in[6]   scan_out[6]   553    6      u_row_decoder.g_ring[2].request_entry[16]            spare_25_3126_dff0
+7     scan_in[7]   scan_out[7]   553    6      u_row_decoder.u_error_locator.stage_2_correction[14] spare_25_3986_dff0
+===== ============ ============= ====== ====== ==================================================== ===================
 
 The flop counts include the spares, which take each chain's last positions
 (for chain 0, positions 550 to 554). The stitch shares the functional flops
@@ -170,27 +170,29 @@ from the mean clock arrival at the registers, so add the clock tree's
 insertion delay from the clk pin (``make clock-report``) to a budget set at
 the pin.
 
-The figures below come from the sign-off report of the whole run with
---record on commit 71ab550 (runs/signoff_release_4_0.rst).
+The figures below come from the report of the whole sign-off run of release
+5.1 with --record (runs/signoff_release_5_1.rst).
 
 =====================  =========  =========
 Mode                   Setup      Hold
 =====================  =========  =========
-Shift, slow corner     +5.151 ns  +0.347 ns
-Shift, typ corner      +5.581 ns  +0.199 ns
-Shift, fast corner     +5.811 ns  +0.083 ns
-Capture, slow corner   +0.293 ns  +0.347 ns
-Capture, typ corner    +2.463 ns  +0.199 ns
-Capture, fast corner   +3.803 ns  +0.083 ns
+Shift, slow corner     +1.151 ns  +0.347 ns
+Shift, typ corner      +3.102 ns  +0.209 ns
+Shift, fast corner     +4.237 ns  +0.090 ns
+Capture, slow corner   +0.303 ns  +0.347 ns
+Capture, typ corner    +2.356 ns  +0.209 ns
+Capture, fast corner   +3.684 ns  +0.090 ns
 =====================  =========  =========
 
-In capture the worst setup path is the memory test's command broadcast from
-its controller to a macro's local interface, the same path as in func. The
-APB registers run on clk through the clock multiplexer in capture, so their
-own paths and the paths between them and the core are timed at 6.25 ns too.
-Their counters were rebuilt for it (runs/production_test.rst), so a pattern
-may test them at speed. Shift's setup figures are the resets' recovery, which
-test mode takes straight from the pins.
+In capture the worst setup path runs from the sequencer's slot register
+through the page buffers' write logic to a page buffer macro's port B write
+data (u_sequencer.d_slot[0] to u_page_buffers.u_buffer1_lo.u_macro/B_DIN[5]),
+the same path as in func. The APB registers run on clk through the clock
+multiplexer in capture, so their own paths and the paths between them and
+the core are timed at 6.25 ns too. Their counters were rebuilt for it
+(runs/production_test.rst), so a pattern may test them at speed. Shift's
+setup figures are the resets' recovery, which test mode takes straight from
+the pins.
 
 ``make check-at-speed`` simulates this protocol on the final netlist: it
 loads the chains with random data from four seeds of 16 patterns, gives the
@@ -210,7 +212,7 @@ passed for all eight chains on the final netlist of the release runs.
 Clocks in test
 --------------
 
-The synthesized netlist of release 4.0 holds 118 clock gates, and its final
+The synthesized netlist of release 5.1 holds 118 clock gates, and its final
 netlist the same 118. Each is an sg13g2_slgcp_1 behind the clock_gate wrapper
 with its test enable (SCE) on scan_en, and the tester's listing names them in
 its section ``clock gates``. 21 of them gate the SRAM ports, 37 the memory
@@ -262,7 +264,7 @@ What the scan does not test
 =========================================================  ======  ===============================
 Item                                                       Count   Tested by scan
 =========================================================  ======  ===============================
-Logic cells and clock gates                                29,995  yes, but for the items below
+Logic cells and clock gates                                29,883  yes, but for the items below
 Flip-flops in the netlist, spares included                 4,429   yes, every one on a chain
 Spare flip-flops, at the chains' ends                      47      yes, they capture their tied D
 Latches                                                    0
@@ -304,7 +306,7 @@ SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
 only by the macros' read data cannot be set from the chains. The read-data
 registers beside the macros capture data that the pattern generator cannot
 know, so mask their captured values in every capture in which they load.
-The listing of release 4.0 counts 3,677 cells observed only by macros, none
+The listing of release 5.1 counts 3,513 cells observed only by macros, none
 driven only by macros and 352 flops that capture a macro output, and it
 names those flops in its section ``flops capturing macro outputs``.
 
