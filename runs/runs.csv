@@ -74,3 +74,5 @@ release_5_1_compact_run_1,90c622c,64,global route (overflow),-3.507,,,1,,,releas
 release_5_1_compact_run_3,a654ae4,64,final and signoff (current density failed),0.317,0.000,0.084,0,0,586160,release_5_1.rst
 release_5_1_compact_run_4,48c5527,64,signoff,0.414,0.000,0.055,0,0,592545,signoff_release_5_1.rst
 release_5_1_block_run_2,c7d2782,64,final,0.167,0.000,0.097,0,0,,release_5_1.rst
+signoff_release_5_1_main,cb39659,64,signoff (clean clone),0.303,0.000,0.090,0,0,593706,signoff_release_5_1.rst
+signoff_release_5_1_compact,cb39659,64,signoff (clean clone),0.414,0.000,0.055,0,0,592545,signoff_release_5_1.rst

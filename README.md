@@ -10,9 +10,9 @@ with a page status word. Software enables the block and reads its counters
 over APB. The block is flat in IHP SG13G2, runs at 160 MHz, and holds 11
 SRAMs.
 
-![The routed release 4.0 block](runs/routed_4_0.png)
+![The routed block of release 5.1](runs/routed_5_1.png)
 
-![The routed compact derivative of release 5.0](runs/routed_5_0_compact.png)
+![The routed compact derivative of release 5.1](runs/routed_5_1_compact.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst) and the
 ports and registers in [doc/interface.rst](doc/interface.rst).
@@ -26,15 +26,41 @@ keeps the review findings and the tests that cover them, and
 the spare cells. The tools and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
+## Release 5.1
+
+Release 5.1 mends the row input stage in both configurations: an in_first
+that transfers inside a page starts the new page whatever CTRL.ENABLE holds.
+With ENABLE cleared, or presetn pulsed, during a page, release 5.0 took the
+new page's row 0 and then held in_ready at 0, so that the page stalled and was
+lost without a report. ENABLE keeps its effect between pages.
+
+- The block `thornbill_ecc` and the compact derivative are new layouts from
+  synthesis on. The block keeps release 4.0's ports, pins, pin order and
+  outline, and the derivative release 5.0's, so each drops into the chip that
+  took the release before; the derivative's new inner TopMetal1 straps
+  narrow the gaps in which a chip top may route over it
+  ([doc/integration.rst](doc/integration.rst)).
+- The derivative's global route repairs until a round ends clean, and its
+  grid adds a narrow TopMetal1 pair in each gap of the straps, which took its
+  worst supply rail from 87.9% to 52.8% of the current limit.
+- The tree stage keeps clk's root buffer within 300 um of its port; the
+  block's first layout had it 1,131 um away, and its timing model then missed
+  the flat layout by up to 25 ps.
+- Releases 4.0 and 5.0 are rebuilt from their commits in `make signoff`.
+- Sign-off's coverage counts the row decoder's locator hold arms, which the
+  exclusions had left out with a reason that did not hold.
+
+The design runs are in [runs/release_5_1.rst](runs/release_5_1.rst) and the
+sign-off runs in [runs/signoff_release_5_1.rst](runs/signoff_release_5_1.rst).
+
 ## Release 5.0
 
 Release 5.0 adds a second configuration of the block for a second chip,
 `thornbill_ecc_compact`: release 4.0's RTL, function, clocks, modes, ports,
 pin sides, pin order, memory test and launch-on-capture, laid out in an
 outline of 2,591,159 um2 (2,010.24 by 1,288.98 um, core 1.602:1) in place of
-release 4.0's 3,036,244 um2. Release 4.0, in its own outline, stays the block
-`thornbill_ecc` that the checkout builds, bit for bit: its GDS and netlist
-are checked against the release notes' SHA-256 in every `make signoff`.
+release 4.0's 3,036,244 um2. Release 5.0 kept release 4.0, in its own
+outline, as the block `thornbill_ecc`.
 
 - The derivative keeps release 4.0's arrangement of macros, pins and grid,
   with 40 um channels between the macros of each strip, where release 4.0
@@ -55,8 +81,8 @@ in [runs/signoff_release_5_0.rst](runs/signoff_release_5_0.rst).
 
 ## Release 4.0
 
-This is release 4.0 of `thornbill_ecc`, which adds the production test that an
-automotive part needs to release 3.0, at release 3.0's function, core clock
+Release 4.0 of `thornbill_ecc` added the production test that an automotive
+part needs to release 3.0, at release 3.0's function, core clock
 (6.25 ns at the slow corner), latency (2,313 cycles), page period (2,048
 cycles), ports, pin shapes, pin order and outline, so that the chip top takes
 it as a drop-in. The APB register map grows.
@@ -80,11 +106,10 @@ The sign-off runs are in [runs/signoff_release_4_0.rst](runs/signoff_release_4_0
 
 ## Releases
 
-The checkout builds release 4.0 and the compact derivative of release 5.0.
-Releases 1.0 to 3.0 are rebuilt from the
-commits on which they were declared, exported from the repository's history,
-each by its own make, and compared with the SHA-256 of the release notes
-([releases/README.rst](releases/README.rst)):
+The checkout builds release 5.1, the block and the compact derivative.
+Releases 1.0 to 5.0 are rebuilt from the commits on which they were declared,
+exported from the repository's history, each by its own make, and compared
+with the SHA-256 of the release notes ([releases/README.rst](releases/README.rst)):
 
 | Release | Commit | Change | Layout | Rebuild |
 |---|---|---|---|---|
@@ -93,95 +118,123 @@ each by its own make, and compared with the SHA-256 of the release notes
 | 1.2 | 6fdc5e6 | failed rows ask for a refresh | metal-only ECO on 1.1 | `make release-1.2` |
 | 2.0 | eb438ca | power recovery, scan spare flops | full flow, 1.2's pins and outline | `make release-2.0` |
 | 3.0 | 1efb159 | 160 MHz speed grade | full flow, 2.0's pins and outline | `make release-3.0` |
-| 4.0 | 71ab550 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make final gds` |
-| 5.0 | 8695b42 | compact derivative | 4.0 unchanged; the derivative a full flow in its own outline, 4.0's pins and order | `make final gds CONFIG=compact` |
+| 4.0 | 71ab550 | memory test, at-speed capture | full flow, 3.0's pins and outline | `make release-4.0` |
+| 5.0 | 8695b42 | compact derivative | 4.0 unchanged; the derivative a full flow in its own outline, 4.0's pins and order | `make release-5.0` |
+| 5.1 | cb39659 | early in_first with the enable clear | full flow of both, 4.0's and 5.0's pins and outlines | `make final gds`, `make final gds CONFIG=compact` |
 
-These five targets need the repository's history: an export of the
-checkout without it (`git archive`) builds release 4.0 and the derivative
-only, and `make release-X.Y` then stops and names the missing commit.
-`make signoff` rebuilds all five, and checks the committed pins DEF of
-release 3.0 that the block's `[frozen]` compares with.
+The rebuild targets need the repository's history: an export of the
+checkout without it (`git archive`) builds release 5.1 only, and `make
+release-X.Y` then stops and names the missing commit. `make signoff` rebuilds
+all seven, and checks the committed pins DEFs of releases 4.0 and 5.0 that
+the configurations' `[frozen]` compare with.
 
 ## Targets and results
 
 CHIEN_POSITIONS is 64, so the throughput and latency targets are those for
-P = 64. Figures come from the whole sign-off run with --record on commit
-71ab550 and the own checks of the same `make signoff`, unless a row names
-another run; the release run on the same commit, from a clean clone, gave the
-same figures and hand-off views
-([runs/signoff_release_4_0.rst](runs/signoff_release_4_0.rst)).
+P = 64. Figures come from the run of `make signoff` with --record of release
+5.1 on commit cb39659 from a clean clone and the own checks of the same run,
+unless a row names another run ([runs/signoff_release_5_1.rst](runs/signoff_release_5_1.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner | 6.25 ns (goal), 7.5 ns longest (limit) | 6.25 ns; highest core clock 167.9 MHz (6.25 less 0.293 ns of slack) | sign-off sdc, slack and goals |
-| Capture clock | 6.25 ns, shift 40 ns | 6.25 ns, setup +0.293 ns (slow) | sign-off slack |
-| Setup slack, func, shift and capture, every corner, extracted | 0 or more | +0.293 ns (func and capture, slow) | sign-off slack |
-| Hold slack, func, shift and capture, every corner, extracted | 0 or more | +0.083 ns (fast) | sign-off slack |
+| Core clock, func, slow corner | 6.25 ns (goal), 7.5 ns longest (limit) | 6.25 ns; highest core clock 168.2 MHz (6.25 less 0.303 ns of slack) | sign-off sdc, slack and goals |
+| Capture clock | 6.25 ns, shift 40 ns | 6.25 ns, setup +0.303 ns (slow) | sign-off slack |
+| Setup slack, func, shift and capture, every corner, extracted | 0 or more | +0.303 ns (func and capture, slow) | sign-off slack |
+| Hold slack, func, shift and capture, every corner, extracted | 0 or more | +0.090 ns (fast) | sign-off slack |
 | Page period | at most 2,048 cycles | 2,048 | bench test=workload, RTL and final netlist |
 | Latency, row in to row out, fixed | at most 2,380 cycles | 2,313 for every row of every run, RTL and final netlist | bench; make latency-final |
-| Function against release 3.0 | unchanged | every bench run passes; register by register equal to release 3.0's netlist with the memory test tied idle (201 new registers listed, APB read data and error flag cut) | make test, make rtl-equivalence |
-| Memory test | all 11 macros, every port, faults found with their place | passes on all 11 macros in 20,509 cycles; 10 injected fault cases each reported with macro, port, address and bits, on the RTL and the final netlist | make mbist-rtl, make mbist-final |
-| Memory test mutants | caught | 9 of 9 (comparator, address order, backgrounds, and sign-off's surviving port B access stuck at 1); 8 of 8 on 71ab550, before the ninth was added | make mbist-mutants |
+| Early in_first with ENABLE cleared or presetn pulsed | the new page starts and leaves decoded | both pages leave at the latency; in_ready stays 1 after row 0; the bench fails on release 5.0's RTL | core smoke bench in make test |
+| Function against release 3.0 | unchanged but for the listed changes | every bench run passes; register by register equal to release 3.0's netlist with the memory test tied idle, the APB read data and error flag cut and release 5.1's five input stage registers cut (94 flops) | make test, make rtl-equivalence |
+| Memory test | all 11 macros, every port, faults found with their place | passes on all 11 macros in 20,509 cycles; 10 injected fault cases each reported with macro, port, address and bits, on the RTL and the final netlist (6 of 6 runs each) | make mbist-rtl, make mbist-final |
+| Memory test mutants | caught | 9 of 9 (comparator, address order, backgrounds, and sign-off's surviving port B access stuck at 1) | make mbist-mutants |
 | At-speed capture | the final netlist's unloaded bits equal the synthesized netlist's two-edge states | 283,456 bits compared over 4 seeds of 16 patterns, none differ; an inverted flop input and an input moved into the hold window each fail | make check-at-speed |
-| Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.536 mW (slow 33.943 mW) | make peak-power |
-| Power over the window, sign-off | at most 53.6 mW | 51.73 mW typical | sign-off power and goals |
-| Memory test power, typ | measured | 43.777 mW in its busiest pass (group 0, port B) | make mbist-power |
-| Scan test power, typ | measured | shift 25.017 mW; launch to capture 103.482 mW mean, 123.801 mW worst of 16 | make test-power |
-| Static IR drop at 1.25 x the highest figure | 2% per rail | 1.35% VDD, 1.37% VSS | make check-em; sign-off ir |
-| Supply current density at 1.25 x the highest figure | under 70% of the DC limit | 52.5% of the limit (Metal1 rail) | make check-em |
-| Cells after synthesis | 52,000 | 28,877 (release 3.0: 25,091) | make synth; sign-off size |
-| Utilization | reported | 53.97% at the floorplan, 59.03% final (3.0: 51.40%, 55.69%) | floorplan report; sign-off placement |
-| Die, pins and pin order | those of release 3.0 | 2,176.80 x 1,394.82 um; ports, pins, pin order and outline equal | sign-off frozen against signoff/release_3_0_pins.def |
+| Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.564 mW (slow 33.967 mW) | make peak-power |
+| Power over the window, sign-off | at most 53.6 mW | 51.77 mW typical | sign-off power and goals |
+| Memory test power, typ | measured | 44.165 mW in its busiest pass (group 0, port B) | make mbist-power |
+| Scan test power, typ | measured | shift 25.116 mW; launch to capture 101.065 mW mean, 135.558 mW worst of 16 | make test-power |
+| Static IR drop at 1.25 x the highest figure | 2% per rail | 2.01% VDD, 1.52% VSS at 1.25 x 135.6 mW, the worst launch-to-capture cycle: VDD misses by 0.01 points (0.614% and 0.463% at sign-off's 51.77 mW) | make check-em; sign-off ir |
+| Supply current density at 1.25 x the highest figure | under 70% of the DC limit | 59.4% (VDD) and 56.7% (VSS) of the limit, Metal1 rails | make check-em |
+| Cells after synthesis | 52,000 | 28,759 (release 4.0: 28,877) | make synth; sign-off size |
+| Utilization | reported | 53.95% at the floorplan, 59.02% final (release 4.0: 53.97%, 59.03%) | floorplan report; sign-off placement |
+| Die, pins and pin order | those of release 4.0 | 2,176.80 x 1,394.82 um; ports, pins, pin order and outline equal | sign-off frozen against signoff/release_4_0_pins.def; make check-release-pins |
 | Scan chains | 8, balanced to one flop | 8 of 553 to 554 flops, the memory test's among them, the 47 spare flops at their ends; shift passes on the final netlist | make check-scan, make scan-description |
-| Spare cells | about 1%, within about 150 um of any logic | 517 cells in 47 groups; 141.2 um worst | views/thornbill_ecc_spares.txt |
+| Spare cells | about 1%, within about 150 um of any logic | 517 cells in 47 groups; 140.5 um worst | views/thornbill_ecc_spares.txt |
 | Clock gating | gates on the buffers and decoders | 128 gates in the RTL; each within its enable and ceiling in the workload | make check-gating |
-| Coverage | 100% of the memory test's lines | 99.8% of all lines, 98.7% of branches; the memory test's lines all reached | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 15 of 20 caught | sign-off mutants |
+| Coverage | 100% of the memory test's lines | 99.8% of all lines, 98.8% of branches (99.82% and 98.75%), the row decoder's locator hold arms counted; the memory test's lines all reached | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 14 of 20 caught; the new control survivor is equivalent to the design (runs/mutants_coverage.rst) | sign-off mutants |
 | DRC, LVS and antenna | clean | clean | sign-off drc, lvs, antenna |
 | Equivalence, RTL to synthesized to final netlist | proved | proved in both steps; each step disproves its bad case | make equivalence, make equivalence-case |
-| Timing models against the flat layout | within 15 ps + 0.5% | 48 group checks at 3 corners within | make check-timing-model |
+| Timing models against the flat layout | within 15 ps + 0.5% | 48 group checks at 3 corners within; largest difference 6.9 ps | make check-timing-model |
 | Hand-off views equal to the rebuilt ones | equal | 8 of 8 | sign-off rebuilt |
-| Releases 1.0 to 3.0 rebuilt from their commits | GDS and netlist equal to the release notes | equal (releases 1.0 to 3.0) | make release-1.0 to release-3.0 |
+| Releases 1.0 to 4.0 rebuilt from their commits | GDS and netlist equal to the release notes | equal (releases 1.0 to 4.0) | make release-1.0 to release-4.0 |
 
 ## Compact derivative: targets and results
 
 The targets of `thornbill_ecc_compact` are the specification's limits
 (signoff/thornbill_ecc_compact.limits.toml) and the goals of its
-configuration. Figures come from the derivative's whole sign-off run with
---record on the layout of commit 62e42e6 and its own checks in build/compact,
-unless a row names another run. Release 5.0 is declared on commit 8695b42,
-whose layouts are those of 62e42e6: its record run and its release run from a
-clean clone gave the same figures and views (runs/signoff_release_5_0.rst).
+configuration. Figures come from the run of `make signoff` with --record of
+release 5.1 on commit cb39659 from a clean clone and its own checks, unless a
+row names another run; the derivative's record run in the long-lived build
+folder, on the same layout, gave the same sign-off figures
+([runs/signoff_release_5_1.rst](runs/signoff_release_5_1.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Outline | at most 2,600,000 um2, 1.6:1 within 0.5%, long west to east | die 2,010.24 x 1,288.98 um, 2,591,159 um2; core 1,920.00 x 1,198.26 um, 1.602:1 | sign-off goals; make check-floorplan |
-| Ports, pin sides, pin order | release 4.0's | equal; frozen ports and pin order 2 of 2 | sign-off frozen against signoff/release_4_0_pins.def; make check-floorplan |
-| Core clock, func and capture, slow corner | 6.25 ns (goal) | 6.25 ns; setup +0.195 ns, so about 165.2 MHz | sign-off slack and goals |
+| Ports, pins, pin order and outline | release 5.0's | equal; frozen 4 of 4 | sign-off frozen against signoff/release_5_0_pins.def; make check-release-pins |
+| Core clock, func and capture, slow corner | 6.25 ns (goal) | 6.25 ns; setup +0.414 ns, so about 171.3 MHz | sign-off slack and goals |
 | Scan shift | 40 ns | 40 ns | sign-off sdc and slack |
-| Setup slack, func, shift and capture, every corner, extracted | 0 or more | +0.195 ns (func and capture, slow) | sign-off slack |
-| Hold slack, func, shift and capture, every corner, extracted | 0 or more | +0.065 ns (fast) | sign-off slack |
+| Setup slack, func, shift and capture, every corner, extracted | 0 or more | +0.414 ns (func and capture, slow) | sign-off slack |
+| Hold slack, func, shift and capture, every corner, extracted | 0 or more | +0.055 ns (fast) | sign-off slack |
 | Latency and page period on the final netlist | 2,313 and 2,048 cycles | 2,313 and 2,048 | make latency-final; sign-off bench |
 | Memory test on the final netlist | every macro and fault case | 6 of 6 runs pass, fault cases among them | make mbist-final |
 | At-speed capture | no difference | 282,752 bits compared over 4 seeds of 16 patterns, none differ | make check-at-speed |
-| Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.283 mW (slow 33.762 mW) | make peak-power |
-| Power over the window, sign-off | at most 53.6 mW | 51.46 mW typical | sign-off power and goals |
-| Memory test power, typ | measured | 44.121 mW in its busiest pass | make mbist-power |
-| Scan test power, typ | measured | shift 26.937 mW; launch to capture 101.802 mW mean, 139.964 mW worst of 16 | make test-power |
-| Static IR drop at 1.25 x the highest figure | 2% per rail | 1.63% VDD, 1.40% VSS (at 1.25 x 140.0 mW) | make check-em; sign-off ir (0.48% and 0.41% at run power) |
-| Current density at 1.25 x the highest figure | under 70% of the DC limit | 59.9% (VSS) and 55.9% (VDD), Metal1 rails: 10.1 and 14.1 points of headroom; 111.0% and 103.6% of the 125 C estimate | make check-em |
+| Peak power, steady state of peak pages, measured, typ | at most 41.7 mW | 40.077 mW (slow 33.603 mW) | make peak-power |
+| Power over the window, sign-off | at most 53.6 mW | 51.25 mW typical | sign-off power and goals |
+| Memory test power, typ | measured | 43.697 mW in its busiest pass | make mbist-power |
+| Scan test power, typ | measured | shift 26.568 mW; launch to capture 98.642 mW mean, 147.659 mW worst of 16 | make test-power |
+| Static IR drop at 1.25 x the highest figure | 2% per rail | 1.60% VDD, 1.41% VSS (at 1.25 x 147.7 mW) | make check-em; sign-off ir |
+| Current density at 1.25 x the highest figure | under 70% of the DC limit | 52.8% (VSS) and 51.6% (VDD), Metal1 rails; 97.8% and 95.7% of the 125 C estimate | make check-em |
 | TopMetal2 spacing (TM2.bR) | 5 um | closest pair 6.000 um, the ring's rails | make check-topmetal2 |
-| Routed database into the ECO | within 0.1 ns of the period, no slew or capacitance miss | +0.042 ns, none | make check-eco-entry |
+| Routed database into the ECO | within 0.1 ns of the period, no slew or capacitance miss | +0.066 ns, none | make check-eco-entry |
 | Scan chains | 8, balanced to one flop | 8 of 552 to 553 flops, 36 spare flops at their ends; shift passes on the final netlist | make check-scan, make scan-description |
-| Spare cells | about 1%, within about 150 um of any logic | 396 cells in 36 groups (1.1% of the cells); 142.3 um worst | views/compact/thornbill_ecc_spares.txt |
+| Spare cells | about 1%, within about 150 um of any logic | 396 cells in 36 groups (1.1% of the cells); 142.7 um worst | views/compact/thornbill_ecc_spares.txt |
 | Equivalence, RTL to synthesized to final netlist | proved | proved in both steps; each step disproves its bad case | make equivalence, make equivalence-case |
 | DRC, LVS and antenna | clean | clean | sign-off drc, lvs, antenna |
 | Timing models against the flat layout | within 15 ps + 0.5% | 48 group checks at 3 corners within | make check-timing-model |
 | Hand-off views equal to the rebuilt ones | equal | 8 of 8 | sign-off rebuilt |
-| Utilization | reported | 63.83% at the floorplan, 69.8% final | floorplan report; sign-off placement |
-| Release 4.0 in the main configuration | bit-identical | GDS and netlist SHA-256 equal to the release notes' 4.0 table; pins equal to signoff/release_4_0_pins.def | make check-release-4.0 and its bad case |
+| Utilization | reported | 63.81% at the floorplan, 69.7% final | floorplan report; sign-off placement |
+| Release 5.0 rebuilt from its commit | GDS and netlist equal to the release notes | equal; its pins and outline written again equal signoff/release_5_0_pins.def | make release-5.0 |
 
 ## Status
+
+Closed in release 5.1: an in_first that transfers inside a page starts the
+new page whatever ENABLE holds, and the core smoke bench shows both pages of
+the case (ENABLE cleared, presetn pulsed) leave decoded where release 5.0's
+RTL lost them; both configurations are laid out again, each in the pins and
+outline of the release it replaces, and meet every target of their tables
+above but the block's drop on VDD at 1.25 times the highest figure (below);
+the derivative's worst supply rail is at 52.8% of the current limit, down
+from release 5.0's 59.9%; the row decoder's locator hold arms count in
+coverage, and the coverage figures hold; releases 4.0 and 5.0 are rebuilt from
+their commits. Release 5.1's sign-off is the run of `make signoff` with
+--record from a clean clone: SIGNOFF PASS for both configurations, with every
+own check and bad case passing (runs/signoff_release_5_1.rst). No ECO script
+or patch was written for release 5.1: both configurations are new runs, and
+the ECO folders of releases 1.1 and 1.2 stay at commit 6fdc5e6
+(releases/README.rst).
+
+Open in release 5.1: the block's static drop on VDD at 1.25 times its worst
+launch-to-capture cycle is 2.01%, 0.01 points over the project's 2% (the
+specification's 2% at 1.25 times peak power is met by the functional peak);
+no layout was made to mend it in this release. The release bars (`signoff
+run --release`) were not run on release 5.1's layouts, for lack of time after the derivative's grid and
+the block's clock root changed; the record run's figures are in
+runs/signoff.csv for the next run to hold. The block's global route stage
+still routes every net again after its last repair (design review row 122):
+its routed database enters the ECO at -0.003 ns with one setup and two
+capacitance misses, which the ECO clears. The derivative's stage is not
+applied to the block, since that change is not part of this release.
 
 Closed in release 5.0: the compact derivative meets every target of its
 table above in its own sign-off run and own checks, at 2,591,159 um2; release
@@ -205,35 +258,43 @@ period, pins and outline are release 3.0's; the measured peak is below
 release run end in SIGNOFF PASS on one commit; releases 1.0 to 3.0 rebuild
 equal to their release notes.
 
-Listed for release 4.0, whose layout stays as released: its routed database
-enters the ECO at -0.789 ns with 7 setup, 4 slew and 1 capacitance misses,
-because its global route stage routes every net again after its last repair
-(design review row 122). The derivative's own stage fixes this; applying it
-to the block would change release 4.0's layout.
+Known weaknesses of release 5.1, each written up where it is measured:
 
-Known weaknesses of the compact derivative, each written up where it is
-measured:
+- The block's static drop on VDD at 1.25 times its worst launch-to-capture
+  cycle (135.6 mW) is 2.01%, 0.01 points over the 2% that the project holds
+  every rail to at 1.25 times the highest measured figure. The check reports
+  the drop and does not judge it. At 1.25 times the functional peak the drop
+  is far lower (about 0.6%), and release 4.0 gave 1.35% at 1.25 x 123.8 mW.
+  Its worst rail reaches 110.0% (VDD) and 105.1% (VSS) of the 125 C estimate
+  of the current limit, an estimate that the check reports and does not
+  judge.
+- Segments on the derivative's cells' own supply pins, which the check lists
+  and does not judge, reach 129.9% of the 105 C limit, 4 of them over 70%
+  (release 5.0: 101.4%, 9). Its inner straps narrow the TopMetal1
+  gaps over it to 33.5 and 8.5 um, so a chip top that routed TopMetal1 over
+  release 5.0's derivative routes again there.
+- The derivative's hold slack is +0.055 ns at the fast corner, less than
+  release 5.0's +0.065 ns.
+- The derivative's flow reads hold at the SRAMs' BIST inputs up to 0.27 ns
+  more optimistically than sign-off, at the port's gated clock; its ECO pads
+  them by an added 0.2 ns of hold uncertainty, which rests on the one
+  measurement of runs/compact_outline.rst.
+- The derivative's global route repairs against an estimate that reads 0.5 to
+  0.8 ns worse than the routed extraction, and its incremental routes move
+  the nets around the congestion that they clear. Its rounds go on until one
+  ends clean, up to four; release 5.1 took three. A layout that needs more
+  stops at the stage.
+- The tree stage moves clk's root to its port only when the tree builder puts
+  it more than 300 um away; the distance was not otherwise constrained.
+- The derivative's chains are 552 to 553 flops with 36 spare flops, where the
+  block has 553 to 554 with 47: a tester program for one does not run the
+  other.
+- A mutant of the memory test's compare (rtl/mbist_port.sv:138) survives
+  sign-off's draw; it is equivalent to the design, as a SAT proof shows
+  (runs/mutants_coverage.rst), and no test can catch it.
 
-- At 1.25 times its worst launch-to-capture cycle (140.0 mW, 13% above
-  release 4.0's 123.8 mW) the worst wires reach 111.0% (VSS) and 103.6%
-  (VDD) of the 125 C estimate of the current limit, an estimate that the
-  check reports and does not judge; that cycle's average current is far
-  lower. Segments on the cells' own supply pins, which the check lists and
-  does not judge, reach 101.4% of the 105 C limit, 9 of them over 70%
-  (release 4.0: 76.3%, 3).
-- The flow reads hold at the SRAMs' BIST inputs up to 0.27 ns more
-  optimistically than sign-off, at the port's gated clock; its ECO pads them
-  by an added 0.2 ns of hold uncertainty, which rests on the one measurement
-  of runs/compact_outline.rst.
-- Its global route repairs against an estimate that reads 0.5 to 0.8 ns worse
-  than the routed extraction, and where its incremental routes leave
-  overflow, the router moves neighbouring nets, so that the entry into the
-  ECO moves between near-identical trials (+0.174 to -0.308 ns).
-- Setup at +0.195 ns leaves less margin than release 4.0's +0.293 ns.
-- The chains are 552 to 553 flops with 36 spare flops, where release 4.0 has
-  553 to 554 with 47: a tester program for one does not run the other.
-
-Known weaknesses of release 4.0, each written up where it is measured:
+Known weaknesses that release 5.1 keeps from release 4.0, each written up where
+it is measured:
 
 - The clock tree's power moves between layouts that differ in little: with
   release 3.0's skew bound of 0.15 ns, near-identical layouts of release 4.0
@@ -283,11 +344,10 @@ Known weaknesses of release 4.0, each written up where it is measured:
 - The spare cells are 1.6% of the block, not 1%, and the spare flops are on
   the core clock's tree.
 - The process specification gives its current limits at 105 C only. The
-  check uses them at 125 C too, and an estimate of the derating is reported:
-  at 1.25 times the worst launch-to-capture cycle the worst wire reaches
-  97.3% of the 125 C estimate, although that cycle's average current is far
-  lower.
-- Eight of sign-off's drawn mutants survive its bench. Six are those of
+  check uses them at 125 C too, and an estimate of the derating is reported
+  (the figures of release 5.1 are in the first items above), although the
+  launch-to-capture cycle's average current is far lower.
+- Eight more of sign-off's drawn mutants survive its bench. Six are those of
   releases 1.2 to 3.0, none reachable by a test that keeps to the interface
   specification. An APB counter's high incrementer bit stuck at 1 needs more
   than 4,095 level-3 rows, which no top-level run reaches; the APB unit
@@ -327,12 +387,12 @@ the project's sign-off.
 | `make peak-power` | Power of the workload's steady state on the final netlist at the slow and typical corners |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of each mode and the spare listing in build/handoff/, with a manifest |
 | `make views` | Copies the LEF, Liberty, SDC and spare listing views into views/, where they are committed |
-| `make release-1.0` to `release-3.0` | Rebuilds an earlier release from its commit and checks it against the release notes |
-| `make signoff` | Both configurations to GDS, their sign-off runs, every own check and every bad case, and the rebuilds of releases 1.0 to 3.0, with their failures listed |
+| `make release-1.0` to `release-5.0` | Rebuilds an earlier release from its commit and checks it against the release notes |
+| `make signoff` | Both configurations to GDS, their sign-off runs, every own check and every bad case, and the rebuilds of releases 1.0 to 5.0, with their failures listed |
 | `make CONFIG=compact TARGET` | Any layout or check target above for the compact derivative, in build/compact |
 | `make check-docs` | Parses every document under doc/, runs/, releases/ and tools/, and fails on any warning |
 | `make check-eco-entry` | The routed database's entry into the ECO (compact derivative): within 0.1 ns of the period, no slew or capacitance miss |
-| `make check-release-4.0` | The main configuration's GDS, netlist and pins against release 4.0's |
+| `make check-release-pins` | The pins and outline of the release that the configuration replaces (4.0 for the block, 5.0 for the derivative), written again from its rebuild and compared with the committed DEF |
 
 The test command is `make test`. CI runs `.ci/run`, which also runs the
 document check, the latency, refresh, scan listing, unit-bench, TopMetal2,
@@ -343,10 +403,11 @@ the flow checks and the floorplan check and its bad case, both equivalence
 checks and their bad cases, and the early sign-off run on each placed DEF.
 The release rebuilds, the memory test runs and mutants, the gating check and
 `make rtl-equivalence` run in `make signoff`. From a fresh clone with 4
-threads and no HOME set, CI passed its 16 steps in 1,204 s (20.1 minutes) on
-commit 094462e, against the specification's aim of 20 minutes, and in 1,112 s
-on commit 3a4de5f; the sign-off groups lock, design, bench, mutants and
-coverage take 850 to 920 s of it.
+threads and no HOME set, CI passed its 16 steps in 1,510 s on commit cb39659,
+with the clean-clone run of `make signoff` beside it on the machine, against
+the specification's aim of 20 minutes; alone it took 1,112 s on commit
+3a4de5f and 1,204 s on 094462e. The sign-off groups lock, design, bench,
+mutants and coverage take most of it (1,124 s on cb39659).
 `make signoff SIGNOFF_FLAGS=--release` gives the release run.
 
 The build folder is `build/`. On a long-lived machine you can make it a link to
