@@ -609,7 +609,9 @@ presetn alone                The APB registers return to reset (BUSY, DONE,
                              FAIL and the result fields 0). The core runs the
                              test to its end and its answer is dropped. A
                              start is refused until the core has answered and
-                             the request has fallen.
+                             the request has fallen. If presetn clears the
+                             request before the core has taken it, no test
+                             runs, and a start is taken as after any presetn.
 A write of 1 to START        Sets REFUSED, which stays set until the next
                              taken start, and STATUS.MBIST_DONE. The running
                              test goes on.
