@@ -52,6 +52,108 @@ add_pdn_connect -grid symbol_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Join a rail's TopMetal1 strap pieces in one column across a gap that no macro or halo lies in. pdngen draws a
+# strap in a channel between macros only along the macros, so the rows between them are fed from one side, up to
+# a strap pitch away; joined, every rail there has a via stack in the channel, the same stack as the pieces have.
+proc join_channel_straps {net halo} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set columns [dict create]
+    set vias [dict create]
+    set rails {}
+    set fills {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                lassign [$sbox getViaXY] x y
+                dict lappend vias "$x $y" $sbox
+            } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
+                lappend fills $sbox
+            } elseif {[[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox getWireShapeType] eq "STRIPE"} {
+                dict lappend columns "[$sbox xMin] [$sbox xMax]" [list [$sbox yMin] [$sbox yMax] $swire]
+            } elseif {[[$sbox getTechLayer] getName] eq "Metal1" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+            }
+        }
+    }
+    set joined 0
+    dict for {column pieces} $columns {
+        lassign $column x0 x1
+        set centre [expr {($x0 + $x1) / 2}]
+        set pieces [lsort -integer -index 0 $pieces]
+        for {set index 1} {$index < [llength $pieces]} {incr index} {
+            lassign [lindex $pieces [expr {$index - 1}]] below_y0 gap_y0 swire
+            set gap_y1 [lindex $pieces $index 0]
+            if {$gap_y1 <= $gap_y0} {
+                continue
+            }
+            set blocked 0
+            foreach box $macros {
+                lassign $box mx0 my0 mx1 my1
+                if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $gap_y1 && $my1 > $gap_y0} {
+                    set blocked 1
+                }
+            }
+            if {$blocked} {
+                continue
+            }
+            # The via stack of the piece below at its highest rail, with the fill that pdngen put between its vias
+            set stack {}
+            set stack_y {}
+            dict for {point sboxes} $vias {
+                lassign $point x y
+                if {$x == $centre && $y >= $below_y0 && $y <= $gap_y0 && ($stack_y eq "" || $y > $stack_y)} {
+                    set stack_y $y
+                    set stack $sboxes
+                }
+            }
+            if {$stack eq ""} {
+                error "power grid: [$net getName]'s TopMetal1 piece at x [expr {$centre / 1000.0}] um has no via stack"
+            }
+            set stack_fills {}
+            foreach sbox $fills {
+                if {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] < $stack_y && [$sbox yMax] > $stack_y} {
+                    lappend stack_fills $sbox
+                }
+            }
+            odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer TopMetal1] $x0 $gap_y0 $x1 $gap_y1 STRIPE
+            set stacks 0
+            foreach rail $rails {
+                lassign $rail rx0 rx1 ry
+                if {$rx0 <= $x0 && $rx1 >= $x1 && $ry > $gap_y0 && $ry < $gap_y1} {
+                    foreach sbox $stack {
+                        set via [$sbox getTechVia]
+                        if {$via eq "NULL" || $via eq ""} {
+                            set via [$sbox getBlockVia]
+                        }
+                        odb::dbSBox_create $swire $via $centre $ry STRIPE
+                    }
+                    foreach sbox $stack_fills {
+                        set dy [expr {$ry - $stack_y}]
+                        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $dy}] \
+                            [$sbox xMax] [expr {[$sbox yMax] + $dy}] DRCFILL
+                    }
+                    incr stacks
+                }
+            }
+            puts [format "power grid: %s's TopMetal1 pieces at x %.2f um joined from %.2f to %.2f um, %d via stacks" \
+                [$net getName] [expr {$centre / 1000.0}] [expr {$gap_y0 / 1000.0}] [expr {$gap_y1 / 1000.0}] $stacks]
+            incr joined
+        }
+    }
+    return $joined
+}
+foreach net_name {VDD VSS} {
+    join_channel_straps [$block findNet $net_name] [expr {round($macro_halo * $dbu)}]
+}
+
 # Keep signals off Metal5 over the strips, where it carries the macros' supply
 set metal5 [$tech findLayer Metal5]
 set strip_cells [list]
