@@ -28,21 +28,21 @@ if {[llength $sram_clock_pins] == 0} {
 # Clock the SRAMs ahead of the registers. The earlier edge adds to the read margin of the 5.6 ns access and
 # takes up most of the 0.95 to 1.05 ns hold at the SRAM inputs, and is paid for in setup at the SRAM inputs,
 # where the row update writes back within the cycle of its reads. A larger advance for the read ports alone
-# met 6.25 ns too, but the deeper register tree that it took drew 2.6 mW more.
+# needs a deeper register tree, which draws more power.
 set sram_clock_advance 0.7
 set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
 
 # Build one tree for clk, and one for pclk behind the APB clock multiplexer, within the fanout limit of 8.
-# Keep each leaf cluster within 200 um, less than the 278 um of a strip pair. Clustered by distance alone, a leaf
-# took registers on both sides of a pair, and its net routed round the macros (1.3 mm for four registers) and
-# broke the clock slew limit at the typical corner.
+# Keep each leaf cluster within 200 um, less than the 278 um of a strip pair: clustered by distance alone, a leaf
+# can take registers on both sides of a pair, and its net then routes round the macros and breaks the clock slew
+# limit.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 {*}$clock_tree_options
 unset_clock_latency $sram_clock_pins
 
-# Keep clk's root buffer near its port. The tree builder can put it among the sinks, and the port then drives
-# the long wire itself: the block's first layout with the row input change had the root 1,116 um from the pin,
-# on 1.1 mm of port wire with an antenna diode, and its timing model then read every clk group 17 to 25 ps
-# away from the flat layout. A root farther than 300 um goes to the core's edge beside the pin.
+# Keep clk's root buffer within 300 um of its port, or move it to the core's edge beside the pin. The tree
+# builder can put the root among the sinks, and the port then drives the long wire to it. A timing model holds
+# that wire's delay at the port's own driving cell, so a long one puts the model's clk groups far from the flat
+# layout's.
 set root [$block findInst clkbuf_0_clk]
 if {$root eq "NULL"} {
     error "clock tree: no root buffer clkbuf_0_clk"

@@ -95,7 +95,7 @@ proc route_without_overflow {} {
 # Repair on the global routes, twice, since the first repair moves cells and so the routes: slew and
 # capacitance of the long nets that only the routes show, setup only where it fails, since the tree stage left
 # margin, and hold with its margin for the SRAM inputs. The margins on slew and capacitance cover what the
-# extracted wires add to the estimate; write data fanned out to the three page buffers came out up to 40% over it.
+# extracted wires add to the estimate; write data fanned out to the three page buffers comes out up to 40% over it.
 for {set round 1} {$round <= 2} {incr round} {
     route_without_overflow
     estimate_parasitics -global_routing

@@ -83,8 +83,8 @@ set place_density 0.60
 set scan_chains 8
 
 # Routing
-# Signals route from Metal2 up, and Metal1 keeps the cells' pins and rails. With signals on Metal1, the global
-# route left one track over Metal1's pin-access share, at one gcell of the outer solver, with every seed.
+# Signals route from Metal2 up, and Metal1 keeps the cells' pins and rails: signals on Metal1 overflow its
+# pin-access share at the global route.
 set min_routing_layer Metal2
 set min_clock_layer Metal1
 set max_routing_layer Metal5

@@ -7,9 +7,8 @@ read_modes $modes
 read_corner_spefs routed $modes
 
 # The SRAMs' BIST inputs take their hold against the port's gated clock, whose late arrival sign-off reads up to
-# 0.27 ns later than this extraction does: the derivative's first sign-off run missed hold by 0.011 ns at the fast
-# corner on A_BIST_REN of u_buffer2_hi, which the flow read as +0.128 ns. Give those clock pins 0.2 ns more hold
-# uncertainty in every mode, so that the ECO pads their inputs.
+# 0.27 ns later than this extraction does. Give those clock pins 0.2 ns more hold uncertainty in every mode, so
+# that the ECO pads their inputs.
 foreach mode $modes {
     set_mode $mode
     set_clock_uncertainty -hold 0.2 [get_pins -hierarchical *u_macro/?_BIST_CLK]

@@ -92,13 +92,11 @@ proc route_without_overflow {} {
     error "global route: overflow left with every seed, see $congestion_report"
 }
 
-# Repair on the global routes, and route again only the nets that the repair and the legalizer touched.
-# A full route after the last repair detoured other nets through the crowded strip channels, which no repair
-# then saw: release 4.0's layout left round 2 at +0.427 ns and came out of the stage at -2.294 ns, on write data
-# to the page buffers that had gone round a strip's west end. The incremental route can do the same to the
-# nets around the congestion that it clears, so the rounds go on until one from the second on ends with no
-# overflow and no setup miss, up to four. The margins on slew and capacitance cover what the extracted wires
-# add to the estimate.
+# Repair on the global routes, and route again only the nets that the repair and the legalizer touched: a
+# full route after the last repair can detour other nets through the crowded strip channels, where no repair
+# sees them. The incremental route can do the same to the nets around the congestion that it clears, so the
+# rounds go on until one from the second on ends with no overflow and no setup miss, up to four. The margins
+# on slew and capacitance cover what the extracted wires add to the estimate.
 route_without_overflow
 set last_round 4
 for {set round 1} {$round <= $last_round} {incr round} {
@@ -111,7 +109,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
     }
     repair_timing -hold -hold_margin 0.1
 
-    # Timing repair's own buffers are sized without the margins, and one came out over the capacitance limit
+    # Timing repair's own buffers are sized without the margins, and can come out over the capacitance limit
     repair_design_all_nets -slew_margin 30 -cap_margin 20
     detailed_placement
 

@@ -7,13 +7,13 @@ set core_utilization 0.638
 set core_sites 4000
 set core_rows 317
 
-# Strips. The channel between the macros of a strip is 40 um, twice release 4.0's: in its global route the
-# 20 um channels were full, and about 300 nets a strip row that have no pin in either column went round.
+# Strips. The channel between the macros of a strip is 40 um, twice the block's: on the smaller core, 20 um
+# channels fill in the global route, and the nets of a strip row that have no pin in either column go round.
 set strip_channel 40.0
 
-# Inner straps. At 1.25 times the worst launch-to-capture cycle, the Metal1 rails under a row of slew
-# buffers on the page buffers' write data carried 87.9% of the current limit, 50 um from the via stack that
-# fed them. A 2 um TopMetal1 pair at 62.5 um from the first straps' edge gives every rail a via stack at most
-# 62.5 um from the last, and blocks 4 um more of each 100 um on the layers below.
+# Inner straps. On the smaller core, rows of slew buffers on the page buffers' write data load Metal1 rails
+# that run 50 um from a via stack beyond the current density target at 1.25 times the highest figure. A 2 um
+# TopMetal1 pair at 62.5 um from the first straps' edge gives every rail a via stack at most 62.5 um from the
+# last, and blocks 4 um more of each 100 um on the layers below.
 set inner_strap_width 2.0
 set inner_strap_offset 62.5
