@@ -627,6 +627,7 @@ def main():
     log(f"wrote {em_path}")
 
     ir_path = os.path.join(args.handoff, "ir_report.txt")
+    ir_missed = [net for net, drop in sorted(drops.items()) if drop["pct"] * factor > IR_TARGET_PCT]
     with open(ir_path, "w") as report:
         report.write("Thornbill-ECC static IR drop at 1.25 times the highest power\n\n")
         report.write(f"Sign-off run: {os.path.abspath(args.run)}\n")
@@ -643,6 +644,7 @@ def main():
             verdict = "met" if scaled <= IR_TARGET_PCT else "missed"
             report.write(f"{net:<8} {drop['mv']:>8.3g} {drop['pct']:>7.3g} {drop['mv'] * factor:>10.3g} "
                          f"{scaled:>9.3g} {verdict:>7}  {drop['where']}\n")
+        report.write(f"\nResult: {'FAIL' if ir_missed else 'PASS'}\n")
     log(f"wrote {ir_path}")
     for net, drop in sorted(drops.items()):
         log(f"IR {net}: {drop['pct']:.3g}% at run power, {drop['pct'] * factor:.3g}% at 1.25 x the power judged "
@@ -660,10 +662,20 @@ def main():
             f"({cell_rows[0][1]} at {cell_rows[0][3]}), {len(cell_over)} over {EM_SHARE:.0%}")
     for entry in over[:LISTED]:
         log(f"over {EM_SHARE:.0%}: {entry[0]:.1%} {entry[1]} {entry[2]} at {entry[3]} ({entry[4]})")
-    if over:
-        log(f"FAIL ({len(over)} item{'' if len(over) == 1 else 's'} over {EM_SHARE:.0%} of their limit)")
+    for net in ir_missed:
+        log(f"over {IR_TARGET_PCT:g}%: the static drop of {net}, {drops[net]['pct'] * factor:.3g}% at "
+            f"{drops[net]['where']}")
+    if over or ir_missed:
+        reasons = []
+        if over:
+            reasons.append(f"{len(over)} item{'' if len(over) == 1 else 's'} over {EM_SHARE:.0%} of their limit")
+        if ir_missed:
+            reasons.append(f"the static drop of {' and '.join(ir_missed)} over {IR_TARGET_PCT:g}%")
+        log(f"FAIL ({'; '.join(reasons)})")
         return 1
-    log(f"PASS (worst {results[0][0]:.1%} of the limit, {results[0][1]} at {results[0][3]})")
+    worst_drop = max(drop["pct"] * factor for drop in drops.values())
+    log(f"PASS (worst {results[0][0]:.1%} of the limit, {results[0][1]} at {results[0][3]}; static drop at most "
+        f"{worst_drop:.3g}%)")
     return 0
 
 
