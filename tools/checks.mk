@@ -65,8 +65,9 @@ check-em:
 	    --mbist-figures $(MBIST_POWER_FIGURES) --test-figures $(TEST_POWER_FIGURES)
 
 # The good case passes with the functional peak highest. The bad cases: currents over the Metal5 and TopVia1
-# limits, a run that does not cover the peak window or lies below the peak, a scan figure that takes the good case
-# over the limit, and memory and scan figures that are missing, unreadable or of another netlist.
+# limits, a static drop over 2% with the currents within theirs, a run that does not cover the peak window or lies
+# below the peak, a scan figure that takes the good case over the limit, and memory and scan figures that are
+# missing, unreadable or of another netlist.
 check-em-case:
 	@echo "== check-em-case"
 	@mkdir -p $(CHECKS)/cases
@@ -79,6 +80,18 @@ check-em-case:
 	@echo "check-em-case: the good case passes"
 	@$(call expect_failure,check-em-case,1,over 70%: .* Metal5 wire,$(CHECKS)/cases/em_bad.log, \
 	    $(EM_CHECK_RUN) --run $(EM_CASES)/bad --def $(EM_CASES)/layout.def --handoff $(CHECKS)/cases/em_bad)
+	@rm -rf $(CHECKS)/cases/em_ir_over_run && mkdir -p $(CHECKS)/cases/em_ir_over_run && \
+	    cp -r $(EM_CASES)/good/ir $(CHECKS)/cases/em_ir_over_run/ && \
+	    awk '/"0.9 % \(at most 1.6\), 10.8 mV at / { sub("0.9 %", "1.8 %"); sub("10.8 mV", "21.6 mV"); changed++ } \
+	    { print } END { exit changed != 1 }' $(EM_CASES)/good/report.json > $(CHECKS)/cases/em_ir_over_run/report.json || \
+	    { echo "check-em-case: FAIL, the good case's drop of VDD was not found in its report"; exit 1; }
+	@echo "check-em-case: the good case with its VDD drop at run power doubled to 1.8%, 2.25% at 1.25 x the highest figure"
+	@$(call expect_failure,check-em-case,1,over 2%: the static drop of VDD,$(CHECKS)/cases/em_ir_over.log, \
+	    $(EM_CHECK_RUN) --run $(CHECKS)/cases/em_ir_over_run --def $(EM_CASES)/layout.def \
+	    --handoff $(CHECKS)/cases/em_ir_over --peak-figures $(EM_CASES)/good/peak_power.json \
+	    --mbist-figures $(EM_CASES)/good/mbist_power.json --test-figures $(EM_CASES)/good/test_power.json)
+	@! grep -q 'over 70%' $(CHECKS)/cases/em_ir_over.log || \
+	    { echo "check-em-case: FAIL, the drop case is over the current density limit too"; exit 1; }
 	@awk '/^LAYER / { layer = $$2 } layer == "TopVia1" && /DCCURRENTDENSITY AVERAGE 1.4 ;/ { sub("1.4", "2.8"); changed++ } \
 	    { print } END { exit changed != 1 }' $(word 1,$(CHECK_LEFS)) > $(CHECKS)/cases/em_via_tech.lef || \
 	    { echo "check-em-case: FAIL, the TopVia1 limit of 1.4 mA was not found in the technology LEF"; exit 1; }
