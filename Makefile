@@ -580,7 +580,7 @@ signoff-compact:
 	status=$$?; cat $(abspath $(BUILD))/signoff_compact.log; exit $$status
 
 signoff-releases:
-	@$(MAKE) --no-print-directory -j1 -k release-1.0 release-1.1 release-1.2 release-2.0 release-3.0 CONFIG=main \
+	@$(MAKE) --no-print-directory -j1 -k release-1.0 release-1.1 release-1.2 release-2.0 release-3.0 release-5.1 CONFIG=main \
 	    > $(abspath $(BUILD))/signoff_releases.log 2>&1; status=$$?; cat $(abspath $(BUILD))/signoff_releases.log; exit $$status
 
 signoff:

@@ -1,4 +1,4 @@
-# Releases 1.0 to 5.0, rebuilt from their declared commits
+# Releases 1.0 to 5.1, rebuilt from their declared commits
 #
 # Each release is exported from the repository's history into build/release_X_Y/src and built there by that
 # commit's own make, in build/release_X_Y/build. Its GDS and netlist are then compared with the SHA-256 of
@@ -13,6 +13,7 @@ RELEASE_COMMIT_2.0 := eb438ca
 RELEASE_COMMIT_3.0 := 1efb159
 RELEASE_COMMIT_4.0 := 71ab550
 RELEASE_COMMIT_5.0 := 8695b42
+RELEASE_COMMIT_5.1 := cb39659
 # What each commit's make is asked for, and where in its build folder the GDS and netlist land
 RELEASE_GOALS_1.0 := final gds
 RELEASE_GOALS_1.1 := final gds
@@ -21,6 +22,7 @@ RELEASE_GOALS_2.0 := final gds
 RELEASE_GOALS_3.0 := final gds
 RELEASE_GOALS_4.0 := final gds
 RELEASE_GOALS_5.0 := final gds CONFIG=compact
+RELEASE_GOALS_5.1 := final gds
 RELEASE_OUTPUT_1.0 :=
 RELEASE_OUTPUT_1.1 :=
 RELEASE_OUTPUT_1.2 := /release_1_2
@@ -28,7 +30,8 @@ RELEASE_OUTPUT_2.0 :=
 RELEASE_OUTPUT_3.0 :=
 RELEASE_OUTPUT_4.0 :=
 RELEASE_OUTPUT_5.0 := /compact
-OLD_RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0
+RELEASE_OUTPUT_5.1 :=
+OLD_RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0 5.1
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 release_dir = $(B)/release_$(subst .,_,$(1))
