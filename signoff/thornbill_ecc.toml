@@ -23,13 +23,13 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
-# Release 5.1's block is a new layout that the chip top takes as a drop-in for release 4.0's: its ports, pin
+# Release 5.2's block is a new layout that the chip top takes as a drop-in for release 4.0's: its ports, pin
 # shapes, pin order and outline are those of release 4.0's final layout, as the committed DEF of its pins holds
 # them
 [frozen]
 start = "signoff/release_4_0_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 5.1's block replaces release 4.0's in the chip top without a change to its abstract pins or outline"
+reason = "release 5.2's block replaces release 4.0's in the chip top without a change to its abstract pins or outline"
 
 # The 160 MHz speed grade of release 3.0, kept: the core clock of func at 6.25 ns, inside the specification's
 # longest period of 7.5 ns

@@ -23,13 +23,13 @@ sdc = ["constraints/thornbill_ecc.sdc"]
 name = "capture"
 sdc = ["constraints/thornbill_ecc.sdc"]
 
-# Release 5.1's derivative is a new layout that the second chip takes as a drop-in for release 5.0's: its ports,
-# pin shapes, pin order and outline are those of release 5.0's final layout, which kept release 4.0's ports and
-# the edge and order of every pin, as the committed DEF of its pins holds them
+# The derivative of releases 5.1 and 5.2 is a layout that the second chip takes as a drop-in for release 5.0's: its
+# ports, pin shapes, pin order and outline are those of release 5.0's final layout, which kept release 4.0's
+# ports and the edge and order of every pin, as the committed DEF of its pins holds them
 [frozen]
 start = "signoff/release_5_0_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 5.1's derivative replaces release 5.0's in the second chip without a change to its abstract pins or outline"
+reason = "the derivative of releases 5.1 and 5.2 replaces release 5.0's in the second chip without a change to its abstract pins or outline"
 
 # The compact outline
 [[goal]]
