@@ -2,9 +2,9 @@ Thornbill-ECC integration notes
 ===============================
 
 Thornbill-ECC is delivered as one hard block, ``thornbill_ecc``, of 2,176.80 by
-1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 36,600 cells,
+1,394.82 um in IHP SG13G2. It holds 11 SRAM macros and about 36,900 cells,
 routes its signals and clock on Metal2 to Metal5 (the clock may also use
-Metal1, and in release 5.1 none of it does), and carries its power grid on
+Metal1, and in release 5.2 none of it does), and carries its power grid on
 TopMetal1 and TopMetal2, with supply pins on TopMetal2. Signal pins are on
 Metal3 on the west and east edges and on Metal4 on the north and south
 edges. This guide tells you what the chip top must provide, where you may
@@ -30,12 +30,20 @@ ports, pins, pin order and outline to the release 4.0 layout. You must time
 the chip top again with the new timing models and make new scan patterns for
 the new chains.
 
-Figures that the layout sets come from the whole sign-off run of release 5.1
-with --record (runs/signoff_release_5_1.rst), unless a row says otherwise. The
-sign-off command passed with a worst setup slack of +0.303 ns (func and
-capture, slow) and a worst hold slack of +0.090 ns (fast). Where this guide
-says that a figure is unchanged from an earlier release, the 5.1 run gave the
-same value or release 5.1 keeps that part of the layout.
+Release 5.2 lays the block out again from synthesis on, with release 5.1's
+RTL, and keeps everything that the paragraph above lists. Its grid adds two
+straps beside the decided-symbol macro, in a column that a chip top could not
+route through before (Power), and the clk root stands on a strap 120 um from
+the pin.
+Take release 5.2's timing models in place of release 5.1's, and make scan
+patterns for its chains.
+
+Figures that the layout sets come from the whole sign-off run of release 5.2
+with --release from a clean clone (runs/signoff_release_5_2.rst), unless a row
+says otherwise. The sign-off command passed with a worst setup slack of
++0.311 ns (func and capture, slow) and a worst hold slack of +0.110 ns (fast).
+Where this guide says that a figure is unchanged from an earlier release, the
+5.2 run gave the same value or release 5.2 keeps that part of the layout.
 
 Clocks
 ------
@@ -53,8 +61,8 @@ Test clock             clk     west       40 ns (25 MHz), and  Every register, i
 clk and pclk are asynchronous to each other. Every path between them passes a
 synchronizer or a toggle-qualified hold register and is bounded to one core
 period, 6.25 ns. You may run clk slower than 160 MHz; the block met 6.25 ns
-with 0.303 ns to spare at the slow corner, so its highest core clock there is
-about 168.2 MHz (5.947 ns).
+with 0.311 ns to spare at the slow corner, so its highest core clock there is
+about 168.4 MHz (5.939 ns).
 
 A synchronizer's first stage has one period less its clock-to-output and the
 second stage's setup to settle: at 160 MHz and the slow corner about 5.5 ns
@@ -79,15 +87,15 @@ insertion delays in the functional mode at the slow corner are:
 ==============================  ==================  ========  ======================
 Pins                            Insertion           Skew      Insertion, release 4.0
 ==============================  ==================  ========  ======================
-clk, 4,021 registers            1.998 to 2.348 ns   0.593 ns  2.257 to 2.559 ns
-clk, 21 SRAM clock pins         1.371 to 1.498 ns   0.274 ns  1.541 to 1.642 ns
-pclk, 408 registers             1.467 to 1.534 ns   0.238 ns  1.333 to 1.465 ns
+clk, 4,021 registers            2.214 to 2.489 ns   0.539 ns  2.257 to 2.559 ns
+clk, 21 SRAM clock pins         1.500 to 1.635 ns   0.310 ns  1.541 to 1.642 ns
+pclk, 408 registers             1.334 to 1.397 ns   0.221 ns  1.333 to 1.465 ns
 ==============================  ==================  ========  ======================
 
 Skew here is the latest late arrival less the earliest early one, so it
 holds the 5% OCV derate. The clk registers include the 47 spare flops. In
 shift the APB registers run on clk too, and the 4,429 registers then arrive
-at 1.998 to 2.348 ns with 0.593 ns of skew. The clk tree is longer than
+at 2.214 to 2.489 ns with 0.539 ns of skew. The clk tree is longer than
 release 3.0's, by 0.2 to 0.3 ns, because the block has 37 more gated branches
 and 1,000 more registers than release 3.0.
 
@@ -96,8 +104,8 @@ The block holds 118 clock gates, each the kit's integrated clock gate
 banks on clk (36 of them the memory test's, closed in function), 5 gate the
 APB register banks on pclk and 21 gate the SRAM ports. The tree builder
 balances every gated branch with the ungated registers, and each branch's
-mean arrival lies within 0.197 ns of theirs. The SRAM clock pins are clocked
-0.670 to 0.797 ns ahead of the mean of the registers on purpose. The early
+mean arrival lies within 0.115 ns of theirs. The SRAM clock pins are clocked
+0.683 to 0.818 ns ahead of the mean of the registers on purpose. The early
 edge gives the 5.3 ns read access more of the period and covers most of the
 input hold that the macros need at the slow corner. ``make clock-report``
 lists every register, macro clock pin and gated branch.
@@ -246,7 +254,7 @@ Straps of the two nets alternate, so neighbouring centre lines of one layer
 are 50 um apart. Over the decided-symbol macro the core straps at x = 470.12,
 520.12 and 570.12 stop between y = 405 and 419 and resume between y = 850 and
 854, and two short 6 um TopMetal1 straps lie beside the macro at x = 596.72
-(VDD) and 605.84 (VSS), from about y = 404 to 545 and 714 to 855. Over the SRAM strips
+(VDD) and 605.84 (VSS), from about y = 404 to 855. Over the SRAM strips
 the macros' supply is carried on Metal5 straps (3 um at 25 um pitch) that
 rise to TopMetal1.
 
@@ -271,7 +279,7 @@ TopMetal2  lines side by side for more than 50 um where one is  5 um
 =========  ===================================================  ===========
 
 The spaces come from the technology LEF, and the 5 um rule is the kit's
-TM2.bR. On the 5.1 layout, ``make check-topmetal2`` found no pair of wide
+TM2.bR. On the 5.2 layout, ``make check-topmetal2`` found no pair of wide
 TopMetal2 lines closer than 6.000 um (the ring lines). The abstract
 obstructs exactly the block's straps and ring on TopMetal1 and TopMetal2, and
 leaves the supply taps and the gaps between the straps free, so a router that
@@ -282,7 +290,7 @@ Fill and density
 
 The block has filler and decap cells in its rows but no metal fill, and
 density was not checked on the block. The sign-off configuration leaves the
-kit's density rules off, and sign-off's DRC of the 5.1 run notes "density was
+kit's density rules off, and sign-off's DRC of the 5.2 run notes "density was
 not checked". Without fill those rules would judge bare wiring, and the
 density windows (200 um, stepped by 100 um) reach beyond the block's edge
 into the chip. You must fill the chip, the block's area included, and close
@@ -309,29 +317,29 @@ master's largest missing edge power (2.20 mW dual-port, 0.90 mW single-port).
 highest figure and holds every wire and via under 70% of its DC limit.
 
 =============================================  ===============================  ===============================
-Figure, typical corner                         Release 5.1, 160 MHz             Release 4.0, 160 MHz
+Figure, typical corner                         Release 5.2, 160 MHz             Release 4.0, 160 MHz
 =============================================  ===============================  ===============================
-Functional peak, measured                      40.564 mW                        40.536 mW
-Functional peak, measured, slow corner         33.967 mW                        33.943 mW
-Sign-off power over the window                 51.773 mW                        51.734 mW
-Memory test, busiest pass (group 0, port B)    44.165 mW                        43.777 mW
-Memory test, group 0 and group 1 averages      41.280 and 31.824 mW             40.900 and 31.530 mW
-Scan shift at 25 MHz, a whole load             25.116 mW                        25.017 mW
-Launch to capture, mean and worst of 16        101.065 and 135.558 mW           103.482 and 123.801 mW
-Figure used for scaling                        135.558 mW (launch to capture)   123.801 mW (launch to capture)
-Static drop at 1.25 times it, VDD and VSS      2.01% and 1.52%                  1.35% and 1.37%
-Worst current density at 1.25 times it         59.4% of the limit (Metal1)      52.5% of the limit (Metal1)
+Functional peak, measured                      39.843 mW                        40.536 mW
+Functional peak, measured, slow corner         33.358 mW                        33.943 mW
+Sign-off power over the window                 51.045 mW                        51.734 mW
+Memory test, busiest pass (group 0, port B)    43.764 mW                        43.777 mW
+Memory test, group 0 and group 1 averages      40.887 and 31.287 mW             40.900 and 31.530 mW
+Scan shift at 25 MHz, a whole load             24.934 mW                        25.017 mW
+Launch to capture, mean and worst of 16        100.347 and 134.601 mW           103.482 and 123.801 mW
+Figure used for scaling                        134.601 mW (launch to capture)   123.801 mW (launch to capture)
+Static drop at 1.25 times it, VDD and VSS      1.82% and 1.40%                  1.35% and 1.37%
+Worst current density at 1.25 times it         55.2% of the limit (Metal1)      52.5% of the limit (Metal1)
 =============================================  ===============================  ===============================
 
 The launch-to-capture figure is the energy of one pattern from the launch
 pulse to the capture pulse over 6.25 ns. About 60% of it is in the SRAMs,
 whose enables random scan data sets. Judged statically it is a worst case,
 since a tester repeats the pair only once every shift of 554 cycles, and the
-shift itself draws 25.116 mW. For the chip's supply plan, take the functional
+shift itself draws 24.934 mW. For the chip's supply plan, take the functional
 peak as the block's draw in its steady state at 160 MHz, and the memory test's
-busiest pass (44.165 mW) while the key-on test runs. At a slower core
+busiest pass (43.764 mW) while the key-on test runs. At a slower core
 clock the draw falls in proportion to the clock, less the leakage (about
-0.07 mW at typical). The block's grid was judged at 169.5 mW.
+0.07 mW at typical). The block's grid was judged at 168.3 mW.
 
 The current limits are those of the SG13G2 Process Specification, section
 Maximum Current Densities, where they are lower than the technology LEF's,
@@ -340,7 +348,7 @@ It gives its limits for 105 C, and none at 125 C, the slow corner's
 temperature, so the check uses the 105 C figures. An estimate by Black's
 equation, with an assumed activation energy of 0.8 eV and a current exponent
 of 2, puts the 125 C limit at 54% of the 105 C figure, and the worst wire
-then at 110.0% of it at 1.25 times the worst launch-to-capture cycle. That
+then at 102.3% of it at 1.25 times the worst launch-to-capture cycle. That
 figure is an estimate on an estimate and is not judged: the launch-to-capture
 power lasts one 6.25 ns cycle in each shift of 554 cycles, so its average
 current, which sets electromigration, is far lower.
@@ -425,7 +433,7 @@ build/handoff/ from the final database. They are rebuilt from the committed
 files. The LEF, Liberty and SDC views are also committed under views/, and
 sign-off compares them with the rebuilt ones. MANIFEST.txt gives the size and
 SHA-256 of the GDS, the abstract, the models, the constraints, the netlist and
-the SPEF files. In the 5.1 run, sign-off's rebuilt check found the committed
+the SPEF files. In the 5.2 run, sign-off's rebuilt check found the committed
 views equal to the rebuilt ones.
 
 =================================  ======================================================
@@ -463,33 +471,33 @@ constraints without the set_driving_cell lines, so that the port driver is
 not counted into every arc. The SRAM timing in every model comes from the
 kit's Liberty.
 
-The 5.1 timing models have the same pins as release 4.0's and the same 463
+The 5.2 timing models have the same pins as release 4.0's and the same 463
 arcs of the same kinds and related pins, but every arc's values are new,
-because the layout and the clock tree inside the block are. Replace the 4.0
-models with the 5.1 ones and time the chip top again at every corner, with
-the core clock at 160 MHz. A top path that met timing against the 4.0 models
-is not thereby met. The port budgets in ns are unchanged and still hold
+because the layout and the clock tree inside the block are. Replace the
+earlier models with the 5.2 ones and time the chip top again at every corner,
+with the core clock at 160 MHz. A top path that met timing against the earlier
+models is not thereby met. The port budgets in ns are unchanged and still hold
 inside the block, as sign-off's constrained and slack checks show. ``make
-check-timing-model`` timed the ports of the 5.1 models against the flat
+check-timing-model`` timed the ports of the 5.2 models against the flat
 netlist at the three corners, and all 48 group checks agreed within 15 ps
-plus 0.5% of the path delay, the largest difference being 6.9 ps (APB
-outputs, setup, slow).
+plus 0.5% of the path delay, the largest difference being 9.9 ps (west
+inputs, setup, slow).
 
 Outline and floorplan
 ---------------------
 
 The outline was fixed with the RTL at commit 9667d47, from the synthesized
 netlist of that commit, which filled 52.88% of the core at the floorplan.
-Every release since keeps it, and releases 2.0 to 5.1 also keep the macro
-places. The cell figures below are release 5.1's (the floorplan stage's
+Every release since keeps it, and releases 2.0 to 5.2 also keep the macro
+places. The cell figures below are release 5.2's (the floorplan stage's
 report, the spare listing and sign-off's size figures), with release 4.0's
 beside them.
 
 =========================================  ======================================  ==========================
-Figure                                     Release 5.1                             Release 4.0
+Figure                                     Release 5.2                             Release 4.0
 =========================================  ======================================  ==========================
 Standard cells after synthesis             28,759 cells                            28,877 cells
-Standard cells in the final layout         36,562 cells, 0.5937 mm2                36,674 cells, 0.5942 mm2
+Standard cells in the final layout         36,924 cells, 0.5969 mm2                36,674 cells, 0.5942 mm2
                                            (scan, trees, spares, repair)
 Macros (10 two-port, 1 single-port)        1.0122 mm2                              the same
 Core                                       2,086.56 x 1,304.10 um                  the same
@@ -498,7 +506,7 @@ Die                                        2,176.80 x 1,394.82 um, 3.036 mm2    
 Margin for the power ring                  45.12 um west and east,                 the same
                                            45.36 um south and north
 Utilization at the floorplan               53.95% of the core                      53.97%
-Utilization of the final layout            59.02% of the core                      59.03%
+Utilization of the final layout            59.13% of the core                      59.03%
 Aspect ratio                               1.600:1, long west to east              the same
 =========================================  ======================================  ==========================
 
@@ -515,13 +523,13 @@ The layout carries 47 groups of 11 spare cells (a scan flop with reset,
 NAND2, NOR2, AOI22, XOR2, MUX2, an inverter, a buffer and their three tie
 cells), 517 cells in all. The flow places the groups after global placement
 so that every standard cell lies within 150 um of a group's centre, and in
-release 5.1 the farthest lies 140.5 um away. The logic cells' inputs are tied
+release 5.2 the farthest lies 140.4 um away. The logic cells' inputs are tied
 and their outputs open. Each spare flop is an sg13g2_sdfrbpq_1 on the clk tree
 without a gate, with its D tied low, and the scan stitch puts it at the end of
 a chain, so scan tests it and a fix that uses it can stay on its chain.
 thornbill_ecc_spares.txt lists each group, and the metal-only ECO guide tells
 you how to build a fix from them without changing the base layers. No spare
-is used in release 5.1.
+is used in release 5.2.
 
 Test
 ----
@@ -530,7 +538,7 @@ Every flip-flop is a scan flop: 4,382 functional flops and the 47 spare flops,
 4,429 in all, in eight chains of 553 or 554 flops with the spares at the
 chains' ends. Each chain's last flop is a spare, which captures 0, so
 scan_out stays at 0 in use. All 118 clock gates take their test enable from
-scan_en. Capture runs at the core period (launch-on-capture). In the 5.1
+scan_en. Capture runs at the core period (launch-on-capture). In the 5.2
 runs ``make check-scan`` shifted every chain of the final netlist at 25 MHz,
 ``make check-at-speed`` simulated the launch-on-capture protocol, and ``make
 scan-description`` wrote the tester's listing.
@@ -547,18 +555,18 @@ how to run the memory test, and what the tests do not cover.
 Open items and known weaknesses
 -------------------------------
 
-These are as of the whole sign-off run of release 5.1 with --record
-(runs/signoff_release_5_1.rst).
+These are as of the whole sign-off run of release 5.2 with --release
+(runs/signoff_release_5_2.rst).
 
 - One ``macro_mw`` figure applies to every instance of an SRAM master, so
-  sign-off's power (51.77 mW) lies 11.2 mW above the measured peak of
-  40.564 mW, mostly in the macros.
+  sign-off's power (51.04 mW) lies 11.2 mW above the measured peak of
+  39.843 mW, mostly in the macros.
 - No synchronizer MTBF is stated, since the kit gives no metastability
   constants; the settling time is under Clocks.
 - The current limits at 125 C are an estimate, since the process
   specification gives its limits at 105 C only.
 - The memory test reaches the SRAMs through their BIST pins, so their
-  functional pins, port B's read path and the 3,513 cells that only the
+  functional pins, port B's read path and the 3,536 cells that only the
   macros observe are tested by neither test. It makes no retention pause and
   does not sensitize coupling between bits of one word.
 - A stuck-at-1 fault on the enable of a bank clock gate whose bank keeps its
@@ -568,12 +576,12 @@ These are as of the whole sign-off run of release 5.1 with --record
   coverage are made here; the at-speed check is a zero-delay simulation of the
   protocol. The APB registers are tested at 6.25 ns in capture, three times
   their functional rate.
-- The worst launch-to-capture cycle draws 135.558 mW at typ, about three
+- The worst launch-to-capture cycle draws 134.601 mW at typ, about three
   times the functional peak, 60% of it in SRAMs that random scan data
   enables. Drop and current density are judged statically at 1.25 times it;
   dynamic drop in that cycle is not analysed.
 - Density was not checked on the block, which has no metal fill.
-- Sign-off's rtl check rests 188 of 16,519 compare points on random runs.
+- Sign-off's rtl check rests 185 of 16,519 compare points on random runs.
   ``make equivalence`` proves the whole netlist, RTL to synthesis to the
   final netlist.
 - Sign-off's mutants: 27 of 30 and 14 of 20 caught. The six survivors of releases 1.2 to 3.0
@@ -584,6 +592,6 @@ These are as of the whole sign-off run of release 5.1 with --record
 - The timing models hold the reset and crossing bounds against the clock at
   the block's pin, so a top that times the resets against the models must
   count the clock's insertion delay (runs/handoff_views.rst).
-- The core reset reaches its registers through a chain of 18 buffers that
+- The core reset reaches its registers through a chain of 21 buffers that
   repair built for slew, about 4.4 ns at the slow corner. Recovery keeps
-  0.72 ns of slack in func (the flow's final timing report).
+  0.73 ns of slack in func (the flow's final timing report).

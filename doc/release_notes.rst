@@ -1,6 +1,100 @@
 Thornbill-ECC release notes
 ===========================
 
+Release 5.2
+-----------
+
+Release 5.2 lays out the block ``thornbill_ecc`` again, so that its static
+drop at 1.25 times the highest measured figure is within 2% on every rail, as
+in release 4.0; release 5.1's block gave 2.01% on VDD. Its RTL, function,
+clocks, constraints, registers, modes, memory test and launch-on-capture are
+release 5.1's, and sign-off's ``[frozen]`` holds its ports, pins, pin order
+and outline to release 4.0's final layout (signoff/release_4_0_pins.def).
+The compact derivative is release 5.1's, byte for byte.
+runs/release_5_2.rst records the design runs, and
+runs/signoff_release_5_2.rst the sign-off runs.
+
+What changed
+~~~~~~~~~~~~
+
+- The grid stage joins a rail's TopMetal1 strap pieces in one column across
+  a gap that no macro or halo lies in, with the pieces' via stack at every
+  rail of the net in the gap. In the block, the VDD strap at 593.72 um and
+  the VSS strap at 602.84 um in the channel east of the decided-symbol memory
+  now run from the syndrome strip to the coset strip (403.8 to 851.1 um and
+  407.6 to 854.9 um), so that the rows between the strips are fed from both
+  sides. The pieces above and below already closed that column to a chip
+  top's TopMetal1, and the abstract adds one TopMetal1 obstruction a net
+  there.
+- A clk root that the tree stage moves to its port goes onto the supply strap
+  nearest the pin that has straps of the other rail on both sides: in the
+  block the VSS strap at 120.12 um, on clk's row, 120 um from the pin.
+- ``make check-em`` fails when a rail's static drop at 1.25 times the highest
+  figure is over 2%, as it fails on current density, and ``make
+  check-em-case`` adds a drop over 2% with the currents within their limit.
+- Release 5.1 (cb39659) is rebuilt from its commit (``make release-5.1``):
+  its block, since its derivative is the checkout's.
+
+Views
+~~~~~
+
+The sizes and SHA-256 below are those of the MANIFEST.txt files that ``make
+handoff`` and ``make handoff CONFIG=compact`` write, in the run of ``make
+signoff`` with --release from a clean clone (runs/signoff_release_5_2.rst).
+The cell name in every view of both configurations is ``thornbill_ecc``.
+
+The block, build/handoff:
+
+===========================  ==========  ================================================================
+File                         Bytes       SHA-256
+===========================  ==========  ================================================================
+thornbill_ecc.gds            51,584,512  ca0cab4e201826ca3779340c4b43b4db3d766b60bc33e73f32496c35684ddd96
+thornbill_ecc.lef               131,345  a1608905f532d95ed504ef4d0527b91b49812aabbd25948713c83b691b3551df
+thornbill_ecc_slow.lib          724,842  470a6b220cec745d6abae1a82f2ca8cfa6e63d571d61241cb726333ba09fe2e8
+thornbill_ecc_typical.lib       736,245  63fb7b508d872220ace4098c75a40c14320cbe545499810ff266ce439f2c9e63
+thornbill_ecc_fast.lib          737,650  f88096f05de05c09084d91f70df9d9f7c05452a0a91ec4713fdfbabae68790bb
+thornbill_ecc.func.sdc          115,261  697e1098cbed57b5029a23fabd4adeb95738fcde67e64dca775f2bde48ef8be6
+thornbill_ecc.shift.sdc         114,114  008e139ffd273c74ccecacedaf65d605d2e7d8b5653f33a6d6676d98cbe3c3a8
+thornbill_ecc.capture.sdc       133,196  81f68260d55bc1425857d11db8e58272d9c7dc1e53dd0bc353b888eb69b71c65
+thornbill_ecc_spares.txt         29,051  a42da33f92f3dfd8d49e8075e012a2793daa1f49a57b691bb2a1f37471a9fb5c
+thornbill_ecc.v               7,022,616  556977b02e759265dada3097319f7f8eb277723cd6a02a1ab60833bd752198f2
+thornbill_ecc.slow.spef      58,873,560  e5ec1707269bff738c458b978c949b590bdf477605a325e52a3b6a930c405b12
+thornbill_ecc.typical.spef   58,873,557  cbfa51ef85001002444385c83ec861186570615300d49da10c211951ea06ae3f
+thornbill_ecc.fast.spef      58,873,560  f8d89d50190aac0335ee42b39285b589e3d070b79aab6238fdd96ef50c16ad9f
+===========================  ==========  ================================================================
+
+The compact derivative's views are release 5.1's, with the sizes and SHA-256
+of that release's table.
+
+The block's abstract lists the same 255 pins as release 4.0's, and adds the
+joined channel straps to its TopMetal1 obstructions. The timing models add no
+pin.
+
+Figures and the runs behind them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ==================================  ==================================
+Figure                                        Block                               Derivative (release 5.1's)
+============================================  ==================================  ==================================
+Setup slack, every mode and corner            +0.311 ns (func and capture, slow)  +0.414 ns (func and capture, slow)
+Hold slack, every mode and corner             +0.110 ns (fast)                    +0.055 ns (fast)
+Highest core clock, slow corner               about 168.4 MHz                     about 171.3 MHz
+Measured functional peak, typ and slow        39.843 and 33.358 mW                40.077 and 33.603 mW
+Sign-off power over the window, typical       51.04 mW (goal 53.6 mW)             51.25 mW (goal 53.6 mW)
+Memory test, busiest pass, typ                43.764 mW                           43.697 mW
+Scan shift, typ                               24.934 mW                           26.568 mW
+Launch to capture, mean and worst, typ        100.347 and 134.601 mW              98.642 and 147.659 mW
+Static drop at 1.25 times the highest figure  1.82% VDD, 1.40% VSS                1.60% VDD, 1.41% VSS
+Current density at 1.25 times the highest     55.2% of the limit (Metal1)         52.8% of the limit (Metal1, VSS)
+Cells after synthesis                         28,759                              28,759
+Utilization, floorplan and final              53.95% and 59.13%                   63.81% and 69.7%
+Scan chains                                   8 of 553 to 554 flops               8 of 552 to 553 flops
+============================================  ==================================  ==================================
+
+The block's figures come from runs/signoff_release_5_2.rst, the derivative's
+from runs/signoff_release_5_1.rst.
+
+
 Release 5.1
 -----------
 

@@ -11,13 +11,13 @@ and captures at the functional 6.25 ns (launch-on-capture), including the APB
 registers, which the clock multiplexer takes over from pclk in test mode. This
 page tells you how to run both tests and what they leave untested.
 
-Release 5.1 is a new layout, and its chains are stitched anew. The figures
-on this page come from the whole sign-off run of release 5.1 with --record
-(runs/signoff_release_5_1.rst), whose RTL, flow and layout are those of the
-release. The chains are taken from the stitch stage's chain report
+Release 5.2 is a new layout of the block, and its chains are stitched anew.
+The figures on this page come from the whole sign-off run of release 5.2 with
+--release from a clean clone (runs/signoff_release_5_2.rst), whose RTL, flow
+and layout are those of the release. The chains are taken from the stitch stage's chain report
 (build/reports/scan_chains.rpt) and from the tester's listing that ``make
 scan-description`` writes from the final netlist (SHA-256 beginning with
-4b049b0faf0db506). They hold 4,382 functional flops and 47 spare flops, 4,429
+556977b02e759265). They hold 4,382 functional flops and 47 spare flops, 4,429
 in all.
 
 Memory test
@@ -171,23 +171,23 @@ insertion delay from the clk pin (``make clock-report``) to a budget set at
 the pin.
 
 The figures below come from the report of the whole sign-off run of release
-5.1 with --record (runs/signoff_release_5_1.rst).
+5.2 with --release (runs/signoff_release_5_2.rst).
 
 =====================  =========  =========
 Mode                   Setup      Hold
 =====================  =========  =========
-Shift, slow corner     +1.151 ns  +0.347 ns
-Shift, typ corner      +3.102 ns  +0.209 ns
-Shift, fast corner     +4.237 ns  +0.090 ns
-Capture, slow corner   +0.303 ns  +0.347 ns
-Capture, typ corner    +2.356 ns  +0.209 ns
-Capture, fast corner   +3.684 ns  +0.090 ns
+Shift, slow corner     +1.221 ns  +0.351 ns
+Shift, typ corner      +3.137 ns  +0.207 ns
+Shift, fast corner     +4.226 ns  +0.110 ns
+Capture, slow corner   +0.311 ns  +0.351 ns
+Capture, typ corner    +2.364 ns  +0.207 ns
+Capture, fast corner   +3.738 ns  +0.110 ns
 =====================  =========  =========
 
-In capture the worst setup path runs from the sequencer's slot register
-through the page buffers' write logic to a page buffer macro's port B write
-data (u_sequencer.d_slot[0] to u_page_buffers.u_buffer1_lo.u_macro/B_DIN[5]),
-the same path as in func. The APB registers run on clk through the clock
+In capture the worst setup path runs from the page buffers' decode data
+register to a syndrome memory's port B write data
+(u_page_buffers.decode_data[25] to u_syndrome_memory1.u_macro/B_DIN[1]), the
+same path as in func. The APB registers run on clk through the clock
 multiplexer in capture, so their own paths and the paths between them and
 the core are timed at 6.25 ns too. Their counters were rebuilt for it
 (runs/production_test.rst), so a pattern may test them at speed. Shift's
@@ -212,7 +212,7 @@ passed for all eight chains on the final netlist of the release runs.
 Clocks in test
 --------------
 
-The synthesized netlist of release 5.1 holds 118 clock gates, and its final
+The synthesized netlist of release 5.2 holds 118 clock gates, and its final
 netlist the same 118. Each is an sg13g2_slgcp_1 behind the clock_gate wrapper
 with its test enable (SCE) on scan_en, and the tester's listing names them in
 its section ``clock gates``. 21 of them gate the SRAM ports, 37 the memory
@@ -306,7 +306,7 @@ SRAM port clock gates. Most of it feeds the ports' write data. Logic driven
 only by the macros' read data cannot be set from the chains. The read-data
 registers beside the macros capture data that the pattern generator cannot
 know, so mask their captured values in every capture in which they load.
-The listing of release 5.1 counts 3,513 cells observed only by macros, none
+The listing of release 5.2 counts 3,536 cells observed only by macros, none
 driven only by macros and 352 flops that capture a macro output, and it
 names those flops in its section ``flops capturing macro outputs``.
 
