@@ -78,3 +78,5 @@ signoff_release_5_1_main,cb39659,64,signoff (clean clone),0.303,0.000,0.090,0,0,
 signoff_release_5_1_compact,cb39659,64,signoff (clean clone),0.414,0.000,0.055,0,0,592545,signoff_release_5_1.rst
 release_5_2_block_run_1,eca7021,64,signoff and check-em (current density failed),0.226,0.000,0.108,0,0,595530,release_5_2.rst
 release_5_2_block_run_2,c981fd8,64,signoff,0.311,0.000,0.110,0,0,596925,release_5_2.rst
+signoff_release_5_2_main,8f75927,64,signoff with the release bars (clean clone),0.311,0.000,0.110,0,0,596925,signoff_release_5_2.rst
+signoff_release_5_2_compact,8f75927,64,signoff with the release bars (clean clone),0.414,0.000,0.055,0,0,592545,signoff_release_5_2.rst
